@@ -1,0 +1,213 @@
+Conilurus-ENC plan
+==================
+
+Conilurus-ENC cancels echo and near-end crosstalk (NEXT) for the four pairs
+of a 40 Gb/s twisted-pair PHY. Each pair carries 3.2 GBd PAM16 over up to
+30 m of Cat 8 cable. The block runs at 1,066.7 MHz (period 0.9375 ns), so
+every lane handles three symbols and three AFE samples per cycle. It is
+built in ASAP7 as two levels: the lane partition ``enc_lane``, hardened once
+and placed four times as ``u_lane0`` to ``u_lane3``, and the top ``enc_top``,
+which holds the port registers, the long-tail canceller, the management
+decoder and six register-file macros.
+
+Each lane forms the near echo and the NEXT of the other three pairs with a
+short adaptive FIR, subtracts it together with the tail replica that the top
+sends, and returns a weighted block sum of its residual. The top decimates
+each TX stream by 48 and runs a 24-tap subband canceller per pair on those
+sums, adapted by sign-error LMS from the lanes' residuals. Ports, pins,
+word formats and registers are in doc/interface.rst.
+
+Data path of a lane
+-------------------
+
+The lane works in FIR cycles. In FIR cycle n it has three AFE samples
+``a(3n+i)``, i = 0 to 2, and the TX symbols up to index 3n+2 of its own pair
+(``L0``) and of the three others (``L1`` to ``L3``, in ``tx_sym`` order), all
+as levels. Symbols before the first word of the tx domain's reset are code 0
+(level -15), which is what the reset leaves in every register.
+
+Residual
+^^^^^^^^
+
+For sample 3n+i::
+
+    s(3n+i) = 64 a(3n+i) - T(3n+i)
+              - sum over t < ECHO_TAPS of  c0(t) L0(3n+i-t)
+              - sum over q = 1..3, t < 4 of cq(t) Lq(3n+i-t-o)
+    e(3n+i) = s(3n+i) >>> 4
+    y(3n+i) = sat12(e(3n+i))
+
+``c`` are the 16-bit coefficients, in 1/64 of an AFE LSB per level unit,
+``T`` is the tail replica in the same unit, ``o`` is ``next_offset``
+(0 to 3), ``>>>`` is an arithmetic shift (floor) and ``sat12`` saturates to
+-2048 to 2047. ``e`` is the residual in quarter LSB, and ``y`` is the
+cancelled sample: the residual scaled by 4 and saturated. ``s`` fits 27 bits.
+
+Each NEXT delay line is seven symbols longer than its four taps need
+(offset up to 3), so that the NEXT window can follow the rx phase as the
+echo window does (design review DR-13 and review case 3).
+
+Short-FIR LMS
+^^^^^^^^^^^^^
+
+Each coefficient has a 24-bit accumulator ``A``, and ``c = A[23:8]``. The
+coefficients used in FIR cycle n include the updates from residuals up to
+cycle n-3, and no later ones::
+
+    A(n+1) = sat24(A(n) + (g(n-2) << mu))       when cycle n-2 adapts
+    g(m)   = sum over i of sgn(e(3m+i)) L(3m+i-t')
+
+where ``L(3m+i-t')`` is the symbol that multiplied this coefficient in
+sample 3m+i (for NEXT taps, ``t' = t + o`` with the ``o`` of cycle m),
+``sgn`` is -1, 0 or 1, and ``mu`` is 0 to 7. A cycle adapts when
+``adapt enable`` is set and the cycle is valid: its AFE word had
+``afe_valid``, its TX word arrived marked valid, and the lane's rx domain is
+out of reset and aligned. A valid cycle gives ``cancel_valid`` 1.
+
+The loop from the residual register back to the residual register has
+three registers: residual (edge k), accumulator (edge k+1), adder-tree
+stage 1 (edge k+2), residual (edge k+3). The limit is five. The AFE sample
+minus the tail replica (``64a - T``) is formed outside the loop and enters
+the tree as one more row (DR-09).
+
+Tail recombination
+^^^^^^^^^^^^^^^^^^
+
+Blocks are 16 cycles (48 symbols). The lane finds block starts from the
+sideband: the TX word of slot 0 of block k carries a block-start word with
+tag ``k mod 8``, and the TX word of slot 8 of block k-1 carries the replica
+``R(k)``. For sample j (0 to 47) of block k::
+
+    T = ((48 - j) R(k-1) + j R(k)) >>> 6
+
+A block whose slot-8 word was missing or invalid in the block before has
+``R = 0``. The slot count restarts at every block start.
+
+Block residual
+^^^^^^^^^^^^^^
+
+The gradient of the squared residual with respect to ``R(k)`` weights each
+sample by R(k)'s own interpolation weight, rising over block k and falling
+over block k+1. The lane therefore returns::
+
+    E(k) = sum over j of j y(k, j) + sum over j of (48 - j) y(k+1, j)
+
+as a 25-bit two's complement value tagged ``k mod 8``, after block k+1
+ends, when all 32 cycles of the two blocks were valid and each block had
+exactly 16 cycles. Otherwise it returns nothing for block k. Weighting by
+the plain block sum would let the tail settle where ``w(t) + w(t-1)`` equals
+twice the true tail, which alternates from block to block (review case 1).
+
+Tail canceller
+--------------
+
+Decimation
+^^^^^^^^^^
+
+Block m of the tx domain is the 16 words captured at edges 16m to 16m+15
+after the tx domain leaves reset. For each pair ``D(m)`` is the sum of the
+48 levels of block m, -720 to 720 (11 bits). ``D`` of blocks before the
+reset is 0.
+
+Replica
+^^^^^^^
+
+Each pair has 24 taps, and each tap a 46-bit accumulator ``W`` whose bits
+``[45:30]`` are the coefficient ``w``. With ``K = 2`` blocks of engine
+latency::
+
+    R_full(k) = sum over t = 0..23 of w(t) D(k-2-t)
+    R(k)      = sat20(R_full(k) >>> 8)
+
+In block m the engine reads every tap once and forms the sum of taps 1 to
+23 for ``R(m+2)``; tap 0 waits for ``D(m)``, which is complete at the end of
+block m. ``R(m+2)`` is sent in slot 8 of block m+1 and is applied by the
+lane in block m+2. With ``apply`` clear the engine sends 0.
+
+The tail therefore covers symbol lags of about 49 to 1,247 (15 ns to
+390 ns). The round trip of 30 m of cable is about 290 ns, or 920 symbols,
+plus the analog latency.
+
+Update
+^^^^^^
+
+The residual of block k reaches the top during block k+3 at the latest, so
+block m uses ``E(m-4)``. The update of tap t is::
+
+    W' = sat46(W + sgn(E(m-4)) (D(m-6-t) << tail_mu))
+
+``D(m-6-t)`` is the D that formed this tap's term of ``R(m-4)``, so the
+update is correlated with its own effect (DR-02). Where no ``E(m-4)`` with
+the right tag came from the lane, or ``adapt enable`` is clear, ``W' = W``.
+The top keeps 30 blocks of D per pair for this (``D(m)`` to ``D(m-29)``) and
+two residuals per lane, by tag parity.
+
+Schedule and memories
+^^^^^^^^^^^^^^^^^^^^^
+
+Six MAC columns each own one ``enc_tail_ram`` (``fakeregfile_32x46``, 1R1W,
+32 words of 46 bits, read data one cycle after ``rclk``). In slot s (0 to
+15) of a block, column c (0 to 5) serves pair ``s / 4`` and tap
+``4c + s mod 4``, so every tap is served once per block. The word address is
+``{m mod 2, s}``: block m reads bank ``m mod 2`` and writes the updated
+word to the other bank, so a read and a write never meet on one word, and
+the bank being read is stable for the whole block. Writes are whole words
+(``wmask_in`` all ones).
+
+The macros' contents are undefined after power-on or scan shift. In block 0
+after a tx reset the engine takes every word read as zero, sends zero
+replicas and writes zero to every word of bank 1; from block 1 on every
+word read is defined (DR-04).
+
+FIFOs and TX latency
+--------------------
+
+Each lane has two mesochronous FIFOs of eight words: ``enc_tx_fifo`` (tx to
+rx, 77 bits: valid, 48 symbol bits, 28 sideband bits) and
+``enc_return_fifo`` (rx to tx, 32 bits: valid and the 31-bit return word).
+Their pointers are cleared only by ``por_n``. After ``por_n`` ends, each
+read side synchronizes the write pointer once (Gray code, two flip-flops)
+and sets its read pointer three words behind it. From then on both sides
+count every cycle, through any later reset, so the latency never changes
+until the next power-on (DR-03, review cases 2 and 4). A side in reset
+writes words marked invalid, or discards what it reads.
+
+TX latency, from the tx edge that captures ``tx_ref_data`` to the rx edge
+that loads the FIR's symbol register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Edge
+   * - top port register (``enc_port_regs``)
+     - t
+   * - distribution register (``enc_tx_dist``), drives ``tx_sym``
+     - t + 1
+   * - FIFO storage (write)
+     - t + 2
+   * - FIFO read register, three words behind
+     - rx t + 5
+   * - FIR symbol register
+     - rx t + 6
+
+That is six cycles and the rx phase, within the limit of eight. The AFE
+word captured by the top's rx port register at rx edge t+4 reaches the
+lane's input register at t+5 and the ``64a - T`` register at t+6, beside
+the symbols. Tree stage 1 is loaded at t+7, the residual at t+8, the lane's
+output register at t+9 and the top's output port register at t+10.
+
+Size
+----
+
+``ECHO_TAPS`` is 12 as planned until the first synthesis; the counts and the
+final choice are recorded in runs/.
+
+Verification
+------------
+
+The Python model in model/ is bit-exact with this document. It generates
+the vectors in tests/cases/ and runs the convergence study on a synthetic
+channel. The self-checking testbench in tb/ drives ``enc_top`` and checks
+every lane against the vectors, and checks the protocol rules of
+doc/interface.rst directly.
