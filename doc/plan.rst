@@ -43,9 +43,9 @@ For sample 3n+i::
 -2048 to 2047. ``e`` is the residual in quarter LSB, and ``y`` is the
 cancelled sample: the residual scaled by 4 and saturated. ``s`` fits 27 bits.
 
-Each NEXT delay line is seven symbols longer than its four taps need
-(offset up to 3), so that the NEXT window can follow the rx phase as the
-echo window does (design review DR-13 and review case 3).
+Each NEXT delay line is three symbols longer than its four taps need
+(seven positions, offset 0 to 3), so that the NEXT window can follow the rx
+phase as the echo window does (DR-13, DR-20).
 
 Short-FIR LMS
 ^^^^^^^^^^^^^
@@ -96,7 +96,7 @@ as a 25-bit two's complement value tagged ``k mod 8``, after block k+1
 ends, when all 32 cycles of the two blocks were valid and each block had
 exactly 16 cycles. Otherwise it returns nothing for block k. Weighting by
 the plain block sum would let the tail settle where ``w(t) + w(t-1)`` equals
-twice the true tail, which alternates from block to block (review case 1).
+twice the true tail, which alternates from block to block (DR-18).
 
 Tail canceller
 --------------
@@ -124,9 +124,27 @@ In block m the engine reads every tap once and forms the sum of taps 1 to
 block m. ``R(m+2)`` is sent in slot 8 of block m+1 and is applied by the
 lane in block m+2. With ``apply`` clear the engine sends 0.
 
-The tail therefore covers symbol lags of about 49 to 1,247 (15 ns to
-390 ns). The round trip of 30 m of cable is about 290 ns, or 920 symbols,
-plus the analog latency.
+Spans and analog latency
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Lags count in symbols from the alignment of the section below: lag 0 of
+AFE sample 3n+i is TX symbol 3n+i. The short FIR covers lags 0 to
+ECHO_TAPS - 1 (0 to 11 at the planned 12, or 3.4 ns). The tail covers lags
+of 49 to 1,247 (15 ns to 390 ns): sample j of block k sees block k-2-t
+through R(k), with weight j/48, and block k-3-t through R(k-1), with weight
+(48-j)/48. Tap 0 therefore acts on lags 49 to 144 with a weight that peaks
+near lag 96. The round trip of 30 m of cable is about 290 ns, or 920
+symbols, which the tail covers with room for the analog latency. Lags 12 to
+about 60 are cancelled by neither unit, and only partly up to 96. The
+model's channel puts some echo there, so that the residual shows what the
+gap costs.
+
+The design assumes an analog path (north port, DAC, hybrid, ADC, south
+port) whose near echo starts at lag 1 and has its main energy in no more
+than ECHO_TAPS - 4 taps, so that the peak still fits when the rx phase moves
+it up to three taps later (DR-13). NEXT is assumed within four taps, which
+``next_offset`` moves with the phase. The rx phase must stay within one
+period of its value at power-on.
 
 Update
 ^^^^^^
@@ -169,8 +187,15 @@ Their pointers are cleared only by ``por_n``. After ``por_n`` ends, each
 read side synchronizes the write pointer once (Gray code, two flip-flops)
 and sets its read pointer three words behind it. From then on both sides
 count every cycle, through any later reset, so the latency never changes
-until the next power-on (DR-03, review cases 2 and 4). A side in reset
-writes words marked invalid, or discards what it reads.
+until the next power-on (DR-03, DR-19, DR-21). A side in reset writes
+words marked invalid, or discards what it reads.
+
+The read side aligns in the first cycle after its own power-on reset ends
+in which the synchronized write pointer differs from its value one cycle
+before, so that it never aligns to a writer that has not started yet. The
+latency is therefore set once per power-on. Near a phase of 0 two power-ons
+may choose counts one apart, as interface.rst says, and every reset after a
+power-on keeps the count that it chose.
 
 TX latency, from the tx edge that captures ``tx_ref_data`` to the rx edge
 that loads the FIR's symbol register:

@@ -1,0 +1,231 @@
+Conilurus-ENC design review
+===========================
+
+The plan was reviewed before any design work by engineers who had no part in
+writing it and who worked from the requirements and the plan alone. They
+worked concrete cases through it, recomputed its budgets and reported only
+faults that they could show with a failing case. A second review of the
+plan, made the same way, later added DR-18 to DR-23.
+
+Every fix below is part of the plan (doc/plan.rst) or the interface
+specification (doc/interface.rst). None of the tests and runs in the last
+column has been run yet, so each is marked as planned until its result is
+recorded in runs/. Bench runs are named by their plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-01
+     - The tail replica for a block is ready two blocks after that block's
+       decimated TX at the earliest. Counted from ``D(k)``, taps 0 and 1
+       could never act, and lags between the short FIR and about 96 symbols
+       were left uncancelled.
+     - serious
+     - The replica is ``R(k)``, the sum of ``w(t) D(k-2-t)``, with an engine
+       latency of two blocks for every pair. Taps 1 to 23 are summed ahead
+       of the block edge, and the tail spans lags of about 49 to 1,247
+       symbols.
+     - Planned: model convergence study, ``+test=workload``
+   * - DR-02
+     - Pairing ``E(k)`` with ``D(k)`` while tap 0 acts through ``D(k-K)``
+       leaves the update uncorrelated with its own effect. One reflection at
+       lag 30 drives taps 0 and 1 to full scale and saturates every output.
+     - serious
+     - The update in block m uses ``E(m-4)`` with ``D(m-6-t)``, the values
+       that formed ``R(m-4)``. The top keeps 30 blocks of D per pair.
+     - Planned: model convergence study, ``+test=workload``
+   * - DR-03
+     - The read pointer was loaded from a two-stage synchronized write
+       pointer after every reset. Where the first stage samples inside its
+       aperture, one reset gives W and the next W+1, and the echo taps move
+       by three symbols.
+     - serious
+     - Replaced by the fix of DR-19 and DR-21: the pointers are aligned only
+       after ``por_n`` and no later reset touches them.
+     - Planned: ``+test=phase``
+   * - DR-04
+     - After power-on or scan shift the 192 words of the tail macros hold
+       arbitrary values that the read-modify-write keeps forever. The
+       replica saturates every lane, and in four-state simulation X reaches
+       every output.
+     - serious
+     - In block 0 after a tx reset the engine takes every word read as zero,
+       sends zero replicas and writes zero to every word of bank 1. The
+       project's macro model powers up unknown.
+     - Planned: four-state Icarus run, ``+test=tx_reset``
+   * - DR-05
+     - Scan muxes were planned for tx_clk in the top and inside each lane
+       only. The top's 272 rx port registers had no scan clock, and the
+       lanes' shift trees differed from their functional ones.
+     - serious
+     - Every scan mux is in the top, at the root of tx_clk and of each
+       rx_clkN. The lane has no scan clock pin or mux, and its clock pins
+       carry scan_clk in shift.
+     - Planned: scan shift simulation, ``signoff`` timing in shift at both
+       levels
+   * - DR-06
+     - A lane read forwarded just before ``rx_rst_n`` falls is dropped by the
+       lane and never answered. After a tx reset alone, a running lane
+       answers a request that the new top never made.
+     - serious
+     - Lane requests carry a sequence bit, and a response with the other bit
+       is dropped. The request gets status 2 (lane down) if ``rx_up`` is 0
+       when it is made, falls before the answer, or 256 cycles pass.
+     - Planned: ``+test=outstanding``
+   * - DR-07
+     - A tx reset just after a header, or a header with a wrong length, left
+       the decoder taking data words as headers from then on.
+     - serious
+     - Only headers have bit 31 set. A stray data word is dropped, a header
+       that arrives while a write waits for its data ends the write with
+       status 3, and a packet cut by a tx reset is dropped.
+     - Planned: ``+test=mgmt`` (malformed and cut packets),
+       ``+test=tx_reset``
+   * - DR-08
+     - The planned 55 x 115 um column also held the 1,200 um² keep-out. The
+       top came out at 58.5% utilization, and at 64% with the macros' real
+       footprints, against 52%.
+     - serious
+     - The column is at least 66 um wide, with lanes of about 125 x 55.08 um,
+       a channel of about 7 um and a die of about 316 x 117 um. These
+       estimates are recomputed from the first synthesis, and the result is
+       recorded in runs/.
+     - Planned: ``scripts/check_floorplan.py`` on the placed design
+   * - DR-09
+     - The 49-row Booth tree of 24 products needs about nine 3:2 levels,
+       about 768 ps of LVT cells at SS against about 758 ps available
+       before wire. RVT needs about 990 ps, and an SLVT tree breaks the 32%
+       cap.
+     - serious
+     - ``64a - T`` is formed outside the loop and enters the tree as one more
+       row. The loop holds three registers (residual, accumulator, tree
+       stage 1) against a limit of five.
+     - Planned: placement timing at SS, ``+test=workload``
+   * - DR-10
+     - Each macro input needs about 50 ps of hold at every corner. At five
+       BUFx2 on each of 104 inputs, the six macros alone need 227 um² of
+       hold buffers against about 200 um² at the top's 8%.
+     - serious
+     - ``wmask_in`` is tied to ones and carries no timing check. Hold repair
+       may use the HB delay cells, and the top's distribution and return
+       registers are balanced within 30 ps of the lane's port registers.
+     - Planned: hold-buffer area report per level, ``signoff`` timing
+   * - DR-11
+     - With ``mgmt_out`` held off, lane residuals queued behind read
+       responses would miss the engine and overflow the return FIFO.
+     - minor
+     - The top reads every return word in its cycle. Responses wait in a
+       queue of four, and ``mgmt_in_ready`` is low unless two places are
+       free.
+     - Planned: ``+test=backpressure``
+   * - DR-12
+     - A read right after a write of one tail coefficient is served from the
+       bank being read and could return the old word.
+     - minor
+     - The read returns the written value. The write completes before the
+       read starts, so the read's slot falls in a later block, which reads
+       the bank that was written.
+     - Planned: ``+test=mgmt`` (tail write then read)
+   * - DR-13
+     - The FIFO count and the AFE sample grid step at different rx phases,
+       so as the phase moves through a cycle the echo peak can land up to
+       three taps later.
+     - minor
+     - The assumed near echo peak must fit in ``ECHO_TAPS`` minus 3 taps
+       (nine at the planned 12).
+     - Planned: model convergence study (phase sweep)
+   * - DR-14
+     - A raw asynchronous reset that reaches synchronous-reset flops through
+       a deep tree clears some of them at one edge and the rest at the next.
+     - minor
+     - Each domain's reset is synchronized by two flip-flops and a third
+       register, so it asserts and releases on clock edges, and the reset
+       tree is timed as data.
+     - Planned: ``signoff`` timing, ``+test=tx_reset``, ``+test=rx_reset``
+   * - DR-15
+     - Without an exception, the FIFO storage-to-read-register paths are
+       timed as one-cycle paths across tree latencies that the clocks do not
+       share, a false hold miss of 130 to 245 ps.
+     - minor
+     - The word paths get the same ``set_max_delay -ignore_clock_latency``
+       and ``set_false_path -hold`` as the pointer paths, and are listed as
+       qualified crossings.
+     - Planned: ``signoff`` crossings and timing
+   * - DR-16
+     - A synchronizer's first stage that also feeds the next flop of a scan
+       chain breaks the synchronizer's structure.
+     - minor
+     - Every synchronizer stage, reset or data, stays out of the scan chains.
+     - Planned: ``signoff`` crossings in both modes, scan shift simulation
+   * - DR-17
+     - With the lane's IR run fed over whole M6 pins and the top's fed only
+       at its stubs, the drop along the lane's straps between stubs is
+       measured in neither (about 1% at a 64 um stub pitch).
+     - minor
+     - The top's M7 stubs are at most 20 um apart over the lanes, the lane's
+       run is fed at the stub positions, and the 2.5% limit is split into
+       0.7% for the lane and 1.8% for the top.
+     - Planned: IR runs at both levels, ``signoff`` ir
+   * - DR-18
+     - With one replica per block ramped across the block, a plain block sum
+       of the residual correlated only with the D values of ``R(k)`` lets
+       the tail settle where ``w(t) + w(t-1) = 2h(t)``, a solution that
+       alternates from block to block.
+     - serious
+     - The lane returns the triangle-weighted ``E(k)``, which weights each
+       sample of blocks k and k+1 by the interpolation weight of ``R(k)``.
+       The update uses the D values that formed ``R(k)``.
+     - Planned: model convergence study with its plain-sum variant,
+       ``+test=workload``
+   * - DR-19
+     - Aligning the FIFO after every full reset cannot give the same latency
+       each time. A count chosen from a continuous phase must step at some
+       phase, and there jitter decides.
+     - serious
+     - The FIFO pointers are cleared and aligned only by ``por_n``. Every
+       other reset, tx and rx together included, leaves them counting. Near
+       a phase of 0 the power-on alignment may choose one cycle more, and
+       the choice holds until the next ``por_n``.
+     - Planned: ``+test=phase``
+   * - DR-20
+     - Movement of the rx phase uses up three of the four NEXT taps.
+     - serious
+     - Each NEXT delay line is three symbols longer, and the lane register
+       ``next_offset`` (0 to 3) selects four consecutive positions.
+     - Planned: model convergence study (phase sweep), ``+test=workload``
+   * - DR-21
+     - A short overlap of tx and rx resets cleared only one FIFO pointer,
+       because the pointer reset was the OR of ``tx_rst_n`` and
+       ``rx_rst_n`` synchronized into each side separately. The latency
+       changed from 7 to 10 cycles.
+     - serious
+     - As for DR-19, the pointers are cleared only by ``por_n``, which must
+       be low for at least 16 cycles of every clock.
+     - Planned: ``+test=phase`` (combined resets), ``+test=tx_reset``,
+       ``+test=rx_reset``
+   * - DR-22
+     - After a short tx reset, a lane's answer to a request made before the
+       reset can answer a new read that carries the same sequence bit.
+     - serious
+     - For 64 cycles after the tx domain leaves reset, ``mgmt_in_ready`` is
+       low and every lane response is dropped.
+     - Planned: ``+test=outstanding`` (tx reset with a read outstanding)
+   * - DR-23
+     - The lanes are hard macros whose abstract carries no power, so their
+       current through the top's M8/M9 mesh and M7 stubs appears in neither
+       level's IR run.
+     - serious
+     - The top's IR run loads each lane's supply pins under the M7 stubs
+       with the lane's power from the sustained workload. This is planned
+       for the IR stage and is not built yet.
+     - Planned: IR run at the top level, ``signoff`` ir
+
+Any later change to the architecture gets the same review. The changed plan
+goes with the requirements to engineers who had no part in the change, and
+each fault they can show is added to this table under the next free number.
