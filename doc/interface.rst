@@ -443,7 +443,7 @@ Top registers (target 4):
    * - 0x100
      - ``tail_ctrl``
      - RW
-     - 0x0065
+     - 0x0075
      - ``[0]`` adapt enable, ``[5:1]`` step exponent ``tail_mu``,
        ``[6]`` apply (send the replica)
    * - 0x101
