@@ -1,0 +1,289 @@
+// Short FIR: echo taps on the own pair and 4-tap NEXT filters on the other three
+//
+// Each cycle takes three symbols per pair into the delay lines and forms
+// three residuals s = (64 a - T) - sum c L. We write a level as
+// L = 2 (a - 8) + 1, so every product is a 4-bit signed multiply with two
+// Booth rows, and the plain sum of the coefficients, shared by the three
+// samples, adds the odd part. Stage 1 reduces the Booth rows of each half of
+// the taps to a carry-save pair, stage 2 adds the pairs, the coefficient sum
+// and the row into the residual register, and the output register holds the
+// cancelled samples.
+module enc_short_fir
+  import enc_pkg::*;
+#(
+  parameter int ECHO_TAPS = 12
+) (
+  input  logic                                    clk,
+  input  logic                                    run,
+  input  logic [SYM_WIDTH-1:0]                    symbols,
+  input  logic [2:0][20:0]                        afe_minus_tail,
+  input  logic                                    cycle_valid,
+  input  logic [1:0]                              next_offset,
+  input  logic [ECHO_TAPS+11:0][15:0]             coefficients,
+  output logic [ECHO_TAPS+7:0][3:0]               echo_line,
+  output logic [2:0][11:0][3:0]                   next_line,
+  output logic [2:0]                              residual_positive,
+  output logic [2:0]                              residual_negative,
+  output logic                                    residual_valid,
+  output logic [1:0]                              forming_offset,
+  output logic [CANCEL_WIDTH-1:0]                 cancel_data,
+  output logic                                    cancel_valid
+);
+
+  // The lines reach further back than the FIR needs, because the LMS update
+  // three cycles later uses the symbols of the same products. The LMS takes
+  // the NEXT symbols one edge early, so those lines are three shorter.
+  localparam int TAPS = ECHO_TAPS + 12;
+  localparam int ECHO_LENGTH = ECHO_TAPS + 8;
+  localparam int NEXT_LENGTH = 12;
+  localparam int GROUPS = 2;
+  localparam int GROUP_TAPS = (TAPS + GROUPS - 1) / GROUPS;
+
+  // Delay lines, entry 0 is the newest symbol
+  always_ff @(posedge clk) begin
+    if (!run) begin
+      echo_line <= '0;
+      next_line <= '0;
+    end else begin
+      for (int d = 0; d < 3; d++) begin
+        echo_line[d] <= symbols[4 * (2 - d) +: 4];
+      end
+      for (int d = 3; d < ECHO_LENGTH; d++) begin
+        echo_line[d] <= echo_line[d - 3];
+      end
+      for (int q = 0; q < 3; q++) begin
+        for (int d = 0; d < 3; d++) begin
+          next_line[q][d] <= symbols[12 * (q + 1) + 4 * (2 - d) +: 4];
+        end
+        for (int d = 3; d < NEXT_LENGTH; d++) begin
+          next_line[q][d] <= next_line[q][d - 3];
+        end
+      end
+    end
+  end
+
+  // Booth digits of a - 8, negated so that every row adds into -sum c (a - 8).
+  // A negated row is the complement of its magnitude and still lacks a +1.
+  // That of digit 0 fills the free LSB of the digit 1 row, and those of
+  // digit 1 are counted and added in stage 2.
+  function automatic logic [26:0] booth_row(input logic [15:0] coefficient, input logic [2:0] bits);
+    logic [26:0] magnitude;
+    magnitude = '0;
+    if (bits[1] ^ bits[0]) begin
+      magnitude = 27'(signed'(coefficient));
+    end else if (bits == 3'b100 || bits == 3'b011) begin
+      magnitude = 27'(signed'(coefficient)) << 1;
+    end
+    return booth_flip(bits) ? ~magnitude : magnitude;
+  endfunction
+
+  function automatic logic booth_flip(input logic [2:0] bits);
+    return !bits[2] && (bits[1] || bits[0]);
+  endfunction
+
+  // Stage 1, Booth rows of every product and their carry-save sums
+  logic [3:0] centered [3][TAPS];
+  logic [2:0][GROUPS-1:0][2 * GROUP_TAPS-1:0][26:0] product_rows;
+  logic [2:0][TAPS-1:0][4:0] flip_rows;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      for (int t = 0; t < ECHO_TAPS; t++) begin
+        centered[i][t] = {~echo_line[2 - i + t][3], echo_line[2 - i + t][2:0]};
+      end
+      for (int q = 0; q < 3; q++) begin
+        for (int t = 0; t < 4; t++) begin
+          logic [3:0] code;
+          code = next_line[q][2 - i + t + int'(next_offset)];
+          centered[i][ECHO_TAPS + 4 * q + t] = {~code[3], code[2:0]};
+        end
+      end
+    end
+
+    product_rows = '0;
+    flip_rows = '0;
+    for (int i = 0; i < 3; i++) begin
+      for (int f = 0; f < TAPS; f++) begin
+        logic [2:0] low_digit;
+        logic [2:0] high_digit;
+        low_digit = {centered[i][f][1:0], 1'b0};
+        high_digit = centered[i][f][3:1];
+        product_rows[i][f / GROUP_TAPS][2 * (f % GROUP_TAPS)] = booth_row(coefficients[f], low_digit);
+        product_rows[i][f / GROUP_TAPS][2 * (f % GROUP_TAPS) + 1] = (booth_row(coefficients[f], high_digit) << 2) | 27'(booth_flip(low_digit));
+        flip_rows[i][f] = 5'(booth_flip(high_digit));
+      end
+    end
+  end
+
+  logic [2:0][GROUPS-1:0][26:0] group_sum;
+  logic [2:0][GROUPS-1:0][26:0] group_carry;
+  logic [2:0][4:0] flip_sum;
+  logic [2:0][4:0] flip_carry;
+
+  for (genvar i = 0; i < 3; i++) begin : g_sample
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      enc_carry_save_tree #(
+        .ROWS (2 * GROUP_TAPS),
+        .WIDTH(27)
+      ) u_products (
+        .rows (product_rows[i][g]),
+        .sum  (group_sum[i][g]),
+        .carry(group_carry[i][g])
+      );
+    end
+
+    // At most 28 flips, so five bits hold the count exactly
+    enc_carry_save_tree #(
+      .ROWS (TAPS),
+      .WIDTH(5)
+    ) u_flips (
+      .rows (flip_rows[i]),
+      .sum  (flip_sum[i]),
+      .carry(flip_carry[i])
+    );
+  end
+
+  // Minus the coefficient sum, as the complements plus one per coefficient
+  logic [TAPS:0][26:0] coefficient_rows;
+  logic [26:0] coefficient_sum;
+  logic [26:0] coefficient_carry;
+
+  always_comb begin
+    for (int f = 0; f < TAPS; f++) begin
+      coefficient_rows[f] = ~27'(signed'(coefficients[f]));
+    end
+    coefficient_rows[TAPS] = 27'(TAPS);
+  end
+
+  enc_carry_save_tree #(
+    .ROWS (TAPS + 1),
+    .WIDTH(27)
+  ) u_coefficients (
+    .rows (coefficient_rows),
+    .sum  (coefficient_sum),
+    .carry(coefficient_carry)
+  );
+
+  logic [2:0][GROUPS-1:0][26:0] group_sum_q;
+  logic [2:0][GROUPS-1:0][26:0] group_carry_q;
+  logic [2:0][4:0] flip_count_q;
+  logic [26:0] coefficient_sum_q;
+  logic [26:0] coefficient_carry_q;
+  logic [2:0][26:0] row_q;
+  logic stage1_valid;
+  logic [1:0] stage1_offset;
+
+  assign forming_offset = stage1_offset;
+
+  always_ff @(posedge clk) begin
+    group_sum_q <= group_sum;
+    group_carry_q <= group_carry;
+    for (int i = 0; i < 3; i++) begin
+      flip_count_q[i] <= flip_sum[i] + flip_carry[i];
+      row_q[i] <= 27'(signed'(afe_minus_tail[i]));
+    end
+    coefficient_sum_q <= coefficient_sum;
+    coefficient_carry_q <= coefficient_carry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!run) begin
+      stage1_valid <= 1'b0;
+      stage1_offset <= '0;
+    end else begin
+      stage1_valid <= cycle_valid;
+      stage1_offset <= next_offset;
+    end
+  end
+
+  // Stage 2, s = (64 a - T) + 2 (-sum c (a - 8)) - sum c
+  localparam int FINAL_ROWS = 2 * GROUPS + 4;
+
+  logic [2:0][FINAL_ROWS-1:0][26:0] final_rows;
+  logic [2:0][26:0] final_sum;
+  logic [2:0][26:0] final_carry;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        final_rows[i][2 * g] = group_sum_q[i][g] << 1;
+        final_rows[i][2 * g + 1] = group_carry_q[i][g] << 1;
+      end
+      final_rows[i][2 * GROUPS] = 27'(flip_count_q[i]) << 3;
+      final_rows[i][2 * GROUPS + 1] = coefficient_sum_q;
+      final_rows[i][2 * GROUPS + 2] = coefficient_carry_q;
+      final_rows[i][2 * GROUPS + 3] = row_q[i];
+    end
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_final
+    enc_carry_save_tree #(
+      .ROWS (FINAL_ROWS),
+      .WIDTH(27)
+    ) u_final (
+      .rows (final_rows[i]),
+      .sum  (final_sum[i]),
+      .carry(final_carry[i])
+    );
+  end
+
+  // The signs of e = s >>> 4 go into the residual register beside s, so
+  // that the LMS update starts from them. e is zero for s from 0 to 15.
+  logic [2:0][26:0] total;
+  logic [2:0][26:0] residual;
+
+  for (genvar i = 0; i < 3; i++) begin : g_total
+    enc_prefix_adder #(
+      .WIDTH(27)
+    ) u_total (
+      .a       (final_sum[i]),
+      .b       (final_carry[i]),
+      .carry_in(1'b0),
+      .sum     (total[i])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) begin
+      residual[i] <= total[i];
+      residual_negative[i] <= total[i][26];
+      residual_positive[i] <= !total[i][26] && total[i][25:4] != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!run) begin
+      residual_valid <= 1'b0;
+    end else begin
+      residual_valid <= stage1_valid;
+    end
+  end
+
+  // Output register, e = s >>> 4 saturated to 12 bits
+  logic [CANCEL_WIDTH-1:0] cancelled;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      logic signed [22:0] scaled;
+      scaled = 23'(signed'(residual[i]) >>> 4);
+      if (scaled > 23'sd2047) begin
+        cancelled[12 * i +: 12] = 12'h7ff;
+      end else if (scaled < -23'sd2048) begin
+        cancelled[12 * i +: 12] = 12'h800;
+      end else begin
+        cancelled[12 * i +: 12] = scaled[11:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!run || !residual_valid) begin
+      cancel_data <= '0;
+      cancel_valid <= 1'b0;
+    end else begin
+      cancel_data <= cancelled;
+      cancel_valid <= 1'b1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,1972 @@
+// Self-checking top-level testbench of enc_top, one run per +test= value
+`timescale 1ns/1fs
+
+module enc_tb;
+
+  localparam int LANES = 4;
+  localparam int RING = 8192;
+  localparam int BLOCK_RING = 256;
+  localparam int MAX_WORDS = 16384;
+  localparam int LAT_MIN = 8;
+  localparam int LAT_MAX = 13;
+  localparam int RESPONSE_TIMEOUT = 800;
+
+  localparam int TX_ZERO = 0;
+  localparam int TX_RANDOM = 1;
+  localparam int TX_VECTOR = 2;
+  localparam int TX_CONST = 3;
+
+  localparam int AFE_IDLE = 0;
+  localparam int AFE_RANDOM = 1;
+  localparam int AFE_VECTOR = 2;
+  localparam int AFE_CONST = 3;
+
+  localparam int CHECK_NONE = 0;
+  localparam int CHECK_VECTOR = 1;
+  localparam int CHECK_VECTOR_VALID = 2;
+  localparam int CHECK_STATIC = 3;
+  localparam int CHECK_LOOP = 4;
+
+  // Loop bounds kept in variables so that the simulator does not unroll the prediction loops
+  int echo_span = 16;
+  int next_span = 4;
+  int tail_span = 24;
+  int lat_low = LAT_MIN;
+  int lat_high = LAT_MAX;
+  int sample_span = 3;
+
+  localparam int WORD_VALID = 0;
+  localparam int WORD_INVALID = 1;
+  localparam int WORD_UNSURE = 2;
+
+  localparam int TARGET_TOP = 4;
+  localparam int TAIL_CTRL = 'h100;
+  localparam int TOP_STATUS = 'h101;
+  localparam int IDENT = 'h102;
+  localparam int LANE_CTRL = 'h20;
+  localparam int LANE_STATUS = 'h21;
+
+  // Reset values from the register maps
+  localparam logic [15:0] TAIL_CTRL_RESET = 16'h0075;
+  localparam logic [15:0] LANE_CTRL_RESET = 16'h0005;
+  localparam logic [15:0] IDENT_VALUE = 16'hec01;
+
+  // Ports
+  logic tx_clk = 1'b0;
+  logic rx_clk0 = 1'b0;
+  logic rx_clk1 = 1'b0;
+  logic rx_clk2 = 1'b0;
+  logic rx_clk3 = 1'b0;
+  logic scan_clk = 1'b0;
+  logic por_n = 1'b0;
+  logic tx_rst_n = 1'b0;
+  logic [3:0] rx_rst_n = 4'b0;
+  logic [47:0] tx_ref_data = 48'b0;
+  logic [31:0] mgmt_in_data = 32'b0;
+  logic mgmt_in_valid = 1'b0;
+  logic mgmt_in_ready;
+  logic [31:0] mgmt_out_data;
+  logic mgmt_out_valid;
+  logic mgmt_out_ready = 1'b1;
+  logic [29:0] afe_data [LANES];
+  logic [3:0] afe_valid = 4'b0;
+  logic [35:0] cancel_data [LANES];
+  logic [3:0] cancel_valid;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [19:0] scan_in = 20'b0;
+  logic [19:0] scan_out;
+
+  enc_top dut (
+    .tx_clk(tx_clk),
+    .rx_clk0(rx_clk0),
+    .rx_clk1(rx_clk1),
+    .rx_clk2(rx_clk2),
+    .rx_clk3(rx_clk3),
+    .scan_clk(scan_clk),
+    .por_n(por_n),
+    .tx_rst_n(tx_rst_n),
+    .rx_rst_n0(rx_rst_n[0]),
+    .rx_rst_n1(rx_rst_n[1]),
+    .rx_rst_n2(rx_rst_n[2]),
+    .rx_rst_n3(rx_rst_n[3]),
+    .tx_ref_data(tx_ref_data),
+    .mgmt_in_data(mgmt_in_data),
+    .mgmt_in_valid(mgmt_in_valid),
+    .mgmt_in_ready(mgmt_in_ready),
+    .mgmt_out_data(mgmt_out_data),
+    .mgmt_out_valid(mgmt_out_valid),
+    .mgmt_out_ready(mgmt_out_ready),
+    .afe0_data(afe_data[0]),
+    .afe0_valid(afe_valid[0]),
+    .afe1_data(afe_data[1]),
+    .afe1_valid(afe_valid[1]),
+    .afe2_data(afe_data[2]),
+    .afe2_valid(afe_valid[2]),
+    .afe3_data(afe_data[3]),
+    .afe3_valid(afe_valid[3]),
+    .cancel0_data(cancel_data[0]),
+    .cancel0_valid(cancel_valid[0]),
+    .cancel1_data(cancel_data[1]),
+    .cancel1_valid(cancel_valid[1]),
+    .cancel2_data(cancel_data[2]),
+    .cancel2_valid(cancel_valid[2]),
+    .cancel3_data(cancel_data[3]),
+    .cancel3_valid(cancel_valid[3]),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run settings
+  string test_name = "";
+  string cases_dir = "tests/cases/workload";
+  real period_ns = 0.9375;
+  longint period_fs = 937500;
+  longint half_fs = 468750;
+  longint start_fs = 10000000;
+  real drive_ns = 0.1875;
+  longint drive_fs = 187500;
+  longint phase_fs [LANES];
+  longint jitter_fs [LANES];
+  bit clocks_on = 1'b0;
+  longint watchdog_cycles = 20000;
+
+  // Check bookkeeping
+  int check_count [string];
+  int check_fail [string];
+  int errors = 0;
+  bit finished = 1'b0;
+  bit checking_on = 1'b0;
+
+  // Tx domain history
+  longint tx_edge = -1;
+  bit tx_sample [RING];
+  logic [47:0] tx_hist [RING];
+  longint epoch = -1;
+  longint epoch_count = 0;
+  longint first_epoch = -1;
+  int tx_source = TX_ZERO;
+  logic [47:0] tx_const = 48'b0;
+  int block_sum [2][LANES][BLOCK_RING];
+  event tx_tick;
+
+  // Rx domain history
+  longint rx_edge [LANES];
+  bit rx_sample [LANES][RING];
+  logic [30:0] afe_hist [LANES][RING];
+  longint rx_last_reset [LANES];
+  longint rx_release_edge [LANES];
+  longint rx_reset_sampled [LANES];
+  longint rx_first_valid [LANES];
+  longint check_from_edge [LANES];
+  int afe_source [LANES];
+  logic [29:0] afe_const [LANES];
+  int afe_invalid_rate = 0;
+  int afe_extreme_rate = 8;
+  int check_mode [LANES];
+
+  // Mirrors of the registers that the predictions use
+  int echo_mirror [LANES][16];
+  int next_mirror [LANES][3][4];
+  int offset_mirror [LANES];
+  bit adapt_mirror [LANES];
+  int lane_hold [LANES];
+  longint lane_resume [LANES];
+  int tail_mirror [2][LANES][24];
+  bit tail_apply [2];
+  bit tail_adapt [2];
+  longint tail_known_from [2][LANES];
+  longint tail_fresh_until [2];
+  longint epoch_of_slot [2];
+  int tail_hold = 0;
+
+  // Latency measurement
+  int latency [LANES];
+  int latency_ref [LANES];
+  bit measuring [LANES];
+  int measure_hits [LANES][LAT_MAX + 1];
+  int measure_misses [LANES][LAT_MAX + 1];
+  int measure_samples [LANES];
+  int measure_done [LANES];
+  int latency_low [LANES];
+  int latency_high [LANES];
+  int tail_words_checked = 0;
+  bit with_tail = 1'b0;
+
+  // Adaptation loop state
+  bit loop_started [LANES];
+  longint loop_accum [LANES];
+  longint loop_update [LANES][3];
+  int loop_mu [LANES];
+  int loop_cycles [LANES];
+  int coef_count = 24;
+
+  // Throughput
+  bit line_valid [LANES * MAX_WORDS];
+  real line_ns [LANES * MAX_WORDS];
+
+  // Vectors
+  logic [51:0] vec_tx [MAX_WORDS];
+  logic [31:0] vec_afe [LANES * MAX_WORDS];
+  logic [39:0] vec_cancel [LANES * MAX_WORDS];
+  logic [31:0] vec_meta [4];
+  int vec_words = 0;
+  int vec_limit = 0;
+  int vec_echo_taps = 0;
+
+  // Management stream
+  logic [31:0] send_queue [$];
+  bit in_ready_seen = 1'b0;
+  bit out_valid_seen = 1'b0;
+  logic [31:0] out_data_seen = 32'b0;
+  bit have_status = 1'b0;
+  logic [31:0] status_word = 32'b0;
+  longint last_header_accept = -1;
+  longint words_accepted = 0;
+  longint ready_high_after_epoch = -1;
+  int next_tag = 1;
+  int echo_taps = 12;
+
+  typedef struct {
+    logic [31:0] head;
+    logic [31:0] data;
+    longint taken_at;
+  } response_t;
+
+  response_t responses [$];
+
+  // Helpers
+
+  function automatic int ring(longint n);
+    return int'(n & longint'(RING - 1));
+  endfunction
+
+  function automatic real fs_ns(longint fs);
+    return real'(fs) / 1.0e6;
+  endfunction
+
+  function automatic bit check(string name, bit ok);
+    if (finished) return 1'b1;
+    if (!check_count.exists(name)) begin
+      check_count[name] = 0;
+      check_fail[name] = 0;
+    end
+    check_count[name] += 1;
+    if (!ok) begin
+      check_fail[name] += 1;
+      errors += 1;
+    end
+    return ok;
+  endfunction
+
+  function automatic void detail(string name, string text);
+    if (finished) return;
+    if (check_fail.exists(name) && check_fail[name] > 5) return;
+    $display("ERROR %s at %0.3f ns: %s", name, $realtime, text);
+  endfunction
+
+  function automatic void fail(string name, string text);
+    void'(check(name, 1'b0));
+    detail(name, text);
+  endfunction
+
+  function automatic int level(logic [3:0] code);
+    return 2 * int'(code) - 15;
+  endfunction
+
+  function automatic longint clamp(longint value, longint low, longint high);
+    if (value < low) return low;
+    if (value > high) return high;
+    return value;
+  endfunction
+
+  function automatic int sign_of(longint value);
+    if (value > 0) return 1;
+    if (value < 0) return -1;
+    return 0;
+  endfunction
+
+  // Pair heard on tx_sym position q of a lane (0 own, then the others in rising order)
+  function automatic int pair_of(int lane, int q);
+    if (q == 0) return lane;
+    return (q - 1 < lane) ? q - 1 : q;
+  endfunction
+
+  function automatic logic [31:0] header(bit write, int target, int address, int tag);
+    return {1'b1, write, 1'b0, 3'(target), 10'(address), 8'(tag), 8'h00};
+  endfunction
+
+  function automatic logic [31:0] data_word(logic [15:0] value);
+    return {16'h0000, value};
+  endfunction
+
+  function automatic logic [47:0] random48();
+    return {16'($urandom), $urandom};
+  endfunction
+
+  // Reset state as seen by each domain
+
+  // A domain is in reset at edge n when its reset was sampled low at edge n-3.
+  function automatic bit tx_in_reset(longint n);
+    if (n < 3) return 1'b1;
+    if (n - 3 > tx_edge) return !(tx_rst_n && por_n);
+    return !tx_sample[ring(n - 3)];
+  endfunction
+
+  function automatic bit rx_in_reset(int lane, longint n);
+    if (n < 3) return 1'b1;
+    if (n - 3 > rx_edge[lane]) return !(rx_rst_n[lane] && por_n);
+    return !rx_sample[lane][ring(n - 3)];
+  endfunction
+
+  // A word taken in reset is invalid. One taken just before the reset may still be in the top
+  // or the FIFO write when the reset arrives, so it can come out either way.
+  function automatic int tx_word_state(longint n);
+    if (tx_in_reset(n)) return WORD_INVALID;
+    for (int k = 1; k <= next_span; k++) begin
+      if (tx_in_reset(n + k)) return WORD_UNSURE;
+    end
+    if (first_epoch < 0 || n < first_epoch) return WORD_INVALID;
+    return WORD_VALID;
+  endfunction
+
+  function automatic longint epoch_for(longint n, output int slot);
+    slot = int'(epoch_count % 2);
+    if (epoch >= 0 && n >= epoch) return epoch;
+    slot = int'((epoch_count + 1) % 2);
+    return epoch_of_slot[slot];
+  endfunction
+
+  // Symbol level of pair p at global symbol index u, with code 0 before the first word after power-on
+  function automatic bit symbol_level(int pair, longint u, output int value);
+    longint n = u / 3;
+    int i = int'(u % 3);
+    value = 0;
+    if (first_epoch >= 0 && n < first_epoch) begin
+      value = -15;
+      return 1'b1;
+    end
+    if (tx_word_state(n) != WORD_VALID) return 1'b0;
+    value = level(tx_hist[ring(n)][12 * pair + 4 * i +: 4]);
+    return 1'b1;
+  endfunction
+
+  // Tail replica R(k) of a pair, from the mirror of the epoch in the given slot
+  function automatic bit tail_replica(int slot, int pair, longint k, output longint value);
+    longint total = 0;
+    value = 0;
+    if (k <= tail_fresh_until[slot]) return 1'b1;
+    if (tail_hold > 0) return 1'b0;
+    if (k < tail_known_from[slot][pair]) return 1'b0;
+    if (!tail_apply[slot]) return 1'b1;
+    if (tail_adapt[slot]) return 1'b0;
+    for (int t = 0; t < tail_span; t++) begin
+      longint m = k - 2 - t;
+      if (tail_mirror[slot][pair][t] != 0 && m >= 0) begin
+        total += longint'(tail_mirror[slot][pair][t]) * longint'(block_sum[slot][pair][int'(m % BLOCK_RING)]);
+      end
+    end
+    value = clamp(total >>> 8, -524288, 524287);
+    return 1'b1;
+  endfunction
+
+  function automatic bit tail_term(int pair, longint n, int i, output longint value);
+    int slot;
+    longint start = epoch_for(n, slot);
+    longint t;
+    longint k;
+    longint j;
+    longint previous;
+    longint current;
+    value = 0;
+    if (start < 0 || n < start) return 1'b0;
+    t = n - start;
+    k = t / 16;
+    j = 3 * (t % 16) + i;
+    if (!tail_replica(slot, pair, k - 1, previous)) return 1'b0;
+    if (!tail_replica(slot, pair, k, current)) return 1'b0;
+    value = ((48 - j) * previous + j * current) >>> 6;
+    return 1'b1;
+  endfunction
+
+  // Cancelled word predicted from the register mirrors, for tx latency lat
+  function automatic bit predict(int lane, longint m, int lat, output logic [35:0] word);
+    logic [30:0] afe = afe_hist[lane][ring(m - 6)];
+    longint n = m - lat;
+    word = 36'b0;
+    with_tail = 1'b0;
+    if (adapt_mirror[lane]) return 1'b0;
+    for (int i = 0; i < sample_span; i++) begin
+      longint s = 64 * longint'($signed(afe[10 * i +: 10]));
+      longint tail;
+      int value;
+      if (!tail_term(lane, n, i, tail)) return 1'b0;
+      if (tail != 0) with_tail = 1'b1;
+      s -= tail;
+      for (int t = 0; t < echo_span; t++) begin
+        if (echo_mirror[lane][t] != 0) begin
+          if (!symbol_level(lane, 3 * n + i - t, value)) return 1'b0;
+          s -= longint'(echo_mirror[lane][t]) * value;
+        end
+      end
+      for (int q = 1; q < next_span; q++) begin
+        for (int t = 0; t < next_span; t++) begin
+          if (next_mirror[lane][q - 1][t] != 0) begin
+            if (!symbol_level(pair_of(lane, q), 3 * n + i - t - offset_mirror[lane], value)) return 1'b0;
+            s -= longint'(next_mirror[lane][q - 1][t]) * value;
+          end
+        end
+      end
+      word[12 * i +: 12] = 12'(clamp(s >>> 4, -2048, 2047));
+    end
+    return 1'b1;
+  endfunction
+
+  // Clocks
+
+  initial begin : scan_clock
+    forever begin
+      #5.0 scan_clk = 1'b1;
+      #5.0 scan_clk = 1'b0;
+    end
+  end
+
+  initial begin : tx_clock
+    longint now_fs = 0;
+    longint target;
+    wait (clocks_on);
+    now_fs = longint'($realtime * 1.0e6);
+    forever begin
+      target = start_fs + (tx_edge + 1) * period_fs;
+      #(fs_ns(target - now_fs));
+      now_fs = target;
+      tx_edge = tx_edge + 1;
+      tx_sample[ring(tx_edge)] = tx_rst_n && por_n;
+      tx_hist[ring(tx_edge)] = tx_ref_data;
+      tx_clk = 1'b1;
+      #(fs_ns(half_fs));
+      now_fs += half_fs;
+      tx_clk = 1'b0;
+    end
+  end
+
+  // One process runs all four rx clocks and their drive points. Each rx edge follows its
+  // tx edge by the lane's phase, plus jitter where a run asks for it.
+  longint rx_steps [LANES];
+
+  function automatic longint rx_rise_time(int lane, longint n);
+    longint offset = phase_fs[lane];
+    if (jitter_fs[lane] > 0) offset += longint'($urandom_range(2 * int'(jitter_fs[lane]))) - jitter_fs[lane];
+    if (offset == 0 || offset == period_fs) offset += 1;
+    return start_fs + n * period_fs + offset;
+  endfunction
+
+  function automatic void set_rx_clock(int lane, logic level);
+    case (lane)
+      0: rx_clk0 = level;
+      1: rx_clk1 = level;
+      2: rx_clk2 = level;
+      default: rx_clk3 = level;
+    endcase
+  endfunction
+
+  initial begin : rx_clocks
+    longint now_fs;
+    longint rise [LANES];
+    longint fall [LANES];
+    longint drive [LANES];
+    longint next;
+    longint never = 64'h7fff_ffff_ffff_ffff;
+    int lane;
+    int kind;
+    wait (clocks_on);
+    now_fs = longint'($realtime * 1.0e6);
+    for (int l = 0; l < LANES; l++) begin
+      rise[l] = rx_rise_time(l, 0);
+      fall[l] = never;
+      drive[l] = never;
+    end
+    forever begin
+      next = never;
+      lane = 0;
+      kind = 0;
+      for (int l = 0; l < LANES; l++) begin
+        if (fall[l] < next) begin
+          next = fall[l];
+          lane = l;
+          kind = 1;
+        end
+        if (rise[l] < next) begin
+          next = rise[l];
+          lane = l;
+          kind = 0;
+        end
+        if (drive[l] < next) begin
+          next = drive[l];
+          lane = l;
+          kind = 2;
+        end
+      end
+      #(fs_ns(next - now_fs));
+      now_fs = next;
+      case (kind)
+        0: begin
+          rx_edge[lane] = rx_edge[lane] + 1;
+          rx_sample[lane][ring(rx_edge[lane])] = rx_rst_n[lane] && por_n;
+          set_rx_clock(lane, 1'b1);
+          fall[lane] = now_fs + half_fs;
+          drive[lane] = now_fs + drive_fs;
+          rise[lane] = rx_rise_time(lane, rx_edge[lane] + 1);
+        end
+        1: begin
+          set_rx_clock(lane, 1'b0);
+          fall[lane] = never;
+        end
+        default: begin
+          drive[lane] = never;
+          rx_steps[lane] += 1;
+          rx_step(lane);
+        end
+      endcase
+    end
+  end
+
+  // Tx domain: stimulus, management stream and port checks
+
+  initial begin : tx_domain
+    wait (clocks_on);
+    forever begin
+      @(posedge tx_clk);
+      #(drive_ns);
+      tx_step();
+      ->tx_tick;
+    end
+  end
+
+  function automatic void tx_step();
+    longint n = tx_edge;
+    bit moved_out;
+
+    // A response cut by a tx reset is dropped with the queue.
+    if (tx_in_reset(n) && !tx_in_reset(n - 1)) have_status = 1'b0;
+
+    // New epoch: the next edge captures t = 0
+    if (tx_in_reset(n) && !tx_in_reset(n + 1)) begin
+      epoch_count += 1;
+      epoch = n + 1;
+      if (first_epoch < 0) first_epoch = epoch;
+      start_tail_epoch();
+      ready_high_after_epoch = -1;
+    end
+
+    // Decimated TX of the current epoch
+    if (epoch >= 0 && n >= epoch && !tx_in_reset(n)) begin
+      int slot = int'(epoch_count % 2);
+      longint t = n - epoch;
+      int k = int'((t / 16) % BLOCK_RING);
+      for (int p = 0; p < LANES; p++) begin
+        int total = (t % 16 == 0) ? 0 : block_sum[slot][p][k];
+        for (int i = 0; i < 3; i++) total += level(tx_hist[ring(n)][12 * p + 4 * i +: 4]);
+        block_sum[slot][p][k] = total;
+      end
+    end
+
+    // Transfers at edge n
+    if (mgmt_in_valid && in_ready_seen) begin
+      words_accepted += 1;
+      if (send_queue.size() > 0) begin
+        if (send_queue[0][31]) last_header_accept = n;
+        void'(send_queue.pop_front());
+      end
+    end
+    // Words from before the reset has acted are not judged.
+    moved_out = out_valid_seen && mgmt_out_ready;
+    if (moved_out && checking_on) receive_word(out_data_seen, n);
+
+    if (checking_on && !finished) begin
+      if (tx_in_reset(n)) begin
+        if (!check("ports idle in tx reset", !mgmt_in_ready && !mgmt_out_valid))
+          detail("ports idle in tx reset", $sformatf("edge %0d: mgmt_in_ready %b mgmt_out_valid %b", n, mgmt_in_ready, mgmt_out_valid));
+      end else if (out_valid_seen && !moved_out) begin
+        if (!check("mgmt_out holds word until it moves", mgmt_out_valid && mgmt_out_data == out_data_seen))
+          detail("mgmt_out holds word until it moves", $sformatf("held %h, now valid %b data %h", out_data_seen, mgmt_out_valid, mgmt_out_data));
+      end
+      if (epoch >= 0 && n >= epoch && n <= epoch + 62) begin
+        if (!check("quiet time after tx reset", !mgmt_in_ready))
+          detail("quiet time after tx reset", $sformatf("mgmt_in_ready high %0d cycles after the tx domain left reset", n - epoch));
+      end
+      if (epoch >= 0 && n >= epoch && mgmt_in_ready && ready_high_after_epoch < 0) begin
+        ready_high_after_epoch = n;
+        $display("note: mgmt_in_ready first high after edge epoch+%0d", n - epoch);
+      end
+      if (epoch >= 0 && n == epoch + 66 && ready_high_after_epoch < 0)
+        fail("quiet time after tx reset", "mgmt_in_ready still low 66 cycles after the tx domain left reset");
+    end
+
+    in_ready_seen = mgmt_in_ready;
+    out_valid_seen = mgmt_out_valid;
+    out_data_seen = mgmt_out_data;
+
+    // Drive the next edge
+    mgmt_in_valid = send_queue.size() > 0;
+    mgmt_in_data = mgmt_in_valid ? send_queue[0] : $urandom;
+    case (tx_source)
+      TX_RANDOM: tx_ref_data = random48();
+      TX_CONST: tx_ref_data = tx_const;
+      TX_VECTOR: begin
+        longint t = n + 1 - epoch;
+        if (epoch >= 0 && t >= 0 && t < vec_limit) tx_ref_data = vec_tx[t][47:0];
+        else tx_ref_data = 48'b0;
+      end
+      default: tx_ref_data = 48'b0;
+    endcase
+  endfunction
+
+  function automatic void receive_word(logic [31:0] word, longint n);
+    if (word[31]) begin
+      if (have_status) fail("response framing", $sformatf("status word %h follows status word %h", word, status_word));
+      status_word = word;
+      have_status = 1'b1;
+    end else if (!have_status) begin
+      fail("response framing", $sformatf("data word %h without a status word", word));
+    end else begin
+      response_t r;
+      r.head = status_word;
+      r.data = word;
+      r.taken_at = n;
+      responses.push_back(r);
+      have_status = 1'b0;
+    end
+  endfunction
+
+  function automatic void start_tail_epoch();
+    int slot = int'(epoch_count % 2);
+    epoch_of_slot[slot] = epoch;
+    tail_apply[slot] = 1'b1;
+    tail_adapt[slot] = 1'b1;
+    tail_fresh_until[slot] = 6;
+    for (int p = 0; p < LANES; p++) begin
+      tail_known_from[slot][p] = 0;
+      for (int t = 0; t < 24; t++) tail_mirror[slot][p][t] = 0;
+      for (int k = 0; k < BLOCK_RING; k++) block_sum[slot][p][k] = 0;
+    end
+  endfunction
+
+  // Rx domains: AFE stimulus and cancelled-sample checks
+
+  function automatic void rx_step(int lane);
+    longint m = rx_edge[lane];
+    bit valid = cancel_valid[lane];
+    logic [35:0] word = cancel_data[lane];
+
+    if (rx_in_reset(lane, m)) begin
+      if (!rx_in_reset(lane, m - 1)) begin
+        lane_reset_mirror(lane);
+        rx_reset_sampled[lane] = m - 3;
+      end
+      rx_last_reset[lane] = m;
+    end else if (rx_in_reset(lane, m - 1)) begin
+      rx_release_edge[lane] = m;
+      rx_first_valid[lane] = -1;
+    end
+    if (valid && rx_first_valid[lane] < 0) rx_first_valid[lane] = m;
+
+    if (checking_on && !finished) rx_check(lane, m, valid, word);
+    drive_afe(lane, m + 1);
+  endfunction
+
+  function automatic void lane_reset_mirror(int lane);
+    for (int t = 0; t < 16; t++) echo_mirror[lane][t] = 0;
+    for (int q = 0; q < 3; q++)
+      for (int t = 0; t < 4; t++) next_mirror[lane][q][t] = 0;
+    offset_mirror[lane] = 0;
+    adapt_mirror[lane] = 1'b1;
+    loop_started[lane] = 1'b0;
+  endfunction
+
+  function automatic void drive_afe(int lane, longint m);
+    logic [30:0] word;
+    case (afe_source[lane])
+      AFE_RANDOM: begin
+        word[29:0] = 30'($urandom);
+        for (int i = 0; i < 3; i++) begin
+          if ($urandom_range(afe_extreme_rate) != 0) word[10 * i +: 10] = 10'($signed(9'($urandom)));
+        end
+        word[30] = (afe_invalid_rate == 0) || ($urandom_range(afe_invalid_rate - 1) != 0);
+      end
+      AFE_CONST: word = {1'b1, afe_const[lane]};
+      AFE_VECTOR: begin
+        longint t = m - 4 - epoch;
+        if (epoch >= 0 && t >= 0 && t < vec_limit) word = vec_afe[lane * MAX_WORDS + int'(t)][30:0];
+        else word = {1'b0, 30'($urandom)};
+      end
+      default: word = {1'b0, 30'($urandom)};
+    endcase
+    afe_hist[lane][ring(m)] = word;
+    afe_data[lane] = word[29:0];
+    afe_valid[lane] = word[30];
+  endfunction
+
+  function automatic void rx_check(int lane, longint m, bit valid, logic [35:0] word);
+    string name;
+    logic [30:0] afe = afe_hist[lane][ring(m - 6)];
+    bit reset_soon = rx_in_reset(lane, m + 1) || rx_in_reset(lane, m + 2);
+
+    if (m < check_from_edge[lane]) return;
+
+    // Nothing leaves a lane whose rx domain is in reset or refilling
+    if (rx_in_reset(lane, m) || m - rx_last_reset[lane] <= 6) begin
+      name = "cancel_valid low in rx reset";
+      if (!check(name, !valid))
+        detail(name, $sformatf("lane %0d rx edge %0d, reset sampled low at %0d, latest edge in reset %0d",
+               lane, m, rx_reset_sampled[lane], rx_last_reset[lane]));
+      return;
+    end
+
+    if (!afe[30] && check_mode[lane] != CHECK_VECTOR && check_mode[lane] != CHECK_VECTOR_VALID) begin
+      name = "cancel_valid follows afe_valid";
+      if (!check(name, !valid)) detail(name, $sformatf("lane %0d rx edge %0d: valid output for an invalid AFE word", lane, m));
+    end
+
+    case (check_mode[lane])
+      CHECK_VECTOR, CHECK_VECTOR_VALID: vector_check(lane, m, valid, word, reset_soon);
+      CHECK_STATIC: static_check(lane, m, valid, word, reset_soon);
+      CHECK_LOOP: loop_check(lane, m, valid, word);
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void vector_check(int lane, longint m, bit valid, logic [35:0] word, bit reset_soon);
+    string name = (check_mode[lane] == CHECK_VECTOR) ? "vectors bit for bit" : "cancel_valid after rx reset";
+    longint t = m - 10 - epoch;
+    bit expect_valid = 1'b0;
+    logic [35:0] expect_data = 36'b0;
+
+    if (epoch >= 0 && t >= 0 && t < vec_limit) begin
+      logic [39:0] line = vec_cancel[lane * MAX_WORDS + int'(t)];
+      expect_valid = line[36];
+      expect_data = line[35:0];
+    end
+
+    if (epoch >= 0 && t >= 0 && t < vec_limit) begin
+      line_valid[lane * MAX_WORDS + int'(t)] = valid;
+      line_ns[lane * MAX_WORDS + int'(t)] = $realtime;
+    end
+
+    if (!reset_soon) begin
+      if (!check(name, valid == expect_valid))
+        detail(name, $sformatf("lane %0d t=%0d: expected valid %b, seen valid %b data %h", lane, t, expect_valid, valid, word));
+    end
+    if (check_mode[lane] == CHECK_VECTOR && valid && expect_valid) begin
+      if (!check(name, word == expect_data))
+        detail(name, $sformatf("lane %0d t=%0d: expected %h, seen %h", lane, t, expect_data, word));
+    end
+  endfunction
+
+  function automatic void static_check(int lane, longint m, bit valid, logic [35:0] word, bit reset_soon);
+    string name;
+    logic [30:0] afe = afe_hist[lane][ring(m - 6)];
+    int lat = latency_ref[lane];
+    logic [35:0] expect_data;
+    bit settled = lane_hold[lane] == 0 && m >= lane_resume[lane];
+
+    if (measuring[lane] && valid && afe[30] && settled) measure_step(lane, m, word);
+    if (!afe[30] || lat < 0) return;
+
+    case (tx_word_state(m - lat))
+      WORD_INVALID: begin
+        name = "cancel_valid low for an invalid TX word";
+        if (!check(name, !valid)) detail(name, $sformatf("lane %0d rx edge %0d, tx word %0d", lane, m, m - lat));
+      end
+      WORD_VALID: begin
+        if (!reset_soon) begin
+          name = "cancel_valid for a valid cycle";
+          if (!check(name, valid)) detail(name, $sformatf("lane %0d rx edge %0d, tx word %0d, AFE word at rx edge %0d", lane, m, m - lat, m - 6));
+        end
+      end
+      default: ;
+    endcase
+
+    if (valid && settled && predict(lane, m, lat, expect_data)) begin
+      name = "cancelled samples from register settings";
+      if (with_tail) tail_words_checked += 1;
+      if (!check(name, word == expect_data))
+        detail(name, $sformatf("lane %0d rx edge %0d: expected %h, seen %h", lane, m, expect_data, word));
+    end
+  endfunction
+
+  function automatic void measure_step(int lane, longint m, logic [35:0] word);
+    logic [35:0] expect_data;
+    bit any = 1'b0;
+    for (int lat = lat_low; lat <= lat_high; lat++) begin
+      if (predict(lane, m, lat, expect_data)) begin
+        any = 1'b1;
+        if (word == expect_data) measure_hits[lane][lat] += 1;
+        else measure_misses[lane][lat] += 1;
+      end
+    end
+    if (any) measure_samples[lane] += 1;
+    if (measure_samples[lane] < 24) return;
+
+    measuring[lane] = 1'b0;
+    measure_done[lane] += 1;
+    latency[lane] = -1;
+    for (int lat = LAT_MIN; lat <= LAT_MAX; lat++) begin
+      if (measure_misses[lane][lat] == 0 && measure_hits[lane][lat] >= 16) begin
+        if (latency[lane] >= 0) latency[lane] = -2;
+        else latency[lane] = lat;
+      end
+    end
+    if (latency[lane] < 0) begin
+      fail("tx latency measured at the ports", $sformatf("lane %0d: no single rx-edge offset matches the TX words", lane));
+      return;
+    end
+    $display("lane %0d: cancelled word at rx edge t+%0d for the TX word of tx edge t (measurement %0d)", lane, latency[lane], measure_done[lane]);
+    if (latency_ref[lane] < 0) begin
+      latency_ref[lane] = latency[lane];
+      if (latency_low[lane] >= 0) begin
+        if (!check("tx latency of six cycles and the phase", latency[lane] >= latency_low[lane] && latency[lane] <= latency_high[lane]))
+          detail("tx latency of six cycles and the phase", $sformatf("lane %0d: output at t+%0d, specified t+%0d to t+%0d",
+                 lane, latency[lane], latency_low[lane], latency_high[lane]));
+      end
+    end else begin
+      if (!check("DR-03 DR-19 DR-21 tx latency equal after reset", latency[lane] == latency_ref[lane]))
+        detail("DR-03 DR-19 DR-21 tx latency equal after reset", $sformatf("lane %0d: t+%0d after power-on, t+%0d now", lane, latency_ref[lane], latency[lane]));
+    end
+  endfunction
+
+  // Sign-error LMS with every symbol at level 15: all coefficients move together, so one
+  // accumulator predicts every output of the loop.
+  function automatic void loop_check(int lane, longint m, bit valid, logic [35:0] word);
+    string name = "DR-09 short LMS loop from a step";
+    logic [30:0] afe = afe_hist[lane][ring(m - 6)];
+    longint coef;
+    longint update = 0;
+    logic [35:0] expect_data;
+
+    if (lane_hold[lane] != 0) return;
+    if (!valid) begin
+      if (loop_started[lane] && afe[30]) fail(name, $sformatf("lane %0d: valid output missing at rx edge %0d", lane, m));
+      return;
+    end
+    if (!loop_started[lane]) begin
+      loop_started[lane] = 1'b1;
+      loop_accum[lane] = 0;
+      loop_cycles[lane] = 0;
+      for (int k = 0; k < 3; k++) loop_update[lane][k] = 0;
+    end
+
+    coef = loop_accum[lane] >>> 8;
+    for (int i = 0; i < sample_span; i++) begin
+      longint s = 64 * longint'($signed(afe[10 * i +: 10])) - 15 * longint'(coef_count) * coef;
+      longint e = s >>> 4;
+      expect_data[12 * i +: 12] = 12'(clamp(e, -2048, 2047));
+      update += 15 * sign_of(e);
+    end
+    if (!check(name, word == expect_data))
+      detail(name, $sformatf("lane %0d loop cycle %0d: expected %h, seen %h (coefficient %0d)", lane, loop_cycles[lane], expect_data, word, coef));
+
+    // A(n+1) = A(n) + g(n-2) << mu
+    loop_accum[lane] = clamp(loop_accum[lane] + loop_update[lane][1], -8388608, 8388607);
+    loop_update[lane][1] = loop_update[lane][0];
+    loop_update[lane][0] = update * (longint'(1) << loop_mu[lane]);
+    loop_cycles[lane] += 1;
+  endfunction
+
+  // Management requests
+
+  task automatic tx_wait(int cycles);
+    repeat (cycles) @(tx_tick);
+  endtask
+
+  // Stimulus changes only at drive points, never at a clock edge.
+  task automatic wait_epoch_cycle(longint t);
+    while (epoch < 0 || tx_edge < epoch + t) @(tx_tick);
+  endtask
+
+  // Every request goes through one server process, which keeps the code of the runs small.
+  typedef struct {
+    bit take_only;
+    bit write;
+    int target;
+    int address;
+    int tag;
+    logic [15:0] value;
+    int expect_status;
+    bit check_value;
+    logic [15:0] expect_value;
+    string name;
+  } job_t;
+
+  job_t jobs [$];
+  int jobs_posted = 0;
+  int jobs_done = 0;
+  int job_status [64];
+  logic [15:0] job_value [64];
+
+  task automatic request(input job_t job, output int status, output logic [15:0] value);
+    int id;
+    jobs_posted += 1;
+    id = jobs_posted;
+    jobs.push_back(job);
+    wait (jobs_done >= id);
+    status = job_status[id % 64];
+    value = job_value[id % 64];
+  endtask
+
+  initial begin : request_server
+    job_t job;
+    response_t r;
+    int status;
+    logic [15:0] value;
+    bit got;
+    forever begin
+      wait (jobs.size() > 0);
+      job = jobs.pop_front();
+      if (!job.take_only) begin
+        job.tag = next_tag;
+        next_tag = (next_tag % 255) + 1;
+        send_queue.push_back(header(job.write, job.target, job.address, job.tag));
+        if (job.write) send_queue.push_back(data_word(job.value));
+      end
+
+      got = 1'b0;
+      for (int k = 0; k <= RESPONSE_TIMEOUT && !got; k++) begin
+        if (responses.size() > 0) begin
+          r = responses.pop_front();
+          got = 1'b1;
+        end else begin
+          @(tx_tick);
+        end
+      end
+
+      status = -1;
+      value = 16'b0;
+      if (!check("every request answered", got)) begin
+        detail("every request answered", $sformatf("%s: no response to target %0d address %h tag %0d",
+               job.name, job.target, job.address, job.tag));
+      end else begin
+        if (!check("response echoes the request", r.head[28:26] == 3'(job.target) && r.head[25:16] == 10'(job.address)
+                    && r.head[15:8] == 8'(job.tag) && r.head[7] == job.write && r.head[6:0] == 7'b0))
+          detail("response echoes the request", $sformatf("%s: request %s target %0d address %h tag %0d, response %h %h",
+                 job.name, job.write ? "write" : "read", job.target, job.address, job.tag, r.head, r.data));
+        status = int'(r.head[30:29]);
+        value = r.data[15:0];
+        if (!check("response data word format", r.data[30:16] == 15'b0 && (value == 16'b0 || (!job.write && status == 0))))
+          detail("response data word format", $sformatf("%s: status %0d data word %h", job.name, status, r.data));
+        if (job.expect_status >= 0) begin
+          if (!check(job.name, status == job.expect_status && (!job.check_value || value == job.expect_value)))
+            detail(job.name, $sformatf("%s target %0d address %h: status %0d data %h, expected status %0d%s",
+                   job.write ? "write" : "read", job.target, job.address, status, value, job.expect_status,
+                   job.check_value ? $sformatf(" data %h", job.expect_value) : ""));
+        end
+      end
+      job_status[(jobs_done + 1) % 64] = status;
+      job_value[(jobs_done + 1) % 64] = value;
+      jobs_done += 1;
+    end
+  end
+
+  // Takes the next response, of a request that the run sent itself
+  task automatic take_response(input bit write, input int target, input int address, input int tag,
+                               input string name, output int status, output logic [15:0] value);
+    job_t job;
+    job.take_only = 1'b1;
+    job.write = write;
+    job.target = target;
+    job.address = address;
+    job.tag = tag;
+    job.value = 16'b0;
+    job.expect_status = -1;
+    job.check_value = 1'b0;
+    job.expect_value = 16'b0;
+    job.name = name;
+    request(job, status, value);
+  endtask
+
+  task automatic call(input bit write, input int target, input int address, input logic [15:0] value,
+                      input string name, output int status, output logic [15:0] read_value);
+    job_t job;
+    job.take_only = 1'b0;
+    job.write = write;
+    job.target = target;
+    job.address = address;
+    job.tag = 0;
+    job.value = value;
+    job.expect_status = -1;
+    job.check_value = 1'b0;
+    job.expect_value = 16'b0;
+    job.name = name;
+    request(job, status, read_value);
+  endtask
+
+  task automatic expect_call(input bit write, input int target, input int address, input logic [15:0] value,
+                             input int expect_status, input bit check_value, input logic [15:0] expect_value,
+                             input string name);
+    job_t job;
+    int status;
+    logic [15:0] read_value;
+    job.take_only = 1'b0;
+    job.write = write;
+    job.target = target;
+    job.address = address;
+    job.tag = 0;
+    job.value = value;
+    job.expect_status = expect_status;
+    job.check_value = check_value;
+    job.expect_value = expect_value;
+    job.name = name;
+    request(job, status, read_value);
+  endtask
+
+  task automatic lane_write(int lane, int address, logic [15:0] value);
+    int status;
+    logic [15:0] unused;
+    lane_hold[lane] += 1;
+    call(1'b1, lane, address, value, "lane register write", status, unused);
+    lane_hold[lane] -= 1;
+    lane_resume[lane] = rx_edge[lane] + 14;
+    if (!check("lane register write", status == 0))
+      detail("lane register write", $sformatf("lane %0d address %h: status %0d", lane, address, status));
+    if (status != 0) return;
+    if (address < 16) echo_mirror[lane][address] = int'($signed(value));
+    else if (address >= 'h10 && address < 'h1c) next_mirror[lane][(address - 'h10) / 4][(address - 'h10) % 4] = int'($signed(value));
+    else if (address == LANE_CTRL) begin
+      adapt_mirror[lane] = value[0];
+      offset_mirror[lane] = int'(value[5:4]);
+    end
+  endtask
+
+  task automatic lane_read(input int lane, input int address, output logic [15:0] value, output int status);
+    call(1'b0, lane, address, 16'b0, "lane register read", status, value);
+  endtask
+
+  task automatic top_write(int address, logic [15:0] value);
+    int status;
+    logic [15:0] unused;
+    int slot = int'(epoch_count % 2);
+    longint taken_block;
+    tail_hold += 1;
+    call(1'b1, TARGET_TOP, address, value, "top register write", status, unused);
+    tail_hold -= 1;
+
+    // A write can change the replica from two blocks after the block that took it.
+    taken_block = (last_header_accept - epoch) / 16;
+    if (taken_block + 1 < tail_fresh_until[slot]) tail_fresh_until[slot] = taken_block + 1;
+    if (!check("top register write", status == 0))
+      detail("top register write", $sformatf("address %h: status %0d", address, status));
+    if (status != 0) return;
+    for (int p = 0; p < LANES; p++) begin
+      if (address == TAIL_CTRL || address / 24 == p)
+        tail_known_from[slot][p] = (tx_edge - epoch) / 16 + 3;
+    end
+    if (address < 96) tail_mirror[slot][address / 24][address % 24] = int'($signed(value));
+    if (address == TAIL_CTRL) begin
+      tail_adapt[slot] = value[0];
+      tail_apply[slot] = value[6];
+    end
+  endtask
+
+  task automatic start_measure(int lane);
+    for (int lat = 0; lat <= LAT_MAX; lat++) begin
+      measure_hits[lane][lat] = 0;
+      measure_misses[lane][lat] = 0;
+    end
+    measure_samples[lane] = 0;
+    measuring[lane] = 1'b1;
+  endtask
+
+  task automatic wait_measured();
+    for (int k = 0; k < 2000; k++) begin
+      bit busy = 1'b0;
+      for (int l = 0; l < LANES; l++) busy |= measuring[l];
+      if (!busy) return;
+      @(tx_tick);
+    end
+    fail("tx latency measured at the ports", "measurement did not finish");
+  endtask
+
+  // Start-up
+
+  // por_n and every other reset stay low for 16 scan_clk periods, which covers
+  // at least 16 cycles of every clock. The rx domains leave reset before the tx domain,
+  // so that every lane sees the first block start.
+  task automatic power_up();
+    por_n = 1'b0;
+    tx_rst_n = 1'b0;
+    rx_rst_n = 4'b0;
+    clocks_on = 1'b1;
+    tx_wait(6);
+    checking_on = 1'b1;
+    while ($realtime < 172.0) @(tx_tick);
+    por_n = 1'b1;
+    tx_wait(12);
+    rx_rst_n = 4'hf;
+    tx_wait(8);
+    tx_rst_n = 1'b1;
+    wait_epoch_cycle(0);
+    $display("note: t = 0 at tx edge %0d", epoch);
+  endtask
+
+  task automatic read_echo_taps();
+    logic [15:0] value;
+    int status;
+    lane_read(0, LANE_STATUS, value, status);
+    if (status == 0 && value[7:4] <= 8) echo_taps = 8 + int'(value[7:4]);
+    coef_count = echo_taps + 12;
+    $display("note: ECHO_TAPS %0d from lane_status", echo_taps);
+  endtask
+
+  task automatic tx_reset_pulse(int cycles);
+    tx_rst_n = 1'b0;
+    tx_wait(cycles);
+    tx_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_epoch_after(longint after);
+    for (int k = 0; k < 400; k++) begin
+      if (epoch > after && tx_edge >= epoch) return;
+      @(tx_tick);
+    end
+    fail("tx reset sequence", "the tx domain did not leave reset");
+  endtask
+
+  // Vectors
+
+  task automatic load_vectors(int limit);
+    int fd;
+    string file;
+    string names [10];
+    names[0] = "meta.hex";
+    names[1] = "tx.hex";
+    for (int l = 0; l < LANES; l++) begin
+      names[2 + l] = $sformatf("afe%0d.hex", l);
+      names[6 + l] = $sformatf("cancel%0d.hex", l);
+    end
+    for (int k = 0; k < 10; k++) begin
+      file = {cases_dir, "/", names[k]};
+      fd = $fopen(file, "r");
+      if (!check("vector files present", fd != 0)) begin
+        detail("vector files present", {"cannot open ", file});
+        return;
+      end
+      $fclose(fd);
+    end
+
+    for (int k = 0; k < 4; k++) vec_meta[k] = '1;
+    for (int k = 0; k < MAX_WORDS; k++) vec_tx[k] = '1;
+    for (int k = 0; k < LANES * MAX_WORDS; k++) begin
+      vec_afe[k] = '1;
+      vec_cancel[k] = '1;
+      line_valid[k] = 1'b0;
+      line_ns[k] = 0.0;
+    end
+    $readmemh({cases_dir, "/meta.hex"}, vec_meta);
+    vec_words = int'(vec_meta[0]);
+    vec_echo_taps = int'(vec_meta[1]);
+    if (!check("vector files well formed", vec_words > 0 && vec_words <= MAX_WORDS)) begin
+      detail("vector files well formed", $sformatf("meta.hex gives %0d words", vec_words));
+      vec_words = 0;
+      return;
+    end
+    $readmemh({cases_dir, "/tx.hex"}, vec_tx, 0, vec_words - 1);
+    for (int l = 0; l < LANES; l++) begin
+      $readmemh({cases_dir, "/", names[2 + l]}, vec_afe, l * MAX_WORDS, l * MAX_WORDS + vec_words - 1);
+      $readmemh({cases_dir, "/", names[6 + l]}, vec_cancel, l * MAX_WORDS, l * MAX_WORDS + vec_words - 1);
+    end
+    for (int t = 0; t < vec_words; t++) begin
+      bit ok = vec_tx[t][51:48] == 4'b0;
+      for (int l = 0; l < LANES; l++) begin
+        ok &= vec_afe[l * MAX_WORDS + t][31] == 1'b0;
+        ok &= vec_cancel[l * MAX_WORDS + t][39:37] == 3'b0;
+      end
+      if (!check("vector files well formed", ok)) begin
+        detail("vector files well formed", $sformatf("line %0d is missing or too wide", t));
+        break;
+      end
+    end
+    vec_limit = (limit > 0 && limit < vec_words) ? limit : vec_words;
+    $display("note: %0d vector words in %s, %0d replayed", vec_words, cases_dir, vec_limit);
+  endtask
+
+  task automatic start_vectors();
+    tx_source = TX_VECTOR;
+    for (int l = 0; l < LANES; l++) begin
+      afe_source[l] = AFE_VECTOR;
+      check_mode[l] = CHECK_VECTOR;
+    end
+  endtask
+
+  task automatic wait_vectors_done();
+    wait_epoch_cycle(vec_limit + 16);
+  endtask
+
+  // Static set-up: adaptation off, tail replica off, a few short-FIR coefficients per lane
+
+  // A lane answers status 2 until the top has seen it up again after a reset.
+  task automatic wait_lane_up(int lane);
+    int status;
+    logic [15:0] value;
+    for (int k = 0; k < 20; k++) begin
+      call(1'b0, TARGET_TOP, TOP_STATUS, 16'b0, "register read", status, value);
+      if (status == 0 && value[lane]) return;
+      tx_wait(4);
+    end
+    fail("lane up after rx reset", $sformatf("lane %0d: rx_up still 0 in the status register", lane));
+  endtask
+
+  task automatic static_lane(int lane, int offset);
+    wait_lane_up(lane);
+    lane_write(lane, LANE_CTRL, 16'(offset << 4));
+    lane_write(lane, 0, 16'(40 + 23 * lane));
+    lane_write(lane, 2 + lane % 2, 16'(-(31 + 7 * lane)));
+    lane_write(lane, 'h10 + 4 * (lane % 3) + 1, 16'(57 - 9 * lane));
+  endtask
+
+  task automatic static_start(int lane);
+    afe_source[lane] = AFE_RANDOM;
+    check_mode[lane] = CHECK_STATIC;
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    load_vectors(0);
+    start_vectors();
+    power_up();
+    read_meta_echo_taps();
+    wait_vectors_done();
+    report_throughput();
+  endtask
+
+  task automatic read_meta_echo_taps();
+    if (vec_words == 0) return;
+    if (!check("vector ECHO_TAPS matches the design", vec_echo_taps >= 8 && vec_echo_taps <= 16))
+      detail("vector ECHO_TAPS matches the design", $sformatf("meta.hex gives ECHO_TAPS %0d", vec_echo_taps));
+  endtask
+
+  // The vectors leave a few AFE words invalid on purpose, so each lane is measured over its
+  // longest stretch of valid AFE words: every one of them must come out as a cancelled word.
+  task automatic report_throughput();
+    real lowest = 1.0e9;
+    for (int l = 0; l < LANES; l++) begin
+      int best_first = 0;
+      int best_length = 0;
+      int first = 0;
+      int words = 0;
+      real rate = 0.0;
+      for (int t = 0; t <= vec_limit; t++) begin
+        if (t < vec_limit && vec_afe[l * MAX_WORDS + t][30]) continue;
+        if (t - first > best_length) begin
+          best_first = first;
+          best_length = t - first;
+        end
+        first = t + 1;
+      end
+      for (int t = best_first; t < best_first + best_length; t++) words += int'(line_valid[l * MAX_WORDS + t]);
+      if (best_length > 1)
+        rate = 3.0 * real'(words) / (line_ns[l * MAX_WORDS + best_first + best_length - 1] - line_ns[l * MAX_WORDS + best_first] + period_ns);
+      $display("lane %0d: %0d cancelled words for the %0d valid AFE words of t = %0d to %0d, %0.4f GS/s",
+               l, words, best_length, best_first, best_first + best_length - 1, rate);
+      if (rate < lowest) lowest = rate;
+    end
+    $display("FIGURE lane_gsps %0.4f", lowest);
+  endtask
+
+  task automatic run_tx_reset();
+    int status;
+    logic [15:0] value;
+    longint mark;
+    longint accepted;
+
+    tx_source = TX_RANDOM;
+    power_up();
+    top_write(TAIL_CTRL, 16'h0000);
+
+    // Tail words that a missing first-block clear would leave in the replica
+    top_write(0 * 24 + 0, 16'h4000);
+    top_write(1 * 24 + 5, 16'hc123);
+    top_write(2 * 24 + 11, 16'h2b00);
+    top_write(3 * 24 + 23, 16'h8001);
+    for (int l = 0; l < LANES; l++) static_lane(l, l);
+    for (int l = 0; l < LANES; l++) begin
+      static_start(l);
+      start_measure(l);
+    end
+    wait_measured();
+    tx_wait(100);
+
+    // A write cut by the reset after its header
+    send_queue.push_back(header(1'b1, 3, 0, 200));
+    wait (send_queue.size() == 0);
+    mark = tx_edge;
+    tx_wait(2);
+    tx_rst_n = 1'b0;
+    tx_wait(10);
+
+    // A tail_ctrl write waits at the port through the reset and the quiet time. It must land
+    // before block 6, the first whose update can use a decimated word of the new epoch.
+    send_queue.push_back(header(1'b1, TARGET_TOP, TAIL_CTRL, 201));
+    send_queue.push_back(data_word(16'h0000));
+    tx_rst_n = 1'b1;
+    wait_epoch_after(mark);
+    wait (send_queue.size() == 1);
+    accepted = last_header_accept;
+    if (!check("request taken when mgmt_in_ready returns", ready_high_after_epoch >= 0 && accepted == ready_high_after_epoch + 1))
+      detail("request taken when mgmt_in_ready returns", $sformatf("ready after edge %0d, request taken at edge %0d", ready_high_after_epoch, accepted));
+    $display("note: first request after the tx reset taken %0d cycles after the domain left reset", accepted - epoch);
+    tail_hold += 1;
+    take_response(1'b1, TARGET_TOP, TAIL_CTRL, 201, "first request after tx reset", status, value);
+    tail_hold -= 1;
+    void'(check("first request after tx reset", status == 0));
+    for (int p = 0; p < LANES; p++) tail_known_from[epoch_count % 2][p] = (tx_edge - epoch) / 16 + 3;
+    tail_apply[epoch_count % 2] = 1'b0;
+    tail_adapt[epoch_count % 2] = 1'b0;
+    expect_call(1'b0, 1, 0, 16'b0, 0, 1'b1, 16'(40 + 23), "lane read after tx reset");
+
+    // The cut write left nothing behind and the stray data word is dropped
+    send_queue.push_back(data_word(16'h7777));
+    expect_call(1'b0, 3, 0, 16'b0, 0, 1'b1, 16'(40 + 23 * 3), "DR-07 packet cut by a tx reset dropped");
+
+    // DR-04: the engine has cleared the tail words in block 0
+    expect_call(1'b0, TARGET_TOP, 0, 16'b0, 0, 1'b1, 16'h0000, "DR-04 tail words cleared after tx reset");
+    expect_call(1'b0, TARGET_TOP, 3 * 24 + 23, 16'b0, 0, 1'b1, 16'h0000, "DR-04 tail words cleared after tx reset");
+    expect_call(1'b0, TARGET_TOP, TAIL_CTRL, 16'b0, 0, 1'b1, 16'h0000, "register write and read back");
+    for (int l = 0; l < LANES; l++) start_measure(l);
+    wait_measured();
+    tx_wait(60);
+
+    // A reset sampled low at one edge only
+    mark = tx_edge;
+    tx_reset_pulse(1);
+    wait_epoch_after(mark);
+    expect_call(1'b0, TARGET_TOP, TAIL_CTRL, 16'b0, 0, 1'b1, TAIL_CTRL_RESET, "top registers reset by tx reset");
+    top_write(TAIL_CTRL, 16'h0000);
+    for (int l = 0; l < LANES; l++) start_measure(l);
+    wait_measured();
+    tx_wait(40);
+  endtask
+
+  task automatic run_rx_reset();
+    int status;
+    logic [15:0] value;
+    int start;
+
+    load_vectors(1600);
+    start_vectors();
+    power_up();
+    for (int l = 0; l < LANES; l++) begin
+      start = 200 + 330 * l;
+      wait_epoch_cycle(start);
+      expect_call(1'b0, l, LANE_CTRL, 16'b0, 0, 1'b1, LANE_CTRL_RESET, "lane register read before rx reset");
+
+      // Reset lane l alone for 40 cycles
+      rx_rst_n[l] = 1'b0;
+      check_mode[l] = CHECK_VECTOR_VALID;
+      tx_wait(10);
+      call(1'b0, l, LANE_CTRL, 16'b0, "request to a lane in reset", status, value);
+      if (!check("request to a lane in reset gets status 2", status == 2))
+        detail("request to a lane in reset gets status 2", $sformatf("lane %0d: status %0d", l, status));
+      expect_call(1'b0, TARGET_TOP, TOP_STATUS, 16'b0, 0, 1'b1, 16'(4'hf & ~(4'b1 << l)), "status register shows rx_up");
+      wait_epoch_cycle(start + 40);
+      rx_rst_n[l] = 1'b1;
+
+      // First tx cycle after the lane's rx domain leaves reset
+      wait (rx_release_edge[l] > rx_last_reset[l] - 1 && rx_release_edge[l] > epoch + start);
+      @(tx_tick);
+      call(1'b0, l, LANE_CTRL, 16'b0, "lane access in the first cycle after rx reset", status, value);
+      if (!check("lane access in the first cycle after rx reset", status == 2 || (status == 0 && value == LANE_CTRL_RESET)))
+        detail("lane access in the first cycle after rx reset", $sformatf("lane %0d: status %0d data %h", l, status, value));
+      $display("note: lane %0d read in the first cycle after its rx reset: status %0d", l, status);
+      tx_wait(30);
+      $display("note: lane %0d reset sampled low at rx edge %0d, high at %0d, first valid word at %0d",
+               l, rx_reset_sampled[l], rx_release_edge[l] - 3, rx_first_valid[l]);
+      expect_call(1'b0, l, LANE_CTRL, 16'b0, 0, 1'b1, LANE_CTRL_RESET, "lane registers reset by rx reset");
+      expect_call(1'b0, TARGET_TOP, TOP_STATUS, 16'b0, 0, 1'b1, 16'h000f, "status register shows rx_up");
+    end
+    wait_vectors_done();
+  endtask
+
+  task automatic run_phase();
+    longint mark;
+    int status;
+
+    // Lanes 0 and 2 sit within a few ps of a tx edge, with jitter on every edge.
+    phase_fs[0] = 2000;
+    jitter_fs[0] = 3000;
+    phase_fs[1] = period_fs / 2;
+    phase_fs[2] = period_fs - 2000;
+    jitter_fs[2] = 3000;
+    phase_fs[3] = longint'($urandom_range(90, 10)) * period_fs / 100;
+    jitter_fs[3] = 3000;
+
+    // Near a phase of 0 the power-on alignment may take one cycle more. Lane 2 sits just
+    // before the next tx edge, so the same choice shows one rx edge earlier in its count.
+    latency_high[0] = 11;
+    latency_low[2] = 9;
+    for (int l = 0; l < LANES; l++) $display("note: lane %0d rx phase %0d fs, jitter up to %0d fs", l, phase_fs[l], jitter_fs[l]);
+
+    tx_source = TX_RANDOM;
+    power_up();
+    top_write(TAIL_CTRL, 16'h0000);
+    for (int l = 0; l < LANES; l++) static_lane(l, 3 - l);
+    for (int l = 0; l < LANES; l++) begin
+      static_start(l);
+      start_measure(l);
+    end
+    wait_measured();
+
+    for (int round = 0; round < 6; round++) begin
+      logic [3:0] lanes_reset = (round == 0) ? 4'b0000 : (round == 5) ? 4'b0101 : 4'b1111;
+
+      // Lanes whose coefficients the reset clears see no AFE word until they are set again.
+      for (int l = 0; l < LANES; l++) if (lanes_reset[l]) afe_source[l] = AFE_IDLE;
+      tx_wait(8);
+      mark = tx_edge;
+      case (round)
+        0: tx_reset_pulse(12);
+        1: begin
+          rx_rst_n = 4'h0;
+          tx_wait(12);
+          rx_rst_n = 4'hf;
+        end
+        2: begin
+          tx_rst_n = 1'b0;
+          rx_rst_n = 4'h0;
+          tx_wait(14);
+          tx_rst_n = 1'b1;
+          rx_rst_n = 4'hf;
+        end
+        3: begin
+          // Short overlap: rx resets rise after tx has left reset
+          tx_rst_n = 1'b0;
+          tx_wait(8);
+          rx_rst_n = 4'h0;
+          tx_wait(3);
+          tx_rst_n = 1'b1;
+          tx_wait(4);
+          rx_rst_n = 4'hf;
+        end
+        4: begin
+          rx_rst_n = 4'h0;
+          tx_wait(3);
+          tx_rst_n = 1'b0;
+          tx_wait(2);
+          rx_rst_n = 4'hf;
+          tx_wait(2);
+          tx_rst_n = 1'b1;
+        end
+        default: begin
+          rx_rst_n = ~lanes_reset;
+          tx_rst_n = 1'b0;
+          tx_wait(1);
+          tx_rst_n = 1'b1;
+          tx_wait(5);
+          rx_rst_n = 4'hf;
+        end
+      endcase
+
+      if (round != 1) begin
+        wait_epoch_after(mark);
+        top_write(TAIL_CTRL, 16'h0000);
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (lanes_reset[l]) begin
+          if (!check("rx reset applied", rx_last_reset[l] > mark))
+            detail("rx reset applied", $sformatf("lane %0d saw no rx reset", l));
+          static_lane(l, 3 - l);
+        end
+      end
+      for (int l = 0; l < LANES; l++) afe_source[l] = AFE_RANDOM;
+      for (int l = 0; l < LANES; l++) start_measure(l);
+      wait_measured();
+      $display("note: reset round %0d done", round);
+    end
+    tx_wait(20);
+  endtask
+
+  task automatic run_mgmt();
+    int status;
+    logic [15:0] value;
+    logic [15:0] written;
+    int tag;
+    int taps [16];
+
+    tx_source = TX_RANDOM;
+    power_up();
+
+    // Identity and reset values
+    expect_call(1'b0, TARGET_TOP, IDENT, 16'b0, 0, 1'b1, IDENT_VALUE, "register reset values");
+    expect_call(1'b0, TARGET_TOP, TAIL_CTRL, 16'b0, 0, 1'b1, TAIL_CTRL_RESET, "register reset values");
+    expect_call(1'b0, TARGET_TOP, TOP_STATUS, 16'b0, 0, 1'b1, 16'h000f, "register reset values");
+    read_echo_taps();
+    for (int l = 0; l < LANES; l++) begin
+      expect_call(1'b0, l, LANE_CTRL, 16'b0, 0, 1'b1, LANE_CTRL_RESET, "register reset values");
+      expect_call(1'b0, l, LANE_STATUS, 16'b0, 0, 1'b1, 16'((echo_taps - 8) << 4) | 16'h0003, "register reset values");
+    end
+    for (int t = 0; t < echo_taps; t++) expect_call(1'b0, 0, t, 16'b0, 0, 1'b1, 16'h0000, "register reset values");
+    for (int k = 0; k < 12; k++) expect_call(1'b0, 1, 'h10 + k, 16'b0, 0, 1'b1, 16'h0000, "register reset values");
+
+    // One tap in each slot, spread over the six columns
+    for (int s = 0; s < 16; s++) taps[s] = 24 * (s / 4) + 4 * (s % 6) + (s % 4);
+    for (int s = 0; s < 16; s++) expect_call(1'b0, TARGET_TOP, taps[s], 16'b0, 0, 1'b1, 16'h0000, "DR-04 tail words cleared at power-on");
+
+    // Write and read back
+    for (int l = 0; l < LANES; l++) begin
+      written = 16'h8001 + 16'(l * 'h1111);
+      expect_call(1'b1, l, echo_taps - 1, written, 0, 1'b0, 16'b0, "register write and read back");
+      expect_call(1'b0, l, echo_taps - 1, 16'b0, 0, 1'b1, written, "register write and read back");
+      written = 16'h7ffe - 16'(l * 'h0101);
+      expect_call(1'b1, l, 'h1b - l, written, 0, 1'b0, 16'b0, "register write and read back");
+      expect_call(1'b0, l, 'h1b - l, 16'b0, 0, 1'b1, written, "register write and read back");
+      expect_call(1'b1, l, LANE_CTRL, 16'hffff, 0, 1'b0, 16'b0, "register write and read back");
+      expect_call(1'b0, l, LANE_CTRL, 16'b0, 0, 1'b1, 16'h003f, "unused register bits read 0");
+      expect_call(1'b1, l, LANE_CTRL, LANE_CTRL_RESET, 0, 1'b0, 16'b0, "register write and read back");
+    end
+    expect_call(1'b1, TARGET_TOP, TAIL_CTRL, 16'hffff, 0, 1'b0, 16'b0, "register write and read back");
+    expect_call(1'b0, TARGET_TOP, TAIL_CTRL, 16'b0, 0, 1'b1, 16'h007f, "unused register bits read 0");
+    expect_call(1'b1, TARGET_TOP, TAIL_CTRL, 16'h0041, 0, 1'b0, 16'b0, "register write and read back");
+
+    // DR-12: a tail read sent right behind a write of the same word returns the written value
+    for (int s = 0; s < 16; s++) begin
+      written = 16'(16'h1357 * (s + 1));
+      tag = next_tag;
+      next_tag = (next_tag % 255) + 2;
+      send_queue.push_back(header(1'b1, TARGET_TOP, taps[s], tag));
+      send_queue.push_back(data_word(written));
+      send_queue.push_back(header(1'b0, TARGET_TOP, taps[s], (tag % 255) + 1));
+      take_response(1'b1, TARGET_TOP, taps[s], tag, "DR-12 tail write then read", status, value);
+      void'(check("DR-12 tail write then read", status == 0));
+      take_response(1'b0, TARGET_TOP, taps[s], (tag % 255) + 1, "DR-12 tail write then read", status, value);
+      if (!check("DR-12 tail write then read", status == 0 && value == written))
+        detail("DR-12 tail write then read", $sformatf("tap address %h: status %0d data %h, written %h", taps[s], status, value, written));
+    end
+
+    // Refused requests change nothing
+    for (int target = 5; target < 8; target++) begin
+      expect_call(1'b0, target, LANE_CTRL, 16'b0, 1, 1'b1, 16'h0000, "status 1 for a bad target or address");
+      expect_call(1'b1, target, LANE_CTRL, 16'h0000, 1, 1'b0, 16'b0, "status 1 for a bad target or address");
+    end
+    begin
+      int bad_top [5] = '{'h060, 'h0ff, 'h103, 'h200, 'h3ff};
+      int bad_lane [7] = '{'h0f, 'h1c, 'h1f, 'h22, 'h80, 'hff, 'h120};
+      foreach (bad_top[k]) expect_call(1'b0, TARGET_TOP, bad_top[k], 16'b0, 1, 1'b1, 16'h0000, "status 1 for a bad target or address");
+      expect_call(1'b1, TARGET_TOP, 'h140, 16'h0000, 1, 1'b0, 16'b0, "status 1 for a bad target or address");
+      foreach (bad_lane[k]) expect_call(1'b0, k % 4, bad_lane[k], 16'b0, 1, 1'b1, 16'h0000, "status 1 for a bad target or address");
+      if (echo_taps < 16) expect_call(1'b0, 2, echo_taps, 16'b0, 1, 1'b1, 16'h0000, "status 1 for a bad target or address");
+      expect_call(1'b1, 0, 'h120, 16'h0000, 1, 1'b0, 16'b0, "status 1 for a bad target or address");
+    end
+    send_queue.push_back(header(1'b1, TARGET_TOP, TAIL_CTRL, 77) | 32'h2000_0000);
+    send_queue.push_back(data_word(16'h0000));
+    take_response(1'b1, TARGET_TOP, TAIL_CTRL, 77, "status 1 for a bad target or address", status, value);
+    void'(check("status 1 for a bad target or address", status == 1));
+    send_queue.push_back(header(1'b0, 2, LANE_CTRL, 78) | 32'h2000_0000);
+    take_response(1'b0, 2, LANE_CTRL, 78, "status 1 for a bad target or address", status, value);
+    void'(check("status 1 for a bad target or address", status == 1));
+    expect_call(1'b0, 0, LANE_CTRL, 16'b0, 0, 1'b1, LANE_CTRL_RESET, "refused request changes nothing");
+    expect_call(1'b0, TARGET_TOP, TAIL_CTRL, 16'b0, 0, 1'b1, 16'h0041, "refused request changes nothing");
+
+    // Read-only registers keep their value
+    call(1'b1, TARGET_TOP, IDENT, 16'h1234, "read-only registers", status, value);
+    expect_call(1'b0, TARGET_TOP, IDENT, 16'b0, 0, 1'b1, IDENT_VALUE, "read-only registers");
+    call(1'b1, 1, LANE_STATUS, 16'h0000, "read-only registers", status, value);
+    expect_call(1'b0, 1, LANE_STATUS, 16'b0, 0, 1'b1, 16'((echo_taps - 8) << 4) | 16'h0003, "read-only registers");
+
+    // DR-07: stray data words, and a header that cuts a write
+    send_queue.push_back(data_word(16'h0bad));
+    send_queue.push_back(data_word(16'h0bad));
+    expect_call(1'b0, TARGET_TOP, IDENT, 16'b0, 0, 1'b1, IDENT_VALUE, "DR-07 stray data word dropped");
+    send_queue.push_back(header(1'b1, 0, LANE_CTRL, 90));
+    send_queue.push_back(header(1'b0, TARGET_TOP, IDENT, 91));
+    take_response(1'b1, 0, LANE_CTRL, 90, "DR-07 header aborts a write", status, value);
+    void'(check("DR-07 header aborts a write", status == 3));
+    take_response(1'b0, TARGET_TOP, IDENT, 91, "DR-07 header aborts a write", status, value);
+    void'(check("DR-07 header aborts a write", status == 0 && value == IDENT_VALUE));
+    send_queue.push_back(header(1'b1, TARGET_TOP, TAIL_CTRL, 92));
+    send_queue.push_back(header(1'b1, TARGET_TOP, 5, 93));
+    send_queue.push_back(data_word(16'h0abc));
+    take_response(1'b1, TARGET_TOP, TAIL_CTRL, 92, "DR-07 header aborts a write", status, value);
+    void'(check("DR-07 header aborts a write", status == 3));
+    take_response(1'b1, TARGET_TOP, 5, 93, "DR-07 header aborts a write", status, value);
+    void'(check("DR-07 header aborts a write", status == 0));
+    send_queue.push_back(header(1'b1, TARGET_TOP, 6, 94));
+    send_queue.push_back(header(1'b1, 3, 4, 95));
+    send_queue.push_back(header(1'b0, TARGET_TOP, 5, 96));
+    take_response(1'b1, TARGET_TOP, 6, 94, "DR-07 header aborts a write", status, value);
+    void'(check("DR-07 header aborts a write", status == 3));
+    take_response(1'b1, 3, 4, 95, "DR-07 header aborts a write", status, value);
+    void'(check("DR-07 header aborts a write", status == 3));
+    take_response(1'b0, TARGET_TOP, 5, 96, "DR-07 header aborts a write", status, value);
+    void'(check("DR-07 header aborts a write", status == 0 && value == 16'h0abc));
+    expect_call(1'b0, 0, LANE_CTRL, 16'b0, 0, 1'b1, LANE_CTRL_RESET, "DR-07 aborted write not made");
+    expect_call(1'b0, TARGET_TOP, TAIL_CTRL, 16'b0, 0, 1'b1, 16'h0041, "DR-07 aborted write not made");
+    expect_call(1'b0, TARGET_TOP, 6, 16'b0, 0, 1'b1, 16'h0000, "DR-07 aborted write not made");
+    expect_call(1'b0, 3, 4, 16'b0, 0, 1'b1, 16'h0000, "DR-07 aborted write not made");
+
+    // Pipelined requests come back in order
+    begin
+      int targets [10] = '{0, 4, 1, 2, 4, 3, 0, 4, 2, 1};
+      int addresses [10] = '{'h20, 'h102, 'h21, 'h20, 5, 'h20, 3, 'h101, 'h19, 'h20};
+      logic [15:0] values [10];
+      int first = next_tag;
+      values = '{LANE_CTRL_RESET, IDENT_VALUE, 16'((echo_taps - 8) << 4) | 16'h0003, LANE_CTRL_RESET, 16'h0abc, LANE_CTRL_RESET, 16'h0000, 16'h000f,
+                 16'h7ffe - 16'h0202, 16'h0005};
+      for (int k = 0; k < 10; k++) send_queue.push_back(header(1'b0, targets[k], addresses[k], first + k));
+      next_tag = first + 10;
+      for (int k = 0; k < 10; k++) begin
+        take_response(1'b0, targets[k], addresses[k], first + k, "responses in request order", status, value);
+        if (!check("responses in request order", status == 0 && value == values[k]))
+          detail("responses in request order", $sformatf("request %0d: status %0d data %h, expected %h", k, status, value, values[k]));
+      end
+    end
+    tx_wait(300);
+  endtask
+
+  task automatic run_outstanding();
+    int status;
+    logic [15:0] value;
+    logic [15:0] written;
+    int lane;
+    int tag;
+    int answered = 0;
+    int refused = 0;
+    longint mark;
+
+    tx_source = TX_RANDOM;
+    power_up();
+
+    // DR-06: rx reset at each cycle of a lane read's flight
+    for (int delay = 0; delay < 28; delay++) begin
+      lane = delay % LANES;
+      written = 16'h1000 + 16'(delay * 'h0123);
+      expect_call(1'b1, lane, 5, written, 0, 1'b0, 16'b0, "lane register write");
+      tag = next_tag;
+      next_tag = (next_tag % 255) + 1;
+      send_queue.push_back(header(1'b0, lane, 5, tag));
+      wait (send_queue.size() == 0);
+      tx_wait(delay);
+      rx_rst_n[lane] = 1'b0;
+      tx_wait(6);
+      rx_rst_n[lane] = 1'b1;
+      take_response(1'b0, lane, 5, tag, "DR-06 rx reset during a lane read", status, value);
+      if (!check("DR-06 rx reset during a lane read", status == 2 || (status == 0 && value == written)))
+        detail("DR-06 rx reset during a lane read", $sformatf("reset %0d cycles after the request: status %0d data %h, written %h", delay, status, value, written));
+      if (status == 2) refused += 1;
+      if (status == 0) answered += 1;
+      tx_wait(30);
+    end
+    $display("note: lane reads cut by an rx reset: %0d answered, %0d status 2", answered, refused);
+    if (!check("DR-06 sweep covers the flight", answered > 0 && refused > 0))
+      detail("DR-06 sweep covers the flight", "every case gave the same status");
+
+    // DR-22: a tx reset with a lane read outstanding, then a new read that must get its own answer
+    for (int k = 0; k < 4; k++) begin
+      int delay = 1 + 4 * k;
+      lane = k;
+      expect_call(1'b1, lane, 6, 16'h6000 + 16'(k), 0, 1'b0, 16'b0, "lane register write");
+      expect_call(1'b1, lane, 7, 16'h7000 + 16'(k), 0, 1'b0, 16'b0, "lane register write");
+      mark = tx_edge;
+      tx_reset_pulse(4);
+      wait_epoch_after(mark);
+
+      // The first request to this lane after a reset carries the reset sequence bit.
+      tag = next_tag;
+      next_tag = (next_tag % 255) + 1;
+      send_queue.push_back(header(1'b0, lane, 6, tag));
+      wait (send_queue.size() == 0);
+      mark = tx_edge;
+      tx_wait(delay);
+      tx_rst_n = 1'b0;
+      tx_wait(4);
+      send_queue.push_back(header(1'b0, lane, 7, tag + 1));
+      tx_rst_n = 1'b1;
+      wait_epoch_after(mark);
+      take_response(1'b0, lane, 7, tag + 1, "DR-22 read after tx reset gets its own answer", status, value);
+      if (!check("DR-22 read after tx reset gets its own answer", status == 0 && value == 16'h7000 + 16'(k)))
+        detail("DR-22 read after tx reset gets its own answer", $sformatf("lane %0d: status %0d data %h, expected %h", lane, status, value, 16'h7000 + 16'(k)));
+      next_tag = (tag + 1) % 255 + 1;
+      tx_wait(10);
+    end
+    tx_wait(300);
+  endtask
+
+  task automatic run_backpressure();
+    int status;
+    logic [15:0] value;
+    int first;
+    longint taken;
+    int expected [8];
+    int targets [8] = '{0, 4, 1, 2, 4, 3, 0, 4};
+    int addresses [8] = '{'h20, 'h102, 'h20, 'h20, 'h100, 'h20, 'h21, 'h102};
+
+    load_vectors(1400);
+    start_vectors();
+    power_up();
+    read_echo_taps();
+    expected = '{LANE_CTRL_RESET, IDENT_VALUE, LANE_CTRL_RESET, LANE_CTRL_RESET, TAIL_CTRL_RESET, LANE_CTRL_RESET,
+                 ((echo_taps - 8) << 4) | 3, IDENT_VALUE};
+    wait_epoch_cycle(200);
+
+    // DR-11: mgmt_out_ready held low while the lanes keep adapting
+    mgmt_out_ready = 1'b0;
+    first = next_tag;
+    taken = words_accepted;
+    for (int k = 0; k < 8; k++) send_queue.push_back(header(1'b0, targets[k], addresses[k], first + k));
+    next_tag = first + 8;
+    tx_wait(500);
+    $display("note: %0d requests taken while mgmt_out_ready was low", words_accepted - taken);
+    if (!check("mgmt_in_ready falls when the queue fills", send_queue.size() > 0 && words_accepted - taken >= 2 && words_accepted - taken <= 6))
+      detail("mgmt_in_ready falls when the queue fills", $sformatf("%0d requests taken with mgmt_out_ready low", words_accepted - taken));
+    mgmt_out_ready = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      take_response(1'b0, targets[k], addresses[k], first + k, "DR-11 responses kept through backpressure", status, value);
+      if (!check("DR-11 responses kept through backpressure", status == 0 && value == 16'(expected[k])))
+        detail("DR-11 responses kept through backpressure", $sformatf("request %0d: status %0d data %h, expected %h", k, status, value, 16'(expected[k])));
+    end
+
+    // Random backpressure
+    fork
+      begin
+        for (int k = 0; k < 300; k++) begin
+          mgmt_out_ready = $urandom_range(2) != 0;
+          @(tx_tick);
+        end
+        mgmt_out_ready = 1'b1;
+      end
+      begin
+        for (int k = 0; k < 12; k++) begin
+          expect_call(1'b0, k % 4, LANE_CTRL, 16'b0, 0, 1'b1, LANE_CTRL_RESET, "DR-11 responses kept through backpressure");
+          expect_call(1'b0, TARGET_TOP, IDENT, 16'b0, 0, 1'b1, IDENT_VALUE, "DR-11 responses kept through backpressure");
+        end
+      end
+    join
+    wait_vectors_done();
+  endtask
+
+  task automatic run_datapath();
+    tx_source = TX_RANDOM;
+    power_up();
+    read_echo_taps();
+
+    // DR-01: fixed tail words, replica applied, no adaptation anywhere
+    top_write(TAIL_CTRL, 16'h0040);
+    for (int p = 0; p < LANES; p++) begin
+      top_write(24 * p + 0, 16'(1500 - 700 * p));
+      top_write(24 * p + 1, 16'(-900 + 350 * p));
+      top_write(24 * p + 6 + p, 16'(2500));
+      top_write(24 * p + 23, 16'(-1800 + 400 * p));
+    end
+    for (int l = 0; l < LANES; l++) begin
+      lane_write(l, LANE_CTRL, 16'(l << 4));
+      for (int t = 0; t < 8; t++) lane_write(l, t, 16'(int'($urandom_range(400)) - 200));
+      for (int k = 0; k < 12; k += 1 + l % 2) lane_write(l, 'h10 + k, 16'(int'($urandom_range(300)) - 150));
+    end
+    afe_invalid_rate = 11;
+    for (int l = 0; l < LANES; l++) begin
+      static_start(l);
+      start_measure(l);
+    end
+    wait_measured();
+    tx_wait(400);
+
+    // next_offset steps with the NEXT coefficients unchanged
+    for (int step = 1; step < 4; step++) begin
+      for (int l = 0; l < LANES; l++) lane_write(l, LANE_CTRL, 16'(((l + step) % 4) << 4));
+      tx_wait(120);
+    end
+
+    // Saturation at both ends
+    afe_extreme_rate = 1;
+    for (int l = 0; l < LANES; l++) lane_write(l, 0, 16'(l % 2 == 0 ? 3000 : -3000));
+    tx_wait(200);
+    $display("note: %0d cancelled words checked with a tail replica", tail_words_checked);
+    if (!check("DR-01 tail replica applied to its block", tail_words_checked > 1000))
+      detail("DR-01 tail replica applied to its block", $sformatf("only %0d words checked with a replica", tail_words_checked));
+  endtask
+
+  task automatic run_adapt();
+    logic [15:0] value;
+    logic [15:0] first_read;
+    int status;
+    int coef;
+
+    tx_source = TX_CONST;
+    tx_const = 48'hffff_ffff_ffff;
+    power_up();
+    read_echo_taps();
+    top_write(TAIL_CTRL, 16'h0000);
+
+    // DR-09: a step in the echo with every symbol at +15
+    for (int l = 0; l < LANES; l++) begin
+      loop_mu[l] = (l < 2) ? 7 : 5;
+      lane_write(l, LANE_CTRL, 16'(1 | (loop_mu[l] << 1)));
+      afe_const[l] = {10'(400 - 50 * l), 10'(400 - 50 * l), 10'(400 - 50 * l)};
+    end
+    for (int l = 0; l < LANES; l++) begin
+      loop_started[l] = 1'b0;
+      check_mode[l] = CHECK_LOOP;
+      afe_source[l] = AFE_CONST;
+    end
+    tx_wait(60);
+    for (int l = 0; l < LANES; l++) afe_const[l] = {10'(-300), 10'(-300), 10'(-300)};
+    tx_wait(60);
+    for (int l = 0; l < LANES; l++) begin
+      afe_const[l] = {10'(250 + l), 10'(250 + l), 10'(250 + l)};
+      $display("note: lane %0d followed the loop for %0d cycles", l, loop_cycles[l]);
+    end
+    tx_wait(40);
+
+    // Freeze: all coefficients are equal, so one read fixes the prediction
+    for (int l = 0; l < LANES; l++) begin
+      lane_write(l, LANE_CTRL, 16'h0000);
+      check_mode[l] = CHECK_NONE;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      lane_read(l, 0, value, status);
+      coef = int'($signed(value));
+      for (int t = 0; t < 16; t++) echo_mirror[l][t] = (t < echo_taps) ? coef : 0;
+      for (int q = 0; q < 3; q++)
+        for (int t = 0; t < 4; t++) next_mirror[l][q][t] = coef;
+      expect_call(1'b0, l, 'h1b, 16'b0, 0, 1'b1, value, "adaptation freeze holds coefficients");
+      lane_resume[l] = rx_edge[l] + 14;
+      latency_ref[l] = 10;
+      check_mode[l] = CHECK_STATIC;
+    end
+    tx_wait(150);
+    for (int l = 0; l < LANES; l++) expect_call(1'b0, l, echo_taps - 1, 16'b0, 0, 1'b1, 16'(echo_mirror[l][0]), "adaptation freeze holds coefficients");
+
+    // Write while adapting: the write wins and the updates go on from it
+    for (int l = 0; l < LANES; l++) begin
+      check_mode[l] = CHECK_NONE;
+      afe_const[l] = {10'(511), 10'(511), 10'(511)};
+      lane_write(l, LANE_CTRL, 16'h0001);
+    end
+    tx_wait(20);
+    for (int l = 0; l < LANES; l++) begin
+      expect_call(1'b1, l, 1, 16'(-3000), 0, 1'b0, 16'b0, "write wins over the LMS update");
+      lane_read(l, 1, first_read, status);
+      if (!check("write wins over the LMS update", status == 0 && $signed(first_read) >= -3000 && $signed(first_read) <= -2985))
+        detail("write wins over the LMS update", $sformatf("lane %0d: read %0d after writing -3000", l, $signed(first_read)));
+      tx_wait(60);
+      lane_read(l, 1, value, status);
+      if (!check("updates go on from the written value", status == 0 && $signed(value) > $signed(first_read) && $signed(value) < -2900))
+        detail("updates go on from the written value", $sformatf("lane %0d: %0d then %0d", l, $signed(first_read), $signed(value)));
+    end
+    tx_wait(20);
+  endtask
+
+  // Run control
+
+  task automatic finish_run();
+    if (finished) return;
+    $display("FIGURE cycles %0d", tx_edge);
+    for (int l = 0; l < LANES; l++) begin
+      if (!check("every lane checked", rx_edge[l] > 100 && rx_steps[l] >= rx_edge[l] - 1))
+        detail("every lane checked", $sformatf("lane %0d: %0d rx edges, %0d checked", l, rx_edge[l], rx_steps[l]));
+    end
+    if (responses.size() != 0) fail("no response lost or duplicated", $sformatf("%0d responses nobody asked for", responses.size()));
+    foreach (check_count[name]) $display("check %s: %0d done, %0d failed", name, check_count[name], check_fail[name]);
+    if (check_count.size() == 0) begin
+      $display("ERROR no check ran");
+      errors += 1;
+    end
+    finished = 1'b1;
+    if (errors == 0) $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    wait (clocks_on);
+    wait (tx_edge >= watchdog_cycles);
+    $display("ERROR watchdog: run still going after %0d tx cycles", watchdog_cycles);
+    errors += 1;
+    finish_run();
+  end
+
+  initial begin : main
+    for (int l = 0; l < LANES; l++) begin
+      afe_data[l] = 30'b0;
+      rx_edge[l] = -1;
+      rx_last_reset[l] = 0;
+      rx_release_edge[l] = -1;
+      rx_reset_sampled[l] = -1;
+      rx_first_valid[l] = -1;
+      check_from_edge[l] = 6;
+      afe_source[l] = AFE_IDLE;
+      check_mode[l] = CHECK_NONE;
+      phase_fs[l] = 0;
+      jitter_fs[l] = 0;
+      lane_hold[l] = 0;
+      lane_resume[l] = 0;
+      latency[l] = -1;
+      latency_ref[l] = -1;
+      latency_low[l] = 10;
+      latency_high[l] = 10;
+      measuring[l] = 1'b0;
+      measure_samples[l] = 0;
+      measure_done[l] = 0;
+      loop_mu[l] = 0;
+      loop_cycles[l] = 0;
+      rx_steps[l] = 0;
+      lane_reset_mirror(l);
+      for (int k = 0; k < RING; k++) begin
+        rx_sample[l][k] = 1'b0;
+        afe_hist[l][k] = 31'b0;
+      end
+    end
+    for (int k = 0; k < RING; k++) begin
+      tx_sample[k] = 1'b0;
+      tx_hist[k] = 48'b0;
+    end
+    for (int s = 0; s < 2; s++) begin
+      epoch_of_slot[s] = -1;
+      tail_apply[s] = 1'b0;
+      tail_adapt[s] = 1'b0;
+      tail_fresh_until[s] = -1;
+      for (int p = 0; p < LANES; p++) begin
+        tail_known_from[s][p] = 0;
+        for (int t = 0; t < 24; t++) tail_mirror[s][p][t] = 0;
+        for (int k = 0; k < BLOCK_RING; k++) block_sum[s][p][k] = 0;
+      end
+    end
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      period_fs = longint'(period_ns * 1.0e6 + 0.5);
+      half_fs = period_fs / 2;
+      drive_fs = period_fs / 5;
+      drive_ns = fs_ns(drive_fs);
+    end
+    void'($value$plusargs("cases=%s", cases_dir));
+    for (int l = 0; l < LANES; l++) phase_fs[l] = period_fs * (15 + 23 * l) / 100;
+    begin
+      int percent;
+      if ($value$plusargs("phase0=%d", percent)) phase_fs[0] = period_fs * percent / 100;
+      if ($value$plusargs("phase1=%d", percent)) phase_fs[1] = period_fs * percent / 100;
+      if ($value$plusargs("phase2=%d", percent)) phase_fs[2] = period_fs * percent / 100;
+      if ($value$plusargs("phase3=%d", percent)) phase_fs[3] = period_fs * percent / 100;
+    end
+    $display("note: test %s, period %0.4f ns", test_name, period_ns);
+
+    case (test_name)
+      "workload": run_workload();
+      "tx_reset": run_tx_reset();
+      "rx_reset": run_rx_reset();
+      "phase": run_phase();
+      "mgmt": run_mgmt();
+      "outstanding": run_outstanding();
+      "backpressure": run_backpressure();
+      "datapath": run_datapath();
+      "adapt": run_adapt();
+      default: fail("known test", {"no test named '", test_name, "'"});
+    endcase
+    finish_run();
+  end
+
+endmodule
