@@ -304,14 +304,19 @@ No port accepts a transfer while the logic behind it is in reset:
 ``mgmt_in_ready`` and ``mgmt_out_valid`` are 0 while the tx domain is in
 reset, and ``cancelN_valid`` is 0 while lane N's rx domain is in reset or its
 TX FIFO is not yet aligned after ``por_n``. ``tx_ref_data`` and
-``afeN_data`` are ignored while their domain is in reset.
+``afeN_data`` are ignored while their domain is in reset. A TX word
+captured in the last three cycles before a tx reset takes effect may reach
+the lane marked valid or invalid; if valid, it is cancelled correctly.
+During a tx reset alone the lane's symbol registers fill with code 0 and
+its replica falls to 0 from the first block without a tail word.
 
 The tx domain's block count restarts with its reset: the word captured at
 the first edge after the tx domain leaves reset holds symbols 0 to 2 of
 block 0. With ``tx_rst_n`` sampled high at edge e and ``por_n`` high, that is
 edge e + 3.
 
-After the tx domain leaves reset, ``mgmt_in_ready`` stays 0 for 64 cycles and
+After the tx domain leaves reset, ``mgmt_in_ready`` stays 0 for 64 cycles
+(cycles 0 to 63 of block counting) and
 every response word returned by a lane in that time is dropped, so a lane's
 answer to a request made before the reset never meets a new request.
 
@@ -522,7 +527,12 @@ Collisions and order
    * - Change of ``mu``, ``next_offset`` or ``tail_ctrl`` during adaptation
      - Takes effect from the lane's or engine's next cycle. A change of
        ``next_offset`` leaves the NEXT coefficients as they are; the update of
-       each residual uses the offset that formed that residual.
+       each residual uses the offset that formed that residual. In the
+       engine, ``adapt enable`` is sampled for each slot, ``tail_mu`` when
+       the update is formed, and ``apply`` when the slot-8 word is loaded,
+       so a change in mid-block can split that block's taps.
+   * - Write to a read-only register
+     - Changes nothing and is answered with status 0.
    * - Request to a lane in reset
      - Status 2 at once, not forwarded.
    * - Lane reset while a request is outstanding

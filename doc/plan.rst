@@ -158,7 +158,9 @@ block m uses ``E(m-4)``. The update of tap t is::
 update is correlated with its own effect (DR-02). Where no ``E(m-4)`` with
 the right tag came from the lane, or ``adapt enable`` is clear, ``W' = W``.
 The top keeps 30 blocks of D per pair for this (``D(m)`` to ``D(m-29)``) and
-two residuals per lane, by tag parity.
+two residuals per lane, by tag parity. A residual ``E(k)`` is stored only if
+it arrives no later than block k+3, and block k+4 consumes it, so a tag that
+comes round again after eight blocks never reuses an old residual.
 
 Schedule and memories
 ^^^^^^^^^^^^^^^^^^^^^
