@@ -52,21 +52,26 @@ Short-FIR LMS
 
 Each coefficient has a 24-bit accumulator ``A``, and ``c = A[23:8]``. The
 coefficients used in FIR cycle n include the updates from residuals up to
-cycle n-3, and no later ones::
+cycle n-4, and no later ones::
 
-    A(n+1) = sat24(A(n) + (g(n-2) << mu))       when cycle n-2 adapts
+    A(n+1) = sat24(A(n) + (g(n-3) << mu))       when cycle n-3 adapts
     g(m)   = sum over i of sgn(e(3m+i)) L(3m+i-t')
 
 where ``L(3m+i-t')`` is the symbol that multiplied this coefficient in
 sample 3m+i (for NEXT taps, ``t' = t + o`` with the ``o`` of cycle m),
-``sgn`` is -1, 0 or 1, and ``mu`` is 0 to 7. A cycle adapts when
+``sgn`` is -1, 0 or 1 (taken from ``e`` before saturation), and ``mu`` is 0
+to 7, as it stands when the accumulator is written. A cycle adapts when
 ``adapt enable`` is set and the cycle is valid: its AFE word had
 ``afe_valid``, its TX word arrived marked valid, and the lane's rx domain is
 out of reset and aligned. A valid cycle gives ``cancel_valid`` 1.
 
 The loop from the residual register back to the residual register has
-three registers: residual (edge k), accumulator (edge k+1), adder-tree
-stage 1 (edge k+2), residual (edge k+3). The limit is five. The AFE sample
+four registers: residual (edge k), gradient (edge k+1), accumulator (edge
+k+2), adder-tree stage 1 (edge k+3), residual (edge k+4). The limit is five.
+The first placed trial with three registers missed the update path by
+170 ps and tree stage 1 by 110 ps at SS, so the gradient register was added
+and the tree's work is spread over the accumulator stage and both tree
+stages (runs/lane_synthesis.rst). The AFE sample
 minus the tail replica (``64a - T``) is formed outside the loop and enters
 the tree as one more row (DR-09).
 

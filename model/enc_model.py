@@ -156,8 +156,8 @@ def simulate(own, others, afe, afe_valid, lane_ctrl, tail_ctrl, echo_taps=12,
 
     # Lane state. Echo taps first, then NEXT taps by aggressor.
     acc = np.zeros((batch, taps), dtype=np.int64)
-    grad = np.zeros((3, batch, taps), dtype=np.int64)
-    grad_adapt = np.zeros((3, batch), dtype=bool)
+    grad = np.zeros((4, batch, taps), dtype=np.int64)
+    grad_adapt = np.zeros((4, batch), dtype=bool)
     mu_scale = (1 << mu)[:, None]
     acc_low = -(1 << 23)
     acc_high = (1 << 23) - 1
@@ -210,14 +210,14 @@ def simulate(own, others, afe, afe_valid, lane_ctrl, tail_ctrl, echo_taps=12,
             e = asr(base[:, 3 * slot:3 * slot + 3] - fir, 4)
             out[:, 3 * n:3 * n + 3] = np.minimum(np.maximum(e, -2048), 2047)
 
-            ring = n % 3
+            ring = n % 4
             sign = np.sign(e).astype(np.float64)
             grad[ring] = np.matmul(sign[:, None, :], x)[:, 0, :].astype(np.int64)
             grad_adapt[ring] = lane_adapt & cycle_valid[:, n]
 
-            # A(n+1) takes g(n-2)
-            old = (n - 2) % 3
-            if n >= 2:
+            # A(n+1) takes g(n-3)
+            old = (n - 3) % 4
+            if n >= 3:
                 updated = np.minimum(np.maximum(acc + grad[old] * mu_scale, acc_low), acc_high)
                 acc = np.where(grad_adapt[old][:, None], updated, acc)
 
@@ -323,8 +323,8 @@ def simulate_scalar(own, others, afe, afe_valid, lane_ctrl, tail_ctrl, echo_taps
                     for t in range(4):
                         g_next[q][t] += sign * level(others[q], k - t - lane["next_offset"])
             grads[n] = (g_echo, g_next, bool(lane["adapt"]) and valid[n])
-            if n - 2 in grads:
-                g_echo_old, g_next_old, take = grads.pop(n - 2)
+            if n - 3 in grads:
+                g_echo_old, g_next_old, take = grads.pop(n - 3)
                 if take:
                     for t in range(echo_taps):
                         echo[t] = clamp(echo[t] + (g_echo_old[t] << lane["mu"]), 24)
