@@ -131,7 +131,7 @@ def smooth(values, width=16):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--cycles", type=int, default=65536)
-    parser.add_argument("--echo-taps", type=int, default=12)
+    parser.add_argument("--echo-taps", type=int, default=8)
     parser.add_argument("--out", type=Path, default=REPO / "build" / "model")
     parser.add_argument("--plot", type=Path, default=REPO / "runs" / "model_convergence.png")
     args = parser.parse_args()

@@ -139,7 +139,7 @@ def summary(afe, valid, result):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--echo-taps", type=int, default=12)
+    parser.add_argument("--echo-taps", type=int, default=8)
     parser.add_argument("--cycles", type=int, default=CYCLES)
     parser.add_argument("--lane-ctrl", type=lambda v: int(v, 0), default=enc_model.LANE_CTRL_RESET,
                         help="lane_ctrl held from reset (default: its reset value)")

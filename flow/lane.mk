@@ -1,0 +1,115 @@
+# Lane partition through OpenROAD-flow-scripts
+
+LANE_FLOW    := $(ROOT)/flow/enc_lane
+LANE_WORK    := $(abspath $(BUILD))/lane
+LANE_RESULTS := $(LANE_WORK)/results/asap7/enc_lane/base
+LANE_REPORTS := $(LANE_WORK)/reports/asap7/enc_lane/base
+LANE_STAMPS  := $(LANE_WORK)/stamps
+
+ECHO_TAPS ?= 8
+LANE_TIMEOUT ?= 3h
+
+# Flops map to DFFHQNx*, which has a scan twin (SDFH). The platform's list
+# is repeated here because a make command line is the only place that
+# overrides it.
+LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# ABC sees no difference in area between the Vts and takes SLVT wherever it
+# is faster, half of all cells in the first run, so synthesis maps to LVT
+# and RVT only. Timing repair may still choose SLVT cells later.
+LANE_SYNTH_DONT_USE := $(LANE_DONT_USE) *_ASAP7_75t_SL
+
+LANE_SETTINGS := ECHO_TAPS=$(ECHO_TAPS) DONT_USE_CELLS=$(LANE_DONT_USE) SYNTH=$(LANE_SYNTH_DONT_USE)
+
+LANE_ORFS = cd $(LANE_WORK) && timeout $(LANE_TIMEOUT) $(MAKE) --no-print-directory \
+	-f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LANE_FLOW)/config.mk \
+	WORK_HOME=$(LANE_WORK) NUM_CORES=$(FLOW_THREADS) ECHO_TAPS=$(ECHO_TAPS) \
+	DONT_USE_CELLS='$(LANE_DONT_USE)' $(LANE_ORFS_ARGS)
+
+LANE_STAMP = $(PYTHON) $(ROOT)/flow/common/stamp.py
+LANE_RTL   = $(sort $(wildcard $(ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(ROOT)/rtl/lane/*.sv))
+LANE_SDC  ?= $(ROOT)/constraints/enc_lane.func.sdc
+LANE_SCAN  = $(ROOT)/flow/common/scan.tcl
+
+# The stage that the abstract is written from
+LANE_ABSTRACT_STAGE ?= 3_place
+
+LANE_VIEWS := $(LANE_WORK)/views
+LANE_LEFS   = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-picture lane-clean lane-force
+
+lane-synth: $(LANE_REPORTS)/summary_1_synth.txt
+
+lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
+
+lane-place: $(LANE_REPORTS)/summary_3_place.txt
+
+lane-abstract: $(LANE_VIEWS)/enc_lane.lef
+
+lane-picture: $(ROOT)/runs/enc_lane_place.png
+
+# Content stamps: each is rewritten only when its inputs change
+$(LANE_STAMPS)/synth: lane-force
+	@$(LANE_STAMP) $@ --text '$(LANE_SETTINGS)' \
+		$(LANE_RTL) $(LANE_FLOW)/config.mk $(LANE_FLOW)/synth.mk \
+		$(LANE_FLOW)/scan_swap.tcl $(LANE_SCAN)
+
+$(LANE_STAMPS)/floorplan: lane-force
+	@$(LANE_STAMP) $@ --text '$(LANE_SETTINGS)' \
+		$(LANE_SDC) $(LANE_FLOW)/config.mk $(LANE_FLOW)/floorplan.mk \
+		$(LANE_FLOW)/floorplan.tcl $(LANE_FLOW)/pins.tcl $(LANE_FLOW)/pdn.tcl
+
+$(LANE_STAMPS)/place: lane-force
+	@$(LANE_STAMP) $@ --text '$(LANE_SETTINGS)' \
+		$(LANE_FLOW)/config.mk $(LANE_FLOW)/place.mk $(LANE_FLOW)/scan_stitch.tcl $(LANE_SCAN)
+
+$(LANE_STAMPS)/abstract: lane-force
+	@$(LANE_STAMP) $@ --text '$(LANE_SETTINGS) $(LANE_ABSTRACT_STAGE)' \
+		$(LANE_RESULTS)/$(LANE_ABSTRACT_STAGE).odb $(ROOT)/flow/common/write_abstract.tcl
+
+# Synthesis, then scan flops
+$(LANE_RESULTS)/1_synth.odb: $(LANE_STAMPS)/synth
+	mkdir -p $(LANE_WORK)
+	$(LANE_ORFS) clean_synth
+	$(LANE_ORFS) synth DONT_USE_CELLS='$(LANE_SYNTH_DONT_USE)'
+	$(LANE_ORFS) run RUN_SCRIPT=$(LANE_FLOW)/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap
+
+# Floorplan, from the netlist and the current SDC
+$(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/1_synth.odb $(LANE_STAMPS)/floorplan
+	cp $(LANE_SDC) $(LANE_RESULTS)/1_synth.sdc
+	$(LANE_ORFS) do-floorplan
+
+# Placement
+$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb $(LANE_STAMPS)/place
+	$(LANE_ORFS) do-place
+
+# Summaries: cells, Vt share, utilization, slack and worst paths
+$(LANE_REPORTS)/summary_%.txt: $(LANE_RESULTS)/%.odb $(ROOT)/flow/common/report.tcl
+	$(LANE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/report.tcl \
+		REPORT_STAGE=$* RUN_LOG_NAME_STEM=report_$*
+
+# Abstract: one session for each corner
+$(LANE_RESULTS)/enc_lane.lef: $(LANE_STAMPS)/abstract
+	$(LANE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_abstract.tcl CORNERS=slow \
+		ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) ABSTRACT_LEF=1 RUN_LOG_NAME_STEM=abstract_slow
+	$(LANE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_abstract.tcl CORNERS=typical \
+		ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) RUN_LOG_NAME_STEM=abstract_typical
+	$(LANE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_abstract.tcl CORNERS=fast \
+		ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) RUN_LOG_NAME_STEM=abstract_fast
+
+$(LANE_VIEWS)/enc_lane.lef: $(LANE_RESULTS)/enc_lane.lef
+	mkdir -p $(LANE_VIEWS)
+	cp $(LANE_RESULTS)/enc_lane.lef $(foreach corner,slow typical fast,$(LANE_RESULTS)/enc_lane_$(corner).lib) \
+		$(LANE_VIEWS)/
+
+# Placement picture for runs/
+$(ROOT)/runs/enc_lane_place.png: $(LANE_RESULTS)/3_place.odb $(ROOT)/flow/common/picture.py
+	rm -f $(LANE_RESULTS)/3_place.odb.def
+	$(LANE_ORFS) 3_place.odb.def
+	klayout -zz -r $(ROOT)/flow/common/picture.py -rd def_file=$(LANE_RESULTS)/3_place.odb.def \
+		-rd lefs='$(LANE_LEFS)' -rd out=$@
+
+lane-clean:
+	rm -rf $(LANE_WORK)/results $(LANE_WORK)/logs $(LANE_WORK)/reports \
+		$(LANE_WORK)/objects $(LANE_STAMPS)
