@@ -7,7 +7,7 @@
 module enc_lane
   import enc_pkg::*;
 #(
-  parameter int ECHO_TAPS = 12
+  parameter int ECHO_TAPS = 8
 ) (
   input  logic                    tx_clk,
   input  logic                    tx_rst_n,
@@ -124,6 +124,7 @@ module enc_lane
 
   // Short FIR and its LMS
   logic [TAPS-1:0][15:0] coefficients;
+  logic [TAPS-1:0][15:0] coefficients_next;
   logic [ECHO_TAPS+7:0][3:0] echo_line;
   logic [2:0][11:0][3:0] next_line;
   logic [2:0] residual_positive;
@@ -131,8 +132,9 @@ module enc_lane
   logic residual_valid;
   logic [1:0] forming_offset;
   logic adapt_enable;
-  logic [2:0] mu;
+  logic [2:0] mu_next;
   logic [1:0] next_offset;
+  logic [1:0] next_offset_next;
   logic [TAPS-1:0] write_select;
   logic [15:0] write_data;
 
@@ -145,7 +147,9 @@ module enc_lane
     .afe_minus_tail (afe_minus_tail),
     .cycle_valid    (cycle_valid),
     .next_offset    (next_offset),
+    .next_offset_next(next_offset_next),
     .coefficients   (coefficients),
+    .coefficients_next(coefficients_next),
     .echo_line      (echo_line),
     .next_line      (next_line),
     .residual_positive(residual_positive),
@@ -168,10 +172,11 @@ module enc_lane
     .echo_line      (echo_line),
     .next_line      (next_line),
     .adapt_enable   (adapt_enable),
-    .mu             (mu),
+    .mu_next        (mu_next),
     .write_select   (write_select),
     .write_data     (write_data),
-    .coefficients   (coefficients)
+    .coefficients   (coefficients),
+    .coefficients_next(coefficients_next)
   );
 
   // Block residual
@@ -218,8 +223,9 @@ module enc_lane
     .write_select  (write_select),
     .write_data    (write_data),
     .adapt_enable  (adapt_enable),
-    .mu            (mu),
+    .mu_next       (mu_next),
     .next_offset   (next_offset),
+    .next_offset_next(next_offset_next),
     .return_word   (return_word)
   );
 

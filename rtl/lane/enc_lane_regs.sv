@@ -8,7 +8,7 @@
 module enc_lane_regs
   import enc_pkg::*;
 #(
-  parameter int ECHO_TAPS = 12
+  parameter int ECHO_TAPS = 8
 ) (
   input  logic                        clk,
   input  logic                        run,
@@ -23,8 +23,9 @@ module enc_lane_regs
   output logic [ECHO_TAPS+11:0]       write_select,
   output logic [15:0]                 write_data,
   output logic                        adapt_enable,
-  output logic [2:0]                  mu,
+  output logic [2:0]                  mu_next,
   output logic [1:0]                  next_offset,
+  output logic [1:0]                  next_offset_next,
   output logic [RTN_WIDTH-1:0]        return_word
 );
 
@@ -41,6 +42,8 @@ module enc_lane_regs
     end
     return NEXT_BASE + 8'(f - ECHO_TAPS);
   endfunction
+
+  logic [2:0] mu;
 
   // Request register
   logic request_valid;
@@ -92,17 +95,37 @@ module enc_lane_regs
   assign write_select = (request_valid && request_write) ? tap_hit : '0;
   assign write_data = request_data;
 
-  // lane_ctrl
+  // lane_ctrl. The FIR forms the Booth rows of a cycle one edge ahead, and
+  // the LMS shifts its gradient one edge ahead of the accumulator, so both
+  // also take the value that the next edge loads.
+  logic ctrl_write;
+
+  assign ctrl_write = request_valid && request_write && ctrl_hit;
+
+  always_comb begin
+    if (!run) begin
+      mu_next = LANE_CTRL_RESET[3:1];
+      next_offset_next = LANE_CTRL_RESET[5:4];
+    end else if (ctrl_write) begin
+      mu_next = request_data[3:1];
+      next_offset_next = request_data[5:4];
+    end else begin
+      mu_next = mu;
+      next_offset_next = next_offset;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!run) begin
       adapt_enable <= LANE_CTRL_RESET[0];
-      mu <= LANE_CTRL_RESET[3:1];
-      next_offset <= LANE_CTRL_RESET[5:4];
-    end else if (request_valid && request_write && ctrl_hit) begin
+    end else if (ctrl_write) begin
       adapt_enable <= request_data[0];
-      mu <= request_data[3:1];
-      next_offset <= request_data[5:4];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    mu <= mu_next;
+    next_offset <= next_offset_next;
   end
 
   // Response, held until the return word is free

@@ -4,8 +4,8 @@
 // cycle, and the row for this word must be registered at the next edge. We
 // therefore keep the interpolation numerators (48 - j) R(k-1) + j R(k) of
 // the three samples ready for both cases, the next cycle of the same block
-// and the first cycle of a new block, and only select between them once the
-// sideband is known.
+// and the first cycle of a new block, form the row for each, and select
+// once the sideband is known.
 module enc_recombine
   import enc_pkg::*;
 (
@@ -30,10 +30,16 @@ module enc_recombine
   logic signed [19:0] replica_pending;
   logic [4:0] slot_next;
 
-  // Numerators of the three samples, for the next cycle of this block and
-  // for a cycle that starts a new block, with three times their step
+  // Numerators of the three samples for the next cycle of this block, with
+  // three times their step. The first two cycles of a new block and its
+  // step are formed from the replica registers, two and one edges late.
+  // That is exact because the replica registers change only at a block
+  // start or in slot 8, and the two words before a block start carry
+  // neither: they are slots 14 and 15, or words marked invalid around a tx
+  // reset.
   logic [2:0][25:0] numerator_continue;
   logic [2:0][25:0] numerator_start;
+  logic [2:0][25:0] numerator_second;
   logic [22:0] step_continue;
   logic [22:0] step_start;
 
@@ -64,31 +70,18 @@ module enc_recombine
     end
   end
 
-  // Numerators of this cycle
-  logic [2:0][25:0] numerator;
-  logic [22:0] step;
-
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      numerator[i] = is_block_start ? numerator_start[i] : numerator_continue[i];
-    end
-    step = is_block_start ? step_start : step_continue;
-  end
-
-  // Candidates for the next cycle. With c = R(k) and p = R(k+1) after this
-  // word, a new block starts at 48 c + i (p - c) with step 3 (p - c). The
-  // subtractions are complements, their +1 terms set in free row LSBs and
-  // the carry-in.
+  // Start candidates. With c = R(k) and p = R(k+1), a new block starts at
+  // 48 c + i (p - c) with step 3 (p - c). The subtractions are complements,
+  // their +1 terms set in free row LSBs and the carry-in.
   logic [25:0] current_wide;
   logic [25:0] pending_wide;
-  logic [2:0][25:0] numerator_continue_next;
-  logic [2:0][25:0] numerator_start_next;
-  logic [22:0] step_start_next;
-
-  assign current_wide = 26'(replica_current_next);
-  assign pending_wide = 26'(replica_pending_next);
-
   logic [2:0][3:0][25:0] start_rows;
+  logic [2:0][25:0] numerator_start_next;
+  logic [2:0][25:0] numerator_second_next;
+  logic [2:0][25:0] numerator_continue_next;
+
+  assign current_wide = 26'(replica_current);
+  assign pending_wide = 26'(replica_pending);
 
   always_comb begin
     start_rows[0] = {26'd0, 26'd0, current_wide << 4, current_wide << 5};
@@ -99,15 +92,7 @@ module enc_recombine
   for (genvar i = 0; i < 3; i++) begin : g_sample
     logic [25:0] start_sum;
     logic [25:0] start_carry;
-
-    enc_prefix_adder #(
-      .WIDTH(26)
-    ) u_continue (
-      .a       (numerator[i]),
-      .b       (26'(signed'(step))),
-      .carry_in(1'b0),
-      .sum     (numerator_continue_next[i])
-    );
+    logic [25:0] continued;
 
     enc_carry_save_tree #(
       .ROWS (4),
@@ -126,11 +111,32 @@ module enc_recombine
       .carry_in(i != 0),
       .sum     (numerator_start_next[i])
     );
+
+    enc_prefix_adder #(
+      .WIDTH(26)
+    ) u_second (
+      .a       (numerator_start[i]),
+      .b       (26'(signed'(step_start))),
+      .carry_in(1'b0),
+      .sum     (numerator_second_next[i])
+    );
+
+    enc_prefix_adder #(
+      .WIDTH(26)
+    ) u_continue (
+      .a       (numerator_continue[i]),
+      .b       (26'(signed'(step_continue))),
+      .carry_in(1'b0),
+      .sum     (continued)
+    );
+
+    assign numerator_continue_next[i] = is_block_start ? numerator_second[i] : continued;
   end
 
   logic [3:0][22:0] step_rows;
   logic [22:0] step_sum;
   logic [22:0] step_carry;
+  logic [22:0] step_start_next;
 
   assign step_rows = {(~current_wide[22:0] << 1) | 23'd1, ~current_wide[22:0], (pending_wide[22:0] << 1) | 23'd1, pending_wide[22:0]};
 
@@ -162,29 +168,48 @@ module enc_recombine
       step_start <= '0;
       numerator_continue <= '0;
       numerator_start <= '0;
+      numerator_second <= '0;
     end else begin
       replica_current <= replica_current_next;
       replica_pending <= replica_pending_next;
       slot_next <= slot == SLOT_UNKNOWN ? SLOT_UNKNOWN : slot + 5'd1;
-      step_continue <= step;
+      step_continue <= is_block_start ? step_start : step_continue;
       step_start <= step_start_next;
       numerator_continue <= numerator_continue_next;
       numerator_start <= numerator_start_next;
+      numerator_second <= numerator_second_next;
     end
   end
 
-  // Row of the FIR, 64 a - T as 64 a + ~T + 1
+  // Row of the FIR, 64 a - T as 64 a + ~T + 1, for both candidates
   logic [2:0][20:0] row;
 
   for (genvar i = 0; i < 3; i++) begin : g_row
+    logic [20:0] afe_scaled;
+    logic [20:0] row_start;
+    logic [20:0] row_continue;
+
+    assign afe_scaled = 21'(signed'({afe_data[10 * i +: 10], 6'b0}));
+
     enc_prefix_adder #(
       .WIDTH(21)
-    ) u_row (
-      .a       (21'(signed'({afe_data[10 * i +: 10], 6'b0}))),
-      .b       (~21'(signed'(numerator[i][25:6]))),
+    ) u_row_start (
+      .a       (afe_scaled),
+      .b       (~21'(signed'(numerator_start[i][25:6]))),
       .carry_in(1'b1),
-      .sum     (row[i])
+      .sum     (row_start)
     );
+
+    enc_prefix_adder #(
+      .WIDTH(21)
+    ) u_row_continue (
+      .a       (afe_scaled),
+      .b       (~21'(signed'(numerator_continue[i][25:6]))),
+      .carry_in(1'b1),
+      .sum     (row_continue)
+    );
+
+    assign row[i] = is_block_start ? row_start : row_continue;
   end
 
   always_ff @(posedge clk) begin

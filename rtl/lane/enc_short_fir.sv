@@ -4,14 +4,14 @@
 // three residuals s = (64 a - T) - sum c L. We write a level as
 // L = 2 (a - 8) + 1, so every product is a 4-bit signed multiply with two
 // Booth rows, and the plain sum of the coefficients, shared by the three
-// samples, adds the odd part. Stage 1 reduces the Booth rows of each half of
-// the taps to a carry-save pair, stage 2 adds the pairs, the coefficient sum
-// and the row into the residual register, and the output register holds the
-// cancelled samples.
+// samples, adds the odd part. The Booth rows are registered with the
+// symbols, stage 1 reduces them to two carry-save pairs per sample, stage 2
+// adds the pairs and the coefficient sum into the residual register, and the
+// output register holds the cancelled samples.
 module enc_short_fir
   import enc_pkg::*;
 #(
-  parameter int ECHO_TAPS = 12
+  parameter int ECHO_TAPS = 8
 ) (
   input  logic                                    clk,
   input  logic                                    run,
@@ -19,7 +19,9 @@ module enc_short_fir
   input  logic [2:0][20:0]                        afe_minus_tail,
   input  logic                                    cycle_valid,
   input  logic [1:0]                              next_offset,
+  input  logic [1:0]                              next_offset_next,
   input  logic [ECHO_TAPS+11:0][15:0]             coefficients,
+  input  logic [ECHO_TAPS+11:0][15:0]             coefficients_next,
   output logic [ECHO_TAPS+7:0][3:0]               echo_line,
   output logic [2:0][11:0][3:0]                   next_line,
   output logic [2:0]                              residual_positive,
@@ -30,49 +32,58 @@ module enc_short_fir
   output logic                                    cancel_valid
 );
 
-  // The lines reach further back than the FIR needs, because the LMS update
-  // three cycles later uses the symbols of the same products. The LMS takes
+  // The lines reach further back than the FIR needs, because the gradient
+  // two cycles later uses the symbols of the same products. The LMS takes
   // the NEXT symbols one edge early, so those lines are three shorter.
   localparam int TAPS = ECHO_TAPS + 12;
   localparam int ECHO_LENGTH = ECHO_TAPS + 8;
   localparam int NEXT_LENGTH = 12;
   localparam int GROUPS = 2;
   localparam int GROUP_TAPS = (TAPS + GROUPS - 1) / GROUPS;
+  localparam int GROUP_ROWS = 2 * GROUP_TAPS + 1;
 
   // Delay lines, entry 0 is the newest symbol
-  always_ff @(posedge clk) begin
+  logic [ECHO_LENGTH-1:0][3:0] echo_line_next;
+  logic [2:0][NEXT_LENGTH-1:0][3:0] next_line_next;
+
+  always_comb begin
     if (!run) begin
-      echo_line <= '0;
-      next_line <= '0;
+      echo_line_next = '0;
+      next_line_next = '0;
     end else begin
       for (int d = 0; d < 3; d++) begin
-        echo_line[d] <= symbols[4 * (2 - d) +: 4];
+        echo_line_next[d] = symbols[4 * (2 - d) +: 4];
       end
       for (int d = 3; d < ECHO_LENGTH; d++) begin
-        echo_line[d] <= echo_line[d - 3];
+        echo_line_next[d] = echo_line[d - 3];
       end
       for (int q = 0; q < 3; q++) begin
         for (int d = 0; d < 3; d++) begin
-          next_line[q][d] <= symbols[12 * (q + 1) + 4 * (2 - d) +: 4];
+          next_line_next[q][d] = symbols[12 * (q + 1) + 4 * (2 - d) +: 4];
         end
         for (int d = 3; d < NEXT_LENGTH; d++) begin
-          next_line[q][d] <= next_line[q][d - 3];
+          next_line_next[q][d] = next_line[q][d - 3];
         end
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    echo_line <= echo_line_next;
+    next_line <= next_line_next;
+  end
+
   // Booth digits of a - 8, negated so that every row adds into -sum c (a - 8).
   // A negated row is the complement of its magnitude and still lacks a +1.
   // That of digit 0 fills the free LSB of the digit 1 row, and those of
-  // digit 1 are counted and added in stage 2.
-  function automatic logic [26:0] booth_row(input logic [15:0] coefficient, input logic [2:0] bits);
-    logic [26:0] magnitude;
+  // digit 1 are counted and enter the tree as one more row.
+  function automatic logic [16:0] booth_row(input logic [15:0] coefficient, input logic [2:0] bits);
+    logic [16:0] magnitude;
     magnitude = '0;
     if (bits[1] ^ bits[0]) begin
-      magnitude = 27'(signed'(coefficient));
+      magnitude = 17'(signed'(coefficient));
     end else if (bits == 3'b100 || bits == 3'b011) begin
-      magnitude = 27'(signed'(coefficient)) << 1;
+      magnitude = 17'(signed'(coefficient)) << 1;
     end
     return booth_flip(bits) ? ~magnitude : magnitude;
   endfunction
@@ -81,49 +92,98 @@ module enc_short_fir
     return !bits[2] && (bits[1] || bits[0]);
   endfunction
 
-  // Stage 1, Booth rows of every product and their carry-save sums
+  // Booth rows of the coming cycle, formed from the coefficients and symbols
+  // that the next edge loads, so that stage 1 starts from registered rows.
+  // The offset is likewise the one that lane_ctrl holds after that edge.
   logic [3:0] centered [3][TAPS];
-  logic [2:0][GROUPS-1:0][2 * GROUP_TAPS-1:0][26:0] product_rows;
+  logic [2:0][TAPS-1:0][16:0] low_row_next;
+  logic [2:0][TAPS-1:0][16:0] high_row_next;
+  logic [2:0][TAPS-1:0] low_flip_next;
   logic [2:0][TAPS-1:0][4:0] flip_rows;
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       for (int t = 0; t < ECHO_TAPS; t++) begin
-        centered[i][t] = {~echo_line[2 - i + t][3], echo_line[2 - i + t][2:0]};
+        centered[i][t] = {~echo_line_next[2 - i + t][3], echo_line_next[2 - i + t][2:0]};
       end
       for (int q = 0; q < 3; q++) begin
         for (int t = 0; t < 4; t++) begin
           logic [3:0] code;
-          code = next_line[q][2 - i + t + int'(next_offset)];
+          code = next_line_next[q][2 - i + t + int'(next_offset_next)];
           centered[i][ECHO_TAPS + 4 * q + t] = {~code[3], code[2:0]};
         end
       end
     end
 
-    product_rows = '0;
-    flip_rows = '0;
     for (int i = 0; i < 3; i++) begin
       for (int f = 0; f < TAPS; f++) begin
         logic [2:0] low_digit;
         logic [2:0] high_digit;
         low_digit = {centered[i][f][1:0], 1'b0};
         high_digit = centered[i][f][3:1];
-        product_rows[i][f / GROUP_TAPS][2 * (f % GROUP_TAPS)] = booth_row(coefficients[f], low_digit);
-        product_rows[i][f / GROUP_TAPS][2 * (f % GROUP_TAPS) + 1] = (booth_row(coefficients[f], high_digit) << 2) | 27'(booth_flip(low_digit));
+        low_row_next[i][f] = booth_row(coefficients_next[f], low_digit);
+        high_row_next[i][f] = booth_row(coefficients_next[f], high_digit);
+        low_flip_next[i][f] = booth_flip(low_digit);
         flip_rows[i][f] = 5'(booth_flip(high_digit));
       end
     end
   end
 
+  // At most 28 flips, so five bits hold the count exactly
+  logic [2:0][4:0] flip_count_next;
+
+  for (genvar i = 0; i < 3; i++) begin : g_flips
+    logic [4:0] flip_sum;
+    logic [4:0] flip_carry;
+
+    enc_carry_save_tree #(
+      .ROWS (TAPS),
+      .WIDTH(5)
+    ) u_flips (
+      .rows (flip_rows[i]),
+      .sum  (flip_sum),
+      .carry(flip_carry)
+    );
+
+    assign flip_count_next[i] = flip_sum + flip_carry;
+  end
+
+  logic [2:0][TAPS-1:0][16:0] low_row;
+  logic [2:0][TAPS-1:0][16:0] high_row;
+  logic [2:0][TAPS-1:0] low_flip;
+  logic [2:0][4:0] flip_count;
+
+  always_ff @(posedge clk) begin
+    low_row <= low_row_next;
+    high_row <= high_row_next;
+    low_flip <= low_flip_next;
+    flip_count <= flip_count_next;
+  end
+
+  // Stage 1, two carry-save trees per sample over the product rows at the
+  // weight of s. The first also takes the AFE-minus-tail row, the second
+  // the digit 1 flips.
+  logic [2:0][GROUPS-1:0][GROUP_ROWS-1:0][26:0] product_rows;
+
+  always_comb begin
+    product_rows = '0;
+    for (int i = 0; i < 3; i++) begin
+      for (int f = 0; f < TAPS; f++) begin
+        product_rows[i][f / GROUP_TAPS][2 * (f % GROUP_TAPS)] = 27'(signed'(low_row[i][f])) << 1;
+        product_rows[i][f / GROUP_TAPS][2 * (f % GROUP_TAPS) + 1] = (27'(signed'(high_row[i][f])) << 3) | (27'(low_flip[i][f]) << 1);
+      end
+      product_rows[i][0][GROUP_ROWS - 1] = 27'(signed'(afe_minus_tail[i]));
+      product_rows[i][1][GROUP_ROWS - 1] = 27'(flip_count[i]) << 3;
+    end
+  end
+
   logic [2:0][GROUPS-1:0][26:0] group_sum;
   logic [2:0][GROUPS-1:0][26:0] group_carry;
-  logic [2:0][4:0] flip_sum;
-  logic [2:0][4:0] flip_carry;
 
   for (genvar i = 0; i < 3; i++) begin : g_sample
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
       enc_carry_save_tree #(
-        .ROWS (2 * GROUP_TAPS),
+        .ROWS (GROUP_ROWS),
         .WIDTH(27)
       ) u_products (
         .rows (product_rows[i][g]),
@@ -131,16 +191,6 @@ module enc_short_fir
         .carry(group_carry[i][g])
       );
     end
-
-    // At most 28 flips, so five bits hold the count exactly
-    enc_carry_save_tree #(
-      .ROWS (TAPS),
-      .WIDTH(5)
-    ) u_flips (
-      .rows (flip_rows[i]),
-      .sum  (flip_sum[i]),
-      .carry(flip_carry[i])
-    );
   end
 
   // Minus the coefficient sum, as the complements plus one per coefficient
@@ -166,10 +216,8 @@ module enc_short_fir
 
   logic [2:0][GROUPS-1:0][26:0] group_sum_q;
   logic [2:0][GROUPS-1:0][26:0] group_carry_q;
-  logic [2:0][4:0] flip_count_q;
   logic [26:0] coefficient_sum_q;
   logic [26:0] coefficient_carry_q;
-  logic [2:0][26:0] row_q;
   logic stage1_valid;
   logic [1:0] stage1_offset;
 
@@ -178,10 +226,6 @@ module enc_short_fir
   always_ff @(posedge clk) begin
     group_sum_q <= group_sum;
     group_carry_q <= group_carry;
-    for (int i = 0; i < 3; i++) begin
-      flip_count_q[i] <= flip_sum[i] + flip_carry[i];
-      row_q[i] <= 27'(signed'(afe_minus_tail[i]));
-    end
     coefficient_sum_q <= coefficient_sum;
     coefficient_carry_q <= coefficient_carry;
   end
@@ -196,8 +240,9 @@ module enc_short_fir
     end
   end
 
-  // Stage 2, s = (64 a - T) + 2 (-sum c (a - 8)) - sum c
-  localparam int FINAL_ROWS = 2 * GROUPS + 4;
+  // Stage 2, s = (64 a - T) - sum c L from the group pairs and the
+  // coefficient pair
+  localparam int FINAL_ROWS = 2 * GROUPS + 2;
 
   logic [2:0][FINAL_ROWS-1:0][26:0] final_rows;
   logic [2:0][26:0] final_sum;
@@ -206,13 +251,11 @@ module enc_short_fir
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       for (int g = 0; g < GROUPS; g++) begin
-        final_rows[i][2 * g] = group_sum_q[i][g] << 1;
-        final_rows[i][2 * g + 1] = group_carry_q[i][g] << 1;
+        final_rows[i][2 * g] = group_sum_q[i][g];
+        final_rows[i][2 * g + 1] = group_carry_q[i][g];
       end
-      final_rows[i][2 * GROUPS] = 27'(flip_count_q[i]) << 3;
-      final_rows[i][2 * GROUPS + 1] = coefficient_sum_q;
-      final_rows[i][2 * GROUPS + 2] = coefficient_carry_q;
-      final_rows[i][2 * GROUPS + 3] = row_q[i];
+      final_rows[i][2 * GROUPS] = coefficient_sum_q;
+      final_rows[i][2 * GROUPS + 1] = coefficient_carry_q;
     end
   end
 
@@ -227,8 +270,8 @@ module enc_short_fir
     );
   end
 
-  // The signs of e = s >>> 4 go into the residual register beside s, so
-  // that the LMS update starts from them. e is zero for s from 0 to 15.
+  // Residual register. The signs of e = s >>> 4 are decoded after it, in
+  // the gradient stage, and e is zero for s from 0 to 15.
   logic [2:0][26:0] total;
   logic [2:0][26:0] residual;
 
@@ -244,10 +287,13 @@ module enc_short_fir
   end
 
   always_ff @(posedge clk) begin
+    residual <= total;
+  end
+
+  always_comb begin
     for (int i = 0; i < 3; i++) begin
-      residual[i] <= total[i];
-      residual_negative[i] <= total[i][26];
-      residual_positive[i] <= !total[i][26] && total[i][25:4] != '0;
+      residual_negative[i] = residual[i][26];
+      residual_positive[i] = !residual[i][26] && residual[i][25:4] != '0;
     end
   end
 

@@ -1,12 +1,13 @@
 // Sign-error LMS of the short-FIR coefficients
 //
 // Every coefficient has a 24-bit accumulator whose upper 16 bits feed the
-// FIR. The update at an edge uses the residual registered at the edge
-// before and the symbols that formed it, which by then sit nine places
-// further down the delay lines. Loop: residual, accumulator, FIR stage 1,
-// residual. A management write replaces that edge's update.
+// FIR. The gradient register takes the sign of each residual times the
+// symbols that formed it, which by then sit nine places down the delay
+// lines, summed over the three samples and shifted by mu. The accumulator
+// adds it at the next edge, so the loop is residual, gradient, accumulator,
+// FIR stage 1, residual. A management write replaces that edge's update.
 module enc_short_lms #(
-  parameter int ECHO_TAPS = 12
+  parameter int ECHO_TAPS = 8
 ) (
   input  logic                        clk,
   input  logic                        run,
@@ -17,22 +18,23 @@ module enc_short_lms #(
   input  logic [ECHO_TAPS+7:0][3:0]   echo_line,
   input  logic [2:0][11:0][3:0]       next_line,
   input  logic                        adapt_enable,
-  input  logic [2:0]                  mu,
+  input  logic [2:0]                  mu_next,
   input  logic [ECHO_TAPS+11:0]       write_select,
   input  logic [15:0]                 write_data,
-  output logic [ECHO_TAPS+11:0][15:0] coefficients
+  output logic [ECHO_TAPS+11:0][15:0] coefficients,
+  output logic [ECHO_TAPS+11:0][15:0] coefficients_next
 );
 
   localparam int TAPS = ECHO_TAPS + 12;
 
-  // Level 2 a - 15 shifted by mu. The level of the complemented code is the
-  // negated level, so both signs come without an adder.
-  function automatic logic [24:0] shifted_level(input logic [3:0] code, input logic [2:0] shift);
-    return 25'(signed'({~code[3], code[2:0], 1'b1})) << shift;
+  // Level 2 a - 15 as a 5-bit value. The level of the complemented code is
+  // the negated level, so both signs come without an adder.
+  function automatic logic [4:0] level(input logic [3:0] code);
+    return {~code[3], code[2:0], 1'b1};
   endfunction
 
-  // NEXT symbols of the next update, taken at the edge that registers its
-  // residual. This keeps the offset select out of the update path.
+  // NEXT symbols of the next gradient, taken at the edge that registers its
+  // residual. This keeps the offset select out of the gradient path.
   logic [2:0][3:0][2:0][3:0] next_code;
 
   always_ff @(posedge clk) begin
@@ -45,8 +47,11 @@ module enc_short_lms #(
     end
   end
 
-  // Step rows sgn(e) L << mu of each coefficient's three products
-  logic [TAPS-1:0][2:0][24:0] step;
+  // Gradient, sum of sgn(e) L over the three samples (-45 to 45), shifted
+  // by the mu that lane_ctrl holds when the accumulator takes it
+  logic [TAPS-1:0][2:0][6:0] signed_level;
+  logic [TAPS-1:0][6:0] gradient_sum;
+  logic [TAPS-1:0][13:0] gradient_next;
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
@@ -58,70 +63,82 @@ module enc_short_lms #(
           code = next_code[(f - ECHO_TAPS) / 4][(f - ECHO_TAPS) % 4][i];
         end
         if (residual_negative[i]) begin
-          step[f][i] = shifted_level(~code, mu);
+          signed_level[f][i] = 7'(signed'(level(~code)));
         end else if (residual_positive[i]) begin
-          step[f][i] = shifted_level(code, mu);
+          signed_level[f][i] = 7'(signed'(level(code)));
         end else begin
-          step[f][i] = '0;
+          signed_level[f][i] = '0;
         end
       end
+    end
+    for (int f = 0; f < TAPS; f++) begin
+      gradient_sum[f] = signed_level[f][0] + signed_level[f][1] + signed_level[f][2];
+      gradient_next[f] = 14'(signed'(gradient_sum[f])) << mu_next;
+    end
+  end
+
+  logic [TAPS-1:0][13:0] gradient;
+  logic gradient_valid;
+
+  always_ff @(posedge clk) begin
+    gradient <= gradient_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!run) begin
+      gradient_valid <= 1'b0;
+    end else begin
+      gradient_valid <= residual_valid;
     end
   end
 
   // Accumulator update with saturation
   logic signed [23:0] accumulator [TAPS];
-  logic [TAPS-1:0][23:0] updated;
+  logic [TAPS-1:0][23:0] accumulator_next;
 
   for (genvar f = 0; f < TAPS; f++) begin : g_tap
-    logic [3:0][24:0] rows;
-    logic [24:0] row_sum;
-    logic [24:0] row_carry;
     logic [24:0] total;
-
-    assign rows = {step[f], 25'(accumulator[f])};
-
-    enc_carry_save_tree #(
-      .ROWS (4),
-      .WIDTH(25)
-    ) u_rows (
-      .rows (rows),
-      .sum  (row_sum),
-      .carry(row_carry)
-    );
+    logic [23:0] updated;
 
     enc_prefix_adder #(
       .WIDTH(25)
     ) u_total (
-      .a       (row_sum),
-      .b       (row_carry),
+      .a       (25'(accumulator[f])),
+      .b       (25'(signed'(gradient[f]))),
       .carry_in(1'b0),
       .sum     (total)
     );
 
     always_comb begin
       if (total[24] != total[23]) begin
-        updated[f] = total[24] ? 24'h800000 : 24'h7fffff;
+        updated = total[24] ? 24'h800000 : 24'h7fffff;
       end else begin
-        updated[f] = total[23:0];
+        updated = total[23:0];
+      end
+
+      if (!run) begin
+        accumulator_next[f] = '0;
+      end else if (write_select[f]) begin
+        accumulator_next[f] = {write_data, 8'b0};
+      end else if (adapt_enable && gradient_valid) begin
+        accumulator_next[f] = updated;
+      end else begin
+        accumulator_next[f] = accumulator[f];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int f = 0; f < TAPS; f++) begin
-      if (!run) begin
-        accumulator[f] <= '0;
-      end else if (write_select[f]) begin
-        accumulator[f] <= {write_data, 8'b0};
-      end else if (adapt_enable && residual_valid) begin
-        accumulator[f] <= updated[f];
-      end
+      accumulator[f] <= accumulator_next[f];
     end
   end
 
+  // The FIR forms its Booth rows from the coefficients about to be loaded
   always_comb begin
     for (int f = 0; f < TAPS; f++) begin
       coefficients[f] = accumulator[f][23:8];
+      coefficients_next[f] = accumulator_next[f][23:8];
     end
   end
 
