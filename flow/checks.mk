@@ -1,4 +1,5 @@
-# Project checks: sign-off's quick groups, early constraint runs and the floorplan check
+# Project checks: sign-off's quick groups, early constraint runs, the floorplan
+# check and the project's own scripts
 
 SIGNOFF ?= signoff
 CHECKS := $(abspath $(BUILD))/constraints
@@ -59,3 +60,122 @@ $(CHECKS)/moved_pin.odb: $(LANE_PLACED)
 		'place_pin -pin_name rx_clk -layer M4 -location [list $$x $$y] -pin_size {0.3 0.024} -force_to_die_boundary' \
 		'write_db $@' > $(CHECKS)/moved_pin.tcl
 	openroad -no_init -exit $(CHECKS)/moved_pin.tcl > $(CHECKS)/moved_pin_write.log 2>&1
+
+# Own scripts: four-state run, scan shift, targets and flat timing. Inputs
+# default to the flow's results and can be given on the command line.
+OWN_CHECKS := check-fourstate check-fourstate-bad check-scan check-scan-bad \
+	check-flat check-flat-bad check-targets check-targets-bad
+CHECK_OUT := $(abspath $(BUILD))/checks
+
+LANE_SYNTH_NETLIST ?= $(LANE_RESULTS)/1_2_yosys.v
+TOP_SYNTH_NETLIST  ?= $(TOP_RESULTS)/1_2_yosys.v
+LANE_STITCHED      ?= $(LANE_RESULTS)/3_place.odb
+LANE_CHAINS        ?= $(LANE_REPORTS)/scan_chains.txt
+TOP_STITCHED       ?= $(TOP_RESULTS)/3_place.odb
+TOP_CHAINS         ?= $(TOP_REPORTS)/scan_chains.txt
+
+.PHONY: checks $(OWN_CHECKS)
+
+checks:
+	@passed=0; failed=0; \
+	for step in $(OWN_CHECKS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
+		else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Four-state run on both synthesized netlists, then on the top's RTL with the
+# lane's netlist, because Icarus 13 cannot elaborate the lane's RTL
+check-fourstate:
+	$(PYTHON) scripts/fourstate.py --name synth --top $(TOP_SYNTH_NETLIST) --lane $(LANE_SYNTH_NETLIST)
+	$(PYTHON) scripts/fourstate.py --name rtl --top rtl --lane $(LANE_SYNTH_NETLIST)
+
+# Must fail twice: a tail column that trusts the register files in the first
+# block, and a response queue whose count has no reset
+FOURSTATE_BAD := $(CHECK_OUT)/fourstate_bad
+
+check-fourstate-bad:
+	mkdir -p $(FOURSTATE_BAD)
+	sed -e "s/if (read_first) begin/if (1'b0) begin/" rtl/top/enc_tail_column.sv > $(FOURSTATE_BAD)/enc_tail_column.sv
+	! cmp -s rtl/top/enc_tail_column.sv $(FOURSTATE_BAD)/enc_tail_column.sv
+	! $(PYTHON) scripts/fourstate.py --name no_first_block --top rtl --lane $(LANE_SYNTH_NETLIST) \
+		--replace enc_tail_column.sv=$(FOURSTATE_BAD)/enc_tail_column.sv > $(FOURSTATE_BAD)/no_first_block.log 2>&1
+	grep -q '^  unknown: cancel[0-3]_data' $(FOURSTATE_BAD)/no_first_block.log
+	sed -e "/^      count <= '0;$$/d" rtl/top/enc_response_queue.sv > $(FOURSTATE_BAD)/enc_response_queue.sv
+	! cmp -s rtl/top/enc_response_queue.sv $(FOURSTATE_BAD)/enc_response_queue.sv
+	! $(PYTHON) scripts/fourstate.py --name no_count_reset --top rtl --lane $(LANE_SYNTH_NETLIST) \
+		--replace enc_response_queue.sv=$(FOURSTATE_BAD)/enc_response_queue.sv > $(FOURSTATE_BAD)/no_count_reset.log 2>&1
+	grep -q '^  unknown: mgmt_in_ready' $(FOURSTATE_BAD)/no_count_reset.log
+	@echo "the four-state run failed on both bad inputs, as it must"
+
+# Scan shift through the lane's four chains, then all twenty of the die
+check-scan:
+	$(PYTHON) scripts/scan_shift.py --name lane --level lane --lane-odb $(LANE_STITCHED) --lane-chains $(LANE_CHAINS)
+	$(PYTHON) scripts/scan_shift.py --name top --level top --lane-odb $(LANE_STITCHED) --lane-chains $(LANE_CHAINS) \
+		--top-odb $(TOP_STITCHED) --top-chains $(TOP_CHAINS)
+
+# Must fail on lane chain 2 with its 100th flop bypassed, and with its SI open
+check-scan-bad:
+	mkdir -p $(CHECK_OUT)
+	! $(PYTHON) scripts/scan_shift.py --name lane_bypass --level lane --damage bypass \
+		--lane-odb $(LANE_STITCHED) --lane-chains $(LANE_CHAINS) > $(CHECK_OUT)/scan_bypass.log 2>&1
+	grep -q '^scan_shift: chain 2: .*came out after' $(CHECK_OUT)/scan_bypass.log
+	! $(PYTHON) scripts/scan_shift.py --name lane_open --level lane --damage open \
+		--lane-odb $(LANE_STITCHED) --lane-chains $(LANE_CHAINS) > $(CHECK_OUT)/scan_open.log 2>&1
+	grep -q '^scan_shift: chain 2: .*no shifted pattern' $(CHECK_OUT)/scan_open.log
+	@echo "the scan shift failed on both broken chains, as it must"
+
+# Targets of both levels, after check-flat for the top's clock figures. Rows
+# that are not met go to targets_pending.txt in the form of signoff/pending.
+check-targets:
+	mkdir -p $(CHECK_OUT)
+	status=0; \
+	$(PYTHON) scripts/targets.py --level enc_lane --pending $(CHECK_OUT)/targets_lane.txt || status=1; \
+	$(PYTHON) scripts/targets.py --level enc_top --flat $(CHECK_OUT)/flat/figures.txt \
+		--pending $(CHECK_OUT)/targets_top.txt || status=1; \
+	cat $(CHECK_OUT)/targets_lane.txt $(CHECK_OUT)/targets_top.txt > $(CHECK_OUT)/targets_pending.txt; \
+	exit $$status
+
+# Must report a lane whose cells were all swapped to SLVT as missing the share
+TARGETS_BAD := $(CHECK_OUT)/targets_bad
+
+check-targets-bad:
+	mkdir -p $(TARGETS_BAD)
+	printf '%s\n' \
+		'read_db $(LANE_STITCHED)' \
+		'foreach inst [[ord::get_db_block] getInsts] {' \
+		'  if {[regexp {^(.*)_ASAP7_75t_(L|R)$$} [[$$inst getMaster] getName] -> base]} {' \
+		'    set master [[ord::get_db] findMaster $${base}_ASAP7_75t_SL]' \
+		'    if {$$master ne "NULL"} { $$inst swapMaster $$master }' \
+		'  }' \
+		'}' \
+		'write_db $(TARGETS_BAD)/3_place.odb' > $(TARGETS_BAD)/swap.tcl
+	openroad -no_init -exit $(TARGETS_BAD)/swap.tcl > $(TARGETS_BAD)/swap.log 2>&1
+	! $(PYTHON) scripts/targets.py --level enc_lane --results $(TARGETS_BAD) --stage 3_place \
+		--out $(TARGETS_BAD)/run > $(TARGETS_BAD)/targets.log 2>&1
+	grep -q '^slvt_share .* MISSED' $(TARGETS_BAD)/targets.log
+	@echo "the targets check failed on an all-SLVT lane, as it must"
+
+# Flat timing on the newest database of each level, with SPEF once both are final
+newest_stage = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_3_fillcell.odb 5_2_route.odb 4_cts.odb 3_place.odb)))
+FLAT_LANE ?= $(or $(call newest_stage,$(LANE_RESULTS)),$(LANE_RESULTS)/3_place.odb)
+FLAT_TOP  ?= $(or $(call newest_stage,$(TOP_RESULTS)),$(TOP_RESULTS)/3_place.odb)
+FLAT_SPEF = $(if $(and $(findstring 6_final,$(FLAT_LANE)),$(findstring 6_final,$(FLAT_TOP))), \
+	--top-spef $(TOP_RESULTS)/6_final.spef --lane-spef $(LANE_RESULTS)/6_final.spef)
+
+check-flat:
+	$(PYTHON) scripts/flat_timing.py --top $(FLAT_TOP) --lane $(FLAT_LANE) $(FLAT_SPEF) --out $(CHECK_OUT)/flat
+
+# Must fail when a netlist is missing, in the runner and in a session alone
+check-flat-bad:
+	mkdir -p $(CHECK_OUT)
+	! $(PYTHON) scripts/flat_timing.py --top $(FLAT_TOP) --lane $(CHECK_OUT)/no_such_lane.v \
+		--out $(CHECK_OUT)/flat_bad > $(CHECK_OUT)/flat_bad.log 2>&1
+	grep -q 'no_such_lane.v is missing' $(CHECK_OUT)/flat_bad.log
+	! env FLAT_CORNER=slow FLAT_MODE=func FLAT_TOP_NETLIST=$(CHECK_OUT)/no_such_top.v \
+		FLAT_LANE_NETLIST=$(CHECK_OUT)/no_such_lane.v sta -no_splash -exit scripts/flat_timing.tcl \
+		> $(CHECK_OUT)/flat_bad_session.log 2>&1
+	grep -q '^FLAT FAIL: .*no_such_top.v is missing' $(CHECK_OUT)/flat_bad_session.log
+	@echo "flat timing failed on a missing netlist, as it must"
