@@ -204,7 +204,7 @@ def check_utilization(found, block, level, keep_out=None, lanes=()):
     free = (core[2] - core[0]) * (core[3] - core[1])
     cells = [inst for inst in block.getInsts() if inst.getMaster().isCore() and not inst.getMaster().isFiller()]
     rams = [inst for inst in block.getInsts() if inst.getMaster().getName() == RAM_MASTER]
-    for box in [rect_um(block, lane.getBBox().getBox()) for lane in lanes] + ([keep_out] if keep_out else []):
+    for box in [rect_um(block, lane.getBBox()) for lane in lanes] + ([keep_out] if keep_out else []):
         free -= max(0.0, min(box[2], core[2]) - max(box[0], core[0])) * max(0.0, min(box[3], core[3]) - max(box[1], core[1]))
     used = cell_area(block, cells) + cell_area(block, rams)
     share = 100.0 * used / free if free > 0 else 0.0
@@ -293,7 +293,7 @@ def check_lanes(found, block):
         if inst is None:
             wrong.append(f"{name} missing")
             continue
-        box = rect_um(block, inst.getBBox().getBox())
+        box = rect_um(block, inst.getBBox())
         boxes[name] = box
         at = ("north" if (box[1] + box[3]) / 2 > middle[1] else "south", "west" if (box[0] + box[2]) / 2 < middle[0] else "east")
         if at != (row, side) or inst.getOrient() != orient or not inst.isFixed():
@@ -316,13 +316,13 @@ def keep_out_box(block):
 
 
 def check_keep_out(found, block, keep_out):
-    cells = [inst.getName() for inst in block.getInsts() if inst.isPlaced() and overlaps(rect_um(block, inst.getBBox().getBox()), keep_out)]
+    cells = [inst.getName() for inst in block.getInsts() if inst.isPlaced() and overlaps(rect_um(block, inst.getBBox()), keep_out)]
     found.item("keep_out/cells", not cells, f"{len(cells)} instances in the keep-out {keep_out_text(keep_out)}" + (f": {', '.join(cells[:3])}" if cells else ""))
     straps, wires = collections.Counter(), collections.Counter()
     for net in block.getNets():
         for swire in net.getSWires():
             for box in swire.getWires():
-                if overlaps(rect_um(block, box.getBox()), keep_out):
+                if overlaps(rect_um(block, box), keep_out):
                     straps[net.getName()] += 1
         wire = net.getWire()
         if wire and overlaps(rect_um(block, wire.getBBox()), keep_out):
@@ -344,7 +344,7 @@ def check_macros(found, block, lanes):
     east = min((box[0] for name, box in lanes.items() if LANES[name][1] == "east"), default=None)
     wrong = []
     for inst in rams:
-        box = rect_um(block, inst.getBBox().getBox())
+        box = rect_um(block, inst.getBBox())
         pins = [rect_um(block, geometry) for iterm in inst.getITerms() if iterm.getSigType() not in ("POWER", "GROUND")
                 for geometry in [iterm.getBBox()]]
         left = sum(1 for pin in pins if pin[0] - box[0] < box[2] - pin[2])
