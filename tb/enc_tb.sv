@@ -20,6 +20,7 @@ module enc_tb;
   localparam int AFE_RANDOM = 1;
   localparam int AFE_VECTOR = 2;
   localparam int AFE_CONST = 3;
+  localparam int AFE_TRACK = 4;
 
   localparam int CHECK_NONE = 0;
   localparam int CHECK_VECTOR = 1;
@@ -199,9 +200,15 @@ module enc_tb;
   bit loop_started [LANES];
   longint loop_accum [LANES];
   longint loop_update [LANES][3];
+  longint loop_start [LANES];
   int loop_mu [LANES];
   int loop_cycles [LANES];
   int coef_count = 24;
+
+  // Cancelled words by TX word, for residuals formed at the ports
+  bit seen_valid [LANES][RING];
+  logic [35:0] seen_word [LANES][RING];
+  longint seen_at [LANES][RING];
 
   // Throughput
   bit line_valid [LANES * MAX_WORDS];
@@ -391,6 +398,31 @@ module enc_tb;
     return 1'b1;
   endfunction
 
+  // Sum that sample i of TX word n subtracts from 64a (tail replica, echo and NEXT)
+  function automatic bit replica_sum(int lane, longint n, int i, output longint value);
+    longint tail;
+    int level_value;
+    value = 0;
+    if (!tail_term(lane, n, i, tail)) return 1'b0;
+    if (tail != 0) with_tail = 1'b1;
+    value = tail;
+    for (int t = 0; t < echo_span; t++) begin
+      if (echo_mirror[lane][t] != 0) begin
+        if (!symbol_level(lane, 3 * n + i - t, level_value)) return 1'b0;
+        value += longint'(echo_mirror[lane][t]) * level_value;
+      end
+    end
+    for (int q = 1; q < next_span; q++) begin
+      for (int t = 0; t < next_span; t++) begin
+        if (next_mirror[lane][q - 1][t] != 0) begin
+          if (!symbol_level(pair_of(lane, q), 3 * n + i - t - offset_mirror[lane], level_value)) return 1'b0;
+          value += longint'(next_mirror[lane][q - 1][t]) * level_value;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
   // Cancelled word predicted from the register mirrors, for tx latency lat
   function automatic bit predict(int lane, longint m, int lat, output logic [35:0] word);
     logic [30:0] afe = afe_hist[lane][ring(m - 6)];
@@ -400,25 +432,9 @@ module enc_tb;
     if (adapt_mirror[lane]) return 1'b0;
     for (int i = 0; i < sample_span; i++) begin
       longint s = 64 * longint'($signed(afe[10 * i +: 10]));
-      longint tail;
-      int value;
-      if (!tail_term(lane, n, i, tail)) return 1'b0;
-      if (tail != 0) with_tail = 1'b1;
-      s -= tail;
-      for (int t = 0; t < echo_span; t++) begin
-        if (echo_mirror[lane][t] != 0) begin
-          if (!symbol_level(lane, 3 * n + i - t, value)) return 1'b0;
-          s -= longint'(echo_mirror[lane][t]) * value;
-        end
-      end
-      for (int q = 1; q < next_span; q++) begin
-        for (int t = 0; t < next_span; t++) begin
-          if (next_mirror[lane][q - 1][t] != 0) begin
-            if (!symbol_level(pair_of(lane, q), 3 * n + i - t - offset_mirror[lane], value)) return 1'b0;
-            s -= longint'(next_mirror[lane][q - 1][t]) * value;
-          end
-        end
-      end
+      longint subtracted;
+      if (!replica_sum(lane, n, i, subtracted)) return 1'b0;
+      s -= subtracted;
       word[12 * i +: 12] = 12'(clamp(s >>> 4, -2048, 2047));
     end
     return 1'b1;
@@ -672,6 +688,11 @@ module enc_tb;
       rx_first_valid[lane] = -1;
     end
     if (valid && rx_first_valid[lane] < 0) rx_first_valid[lane] = m;
+    if (latency_ref[lane] >= 0) begin
+      seen_valid[lane][ring(m - latency_ref[lane])] = valid;
+      seen_word[lane][ring(m - latency_ref[lane])] = word;
+      seen_at[lane][ring(m - latency_ref[lane])] = m - latency_ref[lane];
+    end
 
     if (checking_on && !finished) rx_check(lane, m, valid, word);
     drive_afe(lane, m + 1);
@@ -697,6 +718,17 @@ module enc_tb;
         word[30] = (afe_invalid_rate == 0) || ($urandom_range(afe_invalid_rate - 1) != 0);
       end
       AFE_CONST: word = {1'b1, afe_const[lane]};
+      AFE_TRACK: begin
+        // Samples near the predicted replica keep the output out of saturation, so that
+        // large replicas are checked bit for bit.
+        int lat = (latency_ref[lane] >= 0) ? latency_ref[lane] : 10;
+        word = {1'b1, 30'($urandom)};
+        for (int i = 0; i < 3; i++) begin
+          longint subtracted;
+          if (replica_sum(lane, m + 6 - lat, i, subtracted))
+            word[10 * i +: 10] = 10'(clamp(((subtracted + 32) >>> 6) + longint'($urandom_range(16)) - 8, -512, 511));
+        end
+      end
       AFE_VECTOR: begin
         longint t = m - 4 - epoch;
         if (epoch >= 0 && t >= 0 && t < vec_limit) word = vec_afe[lane * MAX_WORDS + int'(t)][30:0];
@@ -853,7 +885,7 @@ module enc_tb;
     end
     if (!loop_started[lane]) begin
       loop_started[lane] = 1'b1;
-      loop_accum[lane] = 0;
+      loop_accum[lane] = loop_start[lane];
       loop_cycles[lane] = 0;
       for (int k = 0; k < 3; k++) loop_update[lane][k] = 0;
     end
@@ -868,10 +900,11 @@ module enc_tb;
     if (!check(name, word == expect_data))
       detail(name, $sformatf("lane %0d loop cycle %0d: expected %h, seen %h (coefficient %0d)", lane, loop_cycles[lane], expect_data, word, coef));
 
-    // A(n+1) = A(n) + g(n-2) << mu
-    loop_accum[lane] = clamp(loop_accum[lane] + loop_update[lane][1], -8388608, 8388607);
+    // A(n+1) = A(n) + g(n-3) << mu, with mu as it stands at the write
+    loop_accum[lane] = clamp(loop_accum[lane] + loop_update[lane][2] * (longint'(1) << loop_mu[lane]), -8388608, 8388607);
+    loop_update[lane][2] = loop_update[lane][1];
     loop_update[lane][1] = loop_update[lane][0];
-    loop_update[lane][0] = update * (longint'(1) << loop_mu[lane]);
+    loop_update[lane][0] = update;
     loop_cycles[lane] += 1;
   endfunction
 
@@ -1110,11 +1143,22 @@ module enc_tb;
     $display("note: t = 0 at tx edge %0d", epoch);
   endtask
 
+  // The model writes the ECHO_TAPS of its vectors into meta.hex, and every lane must report the same.
   task automatic read_echo_taps();
     logic [15:0] value;
     int status;
-    lane_read(0, LANE_STATUS, value, status);
-    if (status == 0 && value[7:4] <= 8) echo_taps = 8 + int'(value[7:4]);
+    logic [31:0] meta [4];
+    int expected;
+    for (int k = 0; k < 4; k++) meta[k] = '1;
+    $readmemh({cases_dir, "/meta.hex"}, meta);
+    expected = int'(meta[1]);
+    for (int l = 0; l < LANES; l++) begin
+      lane_read(l, LANE_STATUS, value, status);
+      if (l == 0 && status == 0 && value[7:4] <= 8) echo_taps = 8 + int'(value[7:4]);
+      if (!check("ECHO_TAPS in lane_status matches the vectors", status == 0 && 8 + int'(value[7:4]) == expected))
+        detail("ECHO_TAPS in lane_status matches the vectors", $sformatf("lane %0d: status %0d, lane_status %h, vectors made for ECHO_TAPS %0d",
+               l, status, value, expected));
+    end
     coef_count = echo_taps + 12;
     $display("note: ECHO_TAPS %0d from lane_status", echo_taps);
   endtask
@@ -1237,6 +1281,7 @@ module enc_tb;
     start_vectors();
     power_up();
     read_meta_echo_taps();
+    read_echo_taps();
     wait_vectors_done();
     report_throughput();
   endtask
@@ -1370,6 +1415,10 @@ module enc_tb;
       if (!check("request to a lane in reset gets status 2", status == 2))
         detail("request to a lane in reset gets status 2", $sformatf("lane %0d: status %0d", l, status));
       expect_call(1'b0, TARGET_TOP, TOP_STATUS, 16'b0, 0, 1'b1, 16'(4'hf & ~(4'b1 << l)), "status register shows rx_up");
+
+      // An address outside the lane map is refused before the lane's state is looked at
+      expect_call(1'b0, l, 'h100 + LANE_CTRL, 16'b0, 1, 1'b1, 16'h0000, "bad lane address refused while the lane is down");
+      expect_call(1'b1, l, 'h300, 16'h1234, 1, 1'b0, 16'b0, "bad lane address refused while the lane is down");
       wait_epoch_cycle(start + 40);
       rx_rst_n[l] = 1'b1;
 
@@ -1385,8 +1434,37 @@ module enc_tb;
                l, rx_reset_sampled[l], rx_release_edge[l] - 3, rx_first_valid[l]);
       expect_call(1'b0, l, LANE_CTRL, 16'b0, 0, 1'b1, LANE_CTRL_RESET, "lane registers reset by rx reset");
       expect_call(1'b0, TARGET_TOP, TOP_STATUS, 16'b0, 0, 1'b1, 16'h000f, "status register shows rx_up");
+      expect_call(1'b1, l, 'h200 + 1, 16'h1234, 1, 1'b0, 16'b0, "bad lane address refused while the lane is up");
     end
     wait_vectors_done();
+
+    // Writes around the end of an rx reset. Status 2 comes at once and the request is not
+    // forwarded, so the lane must still hold its reset value; status 0 means the write was made.
+    begin
+      int answered = 0;
+      int refused = 0;
+      int read_status;
+      logic [15:0] written;
+      for (int delay = 0; delay < 16; delay++) begin
+        int lane = delay % LANES;
+        written = 16'h2100 + 16'(delay);
+        rx_rst_n[lane] = 1'b0;
+        tx_wait(8);
+        rx_rst_n[lane] = 1'b1;
+        tx_wait(delay);
+        call(1'b1, lane, 1, written, "write around the end of an rx reset", status, value);
+        wait_lane_up(lane);
+        lane_read(lane, 1, value, read_status);
+        if (!check("status 2 request not forwarded", read_status == 0 && ((status == 2 && value == 16'h0000) || (status == 0 && value == written))))
+          detail("status 2 request not forwarded", $sformatf("lane %0d, write %0d cycles after the reset input rose: status %0d, read back %h (status %0d)",
+                 lane, delay, status, value, read_status));
+        if (status == 2) refused += 1;
+        if (status == 0) answered += 1;
+      end
+      $display("note: writes around the end of an rx reset: %0d made, %0d status 2", answered, refused);
+      if (!check("rx reset end sweep covers both outcomes", answered > 0 && refused > 0))
+        detail("rx reset end sweep covers both outcomes", "every write gave the same status");
+    end
   endtask
 
   task automatic run_phase();
@@ -1555,7 +1633,13 @@ module enc_tb;
       foreach (bad_top[k]) expect_call(1'b0, TARGET_TOP, bad_top[k], 16'b0, 1, 1'b1, 16'h0000, "status 1 for a bad target or address");
       expect_call(1'b1, TARGET_TOP, 'h140, 16'h0000, 1, 1'b0, 16'b0, "status 1 for a bad target or address");
       foreach (bad_lane[k]) expect_call(1'b0, k % 4, bad_lane[k], 16'b0, 1, 1'b1, 16'h0000, "status 1 for a bad target or address");
-      if (echo_taps < 16) expect_call(1'b0, 2, echo_taps, 16'b0, 1, 1'b1, 16'h0000, "status 1 for a bad target or address");
+      for (int t = echo_taps; t < 16; t++) begin
+        expect_call(1'b1, t % 4, t, 16'h5a5a, 1, 1'b0, 16'b0, "echo_coef at or above ECHO_TAPS refused");
+        expect_call(1'b0, (t + 1) % 4, t, 16'b0, 1, 1'b1, 16'h0000, "echo_coef at or above ECHO_TAPS refused");
+      end
+      for (int t = echo_taps; t < 16; t++)
+        expect_call(1'b0, t % 4, t % echo_taps, 16'b0, 0, 1'b1, (t % echo_taps == echo_taps - 1) ? 16'h8001 + 16'((t % 4) * 'h1111) : 16'h0000,
+                    "refused request changes nothing");
       expect_call(1'b1, 0, 'h120, 16'h0000, 1, 1'b0, 16'b0, "status 1 for a bad target or address");
     end
     send_queue.push_back(header(1'b1, TARGET_TOP, TAIL_CTRL, 77) | 32'h2000_0000);
@@ -1568,10 +1652,12 @@ module enc_tb;
     expect_call(1'b0, 0, LANE_CTRL, 16'b0, 0, 1'b1, LANE_CTRL_RESET, "refused request changes nothing");
     expect_call(1'b0, TARGET_TOP, TAIL_CTRL, 16'b0, 0, 1'b1, 16'h0041, "refused request changes nothing");
 
-    // Read-only registers keep their value
-    call(1'b1, TARGET_TOP, IDENT, 16'h1234, "read-only registers", status, value);
+    // Read-only registers keep their value, and a write to one is answered with status 0
+    expect_call(1'b1, TARGET_TOP, IDENT, 16'h1234, 0, 1'b0, 16'b0, "read-only registers");
     expect_call(1'b0, TARGET_TOP, IDENT, 16'b0, 0, 1'b1, IDENT_VALUE, "read-only registers");
-    call(1'b1, 1, LANE_STATUS, 16'h0000, "read-only registers", status, value);
+    expect_call(1'b1, TARGET_TOP, TOP_STATUS, 16'h0000, 0, 1'b0, 16'b0, "read-only registers");
+    expect_call(1'b0, TARGET_TOP, TOP_STATUS, 16'b0, 0, 1'b1, 16'h000f, "read-only registers");
+    expect_call(1'b1, 1, LANE_STATUS, 16'h0000, 0, 1'b0, 16'b0, "read-only registers");
     expect_call(1'b0, 1, LANE_STATUS, 16'b0, 0, 1'b1, 16'((echo_taps - 8) << 4) | 16'h0003, "read-only registers");
 
     // DR-07: stray data words, and a header that cuts a write
@@ -1784,7 +1870,140 @@ module enc_tb;
     $display("note: %0d cancelled words checked with a tail replica", tail_words_checked);
     if (!check("DR-01 tail replica applied to its block", tail_words_checked > 1000))
       detail("DR-01 tail replica applied to its block", $sformatf("only %0d words checked with a replica", tail_words_checked));
+    large_tail();
+    tail_adaptation();
   endtask
+
+  // Large tail words on random TX. The AFE samples follow the predicted replica, so the
+  // outputs stay in range and the sums, products and interpolation are seen bit for bit.
+  task automatic large_tail();
+    int words_before = tail_words_checked;
+    int magnitude;
+    int sum [LANES];
+    afe_extreme_rate = 8;
+    for (int l = 0; l < LANES; l++) begin
+      lane_write(l, 0, 16'(60 + 10 * l));
+      afe_source[l] = AFE_TRACK;
+    end
+    for (int p = 0; p < LANES; p++) begin
+      sum[p] = 0;
+      for (int t = 0; t < 24; t++) begin
+        magnitude = 8000 + int'($urandom_range(16000));
+        if (p == 1 || (p >= 2 && $urandom_range(1) == 0)) magnitude = -magnitude;
+        sum[p] += magnitude;
+        top_write(24 * p + t, 16'(magnitude));
+      end
+    end
+    tx_wait(600);
+    $display("note: %0d words checked with large tail words", tail_words_checked - words_before);
+    if (!check("large tail replica checked", tail_words_checked - words_before > 1000))
+      detail("large tail replica checked", $sformatf("only %0d words", tail_words_checked - words_before));
+
+    // Constant symbols: pairs 0 and 1 drive R past both limits of sat20, pairs 2 and 3 stay
+    // just inside. An echo word takes out most of the steady replica.
+    begin
+      logic [47:0] codes = '1;
+      longint replica;
+      longint best;
+      int strong_codes [4] = '{0, 1, 14, 15};
+      for (int p = 2; p < LANES; p++) begin
+        best = -1;
+        foreach (strong_codes[c]) begin
+          int code = strong_codes[c];
+          replica = (longint'(48 * (2 * code - 15)) * longint'(sum[p])) >>> 8;
+          if (replica <= 524287 && replica >= -524288 && (replica < 0 ? -replica : replica) > best) begin
+            best = replica < 0 ? -replica : replica;
+            for (int i = 0; i < 3; i++) codes[12 * p + 4 * i +: 4] = 4'(code);
+          end
+        end
+      end
+      tx_const = codes;
+      tx_source = TX_CONST;
+      for (int l = 0; l < LANES; l++) begin
+        int d = 48 * level(codes[12 * l +: 4]);
+        replica = clamp((longint'(d) * longint'(sum[l])) >>> 8, -524288, 524287);
+        $display("note: lane %0d steady replica %0d", l, replica);
+        lane_write(l, 0, 16'(clamp(-((48 * replica) >>> 6) / longint'(level(codes[12 * l +: 4])), -32768, 32767)));
+      end
+    end
+    words_before = tail_words_checked;
+    tx_wait(16 * 30);
+    if (!check("tail replica saturation checked", tail_words_checked - words_before > 1000))
+      detail("tail replica saturation checked", $sformatf("only %0d words", tail_words_checked - words_before));
+  endtask
+
+  // Tail LMS with a small step. The bench forms each E(k) from the cancelled samples seen at
+  // the ports and predicts every accumulator; afterwards the residuals stop for longer than
+  // the eight-block tag cycle, so a reused old residual would show in the words read back.
+  task automatic tail_adaptation();
+    int mu = 20;
+    longint accumulator [LANES][24];
+    longint first_n;
+    longint last_n;
+    longint first_block;
+    longint last_block;
+    int slot = int'(epoch_count % 2);
+    int residuals = 0;
+    int start_words [4] = '{16'hffff, 16'h4000, 16'h00ff, 16'h8000};
+
+    tx_source = TX_RANDOM;
+    for (int l = 0; l < LANES; l++) begin
+      afe_source[l] = AFE_IDLE;
+      lane_write(l, 0, 16'(60 + 10 * l));
+    end
+    tx_wait(16 * 6);
+
+    // Words that start long carry chains in the accumulator add
+    for (int p = 0; p < LANES; p++) top_write(24 * p + 20 + p, start_words[p]);
+    top_write(TAIL_CTRL, 16'(1 | (mu << 1)));
+    for (int p = 0; p < LANES; p++)
+      for (int t = 0; t < 24; t++) accumulator[p][t] = longint'(tail_mirror[slot][p][t]) <<< 30;
+
+    first_n = tx_edge;
+    afe_invalid_rate = 0;
+    for (int l = 0; l < LANES; l++) afe_source[l] = AFE_RANDOM;
+    tx_wait(16 * 40);
+    for (int l = 0; l < LANES; l++) afe_source[l] = AFE_IDLE;
+    tx_wait(16 * 14);
+    last_n = tx_edge - 24;
+
+    // W' = sat46(W + sgn(E(k)) (D(k-2-t) << tail_mu)) in block k+4
+    first_block = (first_n - epoch) / 16 + 1;
+    last_block = (last_n - epoch) / 16 - 2;
+    for (longint k = first_block; k <= last_block; k++) begin
+      for (int p = 0; p < LANES; p++) begin
+        longint residual;
+        if (!block_residual(p, k, residual)) continue;
+        residuals += 1;
+        for (int t = 0; t < 24; t++) begin
+          longint m = k - 2 - t;
+          longint d = (m >= 0) ? longint'(block_sum[slot][p][int'(m % BLOCK_RING)]) : 0;
+          accumulator[p][t] = clamp(accumulator[p][t] + sign_of(residual) * (d <<< mu), -(longint'(1) <<< 45), (longint'(1) <<< 45) - 1);
+        end
+      end
+    end
+    $display("note: %0d block residuals formed from the outputs", residuals);
+    if (!check("tail LMS predicted from the residuals", residuals >= 100))
+      detail("tail LMS predicted from the residuals", $sformatf("only %0d residuals", residuals));
+    for (int p = 0; p < LANES; p++)
+      for (int t = 0; t < 24; t++)
+        expect_call(1'b0, TARGET_TOP, 24 * p + t, 16'b0, 0, 1'b1, 16'(accumulator[p][t] >>> 30), "tail LMS predicted from the residuals");
+  endtask
+
+  // E(k) of a lane from the cancelled words recorded at the ports, if blocks k and k+1 were valid
+  function automatic bit block_residual(int lane, longint k, output longint value);
+    longint start = epoch + 16 * k;
+    value = 0;
+    for (int c = 0; c < 32; c++) begin
+      if (!seen_valid[lane][ring(start + c)] || seen_at[lane][ring(start + c)] != start + c) return 1'b0;
+      for (int i = 0; i < 3; i++) begin
+        int j = 3 * (c % 16) + i;
+        longint y = longint'($signed(seen_word[lane][ring(start + c)][12 * i +: 12]));
+        value += (c < 16) ? j * y : (48 - j) * y;
+      end
+    end
+    return 1'b1;
+  endfunction
 
   task automatic run_adapt();
     logic [15:0] value;
@@ -1855,6 +2074,36 @@ module enc_tb;
         detail("updates go on from the written value", $sformatf("lane %0d: %0d then %0d", l, $signed(first_read), $signed(value)));
     end
     tx_wait(20);
+
+    // Accumulators written next to zero and to powers of two, then stepped across them
+    begin
+      int starts [2][LANES] = '{'{-1, 'h4000, 'h0100, -2}, '{'h7fff, -'h8000, 1, 'h0080}};
+      int targets [2][LANES] = '{'{300, -300, -300, 100}, '{-511, 511, -300, -50}};
+      for (int round = 0; round < 2; round++) begin
+        for (int l = 0; l < LANES; l++) begin
+          check_mode[l] = CHECK_NONE;
+          afe_source[l] = AFE_IDLE;
+        end
+        tx_wait(20);
+        for (int l = 0; l < LANES; l++) begin
+          lane_write(l, LANE_CTRL, 16'h0000);
+          for (int t = 0; t < echo_taps; t++) lane_write(l, t, 16'(starts[round][l]));
+          for (int k = 0; k < 12; k++) lane_write(l, 'h10 + k, 16'(starts[round][l]));
+          loop_mu[l] = 7 - 2 * round;
+          loop_start[l] = longint'(starts[round][l]) <<< 8;
+          lane_write(l, LANE_CTRL, 16'(1 | (loop_mu[l] << 1)));
+          afe_const[l] = {3{10'(targets[round][l])}};
+        end
+        for (int l = 0; l < LANES; l++) begin
+          loop_started[l] = 1'b0;
+          check_mode[l] = CHECK_LOOP;
+          afe_source[l] = AFE_CONST;
+        end
+        tx_wait(80);
+        for (int l = 0; l < LANES; l++)
+          $display("note: lane %0d stepped from coefficient %0d for %0d cycles", l, starts[round][l], loop_cycles[l]);
+      end
+    end
   endtask
 
   // Run control
@@ -1912,6 +2161,11 @@ module enc_tb;
       measure_samples[l] = 0;
       measure_done[l] = 0;
       loop_mu[l] = 0;
+      loop_start[l] = 0;
+      for (int k = 0; k < RING; k++) begin
+        seen_valid[l][k] = 1'b0;
+        seen_at[l][k] = -1;
+      end
       loop_cycles[l] = 0;
       rx_steps[l] = 0;
       lane_reset_mirror(l);
