@@ -104,8 +104,9 @@ recorded in runs/. Bench runs are named by their plusarg.
        cap.
      - serious
      - ``64a - T`` is formed outside the loop and enters the tree as one more
-       row. The loop holds three registers (residual, accumulator, tree
-       stage 1) against a limit of five.
+       row. The loop holds four registers (residual, gradient, accumulator,
+       tree stage 1) against a limit of five; the gradient register was
+       added after the first placed trial.
      - Planned: placement timing at SS, ``+test=workload``
    * - DR-10
      - Each macro input needs about 50 ps of hold at every corner. At five
@@ -138,7 +139,7 @@ recorded in runs/. Bench runs are named by their plusarg.
        three taps later.
      - minor
      - The assumed near echo peak must fit in ``ECHO_TAPS`` minus 3 taps
-       (nine at the planned 12).
+       (five at the chosen 8).
      - Planned: model convergence study (phase sweep)
    * - DR-14
      - A raw asynchronous reset that reaches synchronous-reset flops through

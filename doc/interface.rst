@@ -127,7 +127,8 @@ Minimum input and output delays are 0.
 ``tx_ref_data`` has no valid: the top takes a word in every cycle that the
 tx domain is out of reset. ``afeN_valid`` qualifies its word; a cycle with
 ``afeN_valid`` low gives a cancelled word with ``cancelN_valid`` low and no
-adaptation. In functional mode ``scan_mode`` and ``scan_en`` are 0.
+adaptation. ``cancelN_data`` is 0 whenever ``cancelN_valid`` is 0. In
+functional mode ``scan_mode`` and ``scan_en`` are 0.
 
 Lane pins
 ---------
@@ -496,7 +497,7 @@ header's address must be 0):
      - RO
      -
      - ``[0]`` TX FIFO aligned, ``[1]`` return FIFO aligned, ``[7:4]``
-       ECHO_TAPS - 8 (reads 4 at the planned 12)
+       ECHO_TAPS - 8 (reads 0 at the chosen 8)
 
 Collisions and order
 --------------------
@@ -534,7 +535,9 @@ Collisions and order
    * - Write to a read-only register
      - Changes nothing and is answered with status 0.
    * - Request to a lane in reset
-     - Status 2 at once, not forwarded.
+     - Status 2 at once, not forwarded, nothing changed. A lane address
+       with bits ``[9:8]`` set is refused with status 1 first, whether the
+       lane is up or down.
    * - Lane reset while a request is outstanding
      - Status 2 when ``rx_up`` 0 is seen; a later answer is dropped.
    * - ``mgmt_out_ready`` held low

@@ -232,8 +232,16 @@ output register at t+9 and the top's output port register at t+10.
 Size
 ----
 
-``ECHO_TAPS`` is 12 as planned until the first synthesis; the counts and the
-final choice are recorded in runs/.
+The first synthesis with the flow's real settings gave 54,600 cells per
+lane at ``ECHO_TAPS`` 12 and 47,900 at 8, against 27,000 planned, and
+24,500 cells for the top's own logic against 18,000 (runs/README.rst).
+Each echo tap costs about 1,700 cells (three products, their tree rows and
+one LMS accumulator), so no value in the accepted range of 8 to 16 comes
+near the plan. ``ECHO_TAPS`` is set to 8, the accepted value nearest the
+plan, and the lane stays about 1.8 times its planned size. The cost in
+cancellation is in runs/model_convergence.rst: with this channel's hybrid
+echo, eight taps lose 2.9 dB at the nominal phase and 14.3 dB when the
+phase moves the echo by three taps.
 
 Verification
 ------------
