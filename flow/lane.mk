@@ -29,6 +29,7 @@ LANE_ORFS = cd $(LANE_WORK) && timeout $(LANE_TIMEOUT) $(MAKE) --no-print-direct
 LANE_STAMP = $(PYTHON) $(ROOT)/flow/common/stamp.py
 LANE_RTL   = $(sort $(wildcard $(ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(ROOT)/rtl/lane/*.sv))
 LANE_SDC  ?= $(ROOT)/constraints/enc_lane.func.sdc
+LANE_VIEWS_SDC ?= $(ROOT)/constraints/enc_lane.views.sdc
 LANE_SCAN  = $(ROOT)/flow/common/scan.tcl
 
 # The stage that the abstract is written from
@@ -62,11 +63,13 @@ $(LANE_STAMPS)/floorplan: lane-force
 
 $(LANE_STAMPS)/place: lane-force
 	@$(LANE_STAMP) $@ --text '$(LANE_SETTINGS)' \
-		$(LANE_FLOW)/config.mk $(LANE_FLOW)/place.mk $(LANE_FLOW)/scan_stitch.tcl $(LANE_SCAN)
+		$(LANE_FLOW)/config.mk $(LANE_FLOW)/place.mk $(LANE_FLOW)/scan_stitch.tcl \
+		$(LANE_FLOW)/place_repair.tcl $(LANE_SCAN)
 
 $(LANE_STAMPS)/abstract: lane-force
 	@$(LANE_STAMP) $@ --text '$(LANE_SETTINGS) $(LANE_ABSTRACT_STAGE)' \
-		$(LANE_RESULTS)/$(LANE_ABSTRACT_STAGE).odb $(ROOT)/flow/common/write_abstract.tcl
+		$(LANE_RESULTS)/$(LANE_ABSTRACT_STAGE).odb $(ROOT)/flow/common/write_abstract.tcl \
+		$(LANE_SDC) $(LANE_VIEWS_SDC)
 
 # Synthesis, then scan flops
 $(LANE_RESULTS)/1_synth.odb: $(LANE_STAMPS)/synth
@@ -90,13 +93,13 @@ $(LANE_REPORTS)/summary_%.txt: $(LANE_RESULTS)/%.odb $(ROOT)/flow/common/report.
 		REPORT_STAGE=$* RUN_LOG_NAME_STEM=report_$*
 
 # Abstract: one session for each corner
+LANE_ABSTRACT = $(LANE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_abstract.tcl \
+	ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) ABSTRACT_SDC=$(LANE_VIEWS_SDC)
+
 $(LANE_RESULTS)/enc_lane.lef: $(LANE_STAMPS)/abstract
-	$(LANE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_abstract.tcl CORNERS=slow \
-		ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) ABSTRACT_LEF=1 RUN_LOG_NAME_STEM=abstract_slow
-	$(LANE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_abstract.tcl CORNERS=typical \
-		ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) RUN_LOG_NAME_STEM=abstract_typical
-	$(LANE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_abstract.tcl CORNERS=fast \
-		ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) RUN_LOG_NAME_STEM=abstract_fast
+	$(LANE_ABSTRACT) CORNERS=slow ABSTRACT_LEF=1 RUN_LOG_NAME_STEM=abstract_slow
+	$(LANE_ABSTRACT) CORNERS=typical RUN_LOG_NAME_STEM=abstract_typical
+	$(LANE_ABSTRACT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
 
 $(LANE_VIEWS)/enc_lane.lef: $(LANE_RESULTS)/enc_lane.lef
 	mkdir -p $(LANE_VIEWS)

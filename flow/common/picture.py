@@ -1,0 +1,136 @@
+# Placement picture: cells coloured by the module that holds them
+#
+# klayout -zz -r flow/common/picture.py -rd def_file=3_place.def -rd lefs="a.lef b.lef"
+#   -rd out=place.png [-rd width=1600]
+
+import re
+
+import pya
+
+COLOURS = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b,
+           0xe377c2, 0x17becf, 0xbcbd22, 0x7f7f7f, 0x393b79, 0xad494a]
+OTHER = 0xc8c8c8
+
+
+def macro_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+                    name = None
+    return sizes
+
+
+def read_def(path):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) for value in re.search(
+        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    components = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S).group(1)
+    cells = re.findall(r"- (\S+) (\S+).*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)",
+                       components)
+    pins = []
+    section = re.search(r"\nPINS \d+ ;(.*?)\nEND PINS", text, re.S)
+    if section:
+        for block in section.group(1).split("\n- ")[1:]:
+            place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block)
+            if place:
+                pins.append((block.split()[0], int(place.group(1)), int(place.group(2))))
+    return units, die, cells, pins
+
+
+def group_of(name, master):
+    if master.startswith("TAPCELL"):
+        return None
+    name = name.replace("\\", "")
+    if "/" in name:
+        return name.split("/")[0]
+    if master.startswith(("SDFH", "DFF", "DLL")):
+        return "lane registers"
+    return "lane logic and buffers"
+
+
+def main():
+    sizes = macro_sizes(lefs.split())
+    units, die, cells, pins = read_def(def_path)
+
+    layout = pya.Layout()
+    layout.dbu = 1.0 / units
+    top = layout.create_cell("placement")
+
+    groups = {}
+    for name, master, x, y, orient in cells:
+        group = group_of(name, master)
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        box = pya.Box(int(x), int(y), int(x) + round(width * units), int(y) + round(height * units))
+        groups.setdefault(group, []).append(box)
+
+    names = sorted((key for key in groups if key is not None),
+                   key=lambda key: -len(groups[key]))
+    # Legend to the right of the die, largest group first
+    view = pya.LayoutView()
+    step = (die[3] - die[1]) // max(12, len(names) + 1)
+    key_x = die[2] + step
+    for index, group in enumerate([None] + names):
+        layer = layout.layer(index + 1, 0)
+        shapes = top.shapes(layer)
+        for box in groups.get(group, []):
+            shapes.insert(box)
+        if group is not None:
+            key_y = die[3] - index * step
+            shapes.insert(pya.Box(key_x, key_y - step // 2, key_x + step // 2, key_y))
+            text = pya.Text(f"{group} ({len(groups[group])})", key_x + step, key_y - step // 2)
+            shapes.insert(text)
+
+    # Texts have no extent, so an undrawn box makes room for them in the fit
+    top.shapes(layout.layer(102, 0)).insert(pya.Box(die[0], die[1], key_x + 10 * step, die[3]))
+
+    outline = layout.layer(100, 0)
+    top.shapes(outline).insert(pya.Box(*die))
+    pin_layer = layout.layer(101, 0)
+    half = units // 2
+    for name, x, y in pins:
+        top.shapes(pin_layer).insert(pya.Box(x - half, y - half, x + half, y + half))
+
+    view.show_layout(layout, False)
+    view.clear_layers()
+    for index, group in enumerate([None] + names):
+        node = pya.LayerPropertiesNode()
+        node.source = f"{index + 1}/0"
+        colour = OTHER if group is None else COLOURS[(index - 1) % len(COLOURS)]
+        node.fill_color = colour
+        node.frame_color = colour
+        node.dither_pattern = 0
+        view.insert_layer(view.end_layers(), node)
+    for source, colour in (("100/0", 0x000000), ("101/0", 0x000000)):
+        node = pya.LayerPropertiesNode()
+        node.source = source
+        node.frame_color = colour
+        node.fill_color = colour
+        node.dither_pattern = 1
+        view.insert_layer(view.end_layers(), node)
+
+    view.set_config("background-color", "#ffffff")
+    view.set_config("text-color", "#000000")
+    view.set_config("text-font", "0")
+    view.set_config("default-text-size", "3")
+    view.set_config("grid-visible", "false")
+    view.max_hier()
+    view.zoom_fit()
+    pixels = int(width_px)
+    die_width = die[2] - die[0]
+    die_height = die[3] - die[1]
+    view.save_image(out, pixels, max(200, int(pixels * die_height / (die_width * 1.35))))
+
+
+def_path = def_file
+width_px = globals().get("width", "1600")
+main()

@@ -1,0 +1,72 @@
+# Cells that global placement leaves over the lanes, moved off them before
+# detailed placement
+
+source $::env(TOP_FLOW)/util.tcl
+set block [ord::get_db_block]
+
+# The global placer leaves the port buffers of the sample buses over the
+# lanes, at their pins, up to 60 um from any row. Each cell over a lane
+# goes to the middle of the cells that it connects to off the lanes, and
+# the detailed placer then finds it a site there.
+set lanes {}
+foreach lane {0 1 2 3} {
+  lappend lanes [[$block findInst u_lane$lane] getBBox]
+}
+proc over_lane {inst lanes} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach lane $lanes {
+    if {[$lane xMin] <= $x && $x <= [$lane xMax] && [$lane yMin] <= $y && $y <= [$lane yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+# A chain of such cells is lifted from its ends inwards, one round a step
+set stranded {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [over_lane $inst $lanes]} {
+    lappend stranded $inst
+  }
+}
+set lifted 0
+for {set round 0} {$round < 20 && [llength $stranded] > 0} {incr round} {
+  set moves {}
+  set waiting {}
+  foreach inst $stranded {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour ne $inst && ![[$neighbour getMaster] isBlock] && ![over_lane $neighbour $lanes]} {
+          set box [$neighbour getBBox]
+          incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+          incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+          incr count
+        }
+      }
+    }
+    if {$count == 0} {
+      lappend waiting $inst
+    } else {
+      lappend moves [list $inst [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+  foreach move $moves {
+    lassign $move inst x y
+    $inst setLocation $x $y
+    incr lifted
+  }
+  set stranded $waiting
+}
+if {[llength $stranded] > 0} {
+  utl::error FLW 950 "[llength $stranded] cells over the lanes connect to no cell off them"
+}
+utl::info FLW 951 "$lifted cells moved off the lanes"

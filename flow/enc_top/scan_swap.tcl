@@ -1,0 +1,16 @@
+# Scan flops of the top, swapped in the synthesized database before any SDC
+# is read, so that no constraint loses the flop that it names
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(TOP_FLOW)/../common/scan.tcl
+
+read_db $::env(RESULTS_DIR)/1_synth.odb
+
+set sync_paths [scan_module_paths $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil \
+  $::env(DESIGN_NAME) {enc_sync enc_reset_sync}]
+if {[llength $sync_paths] == 0} {
+  error "scan: no enc_sync or enc_reset_sync instance in the top"
+}
+scan_swap_flops $sync_paths scan_en $::env(REPORTS_DIR)/scan_flops.txt
+
+write_db $::env(RESULTS_DIR)/1_synth.odb

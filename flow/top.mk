@@ -1,0 +1,106 @@
+# Top level through OpenROAD-flow-scripts, with the lane as a hard macro
+
+TOP_FLOW    := $(ROOT)/flow/enc_top
+TOP_WORK    := $(abspath $(BUILD))/top
+TOP_RESULTS := $(TOP_WORK)/results/asap7/enc_top/base
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/enc_top/base
+TOP_LOGS    := $(TOP_WORK)/logs/asap7/enc_top/base
+TOP_STAMPS  := $(TOP_WORK)/stamps
+
+TOP_TIMEOUT ?= 3h
+
+# Lane views from the lane flow
+LANE_VIEWS    ?= $(abspath $(BUILD))/lane/views
+LANE_LEF      ?= $(LANE_VIEWS)/enc_lane.lef
+LANE_LIB_SLOW ?= $(LANE_VIEWS)/enc_lane_slow.lib
+
+TOP_RTL ?= $(sort $(wildcard $(ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(ROOT)/rtl/top/*.sv))
+TOP_SDC ?= $(ROOT)/constraints/enc_top.func.sdc
+
+# The platform's list is repeated because only make's command line
+# overrides it. DFFHQx4 has no scan twin.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Synthesis maps to LVT and RVT alone, so that SLVT comes only from timing
+# repair on critical paths. With all three, ABC made 35% of the cells SLVT.
+TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) *_ASAP7_75t_SL
+TOP_DONT_USE_NOW = $(TOP_DONT_USE)
+
+TOP_SETTINGS := DONT_USE_CELLS=$(TOP_DONT_USE) SYNTH_DONT_USE=$(TOP_SYNTH_DONT_USE) THREADS=$(FLOW_THREADS)
+
+TOP_ORFS = cd $(TOP_WORK) && timeout $(TOP_TIMEOUT) $(MAKE) --no-print-directory \
+	-f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
+	WORK_HOME=$(TOP_WORK) NUM_CORES=$(FLOW_THREADS) \
+	VERILOG_FILES='$(TOP_RTL)' SDC_FILE=$(TOP_SDC) \
+	LANE_LEF=$(LANE_LEF) LANE_LIB_SLOW=$(LANE_LIB_SLOW) \
+	DONT_USE_CELLS='$(TOP_DONT_USE_NOW)' $(TOP_ORFS_ARGS)
+
+TOP_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/$(1).tcl RUN_LOG_NAME_STEM=$(1)
+TOP_STAMP    = $(PYTHON) $(ROOT)/flow/common/stamp.py
+
+.PHONY: top-synth top-floorplan top-place top-picture top-clean top-force
+
+top-synth: $(TOP_REPORTS)/cells_1_synth.rpt
+
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+
+top-place: $(TOP_REPORTS)/cells_3_place.rpt $(TOP_REPORTS)/timing_3_place.rpt
+
+top-picture: $(ROOT)/runs/enc_top_place.png
+
+# Content stamps: each is rewritten only when its inputs change
+$(TOP_STAMPS)/synth: top-force
+	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS)' \
+		$(TOP_RTL) $(LANE_LIB_SLOW) $(LANE_LEF) $(TOP_FLOW)/config.mk $(TOP_FLOW)/synth.mk \
+		$(TOP_FLOW)/scan_swap.tcl $(ROOT)/flow/common/scan.tcl
+
+$(TOP_STAMPS)/floorplan: top-force
+	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS)' $(TOP_SDC) $(TOP_FLOW)/floorplan.mk \
+		$(TOP_FLOW)/util.tcl $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/floorplan.tcl \
+		$(TOP_FLOW)/tapcell.tcl $(TOP_FLOW)/preplace.tcl $(TOP_FLOW)/clocks.tcl \
+		$(TOP_FLOW)/channel.tcl $(TOP_FLOW)/pdn.tcl
+
+$(TOP_STAMPS)/place: top-force
+	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS)' $(TOP_FLOW)/place.mk \
+		$(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/lift.tcl \
+		$(ROOT)/flow/common/scan.tcl
+
+# Synthesis, then scan flops
+$(TOP_RESULTS)/1_synth.odb: TOP_DONT_USE_NOW = $(TOP_SYNTH_DONT_USE)
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth
+	mkdir -p $(TOP_WORK)
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) synth
+	$(call TOP_RUN,scan_swap) || { rm -f $@; exit 1; }
+
+# Floorplan, from the netlist and the current SDC; the outline comes from
+# the synthesized areas
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_synth.sdc
+	$(call TOP_RUN,outline)
+	$(TOP_ORFS) do-floorplan
+
+# Placement
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place
+	$(TOP_ORFS) do-place
+
+# The top's own cells by Vt, and setup timing at the slow corner
+$(TOP_REPORTS)/cells_%.rpt: $(TOP_RESULTS)/%.odb $(TOP_FLOW)/cells.tcl
+	$(call TOP_RUN,cells) TOP_STAGE=$*
+
+$(TOP_REPORTS)/timing_%.rpt: $(TOP_RESULTS)/%.odb $(TOP_FLOW)/timing.tcl
+	$(call TOP_RUN,timing) TOP_STAGE=$*
+
+# Placement picture for runs/
+TOP_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef $(LANE_LEF)
+
+$(ROOT)/runs/enc_top_place.png: $(TOP_RESULTS)/3_place.odb $(ROOT)/flow/common/picture.py
+	rm -f $(TOP_RESULTS)/3_place.odb.def
+	$(TOP_ORFS) 3_place.odb.def
+	klayout -zz -r $(ROOT)/flow/common/picture.py -rd def_file=$(TOP_RESULTS)/3_place.odb.def \
+		-rd lefs='$(TOP_LEFS)' -rd out=$@
+
+top-clean:
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports \
+		$(TOP_WORK)/objects $(TOP_STAMPS) $(TOP_WORK)/outline.mk
