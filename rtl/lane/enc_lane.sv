@@ -124,14 +124,13 @@ module enc_lane
 
   // Short FIR and its LMS
   logic [TAPS-1:0][15:0] coefficients;
-  logic [TAPS-1:0][15:0] coefficients_next;
   logic [ECHO_TAPS+7:0][3:0] echo_line;
   logic [2:0][11:0][3:0] next_line;
   logic [2:0] residual_positive;
   logic [2:0] residual_negative;
   logic residual_valid;
   logic [1:0] forming_offset;
-  logic adapt_enable;
+  logic adapt_enable_next;
   logic [2:0] mu_next;
   logic [1:0] next_offset;
   logic [1:0] next_offset_next;
@@ -149,7 +148,6 @@ module enc_lane
     .next_offset    (next_offset),
     .next_offset_next(next_offset_next),
     .coefficients   (coefficients),
-    .coefficients_next(coefficients_next),
     .echo_line      (echo_line),
     .next_line      (next_line),
     .residual_positive(residual_positive),
@@ -171,12 +169,11 @@ module enc_lane
     .forming_offset (forming_offset),
     .echo_line      (echo_line),
     .next_line      (next_line),
-    .adapt_enable   (adapt_enable),
+    .adapt_enable_next(adapt_enable_next),
     .mu_next        (mu_next),
     .write_select   (write_select),
     .write_data     (write_data),
-    .coefficients   (coefficients),
-    .coefficients_next(coefficients_next)
+    .coefficients   (coefficients)
   );
 
   // Block residual
@@ -222,7 +219,7 @@ module enc_lane
     .block_residual(block_residual),
     .write_select  (write_select),
     .write_data    (write_data),
-    .adapt_enable  (adapt_enable),
+    .adapt_enable_next(adapt_enable_next),
     .mu_next       (mu_next),
     .next_offset   (next_offset),
     .next_offset_next(next_offset_next),

@@ -1,10 +1,11 @@
 // Lane registers, requests from the sideband and return words to the top
 //
 // A request rides in the sideband of the TX word of FIR cycle n and is
-// registered beside that cycle's symbols. The next edge carries it out: a
-// write loads its accumulator or lane_ctrl, so cycle n + 1 uses the new
-// value, and a read takes the coefficient that cycle n used. One return
-// word is written per cycle, a block residual ahead of a waiting response.
+// registered, already decoded, beside that cycle's symbols. The next edge
+// carries it out: a write loads its accumulator or lane_ctrl, so cycle n + 1
+// uses the new value, and a read takes the coefficient that cycle n used.
+// One return word is written per cycle, a block residual ahead of a waiting
+// response.
 module enc_lane_regs
   import enc_pkg::*;
 #(
@@ -22,7 +23,7 @@ module enc_lane_regs
   input  logic [24:0]                 block_residual,
   output logic [ECHO_TAPS+11:0]       write_select,
   output logic [15:0]                 write_data,
-  output logic                        adapt_enable,
+  output logic                        adapt_enable_next,
   output logic [2:0]                  mu_next,
   output logic [1:0]                  next_offset,
   output logic [1:0]                  next_offset_next,
@@ -43,89 +44,96 @@ module enc_lane_regs
     return NEXT_BASE + 8'(f - ECHO_TAPS);
   endfunction
 
-  logic [2:0] mu;
+  // Request register with its address decode
+  logic [7:0] side_address;
+  logic side_request;
+  logic side_write;
 
-  // Request register
+  assign side_address = side[23:16];
+  assign side_request = word_valid && side[27:26] == SIDE_REQUEST;
+  assign side_write = side_request && side[24];
+
   logic request_valid;
   logic request_write;
   logic request_sequence;
-  logic [7:0] request_address;
   logic [15:0] request_data;
+  logic [TAPS-1:0] tap_hit;
+  logic ctrl_hit;
+  logic status_hit;
+  logic ctrl_write;
 
   always_ff @(posedge clk) begin
     if (!run) begin
       request_valid <= 1'b0;
       request_write <= 1'b0;
       request_sequence <= 1'b0;
-      request_address <= '0;
       request_data <= '0;
+      tap_hit <= '0;
+      ctrl_hit <= 1'b0;
+      status_hit <= 1'b0;
+      write_select <= '0;
+      ctrl_write <= 1'b0;
     end else begin
-      request_valid <= word_valid && side[27:26] == SIDE_REQUEST;
+      request_valid <= side_request;
       request_write <= side[24];
       request_sequence <= side[25];
-      request_address <= side[23:16];
       request_data <= side[15:0];
-    end
-  end
-
-  // Address decode and read data
-  logic [TAPS-1:0] tap_hit;
-  logic ctrl_hit;
-  logic status_hit;
-  logic [15:0] read_data;
-
-  always_comb begin
-    read_data = '0;
-    for (int f = 0; f < TAPS; f++) begin
-      tap_hit[f] = request_address == tap_address(f);
-      if (tap_hit[f]) begin
-        read_data = coefficients[f];
+      for (int f = 0; f < TAPS; f++) begin
+        tap_hit[f] <= side_address == tap_address(f);
+        write_select[f] <= side_write && side_address == tap_address(f);
       end
-    end
-    ctrl_hit = request_address == LANE_CTRL;
-    status_hit = request_address == LANE_STATUS;
-    if (ctrl_hit) begin
-      read_data = {10'b0, next_offset, mu, adapt_enable};
-    end
-    if (status_hit) begin
-      read_data = {8'b0, 4'(ECHO_TAPS - 8), 2'b0, return_aligned, tx_aligned};
+      ctrl_hit <= side_address == LANE_CTRL;
+      status_hit <= side_address == LANE_STATUS;
+      ctrl_write <= side_write && side_address == LANE_CTRL;
     end
   end
 
-  assign write_select = (request_valid && request_write) ? tap_hit : '0;
   assign write_data = request_data;
 
-  // lane_ctrl. The FIR forms the Booth rows of a cycle one edge ahead, and
-  // the LMS shifts its gradient one edge ahead of the accumulator, so both
-  // also take the value that the next edge loads.
-  logic ctrl_write;
-
-  assign ctrl_write = request_valid && request_write && ctrl_hit;
+  // lane_ctrl. The FIR forms its Booth controls a cycle ahead and the LMS
+  // gates and shifts its gradient a cycle ahead of the accumulator, so they
+  // take the value that the next edge loads.
+  logic adapt_enable;
+  logic [2:0] mu;
 
   always_comb begin
     if (!run) begin
+      adapt_enable_next = LANE_CTRL_RESET[0];
       mu_next = LANE_CTRL_RESET[3:1];
       next_offset_next = LANE_CTRL_RESET[5:4];
     end else if (ctrl_write) begin
+      adapt_enable_next = request_data[0];
       mu_next = request_data[3:1];
       next_offset_next = request_data[5:4];
     end else begin
+      adapt_enable_next = adapt_enable;
       mu_next = mu;
       next_offset_next = next_offset;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!run) begin
-      adapt_enable <= LANE_CTRL_RESET[0];
-    end else if (ctrl_write) begin
-      adapt_enable <= request_data[0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    adapt_enable <= adapt_enable_next;
     mu <= mu_next;
     next_offset <= next_offset_next;
+  end
+
+  // Read data
+  logic [15:0] read_data;
+
+  always_comb begin
+    read_data = '0;
+    for (int f = 0; f < TAPS; f++) begin
+      if (tap_hit[f]) begin
+        read_data = coefficients[f];
+      end
+    end
+    if (ctrl_hit) begin
+      read_data = {10'b0, next_offset, mu, adapt_enable};
+    end
+    if (status_hit) begin
+      read_data = {8'b0, 4'(ECHO_TAPS - 8), 2'b0, return_aligned, tx_aligned};
+    end
   end
 
   // Response, held until the return word is free

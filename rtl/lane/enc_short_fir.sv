@@ -4,10 +4,11 @@
 // three residuals s = (64 a - T) - sum c L. We write a level as
 // L = 2 (a - 8) + 1, so every product is a 4-bit signed multiply with two
 // Booth rows, and the plain sum of the coefficients, shared by the three
-// samples, adds the odd part. The Booth rows are registered with the
-// symbols, stage 1 reduces them to two carry-save pairs per sample, stage 2
-// adds the pairs and the coefficient sum into the residual register, and the
-// output register holds the cancelled samples.
+// samples, adds the odd part. The Booth digit controls are registered with
+// the symbols, stage 1 forms the rows from them and the coefficients and
+// reduces them to three carry-save pairs per sample, stage 2 adds the pairs
+// and the coefficient sum into the residual register, and the output
+// register holds the cancelled samples.
 module enc_short_fir
   import enc_pkg::*;
 #(
@@ -21,7 +22,6 @@ module enc_short_fir
   input  logic [1:0]                              next_offset,
   input  logic [1:0]                              next_offset_next,
   input  logic [ECHO_TAPS+11:0][15:0]             coefficients,
-  input  logic [ECHO_TAPS+11:0][15:0]             coefficients_next,
   output logic [ECHO_TAPS+7:0][3:0]               echo_line,
   output logic [2:0][11:0][3:0]                   next_line,
   output logic [2:0]                              residual_positive,
@@ -38,7 +38,7 @@ module enc_short_fir
   localparam int TAPS = ECHO_TAPS + 12;
   localparam int ECHO_LENGTH = ECHO_TAPS + 8;
   localparam int NEXT_LENGTH = 12;
-  localparam int GROUPS = 2;
+  localparam int GROUPS = 3;
   localparam int GROUP_TAPS = (TAPS + GROUPS - 1) / GROUPS;
   localparam int GROUP_ROWS = 2 * GROUP_TAPS + 1;
 
@@ -77,28 +77,32 @@ module enc_short_fir
   // A negated row is the complement of its magnitude and still lacks a +1.
   // That of digit 0 fills the free LSB of the digit 1 row, and those of
   // digit 1 are counted and enter the tree as one more row.
-  function automatic logic [16:0] booth_row(input logic [15:0] coefficient, input logic [2:0] bits);
+  typedef struct packed {
+    logic flip;
+    logic doubled;
+    logic single;
+  } booth_control_t;
+
+  function automatic booth_control_t booth_control(input logic [2:0] bits);
+    booth_control_t control;
+    control.flip = !bits[2] && (bits[1] || bits[0]);
+    control.doubled = bits == 3'b100 || bits == 3'b011;
+    control.single = bits[1] ^ bits[0];
+    return control;
+  endfunction
+
+  function automatic logic [16:0] booth_row(input logic [15:0] coefficient, input booth_control_t control);
     logic [16:0] magnitude;
-    magnitude = '0;
-    if (bits[1] ^ bits[0]) begin
-      magnitude = 17'(signed'(coefficient));
-    end else if (bits == 3'b100 || bits == 3'b011) begin
-      magnitude = 17'(signed'(coefficient)) << 1;
-    end
-    return booth_flip(bits) ? ~magnitude : magnitude;
+    magnitude = ({17{control.single}} & 17'(signed'(coefficient)))
+              | ({17{control.doubled}} & (17'(signed'(coefficient)) << 1));
+    return {17{control.flip}} ^ magnitude;
   endfunction
 
-  function automatic logic booth_flip(input logic [2:0] bits);
-    return !bits[2] && (bits[1] || bits[0]);
-  endfunction
-
-  // Booth rows of the coming cycle, formed from the coefficients and symbols
-  // that the next edge loads, so that stage 1 starts from registered rows.
-  // The offset is likewise the one that lane_ctrl holds after that edge.
+  // Booth controls of the coming cycle, decoded from the symbols that the
+  // next edge loads and the offset that lane_ctrl holds after it
   logic [3:0] centered [3][TAPS];
-  logic [2:0][TAPS-1:0][16:0] low_row_next;
-  logic [2:0][TAPS-1:0][16:0] high_row_next;
-  logic [2:0][TAPS-1:0] low_flip_next;
+  booth_control_t [2:0][TAPS-1:0] low_control_next;
+  booth_control_t [2:0][TAPS-1:0] high_control_next;
   logic [2:0][TAPS-1:0][4:0] flip_rows;
 
   always_comb begin
@@ -117,14 +121,9 @@ module enc_short_fir
 
     for (int i = 0; i < 3; i++) begin
       for (int f = 0; f < TAPS; f++) begin
-        logic [2:0] low_digit;
-        logic [2:0] high_digit;
-        low_digit = {centered[i][f][1:0], 1'b0};
-        high_digit = centered[i][f][3:1];
-        low_row_next[i][f] = booth_row(coefficients_next[f], low_digit);
-        high_row_next[i][f] = booth_row(coefficients_next[f], high_digit);
-        low_flip_next[i][f] = booth_flip(low_digit);
-        flip_rows[i][f] = 5'(booth_flip(high_digit));
+        low_control_next[i][f] = booth_control({centered[i][f][1:0], 1'b0});
+        high_control_next[i][f] = booth_control(centered[i][f][3:1]);
+        flip_rows[i][f] = 5'(high_control_next[i][f].flip);
       end
     end
   end
@@ -148,29 +147,31 @@ module enc_short_fir
     assign flip_count_next[i] = flip_sum + flip_carry;
   end
 
-  logic [2:0][TAPS-1:0][16:0] low_row;
-  logic [2:0][TAPS-1:0][16:0] high_row;
-  logic [2:0][TAPS-1:0] low_flip;
+  booth_control_t [2:0][TAPS-1:0] low_control;
+  booth_control_t [2:0][TAPS-1:0] high_control;
   logic [2:0][4:0] flip_count;
 
   always_ff @(posedge clk) begin
-    low_row <= low_row_next;
-    high_row <= high_row_next;
-    low_flip <= low_flip_next;
+    low_control <= low_control_next;
+    high_control <= high_control_next;
     flip_count <= flip_count_next;
   end
 
-  // Stage 1, two carry-save trees per sample over the product rows at the
-  // weight of s. The first also takes the AFE-minus-tail row, the second
-  // the digit 1 flips.
+  // Stage 1, Booth rows of the registered coefficients and three carry-save
+  // trees per sample over them at the weight of s. The first tree also takes
+  // the AFE-minus-tail row, the second the digit 1 flips.
+  logic [2:0][TAPS-1:0][16:0] low_row;
+  logic [2:0][TAPS-1:0][16:0] high_row;
   logic [2:0][GROUPS-1:0][GROUP_ROWS-1:0][26:0] product_rows;
 
   always_comb begin
     product_rows = '0;
     for (int i = 0; i < 3; i++) begin
       for (int f = 0; f < TAPS; f++) begin
+        low_row[i][f] = booth_row(coefficients[f], low_control[i][f]);
+        high_row[i][f] = booth_row(coefficients[f], high_control[i][f]);
         product_rows[i][f / GROUP_TAPS][2 * (f % GROUP_TAPS)] = 27'(signed'(low_row[i][f])) << 1;
-        product_rows[i][f / GROUP_TAPS][2 * (f % GROUP_TAPS) + 1] = (27'(signed'(high_row[i][f])) << 3) | (27'(low_flip[i][f]) << 1);
+        product_rows[i][f / GROUP_TAPS][2 * (f % GROUP_TAPS) + 1] = (27'(signed'(high_row[i][f])) << 3) | (27'(low_control[i][f].flip) << 1);
       end
       product_rows[i][0][GROUP_ROWS - 1] = 27'(signed'(afe_minus_tail[i]));
       product_rows[i][1][GROUP_ROWS - 1] = 27'(flip_count[i]) << 3;
@@ -271,9 +272,11 @@ module enc_short_fir
   end
 
   // Residual register. The signs of e = s >>> 4 are decoded after it, in
-  // the gradient stage, and e is zero for s from 0 to 15.
+  // the gradient stage, and e is zero for s from 0 to 15. Bits 25:4 are
+  // also registered as six nonzero flags, so that the decode there is short.
   logic [2:0][26:0] total;
   logic [2:0][26:0] residual;
+  logic [2:0][5:0] residual_nonzero;
 
   for (genvar i = 0; i < 3; i++) begin : g_total
     enc_prefix_adder #(
@@ -288,12 +291,18 @@ module enc_short_fir
 
   always_ff @(posedge clk) begin
     residual <= total;
+    for (int i = 0; i < 3; i++) begin
+      for (int g = 0; g < 5; g++) begin
+        residual_nonzero[i][g] <= total[i][4 * g + 4 +: 4] != '0;
+      end
+      residual_nonzero[i][5] <= total[i][25:24] != '0;
+    end
   end
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       residual_negative[i] = residual[i][26];
-      residual_positive[i] = !residual[i][26] && residual[i][25:4] != '0;
+      residual_positive[i] = !residual[i][26] && residual_nonzero[i] != '0;
     end
   end
 

@@ -3,9 +3,10 @@
 // Every coefficient has a 24-bit accumulator whose upper 16 bits feed the
 // FIR. The gradient register takes the sign of each residual times the
 // symbols that formed it, which by then sit nine places down the delay
-// lines, summed over the three samples and shifted by mu. The accumulator
-// adds it at the next edge, so the loop is residual, gradient, accumulator,
-// FIR stage 1, residual. A management write replaces that edge's update.
+// lines, shifted by mu and summed over the three samples, or zero when the
+// cycle does not adapt. The accumulator adds it at the next edge, so the
+// loop is residual, gradient, accumulator, FIR stage 1, residual. A
+// management write replaces that edge's update.
 module enc_short_lms #(
   parameter int ECHO_TAPS = 8
 ) (
@@ -17,12 +18,11 @@ module enc_short_lms #(
   input  logic [1:0]                  forming_offset,
   input  logic [ECHO_TAPS+7:0][3:0]   echo_line,
   input  logic [2:0][11:0][3:0]       next_line,
-  input  logic                        adapt_enable,
+  input  logic                        adapt_enable_next,
   input  logic [2:0]                  mu_next,
   input  logic [ECHO_TAPS+11:0]       write_select,
   input  logic [15:0]                 write_data,
-  output logic [ECHO_TAPS+11:0][15:0] coefficients,
-  output logic [ECHO_TAPS+11:0][15:0] coefficients_next
+  output logic [ECHO_TAPS+11:0][15:0] coefficients
 );
 
   localparam int TAPS = ECHO_TAPS + 12;
@@ -47,11 +47,13 @@ module enc_short_lms #(
     end
   end
 
-  // Gradient, sum of sgn(e) L over the three samples (-45 to 45), shifted
-  // by the mu that lane_ctrl holds when the accumulator takes it
-  logic [TAPS-1:0][2:0][6:0] signed_level;
-  logic [TAPS-1:0][6:0] gradient_sum;
-  logic [TAPS-1:0][13:0] gradient_next;
+  // Gradient terms. The levels are shifted by mu before the residual signs
+  // arrive, and mu and adapt enable are the values that lane_ctrl holds when
+  // the accumulator takes the gradient.
+  logic [TAPS-1:0][2:0][13:0] rising_term;
+  logic [TAPS-1:0][2:0][13:0] falling_term;
+  logic [2:0] take_rising;
+  logic [2:0] take_falling;
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
@@ -62,34 +64,51 @@ module enc_short_lms #(
         end else begin
           code = next_code[(f - ECHO_TAPS) / 4][(f - ECHO_TAPS) % 4][i];
         end
-        if (residual_negative[i]) begin
-          signed_level[f][i] = 7'(signed'(level(~code)));
-        end else if (residual_positive[i]) begin
-          signed_level[f][i] = 7'(signed'(level(code)));
-        end else begin
-          signed_level[f][i] = '0;
-        end
+        rising_term[f][i] = 14'(signed'(level(code))) << mu_next;
+        falling_term[f][i] = 14'(signed'(level(~code))) << mu_next;
       end
-    end
-    for (int f = 0; f < TAPS; f++) begin
-      gradient_sum[f] = signed_level[f][0] + signed_level[f][1] + signed_level[f][2];
-      gradient_next[f] = 14'(signed'(gradient_sum[f])) << mu_next;
+      take_rising[i] = adapt_enable_next && residual_valid && residual_positive[i];
+      take_falling[i] = adapt_enable_next && residual_valid && residual_negative[i];
     end
   end
 
+  // Gradient, sum of sgn(e) L << mu over the three samples (-5760 to 5760)
+  logic [TAPS-1:0][13:0] gradient_next;
   logic [TAPS-1:0][13:0] gradient;
-  logic gradient_valid;
+
+  for (genvar f = 0; f < TAPS; f++) begin : g_gradient
+    logic [2:0][13:0] term;
+    logic [13:0] term_sum;
+    logic [13:0] term_carry;
+
+    always_comb begin
+      for (int i = 0; i < 3; i++) begin
+        term[i] = ({14{take_rising[i]}} & rising_term[f][i])
+                | ({14{take_falling[i]}} & falling_term[f][i]);
+      end
+    end
+
+    enc_carry_save_tree #(
+      .ROWS (3),
+      .WIDTH(14)
+    ) u_terms (
+      .rows (term),
+      .sum  (term_sum),
+      .carry(term_carry)
+    );
+
+    enc_prefix_adder #(
+      .WIDTH(14)
+    ) u_sum (
+      .a       (term_sum),
+      .b       (term_carry),
+      .carry_in(1'b0),
+      .sum     (gradient_next[f])
+    );
+  end
 
   always_ff @(posedge clk) begin
     gradient <= gradient_next;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!run) begin
-      gradient_valid <= 1'b0;
-    end else begin
-      gradient_valid <= residual_valid;
-    end
   end
 
   // Accumulator update with saturation
@@ -120,10 +139,8 @@ module enc_short_lms #(
         accumulator_next[f] = '0;
       end else if (write_select[f]) begin
         accumulator_next[f] = {write_data, 8'b0};
-      end else if (adapt_enable && gradient_valid) begin
-        accumulator_next[f] = updated;
       end else begin
-        accumulator_next[f] = accumulator[f];
+        accumulator_next[f] = updated;
       end
     end
   end
@@ -134,11 +151,9 @@ module enc_short_lms #(
     end
   end
 
-  // The FIR forms its Booth rows from the coefficients about to be loaded
   always_comb begin
     for (int f = 0; f < TAPS; f++) begin
       coefficients[f] = accumulator[f][23:8];
-      coefficients_next[f] = accumulator_next[f][23:8];
     end
   end
 
