@@ -69,9 +69,10 @@ The loop from the residual register back to the residual register has
 four registers: residual (edge k), gradient (edge k+1), accumulator (edge
 k+2), adder-tree stage 1 (edge k+3), residual (edge k+4). The limit is five.
 The first placed trial with three registers missed the update path by
-170 ps and tree stage 1 by 110 ps at SS, so the gradient register was added
-and the tree's work is spread over the accumulator stage and both tree
-stages (runs/lane_synthesis.rst). The AFE sample
+170 ps and tree stage 1 by 110 ps at SS, so the gradient register was added.
+The Booth digit controls of each symbol are registered beside it, the
+rows are formed from the registered coefficients in tree stage 1, and
+stage 1 reduces them in three carry-save groups (runs/lane_placement.rst). The AFE sample
 minus the tail replica (``64a - T``) is formed outside the loop and enters
 the tree as one more row (DR-09).
 
