@@ -4,7 +4,6 @@ TOP_FLOW    := $(ROOT)/flow/enc_top
 TOP_WORK    := $(abspath $(BUILD))/top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/enc_top/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/enc_top/base
-TOP_LOGS    := $(TOP_WORK)/logs/asap7/enc_top/base
 TOP_STAMPS  := $(TOP_WORK)/stamps
 
 TOP_TIMEOUT ?= 3h

@@ -86,3 +86,13 @@ foreach name $rams column {0 1 2 3 4 5} {
   }
   [$block findInst $name] setPlacementStatus FIRM
 }
+
+# Room for hold buffers
+# Every macro input needs about 50 ps of hold at every corner, so a 3 um
+# strip along each stack's pin edge is kept half empty for the repair.
+set strip 3.0
+set stack_y1 [expr {$stack_y0 + $stack_height}]
+set west_pins [expr {$keepout_x0 + $ram_width}]
+set east_pins [expr {$keepout_x1 - $ram_width}]
+create_blockage -region [list $west_pins $stack_y0 [expr {$west_pins + $strip}] $stack_y1] -max_density 50
+create_blockage -region [list [expr {$east_pins - $strip}] $stack_y0 $east_pins $stack_y1] -max_density 50

@@ -1,8 +1,17 @@
-# Cells that global placement leaves over the lanes, moved off them before
-# detailed placement
+# Before detailed placement: the hold-buffer strips go, and cells that
+# global placement left over the lanes are moved off them
 
 source $::env(TOP_FLOW)/util.tcl
 set block [ord::get_db_block]
+
+# The half-empty strips beside the register files have kept room during
+# global placement. The detailed placer reads a partial blockage as a full
+# one and then finds the taps in it outside any row, so they are removed.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # The global placer leaves the port buffers of the sample buses over the
 # lanes, at their pins, up to 60 um from any row. Each cell over a lane

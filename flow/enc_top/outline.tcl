@@ -15,11 +15,11 @@ set keepout_width 40.0
 set keepout_depth 30.0
 set channel_min 7.0
 set channel_max 10.0
-set tap_row_min 15.12
+set strip_min 13.0
 
-# The netlist already has its scan flops. Port buffers, taps and timing
-# repair add about 15% by the end of placement.
-set growth 1.15
+# The netlist already has its scan flops. Port buffers, repair and taps
+# added 2.4% by the end of placement (run top-4).
+set growth 1.03
 
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
@@ -121,9 +121,11 @@ set keepout_area [expr {$keepout_width * $keepout_depth}]
 set channel_area [expr {2 * $lane_width * $channel_height}]
 set column_util [expr {($top_area + $keepout_area - $channel_area) / $die_height}]
 
-# Rows beside the keep-out must be long enough to take taps
-set column_taps [expr {$keepout_width + 2 * $tap_row_min}]
-set column_width [expr {max($column_util, $column_taps)}]
+# The strips beside the keep-out hold the tx clock mux and the tx reset
+# synchronizers. Tapcell put taps on rows there down to 2.6 um long, so
+# taps do not bound them.
+set column_strips [expr {$keepout_width + 2 * $strip_min}]
+set column_width [expr {max($column_util, $column_strips)}]
 
 # Column: whole sites, with the east lanes on tracks
 set site_width [$site getWidth]
@@ -150,7 +152,7 @@ lappend lines [format "top cells            %8.1f um2 synthesized, x %.2f placed
 lappend lines [format "register files       %8.1f um2 (%d)" $ram_area $rams]
 lappend lines [format "top area at %.0f%%     %8.1f um2" [expr {100 * $utilization}] $top_area]
 lappend lines [format "column for area      %8.3f um" $column_util]
-lappend lines [format "column for taps      %8.3f um" $column_taps]
+lappend lines [format "column for strips    %8.3f um" $column_strips]
 lappend lines [format "column               %8.3f um" $column_width]
 lappend lines [format "die                  %8.3f x %.3f um, aspect %.2f" \
   $die_width $die_height [expr {$die_width / $die_height}]]
