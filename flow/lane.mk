@@ -9,9 +9,8 @@ LANE_STAMPS  := $(LANE_WORK)/stamps
 ECHO_TAPS ?= 8
 LANE_TIMEOUT ?= 3h
 
-# Flops map to DFFHQNx*, which has a scan twin (SDFH). The platform's list
-# is repeated here because a make command line is the only place that
-# overrides it.
+# DFFHQx4 has no scan twin, so flops must map to DFFHQNx* (SDFH). The
+# platform's list is repeated because only make's command line overrides it.
 LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # ABC sees no difference in area between the Vts and takes SLVT wherever it

@@ -75,7 +75,9 @@ Size
 The lane is twice the 27,000 cells that the plan assumed. The FIR (29,375
 cells in lane-1) and the LMS (15,972) hold 83 % of it. Every echo tap costs
 about 1,670 cells and 223 um2 (lane-2 against lane-3), so even the smallest
-accepted size, 8 taps, gives 47,941 cells.
+accepted size, 8 taps, gives 47,941 cells. The flow builds 8 taps since. The
+RTL of lane-6, with a loop of four registers, synthesizes to 49,171 cells
+and 6,846 um2 at that size.
 
 Not checked
 -----------

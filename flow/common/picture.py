@@ -48,9 +48,11 @@ def read_def(path):
 def group_of(name, master):
     if master.startswith("TAPCELL"):
         return None
+    # Hierarchical netlists join levels with '/', flat ones with '.'
     name = name.replace("\\", "")
-    if "/" in name:
-        return name.split("/")[0]
+    unit = re.match(r"([^/.]+)[/.]", name)
+    if unit:
+        return unit.group(1)
     if master.startswith(("SDFH", "DFF", "DLL")):
         return "lane registers"
     return "lane logic and buffers"

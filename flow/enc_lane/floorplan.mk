@@ -1,5 +1,7 @@
-# enc_lane: floorplan, pins, scan flops and power grid
+# enc_lane: floorplan, pins and power grid
 
+# Width over height of the plan's 125 x 55 um lane, which with the center
+# column gives the die its 2.7 to 1
 export LANE_UTILIZATION = 58
 export LANE_ASPECT      = 2.27
 
