@@ -19,12 +19,19 @@ channel is the fewest even number of rows from 7 um up that keeps the north
 lanes' pins on the top's M4 tracks once they are mirrored (32 rows here,
 because the lane is 75.06 um tall). The column then takes the rest of the
 top's area at 52 % utilization, where the top owns the column less the
-keep-out plus both channels. Run top-5 gave::
+keep-out plus both channels. Runs top-5 and top-6 used::
 
     lane                  170.100 x 75.060 um (278 rows)
     channel height          8.640 um (32 rows)
     top cells              5508.3 um2 synthesized, x 1.03 placed
     register files          612.9 um2 (6)
+    top area at 52%      12089.2 um2
+    column for area        65.192 um
+    column for strips      66.000 um
+    column                 66.096 um
+    die                   406.296 x 158.760 um, aspect 2.56
+
+The placed top came out at 51.3 % (top-5) and 51.1 % (top-6).
 
 The first placement (top-4) was made with a growth of 1.15 from the
 synthesized area to the placed one and a minimum strip of 15.12 um beside
@@ -53,6 +60,22 @@ The only rows at the die's south edge are the short ones beside the
 keep-out, and pdngen drops the vias of a rail that lies on the die edge
 (PDN-0195). ``tapcell.tcl`` now removes the rows on the die's edges, and
 both supplies pass ``check_power_grid`` on ``3_place.odb``.
+
+Register files
+--------------
+
+The six register files stand in two stacks of three over the keep-out's
+side edges, pins towards the 27.8 um between the stacks, where the engine
+is. A 3 um strip along each stack's pin edge is a 50 % blockage during
+global placement, to keep room for the hold buffers that every macro input
+will need. With the strips in place, the detailed placer's check counted
+the 477 endcaps inside them as outside any row (top-5, first try)::
+
+    [WARNING DPL-0004] Placed in rows check failed (477).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+``lift.tcl`` removes the strips before detailed placement, so the room is
+kept only as global placement left it.
 
 rx port registers
 -----------------

@@ -5,8 +5,8 @@ source $::env(TOP_FLOW)/util.tcl
 set block [ord::get_db_block]
 
 # The half-empty strips beside the register files have kept room during
-# global placement. The detailed placer reads a partial blockage as a full
-# one and then finds the taps in it outside any row, so they are removed.
+# global placement. With them in place, the detailed placer's check counts
+# the endcaps inside them as outside any row, so they are removed.
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
     odb::dbBlockage_destroy $blockage
