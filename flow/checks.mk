@@ -24,8 +24,8 @@ ci:
 
 # RTL and bench at both levels
 check-function:
-	$(SIGNOFF) run signoff/enc_lane.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/enc_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/enc_lane.toml --only lock,design,bench,coverage,mutants --out $(CHECKS)/lane_function
+	$(SIGNOFF) run signoff/enc_top.toml --only lock,design,bench,coverage,mutants --out $(CHECKS)/top_function
 
 # Constraints and taps before routing
 check-early-lane: $(LANE_PLACED)
