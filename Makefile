@@ -27,6 +27,14 @@ bench:
 	signoff run signoff/enc_lane.toml --only lock,design,bench
 	signoff run signoff/enc_top.toml --only lock,design,bench
 
+# Every level from a clean checkout, then the whole sign-off and the own
+# checks. Clock trees, routing and GDS are not in the flow yet, so the
+# sign-off runs report those checks as failed or pending.
+signoff: lane-place lane-abstract top-place
+	signoff run signoff/enc_lane.toml
+	signoff run signoff/enc_top.toml
+	$(MAKE) checks
+
 include flow/lane.mk
 include flow/top.mk
 -include flow/checks.mk
