@@ -230,16 +230,78 @@ lane's input register at t+5 and the ``64a - T`` register at t+6, beside
 the symbols. Tree stage 1 is loaded at t+7, the residual at t+8, the lane's
 output register at t+9 and the top's output port register at t+10.
 
+Floorplan
+---------
+
+The outline is derived from the placed areas by ``flow/enc_top/outline.tcl``
+and ``flow/enc_lane`` (runs/top_floorplan.rst). The lane holds 5,560 um2 of
+cells after placement; at 58% utilization with an even number of rows
+(0.27 um each), so that mirrored copies keep their rails aligned, it is
+146.88 x 64.80 um (240 rows). The two lanes of a side are stacked with a
+channel of 7.56 um (28 rows), the fewest even rows from 7 um up that keep
+the mirrored north lanes' pins on the top's tracks. The top's own cells
+(5,508 um2 synthesized, 1.03 times that placed) and the six register files
+(613 um2) need 12,089 um2 at 52%. The top owns the column less the
+1,200 um2 keep-out plus both channels (2,221 um2), so the column is
+(12,089 - 2,221 + 1,200) / 137.16 = 80.7 um, rounded to 81.0 um. That is
+wider than the 66 um that the keep-out needs with rows on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - die
+     - 374.76 x 137.16 um (aspect 2.73)
+   * - lane (``u_lane0`` MX, ``u_lane1`` R0, ``u_lane2`` R180, ``u_lane3`` MY)
+     - 146.88 x 64.80 um
+   * - channel between the lanes of a side
+     - 7.56 um
+   * - centre column
+     - 81.0 um
+   * - keep-out at the middle of the south edge
+     - 40 x 30 um
+
+In its own R0 frame the lane has its tx-side pins on the east (inner) edge
+near the north-east corner and its rx-side pins on the north (channel)
+edge. The orientations turn every inner edge towards the column and every
+channel edge towards the channel, so the four lanes meet the top at the same
+distance. The register files stand in two stacks of three in the column's
+middle band, pins (west edge, M4) towards the tail engine. The lanes route
+on M1 to M6 and end their grid on M6; the top routes on M1 to M7 and adds
+M7 stubs over the lanes and an M8/M9 mesh over the die, clear of the
+keep-out.
+
+Clock budgets
+^^^^^^^^^^^^^
+
+``tx_clk`` enters at the south edge beside the keep-out. Its mux sits there,
+and a trunk climbs the column to the die centre, where the four lanes' tx
+pins are. Insertion to lane flops is limited to 595 ps, which we split as
+at most 445 ps from the port to the lane pin and 150 ps inside the lane,
+whose tx side holds only the FIFO write side and the return read side.
+Skew across every tx flop, top and lanes, is limited to 100 ps; the top's
+distribution and return registers are balanced within 30 ps of the lanes'
+port registers to keep the boundary's hold repair small. Each
+``rx_clkN`` enters under its south lane, crosses it on M7 to its mux in the
+channel and feeds the lane pin and the top's rx port registers there.
+Insertion is limited to 350 ps, split as 100 ps in the top and 250 ps in the
+lane's own tree, with 80 ps of skew in the domain. These budgets are
+measured after the clock tree is built, which has not been run yet.
+
 Size
 ----
 
 The first synthesis with the flow's real settings gave 54,600 cells per
 lane at ``ECHO_TAPS`` 12 and 47,900 at 8, against 27,000 planned, and
-24,500 cells for the top's own logic against 18,000 (runs/README.rst).
+38,000 cells for the top's own logic against 18,000 (runs/README.rst). The
+lane is now synthesized flat, which takes it to 38,000 cells after
+synthesis and 40,300 after placement at ``ECHO_TAPS`` 8
+(runs/lane_flat_synthesis.rst).
 Each echo tap costs about 1,700 cells (three products, their tree rows and
 one LMS accumulator), so no value in the accepted range of 8 to 16 comes
 near the plan. ``ECHO_TAPS`` is set to 8, the accepted value nearest the
-plan, and the lane stays about 1.8 times its planned size. The cost in
+plan, and the lane stays about 1.5 times its planned size. The cost in
 cancellation is in runs/model_convergence.rst: with this channel's hybrid
 echo, eight taps lose 2.9 dB at the nominal phase and 14.3 dB when the
 phase moves the echo by three taps.
