@@ -289,6 +289,20 @@ Insertion is limited to 350 ps, split as 100 ps in the top and 250 ps in the
 lane's own tree, with 80 ps of skew in the domain. These budgets are
 measured after the clock tree is built, which has not been run yet.
 
+Power grid and IR drop
+^^^^^^^^^^^^^^^^^^^^^^
+
+The static drop limit of 2.5% per rail is shared as 0.7% inside the lane
+and 1.8% in the top, because the two drops add. The lane's run is fed at
+the positions of the top's M7 stubs (0.544 um wide at a 10.8 um pitch), so
+the drop along the lane's M6 straps between stubs is counted. The top's
+run is fed at points on M9 at the bump pitch, with 3 mW per register file,
+and it must carry each lane's own current through the mesh and the stubs:
+each ``enc_lane`` instance counts with the power of the lane's own sign-off
+run on the sustained workload, which is how the sign-off command loads a
+hardened block that has no power of its own in its Liberty (DR-23). These
+runs need the routed levels and have not been made yet.
+
 Size
 ----
 
