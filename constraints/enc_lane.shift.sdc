@@ -38,8 +38,11 @@ set_output_delay {*}$shift_launch -min 0 $outputs
 # FIFO crossings
 # Both FIFO sides run on scan_clk in shift, but the write side through the
 # tx tree and the read side through the rx tree, which are not balanced
-# against each other. With scan_en high these paths end on deselected D
-# inputs, so they keep the functional bound and draw no hold buffers.
+# against each other. They keep the functional bound and have no hold check,
+# because nothing that they capture in shift reaches a chain: the read
+# registers are scan flops, which take SI with scan_en high, and both stages
+# of each synchronizer are plain flops whose fanout ends only on the D pins
+# of scan flops.
 set pointer_syncs [get_pins *u_write_pointer_sync*sync_stage1*/D]
 set stored_words [get_cells *u_fifo*stored_word*]
 set read_inputs [get_pins *u_fifo*read_data*/D]

@@ -296,7 +296,8 @@ The static drop limit of 2.5% per rail is shared as 0.7% inside the lane
 and 1.8% in the top, because the two drops add. The lane's run is fed at
 the positions of the top's M7 stubs (0.544 um wide at a 10.8 um pitch), so
 the drop along the lane's M6 straps between stubs is counted. The top's
-run is fed at points on M9 at the bump pitch, with 3 mW per register file,
+run is fed at points on M9 under the supply bumps, 50 um apart on each
+rail, with 3 mW per register file,
 and it must carry each lane's own current through the mesh and the stubs:
 each ``enc_lane`` instance counts with the power of the lane's own sign-off
 run on the sustained workload, which is how the sign-off command loads a

@@ -2,10 +2,14 @@
 include = "signoff/enc_lane.limits.toml"
 design = "designs/enc_lane.json"
 
+# Build folder, as in signoff/enc_top.toml
+[vars]
+build = "build"
+
 [files]
-synth = "build/lane/results/asap7/enc_lane/base/1_2_yosys.v"
-odb = "build/lane/results/asap7/enc_lane/base/6_final.odb"
-gds = "build/lane/results/asap7/enc_lane/base/6_final.gds"
+synth = "$build/lane/results/asap7/enc_lane/base/1_2_yosys.v"
+odb = "$build/lane/results/asap7/enc_lane/base/6_final.odb"
+gds = "$build/lane/results/asap7/enc_lane/base/6_final.gds"
 
 [[mode]]
 name = "func"

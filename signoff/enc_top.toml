@@ -2,10 +2,15 @@
 include = "signoff/enc_top.limits.toml"
 design = "designs/enc_top.json"
 
+# Build folder of both levels, so that one run can judge build/final with
+# -D build=build/final
+[vars]
+build = "build"
+
 [files]
-synth = "build/top/results/asap7/enc_top/base/1_2_yosys.v"
-odb = "build/top/results/asap7/enc_top/base/6_final.odb"
-gds = "build/top/results/asap7/enc_top/base/6_final.gds"
+synth = "$build/top/results/asap7/enc_top/base/1_2_yosys.v"
+odb = "$build/top/results/asap7/enc_top/base/6_final.odb"
+gds = "$build/top/results/asap7/enc_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -15,8 +20,8 @@ sdc = ["constraints/enc_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/enc_top.shift.sdc"]
 
-# Scan ports in functional mode, where the chains' ends are tx_clk flops: the
-# budget of the other ports of the north edge
+# Scan ports in functional mode, each timed on the clock of the flop that it
+# meets, with the budget of the other ports of the north edge
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
@@ -36,9 +41,9 @@ model = ["tb/models/fakeregfile_32x46.sv"]
 
 [[macro]]
 name = "enc_lane"
-lef = "build/lane/views/enc_lane.lef"
-gds = "build/lane/results/asap7/enc_lane/base/6_final.gds"
-lib = { slow = "build/lane/views/enc_lane_slow.lib", typical = "build/lane/views/enc_lane_typical.lib", fast = "build/lane/views/enc_lane_fast.lib" }
+lef = "$build/lane/views/enc_lane.lef"
+gds = "$build/lane/results/asap7/enc_lane/base/6_final.gds"
+lib = { slow = "$build/lane/views/enc_lane_slow.lib", typical = "$build/lane/views/enc_lane_typical.lib", fast = "$build/lane/views/enc_lane_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,4 +1,4 @@
-# Placement picture: cells coloured by the module that holds them
+# Placement picture: cells coloured by the unit that holds them
 #
 # klayout -zz -r flow/common/picture.py -rd def_file=3_place.def -rd lefs="a.lef b.lef"
 #   -rd out=place.png [-rd width=1600]
@@ -42,25 +42,58 @@ def read_def(path):
             place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block)
             if place:
                 pins.append((block.split()[0], int(place.group(1)), int(place.group(2))))
-    return units, die, cells, pins
+    nets = []
+    section = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
+    if section:
+        for block in section.group(1).split(";"):
+            nets.append([inst for inst in re.findall(r"\( (\S+) \S+ \)", block) if inst != "PIN"])
+    return units, die, cells, pins, nets
 
 
-def group_of(name, master):
+def unit_of(name):
+    # Hierarchical netlists join levels with '/', flat ones with '.'
+    unit = re.match(r"([^/.]+)[/.]", name.replace("\\", ""))
+    return unit.group(1) if unit else None
+
+
+def units_by_connection(cells, nets):
+    """A flat netlist keeps unit names on registers only: every other cell
+    takes the unit that most of its small nets reach, spreading outward from
+    the registers. Clock, reset and other wide nets are left out."""
+    units = {name: unit_of(name) for name, *_ in cells if unit_of(name)}
+    small = [members for members in nets if 1 < len(members) <= 16]
+    changed = True
+    while changed:
+        changed = False
+        found = {}
+        for members in small:
+            known = [units[member] for member in members if member in units]
+            if not known:
+                continue
+            unit = max(set(known), key=known.count)
+            for member in members:
+                if member not in units:
+                    found.setdefault(member, []).append(unit)
+        for member, candidates in found.items():
+            units[member] = max(set(candidates), key=candidates.count)
+            changed = True
+    return units
+
+
+def group_of(name, master, units):
     if master.startswith("TAPCELL"):
         return None
-    # Hierarchical netlists join levels with '/', flat ones with '.'
-    name = name.replace("\\", "")
-    unit = re.match(r"([^/.]+)[/.]", name)
-    if unit:
-        return unit.group(1)
+    if name in units:
+        return units[name]
     if master.startswith(("SDFH", "DFF", "DLL")):
         return "lane registers"
-    return "lane logic and buffers"
+    return "other logic and buffers"
 
 
 def main():
     sizes = macro_sizes(lefs.split())
-    units, die, cells, pins = read_def(def_path)
+    units, die, cells, pins, nets = read_def(def_path)
+    cell_units = units_by_connection(cells, nets)
 
     layout = pya.Layout()
     layout.dbu = 1.0 / units
@@ -68,7 +101,7 @@ def main():
 
     groups = {}
     for name, master, x, y, orient in cells:
-        group = group_of(name, master)
+        group = group_of(name, master, cell_units)
         width, height = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
