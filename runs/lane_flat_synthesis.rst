@@ -54,7 +54,15 @@ failing, which the repair after placement brought to -7.2 ps::
 
 The lane is now synthesized flat. Its die is 22 % smaller, which counts four
 times at the top, and the 7 ps that remain are well inside the -47 ps target
-at placement and are for the repair after the clock tree. Flat names join
+at placement and are for the repair after the clock tree. lane-8 is the
+placement that ``enc_lane_place.png`` shows and that the current abstract
+comes from. Its 3,528 scan flops are in four chains of 882 with one lockup
+latch each, and its worst paths at SS are::
+
+    u_short_fir.final_rows[40]       -> u_short_fir.residual_negative[0]   -7.20
+    u_short_lms.accumulator[0][9]    -> u_short_fir.coefficient_sum_q[3]   -5.46
+    u_short_lms.gradient[0]          -> u_short_lms.accumulator[4][42]     -4.44
+    u_decimate.sample_sum[5]         -> u_decimate.rise_term[18]           -4.25 Flat names join
 the levels with '.', so the scan scripts and the picture read both '/' and
 '.' as separators.
 

@@ -91,12 +91,11 @@ whose adder tree the RTL also rebalanced) it closed the last 27 endpoints::
      - 0.4 %
      - 57.9 %
 
-lane-7 is the placement that ``runs/enc_lane_place.png`` shows and that the
-current abstract comes from. It has 50,532 cells in 6,898 um2 on a die of
-166.32 x 73.44 um (268 rows), 3,633 scan flops in four chains of 908 or 909
-with one lockup latch each, and 2,094 tie cells, which hierarchical synthesis
-leaves at module ports. Hold before the tree is -9.7 ps at SS and -9.3 ps at
-FF; the tree step repairs it.
+lane-7 has 50,532 cells in 6,898 um2 on a die of 166.32 x 73.44 um (268
+rows), 3,633 scan flops in four chains of 908 or 909 with one lockup latch
+each, and 2,094 tie cells, which hierarchical synthesis leaves at module
+ports. Hold before the tree is -9.7 ps at SS and -9.3 ps at FF; the tree
+step repairs it. The lane is synthesized flat since (``lane_flat_synthesis.rst``).
 
 Not checked
 -----------

@@ -60,7 +60,8 @@ A cell has the same area in every Vt, so ABC's mapper, which weighs area and
 delay only, takes the SLVT cell wherever it is faster. We now give synthesis
 the SLVT cells as don't-use (``LANE_SYNTH_DONT_USE`` in ``flow/lane.mk``) and
 leave them to timing repair after placement, which uses them only on paths
-that miss. The share after repair is measured at each later stage.
+that miss. After placement and repair the share was 0.2 to 3.2 % in lane-5
+to lane-8 (``lane_placement.rst``, ``lane_flat_synthesis.rst``).
 
 The price is 163 ps on the worst path before placement. That path runs from
 the residual sign register into an LMS accumulator, through an AO21x1 with a

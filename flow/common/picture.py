@@ -70,12 +70,12 @@ def units_by_connection(cells, nets):
             known = [units[member] for member in members if member in units]
             if not known:
                 continue
-            unit = max(set(known), key=known.count)
+            unit = max(sorted(set(known)), key=known.count)
             for member in members:
                 if member not in units:
                     found.setdefault(member, []).append(unit)
         for member, candidates in found.items():
-            units[member] = max(set(candidates), key=candidates.count)
+            units[member] = max(sorted(set(candidates)), key=candidates.count)
             changed = True
     return units
 
