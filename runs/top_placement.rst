@@ -94,9 +94,31 @@ the tx_clk lockup latch of scan chain 18, on the falling edge, into the SI
 pin of an rx port register in the channel through three BUFx12f repeaters:
 a scan-only path that the functional SDC still times.
 
+On the lane's own views (top-7)
+-------------------------------
+
+top-7 ran the whole flow from committed files into a clean build folder
+(``make BUILD=build/final lane-place lane-abstract top-place``), so the top
+read the placed lane's LEF and slow Liberty instead of the provisional
+abstract. The flat lane is smaller (146.88 x 64.80 um), so the outline
+shrank to a die of 374.76 x 137.16 um (aspect 2.73) with a 7.56 um channel
+and an 81.0 um column::
+
+    WNS 30.3 ps, TNS 0.0 ps
+    total     39923                5554.3
+    SLVT share 0.0%, limit 32%
+
+``scripts/check_floorplan.py`` passes all 38 items on this database: lanes
+placed and oriented as planned, both channels at 7.56 um, nothing of ours
+in the keep-out, pins on their edges, six register files facing the
+column, every scan flop on a chain and no synchronizer stage in one. The
+lane's arcs come from its placed database with ideal clocks, so paths
+across the lane boundary are still estimates until the lane is routed.
+
 What was not checked
 --------------------
 
 Hold, clock trees, routing, congestion and IR drop are not covered here.
-The figures rest on the provisional lane abstract and on the typical-only
-Liberty of the register files.
+The figures of top-1 to top-6 rest on the provisional lane abstract, and
+all of them on the typical-only Liberty of the register files, so they are
+estimates.

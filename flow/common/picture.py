@@ -83,6 +83,8 @@ def units_by_connection(cells, nets):
 def group_of(name, master, units):
     if master.startswith("TAPCELL"):
         return None
+    if "_ASAP7_75t_" not in master:
+        return master
     if name in units:
         return units[name]
     if master.startswith(("SDFH", "DFF", "DLL")):
