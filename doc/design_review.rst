@@ -8,9 +8,8 @@ faults that they could show with a failing case. A second review of the
 plan, made the same way, later added DR-18 to DR-23.
 
 Every fix below is part of the plan (doc/plan.rst) or the interface
-specification (doc/interface.rst). None of the tests and runs in the last
-column has been run yet, so each is marked as planned until its result is
-recorded in runs/. Bench runs are named by their plusarg.
+specification (doc/interface.rst). The last column gives the result of each
+test or run, or says that it has not been run yet. Bench runs are named by their plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +30,8 @@ recorded in runs/. Bench runs are named by their plusarg.
        latency of two blocks for every pair. Taps 1 to 23 are summed ahead
        of the block edge, and the tail spans lags of about 49 to 1,247
        symbols.
-     - Planned: model convergence study, ``+test=workload``
+     - ``+test=workload`` passes bit for bit at both levels; model
+       convergence study (runs/model_convergence.rst)
    * - DR-02
      - Pairing ``E(k)`` with ``D(k)`` while tap 0 acts through ``D(k-K)``
        leaves the update uncorrelated with its own effect. One reflection at
@@ -39,7 +39,9 @@ recorded in runs/. Bench runs are named by their plusarg.
      - serious
      - The update in block m uses ``E(m-4)`` with ``D(m-6-t)``, the values
        that formed ``R(m-4)``. The top keeps 30 blocks of D per pair.
-     - Planned: model convergence study, ``+test=workload``
+     - Model study with a reflection in each tail block;
+       ``+test=datapath`` reads back all 96 tail accumulators after
+       known updates; both pass
    * - DR-03
      - The read pointer was loaded from a two-stage synchronized write
        pointer after every reset. Where the first stage samples inside its
@@ -48,7 +50,8 @@ recorded in runs/. Bench runs are named by their plusarg.
      - serious
      - Replaced by the fix of DR-19 and DR-21: the pointers are aligned only
        after ``por_n`` and no later reset touches them.
-     - Planned: ``+test=phase``
+     - ``+test=phase`` passes: equal TX latency after repeated tx, rx
+       and combined resets at several phases
    * - DR-04
      - After power-on or scan shift the 192 words of the tail macros hold
        arbitrary values that the read-modify-write keeps forever. The
@@ -58,7 +61,8 @@ recorded in runs/. Bench runs are named by their plusarg.
      - In block 0 after a tx reset the engine takes every word read as zero,
        sends zero replicas and writes zero to every word of bank 1. The
        project's macro model powers up unknown.
-     - Planned: four-state Icarus run, ``+test=tx_reset``
+     - ``make check-fourstate`` passes on both netlists and fails on a
+       copy without the zeroing; ``+test=tx_reset`` passes
    * - DR-05
      - Scan muxes were planned for tx_clk in the top and inside each lane
        only. The top's 272 rx port registers had no scan clock, and the
@@ -67,8 +71,8 @@ recorded in runs/. Bench runs are named by their plusarg.
      - Every scan mux is in the top, at the root of tx_clk and of each
        rx_clkN. The lane has no scan clock pin or mux, and its clock pins
        carry scan_clk in shift.
-     - Planned: scan shift simulation, ``signoff`` timing in shift at both
-       levels
+     - ``make check-scan`` shifts through all 20 chains of the placed
+       top; sign-off timing in shift not run yet
    * - DR-06
      - A lane read forwarded just before ``rx_rst_n`` falls is dropped by the
        lane and never answered. After a tx reset alone, a running lane
@@ -77,7 +81,7 @@ recorded in runs/. Bench runs are named by their plusarg.
      - Lane requests carry a sequence bit, and a response with the other bit
        is dropped. The request gets status 2 (lane down) if ``rx_up`` is 0
        when it is made, falls before the answer, or 256 cycles pass.
-     - Planned: ``+test=outstanding``
+     - ``+test=outstanding`` passes
    * - DR-07
      - A tx reset just after a header, or a header with a wrong length, left
        the decoder taking data words as headers from then on.
@@ -85,8 +89,7 @@ recorded in runs/. Bench runs are named by their plusarg.
      - Only headers have bit 31 set. A stray data word is dropped, a header
        that arrives while a write waits for its data ends the write with
        status 3, and a packet cut by a tx reset is dropped.
-     - Planned: ``+test=mgmt`` (malformed and cut packets),
-       ``+test=tx_reset``
+     - ``+test=mgmt`` passes
    * - DR-08
      - The planned 55 x 115 um column also held the 1,200 um² keep-out. The
        top came out at 58.5% utilization, and at 64% with the macros' real
@@ -96,7 +99,8 @@ recorded in runs/. Bench runs are named by their plusarg.
        a channel of about 7 um and a die of about 316 x 117 um. These
        estimates are recomputed from the first synthesis, and the result is
        recorded in runs/.
-     - Planned: ``scripts/check_floorplan.py`` on the placed design
+     - ``scripts/check_floorplan.py`` passes on the placed top (run
+       top-7): column 81.0 um, channels 7.56 um, top utilization 51.5%
    * - DR-09
      - The 49-row Booth tree of 24 products needs about nine 3:2 levels,
        about 768 ps of LVT cells at SS against about 758 ps available
@@ -107,7 +111,8 @@ recorded in runs/. Bench runs are named by their plusarg.
        row. The loop holds four registers (residual, gradient, accumulator,
        tree stage 1) against a limit of five; the gradient register was
        added after the first placed trial.
-     - Planned: placement timing at SS, ``+test=workload``
+     - Placement at SS: lane WNS -7.2 ps (run lane-8); ``+test=adapt``
+       follows the loop sample by sample and passes
    * - DR-10
      - Each macro input needs about 50 ps of hold at every corner. At five
        BUFx2 on each of 104 inputs, the six macros alone need 227 um² of
@@ -116,7 +121,8 @@ recorded in runs/. Bench runs are named by their plusarg.
      - ``wmask_in`` is tied to ones and carries no timing check. Hold repair
        may use the HB delay cells, and the top's distribution and return
        registers are balanced within 30 ps of the lane's port registers.
-     - Planned: hold-buffer area report per level, ``signoff`` timing
+     - Not run yet: hold repair and the hold-buffer report
+       (``scripts/targets.py``) come with the clock tree
    * - DR-11
      - With ``mgmt_out`` held off, lane residuals queued behind read
        responses would miss the engine and overflow the return FIFO.
@@ -124,7 +130,7 @@ recorded in runs/. Bench runs are named by their plusarg.
      - The top reads every return word in its cycle. Responses wait in a
        queue of four, and ``mgmt_in_ready`` is low unless two places are
        free.
-     - Planned: ``+test=backpressure``
+     - ``+test=backpressure`` passes
    * - DR-12
      - A read right after a write of one tail coefficient is served from the
        bank being read and could return the old word.
@@ -132,7 +138,7 @@ recorded in runs/. Bench runs are named by their plusarg.
      - The read returns the written value. The write completes before the
        read starts, so the read's slot falls in a later block, which reads
        the bank that was written.
-     - Planned: ``+test=mgmt`` (tail write then read)
+     - ``+test=mgmt`` passes
    * - DR-13
      - The FIFO count and the AFE sample grid step at different rx phases,
        so as the phase moves through a cycle the echo peak can land up to
@@ -140,7 +146,9 @@ recorded in runs/. Bench runs are named by their plusarg.
      - minor
      - The assumed near echo peak must fit in ``ECHO_TAPS`` minus 3 taps
        (five at the chosen 8).
-     - Planned: model convergence study (phase sweep)
+     - Model phase sweep: at ``ECHO_TAPS`` 8 this channel's echo leaves
+       the window, 14.3 dB worse at a three-tap shift
+       (runs/model_convergence.rst); open
    * - DR-14
      - A raw asynchronous reset that reaches synchronous-reset flops through
        a deep tree clears some of them at one edge and the rest at the next.
@@ -148,7 +156,8 @@ recorded in runs/. Bench runs are named by their plusarg.
      - Each domain's reset is synchronized by two flip-flops and a third
        register, so it asserts and releases on clock edges, and the reset
        tree is timed as data.
-     - Planned: ``signoff`` timing, ``+test=tx_reset``, ``+test=rx_reset``
+     - ``+test=tx_reset`` and ``+test=rx_reset`` pass; sign-off timing
+       of the reset paths not run yet
    * - DR-15
      - Without an exception, the FIFO storage-to-read-register paths are
        timed as one-cycle paths across tree latencies that the clocks do not
@@ -157,13 +166,15 @@ recorded in runs/. Bench runs are named by their plusarg.
      - The word paths get the same ``set_max_delay -ignore_clock_latency``
        and ``set_false_path -hold`` as the pointer paths, and are listed as
        qualified crossings.
-     - Planned: ``signoff`` crossings and timing
+     - ``signoff run --early`` at both levels: every exception matches
+       paths; crossings pass on the placed lane; whole run not yet
    * - DR-16
      - A synchronizer's first stage that also feeds the next flop of a scan
        chain breaks the synchronizer's structure.
      - minor
      - Every synchronizer stage, reset or data, stays out of the scan chains.
-     - Planned: ``signoff`` crossings in both modes, scan shift simulation
+     - Floorplan check: no synchronizer stage on a chain at either
+       level; sign-off crossings on the final netlist not run yet
    * - DR-17
      - With the lane's IR run fed over whole M6 pins and the top's fed only
        at its stubs, the drop along the lane's straps between stubs is
@@ -172,7 +183,7 @@ recorded in runs/. Bench runs are named by their plusarg.
      - The top's M7 stubs are at most 20 um apart over the lanes, the lane's
        run is fed at the stub positions, and the 2.5% limit is split into
        0.7% for the lane and 1.8% for the top.
-     - Planned: IR runs at both levels, ``signoff`` ir
+     - Not run yet: IR runs at both levels need the routed levels
    * - DR-18
      - With one replica per block ramped across the block, a plain block sum
        of the residual correlated only with the D values of ``R(k)`` lets
@@ -182,8 +193,9 @@ recorded in runs/. Bench runs are named by their plusarg.
      - The lane returns the triangle-weighted ``E(k)``, which weights each
        sample of blocks k and k+1 by the interpolation weight of ``R(k)``.
        The update uses the D values that formed ``R(k)``.
-     - Planned: model convergence study with its plain-sum variant,
-       ``+test=workload``
+     - Model study: the plain-sum variant leaves the tail 9.4 dB
+       misaligned with alternating coefficients, the triangle weighting
+       -15.4 dB; ``+test=datapath`` passes
    * - DR-19
      - Aligning the FIFO after every full reset cannot give the same latency
        each time. A count chosen from a continuous phase must step at some
@@ -193,13 +205,15 @@ recorded in runs/. Bench runs are named by their plusarg.
        other reset, tx and rx together included, leaves them counting. Near
        a phase of 0 the power-on alignment may choose one cycle more, and
        the choice holds until the next ``por_n``.
-     - Planned: ``+test=phase``
+     - ``+test=phase`` passes
    * - DR-20
      - Movement of the rx phase uses up three of the four NEXT taps.
      - serious
      - Each NEXT delay line is three symbols longer, and the lane register
        ``next_offset`` (0 to 3) selects four consecutive positions.
-     - Planned: model convergence study (phase sweep), ``+test=workload``
+     - Model phase sweep with ``next_offset`` following the shift;
+       ``+test=datapath`` predicts every word through ``next_offset``;
+       both pass
    * - DR-21
      - A short overlap of tx and rx resets cleared only one FIFO pointer,
        because the pointer reset was the OR of ``tx_rst_n`` and
@@ -208,15 +222,14 @@ recorded in runs/. Bench runs are named by their plusarg.
      - serious
      - As for DR-19, the pointers are cleared only by ``por_n``, which must
        be low for at least 16 cycles of every clock.
-     - Planned: ``+test=phase`` (combined resets), ``+test=tx_reset``,
-       ``+test=rx_reset``
+     - ``+test=phase`` (combined and overlapping resets) passes
    * - DR-22
      - After a short tx reset, a lane's answer to a request made before the
        reset can answer a new read that carries the same sequence bit.
      - serious
      - For 64 cycles after the tx domain leaves reset, ``mgmt_in_ready`` is
        low and every lane response is dropped.
-     - Planned: ``+test=outstanding`` (tx reset with a read outstanding)
+     - ``+test=outstanding`` passes
    * - DR-23
      - The lanes are hard macros whose abstract carries no power, so their
        current through the top's M8/M9 mesh and M7 stubs appears in neither
@@ -225,8 +238,11 @@ recorded in runs/. Bench runs are named by their plusarg.
      - The top's IR run loads each lane's supply pins under the M7 stubs
        with the lane's power from the sustained workload. This is planned
        for the IR stage and is not built yet.
-     - Planned: IR run at the top level, ``signoff`` ir
+     - Not run yet: the top's IR run; the rule is in the plan (Power
+       grid and IR drop)
 
 Any later change to the architecture gets the same review. The changed plan
 goes with the requirements to engineers who had no part in the change, and
 each fault they can show is added to this table under the next free number.
+The changes made since the second review (the four-register LMS loop and
+``ECHO_TAPS`` 8, both in the plan) have not had that review yet.
