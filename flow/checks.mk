@@ -31,7 +31,7 @@ check-function:
 check-early-lane: $(LANE_PLACED)
 	$(SIGNOFF) run signoff/enc_lane.toml --early $(LANE_PLACED) -D build=$(BUILD) --out $(CHECKS)/lane_early
 
-check-early-top: $(TOP_RESULTS)/1_synth.odb
+check-early-top: lane-abstract $(TOP_RESULTS)/1_synth.odb
 	$(SIGNOFF) run signoff/enc_top.toml --early $(TOP_NETLIST) -D build=$(BUILD) --out $(CHECKS)/top_early
 
 # Floorplan and scan plan on the placed lane
