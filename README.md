@@ -55,8 +55,10 @@ stitching and placement of both levels with setup met at SS.
 
 Open, each in `signoff/pending`: clock trees, hold repair, routing, GDS,
 parasitics, power and IR drop, DRC and LVS, timing at every corner in both
-modes, the hand-off views and the targets that need a clock tree. Known
-weaknesses:
+modes, the hand-off views and the targets that need a clock tree. A first
+trial of the stock clock tree on the placed lane met the skew and
+hold-buffer budgets but missed the lane's insertion budgets
+(`runs/lane_cts_trial.rst`). Known weaknesses:
 
 - Both levels are larger than planned: at `ECHO_TAPS` 8, the accepted value
   nearest the plan, a lane has 1.5 times and the top twice the planned
