@@ -27,13 +27,17 @@ bench:
 	signoff run signoff/enc_lane.toml --only lock,design,bench
 	signoff run signoff/enc_top.toml --only lock,design,bench
 
-# Every level from a clean checkout, then the whole sign-off and the own
-# checks. Clock trees, routing and GDS are not in the flow yet, so the
-# sign-off runs report those checks as failed or pending.
-signoff: lane-place lane-abstract top-place
-	signoff run signoff/enc_lane.toml
-	signoff run signoff/enc_top.toml
-	$(MAKE) checks
+# Every level from a clean checkout to GDS, then the whole sign-off of each
+# level and the own checks. The lane's run goes first, because the top's
+# judges the lane's views and power against it.
+SIGNOFF_OUT := $(abspath $(BUILD))/signoff
+
+signoff: lane-final lane-views top-final
+	status=0; \
+	signoff run signoff/enc_lane.toml -j 4 --record --out $(SIGNOFF_OUT)/enc_lane || status=1; \
+	signoff run signoff/enc_top.toml -j 4 --record --out $(SIGNOFF_OUT)/enc_top || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 include flow/lane.mk
 include flow/top.mk

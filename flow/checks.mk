@@ -32,7 +32,7 @@ check-early-lane: $(LANE_PLACED)
 	$(SIGNOFF) run signoff/enc_lane.toml --early $(LANE_PLACED) -D build=$(BUILD) --out $(CHECKS)/lane_early
 
 check-early-top: lane-abstract $(TOP_RESULTS)/1_synth.odb
-	$(SIGNOFF) run signoff/enc_top.toml --early $(TOP_NETLIST) -D build=$(BUILD) --out $(CHECKS)/top_early
+	$(SIGNOFF) run signoff/enc_top.toml --early $(TOP_NETLIST) -D build=$(BUILD) -D lane_views=$(LANE_PLACE_VIEWS) --out $(CHECKS)/top_early
 
 # Floorplan and scan plan on the placed lane
 check-floorplan: $(LANE_PLACED)
@@ -64,7 +64,8 @@ $(CHECKS)/moved_pin.odb: $(LANE_PLACED)
 # Own scripts: four-state run, scan shift, targets and flat timing. Inputs
 # default to the flow's results and can be given on the command line.
 OWN_CHECKS := check-fourstate check-fourstate-bad check-scan check-scan-bad \
-	check-flat check-flat-bad check-targets check-targets-bad
+	check-flat check-flat-bad check-targets check-targets-bad \
+	check-shift-paths check-shift-paths-bad
 CHECK_OUT := $(abspath $(BUILD))/checks
 
 LANE_SYNTH_NETLIST ?= $(LANE_RESULTS)/1_2_yosys.v
@@ -179,3 +180,35 @@ check-flat-bad:
 		> $(CHECK_OUT)/flat_bad_session.log 2>&1
 	grep -q '^FLAT FAIL: .*no_such_top.v is missing' $(CHECK_OUT)/flat_bad_session.log
 	@echo "flat timing failed on a missing netlist, as it must"
+
+# Hold exceptions of the lane's shift mode, proved on the stitched lane. Give
+# SHIFT_LANE_ODB=.../6_final.odb for the routed lane.
+SHIFT_LANE_ODB ?= $(LANE_STITCHED)
+SHIFT_LANE_SDC ?= constraints/enc_lane.shift.sdc
+SHIFT_BAD := $(CHECK_OUT)/shift_bad
+OPENROAD_ONE = timeout 900 openroad -no_init -no_splash -exit -threads 1
+
+check-shift-paths:
+	SHIFT_ODB=$(SHIFT_LANE_ODB) SHIFT_SDC=$(SHIFT_LANE_SDC) SHIFT_CHAINS=$(LANE_CHAINS) \
+		$(OPENROAD_ONE) scripts/check_shift_paths.tcl
+
+# Must fail on a synchronizer stage that drives an SI, on a read register
+# that is a plain flop, and on a missing chain report
+check-shift-paths-bad:
+	mkdir -p $(SHIFT_BAD)
+	SHIFT_ODB=$(SHIFT_LANE_ODB) SHIFT_DAMAGE=si SHIFT_DAMAGED=$(SHIFT_BAD)/sync_on_si.odb \
+		$(OPENROAD_ONE) tests/shift/damage.tcl > $(SHIFT_BAD)/sync_on_si_write.log 2>&1
+	! SHIFT_ODB=$(SHIFT_BAD)/sync_on_si.odb SHIFT_SDC=$(SHIFT_LANE_SDC) SHIFT_CHAINS=$(LANE_CHAINS) \
+		$(OPENROAD_ONE) scripts/check_shift_paths.tcl > $(SHIFT_BAD)/sync_on_si.log 2>&1
+	grep -q '^FAIL  check_shift_paths/enc_lane/line[0-9]*/synchronizer  fanout of u_return_aligned_sync[.].* reaches SI of ' \
+		$(SHIFT_BAD)/sync_on_si.log
+	SHIFT_ODB=$(SHIFT_LANE_ODB) SHIFT_DAMAGE=plain SHIFT_DAMAGED=$(SHIFT_BAD)/plain_read.odb \
+		$(OPENROAD_ONE) tests/shift/damage.tcl > $(SHIFT_BAD)/plain_read_write.log 2>&1
+	! SHIFT_ODB=$(SHIFT_BAD)/plain_read.odb SHIFT_SDC=$(SHIFT_LANE_SDC) SHIFT_CHAINS=$(LANE_CHAINS) \
+		$(OPENROAD_ONE) scripts/check_shift_paths.tcl > $(SHIFT_BAD)/plain_read.log 2>&1
+	grep -q '^FAIL  check_shift_paths/enc_lane/line[0-9]*/scan_capture  u_tx_fifo[.]u_fifo[.]read_data.* is not a scan flop' \
+		$(SHIFT_BAD)/plain_read.log
+	! SHIFT_ODB=$(SHIFT_LANE_ODB) SHIFT_SDC=$(SHIFT_LANE_SDC) SHIFT_CHAINS=$(SHIFT_BAD)/no_such_chains.txt \
+		$(OPENROAD_ONE) scripts/check_shift_paths.tcl > $(SHIFT_BAD)/no_chains.log 2>&1
+	grep -q '^FAIL  check_shift_paths/inputs  .*no_such_chains.txt is missing' $(SHIFT_BAD)/no_chains.log
+	@echo "the shift exception check failed on all three bad inputs, as it must"

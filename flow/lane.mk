@@ -31,13 +31,15 @@ LANE_SDC  ?= $(ROOT)/constraints/enc_lane.func.sdc
 LANE_VIEWS_SDC ?= $(ROOT)/constraints/enc_lane.views.sdc
 LANE_SCAN  = $(ROOT)/flow/common/scan.tcl
 
-# The stage that the abstract is written from
+# Views of the placed lane let the top start early. The top's clock tree
+# and everything after it take the views of the routed lane.
 LANE_ABSTRACT_STAGE ?= 3_place
-
+LANE_PLACE_VIEWS := $(LANE_WORK)/views_place
 LANE_VIEWS := $(LANE_WORK)/views
 LANE_LEFS   = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-picture lane-clean lane-force
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-views \
+	lane-abstract lane-picture lane-clean lane-force
 
 lane-synth: $(LANE_REPORTS)/summary_1_synth.txt
 
@@ -45,7 +47,17 @@ lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 
 lane-place: $(LANE_REPORTS)/summary_3_place.txt
 
-lane-abstract: $(LANE_VIEWS)/enc_lane.lef
+lane-cts: $(LANE_REPORTS)/summary_4_cts.txt
+
+lane-grt: $(LANE_REPORTS)/summary_5_1_grt.txt
+
+lane-route: $(LANE_RESULTS)/5_route.odb
+
+lane-final: $(LANE_RESULTS)/6_final.gds $(LANE_REPORTS)/summary_6_final.txt
+
+lane-views: $(LANE_VIEWS)/enc_lane_clock.tcl
+
+lane-abstract: $(LANE_PLACE_VIEWS)/enc_lane.lef
 
 lane-picture: $(ROOT)/runs/enc_lane_place.png
 
@@ -64,6 +76,19 @@ $(LANE_STAMPS)/place: lane-force
 	@$(LANE_STAMP) $@ --text '$(LANE_SETTINGS)' \
 		$(LANE_FLOW)/config.mk $(LANE_FLOW)/place.mk $(LANE_FLOW)/scan_stitch.tcl \
 		$(LANE_FLOW)/place_repair.tcl $(LANE_SCAN)
+
+$(LANE_STAMPS)/cts: lane-force
+	@$(LANE_STAMP) $@ --text '$(LANE_SETTINGS) $(LANE_SETUP_ITERATIONS)' \
+		$(LANE_SDC) $(LANE_FLOW)/backend.mk $(LANE_FLOW)/cts.mk $(LANE_FLOW)/cts_repair.tcl $(LANE_FLOW)/clock_inputs.tcl \
+		$(ROOT)/flow/common/clock_rc.tcl
+
+$(LANE_STAMPS)/route: lane-force
+	@$(LANE_STAMP) $@ --text '$(LANE_SETTINGS)' $(LANE_FLOW)/route.mk
+
+$(LANE_STAMPS)/views: lane-force
+	@$(LANE_STAMP) $@ --text '$(LANE_SETTINGS)' \
+		$(ROOT)/flow/common/write_abstract.tcl $(ROOT)/flow/common/clock_figures.tcl \
+		$(LANE_SDC) $(LANE_VIEWS_SDC)
 
 $(LANE_STAMPS)/abstract: lane-force
 	@$(LANE_STAMP) $@ --text '$(LANE_SETTINGS) $(LANE_ABSTRACT_STAGE)' \
@@ -86,24 +111,60 @@ $(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/1_synth.odb $(LANE_STAMPS)/floo
 $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb $(LANE_STAMPS)/place
 	$(LANE_ORFS) do-place
 
+# Stages from the clock tree on take their settings from backend.mk
+LANE_SETUP_ITERATIONS ?= 600
+LANE_BACKEND = $(LANE_ORFS) DESIGN_CONFIG=$(LANE_FLOW)/backend.mk \
+	LANE_FLOW_SDC=$(LANE_SDC) LANE_SETUP_ITERATIONS=$(LANE_SETUP_ITERATIONS)
+
+# Clock tree, then setup and hold repair against it
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_STAMPS)/cts
+	$(LANE_BACKEND) do-cts
+
+# Global route with repair
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(LANE_STAMPS)/route
+	$(LANE_BACKEND) do-5_1_grt
+
+# Detailed route and fill cells
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
+	$(LANE_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill, extraction, final report and GDS
+$(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
+	$(LANE_BACKEND) do-finish
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.odb
+	$(LANE_BACKEND) do-gds
+
 # Summaries: cells, Vt share, utilization, slack and worst paths
 $(LANE_REPORTS)/summary_%.txt: $(LANE_RESULTS)/%.odb $(ROOT)/flow/common/report.tcl
-	$(LANE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/report.tcl \
+	$(LANE_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/common/report.tcl \
 		REPORT_STAGE=$* RUN_LOG_NAME_STEM=report_$*
 
 # Abstract: one session for each corner
 LANE_ABSTRACT = $(LANE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_abstract.tcl \
-	ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) ABSTRACT_SDC=$(LANE_VIEWS_SDC)
+	ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) ABSTRACT_SDC=$(LANE_VIEWS_SDC) ABSTRACT_DIR=$(LANE_PLACE_VIEWS)
 
-$(LANE_RESULTS)/enc_lane.lef: $(LANE_STAMPS)/abstract
+$(LANE_PLACE_VIEWS)/enc_lane.lef: $(LANE_STAMPS)/abstract
 	$(LANE_ABSTRACT) CORNERS=slow ABSTRACT_LEF=1 RUN_LOG_NAME_STEM=abstract_slow
 	$(LANE_ABSTRACT) CORNERS=typical RUN_LOG_NAME_STEM=abstract_typical
 	$(LANE_ABSTRACT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
 
-$(LANE_VIEWS)/enc_lane.lef: $(LANE_RESULTS)/enc_lane.lef
-	mkdir -p $(LANE_VIEWS)
-	cp $(LANE_RESULTS)/enc_lane.lef $(foreach corner,slow typical fast,$(LANE_RESULTS)/enc_lane_$(corner).lib) \
-		$(LANE_VIEWS)/
+# Views of the routed lane for the top, one session for each corner, and
+# the lane's own clock insertion that the top's tree allows for
+LANE_FINAL_VIEWS = $(LANE_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/common/write_abstract.tcl \
+	ABSTRACT_STAGE=6_final ABSTRACT_SDC=$(LANE_VIEWS_SDC) ABSTRACT_DIR=$(LANE_VIEWS)
+LANE_CLOCK_FIGURES = $(LANE_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/common/clock_figures.tcl \
+	FIGURES_STAGE=6_final FIGURES_SDC=$(LANE_SDC)
+
+$(LANE_VIEWS)/enc_lane_clock.tcl: $(LANE_RESULTS)/6_final.odb $(LANE_STAMPS)/views
+	rm -rf $(LANE_VIEWS) && mkdir -p $(LANE_VIEWS)
+	$(LANE_FINAL_VIEWS) CORNERS=slow ABSTRACT_LEF=1 RUN_LOG_NAME_STEM=views_slow
+	$(LANE_FINAL_VIEWS) CORNERS=typical RUN_LOG_NAME_STEM=views_typical
+	$(LANE_FINAL_VIEWS) CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+	$(foreach corner,slow typical fast,$(LANE_CLOCK_FIGURES) CORNERS=$(corner) \
+		FIGURES_OUT=$(LANE_VIEWS)/clock_$(corner).tcl RUN_LOG_NAME_STEM=clock_$(corner) &&) true
+	cat $(foreach corner,slow typical fast,$(LANE_VIEWS)/clock_$(corner).tcl) > $@.tmp
+	mv $@.tmp $@
 
 # Placement picture for runs/
 $(ROOT)/runs/enc_lane_place.png: $(LANE_RESULTS)/3_place.odb $(ROOT)/flow/common/picture.py

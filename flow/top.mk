@@ -8,10 +8,11 @@ TOP_STAMPS  := $(TOP_WORK)/stamps
 
 TOP_TIMEOUT ?= 3h
 
-# Lane views from the lane flow
-LANE_VIEWS    ?= $(abspath $(BUILD))/lane/views
-LANE_LEF      ?= $(LANE_VIEWS)/enc_lane.lef
-LANE_LIB_SLOW ?= $(LANE_VIEWS)/enc_lane_slow.lib
+# Lane views: synthesis, floorplan and placement take the placed lane's,
+# the clock tree and later stages the routed lane's (LANE_VIEWS)
+LANE_PLACE_VIEWS ?= $(abspath $(BUILD))/lane/views_place
+LANE_LEF      ?= $(LANE_PLACE_VIEWS)/enc_lane.lef
+LANE_LIB_SLOW ?= $(LANE_PLACE_VIEWS)/enc_lane_slow.lib
 
 TOP_RTL ?= $(sort $(wildcard $(ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(ROOT)/rtl/top/*.sv))
 TOP_SDC ?= $(ROOT)/constraints/enc_top.func.sdc

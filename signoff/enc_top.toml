@@ -2,10 +2,11 @@
 include = "signoff/enc_top.limits.toml"
 design = "designs/enc_top.json"
 
-# Build folder of both levels, so that one run can judge build/final with
-# -D build=build/final
+# Build folder of both levels and the lane's views, so that one run can
+# judge another build with -D build=... -D lane_views=...
 [vars]
 build = "build"
+lane_views = "build/lane/views"
 
 [files]
 synth = "$build/top/results/asap7/enc_top/base/1_2_yosys.v"
@@ -41,9 +42,9 @@ model = ["tb/models/fakeregfile_32x46.sv"]
 
 [[macro]]
 name = "enc_lane"
-lef = "$build/lane/views/enc_lane.lef"
+lef = "$lane_views/enc_lane.lef"
 gds = "$build/lane/results/asap7/enc_lane/base/6_final.gds"
-lib = { slow = "$build/lane/views/enc_lane_slow.lib", typical = "$build/lane/views/enc_lane_typical.lib", fast = "$build/lane/views/enc_lane_fast.lib" }
+lib = { slow = "$lane_views/enc_lane_slow.lib", typical = "$lane_views/enc_lane_typical.lib", fast = "$lane_views/enc_lane_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -8,7 +8,14 @@ if { $sdc_file eq "" } {
   error "report: no SDC for $stage"
 }
 load_design $stage.odb [file tail $sdc_file]
-if { $design_stage >= 3 } {
+if { $design_stage >= 4 } {
+  set_propagated_clock [all_clocks]
+}
+if { $design_stage >= 6 && [file exists $::env(RESULTS_DIR)/$stage.spef] } {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} elseif { $design_stage >= 5 } {
+  estimate_parasitics -global_routing
+} elseif { $design_stage >= 3 } {
   estimate_parasitics -placement
 }
 

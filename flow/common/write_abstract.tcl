@@ -36,8 +36,10 @@ if { $design_stage >= 4 } {
 set_clock_latency -source 0 [all_clocks]
 
 set name $::env(DESIGN_NAME)
+set folder $::env(ABSTRACT_DIR)
+file mkdir $folder
 write_timing_model -library_name ${name}_$view_corner -cell_name $name \
-  $::env(RESULTS_DIR)/${name}_$view_corner.lib
+  $folder/${name}_$view_corner.lib
 if { [env_var_equals ABSTRACT_LEF 1] } {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$name.lef
+  write_abstract_lef -bloat_occupied_layers $folder/$name.lef
 }
