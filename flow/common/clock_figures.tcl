@@ -6,7 +6,7 @@ source_env_var_if_exists PLATFORM_TCL
 if { [llength $::env(CORNERS)] != 1 } {
   error "clock figures: load exactly one corner, not '$::env(CORNERS)'"
 }
-set corner $::env(CORNERS)
+set figures_corner $::env(CORNERS)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set stage $::env(FIGURES_STAGE)
@@ -23,7 +23,7 @@ set_propagated_clock [all_clocks]
 
 # Figures in ps from the clock pin of the level, flops and latches only
 set stream [open $::env(FIGURES_OUT) w]
-puts $stream "# $::env(DESIGN_NAME) clock arrival at register clock pins (ps), $corner corner, $stage,\
+puts $stream "# $::env(DESIGN_NAME) clock arrival at register clock pins (ps), $figures_corner corner, $stage,\
   written by flow/common/clock_figures.tcl"
 foreach clock [get_clocks *] {
   set name [get_name $clock]
@@ -42,10 +42,10 @@ foreach clock [get_clocks *] {
   set high [tcl::mathfunc::max {*}$arrivals]
   set mean [expr { [tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals] }]
   foreach {figure value} [list min $low mean $mean max $high] {
-    puts $stream [format "set lane_insertion(%s,%s,%s) %.1f" $name $corner $figure $value]
+    puts $stream [format "set lane_insertion(%s,%s,%s) %.1f" $name $figures_corner $figure $value]
   }
-  puts $stream [format "set lane_insertion(%s,%s,registers) %d" $name $corner [llength $arrivals]]
+  puts $stream [format "set lane_insertion(%s,%s,registers) %d" $name $figures_corner [llength $arrivals]]
   puts [format "clock %-8s %-8s registers %5d  min %6.1f  mean %6.1f  max %6.1f ps" \
-    $name $corner [llength $arrivals] $low $mean $high]
+    $name $figures_corner [llength $arrivals] $low $mean $high]
 }
 close $stream
