@@ -41,6 +41,7 @@ signoff: lane-final lane-views top-final
 
 include flow/lane.mk
 include flow/top.mk
+include flow/power.mk
 -include flow/checks.mk
 
 clean:

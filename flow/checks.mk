@@ -65,7 +65,7 @@ $(CHECKS)/moved_pin.odb: $(LANE_PLACED)
 # default to the flow's results and can be given on the command line.
 OWN_CHECKS := check-fourstate check-fourstate-bad check-scan check-scan-bad \
 	check-flat check-flat-bad check-targets check-targets-bad \
-	check-shift-paths check-shift-paths-bad
+	check-shift-paths check-shift-paths-bad check-power-sources check-power-sources-bad
 CHECK_OUT := $(abspath $(BUILD))/checks
 
 LANE_SYNTH_NETLIST ?= $(LANE_RESULTS)/1_2_yosys.v

@@ -1,0 +1,51 @@
+# Feed points of the power and IR checks at both levels
+
+# The grid is complete from the floorplan on, so the placed databases serve.
+# Give POWER_LANE_ODB and POWER_TOP_ODB the routed ones for the final run.
+POWER_LANE_ODB ?= $(LANE_RESULTS)/3_place.odb
+POWER_TOP_ODB  ?= $(TOP_RESULTS)/3_place.odb
+POWER_OUT      := $(abspath $(BUILD))/power
+
+# The lane is fed at the stubs over one copy. Mirroring shifts the stubs
+# along the straps, and the east copies' pattern read 0.1 to 0.25 points
+# more drop than the west copies' in a trial at placement.
+POWER_LANE_COPY ?= u_lane2
+POWER_SOURCES   = $(PYTHON) scripts/power_sources.py
+
+.PHONY: power-sources check-power-sources check-power-sources-bad
+
+# Rewrites the generated [power] block of both configurations
+power-sources:
+	$(POWER_SOURCES) generate --level enc_lane --lane-odb $(POWER_LANE_ODB) --top-odb $(POWER_TOP_ODB) \
+		--instance $(POWER_LANE_COPY) --toml signoff/enc_lane.toml
+	$(POWER_SOURCES) generate --level enc_top --top-odb $(POWER_TOP_ODB) --toml signoff/enc_top.toml
+
+check-power-sources:
+	$(POWER_SOURCES) check --toml signoff/enc_lane.toml --odb $(POWER_LANE_ODB)
+	$(POWER_SOURCES) check --toml signoff/enc_top.toml --odb $(POWER_TOP_ODB)
+	$(POWER_SOURCES) generate --level enc_lane --lane-odb $(POWER_LANE_ODB) --top-odb $(POWER_TOP_ODB) \
+		--instance $(POWER_LANE_COPY) --compare signoff/enc_lane.toml
+	$(POWER_SOURCES) generate --level enc_top --top-odb $(POWER_TOP_ODB) --compare signoff/enc_top.toml
+
+# Must fail on the lane's first VDD point moved onto the VSS strap below it
+# (0.384 um between strap centres), on its first VSS point moved into the
+# gap above its strap, and on the lane's points held against the stubs of
+# the other mirror pattern
+check-power-sources-bad:
+	mkdir -p $(POWER_OUT)
+	$(PYTHON) -c 'import sys, tomllib; \
+		sources = tomllib.load(open(sys.argv[1], "rb"))["power"]["sources"]; \
+		power, ground = sources["VDD"][0], sources["VSS"][0]; \
+		print("[power]"); \
+		print(f"sources.VDD = [[\"{power[0]}\", {power[1]}, {round(power[2] - 0.384, 4)}]]"); \
+		print(f"sources.VSS = [[\"{ground[0]}\", {ground[1]}, {round(ground[2] + 0.192, 4)}]]")' \
+		signoff/enc_lane.toml > $(POWER_OUT)/moved_points.toml
+	! $(POWER_SOURCES) check --toml $(POWER_OUT)/moved_points.toml --odb $(POWER_LANE_ODB) \
+		> $(POWER_OUT)/moved_points.log 2>&1
+	grep -q '^FAIL  power_sources/moved_points/VDD/0  M6 .* lies on a VSS wire' $(POWER_OUT)/moved_points.log
+	grep -q '^FAIL  power_sources/moved_points/VSS/0  M6 .* lies on no supply wire' $(POWER_OUT)/moved_points.log
+	! $(POWER_SOURCES) generate --level enc_lane --lane-odb $(POWER_LANE_ODB) --top-odb $(POWER_TOP_ODB) \
+		--instance $(if $(filter u_lane0 u_lane1,$(POWER_LANE_COPY)),u_lane2,u_lane0) --compare signoff/enc_lane.toml \
+		> $(POWER_OUT)/other_copy.log 2>&1
+	grep -q '^FAIL  power_sources/enc_lane/current  .* differs from the points derived now' $(POWER_OUT)/other_copy.log
+	@echo "the feed-point checks failed on both moved points and on the other copy's stubs, as they must"
