@@ -7,7 +7,8 @@ CHECKS := $(abspath $(BUILD))/constraints
 LANE_PLACED ?= $(LANE_RESULTS)/3_place.odb
 TOP_NETLIST ?= $(TOP_RESULTS)/1_2_yosys.v
 
-CI_STEPS := check-function check-early-lane check-early-top check-floorplan check-floorplan-bad
+CI_STEPS := check-function check-early-lane check-early-top check-floorplan check-floorplan-bad \
+	check-shift-paths check-shift-paths-bad
 
 .PHONY: ci check-function check-early-lane check-early-top check-floorplan check-floorplan-bad
 

@@ -59,7 +59,7 @@ lane-views: $(LANE_VIEWS)/enc_lane_clock.tcl
 
 lane-abstract: $(LANE_PLACE_VIEWS)/enc_lane.lef
 
-lane-picture: $(ROOT)/runs/enc_lane_place.png
+lane-picture: $(ROOT)/runs/enc_lane_place.png $(ROOT)/runs/enc_lane.png
 
 # Content stamps: each is rewritten only when its inputs change
 $(LANE_STAMPS)/synth: lane-force
@@ -83,7 +83,8 @@ $(LANE_STAMPS)/cts: lane-force
 		$(ROOT)/flow/common/clock_rc.tcl
 
 $(LANE_STAMPS)/route: lane-force
-	@$(LANE_STAMP) $@ --text '$(LANE_SETTINGS)' $(LANE_FLOW)/route.mk
+	@$(LANE_STAMP) $@ --text '$(LANE_SETTINGS) $(LANE_ROUTE_SETTINGS)' $(LANE_FLOW)/route.mk \
+		$(LANE_FLOW)/scan_outputs.tcl
 
 $(LANE_STAMPS)/views: lane-force
 	@$(LANE_STAMP) $@ --text '$(LANE_SETTINGS)' \
@@ -120,9 +121,12 @@ LANE_BACKEND = $(LANE_ORFS) DESIGN_CONFIG=$(LANE_FLOW)/backend.mk \
 $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_STAMPS)/cts
 	$(LANE_BACKEND) do-cts
 
-# Global route with repair
+# Global route with repair. The setup margin is given to this stage alone,
+# so that the tree stage's repair stays as it was.
+LANE_ROUTE_SETTINGS := SETUP_SLACK_MARGIN=8
+
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(LANE_STAMPS)/route
-	$(LANE_BACKEND) do-5_1_grt
+	$(LANE_BACKEND) $(LANE_ROUTE_SETTINGS) do-5_1_grt
 
 # Detailed route and fill cells
 $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
@@ -171,6 +175,11 @@ $(ROOT)/runs/enc_lane_place.png: $(LANE_RESULTS)/3_place.odb $(ROOT)/flow/common
 	rm -f $(LANE_RESULTS)/3_place.odb.def
 	$(LANE_ORFS) 3_place.odb.def
 	klayout -zz -r $(ROOT)/flow/common/picture.py -rd def_file=$(LANE_RESULTS)/3_place.odb.def \
+		-rd lefs='$(LANE_LEFS)' -rd out=$@
+
+# Final layout picture for runs/
+$(ROOT)/runs/enc_lane.png: $(LANE_RESULTS)/6_final.odb $(ROOT)/flow/common/picture.py
+	klayout -zz -r $(ROOT)/flow/common/picture.py -rd def_file=$(LANE_RESULTS)/6_final.def \
 		-rd lefs='$(LANE_LEFS)' -rd out=$@
 
 lane-clean:

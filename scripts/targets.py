@@ -126,6 +126,9 @@ foreach lib {{{libs}}} {{
 }}
 read_db {odb}
 {parasitics}
+
+# Timing is read only once the tree is built, so port budgets follow it
+set ::clock_tree_built 1
 read_sdc {sdc}
 set_propagated_clock [all_clocks]
 

@@ -52,6 +52,8 @@ def read_def(path):
 
 def unit_of(name):
     # Hierarchical netlists join levels with '/', flat ones with '.'
+    if name.startswith(("clkbuf", "clkload", "clkinv")):
+        return None
     unit = re.match(r"([^/.]+)[/.]", name.replace("\\", ""))
     return unit.group(1) if unit else None
 
@@ -81,10 +83,12 @@ def units_by_connection(cells, nets):
 
 
 def group_of(name, master, units):
-    if master.startswith("TAPCELL"):
+    if master.startswith(("TAPCELL", "FILLER", "DECAP")):
         return None
     if "_ASAP7_75t_" not in master:
         return master
+    if name.startswith(("clkbuf", "clkload", "clkinv")) or name.startswith(("tx_clk_input", "rx_clk_input")):
+        return "clock tree"
     if name in units:
         return units[name]
     if master.startswith(("SDFH", "DFF", "DLL")):
