@@ -8,11 +8,18 @@ TOP_STAMPS  := $(TOP_WORK)/stamps
 
 TOP_TIMEOUT ?= 3h
 
-# Lane views: synthesis, floorplan and placement take the placed lane's,
-# the clock tree and later stages the routed lane's (LANE_VIEWS)
+# Synthesis, floorplan and placement take the placed lane's views
 LANE_PLACE_VIEWS ?= $(abspath $(BUILD))/lane/views_place
 LANE_LEF      ?= $(LANE_PLACE_VIEWS)/enc_lane.lef
 LANE_LIB_SLOW ?= $(LANE_PLACE_VIEWS)/enc_lane_slow.lib
+
+# The clock tree and later stages take the routed lane's views, its clock
+# insertion (a Tcl array written with the views) and its GDS
+LANE_VIEWS     ?= $(abspath $(BUILD))/lane/views
+LANE_CLOCK_TCL ?= $(LANE_VIEWS)/enc_lane_clock.tcl
+LANE_GDS       ?= $(abspath $(BUILD))/lane/results/asap7/enc_lane/base/6_final.gds
+LANE_ROUTED_VIEWS = $(LANE_VIEWS)/enc_lane.lef $(LANE_VIEWS)/enc_lane_slow.lib \
+	$(LANE_VIEWS)/enc_lane_fast.lib $(LANE_CLOCK_TCL)
 
 TOP_RTL ?= $(sort $(wildcard $(ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(ROOT)/rtl/top/*.sv))
 TOP_SDC ?= $(ROOT)/constraints/enc_top.func.sdc
@@ -36,9 +43,17 @@ TOP_ORFS = cd $(TOP_WORK) && timeout $(TOP_TIMEOUT) $(MAKE) --no-print-directory
 	DONT_USE_CELLS='$(TOP_DONT_USE_NOW)' $(TOP_ORFS_ARGS)
 
 TOP_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/$(1).tcl RUN_LOG_NAME_STEM=$(1)
+
+# From the clock tree on: both corners and the routed lane's views, which
+# override the placed lane's named earlier on the command line
+TOP_BACKEND = $(TOP_ORFS) CORNERS='slow fast' SKIP_REPORT_METRICS=1 \
+	LANE_LEF=$(LANE_VIEWS)/enc_lane.lef LANE_LIB_SLOW=$(LANE_VIEWS)/enc_lane_slow.lib \
+	LANE_LIB_FAST=$(LANE_VIEWS)/enc_lane_fast.lib LANE_CLOCK_TCL=$(LANE_CLOCK_TCL) \
+	LANE_GDS=$(LANE_GDS) TOP_FLOW_SDC=$(TOP_SDC)
 TOP_STAMP    = $(PYTHON) $(ROOT)/flow/common/stamp.py
 
-.PHONY: top-synth top-floorplan top-place top-picture top-clean top-force
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-picture \
+	top-place-picture top-clean top-force
 
 top-synth: $(TOP_REPORTS)/cells_1_synth.rpt
 
@@ -46,7 +61,17 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
 top-place: $(TOP_REPORTS)/cells_3_place.rpt $(TOP_REPORTS)/timing_3_place.rpt
 
-top-picture: $(ROOT)/runs/enc_top_place.png
+top-cts: $(TOP_REPORTS)/clock_4_cts_slow.rpt $(TOP_REPORTS)/clock_4_cts_fast.rpt
+
+top-route: $(TOP_REPORTS)/clock_5_1_grt_slow.rpt $(TOP_REPORTS)/clock_5_1_grt_fast.rpt \
+	$(TOP_RESULTS)/5_2_route.odb
+
+top-final: $(TOP_RESULTS)/6_final.gds $(TOP_REPORTS)/cells_6_final.rpt \
+	$(TOP_REPORTS)/clock_6_final_slow.rpt $(TOP_REPORTS)/clock_6_final_fast.rpt
+
+top-picture: $(ROOT)/runs/enc_top.png
+
+top-place-picture: $(ROOT)/runs/enc_top_place.png
 
 # Content stamps: each is rewritten only when its inputs change
 $(TOP_STAMPS)/synth: top-force
@@ -64,6 +89,21 @@ $(TOP_STAMPS)/place: top-force
 	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS)' $(TOP_FLOW)/place.mk \
 		$(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/lift.tcl \
 		$(ROOT)/flow/common/scan.tcl
+
+$(TOP_STAMPS)/cts: top-force
+	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS)' $(TOP_SDC) $(TOP_FLOW)/cts.mk \
+		$(TOP_FLOW)/cts_prepare.tcl $(TOP_FLOW)/cts_balance.tcl $(TOP_FLOW)/cts_measure.tcl \
+		$(LANE_ROUTED_VIEWS)
+
+$(TOP_STAMPS)/route: top-force
+	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS)' $(TOP_FLOW)/route.mk $(TOP_FLOW)/route_lanes.tcl \
+		$(TOP_FLOW)/route_repair.tcl $(TOP_FLOW)/route_again.tcl
+
+$(TOP_STAMPS)/final: top-force
+	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS)' $(TOP_FLOW)/final_layer_rc.tcl
+
+$(TOP_STAMPS)/gds: top-force
+	@$(TOP_STAMP) $@ $(LANE_GDS)
 
 # Synthesis, then scan flops
 $(TOP_RESULTS)/1_synth.odb: TOP_DONT_USE_NOW = $(TOP_SYNTH_DONT_USE)
@@ -84,6 +124,43 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorpl
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place
 	$(TOP_ORFS) do-place
 
+# Clock tree, with the macros' clock pins taken off before it and balanced
+# branches after it, then setup and hold repair (cts_balance.tcl)
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts
+	$(TOP_BACKEND) do-cts
+
+# Global routing, setup and hold repair on its parasitics, global routing
+# again (route_repair.tcl, route_again.tcl), then detailed routing
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route
+	rm -f $(TOP_RESULTS)/5_1_grt_again.odb
+	$(TOP_BACKEND) do-5_1_grt
+	$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_FLOW)/route_again.tcl RUN_LOG_NAME_STEM=5_1_grt_again
+	test -s $(TOP_RESULTS)/5_1_grt_again.odb
+	mv $(TOP_RESULTS)/5_1_grt_again.odb $@
+
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_BACKEND) do-5_2_route
+
+# Filler cells, the final database, SPEF and GDS with the lane's layout
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_STAMPS)/final
+	$(TOP_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/gds
+	$(TOP_BACKEND) do-gds
+
+# Clock trees and slack, one corner per session
+$(TOP_REPORTS)/clock_%_slow.rpt: $(TOP_RESULTS)/%.odb $(TOP_FLOW)/cts_report.tcl $(TOP_FLOW)/cts_measure.tcl
+	rm -f $@
+	$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_FLOW)/cts_report.tcl RUN_LOG_NAME_STEM=clock_$*_slow \
+		TOP_STAGE=$* CORNERS=slow
+	test -s $@
+
+$(TOP_REPORTS)/clock_%_fast.rpt: $(TOP_RESULTS)/%.odb $(TOP_FLOW)/cts_report.tcl $(TOP_FLOW)/cts_measure.tcl
+	rm -f $@
+	$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_FLOW)/cts_report.tcl RUN_LOG_NAME_STEM=clock_$*_fast \
+		TOP_STAGE=$* CORNERS=fast
+	test -s $@
+
 # The top's own cells by Vt, and setup timing at the slow corner
 $(TOP_REPORTS)/cells_%.rpt: $(TOP_RESULTS)/%.odb $(TOP_FLOW)/cells.tcl
 	$(call TOP_RUN,cells) TOP_STAGE=$*
@@ -91,15 +168,20 @@ $(TOP_REPORTS)/cells_%.rpt: $(TOP_RESULTS)/%.odb $(TOP_FLOW)/cells.tcl
 $(TOP_REPORTS)/timing_%.rpt: $(TOP_RESULTS)/%.odb $(TOP_FLOW)/timing.tcl
 	$(call TOP_RUN,timing) TOP_STAGE=$*
 
-# Placement picture for runs/
-TOP_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef $(LANE_LEF)
+# Placement and final pictures for runs/
+TOP_CELL_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef
+TOP_LEFS = $(TOP_CELL_LEFS) $(LANE_LEF)
 
 $(ROOT)/runs/enc_top_place.png: $(TOP_RESULTS)/3_place.odb $(ROOT)/flow/common/picture.py
 	rm -f $(TOP_RESULTS)/3_place.odb.def
 	$(TOP_ORFS) 3_place.odb.def
 	klayout -zz -r $(ROOT)/flow/common/picture.py -rd def_file=$(TOP_RESULTS)/3_place.odb.def \
 		-rd lefs='$(TOP_LEFS)' -rd out=$@
+
+$(ROOT)/runs/enc_top.png: $(TOP_RESULTS)/6_final.odb $(ROOT)/flow/common/picture.py
+	klayout -zz -r $(ROOT)/flow/common/picture.py -rd def_file=$(TOP_RESULTS)/6_final.def \
+		-rd lefs='$(TOP_CELL_LEFS) $(LANE_VIEWS)/enc_lane.lef' -rd out=$@
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports \

@@ -80,7 +80,11 @@ if {[info exists ::env(FLAT_TOP_SPEF)] && $::env(FLAT_TOP_SPEF) ne ""} {
   set parasitics "none"
 }
 
-# Constraints of the top, then the lanes' FIFO crossings in every copy
+# Constraints of the top, then the lanes' FIFO crossings in every copy.
+# Once the trees are built, the port budgets count from them.
+if {$clock_tree} {
+  set ::clock_tree_built 1
+}
 read_sdc [flat_file $root/constraints/enc_top.$mode.sdc]
 
 proc lane_objects {kind pattern} {

@@ -25,3 +25,5 @@ export MAX_ROUTING_LAYER = M7
 include $(TOP_FLOW)/synth.mk
 include $(TOP_FLOW)/floorplan.mk
 include $(TOP_FLOW)/place.mk
+include $(TOP_FLOW)/cts.mk
+include $(TOP_FLOW)/route.mk
