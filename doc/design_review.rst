@@ -167,7 +167,8 @@ test or run, or says that it has not been run yet. Bench runs are named by their
        and ``set_false_path -hold`` as the pointer paths, and are listed as
        qualified crossings.
      - ``signoff run --early`` at both levels: every exception matches
-       paths; crossings pass on the placed lane; whole run not yet
+       paths; the lane's whole run passes crossings and exceptions
+       (lane-10); the top's whole run not yet
    * - DR-16
      - A synchronizer's first stage that also feeds the next flop of a scan
        chain breaks the synchronizer's structure.
@@ -236,10 +237,11 @@ test or run, or says that it has not been run yet. Bench runs are named by their
        level's IR run.
      - serious
      - The top's IR run loads each lane's supply pins under the M7 stubs
-       with the lane's power from the sustained workload. This is planned
-       for the IR stage and is not built yet.
-     - Not run yet: the top's IR run; the rule is in the plan (Power
-       grid and IR drop)
+       with the lane's power from the sustained workload, which the
+       sign-off command takes from the lane's own run.
+     - Not run yet: the top's IR run. The lane's own run gives the
+       lane's power (22.0 mW, lane-10), which sign-off adds to each
+       instance; the rule is in the plan (Power grid and IR drop)
 
 Any later change to the architecture gets the same review. The changed plan
 goes with the requirements to engineers who had no part in the change, and

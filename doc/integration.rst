@@ -146,8 +146,10 @@ because their drops add.
 
 Both runs assume 3 mW for each ``fakeregfile_32x46``. The lane abstract
 carries no power, so the top's run is to load each lane's supply pins under
-the M7 stubs with the lane's power from the sustained workload. That
-loading is planned for the IR stage and is not built yet.
+the M7 stubs with the lane's power from the sustained workload. The
+sign-off command does that itself for a hardened block, from the lane's own
+run (22.0 mW in lane-10), and the feed points of both runs are in
+doc/power_sources.rst. The top's run needs the routed top.
 
 Clocks
 ------

@@ -286,8 +286,16 @@ port registers to keep the boundary's hold repair small. Each
 ``rx_clkN`` enters under its south lane, crosses it on M7 to its mux in the
 channel and feeds the lane pin and the top's rx port registers there.
 Insertion is limited to 350 ps, split as 100 ps in the top and 250 ps in the
-lane's own tree, with 80 ps of skew in the domain. These budgets are
-measured after the clock tree is built, which has not been run yet.
+lane's own tree, with 80 ps of skew in the domain.
+
+The routed lane (run lane-10, runs/lane_backend.rst) has 189.5 ps of rx
+insertion at SS and 172.7 ps of tx insertion. The tx side is 23 ps over its
+share because every FIFO word sits behind a clock gate with two buffer
+levels below it. The 595 ps from the port stays the target, so the top's
+tree takes the lane's figure as it is and has 422 ps left for the way from
+the port to the lane pin. The top's tree balances its boundary registers
+against the lane's mean arrival, which the lane's flow writes for every
+corner (views/enc_lane_clock.tcl).
 
 Power grid and IR drop
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -301,8 +309,10 @@ rail, with 3 mW per register file,
 and it must carry each lane's own current through the mesh and the stubs:
 each ``enc_lane`` instance counts with the power of the lane's own sign-off
 run on the sustained workload, which is how the sign-off command loads a
-hardened block that has no power of its own in its Liberty (DR-23). These
-runs need the routed levels and have not been made yet.
+hardened block that has no power of its own in its Liberty (DR-23). The
+feed points are derived from the databases (doc/power_sources.rst). The
+routed lane drew 22.0 mW on the workload and dropped 0.62% (lane-10); the
+top's run needs the routed top.
 
 Size
 ----
@@ -329,3 +339,12 @@ the vectors in tests/cases/ and runs the convergence study on a synthetic
 channel. The self-checking testbench in tb/ drives ``enc_top`` and checks
 every lane against the vectors, and checks the protocol rules of
 doc/interface.rst directly.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a4cd63c, which both levels were built from.
+The lane passes its whole sign-off on that RTL (run lane-10), and the top's
+clock tree and global routing (run top-11) called for no RTL change. From
+here on an RTL change needs a reason from a report, a review or a failing
+test, named in its commit message.

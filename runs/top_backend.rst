@@ -320,10 +320,76 @@ Functional mode, from ``clock_<stage>_<corner>.rpt``, hold margin 6 ps.
      - -31.7
      - 2,420
 
+Run on the real build
+---------------------
+
+Top-11 is the same stages run by make on ``build/top`` (``make top-cts``
+and the two ``clock_5_1_grt`` reports, tree of commit cceaa24) with the
+views of the signed-off lane (lane-10). Its figures equal top-10's to the
+tenth of a ps at both stages, so the stages repeat exactly:
+
+.. list-table:: Top-11 against the clock budgets (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - 4_cts SS
+     - 5_1_grt SS
+     - 5_1_grt FF
+   * - tx_clk insertion, port to lane flops
+     - 595
+     - 423.9
+     - 423.4
+     - 255.4
+   * - tx_clk spread, top and lanes
+     - 100
+     - 42.7
+     - 56.8
+     - 58.1
+   * - tx boundary registers against the lanes' mean
+     - 30
+     - -15.6
+     - **-34.5**
+     - -23.5
+   * - rx_clk insertion to lane flops, worst domain
+     - 350
+     - 286.9
+     - 271.3
+     - 172.3
+   * - rx spread, worst domain
+     - 80
+     - 15.2
+     - 19.9
+     - 35.6
+   * - hold buffers, share of cell area
+     - 8 %
+     - 2.6
+     - 3.0
+     - 3.0
+   * - setup WNS
+     -
+     - -2.6
+     - +5.5
+     - +202.4
+   * - hold WNS
+     -
+     - +6.1
+     - -4.8
+     - **-31.7**
+
+Global routing ended with 474 of wire overflow, as in top-10, so detailed
+routing was not started. ``make check-flat`` on top-11's 4_cts with the
+routed lane, without parasitics, read setup +55.0 ps and hold -71.9 ps at
+SS in func and -164.2 ps in shift. The worst shift path is a scan input
+(``scan_in[19]``) whose budget counts from an rx port register on the
+rx_clk2 tree, captured on the tx tree 148 ps later. ``scripts/targets.py``
+on 4_cts read hold at TT of -21.4 ps (func) and -78.9 ps (shift) on
+placement parasitics.
+
 What failed or is unchecked
 ---------------------------
 
-* No run on the routed lane's views has been routed in detail, so there is
+* No run on the routed lane's views, top-11 included, has been routed in detail, so there is
   no 6_final database, SPEF, GDS or ``runs/enc_top.png`` on them.
   ``make top-final`` and ``make top-picture`` have not run through make,
   only their ORFS steps and the picture script on trial 3.

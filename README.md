@@ -12,6 +12,8 @@ the port registers, the TX decimation by 48, the long-tail canceller (six
 time-shared MAC columns on six 32x46 register files, 24 subband taps per
 pair) and the management decoder.
 
+![Routed lane, cells coloured by unit](runs/enc_lane.png)
+
 ![Placed top level: four lanes, centre column, keep-out at the south edge](runs/enc_top_place.png)
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the design
@@ -20,45 +22,60 @@ review in `doc/design_review.rst`, integration notes in
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full size
-and placed on their floorplans with setup met at SS. Clock trees, routing,
-GDS and a whole `signoff run` are not done yet; `signoff/pending` lists every
-open item. The figures below come from commit f4135b9 (the tree from which runs
-lane-8 and top-7 were made, in `runs/README.rst`) and from `signoff` runs of
-the RTL of commit a4cd63c, which is unchanged since.
+The lane, `enc_lane`, is **signed off**: `signoff run signoff/enc_lane.toml`
+gave SIGNOFF PASS on run lane-10, built from committed files through clock
+tree, routing, fill and GDS. The top, `enc_top`, is **not signed off**: its
+clock trees are built and balanced against the routed lane, and it has been
+routed globally, but not in detail, so it has no GDS and no whole sign-off
+run. The design as a whole is therefore not signed off. `signoff/pending`
+lists every open item with its figure.
+
+The RTL is frozen at commit a4cd63c. Neither level's runs called for an RTL
+change, and from here on an RTL change needs a reason from a report, a
+review or a failing test, named in its commit message.
+
+The figures below come from the trees of commit 83e6810 (run lane-10 and
+its sign-off) and commit cceaa24 (run top-11, `runs/README.rst`), from
+`signoff` runs of the RTL of commit a4cd63c, and, for the top's placement
+rows, from commit f4135b9 (run top-7).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cancelled samples per lane | 3.2 GS/s | 3.2 GS/s, all four lanes | bench `+test=workload` |
 | Short-FIR adaptation loop | at most 5 cycles | 4 registers | plan, bench `+test=adapt` |
 | TX latency, port to FIR | at most 8 cycles, equal after every reset | 6 cycles and the rx phase, equal after tx, rx and combined resets | bench `+test=phase` |
-| Cells per lane (`ECHO_TAPS` 8 to 16) | about 27,000 | 38,043 synthesized, 40,344 placed at `ECHO_TAPS` 8 | lane-8 |
+| Cells per lane (`ECHO_TAPS` 8 to 16) | about 27,000 | 38,043 synthesized, 41,691 routed at `ECHO_TAPS` 8 | lane-10 |
 | Cells of the top's own logic | about 18,000 | 38,000 synthesized, 39,923 placed | top-2, top-7 |
 | Outline | about 2.7 to 1 | 374.76 x 137.16 um (2.73) | top-7 |
-| Utilization | lanes 58%, top 52% | lane 60.1%, top 51.5% | lane-8, top-7 |
+| Utilization | lanes 58%, top 52% | lane 62.1% routed (**missed**, 60.1% placed), top 51.5% placed | lane-10, top-7 |
 | Channel between lanes | at most 10 um | 7.56 um | top-7 |
-| SLVT share | at most 32% of cells | lane 3.2%, top 0% | lane-8, top-7 |
-| Setup at SS, placement | WNS -47 ps or better | lane -7.2 ps, top +30.3 ps | lane-8, top-7 |
-| Setup and hold, every mode and corner | met | not measured: no clock tree yet | |
-| Clock skew | 80 ps in a lane domain, 100 ps for tx_clk | not measured | |
-| Insertion delay | rx_clk 350 ps, tx_clk 595 ps to lane flops | not measured | |
-| Hold buffers | under 8% of cell area per level | not measured | |
-| Static IR drop | 0.7% lane, 1.8% top (2.5% per rail) | not measured: not routed | |
+| SLVT share | at most 32% of cells | lane 9.7%, top 0% placed | lane-10, top-7 |
+| Setup and hold, every mode and corner | met | lane met (setup +5.6 ps, hold +4.3 ps); top not routed | lane-10 sign-off |
+| Clock skew | 80 ps in a lane domain, 100 ps for tx_clk | lane 9.0 and 18.5 ps; top 42.7 ps (tx_clk, top and lanes) and 15.2 ps (rx) after its tree | lane-10, top-11 |
+| Insertion delay | rx_clk 350 ps, tx_clk 595 ps to lane flops | rx_clk 287 ps, tx_clk 424 ps at SS after the top's tree | top-11 |
+| Hold buffers | under 8% of cell area per level | lane 0.6%, top 2.6% after its tree | lane-10, top-11 |
+| Worst hold at TT, both modes | met | lane +11.1 ps (func), +13.4 ps (shift); top not routed | lane-10 |
+| Static IR drop | 0.7% lane, 1.8% top (2.5% per rail) | lane 0.62% at 22.0 mW; top not routed | lane-10 sign-off |
 | Mutants caught | 85% of 30, 70% of 20 control | lane 90% and 90%, top 90% and 100% | `signoff` mutants |
 | Coverage, lines and branches | 90% | lane 99.5% and 95.7%, top 99.5% and 98.2% | `signoff` coverage |
 
 Closed so far: the specification and review table, the bit-exact model
 and its convergence study, the full RTL of both levels, the testbench (nine
 runs, passing at both levels with the mutant and coverage bars met), the
-constraints of both modes, and synthesis, floorplan, power grid, scan
-stitching and placement of both levels with setup met at SS.
+constraints of both modes with proofs of the shift-mode exceptions
+(`doc/shift_exceptions.rst`), the supply feed points of both levels
+(`doc/power_sources.rst`), and the lane from synthesis to a signed-off GDS
+(`runs/lane_backend.rst`), with its scan shift and targets checked on the
+routed database.
 
-Open, each in `signoff/pending`: clock trees, hold repair, routing, GDS,
-parasitics, power and IR drop, DRC and LVS, timing at every corner in both
-modes, the hand-off views and the targets that need a clock tree. A first
-trial of the stock clock tree on the placed lane met the skew and
-hold-buffer budgets but missed the lane's insertion budgets
-(`runs/lane_cts_trial.rst`). Known weaknesses:
+Open, each in `signoff/pending`: the top's detailed routing, GDS, whole
+sign-off and IR drop; flat timing of the die on extracted parasitics; and
+the lane's utilization. The top's global routing (run top-11,
+`runs/top_backend.rst`) leaves wire overflow at the corner where a lane's
+tx pins are, and hold misses at FF that the repair after global routing
+does not close. Flat timing in sta on the top's tree without parasitics
+(`make check-flat`) misses hold by up to 164 ps in shift, on scan inputs
+whose budgets count from a register on another tree. Known weaknesses:
 
 - Both levels are larger than planned: at `ECHO_TAPS` 8, the accepted value
   nearest the plan, a lane has 1.5 times and the top twice the planned
@@ -68,10 +85,14 @@ hold-buffer budgets but missed the lane's insertion budgets
   (`runs/model_convergence.rst`).
 - The four-register LMS loop and `ECHO_TAPS` 8 came after the second
   review of the plan and have not been reviewed the same way.
+- The lane's tx tree takes 172.7 ps of the 595 ps, 23 ps more than its
+  planned share, because the FIFO words sit behind clock gates.
 - The register files have a typical-only Liberty, so every figure through
-  them is an estimate, and the lane's views come from its placed database
-  with ideal clocks.
+  them is an estimate.
 - Three mutants at each level survive; `tb/README.rst` gives each reason.
+- The shift-mode proof covers shift cycles only. In the capture cycle after
+  a scan load the FIFO read registers and the synchronizer stages can
+  capture unknown values, so test patterns must mask them.
 
 ## Building and testing
 
@@ -81,17 +102,20 @@ The test command, which CI runs, is:
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the lane flow through placement, `signoff run --early` at both
-levels and the floorplan check. It takes about 1.5 hours on 15 cores, well
-over the 20 minutes aimed at, mostly in the lane's synthesis and placement
-and in the mutant runs.
+levels, the floorplan check and the proof of the shift-mode exceptions. It
+took 40 minutes on the last landing, twice the 20 minutes aimed at, mostly
+in the lane's synthesis and placement and in the mutant runs.
 
 Other targets: `make model` (vectors and the convergence study), `make
-lane-place lane-abstract top-place` (the flow, with databases saved after
-each stage under `build/`), `make checks` (the project's own scripts:
-four-state run, scan shift through every chain, targets, flat timing).
-`make signoff` builds both levels through placement and runs the whole
-sign-off and the own checks; until the clock trees, routing and GDS are in
-the flow, those checks fail or stand in `signoff/pending`.
+lane-final lane-views` (the lane to GDS and its views for the top), `make
+top-cts top-route top-final` (the top from its tree to GDS), with databases
+saved after each stage under `build/`, and `make checks` (the project's own
+scripts: four-state run, scan shift through every chain, targets, flat
+timing, the shift-mode proof and the feed points). `make signoff` builds
+both levels from a clean checkout to GDS and runs the whole sign-off of
+each level and the own checks. From the stages' run times here it should
+take about six hours, most of it in detailed routing; it has not yet run
+through, because the top's detailed routing is not started.
 
 Tools that the project needs, all on the machine: the `signoff` command
 (the project's sign-off; only SIGNOFF PASS is signed off),
