@@ -93,6 +93,7 @@ $(TOP_STAMPS)/place: top-force
 $(TOP_STAMPS)/cts: top-force
 	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS)' $(TOP_SDC) $(TOP_FLOW)/cts.mk \
 		$(TOP_FLOW)/cts_prepare.tcl $(TOP_FLOW)/cts_balance.tcl $(TOP_FLOW)/cts_measure.tcl \
+		$(ROOT)/flow/common/clock_rc.tcl \
 		$(LANE_ROUTED_VIEWS)
 
 $(TOP_STAMPS)/route: top-force

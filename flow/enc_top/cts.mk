@@ -7,6 +7,9 @@
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(RAM_NAME).lib $(LANE_LIB_FAST)
 
+# Clock wires estimated on M5 in every stage from here on, as in the lane
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/../common/clock_rc.tcl
+
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL  = $(TOP_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_balance.tcl

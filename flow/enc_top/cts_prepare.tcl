@@ -2,10 +2,6 @@
 
 set block [ord::get_db_block]
 
-# The platform estimates clock wires at 51 ohm/um, but the tree is routed
-# on M5 and above (19 ohm/um), which made stock trees 60% too deep.
-set_wire_rc -clock -layer M5
-
 # Root buffer
 # The AO22 mux of tx_clk would drive the root net itself, whose first
 # buffer the tree builder puts near the middle of the sinks (163 ps of mux

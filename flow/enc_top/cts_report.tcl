@@ -18,13 +18,12 @@ source $::env(LANE_CLOCK_TCL)
 
 set stage $::env(TOP_STAGE)
 read_db $::env(RESULTS_DIR)/$stage.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 # Parasitics for the stage
 proc load_parasitics {stage} {
   switch -glob $stage {
     4_* {
-      set_wire_rc -clock -layer M5
       estimate_parasitics -placement
       return "placement estimate, clock wires on M5"
     }
