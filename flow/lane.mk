@@ -59,7 +59,7 @@ lane-views: $(LANE_VIEWS)/enc_lane_clock.tcl
 
 lane-abstract: $(LANE_PLACE_VIEWS)/enc_lane.lef
 
-lane-picture: $(ROOT)/runs/enc_lane_place.png $(ROOT)/runs/enc_lane.png
+lane-picture: $(ROOT)/runs/enc_lane_place.png $(ROOT)/runs/enc_lane/layout.png
 
 # Content stamps: each is rewritten only when its inputs change
 $(LANE_STAMPS)/synth: lane-force
@@ -178,7 +178,8 @@ $(ROOT)/runs/enc_lane_place.png: $(LANE_RESULTS)/3_place.odb $(ROOT)/flow/common
 		-rd lefs='$(LANE_LEFS)' -rd out=$@
 
 # Final layout picture for runs/
-$(ROOT)/runs/enc_lane.png: $(LANE_RESULTS)/6_final.odb $(ROOT)/flow/common/picture.py
+$(ROOT)/runs/enc_lane/layout.png: $(LANE_RESULTS)/6_final.odb $(ROOT)/flow/common/picture.py
+	mkdir -p $(dir $@)
 	klayout -zz -r $(ROOT)/flow/common/picture.py -rd def_file=$(LANE_RESULTS)/6_final.def \
 		-rd lefs='$(LANE_LEFS)' -rd out=$@
 

@@ -69,7 +69,7 @@ top-route: $(TOP_REPORTS)/clock_5_1_grt_slow.rpt $(TOP_REPORTS)/clock_5_1_grt_fa
 top-final: $(TOP_RESULTS)/6_final.gds $(TOP_REPORTS)/cells_6_final.rpt \
 	$(TOP_REPORTS)/clock_6_final_slow.rpt $(TOP_REPORTS)/clock_6_final_fast.rpt
 
-top-picture: $(ROOT)/runs/enc_top.png
+top-picture: $(ROOT)/runs/enc_top/layout.png
 
 top-place-picture: $(ROOT)/runs/enc_top_place.png
 
@@ -180,8 +180,15 @@ $(ROOT)/runs/enc_top_place.png: $(TOP_RESULTS)/3_place.odb $(ROOT)/flow/common/p
 	klayout -zz -r $(ROOT)/flow/common/picture.py -rd def_file=$(TOP_RESULTS)/3_place.odb.def \
 		-rd lefs='$(TOP_LEFS)' -rd out=$@
 
-$(ROOT)/runs/enc_top.png: $(TOP_RESULTS)/6_final.odb $(ROOT)/flow/common/picture.py
-	klayout -zz -r $(ROOT)/flow/common/picture.py -rd def_file=$(TOP_RESULTS)/6_final.def \
+# The layout picture comes from the newest of the routed and the globally
+# routed database, so that it follows the top as far as it has got
+TOP_PICTURE_STAGE = $(if $(wildcard $(TOP_RESULTS)/6_final.odb),6_final,5_1_grt)
+
+$(ROOT)/runs/enc_top/layout.png: $(TOP_RESULTS)/$(TOP_PICTURE_STAGE).odb $(ROOT)/flow/common/picture.py
+	mkdir -p $(dir $@)
+	rm -f $(TOP_RESULTS)/$(TOP_PICTURE_STAGE).odb.def
+	$(TOP_ORFS) $(TOP_PICTURE_STAGE).odb.def
+	klayout -zz -r $(ROOT)/flow/common/picture.py -rd def_file=$(TOP_RESULTS)/$(TOP_PICTURE_STAGE).odb.def \
 		-rd lefs='$(TOP_CELL_LEFS) $(LANE_VIEWS)/enc_lane.lef' -rd out=$@
 
 top-clean:

@@ -4,7 +4,8 @@ Top back-end: clock tree to GDS
 ``make top-cts``, ``make top-route`` and ``make top-final`` take the placed
 top (``3_place.odb``) through the clock tree, global and detailed routing,
 fill and the final views, and ``make top-picture`` draws the final layout
-into ``runs/enc_top.png``. From the clock tree on, every stage reads the
+into ``runs/enc_top/layout.png`` (from ``6_final`` once it exists, from
+``5_1_grt`` before). From the clock tree on, every stage reads the
 routed lane's views (``LANE_VIEWS``, default ``build/lane/views``): its
 Liberty at the slow and fast corner and the lane's own clock insertion in
 ``enc_lane_clock.tcl``. Both corners are loaded (``CORNERS = slow fast``),
@@ -326,7 +327,10 @@ Run on the real build
 Top-11 is the same stages run by make on ``build/top`` (``make top-cts``
 and the two ``clock_5_1_grt`` reports, tree of commit cceaa24) with the
 views of the signed-off lane (lane-10). Its figures equal top-10's to the
-tenth of a ps at both stages, so the stages repeat exactly:
+tenth of a ps at both stages, so the stages repeat exactly. They repeated
+again, to the same figures and the same 474 of overflow, once the clock
+wire setting had moved from the tree's hook into the level's parasitics
+file (``flow/common/clock_rc.tcl``, as in the lane):
 
 .. list-table:: Top-11 against the clock budgets (ps)
    :header-rows: 1
@@ -390,7 +394,8 @@ What failed or is unchecked
 ---------------------------
 
 * No run on the routed lane's views, top-11 included, has been routed in detail, so there is
-  no 6_final database, SPEF, GDS or ``runs/enc_top.png`` on them.
+  no 6_final database, SPEF or GDS on them; ``runs/enc_top/layout.png``
+  shows top-11 after global routing.
   ``make top-final`` and ``make top-picture`` have not run through make,
   only their ORFS steps and the picture script on trial 3.
 * Trial 3's detailed routing ended with 318 violations.

@@ -10,6 +10,8 @@ import pya
 COLOURS = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b,
            0xe377c2, 0x17becf, 0xbcbd22, 0x7f7f7f, 0x393b79, 0xad494a]
 OTHER = 0xc8c8c8
+# Macros in greys, so that a hardened block never takes a unit's colour
+MACRO_COLOURS = [0x9a9a9a, 0x5a5a5a, 0xb8b8b8]
 
 
 def macro_sizes(paths):
@@ -106,8 +108,11 @@ def main():
     top = layout.create_cell("placement")
 
     groups = {}
+    macros = set()
     for name, master, x, y, orient in cells:
         group = group_of(name, master, cell_units)
+        if "_ASAP7_75t_" not in master:
+            macros.add(group)
         width, height = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
@@ -143,10 +148,17 @@ def main():
 
     view.show_layout(layout, False)
     view.clear_layers()
+    units_only = [group for group in names if group not in macros]
+    macro_names = [group for group in names if group in macros]
     for index, group in enumerate([None] + names):
         node = pya.LayerPropertiesNode()
         node.source = f"{index + 1}/0"
-        colour = OTHER if group is None else COLOURS[(index - 1) % len(COLOURS)]
+        if group is None:
+            colour = OTHER
+        elif group in macros:
+            colour = MACRO_COLOURS[macro_names.index(group) % len(MACRO_COLOURS)]
+        else:
+            colour = COLOURS[units_only.index(group) % len(COLOURS)]
         node.fill_color = colour
         node.frame_color = colour
         node.dither_pattern = 0

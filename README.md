@@ -12,9 +12,9 @@ the port registers, the TX decimation by 48, the long-tail canceller (six
 time-shared MAC columns on six 32x46 register files, 24 subband taps per
 pair) and the management decoder.
 
-![Routed lane, cells coloured by unit](runs/enc_lane.png)
+![Routed lane (run lane-10), cells coloured by unit](runs/enc_lane/layout.png)
 
-![Placed top level: four lanes, centre column, keep-out at the south edge](runs/enc_top_place.png)
+![Top level after its clock tree and global routing (run top-11): four lanes, centre column with the register files, keep-out at the south edge](runs/enc_top/layout.png)
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the design
 review in `doc/design_review.rst`, integration notes in
