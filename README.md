@@ -35,7 +35,8 @@ change, and from here on an RTL change needs a reason from a report, a
 review or a failing test, named in its commit message.
 
 The figures below come from the trees of commit 83e6810 (run lane-10 and
-its sign-off) and commit cceaa24 (run top-11, `runs/README.rst`), from
+its sign-off) and commit cceaa24 (run top-11, `runs/README.rst`, repeated with identical
+figures on commit b365992), from
 `signoff` runs of the RTL of commit a4cd63c, and, for the top's placement
 rows, from commit f4135b9 (run top-7).
 
