@@ -8,6 +8,14 @@ TOP_STAMPS  := $(TOP_WORK)/stamps
 
 TOP_TIMEOUT ?= 3h
 
+# Detailed routing runs on more threads than the other stages
+TOP_ROUTE_THREADS ?= 6
+
+# Margins of the ECO on the routed top (ps): hold as the clock tree's,
+# setup a little above zero for the difference between extractors
+TOP_ECO_SETUP_MARGIN ?= 2
+TOP_ECO_HOLD_MARGIN ?= 6
+
 # Synthesis, floorplan and placement take the placed lane's views
 LANE_PLACE_VIEWS ?= $(abspath $(BUILD))/lane/views_place
 LANE_LEF      ?= $(LANE_PLACE_VIEWS)/enc_lane.lef
@@ -100,6 +108,10 @@ $(TOP_STAMPS)/route: top-force
 	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS)' $(TOP_FLOW)/route.mk $(TOP_FLOW)/route_lanes.tcl \
 		$(TOP_FLOW)/route_repair.tcl $(TOP_FLOW)/route_again.tcl
 
+$(TOP_STAMPS)/eco: top-force
+	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN)' \
+		$(ROOT)/flow/common/eco.tcl $(TOP_SDC)
+
 $(TOP_STAMPS)/final: top-force
 	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS)' $(TOP_FLOW)/final_layer_rc.tcl
 
@@ -139,8 +151,22 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route
 	test -s $(TOP_RESULTS)/5_1_grt_again.odb
 	mv $(TOP_RESULTS)/5_1_grt_again.odb $@
 
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_BACKEND) do-5_2_route
+# Detailed routing, with threads of its own (TOP_ROUTE_THREADS), since it
+# takes most of the top's time; the router repeats itself at a fixed count
+$(TOP_RESULTS)/5_2_drt.odb: $(TOP_RESULTS)/5_1_grt.odb
+	rm -f $(TOP_RESULTS)/5_2_route.odb
+	$(TOP_BACKEND) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route
+	mv $(TOP_RESULTS)/5_2_route.odb $@
+
+# Setup and hold repair on the extracted routes by Vt swaps, which change
+# no pin and no route (flow/common/eco.tcl)
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_drt.odb $(TOP_STAMPS)/eco
+	rm -f $@
+	$(TOP_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl \
+		RUN_LOG_NAME_STEM=5_2_eco ECO_INPUT=5_2_drt.odb ECO_INPUT_SDC=5_1_grt.sdc \
+		ECO_SDC=$(TOP_SDC) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+		ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_REPORT=$(TOP_REPORTS)/eco.rpt ECO_OUTPUT=$@
+	test -s $@
 
 # Filler cells, the final database, SPEF and GDS with the lane's layout
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_STAMPS)/final

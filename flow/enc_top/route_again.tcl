@@ -1,4 +1,5 @@
-# Global routing again, with the cells that route_repair.tcl added
+# Global routing again, with the cells that route_repair.tcl added, then
+# hold repair on these routes
 
 # In the repair's own session a second CUGR run left nets without routes
 # (GRT-0076), so the routes are made again in a session of their own.
@@ -8,10 +9,35 @@ grt::clear_route_guides
 pin_access
 global_route -use_cugr -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_again.rpt
 
+# CUGR's new routes differ from those that route_repair.tcl repaired on,
+# clock nets too, and hold missed again by 30 ps at FF in the clock report
+# of top-11. Hold is therefore repaired once more on these routes, against
+# the built tree and with scan_en free as in the tree's repair, and only
+# the nets that the repair adds or changes are routed again, incrementally
+# by FastRoute over CUGR's routes. Overflow at the lanes' pins is already
+# in CUGR's result, so the incremental routing may not stop on it.
+uplevel #0 [list source $::env(LANE_CLOCK_TCL)]
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
+puts "Before hold repair on the new routes"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_tns -digits 1
+
+global_route -start_incremental
+repair_timing_helper -hold
+detailed_placement
+global_route -end_incremental -allow_congestion -verbose
+check_placement -verbose
+
+estimate_parasitics -global_routing
+puts "After hold repair on the new routes"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
 
 write_guides $::env(RESULTS_DIR)/route.guide
 write_db $::env(RESULTS_DIR)/5_1_grt_again.odb

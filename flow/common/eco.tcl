@@ -1,0 +1,216 @@
+# ECO on the routed database: threshold-voltage swaps only
+#
+# The kit draws each cell alike in its three Vt flavours (SLVT, LVT, RVT):
+# the flavours differ in the implant layers alone, so a swap changes no pin
+# and no route, and the detailed router need not run again. (A first ECO
+# that added buffers and routed the changed nets again sent the detailed
+# router back over the whole block, with hundreds of thousands of
+# violations in its first pass.)
+#
+# Reads ECO_INPUT, extracts its parasitics, reads the level's SDC again
+# against the built tree (ECO_SDC, with ::clock_tree_built, scan_en free)
+# and then
+#   - repairs setup by swapping cells on failing paths to a faster flavour,
+#     to ECO_SETUP_MARGIN ps, where hold at the cell keeps ECO_HOLD_MARGIN;
+#   - repairs hold by swapping cells on failing hold paths to a slower
+#     flavour, to ECO_HOLD_MARGIN ps, where setup at the cell keeps
+#     ECO_SETUP_MARGIN.
+# Each swap is tried one cell at a time and kept only where it helps. A
+# path without a cell to swap, such as a flop that feeds the next one's
+# scan input directly, is left as it is and stays in the report.
+# Writes ECO_OUTPUT and the slack before and after into ECO_REPORT.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT) $::env(ECO_INPUT_SDC)
+
+foreach name {ECO_SDC ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_OUTPUT ECO_REPORT RCX_RULES} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    utl::error FLW 980 "The ECO needs $name"
+  }
+}
+if {[info exists ::env(LANE_CLOCK_TCL)] && $::env(LANE_CLOCK_TCL) ne ""} {
+  uplevel #0 [list source $::env(LANE_CLOCK_TCL)]
+}
+set block [ord::get_db_block]
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+
+proc eco_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+  # Shift paths get hold repair too; the sign-off modes hold scan_en by case
+  unset_case_analysis [get_ports scan_en]
+}
+
+# Extracted parasitics, read for every corner. No net changes, so they
+# stay valid through the swaps.
+eco_constraints
+set spef $::env(RESULTS_DIR)/eco_input.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+eco_constraints
+read_spef $spef
+file delete $spef
+
+set report_lines {}
+proc eco_slack {when} {
+  set line [format "%-7s setup WNS %7.1f ps TNS %9.1f ps, hold WNS %7.1f ps TNS %9.1f ps" $when \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  utl::info FLW 981 $line
+  lappend ::report_lines $line
+}
+eco_slack before
+
+# Vt flavours, slowest last
+set flavours {SL L R}
+proc dont_use {master_name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $master_name]} {
+      return 1
+    }
+  }
+  return 0
+}
+# The next flavour of a cell (step +1 slower, -1 faster), or "" where there is none
+proc next_master {inst step} {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master_name -> stem flavour]} {
+    return ""
+  }
+  set index [expr {[lsearch $::flavours $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $::flavours]} {
+    return ""
+  }
+  set name $stem[lindex $::flavours $index]
+  if {[dont_use $name] || [[ord::get_db] findMaster $name] eq "NULL"} {
+    return ""
+  }
+  return $name
+}
+
+# Worst slack of one kind (slack_max or slack_min) at any pin of a cell, in
+# the timer's units (ps), as the margins
+proc cell_slack {cell property} {
+  set worst 1e30
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    set slack [get_property $pin $property]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Swaps along the failing paths of one kind, most negative endpoint first.
+# A swap stays where the endpoint gains and neither kind of slack at the
+# cell's pins falls below its margin (or below where it was). The swaps are made with the database's own
+# swapMaster, which the timer follows; the resizer's own Vt moves called
+# back into the global router, which has no routes in this session, and
+# crashed.
+proc swap_pass {kind margin other_margin} {
+  if {$kind eq "setup"} {
+    set delay max
+    set property slack_max
+    set other slack_min
+    set step -1
+  } else {
+    set delay min
+    set property slack_min
+    set other slack_max
+    set step 1
+  }
+  set swaps 0
+  set tried [dict create]
+  set block [ord::get_db_block]
+  for {set pass 0} {$pass < 10} {incr pass} {
+    if {[sta::time_sta_ui [sta::worst_slack_cmd $delay]] >= $margin} {
+      break
+    }
+    # Paths as names first: a swap rebuilds the timing graph, so the
+    # timer's path objects do not outlive it
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay $delay -group_path_count 5000 \
+      -endpoint_path_count 1 -slack_max $margin] {
+      set cells {}
+      foreach pin [[$path_end path] pins] {
+        # The path runs back through the clock tree, which stays as built
+        if {[sta::is_clock $pin]} {
+          continue
+        }
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell ne ""} {
+          lappend cells [get_full_name $cell]
+        }
+      }
+      lappend paths [list [get_full_name [$path_end pin]] [lsort -unique $cells]]
+    }
+    set pass_swaps 0
+    foreach path $paths {
+      lassign $path endpoint_name cell_names
+      set endpoint [get_pins $endpoint_name]
+      set before [get_property $endpoint $property]
+      if {$before >= $margin} {
+        continue
+      }
+      foreach name $cell_names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        # Each cell is tried once in each flavour
+        set original_master [$inst getMaster]
+        set key "$name [$original_master getName]"
+        if {[dict exists $tried $key]} {
+          continue
+        }
+        dict set tried $key 1
+        set next [next_master $inst $step]
+        if {$next eq ""} {
+          continue
+        }
+        set cell [get_cells $name]
+        set same_before [cell_slack $cell $property]
+        set other_before [cell_slack $cell $other]
+        $inst swapMaster [[ord::get_db] findMaster $next]
+        set after [get_property [get_pins $endpoint_name] $property]
+        set same_after [cell_slack [get_cells $name] $property]
+        set other_after [cell_slack [get_cells $name] $other]
+        # No other path through the cell may fall below its margin either
+        set same_floor [expr {min($same_before, $margin)}]
+        set other_floor [expr {min($other_before, $other_margin)}]
+        if {$after > $before && $same_after >= $same_floor && $other_after >= $other_floor} {
+          incr swaps
+          incr pass_swaps
+          set before $after
+          if {$after >= $margin} {
+            break
+          }
+        } else {
+          $inst swapMaster $original_master
+        }
+      }
+    }
+    utl::info FLW 984 "ECO $kind pass $pass: $pass_swaps swaps"
+    if {$pass_swaps == 0} {
+      break
+    }
+  }
+  utl::info FLW 985 "ECO $kind: $swaps cells swapped"
+  lappend ::report_lines "$kind swaps: $swaps"
+  return $swaps
+}
+
+swap_pass setup $setup_margin $hold_margin
+eco_slack setup
+swap_pass hold $hold_margin $setup_margin
+eco_slack after
+
+set stream [open $::env(ECO_REPORT) w]
+puts $stream "ECO by Vt swaps on $::env(ECO_INPUT), setup margin $setup_margin ps, hold margin $hold_margin ps"
+puts $stream [join $report_lines \n]
+close $stream
+
+write_db $::env(ECO_OUTPUT)
