@@ -31,6 +31,11 @@ LANE_ROUTED_VIEWS = $(LANE_VIEWS)/enc_lane.lef $(LANE_VIEWS)/enc_lane_slow.lib \
 
 TOP_RTL ?= $(sort $(wildcard $(ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(ROOT)/rtl/top/*.sv))
 TOP_SDC ?= $(ROOT)/constraints/enc_top.func.sdc
+TOP_SHIFT_SDC ?= $(ROOT)/constraints/enc_top.shift.sdc
+
+# Hold margin of the shift-mode repair after the tree (ps), which does not
+# run again after routing
+TOP_SHIFT_HOLD_MARGIN ?= 15
 
 # The platform's list is repeated because only make's command line
 # overrides it. DFFHQx4 has no scan twin.
@@ -99,8 +104,9 @@ $(TOP_STAMPS)/place: top-force
 		$(ROOT)/flow/common/scan.tcl
 
 $(TOP_STAMPS)/cts: top-force
-	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS)' $(TOP_SDC) $(TOP_FLOW)/cts.mk \
+	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS) $(TOP_SHIFT_HOLD_MARGIN)' $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_FLOW)/cts.mk \
 		$(TOP_FLOW)/cts_prepare.tcl $(TOP_FLOW)/cts_balance.tcl $(TOP_FLOW)/cts_measure.tcl \
+		$(TOP_FLOW)/shift_hold.tcl $(TOP_FLOW)/lane_master.tcl \
 		$(ROOT)/flow/common/clock_rc.tcl \
 		$(LANE_ROUTED_VIEWS)
 
@@ -110,7 +116,7 @@ $(TOP_STAMPS)/route: top-force
 
 $(TOP_STAMPS)/eco: top-force
 	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN)' \
-		$(ROOT)/flow/common/eco.tcl $(TOP_SDC)
+		$(ROOT)/flow/common/eco.tcl $(ROOT)/flow/common/extract.tcl $(TOP_SDC)
 
 $(TOP_STAMPS)/final: top-force
 	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS)' $(TOP_FLOW)/final_layer_rc.tcl
@@ -141,6 +147,9 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place
 # branches after it, then setup and hold repair (cts_balance.tcl)
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts
 	$(TOP_BACKEND) do-cts
+	$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_FLOW)/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
+		TOP_STAGE=4_cts TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) SHIFT_HOLD_MARGIN=$(TOP_SHIFT_HOLD_MARGIN) \
+		|| { rm -f $@; exit 1; }
 
 # Global routing, setup and hold repair on its parasitics, global routing
 # again (route_repair.tcl, route_again.tcl), then detailed routing
@@ -160,12 +169,18 @@ $(TOP_RESULTS)/5_2_drt.odb: $(TOP_RESULTS)/5_1_grt.odb
 
 # Setup and hold repair on the extracted routes by Vt swaps, which change
 # no pin and no route (flow/common/eco.tcl)
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_drt.odb $(TOP_STAMPS)/eco
+$(TOP_RESULTS)/5_2_drt.spef: $(TOP_RESULTS)/5_2_drt.odb
+	$(TOP_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/common/extract.tcl RUN_LOG_NAME_STEM=5_2_extract \
+		EXTRACT_INPUT=5_2_drt.odb EXTRACT_INPUT_SDC=5_1_grt.sdc EXTRACT_SPEF=$@
+	test -s $@
+
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_drt.odb $(TOP_RESULTS)/5_2_drt.spef $(TOP_STAMPS)/eco
 	rm -f $@
 	$(TOP_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl \
 		RUN_LOG_NAME_STEM=5_2_eco ECO_INPUT=5_2_drt.odb ECO_INPUT_SDC=5_1_grt.sdc \
-		ECO_SDC=$(TOP_SDC) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-		ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_REPORT=$(TOP_REPORTS)/eco.rpt ECO_OUTPUT=$@
+		ECO_SPEF=$(TOP_RESULTS)/5_2_drt.spef ECO_SDC=$(TOP_SDC) \
+		ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+		ECO_REPORT=$(TOP_REPORTS)/eco.rpt ECO_OUTPUT=$@
 	test -s $@
 
 # Filler cells, the final database, SPEF and GDS with the lane's layout

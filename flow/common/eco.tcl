@@ -7,7 +7,7 @@
 # router back over the whole block, with hundreds of thousands of
 # violations in its first pass.)
 #
-# Reads ECO_INPUT, extracts its parasitics, reads the level's SDC again
+# Reads ECO_INPUT and its extracted parasitics (ECO_SPEF), reads the level's SDC again
 # against the built tree (ECO_SDC, with ::clock_tree_built, scan_en free)
 # and then
 #   - repairs setup by swapping cells on failing paths to a faster flavour,
@@ -23,9 +23,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) $::env(ECO_INPUT_SDC)
 
-foreach name {ECO_SDC ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_OUTPUT ECO_REPORT RCX_RULES} {
+foreach name {ECO_SDC ECO_SPEF ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_OUTPUT ECO_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
-    utl::error FLW 980 "The ECO needs $name"
+    utl::error FLW 990 "The ECO needs $name"
   }
 }
 if {[info exists ::env(LANE_CLOCK_TCL)] && $::env(LANE_CLOCK_TCL) ne ""} {
@@ -44,22 +44,19 @@ proc eco_constraints {} {
 }
 
 # Extracted parasitics, read for every corner. No net changes, so they
-# stay valid through the swaps.
+# stay valid through the swaps. The extraction runs in a session of its
+# own (ECO_SPEF, flow/common/extract.tcl), since extract_parasitics drops
+# the detailed router's patches from the database it runs on, and this
+# session writes its database.
 eco_constraints
-set spef $::env(RESULTS_DIR)/eco_input.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-eco_constraints
-read_spef $spef
-file delete $spef
+read_spef $::env(ECO_SPEF)
 
 set report_lines {}
 proc eco_slack {when} {
   set line [format "%-7s setup WNS %7.1f ps TNS %9.1f ps, hold WNS %7.1f ps TNS %9.1f ps" $when \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
-  utl::info FLW 981 $line
+  utl::info FLW 991 $line
   lappend ::report_lines $line
 }
 eco_slack before
@@ -193,12 +190,12 @@ proc swap_pass {kind margin other_margin} {
         }
       }
     }
-    utl::info FLW 984 "ECO $kind pass $pass: $pass_swaps swaps"
+    utl::info FLW 994 "ECO $kind pass $pass: $pass_swaps swaps"
     if {$pass_swaps == 0} {
       break
     }
   }
-  utl::info FLW 985 "ECO $kind: $swaps cells swapped"
+  utl::info FLW 995 "ECO $kind: $swaps cells swapped"
   lappend ::report_lines "$kind swaps: $swaps"
   return $swaps
 }

@@ -294,6 +294,25 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+# Scan ports and scan_en
+# The top's chains are stitched after placement, so their ports met the
+# first and last flops directly, and scan_en reached the flops' SE pins
+# while the SDC held it at 0, so placement left it unbuffered: the sign-off
+# run on the trial route of commit 86de1a2 read 257 ns of slew on 5,828
+# pins and no buffer at scan_in[19]. Each port of the top's own chains gets
+# a buffer at its pin, and repair_design buffers scan_en now that it is free.
+foreach chain {16 17 18 19} {
+  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    set bterm [$block findBTerm $port]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx2_ASAP7_75t_R \
+      -location [list $x $y] -buffer_name [string map {[ _ ] {}} $port]_buffer
+  }
+}
+repair_design_helper
+
 # Repair
 repair_timing_helper -setup
 repair_timing_helper -hold

@@ -6,7 +6,8 @@
 # none of the lane's metal, so they stay open. A layer that the abstract
 # leaves open further in gets a cover of the whole lane. A full cover on
 # every layer made detailed routing short the bus nets' pin jogs to it.
-set master [[ord::get_db] findMaster enc_lane]
+# The lanes' master, which lane_master.tcl took from the routed lane
+set master [[[ord::get_db_block] findInst u_lane0] getMaster]
 set width [$master getWidth]
 set height [$master getHeight]
 set edge [expr {[[ord::get_db_block] getDbUnitsPerMicron] * 6 / 10}]

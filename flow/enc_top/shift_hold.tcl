@@ -1,0 +1,45 @@
+# Hold repair in the shift mode, after the tree's repair in the functional
+# mode, in a session of its own that reads the shift constraints alone
+#
+# In shift, scan_clk drives every tree through the clock muxes and the
+# port budgets count from the mean arrival of all registers, which the tx
+# tree sets. The rx port registers sit about 100 ps earlier on their own
+# trees, so the cancel outputs they drive missed output hold by up to 74 ps
+# in the sign-off run on the trial route of commit 86de1a2, and scan_in[19]
+# into the tx tree missed hold by 25 ps. The functional repair cannot see
+# these, as its constraints time each rx domain on its own clock. The
+# paths that this adds delay to run from rx port registers to ports with a
+# functional budget of 420 ps in a 937.5 ps period, and from scan_in ports;
+# the stage's functional clock reports show setup after it. The margin is
+# wider than the functional one (SHIFT_HOLD_MARGIN), since this repair does
+# not run again after routing.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+if {![file exists $::env(LANE_CLOCK_TCL)]} {
+  utl::error FLW 973 "The lane's clock view $::env(LANE_CLOCK_TCL) is missing"
+}
+uplevel #0 [list source $::env(LANE_CLOCK_TCL)]
+
+set stage $::env(TOP_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "Shift mode before repair"
+report_worst_slack -min -digits 1
+
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+puts "Shift mode after repair"
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+
+write_db $::env(RESULTS_DIR)/$stage.odb
