@@ -13,12 +13,18 @@
 # inputs); paths between registers met hold in shift. A first repair here
 # of all shift paths to a 15 ps margin added 2,536 buffers on paths between
 # the rx and tx trees and took functional setup to -66.6 ps at SS, so paths
-# between registers are taken out of this session's hold checks and only
-# port paths are repaired. Those run from rx port registers to ports with a
-# functional budget of 420 ps in a 937.5 ps period, and from input ports;
-# the stage's functional clock reports show setup after it. The margin is
-# wider than the functional one (SHIFT_HOLD_MARGIN), since this repair does
-# not run again after routing.
+# between registers are taken out of this session's hold checks. A second
+# repair of all port paths then put 63 ps of buffers on mgmt_out_ready,
+# whose functional setup path through the management queue is the top's
+# most critical, and took functional setup to -66.0 ps at SS. So this
+# session repairs the outputs and scan_in only: the outputs leave rx port
+# registers with a functional budget of 420 ps in a 937.5 ps period, and
+# scan_in meets only scan inputs. The functional inputs (mgmt_*, tx_ref_*)
+# missed shift hold by at most 5 ps at FF in that sign-off run and are
+# left out, and so stay open if they still miss. The stage's functional
+# clock reports show setup after the repair. The margin is wider than the
+# functional one (SHIFT_HOLD_MARGIN), since this repair does not run again
+# after routing.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -37,6 +43,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 set_false_path -hold -from [all_registers] -to [all_registers]
+set_false_path -hold -from [get_ports {mgmt_* tx_ref_*}]
 estimate_parasitics -placement
 puts "Shift mode before repair"
 report_worst_slack -min -digits 1
