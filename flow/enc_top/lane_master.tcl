@@ -1,37 +1,59 @@
-# The lanes take the routed lane's abstract
+# The lanes' master takes the routed lane's obstructions
 #
 # The top's database holds the lane's master as read at the floorplan, from
 # the placed lane's abstract. The routed lane's abstract (LANE_LEF) has the
 # same pins, but its covers start 0.139 um from the lane's south edge
-# instead of 0.517, because routing put the lane's metal into that strip.
-# Sign-off compares the lanes' master with the routed abstract (12 layers
-# differed in the run on the trial route of commit 86de1a2), and the router
-# must keep out of that strip. An obstruction of a master can't be removed
-# from the database, so the routed abstract is read as a library of its own
-# and each lane swaps to its master, which has the same pins.
+# instead of 0.517, because routing put the lane's metal into that strip;
+# the trial sign-off run on the route of commit 86de1a2 found the top's
+# wires shorted to it. The routed abstract's obstructions are therefore
+# added to the master, whose own covers they contain.
+#
+# The master keeps its earlier covers as well: an obstruction of a master
+# can't be removed from the database, and swapping the lanes to a master
+# read from the routed abstract as a library of its own made CUGR leave
+# the lanes' nets without routes (GRT-0076). Sign-off's comparison of the
+# master with the routed abstract therefore still finds the earlier covers.
 
-set lane_copy $::env(OBJECTS_DIR)/enc_lane_routed.lef
-file copy -force $::env(LANE_LEF) $lane_copy
-read_lef -library $lane_copy
-set lane_lib [[ord::get_db] findLib enc_lane_routed]
-if {$lane_lib eq "NULL"} {
-  utl::error FLW 974 "Reading $::env(LANE_LEF) made no library enc_lane_routed"
-}
-set routed_master [$lane_lib findMaster enc_lane]
-if {$routed_master eq "NULL"} {
-  utl::error FLW 975 "$::env(LANE_LEF) has no macro enc_lane"
-}
-set swapped 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] eq "enc_lane" && $master ne $routed_master} {
-    if {![$inst swapMaster $routed_master]} {
-      utl::error FLW 976 "[$inst getName] can't take the routed lane's master"
+proc lef_obstructions {path macro} {
+  # Obstructions of one macro, as {layer x0 y0 x1 y1} in um
+  set stream [open $path r]
+  set text [read $stream]
+  close $stream
+  set shapes {}
+  set in_macro 0
+  set in_obs 0
+  set layer ""
+  foreach line [split $text \n] {
+    set words [regexp -all -inline {\S+} $line]
+    set key [lindex $words 0]
+    if {$key eq "MACRO"} {
+      set in_macro [expr {[lindex $words 1] eq $macro}]
+    } elseif {$in_macro && $key eq "OBS"} {
+      set in_obs 1
+    } elseif {$in_obs && $key eq "END"} {
+      set in_obs 0
+    } elseif {$in_obs && $key eq "LAYER"} {
+      set layer [lindex $words 1]
+    } elseif {$in_obs && $key eq "RECT"} {
+      lappend shapes [list $layer {*}[lrange $words 1 4]]
     }
-    incr swapped
   }
+  return $shapes
 }
-if {$swapped != 4} {
-  utl::error FLW 977 "$swapped lanes took the routed lane's master, not 4"
+
+set lane_master [[[ord::get_db_block] findInst u_lane0] getMaster]
+set lane_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set lane_obs [lef_obstructions $::env(LANE_LEF) enc_lane]
+if {![llength $lane_obs]} {
+  utl::error FLW 974 "No obstructions of enc_lane in $::env(LANE_LEF)"
 }
-utl::info FLW 978 "The four lanes take the master of $::env(LANE_LEF)"
+foreach shape $lane_obs {
+  lassign $shape layer x0 y0 x1 y1
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  if {$tech_layer eq "NULL"} {
+    utl::error FLW 975 "Layer $layer of the lane's obstructions is not in the technology"
+  }
+  odb::dbBox_create $lane_master $tech_layer \
+    {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $lane_dbu)}}]
+}
+utl::info FLW 978 "The lanes' master takes the [llength $lane_obs] obstructions of $::env(LANE_LEF)"
