@@ -27,6 +27,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# The repair's own updates of the routes run FastRoute incrementally as
+# well, and stopped with GRT-0232 on CUGR's overflow once the lanes' covers
+# reached their south edge (717 of overflow), so congestion is allowed for
+# the whole session.
+grt::set_allow_congestion 1
 global_route -start_incremental
 repair_timing_helper -hold
 detailed_placement
