@@ -21,17 +21,24 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
-estimate_parasitics -global_routing
+
+# The new routes' parasitics are read back from a SPEF over placement
+# estimates, as in route_repair.tcl, so that the repair estimates the nets
+# it changes from placement and does not route them itself: its own
+# incremental route updates stopped with GRT-0232 on CUGR's 717 of
+# overflow, once the lanes' covers reached their south edge, even with
+# congestion allowed. The changed nets are routed once, after the repair.
+set spef $::env(RESULTS_DIR)/5_1_grt_again.spef
+estimate_parasitics -global_routing -spef_file $spef
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner [file rootname $spef]_$corner.spef
+}
 puts "Before hold repair on the new routes"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# The repair's own updates of the routes run FastRoute incrementally as
-# well, and stopped with GRT-0232 on CUGR's overflow once the lanes' covers
-# reached their south edge (717 of overflow), so congestion is allowed for
-# the whole session.
-grt::set_allow_congestion 1
 global_route -start_incremental
 repair_timing_helper -hold
 detailed_placement
