@@ -21,6 +21,10 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
+# The session loads the design itself, so the flow's cell list is set here;
+# without it the repair put 300 ps HB4xp67 delay cells on two afe inputs
+# and took setup to -158 ps
+set_dont_use $::env(DONT_USE_CELLS)
 
 # The new routes' parasitics are read back from a SPEF over placement
 # estimates, as in route_repair.tcl, so that the repair estimates the nets
