@@ -242,13 +242,41 @@ and excludes taps and fill.
      - -
      - 5,914.1
      - top_backend.rst
-
+   * - top-12
+     - ``enc_top``
+     - GDS, trial
+     - -6.3
+     - -66.1
+     - +0.9
+     - 474
+     - 3
+     - 5,914.1
+     - top_backend.rst
+   * - top-13
+     - ``enc_top``
+     - GDS, trial sign-off FAIL
+     - +8.6
+     - 0
+     - +1.5
+     - 474
+     - 2
+     - 5,924.6
+     - top_backend.rst
+   * - top-14
+     - ``enc_top``
+     - GDS, sign-off FAIL
+     - +15.5
+     - 0
+     - -3.5
+     - 717
+     - 358
+     - 6,119.9
+     - top_backend.rst
 Pictures colour each cell by the unit that holds it, with macros in grey.
 ``enc_lane_place.png`` shows the placed lane (lane-8) and
 ``enc_lane/layout.png`` the routed lane of lane-10, both from ``make
 lane-picture``. ``enc_top_place.png`` shows the placed top (top-7, ``make
-top-place-picture``) and ``enc_top/layout.png`` the top of top-11 after its
-clock tree and global routing (``make top-picture``). Each level's folder
+top-place-picture``) and ``enc_top/layout.png`` the routed top of top-14 (``make top-picture``). Each level's folder
 also holds short excerpts of the reports of its latest run. Top runs up to
-top-7 read the placed lane's abstract; top-11 reads the routed lane's
+top-7 read the placed lane's abstract; top-11 and later read the routed lane's
 views.

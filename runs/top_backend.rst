@@ -390,25 +390,233 @@ rx_clk2 tree, captured on the tx tree 148 ps later. ``scripts/targets.py``
 on 4_cts read hold at TT of -21.4 ps (func) and -78.9 ps (shift) on
 placement parasitics.
 
+Detailed routing, ECO and the first whole sign-off runs
+-------------------------------------------------------
+
+Runs top-12 and top-13 were made in copies of ``build/top`` under
+``build/trial`` (``top_drt0`` and ``top_grt12``), with the commands that
+make runs, taken from ``make -n``; top-14 is ``make top-cts top-route
+top-final`` on ``build/top``. Detailed routing ran on 6 threads
+(``TOP_ROUTE_THREADS``).
+
+Top-12 routed top-11's global routes in detail. The router went from 8,375
+violations after its first pass to 522 after the second, 8 by the ninth
+and 3 at the 64th, in 80 minutes (89 minutes with the stage's antenna
+check). Two are M6 shorts of bus nets (``lane_side[100]``, ``lane_sym[0]``)
+to the lanes' covers at a lane's pin edge and one a V6 cut spacing on the
+same net.
+
+Hold after routing
+^^^^^^^^^^^^^^^^^^
+
+The estimates after global routing did not agree with each other. In the
+session that had just routed, top-11's routes read hold at -0.0 ps; a
+fresh session on the same database, with or without ``pin_access``, read
+-30.0 ps at FF on the same path (a history register into a
+``u_return_capture`` scan input), because it rebuilds the routes from the
+guides. Extraction of the detailed routes read -3.7 ps (top-12) and
+-6.6 ps (top-13), so the in-session estimate was the closer one.
+``route_again.tcl`` therefore now repairs hold in the session that routes
+again, on those routes, and routes only the changed nets again,
+incrementally by FastRoute over CUGR's routes (``-allow_congestion``, as
+CUGR's overflow stays). In top-13 this added 103 hold buffers and took
+hold from -0.0 to +4.8 ps in that session.
+
+An ECO that inserted hold buffers on the routed database and routed the
+changed nets again sent the detailed router back over the whole block: on
+the routed lane it reported 451,599 violations at 30 % of its first pass
+with one buffer added, and it was stopped. ``flow/common/eco.tcl``
+therefore repairs by Vt swaps only. The kit draws each cell alike in its
+three flavours, apart from the implant layers, so a swap changes no pin
+and no route (the L and R LEFs of ``BUFx2`` differ in the implant layer
+names alone). It swaps cells on failing paths one at a time and keeps a
+swap where the endpoint gains and neither setup nor hold at the cell's
+pins falls below its margin. Its first version also swapped clock-tree
+buffers, which lie on the path as the timer reports it, and took hold from
+-3.7 to -10.3 ps; clock pins are now skipped. On the routed lane with
+margins of 7 ps (setup) and 6 ps (hold) it took setup from +5.6 to +7.7 ps
+and hold from +2.5 to +4.1 ps with 26 swaps. A path without a cell to swap
+stays as it is.
+
+Extraction drops the detailed router's patches from the database it runs
+on. The first ECO extracted in its own session and wrote that database,
+and the trial sign-off run on top-13 then found no patch at all, 10,749
+M2 minimum-area markers and 38,938 V1 enclosure markers. The extraction
+now runs in a session of its own (``flow/common/extract.tcl``) that writes
+only the SPEF.
+
+Top-13 repeated top-12 with the hold repair on the second global routes.
+Its detailed routing took 65 minutes and ended with 2 violations, again on
+``lane_side[100]`` at a lane's pin edge (an M6 short to the lane's cover
+and a V6 cut spacing). The ECO made 49 swaps. Its final clock reports read
+setup +8.6 ps at SS and hold +6.9 ps at SS and +1.5 ps at FF, with the tx
+boundary registers 28.9 ps from the lanes' mean at SS.
+
+The trial sign-off run on top-13
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``signoff run signoff/enc_top.toml -D build=build/trial/b12`` (a folder
+whose ``top`` is top-13's and whose ``lane`` is the build's) ran every
+check and ended in SIGNOFF FAIL. Apart from pending rows that no longer
+failed, it found:
+
+* structure: the four lockup latches of the top's chains were not listed;
+* electrical: scan_en unbuffered, with 257 ns of slew at 5,828 pins, and
+  no buffer at ``scan_in[19]``;
+* slack in shift: output hold missed by up to 73.8 ps at SS on 154 of the
+  202 outputs (cancel data from the rx port registers, whose trees are
+  about 100 ps earlier than the mean of all registers that shift counts
+  from), and hold by 24.8 ps at ``scan_in[19]`` and by up to 9 ps on 28
+  other input paths at FF;
+* macros: the lanes' master was still the placed lane's abstract, whose
+  covers start 0.517 um from the lane's south edge against 0.139 um in
+  the routed lane's;
+* lvs: three shorts, two of them supply to bus nets, where the top's
+  wires entered that strip, and four M2 shapes of the database missing
+  from the GDS;
+* routing and drc: the ECO's lost patches (above), one V6 cut spacing on
+  ``lane_side[100]``;
+* ir: 7.6 % on VDD and 6.2 % on VSS against 1.8 %, worst at the register
+  files (``analyze_power_grid`` puts each macro's whole current on one
+  node), with the lanes' nodes at 3.0 % and 39 % of the standard cells
+  above 1.8 % (worst 3.5 %, median 1.4 %);
+* record: no row yet for the top.
+
+Size, design, bench, coverage, mutants, goals, gatesim, equiv, rtl,
+crossings, corners, clocks, sdc, constrained, exceptions, power, grid,
+placement and antenna passed. Total power was 164.0 mW, of which the four
+lanes take 88.2 mW, the six register files 18 mW and the top's own cells 57.8 mW.
+
+Each finding but the IR drop went into the flow for top-14:
+
+* ``lane_master.tcl`` adds the routed lane's covers to the lanes' master
+  at the tree stage. Swapping the lanes to a master read from the routed
+  abstract instead made CUGR leave nets without routes (GRT-0076); with the
+  covers added, global routing ends with 629 of overflow instead of 474.
+* ``cts_balance.tcl`` buffers each port of the top's own chains at its pin
+  and runs ``repair_design`` with scan_en free, which buffered scan_en
+  (552 buffers on two nets).
+* ``shift_hold.tcl`` repairs hold in shift, in a session of its own with
+  the shift constraints, to 15 ps, on the outputs and scan_in only. Its
+  first version repaired every shift path and added 2,536 buffers between
+  the rx and tx trees; the second every port path, and put 63 ps on
+  ``mgmt_out_ready``, whose functional setup path through the management
+  queue is the top's most critical. Both took functional setup to -66 ps
+  at SS after the tree.
+* ``route_again.tcl`` allows congestion for the whole session, since the
+  repair's own incremental route updates stopped with GRT-0232 on 717 of
+  overflow.
+* ``signoff/enc_top.toml`` lists the lockup latches.
+
+Top-14: the top through make to GDS
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Top-14 is ``make top-cts`` and ``make top-final`` on ``build/top`` with the
+flow of commit 61995aa, from top-11's placement. Before it, four further
+starts were stopped: the first shift repair (every shift path) and the
+second (every port path) each took functional setup to -66 ps at SS after
+the tree; the lanes swapped to a master of their own left CUGR without
+routes for ``lane_afe_data[0]``; and the hold repair after the second
+global route stopped twice with GRT-0232 on 717 of overflow, and once it
+ran, without the flow's cell list, put HB4xp67 delay cells of 300 ps on two
+afe inputs (setup -158 ps). ``route_again.tcl`` now reads the new routes'
+parasitics from a SPEF over placement estimates, as ``route_repair.tcl``
+does, and sets the cell list; the changed nets are routed once, after the
+repair.
+
+The tree stage buffered scan_en (552 buffers), the shift session added 768
+hold buffers on 168 port endpoints and ended at +15.2 ps in shift, and the
+tree's functional figures stayed as in top-11 (setup -3.1 ps at SS, hold
++6.1 ps at SS and +4.3 ps at FF). Global routing ended with 629 of
+overflow, the repair after it added 286 hold buffers, and the second CUGR
+run ended with 717; the hold repair on it added 301 buffers and read, in
+its own session, setup -17.8 ps and hold +1.0 ps, where a fresh session on
+the same database read setup +17.7 ps.
+
+Detailed routing took 72 minutes on 6 threads and ended with 358
+violations (203 metal spacing, 126 shorts, 17 cut spacing, 12 end of
+line). 294 of them lie within 1 um of the die's north and south edges,
+where the top's bus pins meet the lanes, and most of the rest within 7 um
+of them: the lanes' covers now reach 0.139 um from the lane's edge there,
+on every layer from M1 to M6, and the bus nets' jogs to their pins short
+to them. The routed lane's abstract covers each layer from the lowest
+shape of any layer, so whether the lane has metal in that strip on every
+layer has not been read from the lane's layout yet.
+
+The extraction read setup +24.0 ps and hold -3.7 ps, and the ECO made 41
+hold swaps; the one path left has no cell to swap. From the final clock
+reports (``clock_6_final_*.rpt``, extracted SPEF)::
+
+    slow: tx_clk  5495 regs, mean 385.7, spread 47.1, boundary -19.2, lanes' latest 417.2
+          rx_clkN boundary +1.7 to -1.8, lanes' latest 257.5 to 296.7, spread 15.2
+          Setup: WNS 15.5 ps, TNS 0.0 ps   Hold: WNS 14.6 ps
+    fast: tx_clk spread 35.2, boundary -14.8; rx_clkN spread 29.0 to 29.6
+          Setup: WNS 202.0 ps              Hold: WNS -3.5 ps, TNS -3.5 ps
+    Hold buffers: 3416 in 249.9 um2, 4.1 % of 6119.9 um2 of standard cells
+
+The path at -3.5 ps at FF runs from a history register into the scan input
+of ``replica_decimated[58]`` through one hold buffer. The top has 45,008
+own cells at 6_final, 0.6 % of them SLVT.
+
+The sign-off run
+^^^^^^^^^^^^^^^^
+
+``signoff run signoff/enc_top.toml -j 8 --record --out build/signoff/enc_top``
+on top-14 ran every check and ended in SIGNOFF FAIL
+(``runs/enc_top/signoff.txt``). It was started before ``signoff/pending``
+was brought up to date, so checks that passed in every item of their own
+also failed on pending rows that no longer fail (antenna, placement,
+grid, structure, parasitics, corners, equiv, crossings, clocks, exceptions,
+constrained, sdc, power, gatesim, rtl); the pending list has been
+corrected since. What failed on the design:
+
+* routing: 365 markers. 358 lie within 7.6 um of the die's north and
+  south edges over the lanes, where the top's bus nets meet their pins
+  (metal spacing and shorts to the lanes' covers on M3 to M6, shorts to
+  VDD on M6, V6 cut spacing, M5 end of line). Of the other seven, five
+  are shorts of ``lane_side[100]``, ``lane_side[66]`` and ``lane_sym[0]`` to
+  a lane's cover at its pin edge, as in top-12 and top-13, one a short of
+  ``cancel1_valid`` to a lane's cover and one an M4 spacing at an
+  obstruction in the top's centre column.
+* lvs: one short of VDD, VSS, ``afe0_data[14]`` and ``afe0_data[17]``
+  there.
+* drc passed its own items: the deck ran on 107 of the die's 532
+  windows, which it draws itself, and found nothing it judges there.
+* macros: the lanes' master keeps the placed abstract's covers beside the
+  routed ones.
+* electrical: ``scan_mode`` drives the clock muxes' selects unbuffered
+  (1.235 ns of slew at SS).
+* slack: hold -3.5 ps at FF in func (no cell to swap), in shift -6.1 ps at
+  SS on ``scan_in[19]``, up to -7.7 ps at FF on 75 input paths and -5.7 ps
+  on 45 outputs at FF.
+* ir: 7.62 % on VDD and 6.22 % on VSS, as in top-13.
+
+Levels, goals, size, design, bench, coverage and mutants passed, as did
+every item of the checks that failed on stale pending rows. The run wrote
+the top's 15 figures into ``runs/signoff.csv`` (setup +15.5 ps, hold
+-7.7 ps, 164.2 mW, 6,119.9 um2 of cells, 243,170 um of wire).
+
 What failed or is unchecked
 ---------------------------
 
-* No run on the routed lane's views, top-11 included, has been routed in detail, so there is
-  no 6_final database, SPEF or GDS on them; ``runs/enc_top/layout.png``
-  shows top-11 after global routing.
-  ``make top-final`` and ``make top-picture`` have not run through make,
-  only their ORFS steps and the picture script on trial 3.
-* Trial 3's detailed routing ended with 318 violations.
-* Global routing of top-10 ends with 474 of wire overflow, and hold misses
-  by 31.7 ps at FF after it (1,852 ps of TNS), so the rule of starting
-  detailed routing only without overflow and with timing nearly met is not
-  met.
-* After global routing the tx lanes are 35 ps late on the earliest
-  boundary register at SS. The lane branches are balanced after the tree
-  only, on placement parasitics. Balancing them again on the routes'
-  parasitics in ``route_repair.tcl`` is the next step.
-* The repair after global routing is made on routes that ``route_again.tcl``
-  then replaces, and CUGR's new routes move the clock nets too, so hold
-  misses again. Hold is not repaired after detailed routing.
+* The top's sign-off run fails (above), and ``signoff/pending`` carries
+  each item. The covers at the die's edges are the largest: the routed
+  lane's abstract covers every layer from the lowest shape of any layer,
+  and which layers the lane really uses in the strip at its edge has not
+  been read from its layout. A cover per layer from the lane's own metal
+  is the next step.
+* IR drop has not been worked on: the top's grid and the register files'
+  connection to it are as at top-7.
+* ``scan_mode`` is left unbuffered; ``repair_design`` runs with scan_en free
+  only.
+* The shift-mode hold repair runs once, after the tree, on placement
+  parasitics, and leaves the functional inputs out; nothing repairs shift
+  hold after routing.
+* The ECO swaps Vt flavours only, so a hold path without a cell to swap
+  stays open, and the ECO's two-corner session reads setup about 8 to 18
+  ps better than the one-corner clock reports.
+* ``make signoff`` has not run from a clean checkout; top-14 ran from
+  top-11's placement, and the lane's stages were not run again.
+* The estimates after global routing disagree by up to 35 ps between the
+  routing session and a fresh one; only extraction decides.
 * The lane's min insertion in ``enc_lane_clock.tcl`` is not used.
-* No ``signoff run`` was made on any of these databases.

@@ -14,7 +14,7 @@ pair) and the management decoder.
 
 ![Routed lane (run lane-10), cells coloured by unit](runs/enc_lane/layout.png)
 
-![Top level after its clock tree and global routing (run top-11): four lanes, centre column with the register files, keep-out at the south edge](runs/enc_top/layout.png)
+![Routed top level (run top-14): four lanes, centre column with the register files, keep-out at the south edge](runs/enc_top/layout.png)
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the design
 review in `doc/design_review.rst`, integration notes in
@@ -24,21 +24,21 @@ review in `doc/design_review.rst`, integration notes in
 
 The lane, `enc_lane`, is **signed off**: `signoff run signoff/enc_lane.toml`
 gave SIGNOFF PASS on run lane-10, built from committed files through clock
-tree, routing, fill and GDS. The top, `enc_top`, is **not signed off**: its
-clock trees are built and balanced against the routed lane, and it has been
-routed globally, but not in detail, so it has no GDS and no whole sign-off
-run. The design as a whole is therefore not signed off. `signoff/pending`
-lists every open item with its figure.
+tree, routing, fill and GDS. The top, `enc_top`, is **routed to GDS from
+committed files but not signed off** (run top-14): its whole sign-off run
+fails, above all on routing and LVS at the die's edges over the lanes and
+on IR drop. The design as a whole is therefore not signed off.
+`signoff/pending` lists every open item with its figure.
 
 The RTL is frozen at commit a4cd63c. Neither level's runs called for an RTL
 change, and from here on an RTL change needs a reason from a report, a
 review or a failing test, named in its commit message.
 
 The figures below come from the trees of commit 83e6810 (run lane-10 and
-its sign-off) and commit cceaa24 (run top-11, `runs/README.rst`, repeated with identical
-figures on commit b365992), from
-`signoff` runs of the RTL of commit a4cd63c, and, for the top's placement
-rows, from commit f4135b9 (run top-7).
+its sign-off), commit 61995aa (run top-14, `runs/top_backend.rst`: `make
+top-final`, its sign-off run, `make check-flat` and `make check-targets` on
+its final database), from `signoff` runs of the RTL of commit a4cd63c,
+and, for the top's placement rows, from commit f4135b9 (run top-7).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -46,17 +46,17 @@ rows, from commit f4135b9 (run top-7).
 | Short-FIR adaptation loop | at most 5 cycles | 4 registers | plan, bench `+test=adapt` |
 | TX latency, port to FIR | at most 8 cycles, equal after every reset | 6 cycles and the rx phase, equal after tx, rx and combined resets | bench `+test=phase` |
 | Cells per lane (`ECHO_TAPS` 8 to 16) | about 27,000 | 38,043 synthesized, 41,691 routed at `ECHO_TAPS` 8 | lane-10 |
-| Cells of the top's own logic | about 18,000 | 38,000 synthesized, 39,923 placed | top-2, top-7 |
+| Cells of the top's own logic | about 18,000 | 38,000 synthesized, 39,923 placed, 45,008 routed | top-2, top-7, top-14 |
 | Outline | about 2.7 to 1 | 374.76 x 137.16 um (2.73) | top-7 |
-| Utilization | lanes 58%, top 52% | lane 62.1% routed (**missed**, 60.1% placed), top 51.5% placed | lane-10, top-7 |
+| Utilization | lanes 58%, top 52% | lane 62.1% routed (**missed**, 60.1% placed), top 56.1% routed (**missed**, 51.5% placed) | lane-10, top-7, top-14 |
 | Channel between lanes | at most 10 um | 7.56 um | top-7 |
-| SLVT share | at most 32% of cells | lane 9.7%, top 0% placed | lane-10, top-7 |
-| Setup and hold, every mode and corner | met | lane met (setup +5.6 ps, hold +4.3 ps); top not routed | lane-10 sign-off |
-| Clock skew | 80 ps in a lane domain, 100 ps for tx_clk | lane 9.0 and 18.5 ps; top 42.7 ps (tx_clk, top and lanes) and 15.2 ps (rx) after its tree | lane-10, top-11 |
-| Insertion delay | rx_clk 350 ps, tx_clk 595 ps to lane flops | rx_clk 287 ps, tx_clk 424 ps at SS after the top's tree | top-11 |
-| Hold buffers | under 8% of cell area per level | lane 0.6%, top 2.6% after its tree | lane-10, top-11 |
-| Worst hold at TT, both modes | met | lane +11.1 ps (func), +13.4 ps (shift); top not routed | lane-10 |
-| Static IR drop | 0.7% lane, 1.8% top (2.5% per rail) | lane 0.62% at 22.0 mW; top not routed | lane-10 sign-off |
+| SLVT share | at most 32% of cells | lane 9.7%, top 0.6% | lane-10, top-14 |
+| Setup and hold, every mode and corner | met | lane met (setup +5.6 ps, hold +4.3 ps); top setup met, hold **missed** by 3.5 ps at FF in func and by up to 7.7 ps in shift | lane-10 and top-14 sign-off |
+| Clock skew | 80 ps in a lane domain, 100 ps for tx_clk | lane 9.0 and 18.5 ps; flat at SS 50.1 ps (tx_clk across the hierarchy) and 29.9 to 31.9 ps (rx domains) | lane-10, top-14 flat |
+| Insertion delay | rx_clk 350 ps, tx_clk 595 ps to lane flops | rx_clk 296.7 ps, tx_clk 406.3 ps, flat at SS | top-14 flat |
+| Hold buffers | under 8% of cell area per level | lane 0.6%, top 4.1% | lane-10, top-14 |
+| Worst hold at TT, both modes | met | lane +11.1 ps (func), +13.4 ps (shift); top +10.0 ps (func), -3.7 ps (shift, **missed**) | lane-10, top-14 |
+| Static IR drop | 0.7% lane, 1.8% top (2.5% per rail) | lane 0.62% at 22.0 mW; top 7.62% on VDD (**missed**), worst at the register files | lane-10 and top-14 sign-off |
 | Mutants caught | 85% of 30, 70% of 20 control | lane 90% and 90%, top 90% and 100% | `signoff` mutants |
 | Coverage, lines and branches | 90% | lane 99.5% and 95.7%, top 99.5% and 98.2% | `signoff` coverage |
 
@@ -67,16 +67,21 @@ constraints of both modes with proofs of the shift-mode exceptions
 (`doc/shift_exceptions.rst`), the supply feed points of both levels
 (`doc/power_sources.rst`), and the lane from synthesis to a signed-off GDS
 (`runs/lane_backend.rst`), with its scan shift and targets checked on the
-routed database.
+routed database. The top is built by make from its placement through a
+balanced tree, scan_en and scan port buffers, a shift-mode hold repair,
+global routing with hold repaired on its routes, detailed routing, a
+Vt-swap ECO on the extracted routes, fill and GDS (run top-14), and its
+whole sign-off run, flat timing with both levels' SPEF and its targets have
+run on the result.
 
-Open, each in `signoff/pending`: the top's detailed routing, GDS, whole
-sign-off and IR drop; flat timing of the die on extracted parasitics; and
-the lane's utilization. The top's global routing (run top-11,
-`runs/top_backend.rst`) leaves wire overflow at the corner where a lane's
-tx pins are, and hold misses at FF that the repair after global routing
-does not close. Flat timing in sta on the top's tree without parasitics
-(`make check-flat`) misses hold by up to 164 ps in shift, on scan inputs
-whose budgets count from a register on another tree. Known weaknesses:
+Open, each in `signoff/pending`: on the top, routing markers and
+one supply short where its bus nets meet their pins at the die's north and
+south edges over the lanes (the lanes' covers now reach the lane's edge on
+every layer), the lanes' master against the routed abstract, scan_mode
+unbuffered across the die, hold misses of 3.5 to 7.7 ps at FF and in shift,
+IR drop of 7.62% against 1.8%, and its utilization; flat shift timing,
+which reads the top's shift constraints alone and so times the lanes'
+excepted synchronizer paths; and the lane's utilization. Known weaknesses:
 
 - Both levels are larger than planned: at `ECHO_TAPS` 8, the accepted value
   nearest the plan, a lane has 1.5 times and the top twice the planned
