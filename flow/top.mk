@@ -169,7 +169,8 @@ $(TOP_RESULTS)/5_2_drt.odb: $(TOP_RESULTS)/5_1_grt.odb
 
 # Setup and hold repair on the extracted routes by Vt swaps, which change
 # no pin and no route (flow/common/eco.tcl)
-$(TOP_RESULTS)/5_2_drt.spef: $(TOP_RESULTS)/5_2_drt.odb
+# The extraction follows the ECO's stamp, which holds extract.tcl
+$(TOP_RESULTS)/5_2_drt.spef: $(TOP_RESULTS)/5_2_drt.odb $(TOP_STAMPS)/eco
 	$(TOP_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/common/extract.tcl RUN_LOG_NAME_STEM=5_2_extract \
 		EXTRACT_INPUT=5_2_drt.odb EXTRACT_INPUT_SDC=5_1_grt.sdc EXTRACT_SPEF=$@
 	test -s $@
