@@ -31,3 +31,9 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "bench_lane_gsps"
 min = 3.2
+
+# Outline at the specified utilization: 58% of the routed lane's cell area
+# (5,745.6 um2) with the core's margins, rounded up for whole row pairs
+[[goal]]
+figure = "die_area_um2"
+max = 10300

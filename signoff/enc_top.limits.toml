@@ -68,3 +68,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_lane_gsps"
 min = 3.2
+
+# Outline at the specified utilization: four lanes at 58%, the top's own
+# cells and register files (6,732.8 um2) at 52% of the area left to the top,
+# and the 40 x 30 um keep-out, rounded up for whole row pairs
+[[goal]]
+figure = "die_area_um2"
+max = 55500
