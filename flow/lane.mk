@@ -9,6 +9,10 @@ LANE_STAMPS  := $(LANE_WORK)/stamps
 ECHO_TAPS ?= 8
 LANE_TIMEOUT ?= 3h
 
+# The lane runs ahead of the top, which waits for its routed views, so it
+# takes more threads than a stage that runs beside others
+LANE_THREADS ?= 8
+
 # DFFHQx4 has no scan twin, so flops must map to DFFHQNx* (SDFH). The
 # platform's list is repeated because only make's command line overrides it.
 LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -18,11 +22,11 @@ LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # and RVT only. Timing repair may still choose SLVT cells later.
 LANE_SYNTH_DONT_USE := $(LANE_DONT_USE) *_ASAP7_75t_SL
 
-LANE_SETTINGS := ECHO_TAPS=$(ECHO_TAPS) DONT_USE_CELLS=$(LANE_DONT_USE) SYNTH=$(LANE_SYNTH_DONT_USE)
+LANE_SETTINGS := ECHO_TAPS=$(ECHO_TAPS) THREADS=$(LANE_THREADS) DONT_USE_CELLS=$(LANE_DONT_USE) SYNTH=$(LANE_SYNTH_DONT_USE)
 
 LANE_ORFS = cd $(LANE_WORK) && timeout $(LANE_TIMEOUT) $(MAKE) --no-print-directory \
 	-f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LANE_FLOW)/config.mk \
-	WORK_HOME=$(LANE_WORK) NUM_CORES=$(FLOW_THREADS) ECHO_TAPS=$(ECHO_TAPS) \
+	WORK_HOME=$(LANE_WORK) NUM_CORES=$(LANE_THREADS) ECHO_TAPS=$(ECHO_TAPS) \
 	DONT_USE_CELLS='$(LANE_DONT_USE)' $(LANE_ORFS_ARGS)
 
 LANE_STAMP = $(PYTHON) $(ROOT)/flow/common/stamp.py
@@ -89,7 +93,7 @@ $(LANE_STAMPS)/route: lane-force
 $(LANE_STAMPS)/views: lane-force
 	@$(LANE_STAMP) $@ --text '$(LANE_SETTINGS)' \
 		$(ROOT)/flow/common/write_abstract.tcl $(ROOT)/flow/common/clock_figures.tcl \
-		$(LANE_SDC) $(LANE_VIEWS_SDC)
+		$(ROOT)/flow/common/covers.py $(LANE_SDC) $(LANE_VIEWS_SDC)
 
 $(LANE_STAMPS)/abstract: lane-force
 	@$(LANE_STAMP) $@ --text '$(LANE_SETTINGS) $(LANE_ABSTRACT_STAGE)' \
@@ -160,9 +164,14 @@ LANE_FINAL_VIEWS = $(LANE_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/common/write_abst
 LANE_CLOCK_FIGURES = $(LANE_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/common/clock_figures.tcl \
 	FIGURES_STAGE=6_final FIGURES_SDC=$(LANE_SDC)
 
-$(LANE_VIEWS)/enc_lane_clock.tcl: $(LANE_RESULTS)/6_final.odb $(LANE_STAMPS)/views
+# The abstract's covers come from the lane's own metal in its GDS, with
+# the signal pins cut out (flow/common/covers.py)
+$(LANE_VIEWS)/enc_lane_clock.tcl: $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds $(LANE_STAMPS)/views
 	rm -rf $(LANE_VIEWS) && mkdir -p $(LANE_VIEWS)
 	$(LANE_FINAL_VIEWS) CORNERS=slow ABSTRACT_LEF=1 RUN_LOG_NAME_STEM=views_slow
+	mv $(LANE_VIEWS)/enc_lane.lef $(LANE_VIEWS)/enc_lane_full_covers.lef
+	klayout -zz -r $(ROOT)/flow/common/covers.py -rd gds=$(LANE_RESULTS)/6_final.gds \
+		-rd lef_in=$(LANE_VIEWS)/enc_lane_full_covers.lef -rd lef_out=$(LANE_VIEWS)/enc_lane.lef
 	$(LANE_FINAL_VIEWS) CORNERS=typical RUN_LOG_NAME_STEM=views_typical
 	$(LANE_FINAL_VIEWS) CORNERS=fast RUN_LOG_NAME_STEM=views_fast
 	$(foreach corner,slow typical fast,$(LANE_CLOCK_FIGURES) CORNERS=$(corner) \

@@ -25,7 +25,10 @@ set tap_area [expr { 0.108 * $row }]
 if { [env_var_exists_and_non_empty LANE_OUTLINE] } {
   lassign $::env(LANE_OUTLINE) die_width die_height
 } else {
+  # Timing repair, the clock tree, hold buffers and the routed fixes grow
+  # the cells after synthesis; the outline is sized for the routed area.
   set utilization [expr { $::env(LANE_UTILIZATION) / 100.0 }]
+  set cell_area [expr { $cell_area * $::env(LANE_GROWTH) }]
   set core_area [expr { $cell_area / $utilization }]
   set core_height [expr { sqrt($core_area / $::env(LANE_ASPECT)) }]
   set die_height [expr { $height_step * round(($core_height + 2 * $margin_y) / $height_step) }]
@@ -52,11 +55,11 @@ set ::env(CORE_AREA) [list $margin_x $margin_y \
 
 set core [expr { ($die_width - 2 * $margin_x) * ($die_height - 2 * $margin_y) }]
 set stream [open $::env(REPORTS_DIR)/lane_outline.txt w]
-puts $stream [format "cell area        %10.1f um2" $cell_area]
+puts $stream [format "cell area        %10.1f um2 expected when routed (x %s)" $cell_area $::env(LANE_GROWTH)]
 puts $stream [format "die              %10.3f x %.3f um" $die_width $die_height]
 puts $stream [format "core             %10.3f x %.3f um, %d rows" \
   [expr { $die_width - 2 * $margin_x }] [expr { $die_height - 2 * $margin_y }] \
   [expr { round(($die_height - 2 * $margin_y) / $row) }]]
-puts $stream [format "utilization      %10.1f %% before taps" [expr { 100 * $cell_area / $core }]]
+puts $stream [format "utilization      %10.1f %% expected when routed, before taps" [expr { 100 * $cell_area / $core }]]
 close $stream
 puts "floorplan: lane die $die_width x $die_height um"

@@ -1,0 +1,142 @@
+# Abstract covers per layer from a routed block's own metal
+#
+# klayout -zz -r flow/common/covers.py -rd gds=6_final.gds -rd lef_in=raw.lef
+#   -rd lef_out=block.lef [-rd layers="M1 M2 M3 M4 M5 M6"]
+#
+# The cover of a layer is the extent of the block's metal on it, grown by a
+# spacing. Each pin is cut out of its layer's cover one track to either
+# side, from the block's edge to the pin's inner end, so that the parent
+# can reach it on its track. Metal of other nets inside a cut stays covered.
+
+import re
+import sys
+
+import pya
+
+GDS_LAYERS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70}
+PIN_PURPOSE = 251
+
+# Grown so that a parent's wire at the cover's edge keeps the end-of-line
+# and parallel-run spacing of every layer up to M7 (0.04 um at most)
+GROWTH = 0.064
+
+PITCH = {"M1": 0.036, "M2": 0.036, "M3": 0.036, "M4": 0.048, "M5": 0.048, "M6": 0.064}
+VERTICAL = {"M1", "M3", "M5", "M7"}
+
+
+def fail(message):
+    print(f"covers: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def read_lef(path):
+    text = open(path).read()
+    match = re.search(r"^MACRO (\S+)", text, re.M)
+    if not match:
+        fail(f"no MACRO in {path}")
+    name = match.group(1)
+    size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", text, re.M)
+    if not size:
+        fail(f"no SIZE in {path}")
+    pins = []
+    for pin in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1\n", text, re.M | re.S):
+        if re.search(r"USE (POWER|GROUND) ;", pin.group(2)):
+            continue
+        layer = None
+        for line in pin.group(2).splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                pins.append((pin.group(1), layer, [float(value) for value in words[1:5]]))
+    return text, name, float(size.group(1)), float(size.group(2)), pins
+
+
+def region_of(layout, cell, layer, purpose, box=None):
+    index = layout.find_layer(layer, purpose)
+    if index is None:
+        return pya.Region()
+    if box is None:
+        return pya.Region(cell.begin_shapes_rec(index))
+    return pya.Region(cell.begin_shapes_rec_touching(index, box))
+
+
+gds = globals().get("gds")
+lef_in = globals().get("lef_in")
+lef_out = globals().get("lef_out")
+if not (gds and lef_in and lef_out):
+    fail("give -rd gds, -rd lef_in and -rd lef_out")
+layers = (globals().get("layers") or "M1 M2 M3 M4 M5 M6").split()
+
+text, name, width, height, pins = read_lef(lef_in)
+layout = pya.Layout()
+layout.read(gds)
+cell = layout.cell(name)
+if cell is None:
+    fail(f"{gds} has no cell {name}")
+dbu = layout.dbu
+die = pya.Box(0, 0, round(width / dbu), round(height / dbu))
+if cell.bbox() != die and not die.contains(cell.bbox()):
+    fail(f"{name} in {gds} is {cell.dbbox()}, the LEF says {width} x {height}")
+
+lines = []
+for layer in layers:
+    drawn = layout.find_layer(GDS_LAYERS[layer], 0)
+    if drawn is None:
+        fail(f"{gds} has no {layer}")
+    extent = cell.bbox_per_layer(drawn)
+    if extent.empty():
+        continue
+    grow = round(GROWTH / dbu)
+    cover = pya.Region(extent.enlarged(grow, grow) & die)
+
+    # Cuts at this layer's pins, less the other nets' metal that they touch
+    for pin_name, pin_layer, (x0, y0, x1, y1) in pins:
+        if pin_layer != layer:
+            continue
+        pin = pya.Box(round(x0 / dbu), round(y0 / dbu), round(x1 / dbu), round(y1 / dbu))
+        side = round(PITCH[layer] / dbu)
+        if layer in VERTICAL:
+            cut = pya.Box(pin.left - side, pin.bottom, pin.right + side, pin.top)
+        else:
+            cut = pya.Box(pin.left, pin.bottom - side, pin.right, pin.top + side)
+        if pin.left == 0:
+            cut.left = die.left - grow
+        if pin.right == die.right:
+            cut.right = die.right + grow
+        if pin.bottom == 0:
+            cut.bottom = die.bottom - grow
+        if pin.top == die.top:
+            cut.top = die.top + grow
+        metal = region_of(layout, cell, GDS_LAYERS[layer], 0, cut) \
+            + region_of(layout, cell, GDS_LAYERS[layer], PIN_PURPOSE, cut)
+        metal.merge()
+        own = metal.interacting(pya.Region(pin))
+        other = (metal - own).sized(grow)
+        cover -= pya.Region(cut) - other
+
+    cover.merge()
+    rectangles = cover.decompose_trapezoids_to_region(pya.Polygon.TD_htrapezoids)
+    lines.append(f"    LAYER {layer} ;")
+    for polygon in rectangles.each():
+        box = polygon.bbox()
+        if not polygon.is_box():
+            fail(f"{layer} cover has a shape that is not a rectangle: {polygon}")
+        lines.append("      RECT {:.4f} {:.4f} {:.4f} {:.4f} ;".format(
+            box.left * dbu, box.bottom * dbu, box.right * dbu, box.top * dbu))
+
+if not lines:
+    fail(f"{name} has no metal on {' '.join(layers)}")
+obstructions = "  OBS\n" + "\n".join(lines) + "\n  END\n"
+old = re.search(r"^  OBS\n.*?^  END\n", text, re.M | re.S)
+if old:
+    text = text[:old.start()] + obstructions + text[old.end():]
+else:
+    end = re.search(rf"^END {re.escape(name)}$", text, re.M)
+    if not end:
+        fail(f"no END {name} in {lef_in}")
+    text = text[:end.start()] + obstructions + text[end.start():]
+with open(lef_out, "w") as stream:
+    stream.write(text)
+print(f"covers: {name}, {sum(1 for line in lines if 'RECT' in line)} rectangles on "
+      f"{sum(1 for line in lines if 'LAYER' in line)} layers, {len(pins)} pin shapes cut")
