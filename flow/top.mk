@@ -16,14 +16,12 @@ TOP_ROUTE_THREADS ?= 6
 TOP_ECO_SETUP_MARGIN ?= 2
 TOP_ECO_HOLD_MARGIN ?= 6
 
-# Synthesis, floorplan and placement take the placed lane's views
-LANE_PLACE_VIEWS ?= $(abspath $(BUILD))/lane/views_place
-LANE_LEF      ?= $(LANE_PLACE_VIEWS)/enc_lane.lef
-LANE_LIB_SLOW ?= $(LANE_PLACE_VIEWS)/enc_lane_slow.lib
-
-# The clock tree and later stages take the routed lane's views, its clock
+# Every stage takes the routed lane's views: its abstract, with covers
+# per layer from the lane's own metal, its timing models, its clock
 # insertion (a Tcl array written with the views) and its GDS
 LANE_VIEWS     ?= $(abspath $(BUILD))/lane/views
+LANE_LEF       ?= $(LANE_VIEWS)/enc_lane.lef
+LANE_LIB_SLOW  ?= $(LANE_VIEWS)/enc_lane_slow.lib
 LANE_CLOCK_TCL ?= $(LANE_VIEWS)/enc_lane_clock.tcl
 LANE_GDS       ?= $(abspath $(BUILD))/lane/results/asap7/enc_lane/base/6_final.gds
 LANE_ROUTED_VIEWS = $(LANE_VIEWS)/enc_lane.lef $(LANE_VIEWS)/enc_lane_slow.lib \
@@ -34,8 +32,14 @@ TOP_SDC ?= $(ROOT)/constraints/enc_top.func.sdc
 TOP_SHIFT_SDC ?= $(ROOT)/constraints/enc_top.shift.sdc
 
 # Hold margin of the shift-mode repair after the tree (ps), which does not
-# run again after routing
-TOP_SHIFT_HOLD_MARGIN ?= 15
+# run again after routing. At 15 ps the outputs and scan_in[19] ended 5.7
+# and 6.1 ps short at sign-off (run top-14), 21 ps lost to routing.
+TOP_SHIFT_HOLD_MARGIN ?= 30
+
+# Hold margin of the repair after the second global route (ps). At the
+# tree's 6 ps, one scan input path with no cell for the ECO to swap ended
+# 3.5 ps short at FF (run top-14).
+TOP_ROUTE_HOLD_MARGIN ?= 12
 
 # The platform's list is repeated because only make's command line
 # overrides it. DFFHQx4 has no scan twin.
@@ -57,10 +61,8 @@ TOP_ORFS = cd $(TOP_WORK) && timeout $(TOP_TIMEOUT) $(MAKE) --no-print-directory
 
 TOP_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/$(1).tcl RUN_LOG_NAME_STEM=$(1)
 
-# From the clock tree on: both corners and the routed lane's views, which
-# override the placed lane's named earlier on the command line
+# From the clock tree on: both corners
 TOP_BACKEND = $(TOP_ORFS) CORNERS='slow fast' SKIP_REPORT_METRICS=1 \
-	LANE_LEF=$(LANE_VIEWS)/enc_lane.lef LANE_LIB_SLOW=$(LANE_VIEWS)/enc_lane_slow.lib \
 	LANE_LIB_FAST=$(LANE_VIEWS)/enc_lane_fast.lib LANE_CLOCK_TCL=$(LANE_CLOCK_TCL) \
 	LANE_GDS=$(LANE_GDS) TOP_FLOW_SDC=$(TOP_SDC)
 TOP_STAMP    = $(PYTHON) $(ROOT)/flow/common/stamp.py
@@ -106,12 +108,12 @@ $(TOP_STAMPS)/place: top-force
 $(TOP_STAMPS)/cts: top-force
 	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS) $(TOP_SHIFT_HOLD_MARGIN)' $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_FLOW)/cts.mk \
 		$(TOP_FLOW)/cts_prepare.tcl $(TOP_FLOW)/cts_balance.tcl $(TOP_FLOW)/cts_measure.tcl \
-		$(TOP_FLOW)/shift_hold.tcl $(TOP_FLOW)/lane_master.tcl \
+		$(TOP_FLOW)/shift_hold.tcl \
 		$(ROOT)/flow/common/clock_rc.tcl \
 		$(LANE_ROUTED_VIEWS)
 
 $(TOP_STAMPS)/route: top-force
-	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS)' $(TOP_FLOW)/route.mk $(TOP_FLOW)/route_lanes.tcl \
+	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS) $(TOP_ROUTE_HOLD_MARGIN)' $(TOP_FLOW)/route.mk $(TOP_FLOW)/route_lanes.tcl \
 		$(TOP_FLOW)/route_repair.tcl $(TOP_FLOW)/route_again.tcl
 
 $(TOP_STAMPS)/eco: top-force
@@ -156,7 +158,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route
 	rm -f $(TOP_RESULTS)/5_1_grt_again.odb
 	$(TOP_BACKEND) do-5_1_grt
-	$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_FLOW)/route_again.tcl RUN_LOG_NAME_STEM=5_1_grt_again
+	$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_FLOW)/route_again.tcl RUN_LOG_NAME_STEM=5_1_grt_again \
+		HOLD_SLACK_MARGIN=$(TOP_ROUTE_HOLD_MARGIN)
 	test -s $(TOP_RESULTS)/5_1_grt_again.odb
 	mv $(TOP_RESULTS)/5_1_grt_again.odb $@
 
@@ -231,7 +234,7 @@ $(ROOT)/runs/enc_top/layout.png: $(TOP_RESULTS)/$(TOP_PICTURE_STAGE).odb $(ROOT)
 	rm -f $(TOP_RESULTS)/$(TOP_PICTURE_STAGE).odb.def
 	$(TOP_ORFS) $(TOP_PICTURE_STAGE).odb.def
 	klayout -zz -r $(ROOT)/flow/common/picture.py -rd def_file=$(TOP_RESULTS)/$(TOP_PICTURE_STAGE).odb.def \
-		-rd lefs='$(TOP_CELL_LEFS) $(LANE_VIEWS)/enc_lane.lef' -rd out=$@
+		-rd lefs='$(TOP_LEFS)' -rd out=$@
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports \

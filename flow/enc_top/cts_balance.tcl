@@ -311,7 +311,19 @@ foreach chain {16 17 18 19} {
       -location [list $x $y] -buffer_name [string map {[ _ ] {}} $port]_buffer
   }
 }
+
+# scan_mode selects the five clock muxes across the die. Held at 0 by the
+# SDC, it was left unbuffered (1.235 ns of slew at u_rx_clock_mux3 in run
+# top-14), so repair_design sees it free, and the case returns before
+# timing repair, which must not time scan_clk through the muxes in func.
+set bterm [$block findBTerm scan_mode]
+set box [[lindex [$bterm getBPins] 0] getBBox]
+insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_R \
+  -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] -buffer_name scan_mode_buffer
+unset_case_analysis [get_ports scan_mode]
 repair_design_helper
+set_case_analysis 0 [get_ports scan_mode]
 
 # Repair
 repair_timing_helper -setup

@@ -2,8 +2,6 @@
 
 set block [ord::get_db_block]
 
-source $::env(TOP_FLOW)/lane_master.tcl
-
 # Root buffer
 # The AO22 mux of tx_clk would drive the root net itself, whose first
 # buffer the tree builder puts near the middle of the sinks (163 ps of mux

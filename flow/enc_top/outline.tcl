@@ -17,9 +17,11 @@ set channel_min 7.0
 set channel_max 10.0
 set strip_min 13.0
 
-# The netlist already has its scan flops. Port buffers, repair and taps
-# added 2.4% by the end of placement (run top-4).
-set growth 1.03
+# The netlist already has its scan flops. Port buffers, the clock trees,
+# timing and hold repair took the top's own cells from 5,508.3 um2 at
+# synthesis to 6,119.9 um2 when routed (run top-14), so the column is sized
+# for the routed area.
+set growth 1.111
 
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
@@ -148,7 +150,7 @@ lappend lines ""
 lappend lines [format "lane                 %8.3f x %.3f um (%d rows)" \
   $lane_width $lane_height $lane_rows]
 lappend lines [format "channel height       %8.3f um (%d rows)" $channel_height $channel_rows]
-lappend lines [format "top cells            %8.1f um2 synthesized, x %.2f placed" $cell_area $growth]
+lappend lines [format "top cells            %8.1f um2 synthesized, x %.3f routed" $cell_area $growth]
 lappend lines [format "register files       %8.1f um2 (%d)" $ram_area $rams]
 lappend lines [format "top area at %.0f%%     %8.1f um2" [expr {100 * $utilization}] $top_area]
 lappend lines [format "column for area      %8.3f um" $column_util]
@@ -156,7 +158,8 @@ lappend lines [format "column for strips    %8.3f um" $column_strips]
 lappend lines [format "column               %8.3f um" $column_width]
 lappend lines [format "die                  %8.3f x %.3f um, aspect %.2f" \
   $die_width $die_height [expr {$die_width / $die_height}]]
-lappend lines [format "top utilization      %8.1f%% expected after placement" [expr {100 * $util_placed}]]
+lappend lines [format "top utilization      %8.1f%% expected when routed" [expr {100 * $util_placed}]]
+lappend lines [format "die area             %8.1f um2" [expr {$die_width * $die_height}]]
 set report [open $::env(REPORTS_DIR)/outline.rpt w]
 puts $report [join $lines \n]
 close $report

@@ -25,6 +25,57 @@ proc ports {pattern} {
   return $names
 }
 
+# M7 tracks
+set m7 [[ord::get_db_tech] findLayer M7]
+set track_grid [$block findTrackGrid $m7]
+lassign [$track_grid getGridPatternX 0] track_origin track_count track_step
+set min_gap [expr {2 * $track_step}]
+
+# Tracks under or beside the M7 supply stubs, which run over the whole
+# lane. A pin there made the router leave M7 at the die's edge and jog
+# along the lane's edge on M4 to M6 (358 markers in run top-14).
+set stub_clearance $track_step
+set stubs {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox getTechLayer] eq $m7} {
+        lappend stubs [list [expr {[$sbox xMin] - $stub_clearance}] [expr {[$sbox xMax] + $stub_clearance}]]
+      }
+    }
+  }
+}
+if {![llength $stubs]} {
+  utl::error FLW 942 "No M7 supply stubs found for the bus pins to avoid"
+}
+set stubs [lsort -integer -index 0 -unique $stubs]
+
+# Nearest free M7 track at or beyond x, upwards (step 1) or downwards (-1)
+proc free_track {x direction origin step stubs} {
+  if {$direction > 0} {
+    set x [expr {$origin + int(ceil(($x - $origin) / double($step))) * $step}]
+  } else {
+    set x [expr {$origin + int(floor(($x - $origin) / double($step))) * $step}]
+  }
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach stub $stubs {
+      lassign $stub low high
+      if {$x > $low && $x < $high} {
+        set x [expr {$direction > 0 ? $high : $low}]
+        set x [expr {$origin + int(($direction > 0 ? ceil(($x - $origin) / double($step)) \
+          : floor(($x - $origin) / double($step)))) * $step}]
+        set moved 1
+      }
+    }
+  }
+  return $x
+}
+
 # Clock pins sit under their muxes: tx_clk beside the keep-out, each rx
 # clock under its lane's rx_clk pin, where it crosses the south lane on M7.
 # Lanes 0 and 1 (and 2 and 3) have their rx_clk pins at the same x, so
@@ -33,6 +84,7 @@ set pin_size {0.032 0.256}
 set tx_mux [pin_driver [[$block findInst u_lane0] findITerm tx_clk]]
 set tx_box [$tx_mux getBBox]
 set tx_x [microns [expr {([$tx_box xMin] + [$tx_box xMax]) / 2}]]
+set tx_x [microns [free_track [dbu $tx_x] 1 $track_origin $track_step $stubs]]
 place_pin -pin_name tx_clk -layer M7 -location [list $tx_x 0] -pin_size $pin_size -force_to_die_boundary
 foreach lane {0 1 2 3} {
   set rx_pin [[$block findInst u_lane$lane] findITerm rx_clk]
@@ -42,6 +94,7 @@ foreach lane {0 1 2 3} {
   } elseif {$lane == 2} {
     set x [expr {$x + 0.64}]
   }
+  set x [microns [free_track [dbu $x] 1 $track_origin $track_step $stubs]]
   place_pin -pin_name rx_clk$lane -layer M7 -location [list $x 0] -pin_size $pin_size -force_to_die_boundary
 }
 
@@ -49,12 +102,8 @@ foreach lane {0 1 2 3} {
 # samples to the north. The pin placer leaves the die edge over a macro
 # empty, so each pin goes straight over or under the cell that it connects
 # to, two M7 tracks or more from its neighbour.
-set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M7]]
-lassign [$track_grid getGridPatternX 0] track_origin track_count track_step
-set min_gap [expr {2 * $track_step}]
-
 proc bus_pins {names edge x0 x1} {
-  upvar track_origin origin track_step step min_gap gap pin_size size die_height height
+  upvar track_origin origin track_step step min_gap gap pin_size size die_height height stubs stubs
   set block [ord::get_db_block]
   set wanted {}
   foreach name $names {
@@ -76,8 +125,7 @@ proc bus_pins {names edge x0 x1} {
   set placed {}
   foreach item [lsort -integer -index 1 $wanted] {
     lassign $item name x
-    set x [expr {max($x, $next)}]
-    set x [expr {$origin + int(ceil(($x - $origin) / double($step))) * $step}]
+    set x [free_track [expr {max($x, $next)}] 1 $origin $step $stubs]
     lappend placed [list $name $x]
     set next [expr {$x + $gap}]
   }
@@ -86,7 +134,7 @@ proc bus_pins {names edge x0 x1} {
   for {set index [expr {[llength $placed] - 1}]} {$index >= 0} {incr index -1} {
     lassign [lindex $placed $index] name x
     if {$x > $limit} {
-      set x [expr {$origin + int(floor(($limit - $origin) / double($step))) * $step}]
+      set x [free_track $limit -1 $origin $step $stubs]
       lset placed $index 1 $x
     }
     set limit [expr {$x - $gap}]
