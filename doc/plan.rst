@@ -331,6 +331,11 @@ cancellation is in runs/model_convergence.rst: with this channel's hybrid
 echo, eight taps lose 2.9 dB at the nominal phase and 14.3 dB when the
 phase moves the echo by three taps.
 
+The sign-off limits carry a cell count of 54,000 for the lane and 36,000
+for the top. Those are ceilings for the size check, which allows 1.5 times
+them, set at twice the estimate because synthesis settings alone move the
+count by half. They are not the planned size, which stays as above.
+
 Verification
 ------------
 

@@ -196,7 +196,7 @@ Targets and sign-off
 ``scripts/targets.py`` on lane-10: SLVT 9.7 % of cells, hold buffers 0.6 %
 of cell area (486 cells), skew 9.0 ps (``tx_clk``) and 18.5 ps (``rx_clk``)
 at SS, worst hold at TT +11.1 ps (func) and +13.4 ps (shift). Utilization
-is 62.1 % against 58 %, 0.1 point outside the +/-3 that the floorplan check
+is 62.1 % against 58 %, 1.1 points outside the +/-3 that the floorplan check
 allows, and stays in ``signoff/pending``.
 
 The scan shift (``scripts/scan_shift.py``) passes through all four chains
