@@ -1,21 +1,30 @@
 # Hold exceptions of a shift SDC, proved on the stitched netlist
 
-# Claims, keyed by the exact pattern that the SDC gives for the endpoints.
-# A scan_capture endpoint is D of an SDFH whose SE hangs on scan_en through
-# buffers only, and whose Liberty next_state ignores D while SE is 1. A
-# synchronizer endpoint is D of a plain sync_stage1 flop on no chain, whose
-# fanout, through logic and the later stages of its synchronizer, ends only
-# on such D pins. Synthesis names stage 2 after the output (data_out), so
-# the stages are told by the synchronizer's instance path.
+# Claims per block, keyed by the exact pattern that the SDC gives for the
+# endpoints. A scan_capture endpoint is D of an SDFH whose SE hangs on
+# scan_en through buffers only, and whose Liberty next_state ignores D while
+# SE is 1. When the exception starts at input ports, only the D pins that
+# the ports reach through logic are judged, and the ports may reach nothing
+# else. A synchronizer endpoint is D of a plain sync_stage1 flop on no
+# chain, whose fanout, through logic and the later stages of its
+# synchronizer, ends only on such D pins. Synthesis names stage 2 after the
+# output (data_out), so the stages are told by the synchronizer's instance
+# path.
 set claims {
-  {*u_write_pointer_sync*sync_stage1*/D} synchronizer
-  {*u_fifo*read_data*/D}                 scan_capture
-  {*u_return_aligned_sync*sync_stage1*/D} synchronizer
+  enc_lane {
+    {*u_write_pointer_sync*sync_stage1*/D} synchronizer
+    {*u_fifo*read_data*/D}                 scan_capture
+    {*u_return_aligned_sync*sync_stage1*/D} synchronizer
+  }
+  enc_top {
+    {*/D} scan_capture
+  }
 }
 
 set level check_shift_paths
 set passed 0
 set failed 0
+set skipped 0
 
 proc item {name ok text} {
   if {$ok} {
@@ -27,8 +36,15 @@ proc item {name ok text} {
   }
 }
 
+# A part that cannot apply to this block is named, never passed
+proc skip {name text} {
+  incr ::skipped
+  puts "SKIP  $::level/$name  $text"
+}
+
 proc finish {} {
-  puts "$::level: $::passed passed, $::failed failed"
+  set skip_text [expr {$::skipped ? ", $::skipped skipped" : ""}]
+  puts "$::level: $::passed passed, $::failed failed$skip_text"
   if {$::failed > 0 || $::passed == 0} {
     exit 1
   }
@@ -200,6 +216,19 @@ proc exception_options {arguments} {
     }
   }
   return $options
+}
+
+# Whether every -from set of an exception is a get_ports query
+proc from_ports_only {options} {
+  if {![dict exists $options from]} {
+    return 0
+  }
+  foreach value [dict get $options from] {
+    if {![is_token $value] || [lindex $value 1] ne "get_ports"} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # Liberty of the scan flops
@@ -376,7 +405,9 @@ proc scan_capture_fault {inst} {
 }
 
 # Chains as stitched, from every scan_in port through repeaters, SI pins of
-# scan flops and D pins of lockup latches
+# scan flops, D pins of lockup latches and the scan pins of hardened blocks.
+# A block is one step, from its scan_in pin to the scan_out pin of the same
+# index, because its flops are not in this database.
 
 proc chain_steps {net} {
   set found {}
@@ -403,6 +434,8 @@ proc chain_steps {net} {
         lappend found [list flop $inst]
       } elseif {[is_latch $inst] && $pin eq "D"} {
         lappend found [list latch $inst]
+      } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in(\[\d+\])$} $pin -> bit]} {
+        lappend found [list block [list $inst $bit]]
       } elseif {[is_repeater $inst]} {
         lappend waiting {*}[output_nets $inst]
       }
@@ -416,25 +449,34 @@ proc trace_chain {block index} {
   set net [$bterm getNet]
   set flops {}
   set latches {}
+  set blocks {}
   for {set step 0} {$step < 100000} {incr step} {
     set steps [chain_steps $net]
     if {[llength $steps] != 1} {
       set how [expr {[llength $steps] ? "forks into [llength $steps]" : "ends nowhere"}]
-      return [list $flops $latches "$how after [llength $flops] flops"]
+      return [list $flops $latches $blocks "$how after [llength $flops] flops"]
     }
     lassign [lindex $steps 0] kind thing
-    if {$kind eq "port"} {
-      return [list $flops $latches $thing]
-    }
-    if {$kind eq "flop"} {
-      lappend flops $thing
-      set net [pin_net $thing QN]
-    } else {
-      lappend latches $thing
-      set net [pin_net $thing Q]
+    switch -- $kind {
+      port {
+        return [list $flops $latches $blocks $thing]
+      }
+      flop {
+        lappend flops $thing
+        set net [pin_net $thing QN]
+      }
+      latch {
+        lappend latches $thing
+        set net [pin_net $thing Q]
+      }
+      block {
+        lassign $thing inst bit
+        lappend blocks "[$inst getName]/scan_in$bit"
+        set net [pin_net $inst scan_out$bit]
+      }
     }
   }
-  return [list $flops $latches "runs past 100000 steps"]
+  return [list $flops $latches $blocks "runs past 100000 steps"]
 }
 
 proc read_chain_report {path} {
@@ -499,9 +541,113 @@ proc stage_fanout {start prefix} {
   return [list $faults $stages [dict values $endpoints]]
 }
 
+# Fanout of input ports through logic, up to the pins of sequential cells,
+# blocks and output ports. D pins of flops and latches are returned as
+# endpoints, and any other pin that is met is a fault.
+proc port_fanout {nets} {
+  set faults {}
+  set endpoints [dict create]
+  set seen_nets [dict create]
+  set waiting $nets
+  while {[llength $waiting] > 0} {
+    set waiting [lassign $waiting net]
+    if {[dict exists $seen_nets [$net getId]]} {
+      continue
+    }
+    dict set seen_nets [$net getId] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "INPUT"} {
+        lappend faults "reaches port [$bterm getName]"
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {![is_sequential $inst]} {
+        lappend waiting {*}[output_nets $inst]
+      } elseif {$pin eq "D" && ![[$inst getMaster] isBlock]} {
+        dict set endpoints [$iterm getId] $iterm
+      } else {
+        lappend faults "reaches $pin of [$inst getName] ([master_name $inst])"
+      }
+    }
+  }
+  return [list $faults [dict values $endpoints]]
+}
+
+proc prove_port_capture {ports pins} {
+  set faults {}
+  set block [ord::get_db_block]
+  set reached [dict create]
+  set open 0
+  foreach port $ports {
+    set name [get_full_name $port]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+      lappend faults "$name is no input port of [$block getName]"
+      continue
+    }
+    if {[$bterm getNet] eq "NULL"} {
+      incr open
+      continue
+    }
+    lassign [port_fanout [list [$bterm getNet]]] walk_faults endpoints
+    foreach fault $walk_faults {
+      lappend faults "$name $fault"
+    }
+    foreach iterm $endpoints {
+      dict set reached [$iterm getId] $iterm
+    }
+  }
+  set targets [dict create]
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL"} {
+      dict set targets [$iterm getId] 1
+    }
+  }
+
+  set endpoints [dict values $reached]
+  set cells [dict create]
+  set outside 0
+  foreach iterm $endpoints {
+    set inst [$iterm getInst]
+    set fault [scan_capture_fault $inst]
+    if {$fault ne ""} {
+      lappend faults $fault
+    }
+    dict incr cells [master_name $inst]
+    if {![dict exists $targets [$iterm getId]]} {
+      incr outside
+    }
+  }
+  if {[llength $endpoints] == 0 && [llength $faults] == 0} {
+    lappend faults "the ports reach no D pin, so the exception has no effect"
+  }
+
+  set inside [expr {[llength $endpoints] - $outside}]
+  set cell_text [join [lmap {master count} $cells {string cat $count " " $master}] ", "]
+  set summary "[llength $ports] ports reach [llength $endpoints] D pins ($cell_text), all of scan flops with SE on scan_en"
+  if {$outside > 0} {
+    append summary ", $outside of them outside -to"
+  }
+  append summary ", and the other [expr {[llength $pins] - $inside}] pins of -to are not reached and not judged"
+  if {$open > 0} {
+    append summary " ($open ports are open)"
+  }
+  return [list $faults $summary]
+}
+
 # Proofs
 
-proc prove_scan_capture {pins} {
+proc prove_scan_capture {resolved options} {
+  set pins [dict get $resolved to]
+  if {[from_ports_only $options]} {
+    return [prove_port_capture [dict get $resolved from] $pins]
+  }
   set faults {}
   foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
@@ -517,7 +663,8 @@ proc prove_scan_capture {pins} {
   return [list $faults "all [llength $pins] are D pins of scan flops with SE on scan_en"]
 }
 
-proc prove_synchronizer {pins} {
+proc prove_synchronizer {resolved options} {
+  set pins [dict get $resolved to]
   set faults {}
   set stages [dict create]
   set endpoints [dict create]
@@ -572,6 +719,10 @@ if {[catch {
   set block [ord::get_db_block]
   set level "check_shift_paths/[$block getName]"
   item inputs 1 "[file tail $odb_path], [file tail $sdc_path] and [file tail $chains_path]"
+  if {![dict exists $claims [$block getName]]} {
+    stop claims "no claims are written for [$block getName]"
+  }
+  set claims [dict get $claims [$block getName]]
 
   set commands [read_sdc_model $sdc_path]
   set clocks {}
@@ -593,10 +744,12 @@ if {[catch {
   set report_lengths [read_chain_report $chains_path]
   set on_chain [dict create]
   set chain_text {}
+  set own_chains {}
+  set block_chains [dict create]
   set chain_ok 1
   set index 0
   while {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {
-    lassign [trace_chain $block $index] flops latches reached
+    lassign [trace_chain $block $index] flops latches blocks reached
     foreach flop $flops {
       dict set on_chain [$flop getId] $index
     }
@@ -605,19 +758,38 @@ if {[catch {
     }
     set expected "scan_out\[$index\]"
     set listed [expr {[dict exists $report_lengths $index] ? [dict get $report_lengths $index] : "none"}]
-    if {$reached ne $expected || $listed ne [llength $flops]} {
-      set chain_ok 0
-      item chains/$index 0 "[llength $flops] flops and [llength $latches] latches, then $reached (plan $expected, report $listed flops)"
+    if {[llength $blocks] > 0} {
+      # The chain report lists the chains of this level only, so a chain
+      # through a hardened block must carry none of this level's flops.
+      if {$reached ne $expected || [llength $blocks] != 1 || $listed ne "none"
+          || [llength $flops] + [llength $latches] > 0} {
+        set chain_ok 0
+        item chains/$index 0 "through [join $blocks {, }] with [llength $flops] flops and [llength $latches] latches here, then $reached (plan $expected through one block, report $listed flops)"
+      }
+      dict set block_chains $index [lindex $blocks 0]
+    } else {
+      if {$reached ne $expected || $listed ne [llength $flops]} {
+        set chain_ok 0
+        item chains/$index 0 "[llength $flops] flops and [llength $latches] latches, then $reached (plan $expected, report $listed flops)"
+      }
+      lappend own_chains $index
+      lappend chain_text [llength $flops]
     }
-    lappend chain_text [llength $flops]
     incr index
   }
+  set own_text [expr {[dict size $block_chains] ? " of its own ([lindex $own_chains 0] to [lindex $own_chains end])" : ""}]
   if {$index == 0} {
     item chains 0 "the block has no scan_in ports"
-  } elseif {$index != [dict size $report_lengths]} {
-    item chains 0 "$index chains traced, [dict size $report_lengths] in [file tail $chains_path]"
+  } elseif {[llength $own_chains] != [dict size $report_lengths]} {
+    item chains 0 "[llength $own_chains] chains of its own traced, [dict size $report_lengths] in [file tail $chains_path]"
   } elseif {$chain_ok} {
-    item chains 1 "$index chains of [join $chain_text {, }] flops traced to their scan_out ports, as [file tail $chains_path] lists"
+    item chains 1 "[llength $own_chains] chains$own_text of [join $chain_text {, }] flops traced to their scan_out ports, as [file tail $chains_path] lists"
+    if {[dict size $block_chains]} {
+      set indices [dict keys $block_chains]
+      set block_pins [dict values $block_chains]
+      item chains/blocks 1 "[llength $indices] chains ([lindex $indices 0] to [lindex $indices end]) pass one block pin each ([lindex $block_pins 0] to [lindex $block_pins end]) and reach their scan_out ports with no flop of [$block getName] on them"
+      skip chains/blocks "the flops of these [llength $indices] chains inside the blocks are not counted, because the blocks are abstracts here (the block's own run of this check counts them)"
+    }
   }
 
   # Input delays, to tell asynchronous ports
@@ -700,24 +872,16 @@ if {[catch {
     }
 
     # Asynchronous input ports
-    if {[dict exists $options from] && ![dict exists $options through]} {
-      set ports_only 1
+    if {![dict exists $options through] && [from_ports_only $options]} {
       set delayed {}
-      foreach value [dict get $options from] {
-        if {![is_token $value] || [lindex $value 1] ne "get_ports"} {
-          set ports_only 0
+      foreach port [dict get $resolved from] {
+        if {[dict exists $delayed_ports [get_full_name $port]]} {
+          lappend delayed [get_full_name $port]
         }
       }
-      if {$ports_only} {
-        foreach port [dict get $resolved from] {
-          if {[dict exists $delayed_ports [get_full_name $port]]} {
-            lappend delayed [get_full_name $port]
-          }
-        }
-        if {[llength $delayed] == 0} {
-          item $name 1 "$text: [llength [dict get $resolved from]] input ports without input delay, outside any clock"
-          continue
-        }
+      if {[llength $delayed] == 0} {
+        item $name 1 "$text: [llength [dict get $resolved from]] input ports without input delay, outside any clock"
+        continue
       }
     }
 
@@ -735,7 +899,7 @@ if {[catch {
     set pattern [lindex $pattern 0]
     set kind [dict get $claims $pattern]
     dict set claimed $pattern 1
-    lassign [prove_$kind [dict get $resolved to]] faults summary
+    lassign [prove_$kind $resolved $options] faults summary
     if {[llength $faults] == 0} {
       item $name 1 "$text: $summary"
     } else {
