@@ -4,132 +4,328 @@ Conilurus-ENC integration notes
 Conilurus-ENC is the echo and NEXT canceller of the four-pair PHY, built in
 ASAP7 for 1,066.7 MHz (0.9375 ns). It is delivered as one hard block,
 ``enc_top``, which contains the four placements ``u_lane0`` to ``u_lane3``
-of the lane partition ``enc_lane`` and six ``fakeregfile_32x46`` macros.
-Lane N serves pair N. The ports, word formats and registers are given in
-the interface specification (doc/interface.rst), and the arithmetic and
-latencies in the plan (doc/plan.rst). These notes collect what the chip
-team needs to place the block, time it and bring it up.
+of the lane partition ``enc_lane`` and six ``fakeregfile_32x46`` register
+files. Lane N serves pair N. The ports, word formats and registers are
+specified in the Conilurus-ENC interface, and the arithmetic and latencies
+in the Conilurus-ENC plan. These notes collect what the chip team needs to
+place the block, time it, feed it and test it.
+
+Every figure below names the run it comes from. Lane-10 is the signed-off
+lane and top-14 the last top routed to GDS, whose sign-off run failed
+(section Known weaknesses). Both levels are being rebuilt with new outlines
+as lane-11 and top-15, so the die sizes and pin coordinates in the tables
+below will change, and each table says which run it holds.
 
 Hand-off views
 --------------
 
-The Makefile's hand-off targets build every view below from a clean
-checkout into ``build/``. None of them is committed. The figures that the
-views carry (area, insertion delay, skew, hold-buffer area, TT hold, IR
-drop) are recorded in runs/ as the runs are made.
+``make views`` builds every view of both levels into ``build/views`` from
+the final database of each level, and ``make handoff`` gathers them, the
+committed constraints and the hold report into ``build/handoff`` with a
+manifest. Nothing of either folder is committed. By default the flow first
+builds whatever is out of date. ``VIEWS_LANE_RESULTS``,
+``VIEWS_LANE_TIMING`` and ``VIEWS_TOP_RESULTS`` point the views at another
+build, which make then takes as it stands.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 14 58
+   :widths: 30 14 56
 
-   * - View
+   * - File
      - Level
-     - Notes
-   * - LEF abstract
+     - Content
+   * - ``enc_lane.lef``
      - ``enc_lane``
-     - Pins at the fixed edges of the macro, grid ending on M6
-   * - Liberty timing model
+     - LEF abstract, pins at the inner and channel edges, covers on M1 to M6
+   * - ``enc_lane_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - ``enc_lane``
-     - SS, TT and FF, one file per corner. Serves both modes, because the
-       lane's clock pins carry scan_clk in shift.
-   * - GDS
+     - Liberty timing model at SS, TT and FF. It serves both modes, because
+       the lane's clock pins carry ``scan_clk`` in shift.
+   * - ``enc_lane.gds``, ``enc_top.gds``
+     - both
+     - The top's GDS already holds the lane's layout at its four places
+   * - ``enc_top.lef``
      - ``enc_top``
-     - Contains the lane's layout at its four placements
-   * - SDC
+     - LEF abstract of the block, pins on M7 and the mesh on M8 and M9
+   * - ``LEVEL.v``
      - both
-     - ``func`` and ``shift``, one file per mode
-   * - Verilog netlist
+     - Netlist of the final stage. The top's holds the lanes and the
+       register files as cells.
+   * - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - both
-     - Final netlist after routing
-   * - SPEF
+     - Parasitics of the final stage. A lane's SPEF is read with ``-path``
+       of its instance.
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - both
-     - One per extraction corner. A lane's SPEF is read with ``-path`` of its
-       instance.
-   * - Hold report
+     - Constraints of each mode as read on the final database with the tree
+       built, written by ``write_sdc``
+   * - ``hold_report.txt``
      - both
-     - Hold-buffer area as a share of standard-cell area (target below 8%),
-       and the worst hold slack at TT
+     - Hold-buffer area and worst hold at TT in both modes
+   * - ``manifest.tsv``
+     -
+     - Every file with its size, SHA-256 and content, the commit and
+       whether the checkout had changes
+
+The kit ships one extraction rule set, so the three SPEF files of a level
+hold the same extraction and the corners differ only in their Liberty.
+The top's GDS stage merges the lane's GDS, so it is handed over as the
+flow writes it. In top-14 its cell ``enc_lane`` holds the same 222 child
+cells and 389,790 shapes as lane-10's own GDS.
 
 Each lane Liberty file is written in a session with only its own corner
-loaded, from an SDC without a driving cell on the clock pins. A session with
-several corners gives every view the slow clock-to-output, and a driving
-cell on the clock port adds about 25 ps to every arc.
+loaded, from constraints without a driving cell on the clock pins
+(``constraints/enc_lane.views.sdc``). A session with several corners gives
+every view the slow clock-to-output, and a driving cell on the clock pin
+adds about 25 ps to every arc.
 
-The macros' Liberty is typical only. Timing through the macros at SS and FF
-carries 10% OCV on the macro arcs, and every figure that rests on it is an
-estimate.
+The committed SDC files take their port budgets from the mean clock
+arrival at the port registers through procedures of the sign-off command
+(``/opt/signoff/sdc.tcl``), which a chip flow will not have. The written
+SDC files in ``enc_lane/`` and ``enc_top/`` carry the same budgets with a
+reference pin instead, so a chip-level STA should read those.
+
+Hold report
+^^^^^^^^^^^
+
+``scripts/hold_report.py`` reads each level's final database and SPEF at
+TT and reports the area of the hold buffers against the standard-cell
+area, and the worst hold slack in each mode. Hold repair names every
+buffer it inserts ``hold<N>``, and only instances of exactly that name are
+counted (the top's response queue has three registers called ``hold``,
+which are left out). A figure that misses, or a session that cannot
+compute it, makes the report fail, and ``make handoff`` then fails after
+writing the folder. ``make hold-report-bad`` checks that it does fail, on a
+lane whose every buffer carries a hold name and on a missing SPEF.
+
+.. list-table:: Hold report on lane-10 and top-14 (``make handoff`` on the two runs' databases)
+   :header-rows: 1
+
+   * - Level
+     - Hold buffers
+     - Share of cell area (limit 8 %)
+     - Hold at TT, func (ps)
+     - Hold at TT, shift (ps)
+   * - ``enc_lane``, lane-10
+     - 486, 35.4 um2
+     - 0.62 %
+     - +11.07
+     - +11.07
+   * - ``enc_top``, top-14
+     - 3,413, 248.8 um2
+     - 4.07 %
+     - +9.97
+     - **-3.75**, ``scan_in[19]`` into ``u_return_capture``
+
+OpenSTA disables the clock gates' unconditional clock arc once
+``scan_en`` is held at 1 on its port, and the arc left carries only the
+falling edge, so in shift every flop behind a clock gate went untimed (872
+in the lane, 1,276 in the top). The report's shift session therefore holds
+``scan_en`` at 1 on every other pin that the port reaches through buffers
+and leaves the gates' SE pins free. It also fails any session in which a
+flop gets no rising clock edge.
 
 Floorplan
 ---------
 
 The outline is a rectangle about 2.7 times as wide as it is tall. A
-full-height center column holds the top, and two lanes are stacked on each
-side of it with a horizontal channel of at most 10 um between them. Before
-synthesis we estimate the die at about 316 x 117 um. The outline after
-synthesis is recorded in runs/.
+full-height centre column holds the top's own logic and the register files,
+and two lanes are stacked on each side of it with a horizontal channel
+between them.
 
-.. list-table::
+.. list-table:: Outline of top-14 and lane-10 (um, origin at the die's south-west corner)
+   :header-rows: 1
+
+   * - Item
+     - Size or place
+   * - die
+     - 374.76 x 137.16
+   * - lane
+     - 146.88 x 64.80
+   * - channel between the lanes of a side
+     - y 64.80 to 72.36 (7.56)
+   * - centre column
+     - x 146.88 to 227.88 (81.0)
+   * - keep-out
+     - x 167.38 to 207.38, y 0 to 30
+   * - register files, west stack (MY)
+     - x 167.38 to 173.46, y 42.96 to 94.42
+   * - register files, east stack (R0)
+     - x 201.30 to 207.38, y 42.96 to 94.42
+
+.. list-table:: Lane placements in top-14
    :header-rows: 1
 
    * - Instance
      - Position
      - Orientation
+     - Lower-left corner (um)
    * - ``u_lane0``
      - north-west
      - MX
+     - 0, 72.36
    * - ``u_lane1``
      - south-west
      - R0
+     - 0, 0
    * - ``u_lane2``
      - north-east
      - R180
+     - 227.88, 72.36
    * - ``u_lane3``
      - south-east
      - MY
+     - 227.88, 0
 
-A keep-out 40 um wide and 30 um deep sits at the middle of the south edge,
-inside the column. It is reserved for the PHY PLL's clock receiver and its
-quiet supply. We place no cells, wires or supply straps there, and the
-M8/M9 mesh stops at its edge. ``tx_clk`` enters at the south edge beside
-it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Ports
-   * - north, over the north lanes
-     - ``cancelN_data`` and ``cancelN_valid`` (pairs 0 and 1 over
-       ``u_lane0``, pairs 2 and 3 over ``u_lane2``)
-   * - north, over the column
-     - ``tx_ref_data``, the management streams, ``scan_clk``,
-       ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-   * - south, under the south lanes
-     - ``afeN_data``, ``afeN_valid`` and ``rx_clkN`` (pairs 0 and 1 under
-       ``u_lane1``, pairs 2 and 3 under ``u_lane3``)
-   * - south, beside the keep-out
-     - ``tx_clk``
-   * - south
-     - ``por_n``, ``tx_rst_n``, ``rx_rst_n0`` to ``rx_rst_n3``
-
-The AFE buses and rx clocks cross the south lanes on M7 to the channel,
-where the top's rx port registers sit beside each lane's pins. The cancelled
-samples leave the channel the same way over the north lanes.
+The keep-out is reserved for the PHY PLL's clock receiver and its quiet
+supply. We place no cells, wires or supply straps there, and the M8/M9 mesh
+stops at its edge. ``tx_clk`` enters at the south edge beside it.
 
 Lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry the power
 mesh over the whole die except the keep-out, so the block leaves no layer
 free for chip routing over it.
 
+Pins
+----
+
+Every signal port of the block is on M7, on the north or south edge.
+
+.. list-table:: Ports of ``enc_top`` in top-14 (x in um)
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - x
+   * - ``cancel0_data``, ``cancel0_valid``, ``cancel1_data``, ``cancel1_valid``
+     - north, over ``u_lane0``
+     - M7
+     - 52.6 to 95.2
+   * - ``cancel2_data``, ``cancel2_valid``, ``cancel3_data``, ``cancel3_valid``
+     - north, over ``u_lane2``
+     - M7
+     - 281.5 to 324.8
+   * - ``tx_ref_data``
+     - north
+     - M7
+     - 148.4 to 155.0
+   * - ``mgmt_in_*``, ``mgmt_out_*``
+     - north
+     - M7
+     - 207.5 to 225.6
+   * - ``scan_clk``, ``scan_mode``, ``scan_en``
+     - north
+     - M7
+     - 224.7 to 225.4
+   * - ``scan_in``, ``scan_out``
+     - north
+     - M7
+     - 147.0 to 227.9
+   * - ``afe0_*``, ``afe1_*``, ``rx_clk0``, ``rx_clk1``
+     - south, under ``u_lane1``
+     - M7
+     - 53.4 to 94.7
+   * - ``afe2_*``, ``afe3_*``, ``rx_clk2``, ``rx_clk3``
+     - south, under ``u_lane3``
+     - M7
+     - 281.4 to 324.0
+   * - ``por_n``, ``tx_rst_n``, ``rx_rst_n0``, ``rx_rst_n1``
+     - south
+     - M7
+     - 147.0 to 148.0
+   * - ``rx_rst_n2``, ``rx_rst_n3``
+     - south
+     - M7
+     - 227.7 to 227.9
+   * - ``tx_clk``
+     - south, beside the keep-out
+     - M7
+     - 163.7
+   * - ``VDD``, ``VSS``
+     - all four
+     - M7 at the north and south edges, M8 at the east and west, and M1,
+       M2 and M6 where the rows of the channels reach the east and west
+       edges
+     -
+
+The AFE buses and rx clocks cross the south lanes on M7 to the channel,
+where the top's rx port registers sit beside each lane's pins. The cancelled
+samples leave the channel the same way over the north lanes.
+
+The lane has two pin groups. In its own R0 frame the tx side sits on the
+east (inner) edge near the north-east corner and the rx side on the north
+(channel) edge. Its supply pins are 12 M6 straps per net running east to
+west across the lane, 0.288 um wide at a 5.4 um pitch.
+
+.. list-table:: Pins of ``enc_lane`` in lane-10, R0 frame (um)
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Along the edge
+   * - ``tx_clk``, ``tx_rst_n``, ``tx_por_n``
+     - east
+     - M4
+     - y 63.37 to 63.76
+   * - ``tx_sym``
+     - east
+     - M4
+     - y 54.16 to 63.18
+   * - ``tx_side``
+     - east
+     - M4
+     - y 48.78 to 53.96
+   * - ``rtn_data``, ``rtn_valid``
+     - east
+     - M4
+     - y 42.64 to 48.59
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - east
+     - M4
+     - y 40.91 to 42.44
+   * - ``afe_data``, ``afe_valid``
+     - north
+     - M5
+     - x 66.64 to 72.40
+   * - ``rx_rst_n``, ``rx_por_n``, ``rx_clk``
+     - north
+     - M5
+     - x 72.59 to 72.97
+   * - ``cancel_data``, ``cancel_valid``
+     - north
+     - M5
+     - x 73.16 to 80.08
+
+The orientations turn every inner edge towards the column and every channel
+edge towards the channel, so the four lanes meet the top at the same
+distance.
+
+.. list-table:: Lane pin groups on the die, top-14 with lane-10 (um)
+   :header-rows: 1
+
+   * - Instance
+     - Inner edge, M4
+     - Channel edge, M5
+   * - ``u_lane0`` (MX)
+     - x 146.73, y 73.40 to 96.25
+     - y 72.51, x 66.64 to 80.08
+   * - ``u_lane1`` (R0)
+     - x 146.73, y 40.91 to 63.76
+     - y 64.65, x 66.64 to 80.08
+   * - ``u_lane2`` (R180)
+     - x 228.03, y 73.40 to 96.25
+     - y 72.51, x 294.68 to 308.12
+   * - ``u_lane3`` (MY)
+     - x 228.03, y 40.91 to 63.76
+     - y 64.65, x 294.68 to 308.12
+
 Power and IR drop
-^^^^^^^^^^^^^^^^^
+-----------------
 
-The lane's grid ends on M6. The top adds M7 stubs at most 20 um apart over
-the lanes and the M8/M9 mesh above them. The chip feeds the mesh at points
-on M9 at its bump pitch, and the top's IR run is fed the same way. The pitch
-used is recorded with the IR run in runs/.
-
-The static IR-drop limit of 2.5% per rail is shared between the levels,
-because their drops add.
+The lane's grid ends on M6. The top adds M7 stubs over the lanes, one per
+net every 10.8 um, and the M8/M9 mesh above them. The static IR-drop limit
+of 2.5% per rail is split between the levels, because their drops add.
 
 .. list-table::
    :header-rows: 1
@@ -139,17 +335,40 @@ because their drops add.
      - Fed at
    * - ``enc_lane``
      - 0.7%
-     - the positions of the top's M7 stubs
+     - the centres of the top's V6 arrays over ``u_lane2``, 168 points per
+       net
    * - ``enc_top``
      - 1.8%
-     - M9 points at the bump pitch
+     - the M9 straps under the supply bumps, 106 points on VDD and 84 on VSS
 
-Both runs assume 3 mW for each ``fakeregfile_32x46``. The lane abstract
-carries no power, so the top's run is to load each lane's supply pins under
-the M7 stubs with the lane's power from the sustained workload. The
-sign-off command does that itself for a hardened block, from the lane's own
-run (22.0 mW in lane-10), and the feed points of both runs are in
-doc/power_sources.rst. The top's run needs the routed top.
+The bumps assumed for the top stand on a 50 um grid for each rail, with the
+VSS grid shifted by 25 um in x and in y, 16 um pads, 20 VDD and 16 VSS
+bumps. The VDD bump over the keep-out is left out. The derivation of both
+sets of points is in the Supply feed points document. The chip's bump map
+must feed the mesh at least as densely, or the top's share has to be
+measured again.
+
+.. list-table:: Power on the sustained workload at TT, and static drop
+   :header-rows: 1
+
+   * - Level and run
+     - Power
+     - Drop VDD
+     - Drop VSS
+   * - ``enc_lane``, lane-10
+     - 22.05 mW (leakage 0.08 mW)
+     - 0.53% (3.7 mV)
+     - 0.62% (4.3 mV)
+   * - ``enc_top``, top-14
+     - 164.2 mW: own cells 58.0, four lanes 88.2, six register files 18.0
+     - **7.62%** (53.3 mV)
+     - **6.22%** (43.5 mV)
+
+The top's run counts each lane with the 22.05 mW of the lane's own run and
+each register file with 3 mW, because their views carry no power. Its
+worst node is on a register file, where the analysis puts the macro's whole
+current on one node. The top misses its share by about four times in
+top-14 (section Known weaknesses).
 
 Clocks
 ------
@@ -166,7 +385,7 @@ Clocks
    * - ``tx_clk``
      - 0.9375 ns
      - PHY PLL through the AFE
-     - the top's flops and macros, the tx side of each lane
+     - the top's flops and register files, the tx side of each lane
      - 595 ps to lane flops
      - 100 ps across the hierarchy
    * - ``rx_clk0`` to ``rx_clk3``
@@ -197,6 +416,107 @@ on ``scan_clk`` through the same balanced trees as in functional mode. The
 lane has no scan clock pin. ``scan_mode`` and ``scan_en`` must be 0 in
 functional mode.
 
+Clock arrivals
+^^^^^^^^^^^^^^
+
+The top's tree balances its boundary registers (the tx distribution and
+return capture registers, and the rx port registers) within 30 ps of the
+lanes' mean register arrival. That mean is the arrival at the lane's clock
+pin plus the lane's own mean insertion, which the lane's flow writes for
+every corner (``enc_lane_clock.tcl`` beside the lane's views). A rebuilt
+lane therefore needs the top's tree rebuilt against its new figures.
+
+.. list-table:: The lane's own insertion from its clock pin, lane-10 (ps: earliest, mean, latest)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``tx_clk``
+     - 163.6, 167.0, 172.7
+     - 122.0, 125.5, 130.7
+     - 100.3, 104.0, 112.4
+   * - ``rx_clk``
+     - 171.0, 181.9, 189.5
+     - 134.7, 143.9, 150.8
+     - 116.2, 124.8, 132.0
+
+.. list-table:: Clock arrival at the lanes' pins, top-14 with lane-10 (ps from the block's clock port)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``tx_clk``, mean of the four lanes
+     - 224.3
+     - 164.1
+     - 130.2
+   * - ``rx_clk0`` at ``u_lane0``
+     - 92.4
+     - 61.7
+     - 44.6
+   * - ``rx_clk1`` at ``u_lane1``
+     - 63.9
+     - 43.6
+     - 32.3
+   * - ``rx_clk2`` at ``u_lane2``
+     - 73.4
+     - 49.6
+     - 36.6
+   * - ``rx_clk3`` at ``u_lane3``
+     - 69.2
+     - 47.0
+     - 34.7
+
+.. list-table:: Balance of the trees, top-14 (ps)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``tx_clk``, mean of the top's registers
+     - 385.7
+     - 284.4
+     - 227.6
+   * - ``tx_clk``, lanes' mean register arrival
+     - 391.3
+     - 289.6
+     - 234.2
+   * - ``tx_clk``, latest lane register (target 595)
+     - 417.2
+     - 308.9
+     - 253.2
+   * - ``tx_clk``, spread over top and lanes (target 100)
+     - 47.1
+     - 37.3
+     - 35.2
+   * - ``tx_clk``, worst boundary register from the lanes' mean (target 30)
+     - -19.2
+     - -14.6
+     - -14.8
+   * - ``rx_clkN``, mean of the top's rx port registers
+     - 246.6 to 274.6
+     - 176.5 to 194.5
+     - 136.2 to 148.7
+   * - ``rx_clkN``, latest lane register (target 350)
+     - 257.5 to 287.5
+     - 197.3 to 216.4
+     - 166.5 to 179.5
+   * - ``rx_clkN``, worst boundary register from the lanes' mean (target 30)
+     - -1.8 to +1.7
+     - -12.0 to -12.8
+     - -21.8 to -22.4
+
+The SS and FF columns are the flow's final clock reports of top-14
+(``clock_6_final_slow.rpt`` and ``_fast.rpt``). The TT column was read with
+the same procedure (``clock_report`` of ``flow/enc_top/cts_measure.tcl``)
+in a session of its own at TT on top-14's database and SPEF, which the
+flow does not run. That session gave the SS figures again to the tenth of a
+ps.
+
 Ports and budgets
 -----------------
 
@@ -223,17 +543,19 @@ so data may change at the edge itself.
    * - ``cancelN_data``, ``cancelN_valid``
      - ``rx_clkN``
      - 420 ps output
-   * - ``scan_in``, ``scan_out``, ``scan_en``
-     - ``scan_clk``
-     - none, constrained in the ``shift`` SDC only
+   * - ``scan_in``, ``scan_out``
+     - the clock of the flop they meet in ``func``, ``scan_clk`` in ``shift``
+     - 470 ps in ``func``, 3,000 ps in ``shift``
 
 For example, a chip flop that launches ``tx_ref_data`` on a clock edge
 arriving together with the edge at our port registers may spend 470 ps on
 its clock-to-output and wire. A chip flop that captures ``cancel0_data``
 gets the data 420 ps before the next edge at our port registers. The chip's
 clock tree must therefore deliver its launch and capture clocks at the
-insertion delay of our port registers, which is recorded in runs/ after
-clock tree synthesis.
+mean arrival of our port registers. In top-14 that is 385.7 ps after the
+``tx_clk`` port at SS (284.4 ps at TT, 227.6 ps at FF), and for the rx
+clocks the rx rows of the table above. The tx port registers lie up to
+32.3 ps from that mean at SS.
 
 ``tx_ref_data`` has no valid. The top takes a word in every cycle that the
 tx domain is out of reset. ``afeN_valid`` qualifies its word, and a word
@@ -247,11 +569,27 @@ Every reset is asynchronous and active low. The top synchronizes each one
 into its domain with two flip-flops and a third register, and the domain is
 reset synchronously. A domain is in reset from the third rising edge after
 its input is sampled low until the third rising edge after it is sampled
-high.
+high. ``por_n`` also resets the tx domain and every rx domain, and it is the
+only reset that clears and aligns the FIFO pointers.
 
-``por_n`` is the only reset that clears and aligns the FIFO pointers. It
-must be low for at least 16 cycles of every clock with every clock running,
-and ``tx_rst_n`` and every ``rx_rst_nN`` must be low while ``por_n`` is low.
+``por_n`` must be low with every clock running, and ``tx_rst_n`` and every
+``rx_rst_nN`` must be low while ``por_n`` is low.
+
+.. list-table:: Shortest ``por_n`` pulse
+   :header-rows: 1
+
+   * - Clock
+     - Cycles
+     - Time
+   * - ``tx_clk``
+     - 16
+     - 15.0 ns
+   * - each of ``rx_clk0`` to ``rx_clk3``
+     - 16
+     - 15.0 ns
+   * - ``scan_clk``, only if ``por_n`` is pulsed with ``scan_mode`` at 1
+     - 16
+     - 160 ns
 
 A normal bring-up goes as follows:
 
@@ -262,21 +600,48 @@ A normal bring-up goes as follows:
 #. Release ``tx_rst_n`` and the rx resets, in any order, no earlier than
    ``por_n``.
 #. The tail engine spends block 0 after the tx reset writing zeros to every
-   coefficient, because the macros power up undefined.
-   ``mgmt_in_ready`` rises 64 cycles after the tx domain leaves reset.
+   coefficient, because the register files power up undefined.
+#. ``mgmt_in_ready`` rises 64 cycles after the tx domain leaves reset.
 #. ``cancelN_valid`` rises once lane N is out of reset, its TX FIFO is
    aligned and ``afeN_valid`` is high.
 
 After bring-up any reset can be applied alone or together with others, in
 mid-traffic. The FIFO pointers keep counting through it, so the TX latency
-is unchanged. A tx reset restarts the block count, clears the tail
-coefficients and drops any management request in flight. An rx reset of
-lane N clears that lane's coefficients, and requests to it get status 2
-until it is back. The interface specification lists what each reset clears.
+is unchanged.
 
-Scan shift leaves the FIFO pointers and the macros undefined, so functional
-mode after a scan test must begin with the full sequence above, ``por_n``
-included.
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Seen at the ports
+   * - ``tx_rst_n``
+     - the top's tx registers, the tail coefficients (rewritten with zeros
+       in the first block), any management request in flight, and the tx
+       side of each lane's FIFOs
+     - ``mgmt_in_ready`` and ``mgmt_out_valid`` 0 while in reset and for
+       the quiet time after it. Every ``cancelN_valid`` is 0 while the
+       lanes receive TX words marked invalid, and each lane's replica falls
+       to 0 from the first block without a tail word.
+   * - ``rx_rst_nN``
+     - lane N's coefficients, registers and residual state, and the top's rx
+       port registers of lane N
+     - ``cancelN_valid`` 0. Requests to lane N get status 2 until it is
+       back. The other lanes and the tx domain are not disturbed.
+
+The quiet time after a tx reset is 64 cycles of ``tx_clk`` (60 ns),
+counted from the first cycle out of reset. ``mgmt_in_ready`` stays 0 during
+it, and every lane response that arrives in it is dropped, so a lane's
+answer to a request made before the reset never meets a new request. A TX
+word captured in the last three cycles before a tx reset takes effect may
+reach the lane marked valid or invalid, and is cancelled correctly if
+valid. The block count restarts with the tx reset: with ``tx_rst_n``
+sampled high at edge e, the word captured at edge e + 3 holds symbols 0 to
+2 of block 0.
+
+Scan shift leaves the FIFO pointers and the register files undefined, so
+functional mode after a scan test must begin with the full sequence above,
+``por_n`` included.
 
 TX latency and PHY assumptions
 ------------------------------
@@ -298,11 +663,10 @@ The PHY must guarantee the following:
 * All five functional clocks come from the one PLL at the same frequency.
   The rx phases may take any value at ``por_n``.
 * The main echo peak of a symbol, on the PHY's path from ``tx_ref_data``
-  through the DAC, the hybrid and the ADC back to ``afeN_data``, lands
-  within the first ``ECHO_TAPS`` minus 3 taps of lag 0 (taps 0 to 8 at the
-  planned 12). The analog latency that the model assumes for this, and the
-  cost of echo energy between the short FIR's last tap and the tail's first
-  lag of about 49 symbols, are recorded in runs/model_convergence.rst.
+  through the DAC, the hybrid and the ADC back to ``afeN_data``, has its
+  main energy within the first ``ECHO_TAPS`` minus 4 taps of lag 0, which
+  is 4 taps at the built 8. The cost of a longer echo is under Known
+  weaknesses.
 * Each rx phase moves by less than one period after ``por_n``. The three
   spare echo taps and the four positions of ``next_offset`` follow one
   period of movement and no more. A larger drift needs a new ``por_n``.
@@ -313,7 +677,149 @@ The PHY must guarantee the following:
 Scan
 ----
 
-There are 20 chains of about 600 to 700 flops each. Lane N owns chains 4N
-to 4N + 3 and the top owns chains 16 to 19. Lockup latches sit where a chain
-passes from one clock tree to another, and no synchronizer stage is in a
-chain. The clock gates take their test enable from ``scan_en``.
+Each chain starts on ``tx_clk`` flops and ends on rx flops, with one
+lockup latch (``scan_lockup_*``) where it passes from the tx tree to an rx
+tree. No synchronizer stage is in a chain. The clock gates take their test
+enable from ``scan_en``.
+
+.. list-table:: Chains
+   :header-rows: 1
+
+   * - Chains
+     - Owner
+     - tx flops
+     - rx flops
+     - Length
+     - Run
+   * - 0 to 15, ``4N`` to ``4N+3`` in lane N
+     - ``enc_lane``
+     - 165
+     - 717
+     - 882
+     - lane-10
+   * - 16 to 18
+     - ``enc_top``, chain 16+N ending on lane N's rx port registers
+     - 1,371
+     - 68
+     - 1,439
+     - top-14
+   * - 19
+     - ``enc_top``
+     - 1,372
+     - 68
+     - 1,440
+     - top-14
+
+In shift ``scan_mode`` and ``scan_en`` are 1, and every chain shifts on
+``scan_clk`` at 10 ns. The tester drives and strobes the scan ports with
+3,000 ps of the period each, counted from the mean arrival at the port
+registers as in functional mode. A load of the longest chain takes 1,440
+cycles, or 14.4 us. ``scan_mode`` and ``scan_en`` are timed as static in
+both modes, so they should change at least half a ``scan_clk`` period away
+from an edge. Their delay through the block has not been timed.
+
+The reset inputs must stay high through the load and the capture. The 30
+reset synchronizer flops of the top are not in the chains, and in shift
+they run on ``scan_clk``, so they read 1 from the third shift cycle on.
+
+A scan load leaves some registers undefined or crossing unbalanced trees at
+the capture edge, because with ``scan_mode`` at 1 the tx and rx trees of a
+lane both carry ``scan_clk`` and are not balanced against each other. Test
+patterns must treat these captures as unknown:
+
+.. list-table:: Captures to mask after a scan load
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Why
+   * - ``u_tx_fifo.u_fifo.read_data``, ``u_return_fifo.u_fifo.read_data``
+       in each lane
+     - 109 per lane
+     - The read pointer can equal the write pointer after a load, so the
+       word changes at the capture edge, and the path has no hold check.
+   * - ``read_pointer`` and ``read_aligned`` of both FIFOs, and the one
+       register that the return FIFO's alignment synchronizer drives, in
+       each lane
+     - 9 per lane
+     - They capture from synchronizer stages, which held unknown values
+       through the shift.
+   * - ``u_tail_engine/u_columnN/word`` in the top
+     - 46 per column, 276
+     - They capture the register files' read data, which is undefined
+       after power-on and after a scan load.
+
+The synchronizer stages themselves (14 per lane, 30 reset stages in the top)
+are not observed through the chains. The shift-mode exceptions of the lane
+and their proof are in the document Shift-mode hold exceptions of the lane.
+
+Estimates on the register files' typical-only Liberty
+-----------------------------------------------------
+
+``fakeregfile_32x46`` has a typical Liberty view only, which stands in at
+SS and FF with 10% derate on its arcs. Everything that rests on it is an
+estimate:
+
+* setup and hold of the tail engine's read-modify-write paths at SS and FF,
+  and the 382 hold buffers on the register files' inputs in top-14, which
+  hold repair sized against it
+* the balance of the register files' clock pins, which hang on the tx
+  register tree
+* the top's power, with 3 mW per register file (18 mW of the 164.2 mW in
+  top-14), and the top's IR drop, whose worst node is on a register file
+* the top's hold at TT in the hold report, which reads the same view
+
+Known weaknesses
+----------------
+
+* Top-14 is not signed off. Its sign-off run failed on 365 routing markers
+  where the top's bus nets meet the lanes' covers at the die's north and
+  south edges, on one LVS short there, on IR drop (7.62% against 1.8%), on
+  hold in shift (-6.1 ps at SS on ``scan_in[19]``, up to -7.7 ps at FF on 75
+  input paths) and in func (-3.5 ps at FF), and on the unbuffered
+  ``scan_mode`` net (1.235 ns of slew). Top-15 is being rebuilt with a new
+  outline.
+* The hold report misses at TT in shift on top-14 (-3.75 ps on
+  ``scan_in[19]``), so ``make handoff`` fails on it.
+* Eight echo taps cover less than the rx phase range asks for. The phase
+  can move the echo by up to three taps, and with this PHY's modelled
+  hybrid echo the residual is 2.9 dB worse than with 12 taps at the nominal
+  phase and 14.3 dB worse once the echo has moved three taps (Model
+  convergence study, ECHO_TAPS 8). The assumption above holds only for a
+  shorter echo than that channel has.
+* The sizes are well over the first estimates, so the die is larger than
+  planned:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Figure
+       - Estimate
+       - Built (run)
+     * - cells per lane after synthesis
+       - 27,000
+       - 38,043 (lane-10)
+     * - cell area per lane
+       - 4,000 um2
+       - 5,745.6 um2 (lane-10)
+     * - top's own cells after synthesis
+       - 18,000
+       - 38,000 (top-14)
+     * - top's own cell area
+       - 2,700 um2
+       - 6,119.9 um2 (top-14)
+     * - die
+       - 316 x 117 um
+       - 374.76 x 137.16 um (top-14)
+     * - flops per scan chain
+       - 600 to 700
+       - 882 in a lane, 1,440 in the top
+
+* The lane's utilization is 62.1% against 58% (lane-10), and its tx tree
+  takes 172.7 ps at SS against its 150 ps share of the 595 ps budget. The
+  top's tree absorbs the difference.
+* The kit's single extraction rule set gives the same parasitics at every
+  corner, so no RC spread is in any figure.
+* The written SDC, the Liberty models and the TT clock figures were all
+  read from lane-10 and top-14. None has been read from lane-11 or top-15
+  yet.
