@@ -108,7 +108,7 @@ $(TOP_STAMPS)/place: top-force
 $(TOP_STAMPS)/cts: top-force
 	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS) $(TOP_SHIFT_HOLD_MARGIN)' $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_FLOW)/cts.mk \
 		$(TOP_FLOW)/cts_prepare.tcl $(TOP_FLOW)/cts_balance.tcl $(TOP_FLOW)/cts_measure.tcl \
-		$(TOP_FLOW)/shift_hold.tcl \
+		$(TOP_FLOW)/shift_hold.tcl $(ROOT)/flow/common/shift_gates.tcl \
 		$(ROOT)/flow/common/clock_rc.tcl \
 		$(LANE_ROUTED_VIEWS)
 

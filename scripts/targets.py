@@ -131,6 +131,7 @@ read_db {odb}
 set ::clock_tree_built 1
 read_sdc {sdc}
 set_propagated_clock [all_clocks]
+source {shift_gates}
 
 set paths [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack]
 if {{[llength $paths] > 0}} {{
@@ -326,7 +327,7 @@ def main():
             return {}, f"missing {missing[0]}"
         sdc = ROOT / "constraints" / f"{level}.{mode}.sdc"
         text = TIMING_TCL.format(libs=" ".join(map(str, libs)), odb=odb, parasitics=parasitics, sdc=sdc,
-                                 clocks=" ".join(clocks))
+                                 clocks=" ".join(clocks), shift_gates=ROOT / "flow" / "common" / "shift_gates.tcl")
         figures, error = run_session(text, work, f"{corner}_{mode}", args.timeout)
         return figures or {}, error or trial_note
 

@@ -73,7 +73,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   set cell_area [expr {$cell_area + $area}]
   set name [lindex [split [$inst getName] /] end]
-  if {[string match hold* $name]} {
+  if {[regexp {^hold[0-9]+$} $name]} {
     incr hold_buffers
     set hold_area [expr {$hold_area + $area}]
   } elseif {[regexp {^(clkbuf|clkload|delaybuf|clock_root|clock_leaf|lane_tx_clk|top_tx_clk|top_rx_clk)} $name]} {

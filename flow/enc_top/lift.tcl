@@ -13,6 +13,34 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# The channel's registers are FIRM from the floorplan on, and the resizer
+# widens some in place (DFFHQNx1 to x2 in the rx reset synchronizers), so
+# that they overlap a neighbour that the detailed placer may not move.
+# Each FIRM cell that overlaps another is freed for the detailed placer.
+set by_row [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    dict lappend by_row [[$inst getBBox] yMin] $inst
+  }
+}
+set freed {}
+dict for {row insts} $by_row {
+  set sorted [lsort -command [list apply {{a b} {
+    expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
+  }}] $insts]
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set left [lindex $sorted [expr {$index - 1}]]
+    set right [lindex $sorted $index]
+    if {[[$left getBBox] xMax] > [[$right getBBox] xMin]} {
+      lappend freed $left $right
+    }
+  }
+}
+foreach inst [lsort -unique $freed] {
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 952 "[llength [lsort -unique $freed]] overlapping FIRM cells freed for the detailed placer"
+
 # The global placer leaves the port buffers of the sample buses over the
 # lanes, at their pins, up to 60 um from any row. Each cell over a lane
 # goes to the middle of the cells that it connects to off the lanes, and

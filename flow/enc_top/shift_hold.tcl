@@ -42,6 +42,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SHIFT_SDC)
 set_propagated_clock [all_clocks]
+source $::env(ROOT)/flow/common/shift_gates.tcl
 set_false_path -hold -from [all_registers] -to [all_registers]
 set_false_path -hold -from [get_ports {mgmt_* tx_ref_*}]
 estimate_parasitics -placement
