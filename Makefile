@@ -43,6 +43,8 @@ include flow/lane.mk
 include flow/top.mk
 include flow/power.mk
 -include flow/checks.mk
+-include flow/review.mk
+-include flow/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/lane $(BUILD)/top $(BUILD)/signoff

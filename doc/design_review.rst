@@ -248,3 +248,155 @@ goes with the requirements to engineers who had no part in the change, and
 each fault they can show is added to this table under the next free number.
 The changes made since the second review (the four-register LMS loop and
 ``ECHO_TAPS`` 8, both in the plan) have not had that review yet.
+
+Review of the late changes
+--------------------------
+
+Five changes came after the second review: the four-register LMS loop,
+``ECHO_TAPS`` 8, ``por_n`` with the FIFO pointer alignment, the
+``next_offset`` register, and the 64-cycle quiet time after a tx reset. They
+were reviewed in the same way, from the requirements, the plan and the
+interface specification alone, and every candidate fault was then run on the
+model or the RTL. The tests are in ``model/review_*.py`` and
+``tb/review/``, and ``make review-tests`` runs them all. A test that fails
+stays in the list below as a miss until its fix is made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-24
+     - The phase at power-on already moves the near echo over three taps,
+       which takes all the room that eight taps leave beside a four-tap echo,
+       and the plan lets the rx phase move up to one period after power-on.
+       Take an echo that meets the plan's assumption (all but 0.002% of its
+       energy at lags 1 to 4 at the earliest phase). A drift of more than
+       0.12 period from either end of the power-on range leaves more echo
+       outside the eight taps than the AFE noise. At half a period the
+       bit-exact model (``mu`` 2, tail off) ends at 15.2 dB when the echo
+       moves 1.5 taps earlier, because part of it then falls before lag 0, and at 27.6 dB
+       when it moves 1.5 taps later, against 2.1 dB at the nominal phase.
+       The NEXT window, with the best ``next_offset`` for each phase, also
+       holds only 0.12 period.
+     - serious
+     - Proposed: the plan (Spans and analog latency) and the interface limit
+       the drift to 0.1 period (94 ps) from the phase at power-on, and a
+       larger move needs a new ``por_n`` once timing recovery has settled.
+       Holding a full period needs RTL, namely one more cycle of TX latency,
+       so that an early drift stays after lag 0, and an echo window offset
+       like ``next_offset`` or about 13 echo taps. Open.
+     - ``review-phase`` (``model/review_phase.py``) fails: both windows
+       hold 0.12 period, and the residual is 13.1 and 25.5 dB worse at a
+       drift of half a period
+   * - DR-25
+     - A lane read made one to five tx cycles after the lane's rx domain
+       has left reset gets status 2, because the return words written
+       during the reset still show ``rx_up`` 0 when the request is made.
+       The status table of the interface gives status 2 only to a lane that
+       was in reset when the request was made or before it answered.
+     - minor
+     - Proposed, interface only (Management protocol): status 2 also
+       answers a request made within five cycles after the rx domain leaves
+       reset, as the section on lane requests already implies. The test's
+       expectation changes with it.
+     - ``review-rx-window`` fails: at phases of 3, 10, 55 and 90% the
+       first status 0 comes for a read made six cycles after the domain
+       left reset
+   * - DR-26
+     - A lane write can be made although its answer says otherwise. A one-cycle
+       rx reset that ends before a forwarded write reaches the lane lets the
+       lane make the write after its reset, while the top sees ``rx_up`` 0
+       and answers status 2 (pulses 0 to 6 cycles after the header moved).
+       A tx reset that takes effect after the request word has entered the
+       TX FIFO leaves the write valid in the lane and it is made, though the
+       interface says that the request is dropped (``tx_rst_n`` low 5 to 20
+       cycles after the header moved). In both cases ``lane_ctrl`` reads back
+       the written value.
+     - minor
+     - Proposed, interface only (Collisions and order): after status 2 for a
+       lane write, or a lane write lost in a tx reset, the register may hold
+       either value and must be read back. No RTL change.
+     - ``review-write-cut`` fails at 7 of 24 rx reset positions and 16 of
+       24 tx reset positions
+   * - DR-27
+     - The plan says that a cycle adapts when adapt enable is set and the
+       cycle is valid, which reads as the enable of the residual's own
+       cycle. The lane takes adapt enable, like ``mu``, when the accumulator
+       is written, so clearing it also drops the three gradients still in
+       the loop. A model built on the first reading misses the words of a
+       lane whose ``lane_ctrl`` goes from 0x0037 to 0x0004 while it adapts.
+     - minor
+     - Plan (Short-FIR LMS): adapt enable, like ``mu``, is the value that
+       ``lane_ctrl`` holds when the accumulator is written. No RTL change.
+     - ``review-replay`` passes with that reading: 17 register writes made
+       while the four lanes adapt are reproduced bit for bit, each landing
+       6 or 7 cycles after its header, and five altered rules are rejected
+
+The other candidates were run and do not hold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Candidate
+     - Result
+     - Test or run
+   * - Four-register loop against the five-cycle limit and at SS with OCV
+     - The loop takes four cycles. The lane-10 sign-off (func, SS, 5% OCV)
+       gives +5.6 ps on tree stage 1, the lane's worst path, +21.0 ps into
+       the residual, +22.0 ps into the gradient and +27.0 ps into the
+       accumulators.
+     - ``review-replay`` rejects a three-register loop, and the lane-10
+       setup report gives the slacks
+   * - Convergence with the fourth register
+     - At the reset ``mu`` 2 the fourth register costs -0.02 dB, at ``mu``
+       7 it costs 0.75 dB. Every ``mu`` converges, the worst to 22.6 dB
+       against 36.6 dB uncancelled (16,384 cycles, tail off).
+     - ``review-loop`` passes, and the same run on 2,048 cycles fails
+   * - ``next_offset`` changed while gradients are in the loop
+     - The gradient uses the offset that formed its residual.
+     - ``review-replay`` passes and rejects the current offset
+   * - Coefficient write while gradients are in the loop
+     - The write replaces that cycle's update, and the three gradients
+       still in the loop land on the written value.
+     - ``review-replay`` passes and rejects a write that keeps its update
+   * - FIFO words that no write has reached after power-on
+     - The read side starts at word 0, which the writer fills during
+       ``por_n``, and reads each word three edges after it is written.
+     - ``review-fifo-start`` passes for 19 release orders at five phases,
+       and a copy aligned three words further back fails on an unwritten word
+   * - TX latency after every reset order
+     - Tx alone, rx alone, tx then rx, rx then tx and both, each released
+       in every slot of a block, and ``por_n`` with four release orders,
+       all keep the cancelled word at rx edge t+10.
+     - ``review-latency`` passes at phases of 10, 55, 90 and 3%, and of
+       97, 99, 1 and 45%. A copy whose write pointer a tx reset clears
+       fails.
+   * - Quiet time after a tx reset
+     - ``mgmt_in_ready`` first rises in cycle 64 after power-on and after
+       tx resets of 1, 5 and 20 cycles. A read held from cycle 10 moves in
+       cycle 65 and is answered, so the lane does not filter the first
+       request by its sequence bit.
+     - ``review-quiet`` passes, and a copy with 32 cycles fails
+   * - A second ``por_n`` near a phase of 0
+     - Two power-ons may choose counts one apart, which the interface
+       states and DR-19 covers. Zero-delay simulation gives t+10 at every
+       phase tried, from 1 to 99%.
+     - ``review-latency``
+
+Two candidates were not run. The cycles between the end of an rx reset and
+the next block start have no sample index, so the plan's interpolation
+formula does not define their tail replica. The RTL uses 0 there, which a
+test of the reset lane's words would have to confirm. A block residual from
+before a tx reset can reach the top in the new block 0, where its update
+multiplies decimated TX of blocks before the reset, which is 0, so it should
+change nothing, but no run has shown it.
+
+DR-13 gives the room for the echo peak as ``ECHO_TAPS`` minus 3 taps, while
+the plan gives ``ECHO_TAPS`` - 4 taps from lag 1. DR-24 takes the plan's
+figure. Both describe the same three-tap spread at power-on.
