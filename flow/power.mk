@@ -6,9 +6,9 @@ POWER_LANE_ODB ?= $(LANE_RESULTS)/3_place.odb
 POWER_TOP_ODB  ?= $(TOP_RESULTS)/3_place.odb
 POWER_OUT      := $(abspath $(BUILD))/power
 
-# The lane is fed at the stubs over one copy. Mirroring shifts the stubs
-# along the straps, and the east copies' pattern read 0.1 to 0.25 points
-# more drop than the west copies' in a trial at placement.
+# The lane is fed at the stubs over one copy. Mirroring swaps the order of
+# the VDD and VSS stubs, so the copies fall into two patterns, whose drops
+# in the lane agreed within 0.01 points in a trial.
 POWER_LANE_COPY ?= u_lane2
 POWER_SOURCES   = $(PYTHON) scripts/power_sources.py
 

@@ -116,11 +116,24 @@ def to_lane_frame(inst, point):
     return (x, y)
 
 
-def stub_feeds(top, inst, net):
-    """Centres of the top's M6-M7 vias onto one lane's pins, in the lane's frame."""
+def array_feeds(via, across):
+    """The middle of a via array and, where the array is longer than the pin
+    below is wide, both ends inset by half that width, along the pin."""
+    middle = centre(via)
+    if across == "y":
+        half = (via[3] - via[1]) // 2
+        ends = {(via[0] + half, middle[1]), (via[2] - half, middle[1])} if via[2] - via[0] > 2 * half else set()
+    else:
+        half = (via[2] - via[0]) // 2
+        ends = {(middle[0], via[1] + half), (middle[0], via[3] - half)} if via[3] - via[1] > 2 * half else set()
+    return sorted(ends | {middle})
+
+
+def stub_feeds(top, inst, net, across):
+    """Points on the top's M6-M7 vias onto one lane's pins, in the lane's frame."""
     box = rect(inst.getBBox())
-    points = [centre(via) for via in vias(top, net, LANE_PIN_LAYER, STUB_LAYER)]
-    return sorted(to_lane_frame(inst, point) for point in points if inside(point, box))
+    arrays = [via for via in vias(top, net, LANE_PIN_LAYER, STUB_LAYER) if inside(centre(via), box)]
+    return sorted(to_lane_frame(inst, point) for via in arrays for point in array_feeds(via, across))
 
 
 def overhang(straps, points):
@@ -145,10 +158,12 @@ def lane_sources(lane, top, chosen):
             fail(f"the lane has no {net} wire on {LANE_PIN_LAYER}")
 
     # Stubs over each copy
+    first = straps[NETS[0]][0]
+    across = "y" if first[2] - first[0] > first[3] - first[1] else "x"
     patterns = {}
     print(f"{'instance':10} {'orient':6} {'net':4} {'feeds':>5} {'straps':>6} {'end um':>7}")
     for inst in instances:
-        feeds = {net: stub_feeds(top, inst, net) for net in NETS}
+        feeds = {net: stub_feeds(top, inst, net, across) for net in NETS}
         for net in NETS:
             off = [point for point in feeds[net] if not any(inside(point, strap) for strap in straps[net])]
             if off:

@@ -11,16 +11,25 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails and straps of the top's own rows, under an M8 and M9 mesh that
-# covers the whole die but the keep-out
+# Mesh
+# Each pitch holds one VDD and one VSS strap. M8 and M9 carry power only, so
+# their straps stand at the densest pitch that 1.6 um and 0.8 um allow.
+set mesh_width 1.6
+set mesh_spacing 0.8
+set mesh_pitch [expr {2 * ($mesh_width + $mesh_spacing)}]
+
 define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 2.0
+
+# Rows and column straps
+# Each rail meets an M5 strap through a single-cut V2 to V4 stack, which is
+# the largest resistance below M7, so M5 runs at half the M6 pitch.
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.2 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.0
 
 # Default via arrays above M5 break the V6 and V8 spacing rules
 add_pdn_connect -grid top -layers {M1 M2}
@@ -30,13 +39,34 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Lanes: their grid ends in M6 pins, and M7 stubs join them to the mesh
+# Lanes
+# The top routes on M7 over a lane, so the stubs there are as sparse as the
+# lane's drop allows. Their V6 arrays are the lane's feed points. The stubs
+# are centred on the lane, so that its pins' ends are fed alike in every copy.
+set stub_pitch 7.2
+set stub_width 0.544
+set stub_spacing 0.2
+set stub_pair [expr {2 * $stub_width + $stub_spacing}]
+set lane_width [microns [[[ord::get_db] findMaster enc_lane] getWidth]]
+set stub_count [expr {int(($lane_width - $stub_pair) / $stub_pitch) + 1}]
+set stub_offset [expr {0.002 * round(($lane_width - $stub_pair - ($stub_count - 1) * $stub_pitch) / 0.004)}]
+
 define_pdn_grid -name lanes -macro -cells enc_lane -voltage_domains CORE -grid_over_boundary
-add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.2 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid lanes -layer M7 -width $stub_width -spacing $stub_spacing -pitch $stub_pitch -offset $stub_offset
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid lanes -layers {M7 M8}
 
-# Register files: M4 pins under the M5 straps
+# Register files
+# The supply pins are M4 bars across the whole macro, 1.536 um apart. Dense
+# M5 straps cross each bar many times, and M6 and M7 over the macro carry
+# the current up to the mesh. The halo is small so that the column's
+# straps end close to a macro.
 define_pdn_grid -name rams -macro -cells fakeregfile_32x46 -voltage_domains CORE \
-  -halo {1.0 1.0 1.0 1.0}
+  -halo {0.3 0.3 0.3 0.3}
+add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.16 -pitch 0.56 -offset 0.2
+add_pdn_stripe -grid rams -layer M6 -width 0.288 -spacing 0.096 -pitch 1.536 -offset 0.3
+add_pdn_stripe -grid rams -layer M7 -width 0.544 -spacing 0.2 -pitch 2.4 -offset 0.5
 add_pdn_connect -grid rams -layers {M4 M5}
+add_pdn_connect -grid rams -layers {M5 M6}
+add_pdn_connect -grid rams -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid rams -layers {M7 M8}
