@@ -246,8 +246,7 @@ test or run, or says that it has not been run yet. Bench runs are named by their
 Any later change to the architecture gets the same review. The changed plan
 goes with the requirements to engineers who had no part in the change, and
 each fault they can show is added to this table under the next free number.
-The changes made since the second review (the four-register LMS loop and
-``ECHO_TAPS`` 8, both in the plan) have not had that review yet.
+The changes made since the second review had theirs as described below.
 
 Review of the late changes
 --------------------------
@@ -333,6 +332,7 @@ stays in the list below as a miss until its fix is made.
      - minor
      - Plan (Short-FIR LMS): adapt enable, like ``mu``, is the value that
        ``lane_ctrl`` holds when the accumulator is written. No RTL change.
+       Made in the plan.
      - ``review-replay`` passes with that reading: 17 register writes made
        while the four lanes adapt are reproduced bit for bit, each landing
        6 or 7 cycles after its header, and five altered rules are rejected

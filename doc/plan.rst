@@ -60,8 +60,10 @@ cycle n-4, and no later ones::
 where ``L(3m+i-t')`` is the symbol that multiplied this coefficient in
 sample 3m+i (for NEXT taps, ``t' = t + o`` with the ``o`` of cycle m),
 ``sgn`` is -1, 0 or 1 (taken from ``e`` before saturation), and ``mu`` is 0
-to 7, as it stands when the accumulator is written. A cycle adapts when
-``adapt enable`` is set and the cycle is valid: its AFE word had
+to 7, as it stands when the accumulator is written. A cycle adapts when it
+is valid and ``adapt enable`` is set when its gradient reaches the
+accumulator, like ``mu``, so clearing the enable also drops the gradients
+still in the loop (DR-27). A cycle is valid when its AFE word had
 ``afe_valid``, its TX word arrived marked valid, and the lane's rx domain is
 out of reset and aligned. A valid cycle gives ``cancel_valid`` 1.
 
