@@ -14,7 +14,9 @@ ROOT = Path(__file__).resolve().parent.parent
 TCL = ROOT / "scripts" / "flat_timing.tcl"
 SESSIONS = [("slow", "func"), ("slow", "shift"), ("typical", "func"), ("typical", "shift"),
             ("fast", "func"), ("fast", "shift")]
-TREE_STAGES = ("4_cts", "5_1_grt", "5_2_route", "5_3_fillcell", "6_final")
+CORNER_TAGS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+# Sign-off runs write their netlist as layout/final.v
+TREE_STAGES = ("4_cts", "5_1_grt", "5_2_route", "5_3_fillcell", "6_final", "final")
 
 
 def fail(message):
@@ -43,10 +45,18 @@ def netlist_of(odb, out_dir, name, timeout):
     return netlist
 
 
-def session(corner, mode, settings, out_dir, timeout):
+def corner_spef(pattern, corner):
+    """A SPEF path, where {corner} stands for SS, TT or FF."""
+    return pattern.replace("{corner}", CORNER_TAGS[corner])
+
+
+def session(corner, mode, settings, spefs, out_dir, timeout):
     name = f"{corner}_{mode}"
     environment = dict(os.environ, FLAT_CORNER=corner, FLAT_MODE=mode,
                        FLAT_FIGURES=str(out_dir / f"{name}.txt"), **settings)
+    if spefs:
+        environment.update(FLAT_TOP_SPEF=corner_spef(spefs[0], corner),
+                           FLAT_LANE_SPEF=corner_spef(spefs[1], corner))
     log = out_dir / f"{name}.log"
     try:
         with open(log, "w") as stream:
@@ -59,16 +69,20 @@ def session(corner, mode, settings, out_dir, timeout):
         reason = re.findall(r"^FLAT FAIL: (.*)$", text, re.M)
         return name, None, reason[0] if reason else f"sta exited {code} (see {log})"
     figures = dict(re.findall(r"^FLAT (\S+)\s+(\S+)$", text, re.M))
-    return name, figures, ""
+    paths = dict(re.findall(r"^PATH (\S+) (.*)$", text, re.M))
+    return name, (figures, paths), ""
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True, help="the top's database or netlist")
     parser.add_argument("--lane", required=True, help="the lane's database or netlist")
-    parser.add_argument("--top-spef")
-    parser.add_argument("--lane-spef")
+    parser.add_argument("--top-spef", help="the top's SPEF; {corner} in it stands for SS, TT or FF")
+    parser.add_argument("--lane-spef", help="the lane's SPEF, read once for each lane; {corner} as for the top")
+    parser.add_argument("--constraints", default=str(ROOT / "constraints"),
+                        help="folder with enc_top.MODE.sdc and enc_lane.MODE.sdc")
     parser.add_argument("--out", default=str(ROOT / "build" / "checks" / "flat"))
+    parser.add_argument("--only", help="sessions to run, such as slow_shift,fast_func; default all six")
     parser.add_argument("--jobs", type=int, default=int(os.environ.get("FLOW_THREADS", "4")))
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
@@ -83,15 +97,27 @@ def main():
     # Inputs: a stage from 4_cts on has a clock tree
     stages = [Path(args.top).stem, Path(args.lane).stem]
     clock_tree = all(stage in TREE_STAGES for stage in stages)
-    settings = {"FLAT_CLOCK_TREE": "1" if clock_tree else "0"}
+    sessions = SESSIONS
+    if args.only:
+        sessions = [item for item in SESSIONS if f"{item[0]}_{item[1]}" in args.only.split(",")]
+        if len(sessions) != len(args.only.split(",")):
+            fail(f"--only {args.only} names a session that is none of "
+                 + ", ".join(f"{corner}_{mode}" for corner, mode in SESSIONS))
+    constraints = Path(args.constraints).resolve()
+    for mode in sorted({mode for _, mode in sessions}):
+        for level in ("enc_top", "enc_lane"):
+            if not (constraints / f"{level}.{mode}.sdc").is_file():
+                fail(f"{constraints / f'{level}.{mode}.sdc'} is missing")
+    settings = {"FLAT_CLOCK_TREE": "1" if clock_tree else "0", "FLAT_CONSTRAINTS": str(constraints)}
     if bool(args.top_spef) != bool(args.lane_spef):
         fail("give the SPEF of both levels or of neither")
-    for spef in (args.top_spef, args.lane_spef):
-        if spef and not Path(spef).is_file():
-            fail(f"{spef} is missing")
+    spefs = ()
     if args.top_spef:
-        settings.update(FLAT_TOP_SPEF=str(Path(args.top_spef).resolve()),
-                        FLAT_LANE_SPEF=str(Path(args.lane_spef).resolve()))
+        spefs = (str(Path(args.top_spef).resolve()), str(Path(args.lane_spef).resolve()))
+        for pattern in spefs:
+            for corner in sorted({corner for corner, _ in sessions}):
+                if not Path(corner_spef(pattern, corner)).is_file():
+                    fail(f"{corner_spef(pattern, corner)} is missing")
     with ThreadPoolExecutor(max_workers=2) as pool:
         top_job = pool.submit(netlist_of, args.top, out_dir, "top", args.timeout)
         lane_job = pool.submit(netlist_of, args.lane, out_dir, "lane", args.timeout)
@@ -99,29 +125,48 @@ def main():
 
     print(f"flat_timing: top {args.top}")
     print(f"flat_timing: lane {args.lane}")
-    print(f"flat_timing: parasitics {'SPEF' if args.top_spef else 'none'}, "
+    print(f"flat_timing: parasitics {' and '.join(spefs) if spefs else 'none'}, "
           f"clock tree {'yes' if clock_tree else 'no (stages ' + ', '.join(stages) + ')'}")
+    print(f"flat_timing: constraints {constraints}")
 
     # One corner and mode per session
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        done = list(pool.map(lambda item: session(*item, settings, out_dir, args.timeout), SESSIONS))
+        done = list(pool.map(lambda item: session(*item, settings, spefs, out_dir, args.timeout), sessions))
 
     problems = []
     print(f"{'session':<15} {'figure':<28} {'value':>10}")
-    for name, figures, error in done:
-        if figures is None:
+    for name, found, error in done:
+        if found is None:
             print(f"{name:<15} {'-':<28} {'-':>10}  FAIL {error}")
             problems.append(f"{name}: {error}")
             continue
-        for figure, value in figures.items():
+        for figure, value in found[0].items():
             mark = ""
-            if figure.startswith(("setup_", "hold_")) and float(value) < 0:
+            if figure.startswith(("setup_", "hold_", "lanes_")) and float(value) < 0:
                 mark = "  VIOLATED"
-                problems.append(f"{figure} {value} ps")
+                if not figure.startswith("lanes_"):
+                    problems.append(f"{figure} {value} ps")
             print(f"{name:<15} {figure:<28} {value:>10}{mark}")
-    if (out_dir / "slow_func.txt").is_file():
-        shutil.copy(out_dir / "slow_func.txt", out_dir / "figures.txt")
-    if not args.top_spef:
+
+    # Figures of every session in one file, then the worst paths by mode and corner
+    finished = {name: found for name, found, _ in done if found is not None}
+    lines = [f"{figure} {value}" for figures, _ in finished.values() for figure, value in figures.items()]
+    lines += [f"parasitics {'SPEF' if spefs else 'none'}", f"clock_tree {'1' if clock_tree else '0'}"]
+    (out_dir / "figures.txt").write_text("".join(line + "\n" for line in lines))
+    rows = [f"{'mode':<6} {'corner':<7} {'check':<6} {'scope':<6} {'slack_ps':>9}  worst path"]
+    for mode in ("func", "shift"):
+        for corner, tag in CORNER_TAGS.items():
+            if f"{corner}_{mode}" not in finished:
+                continue
+            figures, paths = finished[f"{corner}_{mode}"]
+            for check in ("setup", "hold"):
+                for scope, prefix in (("die", ""), ("lanes", "lanes_")):
+                    key = f"{prefix}{check}_{corner}_{mode}"
+                    rows.append(f"{mode:<6} {tag:<7} {check:<6} {scope:<6} {figures.get(key + '_ps', '-'):>9}  "
+                                f"{paths.get(key, '-')}")
+    (out_dir / "timing.txt").write_text("".join(row + "\n" for row in rows))
+    print("\n".join(rows))
+    if not spefs:
         problems.append("no parasitics, so the figures are estimates")
     if not clock_tree:
         problems.append("no clock tree, so the clocks were ideal")

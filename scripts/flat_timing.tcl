@@ -28,8 +28,11 @@ set corner [flat_setting FLAT_CORNER]
 set mode [flat_setting FLAT_MODE]
 set clock_tree [flat_setting FLAT_CLOCK_TREE 0]
 set figures [flat_setting FLAT_FIGURES none]
+set constraints [flat_setting FLAT_CONSTRAINTS $root/constraints]
 set top_netlist [flat_file [flat_setting FLAT_TOP_NETLIST]]
 set lane_netlist [flat_file [flat_setting FLAT_LANE_NETLIST]]
+set top_sdc [flat_file $constraints/enc_top.$mode.sdc]
+set lane_sdc [flat_file $constraints/enc_lane.$mode.sdc]
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 
 # Libraries of the corner
@@ -80,34 +83,231 @@ if {[info exists ::env(FLAT_TOP_SPEF)] && $::env(FLAT_TOP_SPEF) ne ""} {
   set parasitics "none"
 }
 
-# Constraints of the top, then the lanes' FIFO crossings in every copy.
+# Top constraints
 # Once the trees are built, the port budgets count from them.
 if {$clock_tree} {
   set ::clock_tree_built 1
 }
-read_sdc [flat_file $root/constraints/enc_top.$mode.sdc]
+read_sdc $top_sdc
 
-proc lane_objects {kind pattern} {
-  set found [get_$kind -quiet -hierarchical $pattern]
-  if {[llength $found] == 0} {
-    flat_fail "no $kind match $pattern inside the lanes"
-  }
-  return $found
+# Lane constraints, read in an interpreter of their own
+# The lane's clocks, port budgets and boundary model the top around it, and
+# the top's constraints replace them here. Its exceptions are applied to
+# every lane instance, with their patterns matched from inside that
+# instance, and its case analysis must hold on every lane's pins. Any other
+# command stops the session, so that nothing of the lane's SDC is dropped
+# unseen.
+set lane_queries {get_pins get_cells get_nets get_ports get_clocks all_inputs all_outputs all_clocks all_registers}
+set lane_exceptions {set_false_path set_multicycle_path set_max_delay set_min_delay}
+set lane_boundary {create_clock set_clock_uncertainty set_timing_derate set_driving_cell set_load
+  set_input_delay set_output_delay}
+
+proc lane_query {command args} {
+  return [list lane_object $command $args]
 }
 
-# Same exceptions and reasons as constraints/enc_lane.func.sdc. Only func
-# times tx_clk against the rx clocks; in shift every flop is on scan_clk.
-if {$mode eq "func"} {
-  set pointer_syncs [lane_objects pins *u_write_pointer_sync*sync_stage1*/D]
-  set stored_words [lane_objects cells *u_fifo*stored_word*]
-  set read_inputs [lane_objects pins *u_fifo*read_data*/D]
-  set aligned_sync [lane_objects pins *u_return_aligned_sync*sync_stage1*/D]
-  set_max_delay 937.5 -ignore_clock_latency -to $pointer_syncs
-  set_false_path -hold -to $pointer_syncs
-  set_max_delay 937.5 -ignore_clock_latency -from $stored_words -to $read_inputs
-  set_false_path -hold -from $stored_words -to $read_inputs
-  set_max_delay 937.5 -ignore_clock_latency -to $aligned_sync
-  set_false_path -hold -to $aligned_sync
+proc lane_record {command args} {
+  lappend ::lane_commands [list $command $args $::lane_line $::lane_reason]
+  return ""
+}
+
+proc lane_unknown {args} {
+  flat_fail "[file tail $::lane_sdc] line $::lane_line: [lindex $args 0] is not handled by the flat session"
+}
+
+set lane_interp [interp create]
+foreach command $lane_queries {
+  interp alias $lane_interp $command {} lane_query $command
+}
+foreach command $lane_exceptions {
+  interp alias $lane_interp $command {} lane_record $command
+}
+interp alias $lane_interp set_case_analysis {} lane_record set_case_analysis
+foreach command $lane_boundary {
+  interp alias $lane_interp $command {} lane_record boundary
+}
+# The helper that the SDC sources sets port delays only.
+$lane_interp eval {rename source {}}
+interp alias $lane_interp source {} lane_record boundary
+interp alias $lane_interp at_mean_arrival {} lane_record boundary
+interp alias $lane_interp unknown {} lane_unknown
+
+# The comment block above a command, in the same paragraph, is its reason.
+set lane_commands {}
+set stream [open $lane_sdc r]
+set text ""
+set number 0
+set comment {}
+set after_command 0
+foreach line [split [read $stream] "\n"] {
+  incr number
+  set trimmed [string trim $line]
+  if {$text eq "" && $trimmed eq ""} {
+    set comment {}
+    continue
+  }
+  if {$text eq "" && [string index $trimmed 0] eq "#"} {
+    if {$after_command} {
+      set comment {}
+      set after_command 0
+    }
+    lappend comment [string trim [string range $trimmed 1 end]]
+    continue
+  }
+  if {$text eq ""} {
+    set lane_line $number
+  }
+  append text $line "\n"
+  if {![info complete $text]} {
+    continue
+  }
+  set lane_reason [join $comment]
+  if {[catch {$lane_interp eval $text} message]} {
+    flat_fail "[file tail $lane_sdc] line $lane_line does not read: $message"
+  }
+  set after_command 1
+  set text ""
+}
+close $stream
+interp delete $lane_interp
+if {[string trim $text] ne ""} {
+  flat_fail "[file tail $lane_sdc] ends inside a command from line $lane_line"
+}
+
+proc is_lane_object {word} {
+  return [expr {[string is list $word] && [llength $word] == 3 && [lindex $word 0] eq "lane_object"}]
+}
+
+proc is_lane_objects {word} {
+  if {![string is list $word] || [llength $word] == 0} {
+    return 0
+  }
+  if {[is_lane_object $word]} {
+    return 1
+  }
+  foreach part $word {
+    if {![is_lane_object $part]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Words of a lane command with its queries resolved inside one lane
+proc lane_words {words lane where} {
+  set resolved {}
+  foreach word $words {
+    if {![is_lane_objects $word]} {
+      lappend resolved $word
+      continue
+    }
+    set objects {}
+    foreach query [expr {[is_lane_object $word] ? [list $word] : $word}] {
+      lappend objects {*}[lane_objects $query $lane $where]
+    }
+    lappend resolved $objects
+  }
+  return $resolved
+}
+
+# Lane ports and clocks have no single counterpart in the flat design, so
+# only cell, pin and net queries are carried. An empty set stops the
+# session, because the exception would otherwise vanish without a word.
+proc lane_objects {query lane where} {
+  lassign $query - command words
+  if {$command ni {get_pins get_cells get_nets}} {
+    flat_fail "$where: $command [join $words] has no counterpart inside $lane"
+  }
+  set words [lane_words $words $lane $where]
+  if {"-quiet" ni $words} {
+    set words [linsert $words 0 -quiet]
+  }
+  # current_instance does the same but prints a line at every call
+  sta::set_current_instance [get_cells $lane]
+  set objects [$command {*}$words]
+  sta::set_current_instance [sta::top_instance]
+  if {[llength $objects] == 0} {
+    flat_fail "$where: $command [join [lrange $words 1 end]] matches nothing in $lane"
+  }
+  lappend ::lane_found [llength $objects]
+  return $objects
+}
+
+proc describe {words} {
+  set parts {}
+  foreach word $words {
+    if {[is_lane_objects $word]} {
+      set queries [expr {[is_lane_object $word] ? [list $word] : $word}]
+      lappend parts "\[[join [lmap query $queries { join [lrange $query 1 end] }] {, }]\]"
+    } else {
+      lappend parts $word
+    }
+  }
+  return [join $parts]
+}
+
+# Exceptions, once in every lane
+foreach record $lane_commands {
+  lassign $record command words line reason
+  if {$command ni $lane_exceptions} {
+    continue
+  }
+  set where "[file tail $lane_sdc] line $line"
+  set found {}
+  foreach lane $lanes {
+    set lane_found {}
+    set resolved [lane_words $words $lane $where]
+    $command {*}$resolved
+    lappend found "$lane [join $lane_found /]"
+  }
+  puts "flat: $where: $command [describe $words]"
+  puts "flat:   objects [join $found {, }]"
+  puts "flat:   reason: [expr {$reason eq "" ? "none above it in the lane's SDC" : $reason}]"
+}
+
+# Case analysis of the lane, checked on the logic that each lane pin drives
+foreach record $lane_commands {
+  lassign $record command words line reason
+  if {$command ne "set_case_analysis"} {
+    continue
+  }
+  set where "[file tail $lane_sdc] line $line"
+  lassign $words value query
+  set constants {0 0 zero 0 1 1 one 1}
+  if {[llength $words] != 2 || ![dict exists $constants $value] || ![is_lane_object $query]
+      || [lindex $query 1] ne "get_ports"} {
+    flat_fail "$where: set_case_analysis [describe $words] is not a constant on lane ports"
+  }
+  set expected [dict get $constants $value]
+  foreach lane $lanes {
+    set pins [get_pins -quiet $lane/[lindex $query 2 0]]
+    if {[llength $pins] == 0} {
+      flat_fail "$where: no pin of $lane matches [lindex $query 2 0]"
+    }
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+      if {[llength $net] == 0} {
+        flat_fail "$where: no net inside $lane on $name"
+      }
+      set loads {}
+      foreach load [get_pins -quiet -of_objects $net] {
+        if {![get_property $load is_hierarchical]} {
+          lappend loads $load
+        }
+      }
+      if {[llength $loads] == 0} {
+        flat_fail "$where: $name drives no cell inside $lane"
+      }
+      foreach load $loads {
+        set actual [sta::pin_sim_logic_value $load]
+        if {$actual ne $expected} {
+          flat_fail "$where: the lane's mode sets $name to $expected, but [get_full_name $load] is at $actual"
+        }
+      }
+    }
+  }
+  puts "flat: $where: set_case_analysis [describe $words] holds in every lane"
 }
 
 if {$clock_tree} {
@@ -119,8 +319,11 @@ if {$clock_tree} {
 puts "flat: corner $corner, mode $mode, parasitics $parasitics, clock tree $clock_tree"
 puts "flat: $top_netlist"
 puts "flat: $lane_netlist"
+puts "flat: $top_sdc"
+puts "flat: $lane_sdc"
 
 # Slack
+# The worst path of the die, then the worst that ends inside a lane.
 set results {}
 proc record {name value} {
   global results
@@ -128,16 +331,28 @@ proc record {name value} {
   puts [format "FLAT %-28s %s" $name $value]
 }
 
-set checks [expr {$corner eq "slow" ? {max min} : {min}}]
-foreach check $checks {
-  set label [expr {$check eq "max" ? "setup" : "hold"}]
-  set paths [find_timing_paths -path_delay $check -group_path_count 1 -sort_by_slack]
+proc worst {name paths} {
   if {[llength $paths] == 0} {
-    flat_fail "no $label path is constrained"
+    flat_fail "no path is constrained for $name"
   }
-  set slack [get_property [lindex $paths 0] slack]
-  record "${label}_${corner}_${mode}_ps" [format %.1f $slack]
+  set path [lindex $paths 0]
+  record ${name}_ps [format %.1f [get_property $path slack]]
+  set from [get_full_name [get_property $path startpoint]]
+  set to [get_full_name [get_property $path endpoint]]
+  puts "PATH $name $from -> $to"
+}
+
+set lane_cells {}
+foreach lane $lanes {
+  lappend lane_cells {*}[get_cells $lane/*]
+}
+foreach check {max min} {
+  set label [expr {$check eq "max" ? "setup" : "hold"}]
+  worst ${label}_${corner}_$mode [find_timing_paths -path_delay $check -group_path_count 1 -sort_by_slack]
   report_checks -path_delay $check -group_path_count 5 -format full_clock_expanded -digits 1
+  worst lanes_${label}_${corner}_$mode \
+    [find_timing_paths -path_delay $check -to $lane_cells -group_path_count 1 -sort_by_slack]
+  report_checks -path_delay $check -to $lane_cells -group_path_count 3 -format full_clock_expanded -digits 1
 }
 
 # Clock figures
