@@ -8,8 +8,9 @@ TOP_STAMPS  := $(TOP_WORK)/stamps
 
 TOP_TIMEOUT ?= 3h
 
-# Detailed routing runs on more threads than the other stages
-TOP_ROUTE_THREADS ?= 6
+# Detailed routing runs on more threads than the other stages, since the
+# lane is routed by then
+TOP_ROUTE_THREADS ?= 8
 
 # Margins of the ECO on the routed top (ps): hold as the clock tree's,
 # setup a little above zero for the difference between extractors

@@ -316,12 +316,15 @@ foreach chain {16 17 18 19} {
 # SDC, it was left unbuffered (1.235 ns of slew at u_rx_clock_mux3 in run
 # top-14), so repair_design sees it free, and the case returns before
 # timing repair, which must not time scan_clk through the muxes in func.
+# The new nets need their estimates first: without them a trial repair
+# left 1.18 ns of slew at the muxes.
 set bterm [$block findBTerm scan_mode]
 set box [[lindex [$bterm getBPins] 0] getBBox]
 insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_R \
   -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] -buffer_name scan_mode_buffer
 unset_case_analysis [get_ports scan_mode]
+estimate_parasitics -placement
 repair_design_helper
 set_case_analysis 0 [get_ports scan_mode]
 
