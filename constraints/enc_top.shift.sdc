@@ -35,15 +35,6 @@ set_input_delay {*}$shift_launch -min 0 $inputs
 set_output_delay {*}$shift_launch -max 3000 $outputs
 set_output_delay {*}$shift_launch -min 0 $outputs
 
-# Functional inputs
-# In shift every flop that these inputs reach is a scan flop whose SE is
-# held at 1 through scan_en, so it stores SI and D is ignored. OpenSTA
-# still checks hold at D, because the kit's SDFH Liberty has one hold arc
-# on D without a condition beside those under !SE. The scan_capture claim
-# of scripts/check_shift_paths.tcl proves every D pin these ports reach.
-set functional_inputs [get_ports {tx_ref_data[*] mgmt_in_data[*] mgmt_in_valid mgmt_out_ready}]
-set_false_path -hold -from $functional_inputs -to [get_pins {*/D}]
-
 # Asynchronous resets
 # The reset inputs stay asynchronous in shift and meet only the first stage
 # of a reset synchronizer, now on scan_clk. They keep the functional bound

@@ -17,14 +17,16 @@
 # repair of all port paths then put 63 ps of buffers on mgmt_out_ready,
 # whose functional setup path through the management queue is the top's
 # most critical, and took functional setup to -66.0 ps at SS. So this
-# session repairs the outputs and scan_in only: the outputs leave rx port
-# registers with a functional budget of 420 ps in a 937.5 ps period, and
-# scan_in meets only scan inputs. The functional inputs (mgmt_*, tx_ref_*)
-# missed shift hold by at most 5 ps at FF in that sign-off run and are
-# left out, and so stay open if they still miss. The stage's functional
-# clock reports show setup after the repair. The margin is wider than the
-# functional one (SHIFT_HOLD_MARGIN), since this repair does not run again
-# after routing.
+# session repairs the outputs, scan_in and the functional inputs but
+# mgmt_out_ready. The outputs leave rx port registers with a functional
+# budget of 420 ps in a 937.5 ps period, and scan_in meets only scan
+# inputs. The functional inputs reach only D pins of scan flops, which
+# ignore D in shift, yet the kit's SDFH Liberty has a hold arc on D without
+# a condition, and sign-off keeps the hold check of every clocked port, so
+# they are repaired too (up to -7.7 ps at FF in run top-14). The stage's
+# functional clock reports show setup after the repair. The margin is wider
+# than the functional one (SHIFT_HOLD_MARGIN), since this repair does not
+# run again after routing.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -44,7 +46,7 @@ read_sdc $::env(TOP_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 source $::env(ROOT)/flow/common/shift_gates.tcl
 set_false_path -hold -from [all_registers] -to [all_registers]
-set_false_path -hold -from [get_ports {mgmt_* tx_ref_*}]
+set_false_path -hold -from [get_ports mgmt_out_ready]
 estimate_parasitics -placement
 puts "Shift mode before repair"
 report_worst_slack -min -digits 1
