@@ -2,38 +2,125 @@
 # check and the project's own scripts
 
 SIGNOFF ?= signoff
+SIGNOFF_THREADS ?= 4
 CHECKS := $(abspath $(BUILD))/constraints
 
 LANE_PLACED ?= $(LANE_RESULTS)/3_place.odb
 TOP_NETLIST ?= $(TOP_RESULTS)/1_2_yosys.v
 
-CI_STEPS := check-function check-early-lane check-early-top check-floorplan check-floorplan-bad \
-	check-shift-paths check-shift-paths-bad
+# CI builds under BUILD/ci, so that it never overwrites the flow's own lane
+# and top. The lane stops after global placement, where its chains are
+# stitched. CI has no routed lane, so the top is synthesized against the
+# views of the lane's floorplan, which have its ports, and its early run
+# reads the views of the placed lane.
+CI_BUILD ?= $(abspath $(BUILD))/ci
+CI_STEPS_OUT := $(CI_BUILD)/steps
+CI_PLACED := $(CI_BUILD)/lane/results/asap7/enc_lane/base/3_3_place_gp.odb
+CI_PLACE_VIEWS := $(CI_BUILD)/lane/views_place
+CI_FLOORPLAN_VIEWS := $(CI_BUILD)/lane/views_floorplan
 
-.PHONY: ci check-function check-early-lane check-early-top check-floorplan check-floorplan-bad
+# Eight threads at most: 3 + 2 for the function runs, 2 for the lane's flow
+# and 1 for the top's synthesis, then 1 for the placed lane's abstract and 2
+# for each early run
+CI_JOBS := 4
+CI_SETTINGS := CI_BUILD=$(CI_BUILD) BUILD=$(CI_BUILD) LANE_THREADS=2 FLOW_THREADS=1 EARLY_THREADS=2 \
+	LANE_PLACED=$(CI_PLACED) LANE_STITCHED=$(CI_PLACED) \
+	LANE_ABSTRACT_STAGE=3_3_place_gp LANE_PLACE_VIEWS=$(CI_PLACE_VIEWS) EARLY_LANE_VIEWS=$(CI_PLACE_VIEWS) \
+	LANE_LEF=$(CI_FLOORPLAN_VIEWS)/enc_lane.lef LANE_LIB_SLOW=$(CI_FLOORPLAN_VIEWS)/enc_lane_slow.lib
 
-# Every step runs, so that one CI log shows all that fails
+# Steps in the order they start, the longest first
+CI_STEPS := check-function-top check-function-lane ci-lane-floorplan ci-lane-place ci-top-synth lane-abstract \
+	check-early-top check-early-lane check-floorplan check-floorplan-bad check-shift-paths check-shift-paths-bad
+
+ci-step-check-function-top: private CI_ARGS = SIGNOFF_THREADS=3
+ci-step-check-function-lane: private CI_ARGS = SIGNOFF_THREADS=2
+ci-step-ci-top-synth ci-step-lane-abstract: private CI_ARGS = LANE_THREADS=1
+
+# Inputs of each step. Both abstracts share a stamp, so they run one after
+# the other.
+ci-step-ci-lane-place ci-step-ci-top-synth: ci-step-ci-lane-floorplan
+ci-step-lane-abstract: ci-step-ci-lane-place ci-step-ci-top-synth
+ci-step-check-early-top: ci-step-lane-abstract
+ci-step-check-early-lane ci-step-check-floorplan ci-step-check-floorplan-bad: ci-step-ci-lane-place
+ci-step-check-shift-paths ci-step-check-shift-paths-bad: ci-step-ci-lane-place
+
+.PHONY: ci ci-steps ci-lane-floorplan ci-lane-place ci-top-synth check-function check-function-lane \
+	check-function-top check-early-lane check-early-top check-floorplan check-floorplan-bad
+
+# Every step runs, and the summary shows all that fails
 ci:
+	@mkdir -p $(CI_BUILD) && rm -rf $(CI_STEPS_OUT) && mkdir -p $(CI_STEPS_OUT)
+	@echo "ci: started $$(date -u '+%F %T') UTC, load $$(cut -d ' ' -f 1-3 /proc/loadavg)"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) $(CI_SETTINGS) ci-steps; \
+	echo "ci: finished after $$(( $$(date +%s) - start )) s, load $$(cut -d ' ' -f 1-3 /proc/loadavg)"
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-		echo "=== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
-		else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+		read verdict seconds < $(CI_STEPS_OUT)/$$step.result || verdict=missing; \
+		if [ "$$verdict" = passed ]; then \
+			passed=$$((passed + 1)); echo "=== $$step passed in $$seconds s"; tail -n 3 $(CI_STEPS_OUT)/$$step.log; \
+		else \
+			failed=$$((failed + 1)); echo "=== $$step FAILED"; cat $(CI_STEPS_OUT)/$$step.log; \
+		fi; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "ci: $$passed passed, $$failed failed; logs in $(CI_STEPS_OUT)"; \
 	test $$failed -eq 0
 
+ci-steps: $(CI_STEPS:%=ci-step-%)
+
+# One step, serial inside, with its log, verdict and wall time. A step
+# whose inputs failed is not run, and counts as failed.
+ci-step-%:
+	@start=$$(date +%s); ready=yes; \
+	for before in $(patsubst ci-step-%,%,$^); do \
+		grep -qs '^passed' $(CI_STEPS_OUT)/$$before.result || ready=no; \
+	done; \
+	if [ $$ready = no ]; then \
+		echo "not run: it needs $(patsubst ci-step-%,%,$^), and one of them failed" > $(CI_STEPS_OUT)/$*.log; verdict=failed; \
+	elif $(MAKE) --no-print-directory -j1 $(CI_ARGS) $* > $(CI_STEPS_OUT)/$*.log 2>&1; then \
+		verdict=passed; \
+	else \
+		verdict=failed; \
+	fi; \
+	echo "$$verdict $$(( $$(date +%s) - start ))" > $(CI_STEPS_OUT)/$*.result; \
+	echo "ci: $* $$verdict after $$(( $$(date +%s) - start )) s, load $$(cut -d ' ' -f 1-3 /proc/loadavg)"
+
+# Lane through its floorplan, then global placement and scan stitching
+ci-lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
+
+ci-lane-place: $(LANE_RESULTS)/3_3_place_gp.odb
+
+$(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_RESULTS)/2_floorplan.odb $(LANE_STAMPS)/place
+	$(LANE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# The top's synthesis, beside the lane's placement
+ci-top-synth:
+	$(MAKE) --no-print-directory LANE_ABSTRACT_STAGE=2_floorplan LANE_PLACE_VIEWS=$(CI_FLOORPLAN_VIEWS) lane-abstract
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/1_synth.odb
+
 # RTL and bench at both levels
-check-function:
-	$(SIGNOFF) run signoff/enc_lane.toml --only lock,design,bench,coverage,mutants --out $(CHECKS)/lane_function
-	$(SIGNOFF) run signoff/enc_top.toml --only lock,design,bench,coverage,mutants --out $(CHECKS)/top_function
+check-function: check-function-lane check-function-top
 
-# Constraints and taps before routing
+check-function-lane:
+	$(SIGNOFF) run signoff/enc_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) \
+		--out $(CHECKS)/lane_function
+
+check-function-top:
+	$(SIGNOFF) run signoff/enc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) \
+		--out $(CHECKS)/top_function
+
+# Constraints and taps before routing. The top's early run reads the routed
+# lane's views, or in CI the placed lane's abstract.
+EARLY_THREADS ?= 2
+EARLY_LANE_VIEWS ?= $(LANE_VIEWS)
+
 check-early-lane: $(LANE_PLACED)
-	$(SIGNOFF) run signoff/enc_lane.toml --early $(LANE_PLACED) -D build=$(BUILD) --out $(CHECKS)/lane_early
+	$(SIGNOFF) run signoff/enc_lane.toml --early $(LANE_PLACED) -D build=$(BUILD) -j $(EARLY_THREADS) \
+		--out $(CHECKS)/lane_early
 
-check-early-top: lane-abstract $(TOP_RESULTS)/1_synth.odb
-	$(SIGNOFF) run signoff/enc_top.toml --early $(TOP_NETLIST) -D build=$(BUILD) -D lane_views=$(LANE_PLACE_VIEWS) --out $(CHECKS)/top_early
+check-early-top: $(TOP_RESULTS)/1_synth.odb
+	$(SIGNOFF) run signoff/enc_top.toml --early $(TOP_NETLIST) -D build=$(BUILD) -D lane_views=$(EARLY_LANE_VIEWS) \
+		-j $(EARLY_THREADS) --out $(CHECKS)/top_early
 
 # Floorplan and scan plan on the placed lane
 check-floorplan: $(LANE_PLACED)
@@ -66,7 +153,8 @@ $(CHECKS)/moved_pin.odb: $(LANE_PLACED)
 # default to the flow's results and can be given on the command line.
 OWN_CHECKS := check-fourstate check-fourstate-bad check-scan check-scan-bad \
 	check-flat check-flat-bad check-targets check-targets-bad \
-	check-shift-paths check-shift-paths-bad check-power-sources check-power-sources-bad
+	check-shift-paths check-shift-paths-bad check-shift-paths-top check-shift-paths-top-bad \
+	check-power-sources check-power-sources-bad
 CHECK_OUT := $(abspath $(BUILD))/checks
 
 LANE_SYNTH_NETLIST ?= $(LANE_RESULTS)/1_2_yosys.v
@@ -160,32 +248,61 @@ check-targets-bad:
 	grep -q '^slvt_share .* MISSED' $(TARGETS_BAD)/targets.log
 	@echo "the targets check failed on an all-SLVT lane, as it must"
 
-# Flat timing on the newest database of each level, with SPEF once both are final
+# Flat timing on the newest database of each level, with SPEF once both are
+# final. A sign-off run's netlists and SPEF can be given instead, where
+# {corner} in a SPEF path stands for SS, TT or FF.
 newest_stage = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_3_fillcell.odb 5_2_route.odb 4_cts.odb 3_place.odb)))
-FLAT_LANE ?= $(or $(call newest_stage,$(LANE_RESULTS)),$(LANE_RESULTS)/3_place.odb)
-FLAT_TOP  ?= $(or $(call newest_stage,$(TOP_RESULTS)),$(TOP_RESULTS)/3_place.odb)
-FLAT_SPEF = $(if $(and $(findstring 6_final,$(FLAT_LANE)),$(findstring 6_final,$(FLAT_TOP))), \
-	--top-spef $(TOP_RESULTS)/6_final.spef --lane-spef $(LANE_RESULTS)/6_final.spef)
+FLAT_TOP_DIR   ?= $(TOP_RESULTS)
+FLAT_LANE_DIR  ?= $(LANE_RESULTS)
+FLAT_TOP       ?= $(or $(call newest_stage,$(FLAT_TOP_DIR)),$(FLAT_TOP_DIR)/3_place.odb)
+FLAT_LANE      ?= $(or $(call newest_stage,$(FLAT_LANE_DIR)),$(FLAT_LANE_DIR)/3_place.odb)
+flat_final      = $(and $(findstring 6_final,$(FLAT_LANE)),$(findstring 6_final,$(FLAT_TOP)))
+FLAT_TOP_SPEF  ?= $(if $(flat_final),$(FLAT_TOP_DIR)/6_final.spef)
+FLAT_LANE_SPEF ?= $(if $(flat_final),$(FLAT_LANE_DIR)/6_final.spef)
+FLAT_SDC_DIR   ?= constraints
+FLAT_OUT       ?= $(CHECK_OUT)/flat
+FLAT_BAD       ?= $(CHECK_OUT)/flat_bad
+FLAT_JOBS      ?= $(FLOW_THREADS)
 
 check-flat:
-	$(PYTHON) scripts/flat_timing.py --top $(FLAT_TOP) --lane $(FLAT_LANE) $(FLAT_SPEF) --out $(CHECK_OUT)/flat
+	$(PYTHON) scripts/flat_timing.py --top $(FLAT_TOP) --lane $(FLAT_LANE) \
+		$(if $(FLAT_TOP_SPEF),--top-spef '$(FLAT_TOP_SPEF)') $(if $(FLAT_LANE_SPEF),--lane-spef '$(FLAT_LANE_SPEF)') \
+		--constraints $(FLAT_SDC_DIR) --jobs $(FLAT_JOBS) --out $(FLAT_OUT)
 
-# Must fail when a netlist is missing, in the runner and in a session alone
+# Must fail on a missing netlist, in the runner and in a session alone, on a
+# lane exception whose pins are not in the netlist, and on the lane's shift
+# constraints read in functional mode, whose scan_en the top holds at 0
 check-flat-bad:
-	mkdir -p $(CHECK_OUT)
-	! $(PYTHON) scripts/flat_timing.py --top $(FLAT_TOP) --lane $(CHECK_OUT)/no_such_lane.v \
-		--out $(CHECK_OUT)/flat_bad > $(CHECK_OUT)/flat_bad.log 2>&1
-	grep -q 'no_such_lane.v is missing' $(CHECK_OUT)/flat_bad.log
-	! env FLAT_CORNER=slow FLAT_MODE=func FLAT_TOP_NETLIST=$(CHECK_OUT)/no_such_top.v \
-		FLAT_LANE_NETLIST=$(CHECK_OUT)/no_such_lane.v sta -no_splash -exit scripts/flat_timing.tcl \
-		> $(CHECK_OUT)/flat_bad_session.log 2>&1
-	grep -q '^FLAT FAIL: .*no_such_top.v is missing' $(CHECK_OUT)/flat_bad_session.log
-	@echo "flat timing failed on a missing netlist, as it must"
+	rm -rf $(FLAT_BAD)
+	mkdir -p $(FLAT_BAD)/no_pin $(FLAT_BAD)/wrong_mode
+	! $(PYTHON) scripts/flat_timing.py --top $(FLAT_TOP) --lane $(FLAT_BAD)/no_such_lane.v \
+		--out $(FLAT_BAD)/missing > $(FLAT_BAD)/missing.log 2>&1
+	grep -q 'no_such_lane.v is missing' $(FLAT_BAD)/missing.log
+	! env FLAT_CORNER=slow FLAT_MODE=func FLAT_TOP_NETLIST=$(FLAT_BAD)/no_such_top.v \
+		FLAT_LANE_NETLIST=$(FLAT_BAD)/no_such_lane.v sta -no_splash -exit scripts/flat_timing.tcl \
+		> $(FLAT_BAD)/missing_session.log 2>&1
+	grep -q '^FLAT FAIL: .*no_such_top.v is missing' $(FLAT_BAD)/missing_session.log
+	cp $(FLAT_SDC_DIR)/enc_top.*.sdc $(FLAT_SDC_DIR)/enc_lane.*.sdc $(FLAT_BAD)/no_pin
+	sed -i 's/u_return_aligned_sync\*sync_stage1/u_return_aligned_sync*sync_stage9/' $(FLAT_BAD)/no_pin/enc_lane.shift.sdc
+	! cmp -s $(FLAT_SDC_DIR)/enc_lane.shift.sdc $(FLAT_BAD)/no_pin/enc_lane.shift.sdc
+	! $(PYTHON) scripts/flat_timing.py --top $(FLAT_TOP) --lane $(FLAT_LANE) --constraints $(FLAT_BAD)/no_pin \
+		--only slow_shift --out $(FLAT_BAD)/no_pin_run > $(FLAT_BAD)/no_pin.log 2>&1
+	grep -q '^slow_shift .* FAIL enc_lane.shift.sdc line [0-9]*: get_pins .*sync_stage9.* matches nothing in u_lane0$$' \
+		$(FLAT_BAD)/no_pin.log
+	cp $(FLAT_SDC_DIR)/enc_top.func.sdc $(FLAT_BAD)/wrong_mode
+	cp $(FLAT_SDC_DIR)/enc_lane.shift.sdc $(FLAT_BAD)/wrong_mode/enc_lane.func.sdc
+	! $(PYTHON) scripts/flat_timing.py --top $(FLAT_TOP) --lane $(FLAT_LANE) --constraints $(FLAT_BAD)/wrong_mode \
+		--only slow_func --out $(FLAT_BAD)/wrong_mode_run > $(FLAT_BAD)/wrong_mode.log 2>&1
+	grep -q "^slow_func .* FAIL enc_lane.func.sdc line [0-9]*: the lane's mode sets u_lane0/scan_en to 1, but .* is at 0$$" \
+		$(FLAT_BAD)/wrong_mode.log
+	@echo "flat timing failed on a missing netlist, a missing lane pin and the wrong lane mode, as it must"
 
-# Hold exceptions of the lane's shift mode, proved on the stitched lane. Give
-# SHIFT_LANE_ODB=.../6_final.odb for the routed lane.
+# Hold exceptions of the shift modes, proved on the stitched lane and top.
+# Give SHIFT_LANE_ODB or SHIFT_TOP_ODB=.../6_final.odb for a routed one.
 SHIFT_LANE_ODB ?= $(LANE_STITCHED)
 SHIFT_LANE_SDC ?= constraints/enc_lane.shift.sdc
+SHIFT_TOP_ODB ?= $(TOP_STITCHED)
+SHIFT_TOP_SDC ?= constraints/enc_top.shift.sdc
 SHIFT_BAD := $(CHECK_OUT)/shift_bad
 OPENROAD_ONE = timeout 900 openroad -no_init -no_splash -exit -threads 1
 
@@ -213,3 +330,34 @@ check-shift-paths-bad:
 		$(OPENROAD_ONE) scripts/check_shift_paths.tcl > $(SHIFT_BAD)/no_chains.log 2>&1
 	grep -q '^FAIL  check_shift_paths/inputs  .*no_such_chains.txt is missing' $(SHIFT_BAD)/no_chains.log
 	@echo "the shift exception check failed on all three bad inputs, as it must"
+
+# The lanes are abstracts here, so the chains through them are traced
+# only up to their pins
+check-shift-paths-top:
+	SHIFT_ODB=$(SHIFT_TOP_ODB) SHIFT_SDC=$(SHIFT_TOP_SDC) SHIFT_CHAINS=$(TOP_CHAINS) \
+		$(OPENROAD_ONE) scripts/check_shift_paths.tcl
+
+# Must fail when a port register of tx_ref_data is a plain flop, when the SE
+# of a request register is tied high off scan_en, and when mgmt_in_valid
+# reaches an SI
+check-shift-paths-top-bad:
+	mkdir -p $(SHIFT_BAD)
+	SHIFT_ODB=$(SHIFT_TOP_ODB) SHIFT_DAMAGE=top_plain SHIFT_DAMAGED=$(SHIFT_BAD)/top_plain.odb \
+		$(OPENROAD_ONE) tests/shift/damage.tcl > $(SHIFT_BAD)/top_plain_write.log 2>&1
+	! SHIFT_ODB=$(SHIFT_BAD)/top_plain.odb SHIFT_SDC=$(SHIFT_TOP_SDC) SHIFT_CHAINS=$(TOP_CHAINS) \
+		$(OPENROAD_ONE) scripts/check_shift_paths.tcl > $(SHIFT_BAD)/top_plain.log 2>&1
+	grep -q '^FAIL  check_shift_paths/enc_top/line[0-9]*/scan_capture  u_port_regs/tx_word.* is not a scan flop' \
+		$(SHIFT_BAD)/top_plain.log
+	SHIFT_ODB=$(SHIFT_TOP_ODB) SHIFT_DAMAGE=top_tied SHIFT_DAMAGED=$(SHIFT_BAD)/top_tied.odb \
+		$(OPENROAD_ONE) tests/shift/damage.tcl > $(SHIFT_BAD)/top_tied_write.log 2>&1
+	! SHIFT_ODB=$(SHIFT_BAD)/top_tied.odb SHIFT_SDC=$(SHIFT_TOP_SDC) SHIFT_CHAINS=$(TOP_CHAINS) \
+		$(OPENROAD_ONE) scripts/check_shift_paths.tcl > $(SHIFT_BAD)/top_tied.log 2>&1
+	grep -q '^FAIL  check_shift_paths/enc_top/line[0-9]*/scan_capture  SE of u_port_regs/request_word.* hangs on shift_damage_high' \
+		$(SHIFT_BAD)/top_tied.log
+	SHIFT_ODB=$(SHIFT_TOP_ODB) SHIFT_DAMAGE=top_si SHIFT_DAMAGED=$(SHIFT_BAD)/top_si.odb \
+		$(OPENROAD_ONE) tests/shift/damage.tcl > $(SHIFT_BAD)/top_si_write.log 2>&1
+	! SHIFT_ODB=$(SHIFT_BAD)/top_si.odb SHIFT_SDC=$(SHIFT_TOP_SDC) SHIFT_CHAINS=$(TOP_CHAINS) \
+		$(OPENROAD_ONE) scripts/check_shift_paths.tcl > $(SHIFT_BAD)/top_si.log 2>&1
+	grep -q '^FAIL  check_shift_paths/enc_top/line[0-9]*/scan_capture  mgmt_in_valid reaches SI of u_port_regs/tx_word' \
+		$(SHIFT_BAD)/top_si.log
+	@echo "the top's shift exception check failed on all three bad inputs, as it must"
