@@ -154,7 +154,7 @@ $(CHECKS)/moved_pin.odb: $(LANE_PLACED)
 OWN_CHECKS := check-fourstate check-fourstate-bad check-scan check-scan-bad \
 	check-flat check-flat-bad check-targets check-targets-bad \
 	check-shift-paths check-shift-paths-bad check-shift-paths-top check-shift-paths-top-bad \
-	check-power-sources check-power-sources-bad
+	check-power-sources check-power-sources-bad hold-report hold-report-bad
 CHECK_OUT := $(abspath $(BUILD))/checks
 
 LANE_SYNTH_NETLIST ?= $(LANE_RESULTS)/1_2_yosys.v
