@@ -5,12 +5,12 @@ In shift mode the top's clock muxes put ``scan_clk`` on both clock pins of
 every lane, so the FIFO crossings between the tx and rx trees become paths
 inside one clock. The two trees are not balanced against each other, and
 the lane's shift SDC (``constraints/enc_lane.shift.sdc``) keeps the
-functional bound of 937.5 ps on these paths but drops their hold check. The
-top's shift SDC (``constraints/enc_top.shift.sdc``) drops the hold check on
-the paths from its functional input ports. The project's rules ask for a
-proof of every false path inside one clock, and
-``scripts/check_shift_paths.tcl`` gives it on the stitched netlist of either
-level.
+functional bound of 937.5 ps on these paths but drops their hold check.
+The project's rules ask for a proof of every false path inside one clock,
+and ``scripts/check_shift_paths.tcl`` gives it on the stitched netlist of
+either level. The top's shift SDC (``constraints/enc_top.shift.sdc``) has
+no such exception, so at the top the check guards against one coming back
+and traces the scan chains.
 
 The argument
 ------------
@@ -43,10 +43,8 @@ satisfy this:
      - ``*u_return_aligned_sync*sync_stage1*/D``
      - first stage of the return FIFO's alignment synchronizer
      - synchronizer
-   * - ``enc_top``
-     - ``*/D``, from the functional input ports
-     - every flop that these ports reach
-     - scan capture
+
+The top has an empty list of claims.
 
 What the check proves
 ---------------------
@@ -64,23 +62,14 @@ Every hold false path from input ports without an input delay is taken as
 asynchronous and outside any clock. Every other false or multicycle path
 needs a claim in the script, kept per block and keyed by the exact endpoint
 pattern of the SDC. A claim whose pattern has no exception left in the SDC
-fails as stale, and a block without a list of claims fails.
+fails as stale. A block whose list is empty may have no exception inside
+its clock, and a block without a list fails.
 
 For a scan capture claim, every endpoint must be the D pin of an SDFH cell
 whose SE net is driven by the ``scan_en`` port through buffers only. An
 inverter on that path fails. The Liberty ``next_state`` of each SDFH cell
 that is met is read from the kit's slow sequential library and evaluated
 with SE at 1. The state must follow SI and be the same for both values of D.
-
-When a scan capture exception starts at input ports (``-from`` with
-``get_ports`` only), the endpoints are found from the ports instead. The
-fanout of each port is traced through buffers, inverters and gates and
-stops at flops, latches, clock gates, blocks and ports. Every D pin of a
-flop or latch that is met must pass the scan capture test, so a plain flop
-or a latch fails it. Any other pin that is met fails as well: an SI or SE
-pin, a clock pin, a clock gate's enable, a pin of a register file or a lane,
-and an output port. The pins of ``-to`` that the ports do not reach are not
-judged, because the exception covers no path to them.
 
 For a synchronizer claim, every endpoint must be the D pin of a plain
 ``DFF*`` cell named ``sync_stage1``. Its fanout is traced through logic and
@@ -111,7 +100,7 @@ Running it
 ``make check-shift-paths`` runs the check on the placed lane, and
 ``SHIFT_LANE_ODB`` selects another database. ``make check-shift-paths-top``
 does the same for the placed top, with ``SHIFT_TOP_ODB``. Both are part of
-``make checks`` and ``make ci``, with their bad inputs.
+``make checks`` with their bad inputs, and ``make ci`` runs the lane's.
 ``make check-shift-paths-bad`` runs the check on three bad lanes and passes
 only if each fails for its own cause:
 
@@ -128,19 +117,27 @@ only if each fails for its own cause:
    * - a missing chain report
      - the input is missing
 
-``make check-shift-paths-top-bad`` does the same with three bad tops:
+``make check-shift-paths-top-bad`` does the same with five bad inputs to
+the top:
 
 .. list-table::
    :header-rows: 1
 
    * - Bad input
      - Expected failure
-   * - ``u_port_regs/tx_word[0]`` swapped to ``DFFHQNx1``
-     - a flop that ``tx_ref_data[0]`` reaches is not a scan flop
-   * - SE of ``u_port_regs/request_word[0]`` moved to a tie cell of its own
-     - its SE hangs on a net that ``scan_en`` does not drive
-   * - SI of ``u_port_regs/tx_word[2]`` on the net of ``mgmt_in_valid``
-     - ``mgmt_in_valid`` reaches an SI
+   * - flop 100 of chain 17 moved behind flop 100 of chain 18
+     - chains 17 and 18 reach their ports with one flop fewer and one more
+       than the chain report lists
+   * - ``scan_out[0]`` and ``scan_out[1]`` of ``u_lane1`` swap their nets
+     - the chain through ``u_lane1/scan_in[0]`` reaches another chain's
+       ``scan_out`` port
+   * - the withdrawn hold cut on the functional inputs, appended to a copy of
+       the shift SDC (``tests/shift/enc_top.withdrawn.sdc``)
+     - an exception inside ``scan_clk`` that no claim covers
+   * - a database whose only block, ``enc_spare``, has no list of claims
+     - no claims are written for the block
+   * - a missing chain report
+     - the input is missing
 
 Every damaged database is written by ``tests/shift/damage.tcl``.
 
@@ -174,62 +171,67 @@ through a buffer tree that placement repair built, so the trace through
 buffers was exercised.
 
 The placed and routed databases of lane-10 (``3_place.odb`` and
-``6_final.odb``) give the same items and figures, and the script before the
-top's claim was added printed the same lines on both. The three bad
-lane inputs, two of them made from lane-10's routed lane, failed for their
-own causes.
+``6_final.odb``) give the same items and figures. The script printed the
+same lines on both before and after the top's claim was withdrawn, byte for
+byte. The three bad lane inputs, on lane-10's routed lane, failed for
+their own causes.
 
-The top's functional inputs
----------------------------
+Result on the top
+-----------------
 
 In shift the tester drives ``tx_ref_data``, ``mgmt_in_data``,
-``mgmt_in_valid`` and ``mgmt_out_ready`` on ``scan_clk`` with a minimum input
-delay of 0 from the mean clock arrival at the port registers. Every flop
-that these ports reach is a scan flop whose SE is held at 1 through
-``scan_en``, so it stores SI and ignores D. OpenSTA still checks hold at D,
-because the kit's SDFH Liberty has one hold arc on D without a condition
-beside those under ``!SE``. Top-14's sign-off run read hold misses on 73
-such paths at FF (worst -7.7 ps, ``tx_ref_data[29]`` to
-``u_port_regs/tx_word[29]``) and on 2 at TT (-0.2 ps). The shift SDC
-therefore makes every D pin a hold false path from these ports, and the scan
-capture claim of the top proves it by the port trace above.
+``mgmt_in_valid`` and ``mgmt_out_ready`` on ``scan_clk`` with a minimum
+input delay of 0 from the mean clock arrival at the port registers. Every
+flop that these 82 ports reach is a scan flop whose SE is held at 1 through
+``scan_en``, so a hold miss there never reaches a chain. OpenSTA still
+checks hold at D, because the kit's SDFH Liberty has one hold arc on D
+without a condition beside those under ``!SE``. Top-14's sign-off run read
+hold misses on 73 such paths at FF (worst -7.7 ps, ``tx_ref_data[29]`` to
+``u_port_regs/tx_word[29]``) and on 2 at TT (-0.2 ps).
 
-``*/D`` matches 6,120 pins in top-14: the D pins of 5,757 scan flops, of the
-30 plain flops of the reset synchronizers and of the four lockup latches,
-and the D inputs of 329 four- and five-input gates. Only the pins that the
-ports reach are judged.
+The shift SDC first cut hold from these ports to every D pin, and this
+check proved the cut on top-14: the 82 ports reached 123 D pins, all
+``SDFHx1_ASAP7_75t_L`` with SE on ``scan_en``, and nothing else. The cut
+has been withdrawn all the same, because the sign-off's constrained check
+keeps the hold check of every port that is timed against a clock, and these
+ports carry input delays on ``scan_clk``. No proof changes that, so we
+repair the paths instead. The hold repair in shift mode after clock tree
+synthesis (``flow/enc_top/shift_hold.tcl``) now takes ``tx_ref_data``,
+``mgmt_in_data`` and ``mgmt_in_valid`` along with the outputs and
+``scan_in``. It leaves ``mgmt_out_ready`` out, because that input's
+functional setup path through the management queue is the top's most
+critical, so any shift hold miss on it stays open for sign-off to report.
 
-``make check-shift-paths-top`` on top-14's routed top (``6_final.odb``)
-passed every item, and its placed top (``3_place.odb``) gave the same
-figures:
+With the cut gone, the top has no claims. Its shift SDC keeps one
+exception, the hold cut on the reset inputs, which have no input delay
+and so lie outside any clock. Any false or multicycle path inside
+``scan_clk`` that comes back into the SDC fails for want of a claim, as the
+third bad input shows.
+
+``make check-shift-paths-top`` on top-14's routed top (``6_final.odb``),
+with the current shift SDC, passed every item, and its placed top
+(``3_place.odb``) gave the same lines apart from the file name:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Found
+   * - SDC
+     - one clock, ``scan_clk``
    * - chains 16 to 19
      - 1,439, 1,439, 1,439 and 1,440 flops, as the chain report lists
    * - chains 0 to 15
      - one lane pin each, from ``u_lane0`` to ``u_lane3``, and no flop of
        the top (flops inside the lanes skipped)
-   * - functional inputs
-     - 82 ports reach 123 D pins, all ``SDFHx1_ASAP7_75t_L`` with SE on
-       ``scan_en``, and no other pin
    * - reset inputs
      - 6 ports without input delay, outside any clock
 
-The 123 endpoints are the 48 ``tx_word`` registers, the 32 ``request_word``
-and 32 ``mgmt_out_data`` registers, ``request_valid``, ``mgmt_in_ready``,
-``mgmt_out_valid`` and 8 flops of the response queue in ``u_mgmt``.
-OpenSTA's ``get_fanout -endpoints_only`` from the same ports, on top-14's
-routed netlist, found the same 123 pins, and every endpoint of the
-75 misses above is among them. Top-14 was built before the exception was
-written, which does not matter here, because the proof reads the netlist
-only. The three bad tops, made from top-14's routed top, failed for their
-own causes. A further bad top, not kept as a target, drove an output port,
-a clock gate's enable, a register file's data pin and a lockup latch from
-``tx_ref_data[5]``, and each of the four was reported.
+The script of commit 11bc3fb, on the same top and SDC, failed on the stale
+``*/D`` claim and on nothing else. The five bad inputs, made from top-14's
+routed top and from its placed top, failed for their own causes. Top-14
+was built before the repair above, which does not matter here, because
+none of the top's items reads timing.
 
 What it does not prove
 ----------------------
@@ -241,22 +243,21 @@ read register takes the word that the read pointer selects, and a scan load
 can leave the read and write pointers equal, so that the word changes at
 the capture edge itself. Test patterns must treat those captures as unknown.
 
-The same holds at the top. The exception is sound only while ``scan_en`` is
-high. In the capture cycle the port registers take D, so the functional
-inputs must stay steady from the last shift edge through the capture edge,
-as the usual test protocol has it. The hold of these ports in a capture
-cycle on ``scan_clk`` is checked in no mode.
-
 The synchronizer stages capture a possibly corrupted value in every shift
 cycle. Nothing of it leaves through a chain, but the value that the second
 stage holds at the capture edge is unknown, and so is whatever the read
 pointer and the alignment flags capture from it. Test patterns must treat
 both stages as unknown rather than simulate them through the shift.
 
+At the top, the shift mode now times hold at D of the port registers
+through the arc without a condition. The capture cycle on ``scan_clk``,
+where the arcs under ``!SE`` apply, is timed in no mode, as in the lane.
+
 The check relies on the kit's cell names (``SDFH*``, ``DFF*``, ``DLL*`` and
 ``DHL*``, ``BUF*`` and ``HB*``) and on the ``scan_en`` port name. It proves
 the netlist against the SDC's claims and does not time anything. At the top
-it sees the lanes as abstracts, so a functional input that reached a lane
-pin would fail the claim rather than be followed into the lane. It does not
-check which lane pin each of chains 0 to 15 passes.
-The top of the current rebuild has not been checked.
+it takes a lane's ``scan_in`` pin to lead to the ``scan_out`` pin of the
+same index, which the lane's own run shows, and it does not check which
+lane each of chains 0 to 15 passes, only that the chain ends on its own
+port.
+The top and lane of the current rebuild have not been checked.

@@ -264,18 +264,28 @@ FLAT_OUT       ?= $(CHECK_OUT)/flat
 FLAT_BAD       ?= $(CHECK_OUT)/flat_bad
 FLAT_JOBS      ?= $(FLOW_THREADS)
 
+# The top's port budgets are resolved on its own database with the lane's
+# Liberty views, by default those of the lane's work folder
+FLAT_LANE_VIEWS ?= $(abspath $(FLAT_LANE_DIR)/../../../../views)
+FLAT_INPUTS = --top $(FLAT_TOP) --lane-views $(FLAT_LANE_VIEWS)
+
 check-flat:
-	$(PYTHON) scripts/flat_timing.py --top $(FLAT_TOP) --lane $(FLAT_LANE) \
+	$(PYTHON) scripts/flat_timing.py $(FLAT_INPUTS) --lane $(FLAT_LANE) \
 		$(if $(FLAT_TOP_SPEF),--top-spef '$(FLAT_TOP_SPEF)') $(if $(FLAT_LANE_SPEF),--lane-spef '$(FLAT_LANE_SPEF)') \
 		--constraints $(FLAT_SDC_DIR) --jobs $(FLAT_JOBS) --out $(FLAT_OUT)
 
 # Must fail on a missing netlist, in the runner and in a session alone, on a
-# lane exception whose pins are not in the netlist, and on the lane's shift
-# constraints read in functional mode, whose scan_en the top holds at 0
+# lane exception whose pins are not in the netlist, on the lane's shift
+# constraints read in functional mode, whose scan_en the top holds at 0, on
+# the top's clock gate held shut in shift, on a lane clock gate whose SE is
+# tied high, and on a top constraint that names a cell of the lane's Liberty
+# view, which the flat netlist does not have
+FLAT_TIED_LANE = $(FLAT_BAD)/tied_gate/$(basename $(notdir $(FLAT_LANE))).v
+
 check-flat-bad:
 	rm -rf $(FLAT_BAD)
-	mkdir -p $(FLAT_BAD)/no_pin $(FLAT_BAD)/wrong_mode
-	! $(PYTHON) scripts/flat_timing.py --top $(FLAT_TOP) --lane $(FLAT_BAD)/no_such_lane.v \
+	mkdir -p $(FLAT_BAD)/no_pin $(FLAT_BAD)/wrong_mode $(FLAT_BAD)/held_gate $(FLAT_BAD)/tied_gate $(FLAT_BAD)/view_cell
+	! $(PYTHON) scripts/flat_timing.py $(FLAT_INPUTS) --lane $(FLAT_BAD)/no_such_lane.v \
 		--out $(FLAT_BAD)/missing > $(FLAT_BAD)/missing.log 2>&1
 	grep -q 'no_such_lane.v is missing' $(FLAT_BAD)/missing.log
 	! env FLAT_CORNER=slow FLAT_MODE=func FLAT_TOP_NETLIST=$(FLAT_BAD)/no_such_top.v \
@@ -285,17 +295,39 @@ check-flat-bad:
 	cp $(FLAT_SDC_DIR)/enc_top.*.sdc $(FLAT_SDC_DIR)/enc_lane.*.sdc $(FLAT_BAD)/no_pin
 	sed -i 's/u_return_aligned_sync\*sync_stage1/u_return_aligned_sync*sync_stage9/' $(FLAT_BAD)/no_pin/enc_lane.shift.sdc
 	! cmp -s $(FLAT_SDC_DIR)/enc_lane.shift.sdc $(FLAT_BAD)/no_pin/enc_lane.shift.sdc
-	! $(PYTHON) scripts/flat_timing.py --top $(FLAT_TOP) --lane $(FLAT_LANE) --constraints $(FLAT_BAD)/no_pin \
+	! $(PYTHON) scripts/flat_timing.py $(FLAT_INPUTS) --lane $(FLAT_LANE) --constraints $(FLAT_BAD)/no_pin \
 		--only slow_shift --out $(FLAT_BAD)/no_pin_run > $(FLAT_BAD)/no_pin.log 2>&1
 	grep -q '^slow_shift .* FAIL enc_lane.shift.sdc line [0-9]*: get_pins .*sync_stage9.* matches nothing in u_lane0$$' \
 		$(FLAT_BAD)/no_pin.log
 	cp $(FLAT_SDC_DIR)/enc_top.func.sdc $(FLAT_BAD)/wrong_mode
 	cp $(FLAT_SDC_DIR)/enc_lane.shift.sdc $(FLAT_BAD)/wrong_mode/enc_lane.func.sdc
-	! $(PYTHON) scripts/flat_timing.py --top $(FLAT_TOP) --lane $(FLAT_LANE) --constraints $(FLAT_BAD)/wrong_mode \
+	! $(PYTHON) scripts/flat_timing.py $(FLAT_INPUTS) --lane $(FLAT_LANE) --constraints $(FLAT_BAD)/wrong_mode \
 		--only slow_func --out $(FLAT_BAD)/wrong_mode_run > $(FLAT_BAD)/wrong_mode.log 2>&1
 	grep -q "^slow_func .* FAIL enc_lane.func.sdc line [0-9]*: the lane's mode sets u_lane0/scan_en to 1, but .* is at 0$$" \
 		$(FLAT_BAD)/wrong_mode.log
-	@echo "flat timing failed on a missing netlist, a missing lane pin and the wrong lane mode, as it must"
+	cp $(FLAT_SDC_DIR)/enc_top.*.sdc $(FLAT_SDC_DIR)/enc_lane.*.sdc $(FLAT_BAD)/held_gate
+	echo 'set_case_analysis 1 [get_pins u_tail_engine/u_history/u_shift_gate/u_icg/SE]' \
+		>> $(FLAT_BAD)/held_gate/enc_top.shift.sdc
+	! $(PYTHON) scripts/flat_timing.py $(FLAT_INPUTS) --lane $(FLAT_LANE) --constraints $(FLAT_BAD)/held_gate \
+		--only slow_shift --out $(FLAT_BAD)/held_gate_run > $(FLAT_BAD)/held_gate.log 2>&1
+	grep -q '^slow_shift .* FAIL port budgets: [1-9][0-9]* flops of the top get no rising clock edge, u_tail_engine/u_history/' \
+		$(FLAT_BAD)/held_gate.log
+	$(if $(filter %.v,$(FLAT_LANE)),cp $(FLAT_LANE) $(FLAT_TIED_LANE).full, \
+		printf '%s\n' 'read_db $(FLAT_LANE)' 'write_verilog $(FLAT_TIED_LANE).full' > $(FLAT_BAD)/tied_gate/write.tcl && \
+		openroad -no_init -no_splash -exit -threads 1 $(FLAT_BAD)/tied_gate/write.tcl > $(FLAT_BAD)/tied_gate/write.log 2>&1)
+	sed -e "/u_return_fifo[.]u_fifo[.]g_word[[]0[]][.]u_word_gate[.]u_icg /,/[.]CLK(/s/[.]SE([^)]*)/.SE(1'b1)/" \
+		$(FLAT_TIED_LANE).full > $(FLAT_TIED_LANE)
+	! cmp -s $(FLAT_TIED_LANE).full $(FLAT_TIED_LANE)
+	! $(PYTHON) scripts/flat_timing.py $(FLAT_INPUTS) --lane $(FLAT_TIED_LANE) \
+		--only slow_shift --out $(FLAT_BAD)/tied_gate_run > $(FLAT_BAD)/tied_gate.log 2>&1
+	grep -q '^slow_shift .* FAIL [1-9][0-9]* flops get no rising clock edge, u_lane[0-3]/u_return_fifo[.]u_fifo[.]g_word[[]0[]]' \
+		$(FLAT_BAD)/tied_gate.log
+	cp $(FLAT_SDC_DIR)/enc_top.*.sdc $(FLAT_SDC_DIR)/enc_lane.*.sdc $(FLAT_BAD)/view_cell
+	echo 'set_timing_derate -late 1.10 -cell_delay [get_lib_cells */enc_lane]' >> $(FLAT_BAD)/view_cell/enc_top.func.sdc
+	! $(PYTHON) scripts/flat_timing.py $(FLAT_INPUTS) --lane $(FLAT_LANE) --constraints $(FLAT_BAD)/view_cell \
+		--only slow_func --out $(FLAT_BAD)/view_cell_run > $(FLAT_BAD)/view_cell.log 2>&1
+	grep -q "^slow_func .* FAIL slow_func_budgets.sdc: .*cell 'enc_lane' not found" $(FLAT_BAD)/view_cell.log
+	@echo "flat timing failed on all six bad inputs, as it must"
 
 # Hold exceptions of the shift modes, proved on the stitched lane and top.
 # Give SHIFT_LANE_ODB or SHIFT_TOP_ODB=.../6_final.odb for a routed one.
@@ -337,27 +369,36 @@ check-shift-paths-top:
 	SHIFT_ODB=$(SHIFT_TOP_ODB) SHIFT_SDC=$(SHIFT_TOP_SDC) SHIFT_CHAINS=$(TOP_CHAINS) \
 		$(OPENROAD_ONE) scripts/check_shift_paths.tcl
 
-# Must fail when a port register of tx_ref_data is a plain flop, when the SE
-# of a request register is tied high off scan_en, and when mgmt_in_valid
-# reaches an SI
+# Must fail on a flop moved from chain 17 to chain 18, on two scan_out pins
+# of a lane that trade nets, on the withdrawn hold cut of the functional
+# inputs, on a block that has no claims and on a missing chain report
 check-shift-paths-top-bad:
 	mkdir -p $(SHIFT_BAD)
-	SHIFT_ODB=$(SHIFT_TOP_ODB) SHIFT_DAMAGE=top_plain SHIFT_DAMAGED=$(SHIFT_BAD)/top_plain.odb \
-		$(OPENROAD_ONE) tests/shift/damage.tcl > $(SHIFT_BAD)/top_plain_write.log 2>&1
-	! SHIFT_ODB=$(SHIFT_BAD)/top_plain.odb SHIFT_SDC=$(SHIFT_TOP_SDC) SHIFT_CHAINS=$(TOP_CHAINS) \
-		$(OPENROAD_ONE) scripts/check_shift_paths.tcl > $(SHIFT_BAD)/top_plain.log 2>&1
-	grep -q '^FAIL  check_shift_paths/enc_top/line[0-9]*/scan_capture  u_port_regs/tx_word.* is not a scan flop' \
-		$(SHIFT_BAD)/top_plain.log
-	SHIFT_ODB=$(SHIFT_TOP_ODB) SHIFT_DAMAGE=top_tied SHIFT_DAMAGED=$(SHIFT_BAD)/top_tied.odb \
-		$(OPENROAD_ONE) tests/shift/damage.tcl > $(SHIFT_BAD)/top_tied_write.log 2>&1
-	! SHIFT_ODB=$(SHIFT_BAD)/top_tied.odb SHIFT_SDC=$(SHIFT_TOP_SDC) SHIFT_CHAINS=$(TOP_CHAINS) \
-		$(OPENROAD_ONE) scripts/check_shift_paths.tcl > $(SHIFT_BAD)/top_tied.log 2>&1
-	grep -q '^FAIL  check_shift_paths/enc_top/line[0-9]*/scan_capture  SE of u_port_regs/request_word.* hangs on shift_damage_high' \
-		$(SHIFT_BAD)/top_tied.log
-	SHIFT_ODB=$(SHIFT_TOP_ODB) SHIFT_DAMAGE=top_si SHIFT_DAMAGED=$(SHIFT_BAD)/top_si.odb \
-		$(OPENROAD_ONE) tests/shift/damage.tcl > $(SHIFT_BAD)/top_si_write.log 2>&1
-	! SHIFT_ODB=$(SHIFT_BAD)/top_si.odb SHIFT_SDC=$(SHIFT_TOP_SDC) SHIFT_CHAINS=$(TOP_CHAINS) \
-		$(OPENROAD_ONE) scripts/check_shift_paths.tcl > $(SHIFT_BAD)/top_si.log 2>&1
-	grep -q '^FAIL  check_shift_paths/enc_top/line[0-9]*/scan_capture  mgmt_in_valid reaches SI of u_port_regs/tx_word' \
-		$(SHIFT_BAD)/top_si.log
-	@echo "the top's shift exception check failed on all three bad inputs, as it must"
+	SHIFT_ODB=$(SHIFT_TOP_ODB) SHIFT_DAMAGE=top_moved SHIFT_DAMAGED=$(SHIFT_BAD)/top_moved.odb \
+		$(OPENROAD_ONE) tests/shift/damage.tcl > $(SHIFT_BAD)/top_moved_write.log 2>&1
+	! SHIFT_ODB=$(SHIFT_BAD)/top_moved.odb SHIFT_SDC=$(SHIFT_TOP_SDC) SHIFT_CHAINS=$(TOP_CHAINS) \
+		$(OPENROAD_ONE) scripts/check_shift_paths.tcl > $(SHIFT_BAD)/top_moved.log 2>&1
+	grep -q '^FAIL  check_shift_paths/enc_top/chains/17  [0-9]* flops and [0-9]* latches, then scan_out\[17\] (plan scan_out\[17\], report [0-9]* flops)$$' \
+		$(SHIFT_BAD)/top_moved.log
+	grep -q '^FAIL  check_shift_paths/enc_top/chains/18  [0-9]* flops and [0-9]* latches, then scan_out\[18\] (plan scan_out\[18\], report [0-9]* flops)$$' \
+		$(SHIFT_BAD)/top_moved.log
+	SHIFT_ODB=$(SHIFT_TOP_ODB) SHIFT_DAMAGE=top_swapped SHIFT_DAMAGED=$(SHIFT_BAD)/top_swapped.odb \
+		$(OPENROAD_ONE) tests/shift/damage.tcl > $(SHIFT_BAD)/top_swapped_write.log 2>&1
+	! SHIFT_ODB=$(SHIFT_BAD)/top_swapped.odb SHIFT_SDC=$(SHIFT_TOP_SDC) SHIFT_CHAINS=$(TOP_CHAINS) \
+		$(OPENROAD_ONE) scripts/check_shift_paths.tcl > $(SHIFT_BAD)/top_swapped.log 2>&1
+	grep -q '^FAIL  check_shift_paths/enc_top/chains/[0-9]*  through u_lane1/scan_in\[0\] with 0 flops and 0 latches here, then scan_out\[[0-9]*\] (plan scan_out\[[0-9]*\] through one block, report none flops)$$' \
+		$(SHIFT_BAD)/top_swapped.log
+	cat $(SHIFT_TOP_SDC) tests/shift/enc_top.withdrawn.sdc > $(SHIFT_BAD)/enc_top.shift.sdc
+	! SHIFT_ODB=$(SHIFT_TOP_ODB) SHIFT_SDC=$(SHIFT_BAD)/enc_top.shift.sdc SHIFT_CHAINS=$(TOP_CHAINS) \
+		$(OPENROAD_ONE) scripts/check_shift_paths.tcl > $(SHIFT_BAD)/top_withdrawn.log 2>&1
+	grep -q '^FAIL  check_shift_paths/enc_top/line[0-9]*  set_false_path -hold -from get_ports tx_ref_data.* no claim here covers -to get_pins [*]/D$$' \
+		$(SHIFT_BAD)/top_withdrawn.log
+	SHIFT_ODB=$(SHIFT_TOP_ODB) SHIFT_DAMAGE=unclaimed SHIFT_DAMAGED=$(SHIFT_BAD)/unclaimed.odb \
+		$(OPENROAD_ONE) tests/shift/damage.tcl > $(SHIFT_BAD)/unclaimed_write.log 2>&1
+	! SHIFT_ODB=$(SHIFT_BAD)/unclaimed.odb SHIFT_SDC=$(SHIFT_TOP_SDC) SHIFT_CHAINS=$(TOP_CHAINS) \
+		$(OPENROAD_ONE) scripts/check_shift_paths.tcl > $(SHIFT_BAD)/unclaimed.log 2>&1
+	grep -q '^FAIL  check_shift_paths/enc_spare/claims  no claims are written for enc_spare$$' $(SHIFT_BAD)/unclaimed.log
+	! SHIFT_ODB=$(SHIFT_TOP_ODB) SHIFT_SDC=$(SHIFT_TOP_SDC) SHIFT_CHAINS=$(SHIFT_BAD)/no_such_top_chains.txt \
+		$(OPENROAD_ONE) scripts/check_shift_paths.tcl > $(SHIFT_BAD)/top_no_chains.log 2>&1
+	grep -q '^FAIL  check_shift_paths/inputs  .*no_such_top_chains.txt is missing' $(SHIFT_BAD)/top_no_chains.log
+	@echo "the top's shift exception check failed on all five bad inputs, as it must"

@@ -3,22 +3,18 @@
 # Claims per block, keyed by the exact pattern that the SDC gives for the
 # endpoints. A scan_capture endpoint is D of an SDFH whose SE hangs on
 # scan_en through buffers only, and whose Liberty next_state ignores D while
-# SE is 1. When the exception starts at input ports, only the D pins that
-# the ports reach through logic are judged, and the ports may reach nothing
-# else. A synchronizer endpoint is D of a plain sync_stage1 flop on no
+# SE is 1. A synchronizer endpoint is D of a plain sync_stage1 flop on no
 # chain, whose fanout, through logic and the later stages of its
 # synchronizer, ends only on such D pins. Synthesis names stage 2 after the
 # output (data_out), so the stages are told by the synchronizer's instance
-# path.
+# path. A block with an empty list may have no exception inside its clock.
 set claims {
   enc_lane {
     {*u_write_pointer_sync*sync_stage1*/D} synchronizer
     {*u_fifo*read_data*/D}                 scan_capture
     {*u_return_aligned_sync*sync_stage1*/D} synchronizer
   }
-  enc_top {
-    {*/D} scan_capture
-  }
+  enc_top {}
 }
 
 set level check_shift_paths
@@ -541,113 +537,9 @@ proc stage_fanout {start prefix} {
   return [list $faults $stages [dict values $endpoints]]
 }
 
-# Fanout of input ports through logic, up to the pins of sequential cells,
-# blocks and output ports. D pins of flops and latches are returned as
-# endpoints, and any other pin that is met is a fault.
-proc port_fanout {nets} {
-  set faults {}
-  set endpoints [dict create]
-  set seen_nets [dict create]
-  set waiting $nets
-  while {[llength $waiting] > 0} {
-    set waiting [lassign $waiting net]
-    if {[dict exists $seen_nets [$net getId]]} {
-      continue
-    }
-    dict set seen_nets [$net getId] 1
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] ne "INPUT"} {
-        lappend faults "reaches port [$bterm getName]"
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      if {![is_sequential $inst]} {
-        lappend waiting {*}[output_nets $inst]
-      } elseif {$pin eq "D" && ![[$inst getMaster] isBlock]} {
-        dict set endpoints [$iterm getId] $iterm
-      } else {
-        lappend faults "reaches $pin of [$inst getName] ([master_name $inst])"
-      }
-    }
-  }
-  return [list $faults [dict values $endpoints]]
-}
-
-proc prove_port_capture {ports pins} {
-  set faults {}
-  set block [ord::get_db_block]
-  set reached [dict create]
-  set open 0
-  foreach port $ports {
-    set name [get_full_name $port]
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
-      lappend faults "$name is no input port of [$block getName]"
-      continue
-    }
-    if {[$bterm getNet] eq "NULL"} {
-      incr open
-      continue
-    }
-    lassign [port_fanout [list [$bterm getNet]]] walk_faults endpoints
-    foreach fault $walk_faults {
-      lappend faults "$name $fault"
-    }
-    foreach iterm $endpoints {
-      dict set reached [$iterm getId] $iterm
-    }
-  }
-  set targets [dict create]
-  foreach pin $pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm ne "NULL"} {
-      dict set targets [$iterm getId] 1
-    }
-  }
-
-  set endpoints [dict values $reached]
-  set cells [dict create]
-  set outside 0
-  foreach iterm $endpoints {
-    set inst [$iterm getInst]
-    set fault [scan_capture_fault $inst]
-    if {$fault ne ""} {
-      lappend faults $fault
-    }
-    dict incr cells [master_name $inst]
-    if {![dict exists $targets [$iterm getId]]} {
-      incr outside
-    }
-  }
-  if {[llength $endpoints] == 0 && [llength $faults] == 0} {
-    lappend faults "the ports reach no D pin, so the exception has no effect"
-  }
-
-  set inside [expr {[llength $endpoints] - $outside}]
-  set cell_text [join [lmap {master count} $cells {string cat $count " " $master}] ", "]
-  set summary "[llength $ports] ports reach [llength $endpoints] D pins ($cell_text), all of scan flops with SE on scan_en"
-  if {$outside > 0} {
-    append summary ", $outside of them outside -to"
-  }
-  append summary ", and the other [expr {[llength $pins] - $inside}] pins of -to are not reached and not judged"
-  if {$open > 0} {
-    append summary " ($open ports are open)"
-  }
-  return [list $faults $summary]
-}
-
 # Proofs
 
-proc prove_scan_capture {resolved options} {
-  set pins [dict get $resolved to]
-  if {[from_ports_only $options]} {
-    return [prove_port_capture [dict get $resolved from] $pins]
-  }
+proc prove_scan_capture {pins} {
   set faults {}
   foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
@@ -663,8 +555,7 @@ proc prove_scan_capture {resolved options} {
   return [list $faults "all [llength $pins] are D pins of scan flops with SE on scan_en"]
 }
 
-proc prove_synchronizer {resolved options} {
-  set pins [dict get $resolved to]
+proc prove_synchronizer {pins} {
   set faults {}
   set stages [dict create]
   set endpoints [dict create]
@@ -899,7 +790,7 @@ if {[catch {
     set pattern [lindex $pattern 0]
     set kind [dict get $claims $pattern]
     dict set claimed $pattern 1
-    lassign [prove_$kind $resolved $options] faults summary
+    lassign [prove_$kind [dict get $resolved to]] faults summary
     if {[llength $faults] == 0} {
       item $name 1 "$text: $summary"
     } else {
