@@ -326,7 +326,7 @@ check-flat-bad:
 	echo 'set_timing_derate -late 1.10 -cell_delay [get_lib_cells */enc_lane]' >> $(FLAT_BAD)/view_cell/enc_top.func.sdc
 	! $(PYTHON) scripts/flat_timing.py $(FLAT_INPUTS) --lane $(FLAT_LANE) --constraints $(FLAT_BAD)/view_cell \
 		--only slow_func --out $(FLAT_BAD)/view_cell_run > $(FLAT_BAD)/view_cell.log 2>&1
-	grep -q "^slow_func .* FAIL slow_func_budgets.sdc: .*cell 'enc_lane' not found" $(FLAT_BAD)/view_cell.log
+	grep -q "^slow_func .* FAIL slow_func_budgets.sdc: .* 'enc_lane[a-z_]*' not found" $(FLAT_BAD)/view_cell.log
 	@echo "flat timing failed on all six bad inputs, as it must"
 
 # Hold exceptions of the shift modes, proved on the stitched lane and top.

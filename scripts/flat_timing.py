@@ -24,14 +24,29 @@ def fail(message):
     sys.exit(1)
 
 
-def netlist_of(odb, out_dir, name, timeout):
-    """A Verilog netlist of a database, or the file itself if it is one."""
-    path = Path(odb)
+def current(path):
+    """Stops on a missing file, or on one that a later synthesis left behind."""
     if not path.is_file():
         fail(f"{path} is missing")
     synthesized = path.parent / "1_synth.odb"
     if synthesized.is_file() and path.stat().st_mtime < synthesized.stat().st_mtime:
         fail(f"{path} is older than {synthesized}, so it was left by an earlier run")
+    return path
+
+
+def database_of(top):
+    """The top's database: the file itself, or the database of the same name beside a netlist."""
+    path = Path(top)
+    if path.suffix == ".v":
+        path = path.with_suffix(".odb")
+        if not path.is_file():
+            fail(f"{path} is missing; the top's port budgets are resolved on its database")
+    return current(path).resolve()
+
+
+def netlist_of(odb, out_dir, name, timeout):
+    """A Verilog netlist of a database, or the file itself if it is one."""
+    path = current(Path(odb))
     if path.suffix == ".v":
         return path
     netlist = out_dir / f"{name}.v"
@@ -50,27 +65,43 @@ def corner_spef(pattern, corner):
     return pattern.replace("{corner}", CORNER_TAGS[corner])
 
 
-def session(corner, mode, settings, spefs, out_dir, timeout):
-    name = f"{corner}_{mode}"
-    environment = dict(os.environ, FLAT_CORNER=corner, FLAT_MODE=mode,
-                       FLAT_FIGURES=str(out_dir / f"{name}.txt"), **settings)
-    if spefs:
-        environment.update(FLAT_TOP_SPEF=corner_spef(spefs[0], corner),
-                           FLAT_LANE_SPEF=corner_spef(spefs[1], corner))
-    log = out_dir / f"{name}.log"
+def run_step(command, environment, log, timeout):
+    """Runs one step of a session; gives its output, and an error if it did not finish."""
     try:
         with open(log, "w") as stream:
-            code = subprocess.run(["sta", "-no_splash", "-exit", str(TCL)], stdout=stream,
-                                  stderr=subprocess.STDOUT, env=environment, timeout=timeout).returncode
+            code = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env=environment,
+                                  timeout=timeout).returncode
     except subprocess.TimeoutExpired:
-        return name, None, f"timed out after {timeout} s"
+        return "", f"timed out after {timeout} s"
     text = log.read_text()
     if code != 0 or "FLAT DONE" not in text:
         reason = re.findall(r"^FLAT FAIL: (.*)$", text, re.M)
-        return name, None, reason[0] if reason else f"sta exited {code} (see {log})"
+        return text, reason[0] if reason else f"{command[0]} exited {code} (see {log})"
+    return text, ""
+
+
+def session(corner, mode, settings, spefs, out_dir, timeout):
+    """The top's port budgets on its own database, then the flat timing that reads them."""
+    name = f"{corner}_{mode}"
+    environment = dict(os.environ, FLAT_CORNER=corner, FLAT_MODE=mode,
+                       FLAT_FIGURES=str(out_dir / f"{name}.txt"),
+                       FLAT_BUDGETS=str(out_dir / f"{name}_budgets.sdc"),
+                       FLAT_LANE_LIB=str(Path(settings["FLAT_LANE_VIEWS"]) / f"enc_lane_{corner}.lib"), **settings)
+    if spefs:
+        environment.update(FLAT_TOP_SPEF=corner_spef(spefs[0], corner),
+                           FLAT_LANE_SPEF=corner_spef(spefs[1], corner))
+    text, error = run_step(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1", str(TCL)],
+                           dict(environment, FLAT_STEP="budgets"), out_dir / f"{name}_budgets.log", timeout)
+    if error:
+        return name, None, f"port budgets: {error}"
+    references = re.findall(r"^FLAT reference (\S+) (\S+)", text, re.M)
+    text, error = run_step(["sta", "-no_splash", "-exit", str(TCL)], dict(environment, FLAT_STEP="flat"),
+                           out_dir / f"{name}.log", timeout)
+    if error:
+        return name, None, error
     figures = dict(re.findall(r"^FLAT (\S+)\s+(\S+)$", text, re.M))
     paths = dict(re.findall(r"^PATH (\S+) (.*)$", text, re.M))
-    return name, (figures, paths), ""
+    return name, (figures, paths, references), ""
 
 
 def main():
@@ -79,6 +110,8 @@ def main():
     parser.add_argument("--lane", required=True, help="the lane's database or netlist")
     parser.add_argument("--top-spef", help="the top's SPEF; {corner} in it stands for SS, TT or FF")
     parser.add_argument("--lane-spef", help="the lane's SPEF, read once for each lane; {corner} as for the top")
+    parser.add_argument("--lane-views", default=str(ROOT / "build" / "lane" / "views"),
+                        help="folder with the lane's enc_lane_CORNER.lib, which stand for the lanes at the top")
     parser.add_argument("--constraints", default=str(ROOT / "constraints"),
                         help="folder with enc_top.MODE.sdc and enc_lane.MODE.sdc")
     parser.add_argument("--out", default=str(ROOT / "build" / "checks" / "flat"))
@@ -108,7 +141,12 @@ def main():
         for level in ("enc_top", "enc_lane"):
             if not (constraints / f"{level}.{mode}.sdc").is_file():
                 fail(f"{constraints / f'{level}.{mode}.sdc'} is missing")
-    settings = {"FLAT_CLOCK_TREE": "1" if clock_tree else "0", "FLAT_CONSTRAINTS": str(constraints)}
+    lane_views = Path(args.lane_views).resolve()
+    for corner in sorted({corner for corner, _ in sessions}):
+        if not (lane_views / f"enc_lane_{corner}.lib").is_file():
+            fail(f"{lane_views / f'enc_lane_{corner}.lib'} is missing")
+    settings = {"FLAT_CLOCK_TREE": "1" if clock_tree else "0", "FLAT_CONSTRAINTS": str(constraints),
+                "FLAT_LANE_VIEWS": str(lane_views), "FLAT_TOP_DB": str(database_of(args.top))}
     if bool(args.top_spef) != bool(args.lane_spef):
         fail("give the SPEF of both levels or of neither")
     spefs = ()
@@ -127,7 +165,8 @@ def main():
     print(f"flat_timing: lane {args.lane}")
     print(f"flat_timing: parasitics {' and '.join(spefs) if spefs else 'none'}, "
           f"clock tree {'yes' if clock_tree else 'no (stages ' + ', '.join(stages) + ')'}")
-    print(f"flat_timing: constraints {constraints}")
+    print(f"flat_timing: constraints {constraints}, port budgets resolved on {settings['FLAT_TOP_DB']} "
+          f"with {lane_views}")
 
     # One corner and mode per session
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
@@ -150,7 +189,7 @@ def main():
 
     # Figures of every session in one file, then the worst paths by mode and corner
     finished = {name: found for name, found, _ in done if found is not None}
-    lines = [f"{figure} {value}" for figures, _ in finished.values() for figure, value in figures.items()]
+    lines = [f"{figure} {value}" for figures, _, _ in finished.values() for figure, value in figures.items()]
     lines += [f"parasitics {'SPEF' if spefs else 'none'}", f"clock_tree {'1' if clock_tree else '0'}"]
     (out_dir / "figures.txt").write_text("".join(line + "\n" for line in lines))
     rows = [f"{'mode':<6} {'corner':<7} {'check':<6} {'scope':<6} {'slack_ps':>9}  worst path"]
@@ -158,12 +197,17 @@ def main():
         for corner, tag in CORNER_TAGS.items():
             if f"{corner}_{mode}" not in finished:
                 continue
-            figures, paths = finished[f"{corner}_{mode}"]
+            figures, paths, _ = finished[f"{corner}_{mode}"]
             for check in ("setup", "hold"):
                 for scope, prefix in (("die", ""), ("lanes", "lanes_")):
                     key = f"{prefix}{check}_{corner}_{mode}"
                     rows.append(f"{mode:<6} {tag:<7} {check:<6} {scope:<6} {figures.get(key + '_ps', '-'):>9}  "
                                 f"{paths.get(key, '-')}")
+    rows += ["", f"{'mode':<6} {'corner':<7} {'clock':<9} port budget reference"]
+    for mode in ("func", "shift"):
+        for corner, tag in CORNER_TAGS.items():
+            for clock, pin in finished.get(f"{corner}_{mode}", ({}, {}, []))[2]:
+                rows.append(f"{mode:<6} {tag:<7} {clock:<9} {pin}")
     (out_dir / "timing.txt").write_text("".join(row + "\n" for row in rows))
     print("\n".join(rows))
     if not spefs:

@@ -1,5 +1,6 @@
 # Flat timing of the die in OpenSTA, one corner and mode per session, set by
-# scripts/flat_timing.py through the FLAT_* variables
+# scripts/flat_timing.py through the FLAT_* variables; FLAT_STEP=budgets runs
+# in openroad on the top's own database and writes its port budgets
 
 proc flat_fail {message} {
   puts "FLAT FAIL: $message"
@@ -23,16 +24,40 @@ proc flat_file {path} {
   return $path
 }
 
+# Flops that no rising clock edge reaches. Every flop of both levels is
+# rising-edge, and such a flop would drop out of every figure unseen.
+proc unclocked_flops {} {
+  set found {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match -nocase *inf* [get_property $pin arrival_max_rise]]} {
+      lappend found [get_full_name $pin]
+    }
+  }
+  return $found
+}
+
 set root [file dirname [file dirname [file normalize [info script]]]]
+set step [flat_setting FLAT_STEP flat]
 set corner [flat_setting FLAT_CORNER]
 set mode [flat_setting FLAT_MODE]
 set clock_tree [flat_setting FLAT_CLOCK_TREE 0]
-set figures [flat_setting FLAT_FIGURES none]
 set constraints [flat_setting FLAT_CONSTRAINTS $root/constraints]
-set top_netlist [flat_file [flat_setting FLAT_TOP_NETLIST]]
-set lane_netlist [flat_file [flat_setting FLAT_LANE_NETLIST]]
+set shift_gates_tcl [flat_file $root/flow/common/shift_gates.tcl]
+if {$step ni {budgets flat}} {
+  flat_fail "FLAT_STEP $step is neither budgets nor flat"
+}
+if {$step eq "flat"} {
+  set figures [flat_setting FLAT_FIGURES none]
+  set top_netlist [flat_file [flat_setting FLAT_TOP_NETLIST]]
+  set lane_netlist [flat_file [flat_setting FLAT_LANE_NETLIST]]
+  set budgets [flat_file [flat_setting FLAT_BUDGETS]]
+  set lane_sdc [flat_file $constraints/enc_lane.$mode.sdc]
+} else {
+  set top_db [flat_file [flat_setting FLAT_TOP_DB]]
+  set lane_lib [flat_file [flat_setting FLAT_LANE_LIB]]
+  set budgets [flat_setting FLAT_BUDGETS]
+}
 set top_sdc [flat_file $constraints/enc_top.$mode.sdc]
-set lane_sdc [flat_file $constraints/enc_lane.$mode.sdc]
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 
 # Libraries of the corner
@@ -53,6 +78,66 @@ foreach vt {L R SL} {
   read_liberty [flat_file $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib]
 }
 read_liberty [flat_file $lib_dir/fakeregfile_32x46.lib]
+
+# Port budgets of the top's own view
+# The top's SDC takes each port budget from the register nearest the mean
+# clock arrival over all registers it sees. Read flat, that mean would take
+# in every lane flop, so the SDC is resolved here on the top's database, with
+# the lanes as macros of their Liberty view, and written out for the flat
+# step. write_sdc keeps every exception, as the pins it matched here.
+if {$step eq "budgets"} {
+  read_liberty $lane_lib
+  read_db $top_db
+  if {[info exists ::env(FLAT_TOP_SPEF)] && $::env(FLAT_TOP_SPEF) ne ""} {
+    read_spef [flat_file $::env(FLAT_TOP_SPEF)]
+  }
+  if {$clock_tree} {
+    set ::clock_tree_built 1
+  }
+  read_sdc $top_sdc
+  write_sdc -digits 4 $budgets
+
+  source $shift_gates_tcl
+  set unclocked [unclocked_flops]
+  if {[llength $unclocked] > 0} {
+    flat_fail "[llength $unclocked] flops of the top get no rising clock edge, [lindex $unclocked 0] first"
+  }
+
+  # The SDC picks its references while scan_en still holds the clock gates,
+  # so the flops behind them, which get no rising edge then, are left out of
+  # the mean. The top's sign-off passes the clock through the gates and
+  # counts them, so each reference is picked again once every flop is clocked.
+  set stream [open $budgets r]
+  set text [read $stream]
+  close $stream
+  set references [dict create]
+  set pattern {-clock \[get_clocks \{([^\}]*)\}\][^\n]* -reference_pin \[get_pins \{([^\}]*)\}\]}
+  foreach {- clock pin} [regexp -all -inline -- $pattern $text] {
+    dict set references $clock $pin 1
+  }
+  set renames {}
+  dict for {clock pins} $references {
+    if {[dict size $pins] != 1} {
+      flat_fail "$clock has [dict size $pins] reference registers in [file tail $top_sdc]: [join [dict keys $pins] {, }]"
+    }
+    set first [lindex [dict keys $pins] 0]
+    set words [at_mean_arrival $clock]
+    if {[lindex $words end-1] ne "-reference_pin"} {
+      flat_fail "at_mean_arrival $clock gives no reference register with every flop clocked"
+    }
+    set chosen [get_full_name [lindex $words end]]
+    puts "FLAT reference $clock $chosen (read with the gates held: $first)"
+    lappend renames "-reference_pin \[get_pins {$first}\]" "-reference_pin \[get_pins {$chosen}\]"
+  }
+  set stream [open $budgets w]
+  puts -nonewline $stream [string map $renames $text]
+  close $stream
+  puts "flat: $top_db"
+  puts "flat: $top_sdc"
+  puts "flat: $budgets"
+  puts "FLAT DONE"
+  exit
+}
 
 # Netlists
 read_verilog $lane_netlist
@@ -83,12 +168,22 @@ if {[info exists ::env(FLAT_TOP_SPEF)] && $::env(FLAT_TOP_SPEF) ne ""} {
   set parasitics "none"
 }
 
-# Top constraints
-# Once the trees are built, the port budgets count from them.
-if {$clock_tree} {
-  set ::clock_tree_built 1
+# Top constraints, as the budgets step wrote them
+# A reference register or an exception's pin that the flat netlist lacks
+# would drop its budget or exception with a warning only, so any object that
+# is not found stops the session.
+sta::redirect_string_begin
+set failed [catch {read_sdc $budgets} message]
+set warnings [sta::redirect_string_end]
+puts -nonewline $warnings
+if {$failed} {
+  flat_fail "[file tail $budgets] does not read: $message"
 }
-read_sdc $top_sdc
+foreach line [split $warnings "\n"] {
+  if {[string match -nocase "*not found*" $line]} {
+    flat_fail "[file tail $budgets]: $line"
+  }
+}
 
 # Lane constraints, read in an interpreter of their own
 # The lane's clocks, port budgets and boundary model the top around it, and
@@ -265,6 +360,25 @@ foreach record $lane_commands {
   puts "flat:   reason: [expr {$reason eq "" ? "none above it in the lane's SDC" : $reason}]"
 }
 
+# Cells that a lane pin drives inside its lane
+proc inner_loads {pin where} {
+  set name [get_full_name $pin]
+  set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $net] == 0} {
+    flat_fail "$where: no net inside the lane on $name"
+  }
+  set loads {}
+  foreach load [get_pins -quiet -of_objects $net] {
+    if {![get_property $load is_hierarchical]} {
+      lappend loads $load
+    }
+  }
+  if {[llength $loads] == 0} {
+    flat_fail "$where: $name drives no cell inside the lane"
+  }
+  return $loads
+}
+
 # Case analysis of the lane, checked on the logic that each lane pin drives
 foreach record $lane_commands {
   lassign $record command words line reason
@@ -285,24 +399,10 @@ foreach record $lane_commands {
       flat_fail "$where: no pin of $lane matches [lindex $query 2 0]"
     }
     foreach pin $pins {
-      set name [get_full_name $pin]
-      set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
-      if {[llength $net] == 0} {
-        flat_fail "$where: no net inside $lane on $name"
-      }
-      set loads {}
-      foreach load [get_pins -quiet -of_objects $net] {
-        if {![get_property $load is_hierarchical]} {
-          lappend loads $load
-        }
-      }
-      if {[llength $loads] == 0} {
-        flat_fail "$where: $name drives no cell inside $lane"
-      }
-      foreach load $loads {
+      foreach load [inner_loads $pin $where] {
         set actual [sta::pin_sim_logic_value $load]
         if {$actual ne $expected} {
-          flat_fail "$where: the lane's mode sets $name to $expected, but [get_full_name $load] is at $actual"
+          flat_fail "$where: the lane's mode sets [get_full_name $pin] to $expected, but [get_full_name $load] is at $actual"
         }
       }
     }
@@ -319,11 +419,9 @@ if {$clock_tree} {
 puts "flat: corner $corner, mode $mode, parasitics $parasitics, clock tree $clock_tree"
 puts "flat: $top_netlist"
 puts "flat: $lane_netlist"
-puts "flat: $top_sdc"
+puts "flat: $top_sdc, resolved as $budgets"
 puts "flat: $lane_sdc"
 
-# Slack
-# The worst path of the die, then the worst that ends inside a lane.
 set results {}
 proc record {name value} {
   global results
@@ -331,6 +429,34 @@ proc record {name value} {
   puts [format "FLAT %-28s %s" $name $value]
 }
 
+# Clock gates in shift
+# shift_gates.tcl follows scan_en through the buffers of one level only. At
+# the top it holds each lane's scan_en pin, which keeps the lane's own gates
+# shut, so it runs again inside every lane, and the lane pin is then let go.
+set held [unclocked_flops]
+source $shift_gates_tcl
+foreach lane $lanes {
+  set lane_pin [get_pins $lane/scan_en]
+  if {[sta::pin_sim_logic_value [lindex [inner_loads $lane_pin "clock gates"] 0]] ne "1"} {
+    continue
+  }
+  sta::set_current_instance [get_cells $lane]
+  source $shift_gates_tcl
+  sta::set_current_instance [sta::top_instance]
+  unset_case_analysis $lane_pin
+}
+set unclocked [unclocked_flops]
+record unclocked_held_${corner}_$mode [llength $held]
+record unclocked_${corner}_$mode [llength $unclocked]
+foreach name [lrange $unclocked 0 4] {
+  puts "UNCLOCKED $name"
+}
+if {[llength $unclocked] > 0} {
+  flat_fail "[llength $unclocked] flops get no rising clock edge, [lindex $unclocked 0] first"
+}
+
+# Slack
+# The worst path of the die, then the worst that ends inside a lane.
 proc worst {name paths} {
   if {[llength $paths] == 0} {
     flat_fail "no path is constrained for $name"

@@ -45,6 +45,22 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 source $::env(ROOT)/flow/common/shift_gates.tcl
+
+# Port budgets again, as the shift SDC sets them
+# The SDC picks its reference register while the clock gates are shut, so
+# the 1,276 flops behind u_shift_gate are left out of the mean arrival,
+# which sign-off counts them in.
+set shift_launch [at_mean_arrival scan_clk]
+set inputs [get_ports {tx_ref_data[*] mgmt_in_data[*] mgmt_in_valid mgmt_out_ready afe*_data[*] afe*_valid scan_in[*]}]
+set outputs [get_ports {mgmt_in_ready mgmt_out_data[*] mgmt_out_valid cancel*_data[*] cancel*_valid scan_out[*]}]
+unset_input_delay $inputs
+unset_output_delay $outputs
+set_input_delay {*}$shift_launch -max 3000 $inputs
+set_input_delay {*}$shift_launch -min 0 $inputs
+set_output_delay {*}$shift_launch -max 3000 $outputs
+set_output_delay {*}$shift_launch -min 0 $outputs
+puts "Shift port budgets from [get_full_name [lindex $shift_launch end]]"
+
 set_false_path -hold -from [all_registers] -to [all_registers]
 set_false_path -hold -from [get_ports mgmt_out_ready]
 estimate_parasitics -placement
