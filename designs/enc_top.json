@@ -25,7 +25,8 @@
     "data": ["tests/cases/workload"],
     "timescale": "1ns/1fs",
     "plusargs": ["+test=workload", "+test=tx_reset", "+test=rx_reset", "+test=phase", "+test=mgmt",
-                 "+test=outstanding", "+test=backpressure", "+test=datapath", "+test=adapt"]
+                 "+test=outstanding", "+test=backpressure", "+test=datapath", "+test=adapt",
+                 "+test=collide", "+test=resets"]
   },
   "spec": ["doc/plan.rst", "doc/interface.rst"],
   "model": "model/enc_model.py",

@@ -302,7 +302,10 @@ stays in the list below as a miss until its fix is made.
      - Proposed, interface only (Management protocol): status 2 also
        answers a request made within five cycles after the rx domain leaves
        reset, as the section on lane requests already implies. The test's
-       expectation changes with it.
+       expectation changes with it. Made in the interface (Resets and
+       start-up: status 2 up to tx edge s+8, carried out from s+9), which
+       the bench's ``rx_reset`` run checks; ``review-rx-window`` still
+       checks the earlier wording and stays a listed miss.
      - ``review-rx-window`` fails: at phases of 3, 10, 55 and 90% the
        first status 0 comes for a read made six cycles after the domain
        left reset
@@ -319,7 +322,9 @@ stays in the list below as a miss until its fix is made.
      - minor
      - Proposed, interface only (Collisions and order): after status 2 for a
        lane write, or a lane write lost in a tx reset, the register may hold
-       either value and must be read back. No RTL change.
+       either value and must be read back. No RTL change. Made in the
+       interface (Collisions and order); ``review-write-cut`` still checks
+       the earlier wording and stays a listed miss.
      - ``review-write-cut`` fails at 7 of 24 rx reset positions and 16 of
        24 tx reset positions
    * - DR-27

@@ -1,11 +1,13 @@
 Conilurus-ENC interface
 =======================
 
-This document gives everything that can be seen at the ports of ``enc_top``
-and at the pins of the lane partition ``enc_lane``: signals, word formats,
-the management protocol, the register maps, and what happens when two
-requests meet on one resource or when one clock domain is reset. The
-arithmetic behind the cancelled samples is in the plan (doc/plan.rst).
+``enc_top`` takes the TX symbols of four pairs and a management stream on
+``tx_clk``, and each of its four lanes (``enc_lane``) takes the AFE samples
+of its pair and returns cancelled samples on its own ``rx_clkN``. Everything
+that passes between the tx domain and a lane's rx domain goes through that
+lane's two FIFOs, and register requests and their answers ride in the same
+words as the symbols and the block residuals. The arithmetic behind the
+cancelled samples is in the plan (doc/plan.rst).
 
 Conventions
 -----------
@@ -17,6 +19,14 @@ A symbol is a 4-bit code ``a`` whose level is ``2a - 15`` (-15 to 15, odd).
 AFE samples are 10-bit two's complement. Cancelled samples are 12-bit two's
 complement. Bit fields are written ``[msb:lsb]``. "Sampled high at edge e"
 means the value before edge e met setup.
+
+Tx edges are counted from the tx domain's reset: tx edge t captures TX word
+t, where word 0 is the first word captured after the tx domain leaves reset,
+and word t sits in slot t mod 16 of block t div 16. Rx edge t of lane N is
+the rx edge that follows tx edge t by the lane's phase. A word of a
+valid/ready stream moves at the edge at which its valid and ready are both
+high, and a request's last word is its header for a read and its data word
+for a write.
 
 Top ports
 ---------
@@ -125,17 +135,23 @@ Minimum input and output delays are 0.
      - scan chains; lane N owns chains ``4N`` to ``4N+3``, the top 16 to 19
 
 ``tx_ref_data`` has no valid: the top takes a word in every cycle that the
-tx domain is out of reset. ``afeN_valid`` qualifies its word; a cycle with
-``afeN_valid`` low gives a cancelled word with ``cancelN_valid`` low and no
-adaptation. ``cancelN_data`` is 0 whenever ``cancelN_valid`` is 0. In
-functional mode ``scan_mode`` and ``scan_en`` are 0.
+tx domain is out of reset. ``afeN_valid`` qualifies its word, and a cycle
+with ``afeN_valid`` low gives a cancelled word with ``cancelN_valid`` low
+and no adaptation. In functional mode ``scan_mode`` and ``scan_en`` are 0.
+
+``mgmt_out_data`` is 0 whenever ``mgmt_out_valid`` is 0. ``cancelN_data``
+is 0 whenever ``cancelN_valid`` is 0, except after the first two rx edges at
+which lane N is in reset. The top's output register clears only its valid
+there, so its data can still hold the lane's last two words, and a receiver
+must qualify the data with ``cancelN_valid``.
 
 Lane pins
 ---------
 
 Every lane pin is driven by a register on one side and captured by a
 register on the other, on one clock. The top reorders ``tx_sym`` for each
-lane, so the four copies are identical.
+lane, so the four copies are identical. At the lane's own pins
+``cancel_data`` is 0 whenever ``cancel_valid`` is 0.
 
 .. list-table::
    :header-rows: 1
@@ -241,9 +257,11 @@ Return word (``rtn_data``)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The lane writes one return word in every rx cycle and the top reads one in
-every tx cycle; ``rtn_valid`` is high when the word read was written while
-both sides were running. Bit 30 (``rx_up``) is 1 when the lane's rx domain
-was out of reset when it wrote the word.
+every tx cycle. ``rtn_valid`` is 1 for a word that was written after the
+lane's rx side left its power-on reset and is read while the tx domain is
+out of reset and the FIFO is aligned. Bit 30 (``rx_up``) of such a word is 1
+when the lane's rx domain was out of reset when it wrote the word, so a lane
+in an rx reset keeps sending valid words with ``rx_up`` 0.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +283,11 @@ was out of reset when it wrote the word.
      - never sent
 
 A block residual and a response that are ready in the same cycle are sent
-in the order residual first; the response follows in the next cycle.
+in the order residual first, and the response follows in the next cycle.
+The lane holds one response at a time. A request that arrived while the
+previous response was still waiting would replace it, so the top sends a
+lane its next request only after the answer to the previous one or after
+answering that request with status 2.
 
 Resets and start-up
 -------------------
@@ -274,8 +296,15 @@ Every reset input is asynchronous, active low, and synchronized in the top
 by two flip-flops and a third register that drives the domain; the domain is
 reset synchronously. A domain is "in reset" from the third rising edge after
 its input is sampled low until the third rising edge after it is sampled
-high. ``por_n`` must be low for at least 16 cycles of every clock, with every
-clock running, and every other reset must be low while ``por_n`` is low.
+high.
+
+``por_n`` must be low for at least 16 cycles of every clock, with every
+clock running. It holds the tx domain and every rx domain in reset whatever
+``tx_rst_n`` and the rx resets do, because each domain's synchronizer takes
+the AND of its own reset and ``por_n``. A domain therefore leaves reset when
+the later of the two is sampled high, and the other resets may be released
+before, with or after ``por_n``. A ``por_n`` pulse alone in mid-traffic
+resets everything, as at power-on.
 
 .. list-table::
    :header-rows: 1
@@ -314,16 +343,42 @@ its replica falls to 0 from the first block without a tail word.
 The tx domain's block count restarts with its reset: the word captured at
 the first edge after the tx domain leaves reset holds symbols 0 to 2 of
 block 0. With ``tx_rst_n`` sampled high at edge e and ``por_n`` high, that is
-edge e + 3.
+edge e + 3, which becomes tx edge 0.
 
-After the tx domain leaves reset, ``mgmt_in_ready`` stays 0 for 64 cycles
-(cycles 0 to 63 of block counting) and
-every response word returned by a lane in that time is dropped, so a lane's
-answer to a request made before the reset never meets a new request.
+``mgmt_in_ready`` is 0 in the cycles after tx edges 0 to 63 and rises after
+tx edge 64 (slot 0 of block 4), so the first word of a request moves at tx
+edge 65 at the earliest. A request that waits at the port through the reset
+moves at exactly that edge. Every answer that a lane returns before then is
+dropped, so a lane's answer to a request made before the reset never meets
+a new request. Because the quiet time covers block 0, no management access
+meets the clear of the tail coefficients.
+
+The top learns that lane N is out of reset from ``rx_up`` in its return
+words. If ``rx_rst_nN`` (or ``por_n``, whichever is later) is first sampled
+high at rx edge s, a lane request whose last word moves at tx edge s + 8 or
+earlier gets status 2, and one whose last word moves at tx edge s + 9 or
+later is carried out. With a phase closer than 0.1 of a period to a tx
+edge, either outcome is allowed at s + 8 and s + 9. A lane request in the
+first cycle after an rx reset ends therefore always gets status 2. Such a
+request is not forwarded, so a write answered in this way is not made. The
+status register shows ``rx_up`` with the same timing.
+
+Each domain starts as if it alone had been reset, whatever the order in
+which ``por_n``, ``tx_rst_n`` and the rx resets are released. The block
+count, the quiet time and the first request follow the later of ``por_n``
+and ``tx_rst_n``, and lane N's ``rx_up`` follows the later of ``por_n`` and
+``rx_rst_nN``. For example, with ``por_n`` released first, ``tx_rst_n`` 90
+cycles later and the rx resets another 90 cycles later, a lane request that
+waits at the port moves at tx edge 65 and gets status 2, because the lanes
+are still in reset. A lane request in the first cycle after the rx resets
+end gets status 2 as well, and one from s + 9 on is carried out. With the rx
+resets released before or with ``tx_rst_n``, the request at tx edge 65 is
+carried out.
 
 The TX FIFO pointers are cleared and aligned only by ``por_n``. A reset of
 one domain, or of both together, leaves them counting, so the TX latency
 after any later reset equals the latency set at power-on, at any rx phase.
+After each ``por_n`` the latency is chosen anew, as the next section says.
 
 TX latency and sample alignment
 -------------------------------
@@ -335,8 +390,7 @@ and the phase, within the limit of eight. The AFE word captured at rx edge
 t + 4 is cancelled against it: its samples 0 to 2 are aligned with symbols
 0 to 2 of that TX word (lag 0), and the cancelled word for it is captured by
 the top's output register at rx edge t + 10, so it appears at
-``cancelN_data`` after that edge. Here rx edge t + k means the rx edge that
-follows tx edge t + k by the phase.
+``cancelN_data`` after that edge.
 
 Near a phase of 0 the power-on alignment may choose one cycle more (TX
 latency seven cycles and the phase, AFE word at t + 5, output at t + 11).
@@ -347,7 +401,9 @@ Management protocol
 
 Both streams are 32-bit valid/ready streams on ``tx_clk``. A word moves when
 valid and ready are both high at an edge. A source holds its word and valid
-until it moves.
+until it moves. ``mgmt_in_ready`` comes from a register and is 0 after the
+edge at which a word moves and after the next edge, so request words move
+at most at every third edge.
 
 Request words:
 
@@ -365,7 +421,8 @@ Request words:
 
 A read is one header. A write is a header followed by one data word. Only
 headers have bit 31 set, so the decoder finds the next packet after any
-fault.
+fault. Bits ``[7:0]`` of a header and ``[30:16]`` of a data word are
+ignored.
 
 Every request gets exactly one response of two words, in request order:
 
@@ -392,20 +449,24 @@ Every request gets exactly one response of two words, in request order:
      - refused: target 5 to 7, bit 29 set, or an address that the target does
        not have; nothing was changed
    * - 2
-     - lane down: the lane's rx domain was in reset when the request was made
-       or before it answered, or no answer came within 256 cycles
+     - lane down: the lane's return words showed ``rx_up`` 0 when the
+       request was made or before the lane answered, or no answer came
+       within 256 cycles
    * - 3
      - aborted: a write header was followed by another header; the write was
        not made
 
-Requests are carried out one at a time in arrival order. A request is
-complete when its response is queued; the next request starts after that.
-The response queue holds four responses. ``mgmt_in_ready`` is 1 only when
-the tx domain is out of reset and past its 64-cycle quiet time, no request
-is being carried out, and the queue has room for two responses. While
-``mgmt_out_ready`` is held low the queue fills and ``mgmt_in_ready`` falls;
-lane residuals are never held up by this, because the top reads every
-return word in its cycle.
+Requests are carried out one at a time in arrival order, whatever their
+targets. A request is complete when its response is queued, and the first
+word of the next request moves only after that. With nothing else queued
+and ``mgmt_out_ready`` high, the response's status word appears at
+``mgmt_out_data`` after the edge that follows its queuing, and the next
+request's first word can move one edge later. The response queue holds four
+responses. ``mgmt_in_ready`` is 1 only when the tx domain is out of reset
+and past its 64-cycle quiet time, no request is being carried out, and the
+queue has room for two responses. While ``mgmt_out_ready`` is held low the
+queue fills and ``mgmt_in_ready`` falls. Lane residuals are never held up by
+this, because the top reads every return word in its cycle.
 
 Malformed input is handled as follows. A data word that does not follow a
 write header is accepted and dropped, with no response. A header that
@@ -413,17 +474,39 @@ arrives while a write waits for its data word ends that write with status
 3 and starts a new packet. A packet cut by a tx reset is dropped with no
 response.
 
+A tx reset also drops every response in the queue and at ``mgmt_out``,
+including the data word of a response whose status word has already moved.
+The first word after the reset is therefore always a status word.
+
 Lane requests
 ^^^^^^^^^^^^^
 
 A request to lane N is forwarded in the sideband with the lane's sequence
 bit, which toggles on each request to that lane. The top then waits for a
-response word from lane N with the same sequence bit; a response with the
-other bit is dropped. If lane N's return words show ``rx_up`` 0 when the
+response word from lane N with the same sequence bit, and a response with
+the other bit is dropped. If lane N's return words show ``rx_up`` 0 when the
 request is made, the request is answered at once with status 2 and not
-forwarded. If ``rx_up`` falls, or 256 cycles pass, before the answer, the
-request is answered with status 2. The lane answers a request that has an
-address it does not have with its error bit, which gives status 1.
+forwarded. If ``rx_up`` falls before the answer, the request is answered
+with status 2. The lane answers a request that has an address it does not
+have with its error bit, which gives status 1.
+
+The request rides in the sideband of the TX word captured at tx edge d + 3,
+where d is the edge at which its last word moved, or of the next word when
+that one is in slot 0 or 8. A write takes effect from the TX word after the
+one it rides with, so the cancelled samples of that word and of every later
+word use the new value, and a read returns the value that the word it rides
+with used. For example, a write whose data word moves at tx edge 16k + 13
+rides with word 16k + 17, because word 16k + 16 carries a block start, and
+word 16k + 18 is the first that uses it.
+
+A running lane answers within a few cycles. If no answer comes, the request
+is answered with status 2 once 256 cycles have passed in which it waited,
+and with nothing else queued its status word appears at ``mgmt_out_data``
+after tx edge d + 259. This happens only when ``rx_clkN`` has stopped. The
+top then keeps reading the lane's last eight return words, so ``rx_up``
+stays 1 and the request is forwarded. The stopped clock breaks the FIFO
+distance, so lane N needs a ``por_n``, with every clock running, before it
+is used again.
 
 Register maps
 -------------
@@ -463,6 +546,25 @@ Top registers (target 4):
      - 0xEC01
      - design identifier
 
+The tail engine serves tail word (p, t) in slot 4p + t mod 4 of every
+block, and a management access to it is made in that slot of the first TX
+word captured at tx edge d + 4 or later, where d is the edge at which the
+request's last word moved. If that word is in block m, a write replaces the
+engine's update of block m with ``{data, 30'b0}``, so block m + 1 reads the
+written word and R(m + 3) is the first replica that uses it. A read returns
+bits ``[45:30]`` of the word read in block m, which holds the updates of
+blocks up to m - 1. For example, a write of tap 5 of pair 1 (slot 5) whose
+data word moves at tx edge 16k + 1 is made in block k and first used by
+R(k + 3). Had the data word moved at 16k + 2, the write would have waited
+for block k + 1.
+
+A write of ``tail_ctrl`` holds from tx edge d + 2, the edge that queues its
+response. ``apply`` is taken with each slot-8 word, so the replica R(k + 1),
+sent with word 16k + 8, follows the new ``apply`` if d + 2 is at most
+16k + 8. ``adapt enable`` is taken for each slot and ``tail_mu`` when the
+update is formed, so a change in mid-block can split that block's taps
+between the old and the new value.
+
 Lane registers (target 0 to 3, address ``[7:0]``; bits ``[9:8]`` of the
 header's address must be 0):
 
@@ -499,51 +601,86 @@ header's address must be 0):
      - ``[0]`` TX FIFO aligned, ``[1]`` return FIFO aligned, ``[7:4]``
        ECHO_TAPS - 8 (reads 0 at the chosen 8)
 
+Bits ``[1:0]`` of ``lane_status`` read 1 in every answer, because a request
+reaches the lane and its answer reaches the top only through aligned FIFOs.
+
 Collisions and order
 --------------------
+
+Requests never overlap, because the management unit carries out one at a
+time. A request can therefore meet only the request before it, the design's
+own updates or a reset, and the table gives the outcome of each such case.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Outcome
+   * - Two or more requests to one register, sent back to back
+     - Carried out in arrival order, each after the one before is complete,
+       so a read returns the value of the last write before it (for an
+       adapting coefficient, that value moved on by the updates since).
+   * - Write sent right behind a read of the same register
+     - The write's header does not move until the read's response is
+       queued, so the read returns the old value and a read after the
+       write returns the new one.
    * - Write to a short-FIR coefficient in the cycle of its LMS update
      - The write wins: the accumulator is loaded with ``{data, 8'b0}`` and
        that cycle's update of that coefficient is dropped. Updates go on from
        the written value in the next cycle.
-   * - Write to a tail coefficient
-     - The engine writes ``{data, 30'b0}`` in place of its own update at the
-       first slot of that word that starts after the request is accepted;
-       the response is queued after that slot.
+   * - Write to a lane register near a block boundary
+     - A request never rides with a slot-0 or slot-8 word, so a write whose
+       word would be one of them takes effect one word later (Lane requests).
+   * - Write to a tail coefficient in the block of its update
+     - The engine writes ``{data, 30'b0}`` in place of its own update of that
+       block (Register maps). The response is queued after the write slot.
    * - Read of a tail coefficient
-     - Returns bits ``[45:30]`` of the word as read in the first slot of that
-       word that starts after the request is accepted.
+     - Returns the word as read in its slot (Register maps), with the
+       updates up to the block before.
    * - Read right after a write of the same tail word
      - Returns the written value. The write completes before the read
        starts, so the read's slot falls in a later block, which reads the
        bank that the write went to.
-   * - Read of a short-FIR coefficient
-     - Returns the accumulator's bits ``[23:8]`` in the cycle that the lane
-       takes the request.
+   * - Read of a short-FIR coefficient while it adapts
+     - Returns the accumulator's bits ``[23:8]`` as used by the TX word that
+       the request rides with (Lane requests).
    * - Change of ``mu``, ``next_offset`` or ``tail_ctrl`` during adaptation
-     - Takes effect from the lane's or engine's next cycle. A change of
-       ``next_offset`` leaves the NEXT coefficients as they are; the update of
-       each residual uses the offset that formed that residual. In the
-       engine, ``adapt enable`` is sampled for each slot, ``tail_mu`` when
-       the update is formed, and ``apply`` when the slot-8 word is loaded,
-       so a change in mid-block can split that block's taps.
+     - A lane write takes effect from the TX word after the one it rides
+       with (Lane requests), and a ``tail_ctrl`` write from tx edge d + 2
+       (Register maps). A change of
+       ``next_offset`` leaves the NEXT coefficients as they are, and the
+       update of each residual uses the offset that formed that residual.
    * - Write to a read-only register
      - Changes nothing and is answered with status 0.
    * - Request to a lane in reset
      - Status 2 at once, not forwarded, nothing changed. A lane address
        with bits ``[9:8]`` set is refused with status 1 first, whether the
        lane is up or down.
+   * - Lane request around the end of an rx reset
+     - Status 2 up to tx edge s + 8, carried out from s + 9 (Resets and
+       start-up). A write answered with status 2 here was not forwarded and
+       not made.
    * - Lane reset while a request is outstanding
-     - Status 2 when ``rx_up`` 0 is seen; a later answer is dropped.
+     - Status 2 when ``rx_up`` 0 is seen, or the lane's answer if it came
+       first. A later answer is dropped. A forwarded write that reaches the
+       lane after a short reset has ended is still made, so after status 2
+       for a forwarded write the register holds either value and must be
+       read back.
+   * - First request after a tx reset or ``por_n``
+     - Moves at tx edge 65 if it waited at the port. A tail write made then
+       falls in block 4 or later and is kept, because the clear of the tail
+       coefficients ends with block 0.
    * - ``mgmt_out_ready`` held low
-     - Responses wait in the queue; ``mgmt_in_ready`` falls when fewer than
-       two places are free. Adaptation, residual returns and cancelled
+     - Responses wait in the queue, and ``mgmt_in_ready`` falls when fewer
+       than two places are free. Adaptation, residual returns and cancelled
        samples are not affected.
    * - Tx reset with a lane request outstanding
-     - The request and its response are dropped; the quiet time after the
-       reset discards the lane's late answer.
+     - The response is dropped, and the quiet time after the reset discards
+       the lane's late answer. A write whose request word had entered the
+       lane's TX FIFO before the reset took effect is still made, so the
+       register holds either value and must be read back.
+   * - Tx reset between the two words of a response
+     - The data word is dropped with the rest of the queue, and the first
+       word after the reset is a status word.
+   * - Lane request while ``rx_clkN`` is stopped
+     - Status 2 after 256 cycles (Lane requests), then ``por_n`` is needed.

@@ -175,6 +175,16 @@ module enc_tb;
   bit adapt_mirror [LANES];
   int lane_hold [LANES];
   longint lane_resume [LANES];
+
+  // Register values before a timed write, used for TX words (or replicas) ahead of its switch
+  int echo_previous [LANES][16];
+  int next_previous [LANES][3][4];
+  int offset_previous [LANES];
+  longint lane_switch [LANES];
+  int tail_previous [2][LANES][24];
+  longint tail_switch [2][LANES][24];
+  bit tail_apply_previous [2];
+  longint tail_apply_from [2];
   int tail_mirror [2][LANES][24];
   bit tail_apply [2];
   bit tail_adapt [2];
@@ -233,6 +243,11 @@ module enc_tb;
   longint last_header_accept = -1;
   longint words_accepted = 0;
   longint ready_high_after_epoch = -1;
+  longint last_word_accept = -1;
+  longint word_shown_at = -1;
+  longint status_shown_at = -1;
+  longint last_response_shown = -1;
+  longint header_moved [int];
   int next_tag = 1;
   int echo_taps = 12;
 
@@ -240,6 +255,7 @@ module enc_tb;
     logic [31:0] head;
     logic [31:0] data;
     longint taken_at;
+    longint shown_at;
   } response_t;
 
   response_t responses [$];
@@ -367,12 +383,13 @@ module enc_tb;
     if (k <= tail_fresh_until[slot]) return 1'b1;
     if (tail_hold > 0) return 1'b0;
     if (k < tail_known_from[slot][pair]) return 1'b0;
-    if (!tail_apply[slot]) return 1'b1;
+    if (k >= tail_apply_from[slot] ? !tail_apply[slot] : !tail_apply_previous[slot]) return 1'b1;
     if (tail_adapt[slot]) return 1'b0;
     for (int t = 0; t < tail_span; t++) begin
       longint m = k - 2 - t;
-      if (tail_mirror[slot][pair][t] != 0 && m >= 0) begin
-        total += longint'(tail_mirror[slot][pair][t]) * longint'(block_sum[slot][pair][int'(m % BLOCK_RING)]);
+      int weight = (k >= tail_switch[slot][pair][t]) ? tail_mirror[slot][pair][t] : tail_previous[slot][pair][t];
+      if (weight != 0 && m >= 0) begin
+        total += longint'(weight) * longint'(block_sum[slot][pair][int'(m % BLOCK_RING)]);
       end
     end
     value = clamp(total >>> 8, -524288, 524287);
@@ -402,21 +419,25 @@ module enc_tb;
   function automatic bit replica_sum(int lane, longint n, int i, output longint value);
     longint tail;
     int level_value;
+    bit written = n >= lane_switch[lane];
+    int offset = written ? offset_mirror[lane] : offset_previous[lane];
     value = 0;
     if (!tail_term(lane, n, i, tail)) return 1'b0;
     if (tail != 0) with_tail = 1'b1;
     value = tail;
     for (int t = 0; t < echo_span; t++) begin
-      if (echo_mirror[lane][t] != 0) begin
+      int coefficient = written ? echo_mirror[lane][t] : echo_previous[lane][t];
+      if (coefficient != 0) begin
         if (!symbol_level(lane, 3 * n + i - t, level_value)) return 1'b0;
-        value += longint'(echo_mirror[lane][t]) * level_value;
+        value += longint'(coefficient) * level_value;
       end
     end
     for (int q = 1; q < next_span; q++) begin
       for (int t = 0; t < next_span; t++) begin
-        if (next_mirror[lane][q - 1][t] != 0) begin
-          if (!symbol_level(pair_of(lane, q), 3 * n + i - t - offset_mirror[lane], level_value)) return 1'b0;
-          value += longint'(next_mirror[lane][q - 1][t]) * level_value;
+        int coefficient = written ? next_mirror[lane][q - 1][t] : next_previous[lane][q - 1][t];
+        if (coefficient != 0) begin
+          if (!symbol_level(pair_of(lane, q), 3 * n + i - t - offset, level_value)) return 1'b0;
+          value += longint'(coefficient) * level_value;
         end
       end
     end
@@ -471,6 +492,8 @@ module enc_tb;
   // One process runs all four rx clocks and their drive points. Each rx edge follows its
   // tx edge by the lane's phase, plus jitter where a run asks for it.
   longint rx_steps [LANES];
+  bit rx_stopped [LANES];
+  longint rx_skipped [LANES];
 
   function automatic longint rx_rise_time(int lane, longint n);
     longint offset = phase_fs[lane];
@@ -531,10 +554,16 @@ module enc_tb;
         0: begin
           rx_edge[lane] = rx_edge[lane] + 1;
           rx_sample[lane][ring(rx_edge[lane])] = rx_rst_n[lane] && por_n;
-          set_rx_clock(lane, 1'b1);
-          fall[lane] = now_fs + half_fs;
-          drive[lane] = now_fs + drive_fs;
           rise[lane] = rx_rise_time(lane, rx_edge[lane] + 1);
+          // A stopped clock keeps its edge count, so that the lane stays in step when it runs again.
+          if (rx_stopped[lane]) begin
+            rx_skipped[lane] += 1;
+            afe_hist[lane][ring(rx_edge[lane] + 1)] = 31'b0;
+          end else begin
+            set_rx_clock(lane, 1'b1);
+            fall[lane] = now_fs + half_fs;
+            drive[lane] = now_fs + drive_fs;
+          end
         end
         1: begin
           set_rx_clock(lane, 1'b0);
@@ -592,14 +621,19 @@ module enc_tb;
     // Transfers at edge n
     if (mgmt_in_valid && in_ready_seen) begin
       words_accepted += 1;
+      last_word_accept = n;
       if (send_queue.size() > 0) begin
-        if (send_queue[0][31]) last_header_accept = n;
+        if (send_queue[0][31]) begin
+          last_header_accept = n;
+          header_moved[int'(send_queue[0][15:8])] = n;
+        end
         void'(send_queue.pop_front());
       end
     end
     // Words from before the reset has acted are not judged.
     moved_out = out_valid_seen && mgmt_out_ready;
     if (moved_out && checking_on) receive_word(out_data_seen, n);
+    if (mgmt_out_valid && (!out_valid_seen || moved_out)) word_shown_at = n;
 
     if (checking_on && !finished) begin
       if (tx_in_reset(n)) begin
@@ -619,6 +653,16 @@ module enc_tb;
       end
       if (epoch >= 0 && n == epoch + 66 && ready_high_after_epoch < 0)
         fail("quiet time after tx reset", "mgmt_in_ready still low 66 cycles after the tx domain left reset");
+
+      // Port rules that hold in every cycle
+      if (last_word_accept >= 0 && last_word_accept >= n - 1) begin
+        if (!check("mgmt_in_ready low for two cycles after a move", !mgmt_in_ready))
+          detail("mgmt_in_ready low for two cycles after a move", $sformatf("word moved at edge %0d, mgmt_in_ready high after edge %0d", last_word_accept, n));
+      end
+      if (!mgmt_out_valid) begin
+        if (!check("mgmt_out_data 0 while mgmt_out_valid is 0", mgmt_out_data == 32'b0))
+          detail("mgmt_out_data 0 while mgmt_out_valid is 0", $sformatf("edge %0d: mgmt_out_data %h", n, mgmt_out_data));
+      end
     end
 
     in_ready_seen = mgmt_in_ready;
@@ -644,6 +688,7 @@ module enc_tb;
     if (word[31]) begin
       if (have_status) fail("response framing", $sformatf("status word %h follows status word %h", word, status_word));
       status_word = word;
+      status_shown_at = word_shown_at;
       have_status = 1'b1;
     end else if (!have_status) begin
       fail("response framing", $sformatf("data word %h without a status word", word));
@@ -652,6 +697,7 @@ module enc_tb;
       r.head = status_word;
       r.data = word;
       r.taken_at = n;
+      r.shown_at = status_shown_at;
       responses.push_back(r);
       have_status = 1'b0;
     end
@@ -663,9 +709,13 @@ module enc_tb;
     tail_apply[slot] = 1'b1;
     tail_adapt[slot] = 1'b1;
     tail_fresh_until[slot] = 6;
+    tail_apply_from[slot] = -1;
     for (int p = 0; p < LANES; p++) begin
       tail_known_from[slot][p] = 0;
-      for (int t = 0; t < 24; t++) tail_mirror[slot][p][t] = 0;
+      for (int t = 0; t < 24; t++) begin
+        tail_mirror[slot][p][t] = 0;
+        tail_switch[slot][p][t] = -1;
+      end
       for (int k = 0; k < BLOCK_RING; k++) block_sum[slot][p][k] = 0;
     end
   endfunction
@@ -705,6 +755,7 @@ module enc_tb;
     offset_mirror[lane] = 0;
     adapt_mirror[lane] = 1'b1;
     loop_started[lane] = 1'b0;
+    lane_switch[lane] = -1;
   endfunction
 
   function automatic void drive_afe(int lane, longint m);
@@ -747,6 +798,14 @@ module enc_tb;
     bit reset_soon = rx_in_reset(lane, m + 1) || rx_in_reset(lane, m + 2);
 
     if (m < check_from_edge[lane]) return;
+
+    // The top's output register clears only its valid at an rx reset, so the first two edges
+    // of the reset may still show the lane's last words.
+    if (!valid && (!rx_in_reset(lane, m) || rx_in_reset(lane, m - 2))) begin
+      name = "cancel_data 0 while cancel_valid is 0";
+      if (!check(name, word == 36'b0))
+        detail(name, $sformatf("lane %0d rx edge %0d: cancel_data %h", lane, m, word));
+    end
 
     // Nothing leaves a lane whose rx domain is in reset or refilling
     if (rx_in_reset(lane, m) || m - rx_last_reset[lane] <= 6) begin
@@ -998,6 +1057,7 @@ module enc_tb;
       end
       job_status[(jobs_done + 1) % 64] = status;
       job_value[(jobs_done + 1) % 64] = value;
+      last_response_shown = got ? r.shown_at : -1;
       jobs_done += 1;
     end
   end
@@ -1064,6 +1124,7 @@ module enc_tb;
     if (!check("lane register write", status == 0))
       detail("lane register write", $sformatf("lane %0d address %h: status %0d", lane, address, status));
     if (status != 0) return;
+    lane_switch[lane] = -1;
     if (address < 16) echo_mirror[lane][address] = int'($signed(value));
     else if (address >= 'h10 && address < 'h1c) next_mirror[lane][(address - 'h10) / 4][(address - 'h10) % 4] = int'($signed(value));
     else if (address == LANE_CTRL) begin
@@ -1095,10 +1156,14 @@ module enc_tb;
       if (address == TAIL_CTRL || address / 24 == p)
         tail_known_from[slot][p] = (tx_edge - epoch) / 16 + 3;
     end
-    if (address < 96) tail_mirror[slot][address / 24][address % 24] = int'($signed(value));
+    if (address < 96) begin
+      tail_mirror[slot][address / 24][address % 24] = int'($signed(value));
+      tail_switch[slot][address / 24][address % 24] = -1;
+    end
     if (address == TAIL_CTRL) begin
       tail_adapt[slot] = value[0];
       tail_apply[slot] = value[6];
+      tail_apply_from[slot] = -1;
     end
   endtask
 
@@ -1274,6 +1339,120 @@ module enc_tb;
     check_mode[lane] = CHECK_STATIC;
   endtask
 
+  // Timed requests
+
+  // Sends one request so that its last word moves at an edge of the given block slot, and
+  // returns that edge. The decoder waits for a write's data word with mgmt_in_ready high, and
+  // an idle decoder waits for a header, so the word moves two edges after it is queued.
+  task automatic send_timed(logic [31:0] head, bit write, logic [15:0] value, int slot, output longint moved);
+    wait (send_queue.size() == 0);
+    if (write) begin
+      send_queue.push_back(head);
+      wait (send_queue.size() == 0);
+      tx_wait(1);
+    end
+    while ((tx_edge + 2 - epoch) % 16 != slot) @(tx_tick);
+    send_queue.push_back(write ? data_word(value) : head);
+    wait (send_queue.size() == 0);
+    moved = last_word_accept;
+    if (!check("timed request moves at its slot", (moved - epoch) % 16 == slot))
+      detail("timed request moves at its slot", $sformatf("slot %0d wanted, last word moved at edge %0d (slot %0d)", slot, moved, (moved - epoch) % 16));
+  endtask
+
+  function automatic int take_tag();
+    int tag = next_tag;
+    next_tag = (next_tag % 255) + 1;
+    return tag;
+  endfunction
+
+  // Lane write judged from the TX word that it first acts on, with no pause in the checks.
+  // The request rides with the TX word captured three edges after its data word moves, or
+  // with the next one when that word is in slot 0 or 8, and the word after it sees the write.
+  task automatic lane_write_timed(int lane, int address, logic [15:0] value, int slot);
+    int tag = take_tag();
+    int status;
+    logic [15:0] unused;
+    longint moved;
+    longint carrier;
+    send_timed(header(1'b1, lane, address, tag), 1'b1, value, slot, moved);
+    carrier = moved + 3;
+    if ((carrier - epoch) % 16 == 0 || (carrier - epoch) % 16 == 8) carrier += 1;
+    for (int t = 0; t < 16; t++) echo_previous[lane][t] = echo_mirror[lane][t];
+    for (int q = 0; q < 3; q++)
+      for (int t = 0; t < 4; t++) next_previous[lane][q][t] = next_mirror[lane][q][t];
+    offset_previous[lane] = offset_mirror[lane];
+    if (address < 16) echo_mirror[lane][address] = int'($signed(value));
+    else if (address >= 'h10 && address < 'h1c) next_mirror[lane][(address - 'h10) / 4][(address - 'h10) % 4] = int'($signed(value));
+    else if (address == LANE_CTRL) offset_mirror[lane] = int'(value[5:4]);
+    lane_switch[lane] = carrier + 1;
+    take_response(1'b1, lane, address, tag, "timed lane write", status, unused);
+    if (!check("timed lane write", status == 0))
+      detail("timed lane write", $sformatf("lane %0d address %h: status %0d", lane, address, status));
+  endtask
+
+  // Tail write judged from the first replica that uses it. The engine makes the write in the
+  // slot of that word at the fourth edge after the data word moves or later, in block m, so
+  // block m + 1 reads it and R(m + 3) is the first replica with the new word.
+  task automatic tail_write_timed(int pair, int tap, logic [15:0] value, int slot);
+    int tag = take_tag();
+    int status;
+    logic [15:0] unused;
+    longint moved;
+    longint first;
+    longint made;
+    int epoch_slot = int'(epoch_count % 2);
+    int word_slot = 4 * pair + tap % 4;
+    send_timed(header(1'b1, TARGET_TOP, 24 * pair + tap, tag), 1'b1, value, slot, moved);
+    first = moved + 4 - epoch;
+    made = first + (word_slot - first % 16 + 16) % 16;
+    tail_previous[epoch_slot][pair][tap] = tail_mirror[epoch_slot][pair][tap];
+    tail_mirror[epoch_slot][pair][tap] = int'($signed(value));
+    tail_switch[epoch_slot][pair][tap] = made / 16 + 3;
+    take_response(1'b1, TARGET_TOP, 24 * pair + tap, tag, "timed tail write", status, unused);
+    if (!check("timed tail write", status == 0))
+      detail("timed tail write", $sformatf("pair %0d tap %0d: status %0d", pair, tap, status));
+  endtask
+
+  // tail_ctrl write judged from the first replica that follows its apply bit. The new value
+  // holds from the edge that queues the response, two edges after the data word moves, and
+  // governs the replica of every slot-8 word captured from that edge on.
+  task automatic tail_apply_timed(bit apply, int slot);
+    int tag = take_tag();
+    int status;
+    logic [15:0] unused;
+    longint moved;
+    longint first;
+    int epoch_slot = int'(epoch_count % 2);
+    send_timed(header(1'b1, TARGET_TOP, TAIL_CTRL, tag), 1'b1, 16'(apply) << 6, slot, moved);
+    first = moved + 2 - epoch;
+    tail_apply_previous[epoch_slot] = tail_apply[epoch_slot];
+    tail_apply[epoch_slot] = apply;
+    tail_apply_from[epoch_slot] = (first - 8 + 15) / 16 + 1;
+    take_response(1'b1, TARGET_TOP, TAIL_CTRL, tag, "timed tail_ctrl write", status, unused);
+    if (!check("timed tail_ctrl write", status == 0)) detail("timed tail_ctrl write", $sformatf("status %0d", status));
+  endtask
+
+  // Outcome of a lane request whose last word moved at tx edge h, from the lane's latest rx
+  // reset: 2 before the top can have seen rx_up 1, 0 after, and -1 where a phase near 0
+  // allows either.
+  function automatic int lane_up_outcome(int lane, longint h);
+    longint high = rx_release_edge[lane] - 3;
+    longint phase_percent = phase_fs[lane] * 100 / period_fs;
+    if (rx_release_edge[lane] < 0 || rx_release_edge[lane] <= rx_last_reset[lane]) return 2;
+    if (h <= high + 7) return 2;
+    if (h >= high + 10) return 0;
+    if (phase_percent < 10 || phase_percent >= 90 || jitter_fs[lane] > 0) return -1;
+    return (h <= high + 8) ? 2 : 0;
+  endfunction
+
+  function automatic void check_lane_up_outcome(int lane, longint h, int status);
+    string name = "lane request status from rx_up after an rx reset";
+    int expected = lane_up_outcome(lane, h);
+    if (!check(name, expected < 0 ? (status == 0 || status == 2) : status == expected))
+      detail(name, $sformatf("lane %0d: last word at tx edge %0d, rx reset input sampled high at rx edge %0d: status %0d, expected %0d",
+             lane, h, rx_release_edge[lane] - 3, status, expected));
+  endfunction
+
   // Runs
 
   task automatic run_workload();
@@ -1428,6 +1607,7 @@ module enc_tb;
       call(1'b0, l, LANE_CTRL, 16'b0, "lane access in the first cycle after rx reset", status, value);
       if (!check("lane access in the first cycle after rx reset", status == 2 || (status == 0 && value == LANE_CTRL_RESET)))
         detail("lane access in the first cycle after rx reset", $sformatf("lane %0d: status %0d data %h", l, status, value));
+      check_lane_up_outcome(l, last_header_accept, status);
       $display("note: lane %0d read in the first cycle after its rx reset: status %0d", l, status);
       tx_wait(30);
       $display("note: lane %0d reset sampled low at rx edge %0d, high at %0d, first valid word at %0d",
@@ -1453,6 +1633,7 @@ module enc_tb;
         rx_rst_n[lane] = 1'b1;
         tx_wait(delay);
         call(1'b1, lane, 1, written, "write around the end of an rx reset", status, value);
+        check_lane_up_outcome(lane, last_word_accept, status);
         wait_lane_up(lane);
         lane_read(lane, 1, value, read_status);
         if (!check("status 2 request not forwarded", read_status == 0 && ((status == 2 && value == 16'h0000) || (status == 0 && value == written))))
@@ -1464,6 +1645,22 @@ module enc_tb;
       $display("note: writes around the end of an rx reset: %0d made, %0d status 2", answered, refused);
       if (!check("rx reset end sweep covers both outcomes", answered > 0 && refused > 0))
         detail("rx reset end sweep covers both outcomes", "every write gave the same status");
+    end
+
+    // Reads whose header moves from about 5 to 12 cycles after the reset input is sampled high,
+    // across the cycle in which the top first sees rx_up 1
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int delay = 3; delay < 11; delay++) begin
+        rx_rst_n[lane] = 1'b0;
+        tx_wait(8);
+        rx_rst_n[lane] = 1'b1;
+        tx_wait(delay);
+        call(1'b0, lane, LANE_CTRL, 16'b0, "read around the end of an rx reset", status, value);
+        check_lane_up_outcome(lane, last_header_accept, status);
+        if (!check("read around the end of an rx reset", status == 2 || (status == 0 && value == LANE_CTRL_RESET)))
+          detail("read around the end of an rx reset", $sformatf("lane %0d: status %0d data %h", lane, status, value));
+        tx_wait(20);
+      end
     end
   endtask
 
@@ -1872,6 +2069,7 @@ module enc_tb;
       detail("DR-01 tail replica applied to its block", $sformatf("only %0d words checked with a replica", tail_words_checked));
     large_tail();
     tail_adaptation();
+    tail_reads_while_adapting();
   endtask
 
   // Large tail words on random TX. The AFE samples follow the predicted replica, so the
@@ -1990,6 +2188,69 @@ module enc_tb;
         expect_call(1'b0, TARGET_TOP, 24 * p + t, 16'b0, 0, 1'b1, 16'(accumulator[p][t] >>> 30), "tail LMS predicted from the residuals");
   endtask
 
+  // Tail reads while the words adapt, with the header 0 to 15 slots ahead of the word's slot.
+  // A read is made in the word's slot at the fourth edge after the header or later, in block
+  // m, and returns the word with the updates of blocks up to m - 1. tail_mu 28 moves every
+  // coefficient by about D / 4 in each block, so a read one block off shows.
+  task automatic tail_reads_while_adapting();
+    int mu = 28;
+    int slot = int'(epoch_count % 2);
+    int read_pair [16];
+    int read_tap [16];
+    longint read_block [16];
+    logic [15:0] read_value [16];
+    longint accumulator [16];
+    longint first_n;
+    longint last_block;
+
+    for (int l = 0; l < LANES; l++) afe_source[l] = AFE_IDLE;
+    top_write(TAIL_CTRL, 16'h0000);
+    for (int r = 0; r < 16; r++) begin
+      read_pair[r] = (r + 1) % 4;
+      read_tap[r] = (5 * r + 2) % 24;
+      top_write(24 * read_pair[r] + read_tap[r], 16'(int'($urandom_range(2000)) - 1000));
+      accumulator[r] = longint'(tail_mirror[slot][read_pair[r]][read_tap[r]]) <<< 30;
+    end
+    top_write(TAIL_CTRL, 16'(1 | (mu << 1)));
+    first_n = tx_edge;
+    for (int l = 0; l < LANES; l++) afe_source[l] = AFE_RANDOM;
+    tx_wait(16 * 6);
+
+    for (int r = 0; r < 16; r++) begin
+      int tag = take_tag();
+      int status;
+      longint moved;
+      longint first;
+      int word_slot = 4 * read_pair[r] + read_tap[r] % 4;
+      send_timed(header(1'b0, TARGET_TOP, 24 * read_pair[r] + read_tap[r], tag), 1'b0, 16'b0, (word_slot - r + 16) % 16, moved);
+      first = moved + 4 - epoch;
+      read_block[r] = (first + (word_slot - first % 16 + 16) % 16) / 16;
+      take_response(1'b0, TARGET_TOP, 24 * read_pair[r] + read_tap[r], tag, "tail read timed to its block", status, read_value[r]);
+      void'(check("tail read timed to its block", status == 0));
+    end
+    for (int l = 0; l < LANES; l++) afe_source[l] = AFE_IDLE;
+    top_write(TAIL_CTRL, 16'h0000);
+
+    // The same sums as above, for the words read
+    last_block = 0;
+    for (int r = 0; r < 16; r++) if (read_block[r] - 5 > last_block) last_block = read_block[r] - 5;
+    for (longint k = (first_n - epoch) / 16 + 1; k <= last_block; k++) begin
+      for (int r = 0; r < 16; r++) begin
+        longint residual;
+        longint m = k - 2 - read_tap[r];
+        longint d = (m >= 0) ? longint'(block_sum[slot][read_pair[r]][int'(m % BLOCK_RING)]) : 0;
+        if (read_block[r] - 5 < k) continue;
+        if (block_residual(read_pair[r], k, residual))
+          accumulator[r] = clamp(accumulator[r] + sign_of(residual) * (d <<< mu), -(longint'(1) <<< 45), (longint'(1) <<< 45) - 1);
+      end
+    end
+    for (int r = 0; r < 16; r++) begin
+      if (!check("tail read timed to its block", read_value[r] == 16'(accumulator[r] >>> 30)))
+        detail("tail read timed to its block", $sformatf("pair %0d tap %0d read in block %0d: %h, predicted %h",
+               read_pair[r], read_tap[r], read_block[r], read_value[r], 16'(accumulator[r] >>> 30)));
+    end
+  endtask
+
   // E(k) of a lane from the cancelled words recorded at the ports, if blocks k and k+1 were valid
   function automatic bit block_residual(int lane, longint k, output longint value);
     longint start = epoch + 16 * k;
@@ -2106,13 +2367,334 @@ module enc_tb;
     end
   endtask
 
+  // Requests that meet on one register or one engine slot, and writes at every slot of a block
+  task automatic run_collide();
+    int words_before;
+    longint checked_before;
+
+    tx_source = TX_RANDOM;
+    power_up();
+    read_echo_taps();
+
+    // Replica applied without adaptation, a few words in every pair
+    top_write(TAIL_CTRL, 16'h0040);
+    for (int p = 0; p < LANES; p++) begin
+      top_write(24 * p + 0, 16'(1800 - 900 * p));
+      top_write(24 * p + 3 + p, 16'(-1400 + 500 * p));
+      top_write(24 * p + 17, 16'(2200));
+    end
+    for (int l = 0; l < LANES; l++) begin
+      lane_write(l, LANE_CTRL, 16'(l << 4));
+      for (int t = 0; t < 4; t++) lane_write(l, 2 * t, 16'(int'($urandom_range(400)) - 200));
+      for (int k = 0; k < 12; k += 3) lane_write(l, 'h10 + k + l % 3, 16'(int'($urandom_range(300)) - 150));
+    end
+    for (int l = 0; l < LANES; l++) begin
+      static_start(l);
+      start_measure(l);
+    end
+    wait_measured();
+
+    // Tail writes whose data word moves 0 to 15 slots ahead of the word's own slot, one word
+    // of each column
+    words_before = tail_words_checked;
+    for (int ahead = 0; ahead < 16; ahead++) begin
+      int pair = ahead % 4;
+      int tap = (7 * ahead) % 24;
+      int word_slot = 4 * pair + tap % 4;
+      tail_write_timed(pair, tap, 16'((ahead % 2 == 0) ? 3000 + 211 * ahead : -2500 - 173 * ahead), (word_slot - ahead + 16) % 16);
+    end
+    tx_wait(16 * 5);
+    if (!check("tail write timed to its block", tail_words_checked - words_before > 2000))
+      detail("tail write timed to its block", $sformatf("only %0d words checked", tail_words_checked - words_before));
+
+    // apply switched with the data word at each slot
+    words_before = tail_words_checked;
+    for (int slot = 0; slot < 16; slot++) begin
+      tail_apply_timed(slot % 2, (slot * 5) % 16);
+      tx_wait(16 * 3);
+    end
+    tail_apply_timed(1'b1, 3);
+    tx_wait(16 * 4);
+    if (!check("tail_ctrl write timed to its block", tail_words_checked - words_before > 2000))
+      detail("tail_ctrl write timed to its block", $sformatf("only %0d words checked", tail_words_checked - words_before));
+
+    // Lane writes with their data word at each slot, so that some requests wait out slot 0 or 8
+    checked_before = check_count["cancelled samples from register settings"];
+    for (int slot = 0; slot < 16; slot++) begin
+      int lane = slot % 4;
+      case (slot / 4)
+        0: lane_write_timed(lane, slot % 8, 16'(350 - 45 * slot), slot);
+        1: lane_write_timed(lane, 'h10 + (slot * 5) % 12, 16'(-300 + 37 * slot), slot);
+        2: lane_write_timed(lane, LANE_CTRL, 16'(((lane + slot) % 4) << 4), slot);
+        default: lane_write_timed(lane, (slot + 3) % 8, 16'(-420 + 29 * slot), slot);
+      endcase
+      tx_wait(16);
+    end
+    tx_wait(40);
+    if (!check("lane write timed to its TX word", check_count["cancelled samples from register settings"] - checked_before > 1500))
+      detail("lane write timed to its TX word", $sformatf("only %0d words checked", check_count["cancelled samples from register settings"] - checked_before));
+
+    // From here on only the management outcomes are judged
+    for (int l = 0; l < LANES; l++) check_mode[l] = CHECK_NONE;
+    top_write(TAIL_CTRL, 16'h0000);
+    collisions();
+    tx_wait(100);
+  endtask
+
+  // One request reads the register while the next writes it, requests queued back to back
+  // on one register, and reserved header and data bits
+  task automatic collisions();
+    int status;
+    logic [15:0] value;
+    int tags [6];
+    longint shown;
+
+    // A write queued behind a read of the same register waits until the read is answered
+    begin
+      int targets [2] = '{1, TARGET_TOP};
+      int addresses [2] = '{3, 24 * 2 + 9};
+      for (int k = 0; k < 2; k++) begin
+        expect_call(1'b1, targets[k], addresses[k], 16'h1111 * (k + 1), 0, 1'b0, 16'b0, "register write and read back");
+        for (int j = 0; j < 3; j++) tags[j] = take_tag();
+        send_queue.push_back(header(1'b0, targets[k], addresses[k], tags[0]));
+        send_queue.push_back(header(1'b1, targets[k], addresses[k], tags[1]));
+        send_queue.push_back(data_word(16'h2222 * (k + 1)));
+        send_queue.push_back(header(1'b0, targets[k], addresses[k], tags[2]));
+        take_response(1'b0, targets[k], addresses[k], tags[0], "read ahead of a write returns the old value", status, value);
+        shown = last_response_shown;
+        if (!check("read ahead of a write returns the old value", status == 0 && value == 16'h1111 * (k + 1)))
+          detail("read ahead of a write returns the old value", $sformatf("target %0d: status %0d data %h", targets[k], status, value));
+        take_response(1'b1, targets[k], addresses[k], tags[1], "write behind a read", status, value);
+        if (!check("write behind a read", status == 0)) detail("write behind a read", $sformatf("target %0d: status %0d", targets[k], status));
+        if (!check("next request taken after the previous response", header_moved[tags[1]] > shown))
+          detail("next request taken after the previous response", $sformatf("target %0d: write header at edge %0d, read response shown at edge %0d",
+                 targets[k], header_moved[tags[1]], shown));
+        take_response(1'b0, targets[k], addresses[k], tags[2], "read behind a write returns the new value", status, value);
+        if (!check("read behind a write returns the new value", status == 0 && value == 16'h2222 * (k + 1)))
+          detail("read behind a write returns the new value", $sformatf("target %0d: status %0d data %h", targets[k], status, value));
+      end
+    end
+
+    // Writes and reads of one register back to back: each read returns the write before it
+    begin
+      int targets [3] = '{2, 0, TARGET_TOP};
+      int addresses [3] = '{LANE_CTRL, 'h14, 24 * 3 + 22};
+      for (int k = 0; k < 3; k++) begin
+        logic [15:0] first_value = (targets[k] == 2) ? 16'h0023 : 16'h4321 + 16'(k);
+        logic [15:0] second_value = (targets[k] == 2) ? 16'h0018 : 16'hbcde - 16'(k);
+        for (int j = 0; j < 6; j++) tags[j] = take_tag();
+        send_queue.push_back(header(1'b1, targets[k], addresses[k], tags[0]));
+        send_queue.push_back(data_word(first_value));
+        send_queue.push_back(header(1'b0, targets[k], addresses[k], tags[1]));
+        send_queue.push_back(header(1'b1, targets[k], addresses[k], tags[2]));
+        send_queue.push_back(data_word(16'h0bad));
+        send_queue.push_back(header(1'b1, targets[k], addresses[k], tags[3]));
+        send_queue.push_back(data_word(second_value));
+        send_queue.push_back(header(1'b0, targets[k], addresses[k], tags[4]));
+        take_response(1'b1, targets[k], addresses[k], tags[0], "requests to one register in order", status, value);
+        void'(check("requests to one register in order", status == 0));
+        take_response(1'b0, targets[k], addresses[k], tags[1], "requests to one register in order", status, value);
+        if (!check("requests to one register in order", status == 0 && value == first_value))
+          detail("requests to one register in order", $sformatf("target %0d: first read %h, written %h", targets[k], value, first_value));
+        take_response(1'b1, targets[k], addresses[k], tags[2], "requests to one register in order", status, value);
+        void'(check("requests to one register in order", status == 0));
+        take_response(1'b1, targets[k], addresses[k], tags[3], "requests to one register in order", status, value);
+        void'(check("requests to one register in order", status == 0));
+        take_response(1'b0, targets[k], addresses[k], tags[4], "requests to one register in order", status, value);
+        if (!check("requests to one register in order", status == 0 && value == second_value))
+          detail("requests to one register in order", $sformatf("target %0d: last read %h, written %h", targets[k], value, second_value));
+      end
+    end
+
+    // Reserved bits: header [7:0] and data word [30:16] are ignored
+    tags[0] = take_tag();
+    tags[1] = take_tag();
+    send_queue.push_back(header(1'b1, 3, 6, tags[0]) | 32'h0000_00a5);
+    send_queue.push_back(data_word(16'h1357) | 32'h5a5a_0000);
+    send_queue.push_back(header(1'b0, 3, 6, tags[1]) | 32'h0000_005a);
+    take_response(1'b1, 3, 6, tags[0], "reserved request bits ignored", status, value);
+    void'(check("reserved request bits ignored", status == 0));
+    take_response(1'b0, 3, 6, tags[1], "reserved request bits ignored", status, value);
+    if (!check("reserved request bits ignored", status == 0 && value == 16'h1357))
+      detail("reserved request bits ignored", $sformatf("status %0d data %h", status, value));
+  endtask
+
+  // por_n, tx_rst_n and the rx resets released in every order, por_n alone, a lane whose rx
+  // clock stops, and a response cut between its two words by a tx reset
+  task automatic run_resets();
+    int orders [7][3] = '{'{0, 2, 1}, '{0, 1, 2}, '{2, 1, 0}, '{1, 0, 2}, '{2, 0, 1}, '{1, 2, 0}, '{0, 0, 0}};
+
+    // Lanes 0 and 3 sit near the ends of the period
+    phase_fs[0] = period_fs * 5 / 100;
+    phase_fs[3] = period_fs * 95 / 100;
+    latency_high[0] = 11;
+    latency_low[3] = 9;
+    tx_source = TX_RANDOM;
+    power_up();
+    top_write(TAIL_CTRL, 16'h0000);
+    for (int l = 0; l < LANES; l++) static_lane(l, l);
+    for (int l = 0; l < LANES; l++) begin
+      static_start(l);
+      start_measure(l);
+    end
+    wait_measured();
+
+    for (int round = 0; round < 7; round++) begin
+      release_round(round, orders[round]);
+      if (round == 3) stopped_rx_clock(2);
+    end
+    cut_response();
+    tx_wait(40);
+  endtask
+
+  // One power-on reset, with the other resets released in the given order of por_n (0),
+  // tx_rst_n (1) and the rx resets (2). The last round pulses por_n alone. The tail word written
+  // in one round must read 0 in the next.
+  task automatic release_round(int round, int order [3]);
+    int status;
+    logic [15:0] value;
+    int tags [3];
+    int first_tag;
+    longint mark;
+    bit alone = (round == 6);
+    int lane = round % LANES;
+    int tail_address = 24 * (round % 4) + 5 + round;
+
+    for (int l = 0; l < LANES; l++) afe_source[l] = AFE_IDLE;
+    tx_wait(8);
+    mark = tx_edge;
+    por_n = 1'b0;
+    if (!alone) begin
+      tx_rst_n = 1'b0;
+      rx_rst_n = 4'h0;
+    end
+    tx_wait(184);
+
+    for (int step = 0; step < 3 && !(alone && step > 0); step++) begin
+      bit tx_was_up = tx_rst_n && por_n;
+      bit rx_was_up = rx_rst_n[lane] && por_n;
+      case (order[step])
+        0: por_n = 1'b1;
+        1: tx_rst_n = 1'b1;
+        default: rx_rst_n = 4'hf;
+      endcase
+
+      // Requests that wait at the port move at the first edge of mgmt_in_ready. Odd rounds
+      // send a tail write first, which the engine makes long after the clear of block 0.
+      if (!tx_was_up && tx_rst_n && por_n) begin
+        for (int k = 0; k < 3; k++) tags[k] = take_tag();
+        if (round % 2 == 1) begin
+          send_queue.push_back(header(1'b1, TARGET_TOP, tail_address, tags[2]));
+          send_queue.push_back(data_word(16'h3c00 + 16'(round)));
+        end
+        send_queue.push_back(header(1'b0, lane, LANE_CTRL, tags[0]));
+        send_queue.push_back(header(1'b0, TARGET_TOP, TAIL_CTRL, tags[1]));
+        wait_epoch_after(mark);
+        wait (send_queue.size() <= 2);
+        first_tag = (round % 2 == 1) ? tags[2] : tags[0];
+        if (!check("request taken in the first cycle after the resets", header_moved[first_tag] == ready_high_after_epoch + 1))
+          detail("request taken in the first cycle after the resets", $sformatf("round %0d: ready after edge %0d, header taken at edge %0d",
+                 round, ready_high_after_epoch, header_moved[first_tag]));
+        if (round % 2 == 1) begin
+          take_response(1'b1, TARGET_TOP, tail_address, tags[2], "tail write in the first cycle after the resets", status, value);
+          void'(check("tail write in the first cycle after the resets", status == 0));
+        end
+        take_response(1'b0, lane, LANE_CTRL, tags[0], "lane request in the first cycle after the resets", status, value);
+        check_lane_up_outcome(lane, header_moved[tags[0]], status);
+        $display("note: round %0d, lane %0d read as the first lane request after the tx domain left reset: status %0d", round, lane, status);
+        if (!check("lane request in the first cycle after the resets", status == 2 || (status == 0 && value == LANE_CTRL_RESET)))
+          detail("lane request in the first cycle after the resets", $sformatf("round %0d lane %0d: status %0d data %h", round, lane, status, value));
+        take_response(1'b0, TARGET_TOP, TAIL_CTRL, tags[1], "top registers reset by por_n", status, value);
+        if (!check("top registers reset by por_n", status == 0 && value == TAIL_CTRL_RESET))
+          detail("top registers reset by por_n", $sformatf("round %0d: tail_ctrl %h, status %0d", round, value, status));
+        top_write(TAIL_CTRL, 16'h0000);
+        if (round % 2 == 1)
+          expect_call(1'b0, TARGET_TOP, tail_address, 16'b0, 0, 1'b1, 16'h3c00 + 16'(round), "tail write in the first cycle after the resets");
+        else if (round > 0)
+          expect_call(1'b0, TARGET_TOP, 24 * ((round - 1) % 4) + 4 + round, 16'b0, 0, 1'b1, 16'h0000, "tail words cleared by por_n");
+      end
+
+      // A lane request in the first cycle after the rx resets end, with the tx domain running
+      if (!rx_was_up && rx_rst_n[lane] && por_n && tx_was_up) begin
+        tags[0] = take_tag();
+        send_queue.push_back(header(1'b0, lane, LANE_CTRL, tags[0]));
+        take_response(1'b0, lane, LANE_CTRL, tags[0], "lane request in the first cycle after the resets", status, value);
+        check_lane_up_outcome(lane, header_moved[tags[0]], status);
+        $display("note: round %0d, lane %0d read in the first cycle after its rx reset: status %0d", round, lane, status);
+      end
+      tx_wait(90);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      if (!check("rx reset applied", rx_last_reset[l] > mark))
+        detail("rx reset applied", $sformatf("round %0d: lane %0d saw no reset", round, l));
+    end
+
+    // Lanes set up again and the TX latency measured. A power-on reset may choose the
+    // latency anew, so it is held to its range and not to the previous value.
+    for (int l = 0; l < LANES; l++) begin
+      expect_call(1'b0, l, LANE_CTRL, 16'b0, 0, 1'b1, LANE_CTRL_RESET, "lane registers reset by por_n");
+      static_lane(l, (l + round) % 4);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      latency_ref[l] = -1;
+      afe_source[l] = AFE_RANDOM;
+      start_measure(l);
+    end
+    wait_measured();
+    $display("note: reset round %0d done", round);
+  endtask
+
+  // With its rx clock stopped a lane keeps returning its last words to the top, so a request
+  // is forwarded and answered with status 2 when 256 cycles pass. por_n then realigns the lane.
+  task automatic stopped_rx_clock(int lane);
+    int status;
+    logic [15:0] value;
+    int tag = take_tag();
+    longint shown;
+    afe_source[lane] = AFE_IDLE;
+    check_mode[lane] = CHECK_NONE;
+    tx_wait(20);
+    rx_stopped[lane] = 1'b1;
+    tx_wait(20);
+    expect_call(1'b0, TARGET_TOP, TOP_STATUS, 16'b0, 0, 1'b1, 16'h000f, "rx_up of a lane with a stopped clock");
+    send_queue.push_back(header(1'b0, lane, LANE_CTRL, tag));
+    take_response(1'b0, lane, LANE_CTRL, tag, "no answer within 256 cycles", status, value);
+    shown = last_response_shown;
+    if (!check("no answer within 256 cycles", status == 2 && shown - header_moved[tag] == 259))
+      detail("no answer within 256 cycles", $sformatf("lane %0d: status %0d shown %0d cycles after the header moved", lane, status, shown - header_moved[tag]));
+    $display("note: lane %0d with its clock stopped answered status %0d, %0d cycles after the header", lane, status, shown - header_moved[tag]);
+    rx_stopped[lane] = 1'b0;
+    check_mode[lane] = CHECK_STATIC;
+  endtask
+
+  // A tx reset after the status word of a response has moved and before its data word has
+  task automatic cut_response();
+    int tag = take_tag();
+    longint mark;
+    mgmt_out_ready = 1'b0;
+    send_queue.push_back(header(1'b0, TARGET_TOP, IDENT, tag));
+    wait (mgmt_out_valid === 1'b1);
+    @(tx_tick);
+    mgmt_out_ready = 1'b1;
+    @(tx_tick);
+    mgmt_out_ready = 1'b0;
+    tx_wait(3);
+    if (!check("response cut by a tx reset", have_status && mgmt_out_valid && !mgmt_out_data[31]))
+      detail("response cut by a tx reset", $sformatf("status word moved %b, mgmt_out %b %h", have_status, mgmt_out_valid, mgmt_out_data));
+    mark = tx_edge;
+    tx_reset_pulse(6);
+    mgmt_out_ready = 1'b1;
+    wait_epoch_after(mark);
+    expect_call(1'b0, TARGET_TOP, IDENT, 16'b0, 0, 1'b1, IDENT_VALUE, "response cut by a tx reset");
+  endtask
+
   // Run control
 
   task automatic finish_run();
     if (finished) return;
     $display("FIGURE cycles %0d", tx_edge);
     for (int l = 0; l < LANES; l++) begin
-      if (!check("every lane checked", rx_edge[l] > 100 && rx_steps[l] >= rx_edge[l] - 1))
+      if (!check("every lane checked", rx_edge[l] > 100 && rx_steps[l] + rx_skipped[l] >= rx_edge[l] - 1))
         detail("every lane checked", $sformatf("lane %0d: %0d rx edges, %0d checked", l, rx_edge[l], rx_steps[l]));
     end
     if (responses.size() != 0) fail("no response lost or duplicated", $sformatf("%0d responses nobody asked for", responses.size()));
@@ -2168,6 +2750,8 @@ module enc_tb;
       end
       loop_cycles[l] = 0;
       rx_steps[l] = 0;
+      rx_stopped[l] = 1'b0;
+      rx_skipped[l] = 0;
       lane_reset_mirror(l);
       for (int k = 0; k < RING; k++) begin
         rx_sample[l][k] = 1'b0;
@@ -2180,12 +2764,18 @@ module enc_tb;
     end
     for (int s = 0; s < 2; s++) begin
       epoch_of_slot[s] = -1;
+      tail_apply_from[s] = -1;
+      tail_apply_previous[s] = 1'b0;
       tail_apply[s] = 1'b0;
       tail_adapt[s] = 1'b0;
       tail_fresh_until[s] = -1;
       for (int p = 0; p < LANES; p++) begin
         tail_known_from[s][p] = 0;
-        for (int t = 0; t < 24; t++) tail_mirror[s][p][t] = 0;
+        for (int t = 0; t < 24; t++) begin
+          tail_mirror[s][p][t] = 0;
+          tail_previous[s][p][t] = 0;
+          tail_switch[s][p][t] = -1;
+        end
         for (int k = 0; k < BLOCK_RING; k++) block_sum[s][p][k] = 0;
       end
     end
@@ -2218,6 +2808,8 @@ module enc_tb;
       "backpressure": run_backpressure();
       "datapath": run_datapath();
       "adapt": run_adapt();
+      "collide": run_collide();
+      "resets": run_resets();
       default: fail("known test", {"no test named '", test_name, "'"});
     endcase
     finish_run();
