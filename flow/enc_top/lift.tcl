@@ -68,6 +68,7 @@ foreach inst [$block getInsts] {
   }
 }
 set lifted 0
+set stalled 0
 for {set round 0} {$round < 20 && [llength $stranded] > 0} {incr round} {
   set moves {}
   set waiting {}
@@ -90,6 +91,24 @@ for {set round 0} {$round < 20 && [llength $stranded] > 0} {incr round} {
         }
       }
     }
+    # A port buffer between a lane pin and a port on the column's edge has
+    # the port as its only anchor off the lanes, once nothing else moves
+    if {$count == 0 && $stalled} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        foreach bterm [$net getBTerms] {
+          foreach bpin [$bterm getBPins] {
+            set box [$bpin getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr count
+          }
+        }
+      }
+    }
     if {$count == 0} {
       lappend waiting $inst
     } else {
@@ -101,6 +120,7 @@ for {set round 0} {$round < 20 && [llength $stranded] > 0} {incr round} {
     $inst setLocation $x $y
     incr lifted
   }
+  set stalled [expr {[llength $moves] == 0}]
   set stranded $waiting
 }
 if {[llength $stranded] > 0} {
