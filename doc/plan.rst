@@ -235,18 +235,30 @@ output register at t+9 and the top's output port register at t+10.
 Floorplan
 ---------
 
-The outline is derived from the placed areas by ``flow/enc_top/outline.tcl``
-and ``flow/enc_lane`` (runs/top_floorplan.rst). The lane holds 5,560 um2 of
-cells after placement; at 58% utilization with an even number of rows
-(0.27 um each), so that mirrored copies keep their rails aligned, it is
-146.88 x 64.80 um (240 rows). The two lanes of a side are stacked with a
-channel of 7.56 um (28 rows), the fewest even rows from 7 um up that keep
-the mirrored north lanes' pins on the top's tracks. The top's own cells
-(5,508 um2 synthesized, 1.03 times that placed) and the six register files
-(613 um2) need 12,089 um2 at 52%. The top owns the column less the
-1,200 um2 keep-out plus both channels (2,221 um2), so the column is
-(12,089 - 2,221 + 1,200) / 137.16 = 80.7 um, rounded to 81.0 um. That is
-wider than the 66 um that the keep-out needs with rows on both sides.
+The outline is derived from the routed areas by ``flow/enc_top/outline.tcl``
+and ``flow/enc_lane/floorplan.tcl``, and each level is sized for the cell
+area it will have when routed, so that it ends at its specified
+utilization. The lane grew from 5,336 um2 of scan netlist to 5,746 um2 when
+routed (x 1.077, run lane-10), so the outline is sized for 5,747 um2 at 58%
+with an even number of rows (0.27 um each), so that mirrored copies keep
+their rails aligned: 153.36 x 66.96 um (248 rows, 10,269 um2). The two
+lanes of a side are stacked with a channel of 7.56 um (28 rows), the fewest
+even rows from 7 um up that keep the mirrored north lanes' pins on the
+top's tracks. The top's own cells grew from 5,508 um2 synthesized to
+6,120 um2 routed (x 1.111, run top-14); with the six register files
+(613 um2) they need 12,947 um2 at 52%. The top owns the die less the four
+lanes and the 1,200 um2 keep-out, that is the column less the keep-out
+plus both channels (2,319 um2), so the column is (12,947 - 2,319 + 1,200)
+/ 141.48 = 83.6 um, rounded to 84.0 um for the east lanes' tracks. That is
+wider than the 66 um that the keep-out needs with rows on both sides, and
+the die is 390.74 x 141.48 um, 55,283 um2 (run top-15).
+
+The top's utilization counts its own cells and the register files against
+that same area, the channels included. Only the rx port registers, the rx
+clock muxes and the buffers that repair puts on the bus and clock nets
+stand in the channels: a soft placement blockage over each channel keeps
+global placement out, which in run top-14 had strung tail-engine cells
+along both channels up to 100 um from the column.
 
 .. list-table::
    :header-rows: 1
@@ -254,13 +266,13 @@ wider than the 66 um that the keep-out needs with rows on both sides.
    * - Item
      - Size
    * - die
-     - 374.76 x 137.16 um (aspect 2.73)
+     - 390.74 x 141.48 um (aspect 2.76)
    * - lane (``u_lane0`` MX, ``u_lane1`` R0, ``u_lane2`` R180, ``u_lane3`` MY)
-     - 146.88 x 64.80 um
+     - 153.36 x 66.96 um
    * - channel between the lanes of a side
      - 7.56 um
    * - centre column
-     - 81.0 um
+     - 84.0 um
    * - keep-out at the middle of the south edge
      - 40 x 30 um
 
@@ -304,7 +316,7 @@ Power grid and IR drop
 
 The static drop limit of 2.5% per rail is shared as 0.7% inside the lane
 and 1.8% in the top, because the two drops add. The lane's run is fed at
-the positions of the top's M7 stubs (0.544 um wide at a 10.8 um pitch), so
+the positions of the top's M7 stubs (0.544 um wide at a 7.2 um pitch), so
 the drop along the lane's M6 straps between stubs is counted. The top's
 run is fed at points on M9 under the supply bumps, 50 um apart on each
 rail, with 3 mW per register file,
