@@ -58,7 +58,8 @@ build, which make then takes as it stands.
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - both
      - Constraints of each mode as read on the final database with the tree
-       built, written by ``write_sdc``
+       built, written by ``write_sdc``. In shift the port budgets count from
+       a register picked with the clock gates open, as sign-off picks it.
    * - ``hold_report.txt``
      - both
      - Hold-buffer area and worst hold at TT in both modes
@@ -96,9 +97,11 @@ counted (the top's response queue has three registers called ``hold``,
 which are left out). A figure that misses, or a session that cannot
 compute it, makes the report fail, and ``make handoff`` then fails after
 writing the folder. ``make hold-report-bad`` checks that it does fail, on a
-lane whose every buffer carries a hold name and on a missing SPEF.
+lane whose every buffer carries a hold name, on a missing SPEF, and on a
+lane shift SDC that keeps its budget reference under another name or drops
+``pin_budget`` after use.
 
-.. list-table:: Hold report on lane-10 and top-14 (``make handoff`` on the two runs' databases)
+.. list-table:: Hold report on lane-10 and top-14 (``make hold-report`` on the two runs' databases and SPEF)
    :header-rows: 1
 
    * - Level
@@ -115,7 +118,7 @@ lane whose every buffer carries a hold name and on a missing SPEF.
      - 3,413, 248.8 um2
      - 4.07 %
      - +9.97
-     - **-3.75**, ``scan_in[19]`` into ``u_return_capture``
+     - **-3.90**, ``scan_in[19]`` into ``u_return_capture``
 
 OpenSTA disables the clock gates' unconditional clock arc once
 ``scan_en`` is held at 1 on its port, and the arc left carries only the
@@ -124,6 +127,38 @@ in the lane, 1,276 in the top). The report's shift session therefore holds
 ``scan_en`` at 1 on every other pin that the port reaches through buffers
 and leaves the gates' SE pins free. It also fails any session in which a
 flop gets no rising clock edge.
+
+The shift SDC picks the register that its port budgets count from
+(``at_mean_arrival scan_clk``) while it is being read, when the gates are
+still shut, so the mean arrival leaves out every flop behind a gate.
+Sign-off passes the clock through the gates and counts them. Once the gates
+are open, the shift session therefore picks the register again and runs the
+SDC's own budget commands once more, after removing the delays they set.
+It stops if the SDC leaves ``shift_launch``, ``inputs``, ``outputs`` or any
+variable of those commands undefined at global level. The written shift
+SDC has the new reference and keeps ``scan_en`` held on its port.
+
+.. list-table:: Shift budget reference at TT, hold report and sign-off of top-14 and lane-10
+   :header-rows: 1
+
+   * - Level
+     - Picked with the gates shut
+     - Picked with every flop clocked, and by sign-off
+     - Hold at TT, shift (ps)
+   * - ``enc_lane``
+     - ``afe_word[22]``
+     - ``u_short_fir.final_rows[555]``
+     - +11.07 from either register, since the worst path is between
+       registers
+   * - ``enc_top``
+     - ``u_tail_engine/u_column0/total_q[27]``
+     - ``u_tail_engine/u_history/g_column[5].update_choice[150]``
+     - -3.90, sign-off -3.9 (-3.75 from the register picked with the
+       gates shut)
+
+With the reference of sign-off, the top's three shift hold misses at TT are
+those of its sign-off run (``scan_in[19]``, ``mgmt_in_data[21]`` and
+``mgmt_in_data[18]``).
 
 Floorplan
 ---------
@@ -323,9 +358,11 @@ distance.
 Power and IR drop
 -----------------
 
-The lane's grid ends on M6. The top adds M7 stubs over the lanes, one per
-net every 10.8 um, and the M8/M9 mesh above them. The static IR-drop limit
-of 2.5% per rail is split between the levels, because their drops add.
+The lane's grid ends on M6. Over each lane the top adds M7 stubs, one VDD
+and one VSS stub 0.544 um wide in every 7.2 um, with the pattern centred on
+the lane, and the M8/M9 mesh above them. A V6 array joins each stub to
+every lane pin of its net that it crosses. The static IR-drop limit of 2.5%
+per rail is split between the levels, because their drops add.
 
 .. list-table::
    :header-rows: 1
@@ -335,18 +372,21 @@ of 2.5% per rail is split between the levels, because their drops add.
      - Fed at
    * - ``enc_lane``
      - 0.7%
-     - the centres of the top's V6 arrays over ``u_lane2``, 168 points per
-       net
+     - the top's V6 arrays over ``u_lane2``, three points on each (its
+       middle and both ends), **[top-15 count]** points per net in top-15
    * - ``enc_top``
      - 1.8%
-     - the M9 straps under the supply bumps, 106 points on VDD and 84 on VSS
+     - the M9 straps under the supply bumps, at both ends of each strap's
+       overlap with its pad and at every M8-M9 via between them,
+       **[top-15 count]** points on VDD and **[top-15 count]** on VSS in
+       top-15
 
 The bumps assumed for the top stand on a 50 um grid for each rail, with the
 VSS grid shifted by 25 um in x and in y, 16 um pads, 20 VDD and 16 VSS
-bumps. The VDD bump over the keep-out is left out. The derivation of both
-sets of points is in the Supply feed points document. The chip's bump map
-must feed the mesh at least as densely, or the top's share has to be
-measured again.
+bumps. The VDD bump over the keep-out is left out. The grid and the
+derivation of both sets of points are in the document Power grid and feed
+points. The chip's bump map must feed the mesh at least as densely, or the
+top's share has to be measured again.
 
 .. list-table:: Power on the sustained workload at TT, and static drop
    :header-rows: 1
@@ -562,6 +602,85 @@ tx domain is out of reset. ``afeN_valid`` qualifies its word, and a word
 with ``afeN_valid`` low gives a cancelled word with ``cancelN_valid`` low
 and no adaptation.
 
+Flat timing
+-----------
+
+Each level's sign-off sees the other level only through a model: the top
+times the lanes on their Liberty view, and the lane times its pins against
+budgets. ``make check-flat`` times the whole die in OpenSTA instead, with
+every lane as its own netlist and SPEF, at SS, TT and FF in both modes. Its
+figures are checks of the models, not sign-off figures.
+
+Every session runs in two steps. The first reads the top's own SDC on the
+top's database, with the lanes as macros of their Liberty view, so that
+each port budget counts from the mean arrival over the top's registers as
+it does in the top's sign-off. Read flat, that mean would take in every
+lane flop. The step writes the SDC with each reference register resolved.
+The second step reads both netlists and the SPEF of both levels, the lane's
+once for each instance, and then that written SDC. From the lane's SDC it
+takes only the exceptions (the FIFO max-delay bounds and hold cuts), which
+are applied to every lane instance with their patterns matched from inside
+it, and it checks that the lane's case analysis holds on the logic that
+each lane pin drives. The lane's clocks, budgets and boundary model are
+replaced by the top's constraints, and any other lane command stops the
+session.
+
+In shift, the clock gates are opened as in the hold report, by the first
+step at the top and by the second at the top and inside every lane. The
+first step then picks each budget reference again with every flop clocked.
+A flop that still gets no rising edge stops the session. In top-14 with
+lane-10, 4,764 flops had no rising edge before the gates were opened (1,276
+in the top and 872 in each lane) and none after, and every shift reference
+was the one that the top's sign-off picked at the same corner.
+
+.. list-table:: ``make check-flat`` on the final databases and SPEF of top-14 and lane-10 (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+     - Worst hold path
+   * - ``func``
+     - SS
+     - +5.6
+     - +14.6
+     - ``u_port_regs/tx_word[32]`` into the tail engine's history
+   * - ``func``
+     - TT
+     - +138.7
+     - +10.0
+     - inside the top's management queue
+   * - ``func``
+     - FF
+     - +202.0
+     - **-3.5**
+     - inside the tail engine's history
+   * - ``shift``
+     - SS
+     - +588.2
+     - **-6.1**
+     - ``scan_in[19]`` into ``u_return_capture``
+   * - ``shift``
+     - TT
+     - +705.6
+     - **-3.9**
+     - ``scan_in[19]`` into ``u_return_capture``
+   * - ``shift``
+     - FF
+     - +768.5
+     - **-11.3**
+     - ``u_lane3``'s return FIFO into ``scan_out[15]``
+
+The worst setup path at SS is inside ``u_lane0``'s short FIR. Every
+negative figure is on a path within the top or on a port path, and the
+worst hold of any path that ends inside a lane is +5.2 ps (FF). The shift
+misses at SS and TT and the functional one at FF equal those of the top's
+sign-off run, on the same paths. At FF in shift the flat worst is the scan
+output of lane 3, whose last chain flop drives ``scan_out[15]`` through
+three buffers. The top's sign-off read -7.7 ps at FF, on input ports, as it
+sees that path through the lane's Liberty view.
+
 Resets and power-on
 -------------------
 
@@ -572,8 +691,11 @@ its input is sampled low until the third rising edge after it is sampled
 high. ``por_n`` also resets the tx domain and every rx domain, and it is the
 only reset that clears and aligns the FIFO pointers.
 
-``por_n`` must be low with every clock running, and ``tx_rst_n`` and every
-``rx_rst_nN`` must be low while ``por_n`` is low.
+``por_n`` must be low with every clock running. While it is low, it holds
+the tx domain and every rx domain in reset whatever ``tx_rst_n`` and the
+rx resets do. Those may therefore be released in any order, before, with
+or after ``por_n``, and a domain leaves reset when the later of its own
+reset and ``por_n`` is sampled high.
 
 .. list-table:: Shortest ``por_n`` pulse
    :header-rows: 1
@@ -593,14 +715,15 @@ only reset that clears and aligns the FIFO pointers.
 
 A normal bring-up goes as follows:
 
-#. Start ``tx_clk`` and all four rx clocks with ``por_n``, ``tx_rst_n``
-   and ``rx_rst_n0`` to ``rx_rst_n3`` held low.
+#. Start ``tx_clk`` and all four rx clocks with ``por_n`` held low.
 #. After at least 16 cycles of every clock, release ``por_n``. Each lane's
    FIFOs then align once.
-#. Release ``tx_rst_n`` and the rx resets, in any order, no earlier than
+#. Release ``tx_rst_n`` and the rx resets, in any order. Each may also be
+   released before or with ``por_n``, and the domain then starts with
    ``por_n``.
-#. The tail engine spends block 0 after the tx reset writing zeros to every
-   coefficient, because the register files power up undefined.
+#. The tail engine spends block 0 after the tx domain leaves reset writing
+   zeros to every coefficient, because the register files power up
+   undefined.
 #. ``mgmt_in_ready`` rises 64 cycles after the tx domain leaves reset.
 #. ``cancelN_valid`` rises once lane N is out of reset, its TX FIFO is
    aligned and ``afeN_valid`` is high.
@@ -636,8 +759,8 @@ answer to a request made before the reset never meets a new request. A TX
 word captured in the last three cycles before a tx reset takes effect may
 reach the lane marked valid or invalid, and is cancelled correctly if
 valid. The block count restarts with the tx reset: with ``tx_rst_n``
-sampled high at edge e, the word captured at edge e + 3 holds symbols 0 to
-2 of block 0.
+sampled high at edge e and ``por_n`` already high, the word captured at
+edge e + 3 holds symbols 0 to 2 of block 0.
 
 Scan shift leaves the FIFO pointers and the register files undefined, so
 functional mode after a scan test must begin with the full sequence above,
@@ -779,7 +902,7 @@ Known weaknesses
   input paths) and in func (-3.5 ps at FF), and on the unbuffered
   ``scan_mode`` net (1.235 ns of slew). Top-15 is being rebuilt with a new
   outline.
-* The hold report misses at TT in shift on top-14 (-3.75 ps on
+* The hold report misses at TT in shift on top-14 (-3.90 ps on
   ``scan_in[19]``), so ``make handoff`` fails on it.
 * Eight echo taps cover less than the rx phase range asks for. The phase
   can move the echo by up to three taps, and with this PHY's modelled

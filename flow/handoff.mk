@@ -162,9 +162,13 @@ hold-report:
 	$(HOLD_REPORT) --out $(abspath $(BUILD))/hold_report $(HOLD_REPORT_ARGS)
 
 # Must fail on a lane whose every buffer carries a hold repair name (10.4 %
-# of the cell area in lane-10), and on a missing SPEF
+# of the cell area in lane-10), on a missing SPEF, and on a lane shift SDC
+# that leaves the port budgets' reference under another name or drops
+# pin_budget after use, since the shift session sets those budgets again
 HOLD_BAD := $(abspath $(BUILD))/checks/hold_bad
 HOLD_BAD_RESULTS ?= $(VIEWS_LANE_RESULTS)
+HOLD_BAD_LANE = $(HOLD_REPORT) --levels enc_lane --lane-odb $(HOLD_BAD_RESULTS)/6_final.odb \
+	--lane-spef $(HOLD_BAD_RESULTS)/6_final.spef
 
 hold-report-bad: $(HOLD_BAD)/renamed.odb
 	! $(HOLD_REPORT) --levels enc_lane --lane-odb $(HOLD_BAD)/renamed.odb --lane-spef $(HOLD_BAD_RESULTS)/6_final.spef \
@@ -173,7 +177,18 @@ hold-report-bad: $(HOLD_BAD)/renamed.odb
 	! $(HOLD_REPORT) --levels enc_lane --lane-odb $(HOLD_BAD_RESULTS)/6_final.odb --lane-spef $(HOLD_BAD)/no_such.spef \
 		--out $(HOLD_BAD)/no_spef > $(HOLD_BAD)/no_spef.log 2>&1
 	grep -q '^enc_lane  *hold_buffer_area .*not computed .*no_such.spef is missing' $(HOLD_BAD)/no_spef.log
-	@echo "the hold report failed on both bad inputs, as it must"
+	mkdir -p $(HOLD_BAD)/no_launch_sdc $(HOLD_BAD)/no_budget_sdc
+	cp $(ROOT)/constraints/enc_lane.func.sdc $(HOLD_BAD)/no_launch_sdc/
+	cp $(ROOT)/constraints/enc_lane.func.sdc $(HOLD_BAD)/no_budget_sdc/
+	sed 's/shift_launch/launch_words/g' $(ROOT)/constraints/enc_lane.shift.sdc > $(HOLD_BAD)/no_launch_sdc/enc_lane.shift.sdc
+	{ cat $(ROOT)/constraints/enc_lane.shift.sdc; echo 'unset pin_budget'; } > $(HOLD_BAD)/no_budget_sdc/enc_lane.shift.sdc
+	! $(HOLD_BAD_LANE) --constraints $(HOLD_BAD)/no_launch_sdc --out $(HOLD_BAD)/no_launch > $(HOLD_BAD)/no_launch.log 2>&1
+	grep -q '^enc_lane  *hold_tt_shift .*not computed .*leaves no global shift_launch for the port budgets' \
+		$(HOLD_BAD)/no_launch.log
+	! $(HOLD_BAD_LANE) --constraints $(HOLD_BAD)/no_budget_sdc --out $(HOLD_BAD)/no_budget > $(HOLD_BAD)/no_budget.log 2>&1
+	grep -q '^enc_lane  *hold_tt_shift .*not computed .*needs pin_budget, which the SDC leaves undefined' \
+		$(HOLD_BAD)/no_budget.log
+	@echo "the hold report failed on all four bad inputs, as it must"
 
 $(HOLD_BAD)/renamed.odb: $(HOLD_BAD_RESULTS)/6_final.odb
 	mkdir -p $(HOLD_BAD)

@@ -145,13 +145,18 @@ def main():
     verdict = "PASS" if met == len(rows) else "FAIL"
     lines.append(f"hold_report: {verdict} ({met} met, {missed} missed, {unknown} not computed)")
 
-    # Masters of the counted buffers, for the record
+    # Masters of the counted buffers and the shift budgets' reference, for the record
     for level in args.levels:
         found, _ = results.get(f"{level}_func", ({}, ""))
         for line in found.get("lines", []):
             match = re.match(r"HOLD (MASTER|OTHER) (.*)$", line)
             if match:
                 lines.append(f"{level} {match.group(1).lower()} {match.group(2)}")
+        found, _ = results.get(f"{level}_shift", ({}, ""))
+        for line in found.get("lines", []):
+            match = re.match(r"HOLD REFERENCE (.*)$", line)
+            if match:
+                lines.append(f"{level} shift reference {match.group(1)}")
 
     text = "\n".join(lines) + "\n"
     (out_dir / "hold_report.txt").write_text(text)

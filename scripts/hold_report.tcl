@@ -103,13 +103,12 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# The SDC as read on this database, with the mean arrivals resolved
-if {[info exists ::env(HOLD_SDC_OUT)] && $::env(HOLD_SDC_OUT) ne ""} {
-  write_sdc -digits 4 $::env(HOLD_SDC_OUT)
-}
-
 # Clock gates in shift
-source [file join [file dirname [file normalize [info script]]] .. flow common shift_gates.tcl]
+set shift_gates_tcl [file join [file dirname [file normalize [info script]]] .. flow common shift_gates.tcl]
+source $shift_gates_tcl
+set gates_opened [expr {[llength $shift_gates] > 0 && [llength $shift_held] > 0
+  && [sta::pin_sim_logic_value [lindex $shift_held 0]] eq "1"
+  && [sta::pin_sim_logic_value [lindex $shift_gates 0]] ne "1"}]
 
 # Every flop is rising-edge, and one that no rising edge reaches would drop
 # out of the figure unseen
@@ -122,6 +121,96 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 puts "HOLD FIGURE unclocked_registers [llength $unclocked]"
 foreach name [lrange $unclocked 0 4] {
   puts "HOLD UNCLOCKED $name"
+}
+
+# Port budgets in shift, with every flop clocked
+# The shift SDC picks its reference register while scan_en still holds the
+# clock gates shut, so the flops behind them are left out of the mean
+# arrival, which sign-off counts them in. The SDC's own budget commands run
+# again here, after the delays that they set are removed, with the
+# reference picked anew.
+if {$mode eq "shift"} {
+  set missing {}
+  foreach name {shift_launch inputs outputs} {
+    if {![info exists ::$name]} {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing] > 0} {
+    hold_fail "[file tail $sdc] leaves no global [join $missing {, }] for the port budgets"
+  }
+  if {[info commands at_mean_arrival] eq ""} {
+    hold_fail "at_mean_arrival is not defined after reading [file tail $sdc]"
+  }
+
+  # Budget commands of the SDC, each with its line, direction and port variable
+  set stream [open $sdc r]
+  set lines [split [read $stream] \n]
+  close $stream
+  set commands {}
+  set text ""
+  set number 0
+  foreach line $lines {
+    incr number
+    if {$text eq "" && [regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {$text eq ""} {
+      set first $number
+    }
+    append text $line \n
+    if {![info complete $text]} {
+      continue
+    }
+    if {[string match {*$shift_launch*} $text] && ![regexp {^\s*set\s+shift_launch\s} $text]} {
+      if {![regexp {^\s*set_(input|output)_delay\s.*\s\$([A-Za-z_]\w*)\s*$} $text -> direction target]} {
+        hold_fail "[file tail $sdc] line $first uses shift_launch other than in a port delay on a port variable"
+      }
+      lappend commands [list $first $direction $target [string trim $text]]
+    }
+    set text ""
+  }
+  if {[llength $commands] == 0} {
+    hold_fail "[file tail $sdc] sets no port delay from shift_launch"
+  }
+  foreach command $commands {
+    lassign $command line - - text
+    foreach {- name} [regexp -all -inline {\$\{?([A-Za-z_]\w*)} $text] {
+      if {![info exists ::$name]} {
+        hold_fail "[file tail $sdc] line $line needs $name, which the SDC leaves undefined at global level"
+      }
+    }
+  }
+
+  if {![dict exists $shift_launch -clock] || ![dict exists $shift_launch -reference_pin]} {
+    hold_fail "[file tail $sdc] gives the budgets no reference register: $shift_launch"
+  }
+  set clock [dict get $shift_launch -clock]
+  set held [get_full_name [dict get $shift_launch -reference_pin]]
+  set shift_launch [at_mean_arrival $clock]
+  set chosen [get_full_name [dict get $shift_launch -reference_pin]]
+
+  foreach command $commands {
+    lassign $command - direction target
+    unset_${direction}_delay [set ::$target]
+  }
+  foreach command $commands {
+    uplevel #0 [lindex $command 3]
+  }
+  puts "HOLD REFERENCE $clock $chosen (with the gates shut: $held)"
+}
+
+# The SDC as read on this database, with the mean arrivals resolved. It
+# keeps scan_en held on its port, as the mode states it.
+if {[info exists ::env(HOLD_SDC_OUT)] && $::env(HOLD_SDC_OUT) ne ""} {
+  if {$gates_opened} {
+    unset_case_analysis $shift_held
+    set_case_analysis 1 [get_ports scan_en]
+  }
+  write_sdc -digits 4 $::env(HOLD_SDC_OUT)
+  if {$gates_opened} {
+    source $shift_gates_tcl
+  }
 }
 
 set paths [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack]

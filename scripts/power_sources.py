@@ -132,7 +132,11 @@ def array_feeds(via, across):
 def stub_feeds(top, inst, net, across):
     """Points on the top's M6-M7 vias onto one lane's pins, in the lane's frame."""
     box = rect(inst.getBBox())
-    arrays = [via for via in vias(top, net, LANE_PIN_LAYER, STUB_LAYER) if inside(centre(via), box)]
+    # The top's own M6 straps along the die's edge run over the strip that
+    # the lane's covers leave open, and the stubs meet them there too
+    own = wires(top, net, LANE_PIN_LAYER)
+    arrays = [via for via in vias(top, net, LANE_PIN_LAYER, STUB_LAYER)
+              if inside(centre(via), box) and not any(inside(centre(via), strap) for strap in own)]
     return sorted(to_lane_frame(inst, point) for via in arrays for point in array_feeds(via, across))
 
 
