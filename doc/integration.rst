@@ -373,13 +373,12 @@ per rail is split between the levels, because their drops add.
    * - ``enc_lane``
      - 0.7%
      - the top's V6 arrays over ``u_lane2``, three points on each (its
-       middle and both ends), **[top-15 count]** points per net in top-15
+       middle and both ends), 858 points on VDD and 832 on VSS in top-15
    * - ``enc_top``
      - 1.8%
      - the M9 straps under the supply bumps, at both ends of each strap's
        overlap with its pad and at every M8-M9 via between them,
-       **[top-15 count]** points on VDD and **[top-15 count]** on VSS in
-       top-15
+       366 points on VDD and 286 on VSS in top-15
 
 The bumps assumed for the top stand on a 50 um grid for each rail, with the
 VSS grid shifted by 25 um in x and in y, 16 um pads, 20 VDD and 16 VSS
