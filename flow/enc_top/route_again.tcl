@@ -44,6 +44,15 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 global_route -start_incremental
+
+# scan_mode selects the five clock muxes across the die, and the tree
+# stage's repair left it with its port buffer alone (1.22 ns of slew at
+# u_rx_clock_mux0 in run top-15). With its case lifted and these routes'
+# parasitics, repair_design buffers it as it did in a trial session.
+unset_case_analysis [get_ports scan_mode]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_mode]
+
 repair_timing_helper -hold
 detailed_placement
 global_route -end_incremental -allow_congestion -verbose
