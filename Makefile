@@ -28,16 +28,32 @@ bench:
 	signoff run signoff/enc_top.toml --only lock,design,bench
 
 # Every level from a clean checkout to GDS, then the whole sign-off of each
-# level and the own checks. The lane's run goes first, because the top's
-# judges the lane's views and power against it.
+# level and the own checks. The lane's sign-off runs beside the top's flow
+# (make -j 2 signoff): the top waits for the lane's views, and the lane's
+# feed points are committed. Thread counts are pinned: the lane's flow 8,
+# the top's stages 4 and its detailed routing 8, sign-off 4 and 8 jobs.
 SIGNOFF_OUT := $(abspath $(BUILD))/signoff
 
-signoff: lane-final lane-views top-final
+.PHONY: signoff-lane signoff-top
+
+signoff: signoff-lane signoff-top
 	status=0; \
-	signoff run signoff/enc_lane.toml -j 4 --record --out $(SIGNOFF_OUT)/enc_lane || status=1; \
-	signoff run signoff/enc_top.toml -j 4 --record --out $(SIGNOFF_OUT)/enc_top || status=1; \
 	$(MAKE) checks || status=1; \
+	for level in enc_lane enc_top; do \
+		test "$$(cat $(SIGNOFF_OUT)/$$level.status)" = 0 || status=1; \
+	done; \
 	exit $$status
+
+# Each level's verdict is kept, so that the own checks run after a failure
+signoff-lane: lane-final lane-views
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/enc_lane.toml -j 4 --record --out $(SIGNOFF_OUT)/enc_lane; \
+		echo $$? > $(SIGNOFF_OUT)/enc_lane.status
+
+signoff-top: top-final
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/enc_top.toml -j 8 --record --out $(SIGNOFF_OUT)/enc_top; \
+		echo $$? > $(SIGNOFF_OUT)/enc_top.status
 
 include flow/lane.mk
 include flow/top.mk
