@@ -132,6 +132,16 @@ and excludes taps and fill.
      - 0
      - 5,745.6
      - lane_backend.rst
+   * - lane-11
+     - ``enc_lane``
+     - GDS, SIGNOFF PASS
+     - +5.2
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 5,747.6
+     - closure_rebuild.rst
    * - top-1
      - ``enc_top``
      - synthesis

@@ -235,3 +235,8 @@ checks passed, the rest not applicable), with these figures:
 Its figures are in ``runs/signoff.csv``, which ``signoff run --record``
 writes. Not checked here: the lane's views against flat timing of the
 whole die, which needs the routed top.
+
+Lane-11 rebuilt the lane with this flow at the outline that the specified
+utilization gives for the routed area (153.36 x 66.96 um) and with covers
+taken from its own metal in its abstract; it is signed off as well, at
+57.6% utilization (runs/closure_rebuild.rst).
