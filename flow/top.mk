@@ -117,6 +117,9 @@ $(TOP_STAMPS)/route: top-force
 	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS) $(TOP_ROUTE_HOLD_MARGIN)' $(TOP_FLOW)/route.mk $(TOP_FLOW)/route_lanes.tcl \
 		$(TOP_FLOW)/route_repair.tcl $(TOP_FLOW)/route_again.tcl
 
+$(TOP_STAMPS)/edge: top-force
+	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS) $(TOP_ROUTE_THREADS)' $(TOP_FLOW)/edge_eco.tcl
+
 $(TOP_STAMPS)/eco: top-force
 	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN)' \
 		$(ROOT)/flow/common/eco.tcl $(ROOT)/flow/common/extract.tcl $(TOP_SDC)
@@ -171,18 +174,27 @@ $(TOP_RESULTS)/5_2_drt.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_BACKEND) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route
 	mv $(TOP_RESULTS)/5_2_route.odb $@
 
+# The M6 straps along the die's edges go, and the nets that the router
+# left dirty there are routed again (edge_eco.tcl)
+$(TOP_RESULTS)/5_2_edge.odb: $(TOP_RESULTS)/5_2_drt.odb $(TOP_STAMPS)/edge
+	rm -f $@
+	$(TOP_BACKEND) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(TOP_FLOW)/edge_eco.tcl \
+		RUN_LOG_NAME_STEM=5_2_edge EDGE_INPUT=5_2_drt.odb EDGE_INPUT_SDC=5_1_grt.sdc \
+		EDGE_DRC=$(TOP_REPORTS)/5_route_drc.rpt EDGE_OUTPUT=$@
+	test -s $@
+
 # Setup and hold repair on the extracted routes by Vt swaps, which change
 # no pin and no route (flow/common/eco.tcl)
 # The extraction follows the ECO's stamp, which holds extract.tcl
-$(TOP_RESULTS)/5_2_drt.spef: $(TOP_RESULTS)/5_2_drt.odb $(TOP_STAMPS)/eco
+$(TOP_RESULTS)/5_2_drt.spef: $(TOP_RESULTS)/5_2_edge.odb $(TOP_STAMPS)/eco
 	$(TOP_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/common/extract.tcl RUN_LOG_NAME_STEM=5_2_extract \
-		EXTRACT_INPUT=5_2_drt.odb EXTRACT_INPUT_SDC=5_1_grt.sdc EXTRACT_SPEF=$@
+		EXTRACT_INPUT=5_2_edge.odb EXTRACT_INPUT_SDC=5_1_grt.sdc EXTRACT_SPEF=$@
 	test -s $@
 
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_drt.odb $(TOP_RESULTS)/5_2_drt.spef $(TOP_STAMPS)/eco
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_edge.odb $(TOP_RESULTS)/5_2_drt.spef $(TOP_STAMPS)/eco
 	rm -f $@
 	$(TOP_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl \
-		RUN_LOG_NAME_STEM=5_2_eco ECO_INPUT=5_2_drt.odb ECO_INPUT_SDC=5_1_grt.sdc \
+		RUN_LOG_NAME_STEM=5_2_eco ECO_INPUT=5_2_edge.odb ECO_INPUT_SDC=5_1_grt.sdc \
 		ECO_SPEF=$(TOP_RESULTS)/5_2_drt.spef ECO_SDC=$(TOP_SDC) \
 		ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 		ECO_REPORT=$(TOP_REPORTS)/eco.rpt ECO_OUTPUT=$@

@@ -1,0 +1,77 @@
+# ECO on the routed top: the M6 supply straps along the die's north and
+# south edges go, and the nets that the router could not clean there are
+# routed again
+#
+# The grid's M6 straps follow a 5.4 um pitch from the die's south edge, so
+# on a die 141.48 um high a VSS and a VDD strap lie within 0.7 um of its
+# north edge, under the M7 bus and port pins there. The detailed router of
+# top-15 took those pins down to M6 and stopped at 261 violations, nearly
+# all on M6, V6 and M7 within 1.5 um of that edge. The straps nearest each
+# edge carry little current, since the next one is 5.4 um further in.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(EDGE_INPUT) $::env(EDGE_INPUT_SDC)
+set_thread_count $::env(NUM_CORES)
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set band [expr {round(1.0 * $dbu)}]
+set m6 [$tech findLayer M6]
+
+proc touches_m6 {box m6} {
+  if {![$box isVia]} {
+    return [expr {[$box getTechLayer] eq $m6}]
+  }
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  return [expr {[$via getBottomLayer] eq $m6 || [$via getTopLayer] eq $m6}]
+}
+
+# M6 straps and their vias within 1 um of either edge
+set removed 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      set low [expr {[$box yMin] - [$die yMin]}]
+      set high [expr {[$die yMax] - [$box yMax]}]
+      if {($low < $band || $high < $band) && [touches_m6 $box $m6]} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+utl::info FLW 1010 "$removed M6 strap and via shapes removed along the die's edges"
+
+# Nets named in the detailed router's last report, routed again in their guides
+set stream [open $::env(EDGE_DRC) r]
+set names {}
+foreach line [split [read $stream] \n] {
+  foreach word [regexp -all -inline {net:\S+} $line] {
+    set name [string range $word 4 end]
+    if {$name ni {VDD VSS}} {
+      lappend names $name
+    }
+  }
+}
+close $stream
+set names [lsort -unique $names]
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 1011 "Net $name of the router's report is not in the database"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 1012 "[llength $names] nets routed again"
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_edge_drc.rpt \
+  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+write_db $::env(EDGE_OUTPUT)
