@@ -176,11 +176,21 @@ $(TOP_RESULTS)/5_2_drt.odb: $(TOP_RESULTS)/5_1_grt.odb
 
 # The M6 straps along the die's edges go, and the nets that the router
 # left dirty there are routed again (edge_eco.tcl)
+# A pin that the router finds no access point on stops the run
+# (DRT-1231); its net joins the rerouted ones and the stage runs again.
+EDGE_LOG = $(TOP_WORK)/logs/asap7/enc_top/base/5_2_edge.log
 $(TOP_RESULTS)/5_2_edge.odb: $(TOP_RESULTS)/5_2_drt.odb $(TOP_STAMPS)/edge
-	rm -f $@
-	$(TOP_BACKEND) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(TOP_FLOW)/edge_eco.tcl \
-		RUN_LOG_NAME_STEM=5_2_edge EDGE_INPUT=5_2_drt.odb EDGE_INPUT_SDC=5_1_grt.sdc \
-		EDGE_DRC=$(TOP_REPORTS)/5_route_drc.rpt EDGE_OUTPUT=$@
+	rm -f $@ $(TOP_RESULTS)/5_2_edge_pins.txt
+	for attempt in 1 2 3 4 5 6; do \
+		$(TOP_BACKEND) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(TOP_FLOW)/edge_eco.tcl \
+			RUN_LOG_NAME_STEM=5_2_edge EDGE_INPUT=5_2_drt.odb EDGE_INPUT_SDC=5_1_grt.sdc \
+			EDGE_DRC=$(TOP_REPORTS)/5_route_drc.rpt EDGE_PINS=$(TOP_RESULTS)/5_2_edge_pins.txt \
+			EDGE_OUTPUT=$@ && break; \
+		sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(EDGE_LOG) \
+			>> $(TOP_RESULTS)/5_2_edge_pins.txt; \
+		grep -q 'DRT-1231' $(EDGE_LOG) || exit 1; \
+		cp $(EDGE_LOG) $(EDGE_LOG:.log=_$$attempt.log); \
+	done
 	test -s $@
 
 # Setup and hold repair on the extracted routes by Vt swaps, which change

@@ -59,6 +59,21 @@ foreach line [split [read $stream] \n] {
   }
 }
 close $stream
+# A rerun of the router can find no access point on a pin of a net that it
+# did not touch (DRT-1231); such nets are routed again as well (EDGE_PINS)
+if {[file exists $::env(EDGE_PINS)]} {
+  set stream [open $::env(EDGE_PINS) r]
+  foreach pin [split [string trim [read $stream]] \n] {
+    set pin [string map {\\ {}} $pin]
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 1013 "Pin $pin of an earlier attempt is not in the database"
+    }
+    lappend names [[[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet] getName]
+  }
+  close $stream
+}
 set names [lsort -unique $names]
 foreach name $names {
   set net [$block findNet $name]
