@@ -170,7 +170,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route
 # Detailed routing, with threads of its own (TOP_ROUTE_THREADS), since it
 # takes most of the top's time; the router repeats itself at a fixed count
 $(TOP_RESULTS)/5_2_drt.odb: $(TOP_RESULTS)/5_1_grt.odb
-	rm -f $(TOP_RESULTS)/5_2_route.odb
+	rm -f $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_edge_pins.txt
 	$(TOP_BACKEND) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route
 	mv $(TOP_RESULTS)/5_2_route.odb $@
 
@@ -179,8 +179,9 @@ $(TOP_RESULTS)/5_2_drt.odb: $(TOP_RESULTS)/5_1_grt.odb
 # A pin that the router finds no access point on stops the run
 # (DRT-1231); its net joins the rerouted ones and the stage runs again.
 EDGE_LOG = $(TOP_WORK)/logs/asap7/enc_top/base/5_2_edge.log
+# The pins found belong to that routed database, which clears them.
 $(TOP_RESULTS)/5_2_edge.odb: $(TOP_RESULTS)/5_2_drt.odb $(TOP_STAMPS)/edge
-	rm -f $@ $(TOP_RESULTS)/5_2_edge_pins.txt
+	rm -f $@
 	for attempt in 1 2 3 4 5 6; do \
 		$(TOP_BACKEND) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(TOP_FLOW)/edge_eco.tcl \
 			RUN_LOG_NAME_STEM=5_2_edge EDGE_INPUT=5_2_drt.odb EDGE_INPUT_SDC=5_1_grt.sdc \

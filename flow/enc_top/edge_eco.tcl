@@ -64,9 +64,11 @@ close $stream
 if {[file exists $::env(EDGE_PINS)]} {
   set stream [open $::env(EDGE_PINS) r]
   foreach pin [split [string trim [read $stream]] \n] {
-    set pin [string map {\\ {}} $pin]
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+    }
     if {$inst eq "NULL"} {
       utl::error FLW 1013 "Pin $pin of an earlier attempt is not in the database"
     }
