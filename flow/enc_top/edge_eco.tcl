@@ -45,7 +45,24 @@ foreach name {VDD VSS} {
     }
   }
 }
-utl::info FLW 1010 "$removed M6 strap and via shapes removed along the die's edges"
+# The straps' supply pins at the east and west edges go with them
+foreach name {VDD VSS} {
+  foreach bterm [[$block findNet $name] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      set low [expr {[$box yMin] - [$die yMin]}]
+      set high [expr {[$die yMax] - [$box yMax]}]
+      if {$low < $band || $high < $band} {
+        set layers [lsort -unique [lmap shape [$bpin getBoxes] {[$shape getTechLayer] getName}]]
+        if {$layers eq "M6"} {
+          odb::dbBPin_destroy $bpin
+          incr removed
+        }
+      }
+    }
+  }
+}
+utl::info FLW 1010 "$removed M6 strap, via and pin shapes removed along the die's edges"
 
 # Nets named in the detailed router's last report, routed again in their guides
 set stream [open $::env(EDGE_DRC) r]
