@@ -10,11 +10,17 @@ specified in the Conilurus-ENC interface, and the arithmetic and latencies
 in the Conilurus-ENC plan. These notes collect what the chip team needs to
 place the block, time it, feed it and test it.
 
-Every figure below names the run it comes from. Lane-10 is the signed-off
-lane and top-14 the last top routed to GDS, whose sign-off run failed
-(section Known weaknesses). Both levels are being rebuilt with new outlines
-as lane-11 and top-15, so the die sizes and pin coordinates in the tables
-below will change, and each table says which run it holds.
+Every figure below names the run it comes from. Both levels were rebuilt
+at new outlines. Lane-11 is the signed-off lane. Top-15 is built on
+lane-11's views and has been placed and globally routed, but its detailed
+routing and final database are not finished. The outline, the placements,
+the pins of both levels and the lane's clock insertion, power, IR drop
+and hold figures are therefore those of lane-11 and top-15. Every figure that
+needs the top's final database (clock arrivals and tree balance, the top's
+power and IR drop, its hold report, flat timing and sign-off) is still
+that of top-14, the last top routed to GDS, whose sign-off run failed
+(section Known weaknesses). These figures will be replaced by top-15's
+once it is routed.
 
 Hand-off views
 --------------
@@ -101,7 +107,7 @@ lane whose every buffer carries a hold name, on a missing SPEF, and on a
 lane shift SDC that keeps its budget reference under another name or drops
 ``pin_budget`` after use.
 
-.. list-table:: Hold report on lane-10 and top-14 (``make hold-report`` on the two runs' databases and SPEF)
+.. list-table:: Hold report on lane-11 and top-14 (``scripts/hold_report.py`` on each run's final database and SPEF)
    :header-rows: 1
 
    * - Level
@@ -109,21 +115,24 @@ lane shift SDC that keeps its budget reference under another name or drops
      - Share of cell area (limit 8 %)
      - Hold at TT, func (ps)
      - Hold at TT, shift (ps)
-   * - ``enc_lane``, lane-10
-     - 486, 35.4 um2
-     - 0.62 %
-     - +11.07
-     - +11.07
+   * - ``enc_lane``, lane-11
+     - 460, 33.5 um2
+     - 0.58 %
+     - +9.75
+     - +9.75
    * - ``enc_top``, top-14
      - 3,413, 248.8 um2
      - 4.07 %
      - +9.97
      - **-3.90**, ``scan_in[19]`` into ``u_return_capture``
 
+The top's row is top-14's and will be replaced by top-15's once its final
+database and SPEF are written.
+
 OpenSTA disables the clock gates' unconditional clock arc once
 ``scan_en`` is held at 1 on its port, and the arc left carries only the
 falling edge, so in shift every flop behind a clock gate went untimed (872
-in the lane, 1,276 in the top). The report's shift session therefore holds
+in lane-10, 1,276 in top-14). The report's shift session therefore holds
 ``scan_en`` at 1 on every other pin that the port reaches through buffers
 and leaves the gates' SE pins free. It also fails any session in which a
 flop gets no rising clock edge.
@@ -138,19 +147,19 @@ It stops if the SDC leaves ``shift_launch``, ``inputs``, ``outputs`` or any
 variable of those commands undefined at global level. The written shift
 SDC has the new reference and keeps ``scan_en`` held on its port.
 
-.. list-table:: Shift budget reference at TT, hold report and sign-off of top-14 and lane-10
+.. list-table:: Shift budget reference at TT, hold report and sign-off of lane-11 and top-14
    :header-rows: 1
 
    * - Level
      - Picked with the gates shut
      - Picked with every flop clocked, and by sign-off
      - Hold at TT, shift (ps)
-   * - ``enc_lane``
-     - ``afe_word[22]``
-     - ``u_short_fir.final_rows[555]``
-     - +11.07 from either register, since the worst path is between
-       registers
-   * - ``enc_top``
+   * - ``enc_lane``, lane-11
+     - ``u_tx_fifo.u_fifo.read_data[22]``
+     - ``u_short_fir.final_rows[126]``
+     - +9.75, sign-off +9.8, on a path between registers of the TX
+       FIFO's word store, which the reference does not move
+   * - ``enc_top``, top-14
      - ``u_tail_engine/u_column0/total_q[27]``
      - ``u_tail_engine/u_history/g_column[5].update_choice[150]``
      - -3.90, sign-off -3.9 (-3.75 from the register picked with the
@@ -163,32 +172,32 @@ those of its sign-off run (``scan_in[19]``, ``mgmt_in_data[21]`` and
 Floorplan
 ---------
 
-The outline is a rectangle about 2.7 times as wide as it is tall. A
+The outline is a rectangle about 2.8 times as wide as it is tall. A
 full-height centre column holds the top's own logic and the register files,
 and two lanes are stacked on each side of it with a horizontal channel
 between them.
 
-.. list-table:: Outline of top-14 and lane-10 (um, origin at the die's south-west corner)
+.. list-table:: Outline of top-15 and lane-11 (um, origin at the die's south-west corner)
    :header-rows: 1
 
    * - Item
      - Size or place
    * - die
-     - 374.76 x 137.16
+     - 390.744 x 141.48
    * - lane
-     - 146.88 x 64.80
+     - 153.36 x 66.96
    * - channel between the lanes of a side
-     - y 64.80 to 72.36 (7.56)
+     - y 66.96 to 74.52 (7.56)
    * - centre column
-     - x 146.88 to 227.88 (81.0)
+     - x 153.36 to 237.384 (84.024)
    * - keep-out
-     - x 167.38 to 207.38, y 0 to 30
+     - x 175.372 to 215.372, y 0 to 30
    * - register files, west stack (MY)
-     - x 167.38 to 173.46, y 42.96 to 94.42
+     - x 175.372 to 181.452, y 45.12 to 96.576
    * - register files, east stack (R0)
-     - x 201.30 to 207.38, y 42.96 to 94.42
+     - x 209.292 to 215.372, y 45.12 to 96.576
 
-.. list-table:: Lane placements in top-14
+.. list-table:: Lane placements in top-15
    :header-rows: 1
 
    * - Instance
@@ -198,7 +207,7 @@ between them.
    * - ``u_lane0``
      - north-west
      - MX
-     - 0, 72.36
+     - 0, 74.52
    * - ``u_lane1``
      - south-west
      - R0
@@ -206,15 +215,22 @@ between them.
    * - ``u_lane2``
      - north-east
      - R180
-     - 227.88, 72.36
+     - 237.384, 74.52
    * - ``u_lane3``
      - south-east
      - MY
-     - 227.88, 0
+     - 237.384, 0
 
 The keep-out is reserved for the PHY PLL's clock receiver and its quiet
 supply. We place no cells, wires or supply straps there, and the M8/M9 mesh
-stops at its edge. ``tx_clk`` enters at the south edge beside it.
+stops at its edge. ``tx_clk`` and ``tx_rst_n`` enter at the south edge
+beside it.
+
+A soft placement blockage covers each channel, so the global placer keeps
+the top's logic in the column. The detailed placer may still put cells
+there. In top-15 the channels hold the rx port registers, the rx clock
+muxes and their trees, and the port, hold and slew buffers that repair
+adds.
 
 Lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry the power
 mesh over the whole die except the keep-out, so the block leaves no layer
@@ -225,7 +241,7 @@ Pins
 
 Every signal port of the block is on M7, on the north or south edge.
 
-.. list-table:: Ports of ``enc_top`` in top-14 (x in um)
+.. list-table:: Ports of ``enc_top`` in top-15 (x in um)
    :header-rows: 1
 
    * - Ports
@@ -235,47 +251,51 @@ Every signal port of the block is on M7, on the north or south edge.
    * - ``cancel0_data``, ``cancel0_valid``, ``cancel1_data``, ``cancel1_valid``
      - north, over ``u_lane0``
      - M7
-     - 52.6 to 95.2
+     - 56.3 to 100.3
    * - ``cancel2_data``, ``cancel2_valid``, ``cancel3_data``, ``cancel3_valid``
      - north, over ``u_lane2``
      - M7
-     - 281.5 to 324.8
+     - 294.7 to 337.9
    * - ``tx_ref_data``
      - north
      - M7
-     - 148.4 to 155.0
+     - 155.5 to 163.0
    * - ``mgmt_in_*``, ``mgmt_out_*``
      - north
      - M7
-     - 207.5 to 225.6
+     - 212.4 to 232.5
    * - ``scan_clk``, ``scan_mode``, ``scan_en``
      - north
      - M7
-     - 224.7 to 225.4
+     - 234.5 to 235.3
    * - ``scan_in``, ``scan_out``
      - north
      - M7
-     - 147.0 to 227.9
+     - 153.5 to 237.3
    * - ``afe0_*``, ``afe1_*``, ``rx_clk0``, ``rx_clk1``
      - south, under ``u_lane1``
      - M7
-     - 53.4 to 94.7
+     - 55.3 to 97.3
    * - ``afe2_*``, ``afe3_*``, ``rx_clk2``, ``rx_clk3``
      - south, under ``u_lane3``
      - M7
-     - 281.4 to 324.0
-   * - ``por_n``, ``tx_rst_n``, ``rx_rst_n0``, ``rx_rst_n1``
+     - 294.9 to 336.1
+   * - ``por_n``, ``rx_rst_n0``, ``rx_rst_n1``
      - south
      - M7
-     - 147.0 to 148.0
-   * - ``rx_rst_n2``, ``rx_rst_n3``
-     - south
-     - M7
-     - 227.7 to 227.9
+     - 153.4 to 153.6
    * - ``tx_clk``
      - south, beside the keep-out
      - M7
-     - 163.7
+     - 171.7
+   * - ``tx_rst_n``
+     - south, beside the keep-out
+     - M7
+     - 174.4
+   * - ``rx_rst_n2``, ``rx_rst_n3``
+     - south
+     - M7
+     - 237.2 to 237.3
    * - ``VDD``, ``VSS``
      - all four
      - M7 at the north and south edges, M8 at the east and west, and M1,
@@ -283,16 +303,21 @@ Every signal port of the block is on M7, on the north or south edge.
        edges
      -
 
+In top-15's global-route database the M6 straps nearest the north and
+south edges reach the east and west edges as well, with pins there. The
+ECO after detailed routing removes those straps, because they lie under
+the M7 port pins.
+
 The AFE buses and rx clocks cross the south lanes on M7 to the channel,
 where the top's rx port registers sit beside each lane's pins. The cancelled
 samples leave the channel the same way over the north lanes.
 
 The lane has two pin groups. In its own R0 frame the tx side sits on the
 east (inner) edge near the north-east corner and the rx side on the north
-(channel) edge. Its supply pins are 12 M6 straps per net running east to
+(channel) edge. Its supply pins are 13 M6 straps per net running east to
 west across the lane, 0.288 um wide at a 5.4 um pitch.
 
-.. list-table:: Pins of ``enc_lane`` in lane-10, R0 frame (um)
+.. list-table:: Pins of ``enc_lane`` in lane-11, R0 frame (um)
    :header-rows: 1
 
    * - Pins
@@ -302,67 +327,68 @@ west across the lane, 0.288 um wide at a 5.4 um pitch.
    * - ``tx_clk``, ``tx_rst_n``, ``tx_por_n``
      - east
      - M4
-     - y 63.37 to 63.76
+     - y 65.53 to 65.92
    * - ``tx_sym``
      - east
      - M4
-     - y 54.16 to 63.18
+     - y 56.32 to 65.34
    * - ``tx_side``
      - east
      - M4
-     - y 48.78 to 53.96
+     - y 50.94 to 56.12
    * - ``rtn_data``, ``rtn_valid``
      - east
      - M4
-     - y 42.64 to 48.59
+     - y 44.80 to 50.75
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - east
      - M4
-     - y 40.91 to 42.44
+     - y 43.07 to 44.60
    * - ``afe_data``, ``afe_valid``
      - north
      - M5
-     - x 66.64 to 72.40
+     - x 69.90 to 75.66
    * - ``rx_rst_n``, ``rx_por_n``, ``rx_clk``
      - north
      - M5
-     - x 72.59 to 72.97
+     - x 75.85 to 76.24
    * - ``cancel_data``, ``cancel_valid``
      - north
      - M5
-     - x 73.16 to 80.08
+     - x 76.43 to 83.34
 
 The orientations turn every inner edge towards the column and every channel
 edge towards the channel, so the four lanes meet the top at the same
 distance.
 
-.. list-table:: Lane pin groups on the die, top-14 with lane-10 (um)
+.. list-table:: Lane pin groups on the die, top-15 with lane-11 (um)
    :header-rows: 1
 
    * - Instance
      - Inner edge, M4
      - Channel edge, M5
    * - ``u_lane0`` (MX)
-     - x 146.73, y 73.40 to 96.25
-     - y 72.51, x 66.64 to 80.08
+     - x 153.21, y 75.56 to 98.41
+     - y 74.67, x 69.90 to 83.34
    * - ``u_lane1`` (R0)
-     - x 146.73, y 40.91 to 63.76
-     - y 64.65, x 66.64 to 80.08
+     - x 153.21, y 43.07 to 65.92
+     - y 66.81, x 69.90 to 83.34
    * - ``u_lane2`` (R180)
-     - x 228.03, y 73.40 to 96.25
-     - y 72.51, x 294.68 to 308.12
+     - x 237.53, y 75.56 to 98.41
+     - y 74.67, x 307.40 to 320.84
    * - ``u_lane3`` (MY)
-     - x 228.03, y 40.91 to 63.76
-     - y 64.65, x 294.68 to 308.12
+     - x 237.53, y 43.07 to 65.92
+     - y 66.81, x 307.40 to 320.84
 
 Power and IR drop
 -----------------
 
 The lane's grid ends on M6. Over each lane the top adds M7 stubs, one VDD
 and one VSS stub 0.544 um wide in every 7.2 um, with the pattern centred on
-the lane, and the M8/M9 mesh above them. A V6 array joins each stub to
-every lane pin of its net that it crosses. The static IR-drop limit of 2.5%
-per rail is split between the levels, because their drops add.
+the lane to within 0.3 um (22 pairs over each lane in top-15), and the
+M8/M9 mesh above them. A V6 array joins each stub to every lane pin of its
+net that it crosses. The static IR-drop limit of 2.5% per rail is split
+between the levels, because their drops add.
 
 .. list-table::
    :header-rows: 1
@@ -394,20 +420,22 @@ top's share has to be measured again.
      - Power
      - Drop VDD
      - Drop VSS
-   * - ``enc_lane``, lane-10
-     - 22.05 mW (leakage 0.08 mW)
-     - 0.53% (3.7 mV)
-     - 0.62% (4.3 mV)
+   * - ``enc_lane``, lane-11
+     - 22.08 mW (leakage 0.08 mW)
+     - 0.37% (2.6 mV)
+     - 0.44% (3.1 mV)
    * - ``enc_top``, top-14
      - 164.2 mW: own cells 58.0, four lanes 88.2, six register files 18.0
      - **7.62%** (53.3 mV)
      - **6.22%** (43.5 mV)
 
-The top's run counts each lane with the 22.05 mW of the lane's own run and
-each register file with 3 mW, because their views carry no power. Its
-worst node is on a register file, where the analysis puts the macro's whole
-current on one node. The top misses its share by about four times in
-top-14 (section Known weaknesses).
+The lane's drop is that of its sign-off run, fed at the 858 and 832 points
+above. The top's row is top-14's, which counted each lane with the
+22.05 mW of lane-10 and each register file with 3 mW, because their views
+carry no power. Its worst node is on a register file, where the analysis
+puts the macro's whole current on one node. The top misses its share by
+about four times in top-14 (section Known weaknesses). The row will be
+replaced by top-15's once it is routed.
 
 Clocks
 ------
@@ -463,9 +491,10 @@ return capture registers, and the rx port registers) within 30 ps of the
 lanes' mean register arrival. That mean is the arrival at the lane's clock
 pin plus the lane's own mean insertion, which the lane's flow writes for
 every corner (``enc_lane_clock.tcl`` beside the lane's views). A rebuilt
-lane therefore needs the top's tree rebuilt against its new figures.
+lane therefore needs the top's tree rebuilt against its new figures, and
+top-15's tree was built against lane-11's.
 
-.. list-table:: The lane's own insertion from its clock pin, lane-10 (ps: earliest, mean, latest)
+.. list-table:: The lane's own insertion from its clock pin, lane-11 (ps: earliest, mean, latest)
    :header-rows: 1
 
    * - Clock
@@ -473,13 +502,13 @@ lane therefore needs the top's tree rebuilt against its new figures.
      - TT
      - FF
    * - ``tx_clk``
-     - 163.6, 167.0, 172.7
-     - 122.0, 125.5, 130.7
-     - 100.3, 104.0, 112.4
+     - 163.6, 167.1, 172.1
+     - 122.1, 125.6, 130.3
+     - 100.6, 104.2, 112.1
    * - ``rx_clk``
-     - 171.0, 181.9, 189.5
-     - 134.7, 143.9, 150.8
-     - 116.2, 124.8, 132.0
+     - 172.3, 181.9, 190.1
+     - 136.0, 143.8, 152.4
+     - 117.3, 124.7, 133.9
 
 .. list-table:: Clock arrival at the lanes' pins, top-14 with lane-10 (ps from the block's clock port)
    :header-rows: 1
@@ -554,7 +583,9 @@ The SS and FF columns are the flow's final clock reports of top-14
 the same procedure (``clock_report`` of ``flow/enc_top/cts_measure.tcl``)
 in a session of its own at TT on top-14's database and SPEF, which the
 flow does not run. That session gave the SS figures again to the tenth of a
-ps.
+ps. Both tables will be replaced by top-15's final figures once it is
+routed. Its reports after the tree and the global route rest on estimated
+parasitics and are not quoted here.
 
 Ports and budgets
 -----------------
@@ -594,7 +625,7 @@ clock tree must therefore deliver its launch and capture clocks at the
 mean arrival of our port registers. In top-14 that is 385.7 ps after the
 ``tx_clk`` port at SS (284.4 ps at TT, 227.6 ps at FF), and for the rx
 clocks the rx rows of the table above. The tx port registers lie up to
-32.3 ps from that mean at SS.
+32.3 ps from that mean at SS. These arrivals will change with top-15.
 
 ``tx_ref_data`` has no valid. The top takes a word in every cycle that the
 tx domain is out of reset. ``afeN_valid`` qualifies its word, and a word
@@ -678,7 +709,9 @@ misses at SS and TT and the functional one at FF equal those of the top's
 sign-off run, on the same paths. At FF in shift the flat worst is the scan
 output of lane 3, whose last chain flop drives ``scan_out[15]`` through
 three buffers. The top's sign-off read -7.7 ps at FF, on input ports, as it
-sees that path through the lane's Liberty view.
+sees that path through the lane's Liberty view. ``make check-flat`` has not
+been run on top-15 with lane-11, because it needs the top's final database
+and SPEF.
 
 Resets and power-on
 -------------------
@@ -818,19 +851,19 @@ enable from ``scan_en``.
      - 165
      - 717
      - 882
-     - lane-10
+     - lane-11
    * - 16 to 18
      - ``enc_top``, chain 16+N ending on lane N's rx port registers
      - 1,371
      - 68
      - 1,439
-     - top-14
+     - top-15
    * - 19
      - ``enc_top``
      - 1,372
      - 68
      - 1,440
-     - top-14
+     - top-15
 
 In shift ``scan_mode`` and ``scan_en`` are 1, and every chain shifts on
 ``scan_clk`` at 10 ns. The tester drives and strobes the scan ports with
@@ -899,8 +932,10 @@ Known weaknesses
   south edges, on one LVS short there, on IR drop (7.62% against 1.8%), on
   hold in shift (-6.1 ps at SS on ``scan_in[19]``, up to -7.7 ps at FF on 75
   input paths) and in func (-3.5 ps at FF), and on the unbuffered
-  ``scan_mode`` net (1.235 ns of slew). Top-15 is being rebuilt with a new
-  outline.
+  ``scan_mode`` net (1.235 ns of slew). Top-15 was rebuilt at a new
+  outline with a change against each of these failures. It has been placed
+  and globally routed, but it has not been routed in detail or signed off,
+  so none of these failures is yet shown to be cleared.
 * The hold report misses at TT in shift on top-14 (-3.90 ps on
   ``scan_in[19]``), so ``make handoff`` fails on it.
 * Eight echo taps cover less than the rx phase range asks for. The phase
@@ -920,28 +955,30 @@ Known weaknesses
        - Built (run)
      * - cells per lane after synthesis
        - 27,000
-       - 38,043 (lane-10)
+       - 38,043 (lane-11)
      * - cell area per lane
        - 4,000 um2
-       - 5,745.6 um2 (lane-10)
+       - 5,747.6 um2 (lane-11)
      * - top's own cells after synthesis
        - 18,000
-       - 38,000 (top-14)
+       - 38,000 (top-15)
      * - top's own cell area
        - 2,700 um2
-       - 6,119.9 um2 (top-14)
+       - 6,119.9 um2 (top-14, until top-15 is routed)
      * - die
        - 316 x 117 um
-       - 374.76 x 137.16 um (top-14)
+       - 390.744 x 141.48 um (top-15)
      * - flops per scan chain
        - 600 to 700
        - 882 in a lane, 1,440 in the top
 
-* The lane's utilization is 62.1% against 58% (lane-10), and its tx tree
-  takes 172.7 ps at SS against its 150 ps share of the 595 ps budget. The
-  top's tree absorbs the difference.
+* The lane's tx tree takes 172.1 ps at SS against its 150 ps share of the
+  595 ps budget (lane-11), and the top's tree absorbs the difference. The
+  lane's utilization, 62.1% against 58% in lane-10, is 57.6% in lane-11.
 * The kit's single extraction rule set gives the same parasitics at every
   corner, so no RC spread is in any figure.
-* The written SDC, the Liberty models and the TT clock figures were all
-  read from lane-10 and top-14. None has been read from lane-11 or top-15
-  yet.
+* The written SDC, the TT clock figures and the flat timing were read from
+  lane-10 and top-14, and none has been read from top-15 yet. Lane-11's
+  Liberty views and insertion figures are built and top-15 reads them, but
+  no figure in these notes checks the Liberty views against lane-11's
+  netlist.
