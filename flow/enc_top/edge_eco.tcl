@@ -186,6 +186,8 @@ foreach name $names {
 }
 utl::info FLW 1012 "[llength $names] nets routed again"
 
+# The count stops falling after about five passes (4 violations on
+# top-15), and each later pass over this database took two minutes
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_edge_drc.rpt \
-  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+  -droute_end_iter 8 -verbose 1 -drc_report_iter_step 2
 write_db $::env(EDGE_OUTPUT)
