@@ -67,6 +67,44 @@ to M6, in the strip that the full covers left. ``pins.tcl`` now puts every
 bus and clock pin on an M7 track at least one track clear of a stub, and a
 trial on top-14's placement found none left on a stub.
 
+Top-15's detailed routing (8 threads, 52 minutes) went from 8,165
+violations after its first pass to 261 after ten, and ended at 209, almost
+all within 1.5 um of the die's north edge on M6, V6 and M7:
+
+::
+
+   violation type: Short
+     srcs: net:VSS net:cancel1_data[22]
+     bbox = (62.9010, 141.0560) - (63.1470, 141.0570) on Layer M6
+   violation type: Short
+     srcs: net:mgmt_out_data[2] net:VDD
+     bbox = (229.6320, 141.3650) - (229.6640, 141.4410) on Layer M7
+
+The grid's M6 straps follow a 5.4 um pitch from the south edge, so on the
+new die 141.48 um high a VSS and a VDD strap lie within 0.7 um of the north
+edge, right under the M7 pins, and the router took the pins down to M6
+there. And the pin placer had put twelve of the column's north pins (scan
+and management) on the column's M7 VDD strap, a short that no routing can
+clear. The flow could not be rerun from the floorplan within the run, so
+``edge_eco.tcl`` is a scripted stage on the routed database: it removes the
+M6 straps and their vias within 1 um of both edges, moves each port pin
+that lies on an M7 strap to the nearest free track, and routes again the
+nets of the router's report and of the moved pins in their guides. Its
+first run stopped with DRT-1231 on a pin of a net it had not touched
+
+::
+
+   [ERROR DRT-1231] Pin u_tail_engine/u_column1/accumulator_q\[42\]$_DFF_P_/SE
+   does not have access point
+
+so the stage now collects such pins from its log and routes their nets
+again as well. With the pins moved it ended at 4 violations: two M7
+spacings between a moved pin and a wide strap, whose clearance of one track
+is too small for a 0.544 um strap, and a short of ``lane_sym[4]`` to the
+cover and a VDD M6 strap at ``u_lane1``'s east edge. The grid should stop
+short of the die's edges and the pin placer keep the column's pins off the
+straps at the next floorplan; both are listed in signoff/pending.
+
 The channels
 ------------
 
