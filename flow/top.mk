@@ -120,6 +120,9 @@ $(TOP_STAMPS)/route: top-force
 $(TOP_STAMPS)/edge: top-force
 	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS) $(TOP_ROUTE_THREADS)' $(TOP_FLOW)/edge_eco.tcl
 
+$(TOP_STAMPS)/pins: top-force
+	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS)' $(TOP_FLOW)/edge_pins.tcl
+
 $(TOP_STAMPS)/eco: top-force
 	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN)' \
 		$(ROOT)/flow/common/eco.tcl $(ROOT)/flow/common/extract.tcl $(TOP_SDC)
@@ -194,18 +197,25 @@ $(TOP_RESULTS)/5_2_edge.odb: $(TOP_RESULTS)/5_2_drt.odb $(TOP_STAMPS)/edge
 	done
 	test -s $@
 
+# The supply pins of the straps that the edge ECO removed (edge_pins.tcl)
+$(TOP_RESULTS)/5_2_clean.odb: $(TOP_RESULTS)/5_2_edge.odb $(TOP_STAMPS)/pins
+	rm -f $@
+	$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_FLOW)/edge_pins.tcl RUN_LOG_NAME_STEM=5_2_pins \
+		PINS_INPUT=5_2_edge.odb PINS_INPUT_SDC=5_1_grt.sdc PINS_OUTPUT=$@
+	test -s $@
+
 # Setup and hold repair on the extracted routes by Vt swaps, which change
 # no pin and no route (flow/common/eco.tcl)
 # The extraction follows the ECO's stamp, which holds extract.tcl
-$(TOP_RESULTS)/5_2_drt.spef: $(TOP_RESULTS)/5_2_edge.odb $(TOP_STAMPS)/eco
+$(TOP_RESULTS)/5_2_drt.spef: $(TOP_RESULTS)/5_2_clean.odb $(TOP_STAMPS)/eco
 	$(TOP_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/common/extract.tcl RUN_LOG_NAME_STEM=5_2_extract \
-		EXTRACT_INPUT=5_2_edge.odb EXTRACT_INPUT_SDC=5_1_grt.sdc EXTRACT_SPEF=$@
+		EXTRACT_INPUT=5_2_clean.odb EXTRACT_INPUT_SDC=5_1_grt.sdc EXTRACT_SPEF=$@
 	test -s $@
 
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_edge.odb $(TOP_RESULTS)/5_2_drt.spef $(TOP_STAMPS)/eco
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_clean.odb $(TOP_RESULTS)/5_2_drt.spef $(TOP_STAMPS)/eco
 	rm -f $@
 	$(TOP_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl \
-		RUN_LOG_NAME_STEM=5_2_eco ECO_INPUT=5_2_edge.odb ECO_INPUT_SDC=5_1_grt.sdc \
+		RUN_LOG_NAME_STEM=5_2_eco ECO_INPUT=5_2_clean.odb ECO_INPUT_SDC=5_1_grt.sdc \
 		ECO_SPEF=$(TOP_RESULTS)/5_2_drt.spef ECO_SDC=$(TOP_SDC) \
 		ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 		ECO_REPORT=$(TOP_REPORTS)/eco.rpt ECO_OUTPUT=$@
