@@ -282,11 +282,23 @@ and excludes taps and fill.
      - 358
      - 6,119.9
      - top_backend.rst
+   * - top-15
+     - ``enc_top``
+     - GDS, sign-off FAIL
+     - +16.2
+     - 0
+     - -16.7
+     - 174
+     - 4
+     - 6,241.6
+     - closure_rebuild.rst
 Pictures colour each cell by the unit that holds it, with macros in grey.
-``enc_lane_place.png`` shows the placed lane (lane-8) and
-``enc_lane/layout.png`` the routed lane of lane-10, both from ``make
-lane-picture``. ``enc_top_place.png`` shows the placed top (top-7, ``make
-top-place-picture``) and ``enc_top/layout.png`` the routed top of top-14 (``make top-picture``). Each level's folder
+``enc_lane_place.png`` shows the placed lane (lane-11) and
+``enc_lane/layout.png`` the routed lane of lane-11, both from ``make
+lane-picture``. ``enc_top_place.png`` shows the placed top (top-15, ``make
+top-place-picture``) and ``enc_top/layout.png`` the routed top of top-15 (``make top-picture``).
+``enc_lane/ir_map.png`` and ``enc_top/ir_map.png`` draw the node drops of
+each level's sign-off run (``scripts/ir_map.py``). Each level's folder
 also holds short excerpts of the reports of its latest run. Top runs up to
 top-7 read the placed lane's abstract; top-11 and later read the routed lane's
 views.

@@ -183,3 +183,72 @@ resolved on the top's own database, and opens the clock gates in shift.
 On top-14 and lane-10 every reference then matched the top's sign-off and
 shift hold read -6.1, -3.9 and -11.3 ps at SS, TT and FF, all on port paths
 that the top's own sign-off also misses.
+
+Results
+-------
+
+Top-15 was routed to GDS by ``make top-final`` with the flow of commit
+75effd6, and ``signoff run signoff/enc_top.toml`` ran on it in full
+(``runs/enc_top/signoff.txt``). The verdict is SIGNOFF FAIL: ``macros`` and
+``ir`` failed only on their pending rows from top-14, which their own items
+no longer need, and routing, LVS, slack and electrical stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top-14
+     - Top-15
+   * - die
+     - 374.76 x 137.16 um
+     - 390.74 x 141.48 um (goal 55,500 um2: 55,282)
+   * - lane
+     - 146.88 x 64.80 um, 62.1 %
+     - 153.36 x 66.96 um, 57.6 % (lane-11, SIGNOFF PASS)
+   * - top's own cells, routed
+     - 45,008, 6,119.9 um2
+     - 46,766, 6,241.6 um2, SLVT 0.5 %
+   * - top utilization (cells and register files over die less lanes and keep-out)
+     - 56.1 %
+     - 52.7 %
+   * - global-route overflow (CUGR)
+     - 717
+     - 174
+   * - routing markers at sign-off
+     - 365
+     - 4
+   * - LVS shorts
+     - 1 (VDD, VSS, two AFE nets)
+     - 1 (VDD, ``lane_sym[4]``)
+   * - ``macros``
+     - 12 layers differ from the routed abstract
+     - passed
+   * - IR drop, VDD / VSS (limit 1.8 %)
+     - 7.62 / 6.22 %
+     - 1.44 / 1.38 %
+   * - setup, worst mode and corner
+     - +15.5 ps
+     - +16.2 ps
+   * - hold in func, FF
+     - -3.5 ps
+     - met
+   * - hold in shift
+     - -7.7 ps on 75 input paths, -6.1 ps on scan_in[19], -5.7 ps on 45 outputs
+     - -16.7 ps on one output (scan_out[18]), -6.8 ps on seven scan inputs into the lanes
+   * - slew over 320 ps at SS
+     - scan_mode, 1.235 ns
+     - 64 pins on functional nets, worst 362 ps
+   * - hold buffers
+     - 4.1 % of cell area
+     - 6.1 %
+   * - power on the workload
+     - 164 mW
+     - 164.6 mW
+
+The clock reports of the final database (``runs/enc_top/clock_6_final.txt``)
+show the tx boundary registers 58.7 ps before the lanes' mean at SS,
+against 19.2 ps in top-14: the lanes' tx pins arrive 23 ps later than the
+tree stage planned on its estimates, and the top's registers 20 ps
+earlier. Not checked here: the own checks on top-15 (``make checks``)
+were still running when this record was written; their results go into
+signoff/pending.

@@ -12,90 +12,92 @@ the port registers, the TX decimation by 48, the long-tail canceller (six
 time-shared MAC columns on six 32x46 register files, 24 subband taps per
 pair) and the management decoder.
 
-![Routed lane (run lane-10), cells coloured by unit](runs/enc_lane/layout.png)
-
-![Routed top level (run top-14): four lanes, centre column with the register files, keep-out at the south edge](runs/enc_top/layout.png)
+![The routed die (run top-15): four lanes at the corners, the centre column with the register files, keep-out at the south edge](runs/enc_top/layout.png)
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the design
 review in `doc/design_review.rst`, integration notes in
-`doc/integration.rst`, and every run that decided something in `runs/`.
+`doc/integration.rst`, and every run that decided something in `runs/`
+(table in `runs/README.rst`).
 
 ## Status
 
-The lane, `enc_lane`, is **signed off**: `signoff run signoff/enc_lane.toml`
-gave SIGNOFF PASS on run lane-10, built from committed files through clock
-tree, routing, fill and GDS. The top, `enc_top`, is **routed to GDS from
-committed files but not signed off** (run top-14): its whole sign-off run
-fails, above all on routing and LVS at the die's edges over the lanes and
-on IR drop. The design as a whole is therefore not signed off.
-`signoff/pending` lists every open item with its figure.
+The lane, `enc_lane`, is **signed off** at the specified outline:
+`signoff run signoff/enc_lane.toml` gave SIGNOFF PASS on run lane-11,
+built by make from the flow of commit f51a7d1. The top, `enc_top`, is
+**not signed off** (run top-15, routed to GDS by make, SIGNOFF FAIL on routing, LVS, slack and electrical), so the design as a whole is
+not signed off and no release has been made. `make signoff` has not yet run
+from a clean checkout. `signoff/pending` lists every open item with its
+figure.
 
-The RTL is frozen at commit a4cd63c. Neither level's runs called for an RTL
-change, and from here on an RTL change needs a reason from a report, a
-review or a failing test, named in its commit message.
+The RTL is frozen at commit a4cd63c. No run has called for an RTL change
+since; a change needs a reason from a report, a review or a failing test,
+named in its commit message.
 
-The figures below come from the trees of commit 83e6810 (run lane-10 and
-its sign-off), commit 61995aa (run top-14, `runs/top_backend.rst`: `make
-top-final`, its sign-off run, `make check-flat` and `make check-targets` on
-its final database), from `signoff` runs of the RTL of commit a4cd63c,
-and, for the top's placement rows, from commit f4135b9 (run top-7).
+The figures below come from run lane-11 (flow of commit f51a7d1) and its
+sign-off, run top-15 (flow of commit 75effd6, `runs/closure_rebuild.rst`)
+and its sign-off, from `signoff` runs of the RTL of commit a4cd63c, and
+from run ci-3 (commit 43ab999). Own checks on top-15 marked "pending" had
+not finished when this was written.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cancelled samples per lane | 3.2 GS/s | 3.2 GS/s, all four lanes | bench `+test=workload` |
 | Short-FIR adaptation loop | at most 5 cycles | 4 registers | plan, bench `+test=adapt` |
-| TX latency, port to FIR | at most 8 cycles, equal after every reset | 6 cycles and the rx phase, equal after tx, rx and combined resets | bench `+test=phase` |
-| Cells per lane (`ECHO_TAPS` 8 to 16) | about 27,000 | 38,043 synthesized, 41,691 routed at `ECHO_TAPS` 8 | lane-10 |
-| Cells of the top's own logic | about 18,000 | 38,000 synthesized, 39,923 placed, 45,008 routed | top-2, top-7, top-14 |
-| Outline | about 2.7 to 1 | 374.76 x 137.16 um (2.73) | top-7 |
-| Utilization | lanes 58%, top 52% | lane 62.1% routed (**missed**, 60.1% placed), top 56.1% routed (**missed**, 51.5% placed) | lane-10, top-7, top-14 |
-| Channel between lanes | at most 10 um | 7.56 um | top-7 |
-| SLVT share | at most 32% of cells | lane 9.7%, top 0.6% | lane-10, top-14 |
-| Setup and hold, every mode and corner | met | lane met (setup +5.6 ps, hold +4.3 ps); top setup met, hold **missed** by 3.5 ps at FF in func and by up to 7.7 ps in shift | lane-10 and top-14 sign-off |
-| Clock skew | 80 ps in a lane domain, 100 ps for tx_clk | lane 9.0 and 18.5 ps; flat at SS 50.1 ps (tx_clk across the hierarchy) and 29.9 to 31.9 ps (rx domains) | lane-10, top-14 flat |
-| Insertion delay | rx_clk 350 ps, tx_clk 595 ps to lane flops | rx_clk 296.7 ps, tx_clk 406.3 ps, flat at SS | top-14 flat |
-| Hold buffers | under 8% of cell area per level | lane 0.6%, top 4.1% | lane-10, top-14 |
-| Worst hold at TT, both modes | met | lane +11.1 ps (func), +13.4 ps (shift); top +10.0 ps (func), -3.7 ps (shift, **missed**) | lane-10, top-14 |
-| Static IR drop | 0.7% lane, 1.8% top (2.5% per rail) | lane 0.62% at 22.0 mW; top 7.62% on VDD (**missed**), worst at the register files | lane-10 and top-14 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 control | lane 90% and 90%, top 90% and 100% | `signoff` mutants |
-| Coverage, lines and branches | 90% | lane 99.5% and 95.7%, top 99.5% and 98.2% | `signoff` coverage |
+| TX latency, port to FIR | at most 8 cycles, equal after every reset | 6 cycles and the rx phase, equal after tx, rx and combined resets | bench `+test=phase`, `review-tests` |
+| Cells per lane (`ECHO_TAPS` 8 to 16) | about 27,000 | 38,043 synthesized, 41,675 routed at `ECHO_TAPS` 8 | lane-11 |
+| Cells of the top's own logic | about 18,000 | 38,000 synthesized, 46,766 routed | top-15 |
+| Die area | at most 10,300 um2 (lane), 55,500 um2 (die) | 10,269 um2, 55,282 um2 | lane-11, top-15 sign-off |
+| Outline | about 2.7 to 1 | 390.74 x 141.48 um (2.76) | top-15 |
+| Utilization | lanes 58%, top 52% | lane 57.6%, top 52.7% routed | lane-11, top-15 |
+| Channel between lanes | at most 10 um | 7.56 um | top-15 |
+| SLVT share | at most 32% of cells | lane 9.7%, top 0.5% | lane-11, top-15 |
+| Setup and hold, every mode and corner | met | lane met (setup +5.2 ps, hold +0.1 ps); top setup +16.2 ps, hold met in func, **missed** in shift by 16.7 ps (one output) and 6.8 ps (seven scan inputs) | lane-11 and top-15 sign-off |
+| Clock skew | 80 ps in a lane domain, 100 ps for tx_clk | lane met at sign-off; top's tx registers and lanes 91 ps apart at SS on the final clock report; flat figure pending | lane-11, top-15 |
+| Insertion delay | rx_clk 350 ps, tx_clk 595 ps to lane flops | tx_clk 464.5 ps to the latest lane flop, rx_clk at most 295.5 ps, on the final clock report; flat figure pending | top-15 |
+| Hold buffers | under 8% of cell area per level | lane 0.6%, top 6.1% | lane-11, top-15 |
+| Worst hold at TT, both modes | met | lane +9.75 ps in both modes; top **missed** in shift by 8.2 ps (scan_out[18]) | lane-11 hold report, top-15 sign-off |
+| Static IR drop | 0.7% lane, 1.8% top (2.5% per rail) | lane 0.44% at 22.1 mW; top 1.44% on VDD, 1.38% on VSS at 164.6 mW | lane-11 and top-15 sign-off |
+| Slew | 320 ps | lane met; top **missed** on 64 pins at SS, worst 362 ps | lane-11 and top-15 sign-off |
+| Routing and LVS | clean | lane clean; top 4 markers and one short (VDD to `lane_sym[4]`) | lane-11 and top-15 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 control | lane 90% and 100%, top 90% and 100% | `signoff` mutants |
+| Coverage, lines and branches | 90% | lane 99.5% and 96.8%, top 99.5% and 98.5% | `signoff` coverage |
+| CI time | 20 minutes | 14.6 minutes | ci-3 |
 
-Closed so far: the specification and review table, the bit-exact model
-and its convergence study, the full RTL of both levels, the testbench (nine
-runs, passing at both levels with the mutant and coverage bars met), the
-constraints of both modes with proofs of the shift-mode exceptions
-(`doc/shift_exceptions.rst`), the supply feed points of both levels
-(`doc/power_sources.rst`), and the lane from synthesis to a signed-off GDS
-(`runs/lane_backend.rst`), with its scan shift and targets checked on the
-routed database. The top is built by make from its placement through a
-balanced tree, scan_en and scan port buffers, a shift-mode hold repair,
-global routing with hold repaired on its routes, detailed routing, a
-Vt-swap ECO on the extracted routes, fill and GDS (run top-14), and its
-whole sign-off run, flat timing with both levels' SPEF and its targets have
-run on the result.
+Closed: the specification, interface and review table with the review of
+the late architecture changes (DR-24 to DR-27); the bit-exact model and
+its convergence study; the full RTL of both levels; the testbench (eleven
+runs at both levels, mutant and coverage bars met); the constraints of
+both modes with the proofs of the shift-mode exceptions; both outlines at
+the specified utilization; the lane from synthesis to a signed-off GDS;
+the top routed to GDS by make, with the routed lane's abstract, a power
+grid within its IR share, the rx channels kept for their port registers
+and the bus pins clear of the supply stubs; the hand-off views and folder
+(`make views`, `make handoff`), the hold report and the integration notes.
 
-Open, each in `signoff/pending`: on the top, routing markers and
-one supply short where its bus nets meet their pins at the die's north and
-south edges over the lanes (the lanes' covers now reach the lane's edge on
-every layer), the lanes' master against the routed abstract, scan_mode
-unbuffered across the die, hold misses of 3.5 to 7.7 ps at FF and in shift,
-IR drop of 7.62% against 1.8%, and its utilization; flat shift timing,
-which reads the top's shift constraints alone and so times the lanes'
-excepted synchronizer paths; and the lane's utilization. Known weaknesses:
+Open, each in `signoff/pending`: at the top, four routing markers and one
+LVS short left by the edge ECO, slew on 64 functional pins, and hold in
+shift on one output and seven scan inputs into the lanes. The grid's M6
+straps along the die's edges and pins on the column's M7 straps, which the
+edge ECO works round, are to be fixed at the next floorplan. `make
+signoff` has not yet run from a clean checkout, and no release has been
+made.
+
+Known weaknesses:
 
 - Both levels are larger than planned: at `ECHO_TAPS` 8, the accepted value
   nearest the plan, a lane has 1.5 times and the top twice the planned
   cells (`doc/plan.rst`, Size).
-- Eight echo taps do not hold this model channel's hybrid echo once the rx
-  phase moves it by three taps, which costs 14.3 dB of residual there
+- Eight echo taps hold only 0.12 of a period of rx phase drift after
+  power-on (DR-24, open, serious); with this model channel's hybrid echo
+  a move of three taps costs 14.3 dB of residual
   (`runs/model_convergence.rst`).
-- The four-register LMS loop and `ECHO_TAPS` 8 came after the second
-  review of the plan and have not been reviewed the same way.
-- The lane's tx tree takes 172.7 ps of the 595 ps, 23 ps more than its
+- The lane's tx tree takes 172 ps of the 595 ps, 23 ps more than its
   planned share, because the FIFO words sit behind clock gates.
 - The register files have a typical-only Liberty, so every figure through
   them is an estimate.
 - Three mutants at each level survive; `tb/README.rst` gives each reason.
+- Three review tests fail and stay in as listed misses (DR-24 to DR-26,
+  `make review-tests`); the interface now states DR-25 and DR-26.
 - The shift-mode proof covers shift cycles only. In the capture cycle after
   a scan load the FIFO read registers and the synchronizer stages can
   capture unknown values, so test patterns must mask them.
@@ -107,21 +109,20 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, the lane flow through placement, `signoff run --early` at both
-levels, the floorplan check and the proof of the shift-mode exceptions. It
-took 40 minutes on the last landing, twice the 20 minutes aimed at, mostly
-in the lane's synthesis and placement and in the mutant runs.
+levels, the lane flow through global placement, the top's synthesis,
+`signoff run --early` at both levels, the floorplan check and the proof of
+the lane's shift-mode exceptions, side by side on at most eight threads
+under `build/ci`. It took 14.6 minutes in run ci-3 (`runs/ci_time.rst`).
 
-Other targets: `make model` (vectors and the convergence study), `make
-lane-final lane-views` (the lane to GDS and its views for the top), `make
-top-cts top-route top-final` (the top from its tree to GDS), with databases
-saved after each stage under `build/`, and `make checks` (the project's own
-scripts: four-state run, scan shift through every chain, targets, flat
-timing, the shift-mode proof and the feed points). `make signoff` builds
-both levels from a clean checkout to GDS and runs the whole sign-off of
-each level and the own checks. From the stages' run times here it should
-take about six hours, most of it in detailed routing; it has not yet run
-through, because the top's detailed routing is not started.
+`make -j 2 signoff` builds both levels from a clean checkout to GDS, the
+lane's sign-off running beside the top's flow, then the top's sign-off and
+the project's own checks (`make checks`: four-state run, scan shift through
+every chain, targets, flat timing in both modes, the shift-mode proofs,
+the feed points and the hold report). From the stages' run times here it
+takes about five hours. Other targets: `make model`, `make lane-final
+lane-views`, `make top-cts top-route top-final`, with databases saved after
+each stage under `build/`; `make views` and `make handoff` (the hand-off
+folder with its manifest, `doc/integration.rst`); `make review-tests`.
 
 Tools that the project needs, all on the machine: the `signoff` command
 (the project's sign-off; only SIGNOFF PASS is signed off),
