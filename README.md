@@ -36,8 +36,9 @@ named in its commit message.
 The figures below come from run lane-11 (flow of commit f51a7d1) and its
 sign-off, run top-15 (flow of commit 75effd6, `runs/closure_rebuild.rst`)
 and its sign-off, from `signoff` runs of the RTL of commit a4cd63c, and
-from run ci-3 (commit 43ab999). Own checks on top-15 marked "pending" had
-not finished when this was written.
+from run ci-3 (commit 43ab999). The own checks ran on lane-11 and top-15:
+the four-state run and the scan shift through all 20 chains pass, flat
+timing fails in shift as below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -51,11 +52,11 @@ not finished when this was written.
 | Utilization | lanes 58%, top 52% | lane 57.6%, top 52.7% routed | lane-11, top-15 |
 | Channel between lanes | at most 10 um | 7.56 um | top-15 |
 | SLVT share | at most 32% of cells | lane 9.7%, top 0.5% | lane-11, top-15 |
-| Setup and hold, every mode and corner | met | lane met (setup +5.2 ps, hold +0.1 ps); top setup +16.2 ps, hold met in func, **missed** in shift by 16.7 ps (one output) and 6.8 ps (seven scan inputs) | lane-11 and top-15 sign-off |
-| Clock skew | 80 ps in a lane domain, 100 ps for tx_clk | lane met at sign-off; top's tx registers and lanes 91 ps apart at SS on the final clock report; flat figure pending | lane-11, top-15 |
-| Insertion delay | rx_clk 350 ps, tx_clk 595 ps to lane flops | tx_clk 464.5 ps to the latest lane flop, rx_clk at most 295.5 ps, on the final clock report; flat figure pending | top-15 |
+| Setup and hold, every mode and corner | met | lane met (setup +5.2 ps, hold +0.1 ps); top setup +16.2 ps, hold met in func, **missed** in shift by 16.7 ps (one output) and 6.8 ps (seven scan inputs); flat: func met at SS, TT and FF (hold +2.2 ps at FF), shift hold **missed** by 17.8 ps on the same output and 10.4 ps on a scan input into a lane | lane-11 and top-15 sign-off, flat (`runs/enc_top/flat_timing.txt`) |
+| Clock skew | 80 ps in a lane domain, 100 ps for tx_clk | flat at SS: tx_clk 56.2 ps across the hierarchy, rx domains 26.6 to 29.7 ps | top-15 and lane-11 flat |
+| Insertion delay | rx_clk 350 ps, tx_clk 595 ps to lane flops | flat at SS: tx_clk 454.2 ps, rx_clk at most 295.4 ps | top-15 and lane-11 flat |
 | Hold buffers | under 8% of cell area per level | lane 0.6%, top 6.1% | lane-11, top-15 |
-| Worst hold at TT, both modes | met | lane +9.75 ps in both modes; top **missed** in shift by 8.2 ps (scan_out[18]) | lane-11 hold report, top-15 sign-off |
+| Worst hold at TT, both modes | met | lane +9.75 ps in both modes; top **missed** in shift by 8.2 ps (scan_out[18]), flat 9.8 ps | lane-11 hold report, top-15 sign-off and flat |
 | Static IR drop | 0.7% lane, 1.8% top (2.5% per rail) | lane 0.44% at 22.1 mW; top 1.44% on VDD, 1.38% on VSS at 164.6 mW | lane-11 and top-15 sign-off |
 | Slew | 320 ps | lane met; top **missed** on 64 pins at SS, worst 362 ps | lane-11 and top-15 sign-off |
 | Routing and LVS | clean | lane clean; top 4 markers and one short (VDD to `lane_sym[4]`) | lane-11 and top-15 sign-off |
