@@ -210,7 +210,7 @@ no longer need, and routing, LVS, slack and electrical stay open.
      - 46,766, 6,241.6 um2, SLVT 0.5 %
    * - top utilization (cells and register files over die less lanes and keep-out)
      - 56.1 %
-     - 52.7 %
+     - 53.3 % (scripts/targets.py)
    * - global-route overflow (CUGR)
      - 717
      - 174
@@ -249,6 +249,14 @@ The clock reports of the final database (``runs/enc_top/clock_6_final.txt``)
 show the tx boundary registers 58.7 ps before the lanes' mean at SS,
 against 19.2 ps in top-14: the lanes' tx pins arrive 23 ps later than the
 tree stage planned on its estimates, and the top's registers 20 ps
-earlier. Not checked here: the own checks on top-15 (``make checks``)
-were still running when this record was written; their results go into
-signoff/pending.
+earlier.
+
+``make checks`` on lane-11 and top-15: the four-state runs, the scan shift
+through all 20 chains, the shift-exception proofs of both levels, the feed
+points and every bad-input run pass. ``scripts/targets.py`` meets every
+lane target and every top target but TT hold in shift (-10.1 ps on
+scan_out[18]); the top's utilization reads 53.3 % there, where taps count.
+Flat timing (``runs/enc_top/flat_timing.txt``) meets func at SS, TT and FF
+and misses shift hold on the paths that the top's sign-off misses; the
+hold report misses the same TT figure and meets the hold-buffer area at
+both levels (0.58 % and 6.06 %).

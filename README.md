@@ -49,7 +49,7 @@ timing fails in shift as below.
 | Cells of the top's own logic | about 18,000 | 38,000 synthesized, 46,766 routed | top-15 |
 | Die area | at most 10,300 um2 (lane), 55,500 um2 (die) | 10,269 um2, 55,282 um2 | lane-11, top-15 sign-off |
 | Outline | about 2.7 to 1 | 390.74 x 141.48 um (2.76) | top-15 |
-| Utilization | lanes 58%, top 52% | lane 57.6%, top 52.7% routed | lane-11, top-15 |
+| Utilization | lanes 58%, top 52% | lane 57.6%, top 53.3% routed | lane-11, top-15 targets |
 | Channel between lanes | at most 10 um | 7.56 um | top-15 |
 | SLVT share | at most 32% of cells | lane 9.7%, top 0.5% | lane-11, top-15 |
 | Setup and hold, every mode and corner | met | lane met (setup +5.2 ps, hold +0.1 ps); top setup +16.2 ps, hold met in func, **missed** in shift by 16.7 ps (one output) and 6.8 ps (seven scan inputs); flat: func met at SS, TT and FF (hold +2.2 ps at FF), shift hold **missed** by 17.8 ps on the same output and 10.4 ps on a scan input into a lane | lane-11 and top-15 sign-off, flat (`runs/enc_top/flat_timing.txt`) |
