@@ -314,10 +314,10 @@ foreach chain {16 17 18 19} {
 
 # scan_mode selects the five clock muxes across the die. Held at 0 by the
 # SDC, it was left unbuffered (1.235 ns of slew at u_rx_clock_mux3 in run
-# top-14), so repair_design sees it free, and the case returns before
-# timing repair, which must not time scan_clk through the muxes in func.
-# The new nets need their estimates first: without them a trial repair
-# left 1.18 ns of slew at the muxes.
+# top-14). It gets a buffer at its port here, and the case is lifted for
+# repair_design and restored before timing repair, which must not time
+# scan_clk through the muxes in func. In run top-15 this repair still left
+# the net as it was, and route_again.tcl buffered it.
 set bterm [$block findBTerm scan_mode]
 set box [[lindex [$bterm getBPins] 0] getBBox]
 insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_R \
