@@ -45,24 +45,7 @@ foreach name {VDD VSS} {
     }
   }
 }
-# The straps' supply pins at the east and west edges go with them
-foreach name {VDD VSS} {
-  foreach bterm [[$block findNet $name] getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      set box [$bpin getBBox]
-      set low [expr {[$box yMin] - [$die yMin]}]
-      set high [expr {[$die yMax] - [$box yMax]}]
-      if {$low < $band || $high < $band} {
-        set layers [lsort -unique [lmap shape [$bpin getBoxes] {[$shape getTechLayer] getName}]]
-        if {$layers eq "M6"} {
-          odb::dbBPin_destroy $bpin
-          incr removed
-        }
-      }
-    }
-  }
-}
-utl::info FLW 1010 "$removed M6 strap, via and pin shapes removed along the die's edges"
+utl::info FLW 1010 "$removed M6 strap and via shapes removed along the die's edges"
 
 # Port pins on an M7 supply strap
 # The pin placer put some of the column's north pins (scan, mgmt) on the
