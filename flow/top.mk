@@ -37,10 +37,21 @@ TOP_SHIFT_SDC ?= $(ROOT)/constraints/enc_top.shift.sdc
 # and 6.1 ps short at sign-off (run top-14), 21 ps lost to routing.
 TOP_SHIFT_HOLD_MARGIN ?= 30
 
+# Hold margin of the shift-mode repair after the first global route (ps),
+# on the routes' parasitics. With the tree's repair alone, top-15 ended
+# 16.7 ps short at FF on scan_out[18] at sign-off: the routes' parasitics
+# read +0.2 ps on that path, the placement estimates over 30 ps.
+TOP_ROUTE_SHIFT_HOLD_MARGIN ?= 30
+
 # Hold margin of the repair after the second global route (ps). At the
 # tree's 6 ps, one scan input path with no cell for the ECO to swap ended
 # 3.5 ps short at FF (run top-14).
 TOP_ROUTE_HOLD_MARGIN ?= 12
+
+# Slew margin of the design repair after the second global route (%). At
+# none, 64 pins of top-15 ended over the 320 ps limit at SS (worst 362 ps)
+# on the extracted routes, against the routes' estimates it repaired on.
+TOP_ROUTE_SLEW_MARGIN ?= 20
 
 # The platform's list is repeated because only make's command line
 # overrides it. DFFHQx4 has no scan twin.
@@ -114,8 +125,10 @@ $(TOP_STAMPS)/cts: top-force
 		$(LANE_ROUTED_VIEWS)
 
 $(TOP_STAMPS)/route: top-force
-	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS) $(TOP_ROUTE_HOLD_MARGIN)' $(TOP_FLOW)/route.mk $(TOP_FLOW)/route_lanes.tcl \
-		$(TOP_FLOW)/route_repair.tcl $(TOP_FLOW)/route_again.tcl
+	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS) $(TOP_ROUTE_HOLD_MARGIN) $(TOP_ROUTE_SLEW_MARGIN) $(TOP_ROUTE_SHIFT_HOLD_MARGIN)' \
+		$(TOP_FLOW)/route.mk $(TOP_FLOW)/route_lanes.tcl \
+		$(TOP_FLOW)/route_repair.tcl $(TOP_FLOW)/route_again.tcl $(TOP_FLOW)/shift_hold.tcl \
+		$(ROOT)/flow/common/shift_gates.tcl $(TOP_SHIFT_SDC)
 
 $(TOP_STAMPS)/edge: top-force
 	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS) $(TOP_ROUTE_THREADS)' $(TOP_FLOW)/edge_eco.tcl
@@ -160,13 +173,17 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts
 		TOP_STAGE=4_cts TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) SHIFT_HOLD_MARGIN=$(TOP_SHIFT_HOLD_MARGIN) \
 		|| { rm -f $@; exit 1; }
 
-# Global routing, setup and hold repair on its parasitics, global routing
-# again (route_repair.tcl, route_again.tcl), then detailed routing
+# Global routing, setup and hold repair on its parasitics, shift-mode hold
+# repair on them too, global routing again (route_repair.tcl,
+# shift_hold.tcl, route_again.tcl), then detailed routing
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route
 	rm -f $(TOP_RESULTS)/5_1_grt_again.odb
 	$(TOP_BACKEND) do-5_1_grt
+	$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_FLOW)/shift_hold.tcl RUN_LOG_NAME_STEM=5_1_shift_hold \
+		TOP_STAGE=5_1_grt TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) SHIFT_HOLD_MARGIN=$(TOP_ROUTE_SHIFT_HOLD_MARGIN) \
+		SHIFT_HOLD_SPEF=$(TOP_RESULTS)/5_1_grt_repair.spef || { rm -f $@; exit 1; }
 	$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_FLOW)/route_again.tcl RUN_LOG_NAME_STEM=5_1_grt_again \
-		HOLD_SLACK_MARGIN=$(TOP_ROUTE_HOLD_MARGIN)
+		HOLD_SLACK_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) SLEW_MARGIN=$(TOP_ROUTE_SLEW_MARGIN)
 	test -s $(TOP_RESULTS)/5_1_grt_again.odb
 	mv $(TOP_RESULTS)/5_1_grt_again.odb $@
 

@@ -1,13 +1,16 @@
 # ECO on the routed top: the M6 supply straps along the die's north and
-# south edges go, and the nets that the router could not clean there are
-# routed again
+# south edges go, port pins on M7 straps move, and the nets that the router
+# could not clean are routed again
 #
-# The grid's M6 straps follow a 5.4 um pitch from the die's south edge, so
-# on a die 141.48 um high a VSS and a VDD strap lie within 0.7 um of its
-# north edge, under the M7 bus and port pins there. The detailed router of
-# top-15 took those pins down to M6 and stopped at 261 violations, nearly
-# all on M6, V6 and M7 within 1.5 um of that edge. The straps nearest each
-# edge carry little current, since the next one is 5.4 um further in.
+# On top-15 the grid's M6 straps followed a 5.4 um pitch from the die's
+# south edge, so a VSS and a VDD strap lay within 0.7 um of its north edge,
+# under the M7 bus and port pins there. The detailed router took those pins
+# down to M6 and stopped at 261 violations, nearly all on M6, V6 and M7
+# within 1.5 um of that edge. pdn.tcl now centres the straps 2.9 um from
+# both edges and pins.tcl keeps the pins off the M7 straps, so on a clean
+# floorplan this stage finds no strap and no pin to move, and routes again
+# only the nets in the router's last report; with none, it passes the
+# database through.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(EDGE_INPUT) $::env(EDGE_INPUT_SDC)
@@ -170,7 +173,13 @@ foreach name $names {
 utl::info FLW 1012 "[llength $names] nets routed again"
 
 # The count stops falling after about five passes (4 violations on
-# top-15), and each later pass over this database took two minutes
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_edge_drc.rpt \
-  -droute_end_iter 8 -verbose 1 -drc_report_iter_step 2
+# top-15), and each later pass over this database took two minutes. With
+# no strap removed, no pin moved and no net in the report, the routed
+# database passes through unchanged.
+if {$removed == 0 && [llength $names] == 0} {
+  utl::info FLW 1017 "Nothing to route again"
+} else {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_edge_drc.rpt \
+    -droute_end_iter 8 -verbose 1 -drc_report_iter_step 2
+}
 write_db $::env(EDGE_OUTPUT)

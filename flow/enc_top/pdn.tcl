@@ -22,13 +22,34 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 2.0
 
+# M6 straps stand clear of the die's north and south edges
+# At a fixed offset from the south edge, a VSS and a VDD strap of top-15
+# lay within 0.7 um of the north edge, under the M7 port pins there, and
+# its detailed router stopped at 261 violations on M6, V6 and M7 along that
+# edge. The straps are therefore centred on the core, which leaves as much
+# room at either edge (2.9 um on a core 141.48 um high), and the nearest
+# M7 pins are at least that far from any M6 supply shape.
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_pair [expr {2 * $m6_width + $m6_spacing}]
+set m6_edge 2.0
+set core [[ord::get_db_block] getCoreArea]
+set core_height [microns [expr {[$core yMax] - [$core yMin]}]]
+set m6_count [expr {int(($core_height - $m6_pair - 2 * $m6_edge) / $m6_pitch)}]
+set m6_gap [expr {0.004 * floor(($core_height - $m6_pair - $m6_count * $m6_pitch) / 0.008)}]
+# pdngen's offset is the first strap's centre line
+set m6_offset [expr {$m6_gap + $m6_width / 2}]
+utl::info FLW 904 [format "M6 straps: %d pitches, %.3f um from the core's south and north edges" \
+  $m6_count $m6_gap]
+
 # Rows and column straps
 # Each rail meets an M5 strap through a single-cut V2 to V4 stack, which is
 # the largest resistance below M7, so M5 runs at half the M6 pitch.
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.2 -pitch 10.8 -offset 2.0
 
 # Default via arrays above M5 break the V6 and V8 spacing rules

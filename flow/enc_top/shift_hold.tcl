@@ -1,5 +1,7 @@
 # Hold repair in the shift mode, after the tree's repair in the functional
-# mode, in a session of its own that reads the shift constraints alone
+# mode and again after the first global route (on its parasitics,
+# SHIFT_HOLD_SPEF), in a session of its own that reads the shift
+# constraints alone
 #
 # In shift, scan_clk drives every tree through the clock muxes and the
 # port budgets count from the mean arrival of all registers, which the tx
@@ -24,9 +26,10 @@
 # ignore D in shift, yet the kit's SDFH Liberty has a hold arc on D without
 # a condition, and sign-off keeps the hold check of every clocked port, so
 # they are repaired too (up to -7.7 ps at FF in run top-14). The stage's
-# functional clock reports show setup after the repair. The margin is wider
-# than the functional one (SHIFT_HOLD_MARGIN), since this repair does not
-# run again after routing.
+# functional clock reports show setup after the repair. The margin
+# (SHIFT_HOLD_MARGIN) is wider than the functional one, since no shift
+# repair runs after the second global route, and the routes' parasitics
+# read 17 ps better than sign-off's on the worst output of top-15.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -63,14 +66,24 @@ puts "Shift port budgets from [get_full_name [lindex $shift_launch end]]"
 
 set_false_path -hold -from [all_registers] -to [all_registers]
 set_false_path -hold -from [get_ports mgmt_out_ready]
+# After global routing (SHIFT_HOLD_SPEF), the routes' parasitics are read
+# over placement estimates, so that only the nets that the repair adds or
+# changes are estimated from placement, as in route_repair.tcl
 estimate_parasitics -placement
+if {[info exists ::env(SHIFT_HOLD_SPEF)] && $::env(SHIFT_HOLD_SPEF) ne ""} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [file rootname $::env(SHIFT_HOLD_SPEF)]_$corner.spef
+  }
+}
 puts "Shift mode before repair"
 report_worst_slack -min -digits 1
 
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+if {![info exists ::env(SHIFT_HOLD_SPEF)] || $::env(SHIFT_HOLD_SPEF) eq ""} {
+  estimate_parasitics -placement
+}
 puts "Shift mode after repair"
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
