@@ -114,7 +114,7 @@ $(TOP_STAMPS)/floorplan: top-force
 
 $(TOP_STAMPS)/place: top-force
 	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS)' $(TOP_FLOW)/place.mk \
-		$(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/lift.tcl \
+		$(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/lift.tcl $(TOP_FLOW)/pin_clear.tcl \
 		$(ROOT)/flow/common/scan.tcl
 
 $(TOP_STAMPS)/cts: top-force
@@ -131,7 +131,7 @@ $(TOP_STAMPS)/route: top-force
 		$(ROOT)/flow/common/shift_gates.tcl $(TOP_SHIFT_SDC)
 
 $(TOP_STAMPS)/edge: top-force
-	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS) $(TOP_ROUTE_THREADS)' $(TOP_FLOW)/edge_eco.tcl
+	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS) $(TOP_ROUTE_THREADS)' $(TOP_FLOW)/edge_eco.tcl $(TOP_FLOW)/pin_clear.tcl
 
 $(TOP_STAMPS)/pins: top-force
 	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS)' $(TOP_FLOW)/edge_pins.tcl

@@ -50,85 +50,10 @@ foreach name {VDD VSS} {
 }
 utl::info FLW 1010 "$removed M6 strap and via shapes removed along the die's edges"
 
-# Port pins on an M7 supply strap
-# The pin placer put some of the column's north pins (scan, mgmt) on the
-# column's M7 straps, a short that no routing can clear. Each moves to the
-# nearest M7 track a track clear of every strap and two from other pins.
-set m7 [$tech findLayer M7]
-lassign [[$block findTrackGrid $m7] getGridPatternX 0] origin count step
-set straps {}
-foreach name {VDD VSS} {
-  foreach swire [[$block findNet $name] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [$box getTechLayer] eq $m7} {
-        lappend straps [list [expr {[$box xMin] - $step}] [expr {[$box xMax] + $step}] [$box yMin] [$box yMax]]
-      }
-    }
-  }
-}
-set taken {}
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      if {[$box getTechLayer] eq $m7} {
-        lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
-      }
-    }
-  }
-}
-proc blocked {x y0 y1 straps taken step} {
-  foreach strap $straps {
-    lassign $strap low high bottom top
-    if {$x > $low && $x < $high && $y1 > $bottom && $y0 < $top} {
-      return 1
-    }
-  }
-  foreach other $taken {
-    if {abs($other - $x) < 2 * $step} {
-      return 1
-    }
-  }
-  return 0
-}
-set moved {}
-foreach bterm [$block getBTerms] {
-  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
-    continue
-  }
-  foreach bpin [$bterm getBPins] {
-    set boxes [$bpin getBoxes]
-    if {[llength $boxes] != 1 || [[lindex $boxes 0] getTechLayer] ne $m7} {
-      continue
-    }
-    set box [lindex $boxes 0]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set others [lsearch -all -inline -not -exact $taken $x]
-    if {![blocked $x [$box yMin] [$box yMax] $straps {} $step]} {
-      continue
-    }
-    set found ""
-    for {set offset 1} {$offset < 200 && $found eq ""} {incr offset} {
-      foreach candidate [list [expr {$x + $offset * $step}] [expr {$x - $offset * $step}]] {
-        if {$found eq "" && ![blocked $candidate [$box yMin] [$box yMax] $straps $others $step]} {
-          set found $candidate
-        }
-      }
-    }
-    if {$found eq ""} {
-      utl::error FLW 1014 "No free M7 track near [$bterm getName]"
-    }
-    set half [expr {([$box xMax] - [$box xMin]) / 2}]
-    set y0 [$box yMin]
-    set y1 [$box yMax]
-    odb::dbBPin_destroy $bpin
-    set pin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $pin $m7 [expr {$found - $half}] $y0 [expr {$found + $half}] $y1
-    $pin setPlacementStatus PLACED
-    set taken [concat $others [list $found]]
-    lappend moved [[$bterm getNet] getName]
-  }
-}
-utl::info FLW 1015 "[llength $moved] port pins moved off the M7 straps: [join $moved {, }]"
+# Port pins near an M7 supply strap (flow/enc_top/pin_clear.tcl), which
+# lift.tcl has moved already on a floorplan of this flow
+source $::env(TOP_FLOW)/pin_clear.tcl
+set moved [move_pins_off_straps 2 5.0]
 
 # Nets named in the detailed router's last report, routed again in their guides
 set stream [open $::env(EDGE_DRC) r]

@@ -1,8 +1,13 @@
-# Before detailed placement: the hold-buffer strips go, and cells that
-# global placement left over the lanes are moved off them
+# Before detailed placement: port pins move clear of the M7 straps, the
+# hold-buffer strips go, and cells that global placement left over the
+# lanes are moved off them
 
 source $::env(TOP_FLOW)/util.tcl
 set block [ord::get_db_block]
+
+# Port pins two tracks clear of the M7 supply straps (pin_clear.tcl)
+source $::env(TOP_FLOW)/pin_clear.tcl
+move_pins_off_straps 2 5.0
 
 # The half-empty strips beside the register files have kept room during
 # global placement. With them in place, the detailed placer's check counts

@@ -156,42 +156,6 @@ set column [format "%.3f-%.3f" $column_x0 $column_x1]
 set_io_pin_constraint -pin_names [concat [ports tx_ref_data*] [ports mgmt_*] [ports scan_*]] \
   -region top:$column
 
-# The pin placer does not see the supply straps. It put 12 of top-15's
-# north pins on the column's M7 straps, which then ran to the die's edge, a
-# short that no routing can clear; pins moved one track clear of a 0.544 um
-# strap still broke M7 spacing. The straps now end about 1.9 um from the
-# edge, at the last M6 strap, and a pin over one would leave its wire no
-# straight M7 track. The placer therefore leaves out every M7 supply shape
-# that comes within 5 um of an edge, two tracks to either side.
-set edge_reach [dbu 5.0]
-set exclusions {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    continue
-  }
-  foreach swire [$net getSWires] {
-    foreach sbox [$swire getWires] {
-      if {[$sbox isVia] || [$sbox getTechLayer] ne $m7} {
-        continue
-      }
-      set low [format %.3f [microns [expr {[$sbox xMin] - 2 * $track_step}]]]
-      set high [format %.3f [microns [expr {[$sbox xMax] + 2 * $track_step}]]]
-      if {[$sbox yMax] > [$die yMax] - $edge_reach} {
-        lappend exclusions -exclude top:$low-$high
-      }
-      if {[$sbox yMin] < [$die yMin] + $edge_reach} {
-        lappend exclusions -exclude bottom:$low-$high
-      }
-    }
-  }
-}
-set exclusions [lsort -unique -stride 2 -index 1 $exclusions]
-if {![llength $exclusions]} {
-  utl::error FLW 943 "No M7 supply shape comes near the die's edges"
-}
-utl::info FLW 944 "[expr {[llength $exclusions] / 2}] edge intervals over M7 supply shapes left to no pin"
-set ::env(PLACE_PINS_ARGS) [concat [expr {[info exists ::env(PLACE_PINS_ARGS)] ? $::env(PLACE_PINS_ARGS) : ""}] $exclusions]
-
 # Column, south: resets, on either side of the keep-out
 set_io_pin_constraint -pin_names [concat [ports por_n] [ports tx_rst_n] [ports rx_rst_n0] [ports rx_rst_n1]] \
   -region [format "bottom:%.3f-%.3f" $column_x0 [expr {$keepout_x0 - 1.0}]]
