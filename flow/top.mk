@@ -37,11 +37,14 @@ TOP_SHIFT_SDC ?= $(ROOT)/constraints/enc_top.shift.sdc
 # and 6.1 ps short at sign-off (run top-14), 21 ps lost to routing.
 TOP_SHIFT_HOLD_MARGIN ?= 30
 
-# Hold margin of the shift-mode repair after the first global route (ps),
-# on the routes' parasitics. With the tree's repair alone, top-15 ended
-# 16.7 ps short at FF on scan_out[18] at sign-off: the routes' parasitics
-# read +0.2 ps on that path, the placement estimates over 30 ps.
-TOP_ROUTE_SHIFT_HOLD_MARGIN ?= 30
+# Hold margin of the shift-mode repair of the scan ports after the first
+# global route (ps), on the routes' parasitics. With the tree's repair
+# alone, top-15 ended 16.7 ps short at FF on scan_out[18] and 6.8 ps on
+# scan inputs into the lanes at sign-off: the routes' parasitics read
+# +0.2 ps on the output, the placement estimates over 30 ps. Sign-off gave
+# the scan outputs 106 to 160 ps of functional setup slack at SS in top-15.
+TOP_ROUTE_SHIFT_HOLD_MARGIN ?= 20
+TOP_ROUTE_SHIFT_HOLD_PORTS := scan_in[*] scan_out[*]
 
 # Hold margin of the repair after the second global route (ps). At the
 # tree's 6 ps, one scan input path with no cell for the ECO to swap ended
@@ -125,7 +128,7 @@ $(TOP_STAMPS)/cts: top-force
 		$(LANE_ROUTED_VIEWS)
 
 $(TOP_STAMPS)/route: top-force
-	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS) $(TOP_ROUTE_HOLD_MARGIN) $(TOP_ROUTE_SLEW_MARGIN) $(TOP_ROUTE_SHIFT_HOLD_MARGIN)' \
+	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS) $(TOP_ROUTE_HOLD_MARGIN) $(TOP_ROUTE_SLEW_MARGIN) $(TOP_ROUTE_SHIFT_HOLD_MARGIN) $(TOP_ROUTE_SHIFT_HOLD_PORTS)' \
 		$(TOP_FLOW)/route.mk $(TOP_FLOW)/route_lanes.tcl \
 		$(TOP_FLOW)/route_repair.tcl $(TOP_FLOW)/route_again.tcl $(TOP_FLOW)/shift_hold.tcl \
 		$(ROOT)/flow/common/shift_gates.tcl $(TOP_SHIFT_SDC)
@@ -181,7 +184,8 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route
 	$(TOP_BACKEND) do-5_1_grt
 	$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_FLOW)/shift_hold.tcl RUN_LOG_NAME_STEM=5_1_shift_hold \
 		TOP_STAGE=5_1_grt TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) SHIFT_HOLD_MARGIN=$(TOP_ROUTE_SHIFT_HOLD_MARGIN) \
-		SHIFT_HOLD_SPEF=$(TOP_RESULTS)/5_1_grt_repair.spef || { rm -f $@; exit 1; }
+		SHIFT_HOLD_SPEF=$(TOP_RESULTS)/5_1_grt_repair.spef SHIFT_HOLD_PORTS='$(TOP_ROUTE_SHIFT_HOLD_PORTS)' \
+		|| { rm -f $@; exit 1; }
 	$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_FLOW)/route_again.tcl RUN_LOG_NAME_STEM=5_1_grt_again \
 		HOLD_SLACK_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) SLEW_MARGIN=$(TOP_ROUTE_SLEW_MARGIN)
 	test -s $(TOP_RESULTS)/5_1_grt_again.odb

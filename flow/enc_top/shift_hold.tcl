@@ -66,6 +66,19 @@ puts "Shift port budgets from [get_full_name [lindex $shift_launch end]]"
 
 set_false_path -hold -from [all_registers] -to [all_registers]
 set_false_path -hold -from [get_ports mgmt_out_ready]
+# After global routing the repair is kept to the scan ports
+# (SHIFT_HOLD_PORTS). Repaired to 30 ps there, the cancelled-sample outputs
+# of a trial took 500 buffers and functional setup from +17.6 ps to
+# -43.8 ps on those outputs (routes' parasitics), while the tree's repair
+# alone had left them met at sign-off in top-15.
+if {[info exists ::env(SHIFT_HOLD_PORTS)] && $::env(SHIFT_HOLD_PORTS) ne ""} {
+  set kept [lmap port [get_ports $::env(SHIFT_HOLD_PORTS)] { get_full_name $port }]
+  set other_inputs [lmap port $inputs { expr {[get_full_name $port] in $kept ? [continue] : $port} }]
+  set other_outputs [lmap port $outputs { expr {[get_full_name $port] in $kept ? [continue] : $port} }]
+  set_false_path -hold -from $other_inputs
+  set_false_path -hold -to $other_outputs
+  puts "Shift hold repaired on [llength $kept] scan ports alone, [llength $other_inputs] inputs and [llength $other_outputs] outputs left out"
+}
 # After global routing (SHIFT_HOLD_SPEF), the routes' parasitics are read
 # over placement estimates, so that only the nets that the repair adds or
 # changes are estimated from placement, as in route_repair.tcl
