@@ -13,9 +13,10 @@
 # within tracks M7 tracks of a supply shape that comes within reach um of
 # the pin (along y) moves to the nearest M7 track that is that far from
 # every such shape and two tracks from every other pin. Returns the names
-# of the nets whose pins moved. The stubs over the lanes are left out:
-# pins.tcl puts the bus pins there one track clear of them, which routed
-# clean in top-15.
+# of the nets whose pins moved. Over the lanes the clearance is one track:
+# pins.tcl puts the bus pins there one track clear of the stubs, which
+# routed clean in top-15. (A first version left the stubs out altogether
+# and moved three scan outputs from a column strap onto a lane's stub.)
 
 proc move_pins_off_straps {tracks reach} {
   set block [ord::get_db_block]
@@ -34,8 +35,9 @@ proc move_pins_off_straps {tracks reach} {
   foreach name {VDD VSS} {
     foreach swire [[$block findNet $name] getSWires] {
       foreach box [$swire getWires] {
-        if {![$box isVia] && [$box getTechLayer] eq $m7 && ![over_lane $box $lanes]} {
-          lappend straps [list [expr {[$box xMin] - $tracks * $step}] [expr {[$box xMax] + $tracks * $step}] \
+        if {![$box isVia] && [$box getTechLayer] eq $m7} {
+          set clearance [expr {[over_lane $box $lanes] ? 1 : $tracks}]
+          lappend straps [list [expr {[$box xMin] - $clearance * $step}] [expr {[$box xMax] + $clearance * $step}] \
             [expr {[$box yMin] - $reach}] [expr {[$box yMax] + $reach}]]
         }
       }
@@ -72,10 +74,20 @@ proc move_pins_off_straps {tracks reach} {
       if {![pin_blocked $x $y0 $y1 $straps {} $step]} {
         continue
       }
+      # A pin off the lanes stays off them: the lanes' covers leave a pin
+      # there no way to the column but a jog in the strip at the die's edge
+      set keep_off {}
+      if {![over_lane $box $lanes]} {
+        foreach lane $lanes {
+          if {$y1 > [$lane yMin] - $reach && $y0 < [$lane yMax] + $reach} {
+            lappend keep_off [list [expr {[$lane xMin] - $step}] [expr {[$lane xMax] + $step}] $y0 $y1]
+          }
+        }
+      }
       set found ""
-      for {set offset 1} {$offset < 200 && $found eq ""} {incr offset} {
+      for {set offset 1} {$offset < 400 && $found eq ""} {incr offset} {
         foreach candidate [list [expr {$x + $offset * $step}] [expr {$x - $offset * $step}]] {
-          if {$found eq "" && ![pin_blocked $candidate $y0 $y1 $straps $others $step]} {
+          if {$found eq "" && ![pin_blocked $candidate $y0 $y1 [concat $straps $keep_off] $others $step]} {
             set found $candidate
           }
         }
