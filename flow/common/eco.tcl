@@ -12,6 +12,8 @@
 # and then
 #   - repairs setup by swapping cells on failing paths to a faster flavour,
 #     to ECO_SETUP_MARGIN ps, where hold at the cell keeps ECO_HOLD_MARGIN;
+#   - repairs slew by swapping the driver of each net with a pin over the
+#     limit to a faster flavour, where hold at the cell keeps its margin;
 #   - repairs hold by swapping cells on failing hold paths to a slower
 #     flavour, to ECO_HOLD_MARGIN ps, where setup at the cell keeps
 #     ECO_SETUP_MARGIN.
@@ -157,6 +159,9 @@ proc swap_pass {kind margin other_margin} {
         if {$inst eq "NULL"} {
           continue
         }
+        if {$name in $::slew_drivers} {
+          continue
+        }
         # Each cell is tried once in each flavour
         set original_master [$inst getMaster]
         set key "$name [$original_master getName]"
@@ -200,8 +205,82 @@ proc swap_pass {kind margin other_margin} {
   return $swaps
 }
 
+# Slew: each pin over the limit on the extracted routes gets its net's
+# driver one flavour faster, which drives harder with the same pins. The
+# design repair after global routing met top-15's 64 such pins on its
+# estimates; the extracted routes took them to 362 ps at SS.
+proc slew_violators {} {
+  set file [file join $::env(RESULTS_DIR) eco_slew.rpt]
+  report_check_types -max_slew -violators > $file
+  set stream [open $file r]
+  set pins {}
+  foreach line [split [read $stream] \n] {
+    if {[string match *VIOLATED* $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  close $stream
+  return [lsort -unique $pins]
+}
+proc net_driver {pin} {
+  foreach other [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]]] {
+    if {[get_property $other direction] eq "output"} {
+      return [get_full_name [get_cells -of_objects $other]]
+    }
+  }
+  return ""
+}
+# The hold pass leaves these drivers as the slew pass made them
+set slew_drivers {}
+proc slew_pass {hold_margin} {
+  set block [ord::get_db_block]
+  set swaps 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set pins [slew_violators]
+    utl::info FLW 996 "ECO slew pass $pass: [llength $pins] pins over the limit"
+    set pass_swaps 0
+    set done {}
+    foreach pin $pins {
+      set name [net_driver $pin]
+      if {$name eq "" || $name in $done} {
+        continue
+      }
+      lappend done $name
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set next [next_master $inst -1]
+      if {$next eq ""} {
+        continue
+      }
+      set before [get_property [get_pins $pin] slew_max]
+      set hold_before [cell_slack [get_cells $name] slack_min]
+      set original_master [$inst getMaster]
+      $inst swapMaster [[ord::get_db] findMaster $next]
+      set after [get_property [get_pins $pin] slew_max]
+      set hold_after [cell_slack [get_cells $name] slack_min]
+      if {$after < $before && $hold_after >= min($hold_before, $hold_margin)} {
+        incr swaps
+        incr pass_swaps
+        lappend ::slew_drivers $name
+      } else {
+        $inst swapMaster $original_master
+      }
+    }
+    if {$pass_swaps == 0} {
+      break
+    }
+  }
+  set left [llength [slew_violators]]
+  utl::info FLW 997 "ECO slew: $swaps drivers swapped, $left pins over the limit"
+  lappend ::report_lines "slew swaps: $swaps, pins over the limit after: $left"
+}
+
 swap_pass setup $setup_margin $hold_margin
 eco_slack setup
+slew_pass $hold_margin
+eco_slack slew
 swap_pass hold $hold_margin $setup_margin
 eco_slack after
 
