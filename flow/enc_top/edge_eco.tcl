@@ -34,19 +34,40 @@ proc touches_m6 {box m6} {
   return [expr {[$via getBottomLayer] eq $m6 || [$via getTopLayer] eq $m6}]
 }
 
-# M6 straps and their vias within 1 um of either edge
+# M6 straps within 1 um of either edge, and the vias on them. The stubs'
+# V6 arrays onto the lanes' own M6 supply pins stay: they feed the lanes,
+# and top-16b's router met none of them.
 set removed 0
+set straps {}
+set vias {}
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
       set low [expr {[$box yMin] - [$die yMin]}]
       set high [expr {[$die yMax] - [$box yMax]}]
       if {($low < $band || $high < $band) && [touches_m6 $box $m6]} {
-        odb::dbSBox_destroy $box
-        incr removed
+        if {[$box isVia]} {
+          lappend vias $box
+        } else {
+          lappend straps $box
+        }
       }
     }
   }
+}
+foreach via $vias {
+  foreach strap $straps {
+    if {[$via xMin] < [$strap xMax] && [$strap xMin] < [$via xMax] \
+        && [$via yMin] < [$strap yMax] && [$strap yMin] < [$via yMax]} {
+      odb::dbSBox_destroy $via
+      incr removed
+      break
+    }
+  }
+}
+foreach strap $straps {
+  odb::dbSBox_destroy $strap
+  incr removed
 }
 utl::info FLW 1010 "$removed M6 strap and via shapes removed along the die's edges"
 
