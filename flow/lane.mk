@@ -24,7 +24,9 @@ LANE_SYNTH_DONT_USE := $(LANE_DONT_USE) *_ASAP7_75t_SL
 
 LANE_SETTINGS := ECHO_TAPS=$(ECHO_TAPS) THREADS=$(LANE_THREADS) DONT_USE_CELLS=$(LANE_DONT_USE) SYNTH=$(LANE_SYNTH_DONT_USE)
 
-LANE_ORFS = cd $(LANE_WORK) && timeout $(LANE_TIMEOUT) $(MAKE) --no-print-directory \
+# The flow's own make runs one goal at a time: under make -j, goals given
+# together (fill cells, then the routed database) ran side by side.
+LANE_ORFS = cd $(LANE_WORK) && timeout $(LANE_TIMEOUT) $(MAKE) -j 1 --no-print-directory \
 	-f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LANE_FLOW)/config.mk \
 	WORK_HOME=$(LANE_WORK) NUM_CORES=$(LANE_THREADS) ECHO_TAPS=$(ECHO_TAPS) \
 	DONT_USE_CELLS='$(LANE_DONT_USE)' $(LANE_ORFS_ARGS)

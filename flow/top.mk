@@ -67,7 +67,9 @@ TOP_DONT_USE_NOW = $(TOP_DONT_USE)
 
 TOP_SETTINGS := DONT_USE_CELLS=$(TOP_DONT_USE) SYNTH_DONT_USE=$(TOP_SYNTH_DONT_USE) THREADS=$(FLOW_THREADS)
 
-TOP_ORFS = cd $(TOP_WORK) && timeout $(TOP_TIMEOUT) $(MAKE) --no-print-directory \
+# The flow's own make runs one goal at a time: under make -j, goals given
+# together (fill cells, then the routed database) ran side by side.
+TOP_ORFS = cd $(TOP_WORK) && timeout $(TOP_TIMEOUT) $(MAKE) -j 1 --no-print-directory \
 	-f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
 	WORK_HOME=$(TOP_WORK) NUM_CORES=$(FLOW_THREADS) \
 	VERILOG_FILES='$(TOP_RTL)' SDC_FILE=$(TOP_SDC) \
