@@ -303,10 +303,11 @@ Every signal port of the block is on M7, on the north or south edge.
        edges
      -
 
-In top-15's global-route database the M6 straps nearest the north and
-south edges reach the east and west edges as well, with pins there. The
-ECO after detailed routing removes those straps, because they lie under
-the M7 port pins.
+The top's M6 straps are centred on the core, 2.9 um clear of the north
+and south edges, so that none lies under the M7 port pins there; each
+reaches the east and west edges with a pin. (In top-15 the straps nearest
+the north and south edges lay under those pins, and an ECO after detailed
+routing removed them.)
 
 The AFE buses and rx clocks cross the south lanes on M7 to the channel,
 where the top's rx port registers sit beside each lane's pins. The cancelled

@@ -142,6 +142,16 @@ and excludes taps and fill.
      - 0
      - 5,747.6
      - closure_rebuild.rst
+   * - lane-12
+     - ``enc_lane``
+     - GDS, SIGNOFF PASS (clean build, views equal to lane-11's)
+     - +5.2
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 5,747.6
+     - clean_signoff.rst
    * - top-1
      - ``enc_top``
      - synthesis
@@ -292,11 +302,52 @@ and excludes taps and fill.
      - 4
      - 6,241.6
      - closure_rebuild.rst
+   * - top-16a
+     - ``enc_top``
+     - global route (stopped)
+     - -389.4
+     - -10,657
+     -
+     - 29,014
+     -
+     -
+     - clean_signoff.rst
+   * - top-16b
+     - ``enc_top``
+     - detailed route (stopped)
+     - -50.2
+     - -1,472
+     - +4.0
+     - 136
+     - 3
+     -
+     - clean_signoff.rst
+   * - top-16c
+     - ``enc_top``
+     - detailed route (stopped)
+     - -12.5
+     - -24.4
+     - +6.7
+     - 145
+     -
+     -
+     - clean_signoff.rst
+   * - top-17
+     - ``enc_top``
+     - GDS, sign-off FAIL
+     - +15.3
+     - 0
+     - -4.1
+     - 177
+     - 4
+     - 6,209.2
+     - clean_signoff.rst
 Pictures colour each cell by the unit that holds it, with macros in grey.
 ``enc_lane_place.png`` shows the placed lane (lane-11) and
-``enc_lane/layout.png`` the routed lane of lane-11, both from ``make
-lane-picture``. ``enc_top_place.png`` shows the placed top (top-15, ``make
-top-place-picture``) and ``enc_top/layout.png`` the routed top of top-15 (``make top-picture``).
+``enc_lane/layout.png`` the routed lane of lane-11 (lane-12 is the same
+layout), both from ``make lane-picture``. ``enc_top_place.png`` shows the
+placed top (top-15, ``make top-place-picture``) and ``enc_top/layout.png``
+the routed top of top-17 (``make top-picture``).
 ``enc_lane/ir_map.png`` and ``enc_top/ir_map.png`` draw the node drops of
 each level's sign-off run (``scripts/ir_map.py``). Each level's folder
 also holds short excerpts of the reports of its latest run. Top runs up to

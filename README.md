@@ -12,7 +12,7 @@ the port registers, the TX decimation by 48, the long-tail canceller (six
 time-shared MAC columns on six 32x46 register files, 24 subband taps per
 pair) and the management decoder.
 
-![The routed die (run top-15): four lanes at the corners, the centre column with the register files, keep-out at the south edge](runs/enc_top/layout.png)
+![The routed die (run top-17): four lanes at the corners, the centre column with the register files, keep-out at the south edge](runs/enc_top/layout.png)
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the design
 review in `doc/design_review.rst`, integration notes in
@@ -21,45 +21,52 @@ review in `doc/design_review.rst`, integration notes in
 
 ## Status
 
-The lane, `enc_lane`, is **signed off** at the specified outline:
-`signoff run signoff/enc_lane.toml` gave SIGNOFF PASS on run lane-11,
-built by make from the flow of commit f51a7d1. The top, `enc_top`, is
-**not signed off** (run top-15, routed to GDS by make, SIGNOFF FAIL on routing, LVS, slack and electrical), so the design as a whole is
-not signed off and no release has been made. `make signoff` has not yet run
-from a clean checkout. `signoff/pending` lists every open item with its
-figure.
+Release 1.0 rests on one `make -j 2 signoff` from an empty build (runs
+lane-12 and top-17, `runs/clean_signoff.rst`), which ended at commit
+bc30cd2. In it the lane, `enc_lane`, is **signed off**: SIGNOFF PASS, and
+`signoff run --release` passes too (`runs/release.rst`). The top,
+`enc_top`, is **not signed off**: its sign-off gave SIGNOFF FAIL on DRC,
+with routing, LVS, slack and electrical open, so the design as a whole is
+not signed off and release 1.0 ships the top as not signed off. Its open
+items, each in `signoff/pending` with its figure:
+
+- one net (net4768) at the east edges of two lanes, four routing markers,
+  one LVS short to VDD and VSS and two M6 bends, where the lanes' tx pins
+  sit on M4 at a 0.192 um pitch;
+- hold at FF, -4.1 ps on one register-file input, in both modes;
+- slew at SS on six pins of four AFE input nets (worst 429 ps), where the
+  hold repair put a buffer first at the end of the pin's crossing of the
+  lane.
 
 The RTL is frozen at commit a4cd63c. No run has called for an RTL change
 since; a change needs a reason from a report, a review or a failing test,
 named in its commit message.
 
-The figures below come from run lane-11 (flow of commit f51a7d1) and its
-sign-off, run top-15 (flow of commit 75effd6, `runs/closure_rebuild.rst`)
-and its sign-off, from `signoff` runs of the RTL of commit a4cd63c, and
-from run ci-3 (commit 43ab999). The own checks ran on lane-11 and top-15:
-the four-state run and the scan shift through all 20 chains pass, flat
-timing fails in shift as below.
+The figures below come from runs lane-12 and top-17 and their sign-off
+runs (commit bc30cd2 on the build of commits 176d55a to bc30cd2), from
+`signoff` runs of the RTL of commit a4cd63c, and from run ci-3 (commit
+43ab999). Own checks (`make checks`) in that run: see below the table.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cancelled samples per lane | 3.2 GS/s | 3.2 GS/s, all four lanes | bench `+test=workload` |
 | Short-FIR adaptation loop | at most 5 cycles | 4 registers | plan, bench `+test=adapt` |
 | TX latency, port to FIR | at most 8 cycles, equal after every reset | 6 cycles and the rx phase, equal after tx, rx and combined resets | bench `+test=phase`, `review-tests` |
-| Cells per lane (`ECHO_TAPS` 8 to 16) | about 27,000 | 38,043 synthesized, 41,675 routed at `ECHO_TAPS` 8 | lane-11 |
-| Cells of the top's own logic | about 18,000 | 38,000 synthesized, 46,766 routed | top-15 |
-| Die area | at most 10,300 um2 (lane), 55,500 um2 (die) | 10,269 um2, 55,282 um2 | lane-11, top-15 sign-off |
-| Outline | about 2.7 to 1 | 390.74 x 141.48 um (2.76) | top-15 |
+| Cells per lane (`ECHO_TAPS` 8 to 16) | about 27,000 | 38,043 synthesized, 41,675 routed at `ECHO_TAPS` 8 | lane-12 |
+| Cells of the top's own logic | about 18,000 | 38,000 synthesized, 46,275 routed | top-17 |
+| Die area | at most 10,300 um2 (lane), 55,500 um2 (die) | 10,269 um2, 55,282 um2 | lane-12, top-17 sign-off |
+| Outline | about 2.7 to 1 | 390.74 x 141.48 um (2.76) | top-17 |
 | Utilization | lanes 58%, top 52% | lane 57.6%, top 53.3% routed | lane-11, top-15 targets |
 | Channel between lanes | at most 10 um | 7.56 um | top-15 |
-| SLVT share | at most 32% of cells | lane 9.7%, top 0.5% | lane-11, top-15 |
-| Setup and hold, every mode and corner | met | lane met (setup +5.2 ps, hold +0.1 ps); top setup +16.2 ps, hold met in func, **missed** in shift by 16.7 ps (one output) and 6.8 ps (seven scan inputs); flat: func met at SS, TT and FF (hold +2.2 ps at FF), shift hold **missed** by 17.8 ps on the same output and 10.4 ps on a scan input into a lane | lane-11 and top-15 sign-off, flat (`runs/enc_top/flat_timing.txt`) |
+| SLVT share | at most 32% of cells | lane 9.7%, top 0.6% | lane-12, top-17 |
+| Setup and hold, every mode and corner | met | lane met (setup +5.2 ps, hold +0.1 ps); top setup +15.3 ps, hold **missed** at FF by 4.1 ps in both modes on one register-file input (`u_column1` `wdata_in[42]`), scan outputs +0.3 ps; flat timing on top-15 only (func met, shift hold missed by 17.8 ps), not yet on top-17 | lane-12 and top-17 sign-off, top-15 flat (`runs/enc_top/flat_timing.txt`) |
 | Clock skew | 80 ps in a lane domain, 100 ps for tx_clk | flat at SS: tx_clk 56.2 ps across the hierarchy, rx domains 26.6 to 29.7 ps | top-15 and lane-11 flat |
 | Insertion delay | rx_clk 350 ps, tx_clk 595 ps to lane flops | flat at SS: tx_clk 454.2 ps, rx_clk at most 295.4 ps | top-15 and lane-11 flat |
-| Hold buffers | under 8% of cell area per level | lane 0.6%, top 6.1% | lane-11, top-15 |
-| Worst hold at TT, both modes | met | lane +9.75 ps in both modes; top **missed** in shift by 8.2 ps (scan_out[18]), flat 9.8 ps | lane-11 hold report, top-15 sign-off and flat |
-| Static IR drop | 0.7% lane, 1.8% top (2.5% per rail) | lane 0.44% at 22.1 mW; top 1.44% on VDD, 1.38% on VSS at 164.6 mW | lane-11 and top-15 sign-off |
-| Slew | 320 ps | lane met; top **missed** on 64 pins at SS, worst 362 ps | lane-11 and top-15 sign-off |
-| Routing and LVS | clean | lane clean; top 4 markers and one short (VDD to `lane_sym[4]`) | lane-11 and top-15 sign-off |
+| Hold buffers | under 8% of cell area per level | lane 0.6%, top 5.5% | lane-11 hold report, top-17 clock report |
+| Worst hold at TT, both modes | met | lane +9.75 ps in both modes; top +15.5 ps in func, +11.7 ps in shift | lane-11 hold report, top-17 sign-off |
+| Static IR drop | 0.7% lane, 1.8% top (2.5% per rail) | lane 0.44% at 22.1 mW; top 1.44% on VDD, 1.33% on VSS at 164.6 mW | lane-12 and top-17 sign-off |
+| Slew | 320 ps | lane met; top **missed** on 6 pins at SS (worst 429 ps) and 1 at TT | lane-12 and top-17 sign-off |
+| Routing, DRC and LVS | clean | lane clean; top 4 markers, 2 DRC (M6 bends) and one short (VDD and VSS to net4768), all on one net | lane-12 and top-17 sign-off |
 | Mutants caught | 85% of 30, 70% of 20 control | lane 90% and 100%, top 90% and 100% | `signoff` mutants |
 | Coverage, lines and branches | 90% | lane 99.5% and 96.8%, top 99.5% and 98.5% | `signoff` coverage |
 | CI time | 20 minutes | 14.6 minutes | ci-3 |
@@ -70,18 +77,16 @@ its convergence study; the full RTL of both levels; the testbench (eleven
 runs at both levels, mutant and coverage bars met); the constraints of
 both modes with the proofs of the shift-mode exceptions; both outlines at
 the specified utilization; the lane from synthesis to a signed-off GDS;
-the top routed to GDS by make, with the routed lane's abstract, a power
-grid within its IR share, the rx channels kept for their port registers
-and the bus pins clear of the supply stubs; the hand-off views and folder
-(`make views`, `make handoff`), the hold report and the integration notes.
+the top routed to GDS by `make -j 2 signoff` from an empty build, with the
+routed lane's abstract, a power grid within its IR share, M6 straps and
+port pins clear of each other at the die's edges, the rx channels kept
+for their port registers, and shift hold met on every port; the hand-off
+views and folder (`make views`, `make handoff`), the hold report and the
+integration notes.
 
-Open, each in `signoff/pending`: at the top, four routing markers and one
-LVS short left by the edge ECO, slew on 64 functional pins, and hold in
-shift on one output and seven scan inputs into the lanes. The grid's M6
-straps along the die's edges and pins on the column's M7 straps, which the
-edge ECO works round, are to be fixed at the next floorplan. `make
-signoff` has not yet run from a clean checkout, and no release has been
-made.
+Open, each in `signoff/pending`: the top's net4768 at two lanes' east
+edges (routing, LVS, DRC), hold at FF on one register-file input, and slew
+on four AFE input nets, as listed under Status.
 
 Known weaknesses:
 
@@ -119,8 +124,9 @@ under `build/ci`. It took 14.6 minutes in run ci-3 (`runs/ci_time.rst`).
 lane's sign-off running beside the top's flow, then the top's sign-off and
 the project's own checks (`make checks`: four-state run, scan shift through
 every chain, targets, flat timing in both modes, the shift-mode proofs,
-the feed points and the hold report). From the stages' run times here it
-takes about five hours. Other targets: `make model`, `make lane-final
+the feed points and the hold report). On this machine the lane took
+75 minutes, the top about three hours with its sign-off (run top-17, whose edge ECO ran twice), and
+the checks about 40 minutes. Other targets: `make model`, `make lane-final
 lane-views`, `make top-cts top-route top-final`, with databases saved after
 each stage under `build/`; `make views` and `make handoff` (the hand-off
 folder with its manifest, `doc/integration.rst`); `make review-tests`.
