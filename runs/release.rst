@@ -28,3 +28,11 @@ M6 bends at two lanes' east edges; hold at FF missed by 4.1 ps on one
 register-file input in both modes; slew over 320 ps at SS on six pins of
 four AFE input nets. Under the release bars an open item fails, so its
 release run fails.
+
+``make views handoff`` ran on the same build and wrote the hand-off folder
+with its manifest, which names commit bc30cd2 and one changed path (the
+sign-off runs' record, runs/signoff.csv, written by ``--record`` in that
+checkout). Its hold report passes at both levels (``hold_report.txt``):
+hold buffers 0.58 % of the lane's cell area and 5.50 % of the top's, worst
+hold at TT +9.75 ps in both modes in the lane, +15.48 ps in func and
++8.22 ps in shift at the top.

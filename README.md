@@ -62,8 +62,8 @@ runs (commit bc30cd2 on the build of commits 176d55a to bc30cd2), from
 | Setup and hold, every mode and corner | met | lane met (setup +5.2 ps, hold +0.1 ps); top setup +15.3 ps, hold **missed** at FF by 4.1 ps in both modes on one register-file input (`u_column1` `wdata_in[42]`), scan outputs +0.3 ps; flat timing on top-15 only (func met, shift hold missed by 17.8 ps), not yet on top-17 | lane-12 and top-17 sign-off, top-15 flat (`runs/enc_top/flat_timing.txt`) |
 | Clock skew | 80 ps in a lane domain, 100 ps for tx_clk | flat at SS: tx_clk 56.2 ps across the hierarchy, rx domains 26.6 to 29.7 ps | top-15 and lane-11 flat |
 | Insertion delay | rx_clk 350 ps, tx_clk 595 ps to lane flops | flat at SS: tx_clk 454.2 ps, rx_clk at most 295.4 ps | top-15 and lane-11 flat |
-| Hold buffers | under 8% of cell area per level | lane 0.6%, top 5.5% | lane-11 hold report, top-17 clock report |
-| Worst hold at TT, both modes | met | lane +9.75 ps in both modes; top +15.5 ps in func, +11.7 ps in shift | lane-11 hold report, top-17 sign-off |
+| Hold buffers | under 8% of cell area per level | lane 0.58%, top 5.50% | lane-12 and top-17 hold report |
+| Worst hold at TT, both modes | met | lane +9.75 ps in both modes; top +15.5 ps in func and +11.7 ps in shift at sign-off, +15.5 and +8.2 ps in the hold report | lane-12 and top-17 hold report (`runs/hold_report.txt`) and sign-off |
 | Static IR drop | 0.7% lane, 1.8% top (2.5% per rail) | lane 0.44% at 22.1 mW; top 1.44% on VDD, 1.33% on VSS at 164.6 mW | lane-12 and top-17 sign-off |
 | Slew | 320 ps | lane met; top **missed** on 6 pins at SS (worst 429 ps) and 1 at TT | lane-12 and top-17 sign-off |
 | Routing, DRC and LVS | clean | lane clean; top 4 markers, 2 DRC (M6 bends) and one short (VDD and VSS to net4768), all on one net | lane-12 and top-17 sign-off |
