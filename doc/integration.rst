@@ -10,17 +10,15 @@ specified in the Conilurus-ENC interface, and the arithmetic and latencies
 in the Conilurus-ENC plan. These notes collect what the chip team needs to
 place the block, time it, feed it and test it.
 
-Every figure below names the run it comes from. Both levels were rebuilt
-at new outlines. Lane-11 is the signed-off lane. Top-15 is built on
-lane-11's views and has been placed and globally routed, but its detailed
-routing and final database are not finished. The outline, the placements,
-the pins of both levels and the lane's clock insertion, power, IR drop
-and hold figures are therefore those of lane-11 and top-15. Every figure that
-needs the top's final database (clock arrivals and tree balance, the top's
-power and IR drop, its hold report, flat timing and sign-off) is still
-that of top-14, the last top routed to GDS, whose sign-off run failed
-(section Known weaknesses). These figures will be replaced by top-15's
-once it is routed.
+Every figure below names the run it comes from. The release build is
+lane-12 and top-17. Lane-12 is the signed-off lane and is the same build as
+lane-11 (same abstract, Liberty and clock view), so a lane figure read from
+lane-11 holds for lane-12 as well. Top-17 is built on those views and routed to GDS, and
+its sign-off run failed (section Known weaknesses). The outline, the
+placements, the pins, the top's power, IR drop, hold report, sign-off and
+its clock arrivals at SS and FF are those of top-17. The TT clock figures
+and the flat timing are still those of top-14, because they need sessions
+that have not been run on top-17.
 
 Hand-off views
 --------------
@@ -107,7 +105,7 @@ lane whose every buffer carries a hold name, on a missing SPEF, and on a
 lane shift SDC that keeps its budget reference under another name or drops
 ``pin_budget`` after use.
 
-.. list-table:: Hold report on lane-11 and top-14 (``scripts/hold_report.py`` on each run's final database and SPEF)
+.. list-table:: Hold report on lane-12 and top-17 (``scripts/hold_report.py`` on each run's final database and SPEF)
    :header-rows: 1
 
    * - Level
@@ -115,19 +113,16 @@ lane shift SDC that keeps its budget reference under another name or drops
      - Share of cell area (limit 8 %)
      - Hold at TT, func (ps)
      - Hold at TT, shift (ps)
-   * - ``enc_lane``, lane-11
+   * - ``enc_lane``, lane-12
      - 460, 33.5 um2
      - 0.58 %
      - +9.75
      - +9.75
-   * - ``enc_top``, top-14
-     - 3,413, 248.8 um2
-     - 4.07 %
-     - +9.97
-     - **-3.90**, ``scan_in[19]`` into ``u_return_capture``
-
-The top's row is top-14's and will be replaced by top-15's once its final
-database and SPEF are written.
+   * - ``enc_top``, top-17
+     - 4,686, 341.6 um2
+     - 5.50 %
+     - +15.48
+     - +8.22, ``u_port_regs/u_rx0/cancel_data[14]`` into ``scan_out[16]``
 
 OpenSTA disables the clock gates' unconditional clock arc once
 ``scan_en`` is held at 1 on its port, and the arc left carries only the
@@ -147,7 +142,7 @@ It stops if the SDC leaves ``shift_launch``, ``inputs``, ``outputs`` or any
 variable of those commands undefined at global level. The written shift
 SDC has the new reference and keeps ``scan_en`` held on its port.
 
-.. list-table:: Shift budget reference at TT, hold report and sign-off of lane-11 and top-14
+.. list-table:: Shift budget reference at TT, hold report and sign-off of lane-11 and top-17
    :header-rows: 1
 
    * - Level
@@ -159,15 +154,14 @@ SDC has the new reference and keeps ``scan_en`` held on its port.
      - ``u_short_fir.final_rows[126]``
      - +9.75, sign-off +9.8, on a path between registers of the TX
        FIFO's word store, which the reference does not move
-   * - ``enc_top``, top-14
-     - ``u_tail_engine/u_column0/total_q[27]``
-     - ``u_tail_engine/u_history/g_column[5].update_choice[150]``
-     - -3.90, sign-off -3.9 (-3.75 from the register picked with the
-       gates shut)
+   * - ``enc_top``, top-17
+     - ``u_tail_engine/u_column2/step_q[29]``
+     - ``u_tail_engine/u_history/g_column[1].update_choice[5]``
+     - +8.22, sign-off +8.2, on the same path from
+       ``u_port_regs/u_rx0/cancel_data[14]`` into ``scan_out[16]``
 
-With the reference of sign-off, the top's three shift hold misses at TT are
-those of its sign-off run (``scan_in[19]``, ``mgmt_in_data[21]`` and
-``mgmt_in_data[18]``).
+With the reference of sign-off, the top meets hold at TT in shift, as its
+sign-off run does.
 
 Floorplan
 ---------
@@ -177,7 +171,7 @@ full-height centre column holds the top's own logic and the register files,
 and two lanes are stacked on each side of it with a horizontal channel
 between them.
 
-.. list-table:: Outline of top-15 and lane-11 (um, origin at the die's south-west corner)
+.. list-table:: Outline of top-17 and lane-11 (um, origin at the die's south-west corner)
    :header-rows: 1
 
    * - Item
@@ -197,7 +191,7 @@ between them.
    * - register files, east stack (R0)
      - x 209.292 to 215.372, y 45.12 to 96.576
 
-.. list-table:: Lane placements in top-15
+.. list-table:: Lane placements in top-17
    :header-rows: 1
 
    * - Instance
@@ -228,7 +222,7 @@ beside it.
 
 A soft placement blockage covers each channel, so the global placer keeps
 the top's logic in the column. The detailed placer may still put cells
-there. In top-15 the channels hold the rx port registers, the rx clock
+there. In top-17 the channels hold the rx port registers, the rx clock
 muxes and their trees, and the port, hold and slew buffers that repair
 adds.
 
@@ -241,7 +235,7 @@ Pins
 
 Every signal port of the block is on M7, on the north or south edge.
 
-.. list-table:: Ports of ``enc_top`` in top-15 (x in um)
+.. list-table:: Ports of ``enc_top`` in top-17 (x in um)
    :header-rows: 1
 
    * - Ports
@@ -280,10 +274,14 @@ Every signal port of the block is on M7, on the north or south edge.
      - south, under ``u_lane3``
      - M7
      - 294.9 to 336.1
-   * - ``por_n``, ``rx_rst_n0``, ``rx_rst_n1``
+   * - ``rx_rst_n0``, ``rx_rst_n1``
      - south
      - M7
-     - 153.4 to 153.6
+     - 153.4 to 153.5
+   * - ``por_n``
+     - south
+     - M7
+     - 161.4
    * - ``tx_clk``
      - south, beside the keep-out
      - M7
@@ -304,8 +302,7 @@ Every signal port of the block is on M7, on the north or south edge.
      -
 
 The top's M6 straps are centred on the core, 2.9 um clear of the north
-and south edges, so that none lies under the M7 port pins there; each
-reaches the east and west edges with a pin. (In top-15 the straps nearest
+and south edges, so that none lies under the M7 port pins there. (In top-15 the straps nearest
 the north and south edges lay under those pins, and an ECO after detailed
 routing removed them.)
 
@@ -362,7 +359,7 @@ The orientations turn every inner edge towards the column and every channel
 edge towards the channel, so the four lanes meet the top at the same
 distance.
 
-.. list-table:: Lane pin groups on the die, top-15 with lane-11 (um)
+.. list-table:: Lane pin groups on the die, top-17 with lane-11 (lane-12 is the same build) (um)
    :header-rows: 1
 
    * - Instance
@@ -386,7 +383,7 @@ Power and IR drop
 
 The lane's grid ends on M6. Over each lane the top adds M7 stubs, one VDD
 and one VSS stub 0.544 um wide in every 7.2 um, with the pattern centred on
-the lane to within 0.3 um (22 pairs over each lane in top-15), and the
+the lane to within 0.3 um (22 pairs over each lane in top-17), and the
 M8/M9 mesh above them. A V6 array joins each stub to every lane pin of its
 net that it crosses. The static IR-drop limit of 2.5% per rail is split
 between the levels, because their drops add.
@@ -405,7 +402,7 @@ between the levels, because their drops add.
      - 1.8%
      - the M9 straps under the supply bumps, at both ends of each strap's
        overlap with its pad and at every M8-M9 via between them,
-       366 points on VDD and 286 on VSS in top-15
+       366 points on VDD and 286 on VSS in top-17
 
 The bumps assumed for the top stand on a 50 um grid for each rail, with the
 VSS grid shifted by 25 um in x and in y, 16 um pads, 20 VDD and 16 VSS
@@ -425,18 +422,16 @@ top's share has to be measured again.
      - 22.08 mW (leakage 0.08 mW)
      - 0.37% (2.6 mV)
      - 0.44% (3.1 mV)
-   * - ``enc_top``, top-14
-     - 164.2 mW: own cells 58.0, four lanes 88.2, six register files 18.0
-     - **7.62%** (53.3 mV)
-     - **6.22%** (43.5 mV)
+   * - ``enc_top``, top-17
+     - 164.6 mW: own cells 58.2, four lanes 88.3, six register files 18.0
+     - 1.44% (10.1 mV)
+     - 1.33% (9.33 mV)
 
 The lane's drop is that of its sign-off run, fed at the 858 and 832 points
-above. The top's row is top-14's, which counted each lane with the
-22.05 mW of lane-10 and each register file with 3 mW, because their views
-carry no power. Its worst node is on a register file, where the analysis
-puts the macro's whole current on one node. The top misses its share by
-about four times in top-14 (section Known weaknesses). The row will be
-replaced by top-15's once it is routed.
+above. The top's row is that of top-17's sign-off run, which counted each
+lane with the 22.08 mW of the lane's sign-off and each register file with 3 mW, because
+their views carry no power. Both rails meet the top's 1.8% share. The worst
+node of both rails is in ``u_lane1``, near (76.7, 33.8) um.
 
 Clocks
 ------
@@ -493,7 +488,7 @@ lanes' mean register arrival. That mean is the arrival at the lane's clock
 pin plus the lane's own mean insertion, which the lane's flow writes for
 every corner (``enc_lane_clock.tcl`` beside the lane's views). A rebuilt
 lane therefore needs the top's tree rebuilt against its new figures, and
-top-15's tree was built against lane-11's.
+top-17's tree was built against lane-11's (lane-12 is the same build).
 
 .. list-table:: The lane's own insertion from its clock pin, lane-11 (ps: earliest, mean, latest)
    :header-rows: 1
@@ -511,82 +506,84 @@ top-15's tree was built against lane-11's.
      - 136.0, 143.8, 152.4
      - 117.3, 124.7, 133.9
 
-.. list-table:: Clock arrival at the lanes' pins, top-14 with lane-10 (ps from the block's clock port)
+.. list-table:: Clock arrival at the lanes' pins, top-17 with lane-11 at SS and FF, top-14 with lane-10 at TT (ps from the block's clock port)
    :header-rows: 1
 
    * - Clock
-     - SS
-     - TT
-     - FF
+     - SS, top-17
+     - TT, top-14
+     - FF, top-17
    * - ``tx_clk``, mean of the four lanes
-     - 224.3
+     - 260.0
      - 164.1
-     - 130.2
+     - 159.6
    * - ``rx_clk0`` at ``u_lane0``
-     - 92.4
+     - 75.0
      - 61.7
-     - 44.6
+     - 37.2
    * - ``rx_clk1`` at ``u_lane1``
-     - 63.9
+     - 70.8
      - 43.6
-     - 32.3
+     - 35.3
    * - ``rx_clk2`` at ``u_lane2``
-     - 73.4
+     - 101.1
      - 49.6
-     - 36.6
+     - 48.8
    * - ``rx_clk3`` at ``u_lane3``
-     - 69.2
+     - 96.4
      - 47.0
-     - 34.7
+     - 46.4
 
-.. list-table:: Balance of the trees, top-14 (ps)
+.. list-table:: Balance of the trees, top-17 at SS and FF, top-14 at TT (ps)
    :header-rows: 1
 
    * - Figure
-     - SS
-     - TT
-     - FF
+     - SS, top-17
+     - TT, top-14
+     - FF, top-17
    * - ``tx_clk``, mean of the top's registers
-     - 385.7
+     - 386.5
      - 284.4
-     - 227.6
+     - 229.2
    * - ``tx_clk``, lanes' mean register arrival
-     - 391.3
+     - 427.1
      - 289.6
-     - 234.2
+     - 263.8
    * - ``tx_clk``, latest lane register (target 595)
-     - 417.2
+     - 453.3
      - 308.9
-     - 253.2
+     - 285.8
    * - ``tx_clk``, spread over top and lanes (target 100)
-     - 47.1
+     - 71.7
      - 37.3
-     - 35.2
+     - 67.3
    * - ``tx_clk``, worst boundary register from the lanes' mean (target 30)
-     - -19.2
+     - **-51.7**
      - -14.6
-     - -14.8
+     - **-39.9**
    * - ``rx_clkN``, mean of the top's rx port registers
-     - 246.6 to 274.6
+     - 251.5 to 280.4
      - 176.5 to 194.5
-     - 136.2 to 148.7
+     - 138.9 to 151.4
    * - ``rx_clkN``, latest lane register (target 350)
-     - 257.5 to 287.5
+     - 265.3 to 297.3
      - 197.3 to 216.4
-     - 166.5 to 179.5
+     - 171.5 to 185.7
    * - ``rx_clkN``, worst boundary register from the lanes' mean (target 30)
-     - -1.8 to +1.7
+     - -1.9 to -3.3
      - -12.0 to -12.8
-     - -21.8 to -22.4
+     - -22.0 to -23.0
 
-The SS and FF columns are the flow's final clock reports of top-14
-(``clock_6_final_slow.rpt`` and ``_fast.rpt``). The TT column was read with
-the same procedure (``clock_report`` of ``flow/enc_top/cts_measure.tcl``)
-in a session of its own at TT on top-14's database and SPEF, which the
-flow does not run. That session gave the SS figures again to the tenth of a
-ps. Both tables will be replaced by top-15's final figures once it is
-routed. Its reports after the tree and the global route rest on estimated
-parasitics and are not quoted here.
+The SS and FF columns are the flow's final clock reports of top-17
+(``clock_6_final_slow.rpt`` and ``_fast.rpt``). The TT column is still
+top-14's. It was read with the same procedure (``clock_report`` of
+``flow/enc_top/cts_measure.tcl``) in a session of its own at TT on top-14's
+database and SPEF, which the flow does not run, and that session has not
+been run on top-17. In top-17 the tx boundary registers miss the 30 ps
+target against the lanes' mean at SS and FF, because the lanes' tx pins
+are reached about 36 ps later than in top-14 while the top's registers
+stayed where they were. The top's sign-off gives the mean tx arrival at its
+port registers at TT as 285.8 ps in top-17.
 
 Ports and budgets
 -----------------
@@ -623,10 +620,10 @@ arriving together with the edge at our port registers may spend 470 ps on
 its clock-to-output and wire. A chip flop that captures ``cancel0_data``
 gets the data 420 ps before the next edge at our port registers. The chip's
 clock tree must therefore deliver its launch and capture clocks at the
-mean arrival of our port registers. In top-14 that is 385.7 ps after the
-``tx_clk`` port at SS (284.4 ps at TT, 227.6 ps at FF), and for the rx
-clocks the rx rows of the table above. The tx port registers lie up to
-32.3 ps from that mean at SS. These arrivals will change with top-15.
+mean arrival of our port registers. In top-17 that is 386.5 ps after the
+``tx_clk`` port at SS (285.8 ps at TT, 229.2 ps at FF), and for the rx
+clocks 251.5 to 280.4 ps at SS (180.0 to 198.3 ps at TT, 138.9 to 151.4 ps
+at FF). The tx port registers lie up to 24.0 ps from that mean at SS.
 
 ``tx_ref_data`` has no valid. The top takes a word in every cycle that the
 tx domain is out of reset. ``afeN_valid`` qualifies its word, and a word
@@ -706,13 +703,12 @@ was the one that the top's sign-off picked at the same corner.
 The worst setup path at SS is inside ``u_lane0``'s short FIR. Every
 negative figure is on a path within the top or on a port path, and the
 worst hold of any path that ends inside a lane is +5.2 ps (FF). The shift
-misses at SS and TT and the functional one at FF equal those of the top's
+misses at SS and TT and the functional one at FF equal those of top-14's
 sign-off run, on the same paths. At FF in shift the flat worst is the scan
 output of lane 3, whose last chain flop drives ``scan_out[15]`` through
-three buffers. The top's sign-off read -7.7 ps at FF, on input ports, as it
+three buffers. Top-14's sign-off read -7.7 ps at FF, on input ports, as it
 sees that path through the lane's Liberty view. ``make check-flat`` has not
-been run on top-15 with lane-11, because it needs the top's final database
-and SPEF.
+been run on top-17 with lane-12.
 
 Resets and power-on
 -------------------
@@ -858,13 +854,13 @@ enable from ``scan_en``.
      - 1,371
      - 68
      - 1,439
-     - top-15
+     - top-17
    * - 19
      - ``enc_top``
      - 1,372
      - 68
      - 1,440
-     - top-15
+     - top-17
 
 In shift ``scan_mode`` and ``scan_en`` are 1, and every chain shifts on
 ``scan_clk`` at 10 ns. The tester drives and strobes the scan ports with
@@ -921,24 +917,28 @@ estimate:
   hold repair sized against it
 * the balance of the register files' clock pins, which hang on the tx
   register tree
-* the top's power, with 3 mW per register file (18 mW of the 164.2 mW in
-  top-14), and the top's IR drop, whose worst node is on a register file
+* the top's power, with 3 mW per register file (18 mW of the 164.6 mW in
+  top-17), and the top's IR drop
 * the top's hold at TT in the hold report, which reads the same view
 
 Known weaknesses
 ----------------
 
-* Top-14 is not signed off. Its sign-off run failed on 365 routing markers
-  where the top's bus nets meet the lanes' covers at the die's north and
-  south edges, on one LVS short there, on IR drop (7.62% against 1.8%), on
-  hold in shift (-6.1 ps at SS on ``scan_in[19]``, up to -7.7 ps at FF on 75
-  input paths) and in func (-3.5 ps at FF), and on the unbuffered
-  ``scan_mode`` net (1.235 ns of slew). Top-15 was rebuilt at a new
-  outline with a change against each of these failures. It has been placed
-  and globally routed, but it has not been routed in detail or signed off,
-  so none of these failures is yet shown to be cleared.
-* The hold report misses at TT in shift on top-14 (-3.90 ps on
-  ``scan_in[19]``), so ``make handoff`` fails on it.
+* Top-17 is not signed off. Its sign-off run failed on four routing
+  markers and two shorts on M6 and V6, where net ``net4768`` meets VDD and
+  VSS at x 152.8 um (y 60.75 and 81.10 um) beside ``u_lane0``'s and
+  ``u_lane1``'s inner edges, on the LVS short that they make between VDD and
+  VSS, on two DRC markers there (an M6 wire that bends), on hold at FF in
+  both modes (-4.1 ps from ``u_tail_engine/u_column1/write_data_q[42]`` into
+  the register file's ``wdata_in[42]``), and on slew at SS and TT (six pins
+  over 320 ps at SS, the worst ``hold10371/A`` at 429.4 ps). It meets setup
+  (+15.3 ps at SS) and IR drop. Top-14's failures on IR drop, on the
+  hold of the scan and management ports in shift and on the ``scan_mode``
+  slew are not seen in top-17.
+* In top-17 the tx boundary registers sit 51.7 ps (SS) and 39.9 ps (FF)
+  ahead of the lanes' mean register arrival, against a 30 ps target
+  (section Clock arrivals). Sign-off measures the port registers only
+  against their own mean, and that check passes.
 * Eight echo taps cover less than the rx phase range asks for. The phase
   can move the echo by up to three taps, and with this PHY's modelled
   hybrid echo the residual is 2.9 dB worse than with 12 taps at the nominal
@@ -962,13 +962,13 @@ Known weaknesses
        - 5,747.6 um2 (lane-11)
      * - top's own cells after synthesis
        - 18,000
-       - 38,000 (top-15)
+       - 38,000 (top-17)
      * - top's own cell area
        - 2,700 um2
-       - 6,119.9 um2 (top-14, until top-15 is routed)
+       - 6,209.2 um2 (top-17)
      * - die
        - 316 x 117 um
-       - 390.744 x 141.48 um (top-15)
+       - 390.744 x 141.48 um (top-17)
      * - flops per scan chain
        - 600 to 700
        - 882 in a lane, 1,440 in the top
@@ -979,7 +979,7 @@ Known weaknesses
 * The kit's single extraction rule set gives the same parasitics at every
   corner, so no RC spread is in any figure.
 * The written SDC, the TT clock figures and the flat timing were read from
-  lane-10 and top-14, and none has been read from top-15 yet. Lane-11's
-  Liberty views and insertion figures are built and top-15 reads them, but
-  no figure in these notes checks the Liberty views against lane-11's
+  lane-10 and top-14, and none has been read from top-17 yet. Top-17 reads
+  lane-11's Liberty views and insertion figures (lane-12 is the same build),
+  but no figure in these notes checks the Liberty views against lane-11's
   netlist.

@@ -18,7 +18,9 @@ build at both levels, each with its own ``--out``.
        antenna, rebuilt, levels, faults
      - signed off
    * - ``enc_top``
-     - the release run on the same build; see below
+     - SIGNOFF FAIL: 25 checks passed; failed: routing, drc, lvs, slack,
+       electrical (the four open items fail under the release bars, drc
+       failed already); not applicable: frozen, antenna, rebuilt, faults
      - not signed off
 
 ``enc_top`` is released as not signed off. Its open items are those of its
@@ -27,7 +29,7 @@ sign-off run (``enc_top/signoff.txt``, ``signoff/pending``): one net
 M6 bends at two lanes' east edges; hold at FF missed by 4.1 ps on one
 register-file input in both modes; slew over 320 ps at SS on six pins of
 four AFE input nets. Under the release bars an open item fails, so its
-release run fails.
+release run fails as above.
 
 ``make views handoff`` ran on the same build and wrote the hand-off folder
 with its manifest, which names commit bc30cd2 and one changed path (the

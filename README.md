@@ -99,6 +99,9 @@ Known weaknesses:
   (`runs/model_convergence.rst`).
 - The lane's tx tree takes 172 ps of the 595 ps, 23 ps more than its
   planned share, because the FIFO words sit behind clock gates.
+- The tx boundary registers (distribution and return capture) sit 51.7 ps
+  before the lanes' mean register arrival at SS in top-17, against the
+  plan's 30 ps (top-15: 58.7 ps); sign-off's port-skew check passes.
 - The register files have a typical-only Liberty, so every figure through
   them is an estimate.
 - Three mutants at each level survive; `tb/README.rst` gives each reason.
