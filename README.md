@@ -59,9 +59,9 @@ runs (commit bc30cd2 on the build of commits 176d55a to bc30cd2), from
 | Utilization | lanes 58%, top 52% | lane 57.6%, top 53.3% routed | lane-11, top-15 targets |
 | Channel between lanes | at most 10 um | 7.56 um | top-15 |
 | SLVT share | at most 32% of cells | lane 9.7%, top 0.6% | lane-12, top-17 |
-| Setup and hold, every mode and corner | met | lane met (setup +5.2 ps, hold +0.1 ps); top setup +15.3 ps, hold **missed** at FF by 4.1 ps in both modes on one register-file input (`u_column1` `wdata_in[42]`), scan outputs +0.3 ps; flat timing on top-15 only (func met, shift hold missed by 17.8 ps), not yet on top-17 | lane-12 and top-17 sign-off, top-15 flat (`runs/enc_top/flat_timing.txt`) |
-| Clock skew | 80 ps in a lane domain, 100 ps for tx_clk | flat at SS: tx_clk 56.2 ps across the hierarchy, rx domains 26.6 to 29.7 ps | top-15 and lane-11 flat |
-| Insertion delay | rx_clk 350 ps, tx_clk 595 ps to lane flops | flat at SS: tx_clk 454.2 ps, rx_clk at most 295.4 ps | top-15 and lane-11 flat |
+| Setup and hold, every mode and corner | met | lane met (setup +5.2 ps, hold +0.1 ps); top setup +15.3 ps, hold **missed** at FF by 4.1 ps in both modes on one register-file input (`u_column1` `wdata_in[42]`), scan outputs +0.3 ps; flat: every mode and corner met but that same path (-4.1 ps at FF), lanes' hold +2.2 ps at FF | lane-12 and top-17 sign-off, flat (`runs/enc_top/flat_timing.txt`) |
+| Clock skew | 80 ps in a lane domain, 100 ps for tx_clk | flat at SS: tx_clk 53.0 ps across the hierarchy, rx domains 28.7 to 30.7 ps | top-17 and lane-12 flat |
+| Insertion delay | rx_clk 350 ps, tx_clk 595 ps to lane flops | flat at SS: tx_clk 442.8 ps, rx_clk at most 300.4 ps | top-17 and lane-12 flat |
 | Hold buffers | under 8% of cell area per level | lane 0.58%, top 5.50% | lane-12 and top-17 hold report |
 | Worst hold at TT, both modes | met | lane +9.75 ps in both modes; top +15.5 ps in func and +11.7 ps in shift at sign-off, +15.5 and +8.2 ps in the hold report | lane-12 and top-17 hold report (`runs/hold_report.txt`) and sign-off |
 | Static IR drop | 0.7% lane, 1.8% top (2.5% per rail) | lane 0.44% at 22.1 mW; top 1.44% on VDD, 1.33% on VSS at 164.6 mW | lane-12 and top-17 sign-off |
