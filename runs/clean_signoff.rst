@@ -203,6 +203,18 @@ The tx boundary registers end 51.7 ps before the lanes' mean at SS on the
 final clock report (``runs/enc_top/clock_6_final.txt``), against 58.7 ps
 in top-15.
 
+``make checks`` then ran in the same ``make -j 2 signoff`` on lane-12 and
+top-17 and passed 15 of its 16 steps: the four-state runs, the scan shift
+through all 20 chains, ``scripts/targets.py`` at both levels (every target
+met: the top's utilization 53.0 %, both channels 7.6 um, hold buffers
+5.5 %, TT hold +15.5 ps in func and +6.0 ps in shift, flat tx_clk skew
+53.0 ps and insertion 442.8 ps), both shift proofs, the feed points, the
+hold report and every bad-input run. Flat timing
+(``runs/enc_top/flat_timing.txt``) meets every mode and corner but hold at
+FF, -4.1 ps on the register-file input that sign-off also misses; the
+lanes' own paths hold +2.2 ps there. ``make signoff`` therefore ended with
+an error, as it must while the top fails.
+
 For the stopped trials, runs/README.rst gives the slack of their last
 global route's estimates.
 

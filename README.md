@@ -45,7 +45,10 @@ named in its commit message.
 The figures below come from runs lane-12 and top-17 and their sign-off
 runs (commit bc30cd2 on the build of commits 176d55a to bc30cd2), from
 `signoff` runs of the RTL of commit a4cd63c, and from run ci-3 (commit
-43ab999). Own checks (`make checks`) in that run: see below the table.
+43ab999). The own checks (`make checks`) ran in that run on lane-12 and
+top-17: 15 of 16 pass (four-state runs, scan shift through all 20 chains,
+targets at both levels, both shift proofs, feed points, hold report, and
+every bad-input run); flat timing fails on the one hold path below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -56,8 +59,8 @@ runs (commit bc30cd2 on the build of commits 176d55a to bc30cd2), from
 | Cells of the top's own logic | about 18,000 | 38,000 synthesized, 46,275 routed | top-17 |
 | Die area | at most 10,300 um2 (lane), 55,500 um2 (die) | 10,269 um2, 55,282 um2 | lane-12, top-17 sign-off |
 | Outline | about 2.7 to 1 | 390.74 x 141.48 um (2.76) | top-17 |
-| Utilization | lanes 58%, top 52% | lane 57.6%, top 53.3% routed | lane-11, top-15 targets |
-| Channel between lanes | at most 10 um | 7.56 um | top-15 |
+| Utilization | lanes 58%, top 52% | lane 57.6%, top 53.0% routed | lane-12, top-17 targets |
+| Channel between lanes | at most 10 um | 7.6 um, both channels | top-17 targets |
 | SLVT share | at most 32% of cells | lane 9.7%, top 0.6% | lane-12, top-17 |
 | Setup and hold, every mode and corner | met | lane met (setup +5.2 ps, hold +0.1 ps); top setup +15.3 ps, hold **missed** at FF by 4.1 ps in both modes on one register-file input (`u_column1` `wdata_in[42]`), scan outputs +0.3 ps; flat: every mode and corner met but that same path (-4.1 ps at FF), lanes' hold +2.2 ps at FF | lane-12 and top-17 sign-off, flat (`runs/enc_top/flat_timing.txt`) |
 | Clock skew | 80 ps in a lane domain, 100 ps for tx_clk | flat at SS: tx_clk 53.0 ps across the hierarchy, rx domains 28.7 to 30.7 ps | top-17 and lane-12 flat |
