@@ -342,6 +342,7 @@ and excludes taps and fill.
      - 4
      - 6,209.2
      - clean_signoff.rst
+
 Pictures colour each cell by the unit that holds it, with macros in grey.
 ``enc_lane_place.png`` shows the placed lane (lane-11) and
 ``enc_lane/layout.png`` the routed lane of lane-11 (lane-12 is the same

@@ -1,5 +1,5 @@
 One make signoff from a clean checkout (lane-12, top-16 to top-17)
-=================================================================
+==================================================================
 
 Top-15 left four classes open at sign-off (routing, LVS, slack, electrical)
 and two floorplan faults that the edge ECO worked round. This record gives
