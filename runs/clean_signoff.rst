@@ -35,8 +35,8 @@ centres the M6 straps on the core:
 
    [INFO FLW-0904] M6 straps: 25 pitches, 2.900 um from the core's south and north edges
 
-The column's M7 straps now end at the last M6 strap, 1.9 um from either
-edge.
+The column's M7 straps now end 1.9 um from the north edge and 3.3 um from
+the south edge.
 
 The first attempt at the pins (commit dc5703c, trial top-16a) gave the pin
 placer an exclusion two tracks wide around every M7 supply shape near an
@@ -83,8 +83,8 @@ buffers on the cancelled-sample outputs as well and took functional setup
 to -43.8 ps on them (routes' parasitics), although the tree's repair alone
 had left those outputs met at sign-off in top-15. It is therefore kept to
 the scan ports (``SHIFT_HOLD_PORTS``) at 20 ps; sign-off gave the scan
-outputs 106 to 160 ps of functional setup slack at SS in top-15. On the
-clean run it found 27 endpoints and added 56 buffers.
+outputs 106 to 160 ps of functional setup slack at SS in top-15. On
+top-16c it found 27 endpoints and added 56 buffers, on top-17 19 and 29.
 
 Slew
 ----
