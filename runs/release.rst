@@ -14,7 +14,7 @@ build at both levels, each with its own ``--out``.
      - Released as
    * - ``enc_lane``
      - SIGNOFF PASS: 28 checks passed, the record check among them (its
-       figures equal runs/signoff.csv); not applicable: frozen, macros,
+       figures against runs/signoff.csv); not applicable: frozen, macros,
        antenna, rebuilt, levels, faults
      - signed off
    * - ``enc_top``

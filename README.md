@@ -131,8 +131,8 @@ lane's sign-off running beside the top's flow, then the top's sign-off and
 the project's own checks (`make checks`: four-state run, scan shift through
 every chain, targets, flat timing in both modes, the shift-mode proofs,
 the feed points and the hold report). On this machine the lane took
-75 minutes, the top about three hours with its sign-off (run top-17, whose edge ECO ran twice), and
-the checks about 40 minutes. Other targets: `make model`, `make lane-final
+75 minutes, the top about three hours with its sign-off (run top-17,
+whose edge ECO ran twice), and the checks about 40 minutes. Other targets: `make model`, `make lane-final
 lane-views`, `make top-cts top-route top-final`, with databases saved after
 each stage under `build/`; `make views` and `make handoff` (the hand-off
 folder with its manifest, `doc/integration.rst`); `make review-tests`.
