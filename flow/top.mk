@@ -17,6 +17,11 @@ TOP_ROUTE_THREADS ?= 8
 TOP_ECO_SETUP_MARGIN ?= 2
 TOP_ECO_HOLD_MARGIN ?= 6
 
+# Hold ECO after the Vt swaps (hold_eco.tcl): buffers of this cell, at most
+# this many an endpoint, to the Vt ECO's margins
+TOP_HOLD_ECO_CELL ?= BUFx2_ASAP7_75t_R
+TOP_HOLD_ECO_DEPTH ?= 3
+
 # Every stage takes the routed lane's views: its abstract, with covers
 # per layer from the lane's own metal, its timing models, its clock
 # insertion (a Tcl array written with the views) and its GDS
@@ -125,7 +130,7 @@ $(TOP_STAMPS)/place: top-force
 $(TOP_STAMPS)/cts: top-force
 	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS) $(TOP_SHIFT_HOLD_MARGIN)' $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_FLOW)/cts.mk \
 		$(TOP_FLOW)/cts_prepare.tcl $(TOP_FLOW)/cts_balance.tcl $(TOP_FLOW)/cts_measure.tcl \
-		$(TOP_FLOW)/shift_hold.tcl $(ROOT)/flow/common/shift_gates.tcl \
+		$(TOP_FLOW)/shift_hold.tcl $(TOP_FLOW)/port_nets.tcl $(ROOT)/flow/common/shift_gates.tcl \
 		$(ROOT)/flow/common/clock_rc.tcl \
 		$(LANE_ROUTED_VIEWS)
 
@@ -133,6 +138,7 @@ $(TOP_STAMPS)/route: top-force
 	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS) $(TOP_ROUTE_HOLD_MARGIN) $(TOP_ROUTE_SLEW_MARGIN) $(TOP_ROUTE_SHIFT_HOLD_MARGIN) $(TOP_ROUTE_SHIFT_HOLD_PORTS)' \
 		$(TOP_FLOW)/route.mk $(TOP_FLOW)/route_lanes.tcl \
 		$(TOP_FLOW)/route_repair.tcl $(TOP_FLOW)/route_again.tcl $(TOP_FLOW)/shift_hold.tcl \
+		$(TOP_FLOW)/port_nets.tcl \
 		$(ROOT)/flow/common/shift_gates.tcl $(TOP_SHIFT_SDC)
 
 $(TOP_STAMPS)/edge: top-force
@@ -144,6 +150,10 @@ $(TOP_STAMPS)/pins: top-force
 $(TOP_STAMPS)/eco: top-force
 	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN)' \
 		$(ROOT)/flow/common/eco.tcl $(ROOT)/flow/common/extract.tcl $(TOP_SDC)
+
+$(TOP_STAMPS)/hold: top-force
+	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS) $(TOP_ROUTE_THREADS) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_HOLD_ECO_CELL) $(TOP_HOLD_ECO_DEPTH)' \
+		$(TOP_FLOW)/hold_eco.tcl
 
 $(TOP_STAMPS)/final: top-force
 	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS)' $(TOP_FLOW)/final_layer_rc.tcl
@@ -235,13 +245,35 @@ $(TOP_RESULTS)/5_2_drt.spef: $(TOP_RESULTS)/5_2_clean.odb $(TOP_STAMPS)/eco
 		EXTRACT_INPUT=5_2_clean.odb EXTRACT_INPUT_SDC=5_1_grt.sdc EXTRACT_SPEF=$@
 	test -s $@
 
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_clean.odb $(TOP_RESULTS)/5_2_drt.spef $(TOP_STAMPS)/eco
+$(TOP_RESULTS)/5_2_vt.odb: $(TOP_RESULTS)/5_2_clean.odb $(TOP_RESULTS)/5_2_drt.spef $(TOP_STAMPS)/eco
 	rm -f $@
 	$(TOP_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl \
 		RUN_LOG_NAME_STEM=5_2_eco ECO_INPUT=5_2_clean.odb ECO_INPUT_SDC=5_1_grt.sdc \
 		ECO_SPEF=$(TOP_RESULTS)/5_2_drt.spef ECO_SDC=$(TOP_SDC) \
 		ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 		ECO_REPORT=$(TOP_REPORTS)/eco.rpt ECO_OUTPUT=$@
+	test -s $@
+
+# Delay buffers where the Vt swaps left hold short, routed incrementally
+# (hold_eco.tcl); a pin without an access point (DRT-1231) adds its net to
+# the rerouted ones and the stage runs again, as the edge ECO does
+HOLD_LOG = $(TOP_WORK)/logs/asap7/enc_top/base/5_2_hold.log
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_vt.odb $(TOP_RESULTS)/5_2_drt.spef $(TOP_STAMPS)/hold
+	rm -f $@ $(TOP_RESULTS)/5_2_hold_pins.txt
+	touch $(TOP_RESULTS)/5_2_hold_pins.txt
+	for attempt in 1 2 3 4 5 6; do \
+		$(TOP_BACKEND) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(TOP_FLOW)/hold_eco.tcl \
+			RUN_LOG_NAME_STEM=5_2_hold HOLD_ECO_INPUT=5_2_vt.odb HOLD_ECO_INPUT_SDC=5_1_grt.sdc \
+			HOLD_ECO_SPEF=$(TOP_RESULTS)/5_2_drt.spef HOLD_ECO_SDC=$(TOP_SDC) \
+			HOLD_ECO_MARGIN=$(TOP_ECO_HOLD_MARGIN) HOLD_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+			HOLD_ECO_DEPTH=$(TOP_HOLD_ECO_DEPTH) HOLD_ECO_CELL=$(TOP_HOLD_ECO_CELL) \
+			HOLD_ECO_PINS=$(TOP_RESULTS)/5_2_hold_pins.txt HOLD_ECO_REPORT=$(TOP_REPORTS)/hold_eco.rpt \
+			HOLD_ECO_OUTPUT=$@ && break; \
+		sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(HOLD_LOG) \
+			>> $(TOP_RESULTS)/5_2_hold_pins.txt; \
+		grep -q 'DRT-1231' $(HOLD_LOG) || exit 1; \
+		cp $(HOLD_LOG) $(HOLD_LOG:.log=_$$attempt.log); \
+	done
 	test -s $@
 
 # Filler cells, the final database, SPEF and GDS with the lane's layout

@@ -3,10 +3,17 @@
 # klayout -zz -r flow/common/covers.py -rd gds=6_final.gds -rd lef_in=raw.lef
 #   -rd lef_out=block.lef [-rd layers="M1 M2 M3 M4 M5 M6"]
 #
-# The cover of a layer is the extent of the block's metal on it, grown by a
-# spacing. Each pin is cut out of its layer's cover one track to either
+# Each layer that holds the block's metal is covered over the block's whole
+# outline. Each pin is cut out of its layer's cover one track to either
 # side, from the block's edge to the pin's inner end, so that the parent
-# can reach it on its track. Metal of other nets inside a cut stays covered.
+# can reach it on its track. Metal of other nets inside a cut stays covered,
+# grown by a spacing.
+#
+# A cover of the metal's extent alone left a strip inside the block's edge
+# where the block has no metal on that layer (0.37 um on M6 at the lane's
+# inner edge). The parent's router ran wires into that strip beside the
+# pins and shorted them to the block's supply pins and to the cover there
+# (run top-17): the parent routes over the block on higher layers alone.
 
 import re
 import sys
@@ -84,11 +91,10 @@ for layer in layers:
     drawn = layout.find_layer(GDS_LAYERS[layer], 0)
     if drawn is None:
         fail(f"{gds} has no {layer}")
-    extent = cell.bbox_per_layer(drawn)
-    if extent.empty():
+    if cell.bbox_per_layer(drawn).empty():
         continue
     grow = round(GROWTH / dbu)
-    cover = pya.Region(extent.enlarged(grow, grow) & die)
+    cover = pya.Region(die)
 
     # Cuts at this layer's pins, less the other nets' metal that they touch
     for pin_name, pin_layer, (x0, y0, x1, y1) in pins:

@@ -330,7 +330,10 @@ set_case_analysis 0 [get_ports scan_mode]
 
 # Repair
 repair_timing_helper -setup
+source $::env(TOP_FLOW)/port_nets.tcl
+set held [hold_port_nets]
 repair_timing_helper -hold
+release_port_nets $held
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

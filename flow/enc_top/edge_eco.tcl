@@ -122,10 +122,28 @@ utl::info FLW 1012 "[llength $names] nets routed again"
 # top-15), and each later pass over this database took two minutes. With
 # no strap removed, no pin moved and no net in the report, the routed
 # database passes through unchanged.
+proc violations {file} {
+  set stream [open $file r]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}
 if {$removed == 0 && [llength $names] == 0} {
   utl::info FLW 1017 "Nothing to route again"
+  write_db $::env(EDGE_OUTPUT)
 } else {
+  set before [violations $::env(EDGE_DRC)]
   detailed_route -output_drc $::env(REPORTS_DIR)/5_2_edge_drc.rpt \
     -droute_end_iter 8 -verbose 1 -drc_report_iter_step 2
+  set after [violations $::env(REPORTS_DIR)/5_2_edge_drc.rpt]
+  utl::info FLW 1018 "Detailed routing violations: $before before the ECO, $after after it"
+  # With only nets routed again, a result worse than the detailed router's
+  # own is dropped: top-17's reroute took one marker to four, with an LVS
+  # short. Removed straps or moved pins must stay, so their result stands.
+  if {$removed == 0 && [llength $moved] == 0 && $after > $before} {
+    utl::warn FLW 1019 "The reroute is worse: the detailed router's database passes through"
+    file copy -force $::env(RESULTS_DIR)/$::env(EDGE_INPUT) $::env(EDGE_OUTPUT)
+  } else {
+    write_db $::env(EDGE_OUTPUT)
+  }
 }
-write_db $::env(EDGE_OUTPUT)

@@ -53,7 +53,10 @@ unset_case_analysis [get_ports scan_mode]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_mode]
 
+source $::env(TOP_FLOW)/port_nets.tcl
+set held [hold_port_nets]
 repair_timing_helper -hold
+release_port_nets $held
 detailed_placement
 global_route -end_incremental -allow_congestion -verbose
 check_placement -verbose

@@ -13,6 +13,9 @@ foreach corner $::env(CORNERS) {
 }
 
 repair_timing_helper -setup
+source $::env(TOP_FLOW)/port_nets.tcl
+set held [hold_port_nets]
 repair_timing_helper -hold
+release_port_nets $held
 detailed_placement
 check_placement -verbose

@@ -91,7 +91,10 @@ if {[info exists ::env(SHIFT_HOLD_SPEF)] && $::env(SHIFT_HOLD_SPEF) ne ""} {
 puts "Shift mode before repair"
 report_worst_slack -min -digits 1
 
+source $::env(TOP_FLOW)/port_nets.tcl
+set held [hold_port_nets]
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
+release_port_nets $held
 detailed_placement
 check_placement -verbose
 if {![info exists ::env(SHIFT_HOLD_SPEF)] || $::env(SHIFT_HOLD_SPEF) eq ""} {
