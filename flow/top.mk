@@ -254,9 +254,10 @@ $(TOP_RESULTS)/5_2_vt.odb: $(TOP_RESULTS)/5_2_clean.odb $(TOP_RESULTS)/5_2_drt.s
 		ECO_REPORT=$(TOP_REPORTS)/eco.rpt ECO_OUTPUT=$@
 	test -s $@
 
-# Delay buffers where the Vt swaps left hold short, routed incrementally
-# (hold_eco.tcl); a pin without an access point (DRT-1231) adds its net to
-# the rerouted ones and the stage runs again, as the edge ECO does
+# Delay buffers where the Vt swaps left a hold miss, routed incrementally
+# (hold_eco.tcl), kept only where the routing ends no worse than the
+# detailed router's own; a pin without an access point (DRT-1231) adds its
+# net to the rerouted ones and the stage runs again, as the edge ECO does
 HOLD_LOG = $(TOP_WORK)/logs/asap7/enc_top/base/5_2_hold.log
 $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_vt.odb $(TOP_RESULTS)/5_2_drt.spef $(TOP_STAMPS)/hold
 	rm -f $@ $(TOP_RESULTS)/5_2_hold_pins.txt
@@ -268,6 +269,7 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_vt.odb $(TOP_RESULTS)/5_2_drt.s
 			HOLD_ECO_MARGIN=$(TOP_ECO_HOLD_MARGIN) HOLD_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 			HOLD_ECO_DEPTH=$(TOP_HOLD_ECO_DEPTH) HOLD_ECO_CELL=$(TOP_HOLD_ECO_CELL) \
 			HOLD_ECO_PINS=$(TOP_RESULTS)/5_2_hold_pins.txt HOLD_ECO_REPORT=$(TOP_REPORTS)/hold_eco.rpt \
+			HOLD_ECO_DRC=$(TOP_REPORTS)/5_route_drc.rpt \
 			HOLD_ECO_OUTPUT=$@ && break; \
 		sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(HOLD_LOG) \
 			>> $(TOP_RESULTS)/5_2_hold_pins.txt; \

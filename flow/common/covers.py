@@ -4,16 +4,25 @@
 #   -rd lef_out=block.lef [-rd layers="M1 M2 M3 M4 M5 M6"]
 #
 # Each layer that holds the block's metal is covered over the block's whole
-# outline. Each pin is cut out of its layer's cover one track to either
+# outline. Each pin is cut out of its layer's cover two tracks to either
 # side, from the block's edge to the pin's inner end, so that the parent
 # can reach it on its track. Metal of other nets inside a cut stays covered,
-# grown by a spacing.
+# as drawn.
 #
 # A cover of the metal's extent alone left a strip inside the block's edge
 # where the block has no metal on that layer (0.37 um on M6 at the lane's
 # inner edge). The parent's router ran wires into that strip beside the
 # pins and shorted them to the block's supply pins and to the cover there
 # (run top-17): the parent routes over the block on higher layers alone.
+#
+# With the layer above a pin covered, the parent reaches the pin on its own
+# layer alone. At one track to either side, the cover's edge stood 0.048 um
+# from the pin, and a cover wider than 0.025 um needs 0.072 (the kit's
+# spacing table on M4 and M5): the detailed router found no access point
+# on the lane's first AFE pin (DRT-0073), whose neighbour on one side is
+# the cover itself. And another net's metal inside a cut, grown by the
+# spacing, came within 0.008 um of a neighbouring pin; the router keeps
+# the rules against that metal as drawn.
 
 import re
 import sys
@@ -23,9 +32,12 @@ import pya
 GDS_LAYERS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70}
 PIN_PURPOSE = 251
 
-# Grown so that a parent's wire at the cover's edge keeps the end-of-line
-# and parallel-run spacing of every layer up to M7 (0.04 um at most)
+# A cut at the block's edge runs this far past it, so that no sliver of
+# cover is left along the edge
 GROWTH = 0.064
+
+# Tracks cut out to either side of a pin
+CUT_TRACKS = 2
 
 PITCH = {"M1": 0.036, "M2": 0.036, "M3": 0.036, "M4": 0.048, "M5": 0.048, "M6": 0.064}
 VERTICAL = {"M1", "M3", "M5", "M7"}
@@ -86,6 +98,13 @@ die = pya.Box(0, 0, round(width / dbu), round(height / dbu))
 if cell.bbox() != die and not die.contains(cell.bbox()):
     fail(f"{name} in {gds} is {cell.dbbox()}, the LEF says {width} x {height}")
 
+# Every signal pin's shape on each layer: within a neighbour's cut, a
+# pin's metal is its own, not another net's
+pin_shapes = {}
+for pin_name, pin_layer, (x0, y0, x1, y1) in pins:
+    pin_shapes.setdefault(pin_layer, pya.Region()).insert(
+        pya.Box(round(x0 / dbu), round(y0 / dbu), round(x1 / dbu), round(y1 / dbu)))
+
 lines = []
 for layer in layers:
     drawn = layout.find_layer(GDS_LAYERS[layer], 0)
@@ -101,7 +120,7 @@ for layer in layers:
         if pin_layer != layer:
             continue
         pin = pya.Box(round(x0 / dbu), round(y0 / dbu), round(x1 / dbu), round(y1 / dbu))
-        side = round(PITCH[layer] / dbu)
+        side = round(CUT_TRACKS * PITCH[layer] / dbu)
         if layer in VERTICAL:
             cut = pya.Box(pin.left - side, pin.bottom, pin.right + side, pin.top)
         else:
@@ -117,8 +136,8 @@ for layer in layers:
         metal = region_of(layout, cell, GDS_LAYERS[layer], 0, cut) \
             + region_of(layout, cell, GDS_LAYERS[layer], PIN_PURPOSE, cut)
         metal.merge()
-        own = metal.interacting(pya.Region(pin))
-        other = (metal - own).sized(grow)
+        own = metal.interacting(pin_shapes[layer])
+        other = metal - own
         cover -= pya.Region(cut) - other
 
     cover.merge()

@@ -90,6 +90,19 @@ proc next_master {inst step} {
   return $name
 }
 
+# The database's instance of a name from the timer, which drops the
+# database's escapes of brackets (write_data_q[42] is write_data_q\[42\]
+# there). Without this lookup the ECO skipped every such cell, bus
+# registers among them, as if it had none to swap.
+proc db_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
 # Worst slack of one kind (slack_max or slack_min) at any pin of a cell, in
 # the timer's units (ps), as the margins
 proc cell_slack {cell property} {
@@ -155,7 +168,7 @@ proc swap_pass {kind margin other_margin} {
         continue
       }
       foreach name $cell_names {
-        set inst [$block findInst $name]
+        set inst [db_inst $name]
         if {$inst eq "NULL"} {
           continue
         }
@@ -246,7 +259,7 @@ proc slew_pass {hold_margin} {
         continue
       }
       lappend done $name
-      set inst [$block findInst $name]
+      set inst [db_inst $name]
       if {$inst eq "NULL"} {
         continue
       }

@@ -5,13 +5,17 @@
 # u_tail_engine/u_column1/write_data_q[42] into its register file's
 # wdata_in[42], in both modes. This stage puts BUFx2 RVT buffers (the
 # smallest cell that the flow may use; the kit's delay cells are barred)
-# in front of each endpoint that stays below HOLD_ECO_MARGIN on the
-# extracted routes, one at a time and at most HOLD_ECO_DEPTH an endpoint,
+# in front of each endpoint that misses hold on the extracted routes, to
+# HOLD_ECO_MARGIN, one at a time and at most HOLD_ECO_DEPTH an endpoint,
 # and keeps a buffer only where the endpoint gains and setup at it keeps
 # HOLD_ECO_SETUP_MARGIN. Only the new buffers are legalised, the nets whose
 # pins changed lose their wires, and the global and detailed routers route
-# them again incrementally. With no endpoint below the margin, the routed
-# database passes through unchanged.
+# them again incrementally. With no miss, the routed database passes
+# through unchanged.
+#
+# The routed result must not be worse than the input: where the detailed
+# router ends with more violations than its own run left (HOLD_ECO_DRC),
+# the input passes through and the report says so.
 #
 # Reads HOLD_ECO_INPUT (the Vt ECO's database) with its extracted
 # parasitics (HOLD_ECO_SPEF, still valid, since Vt swaps change no net) and
@@ -25,7 +29,7 @@ load_design $::env(HOLD_ECO_INPUT) $::env(HOLD_ECO_INPUT_SDC)
 set_thread_count $::env(NUM_CORES)
 
 foreach name {HOLD_ECO_SDC HOLD_ECO_SPEF HOLD_ECO_MARGIN HOLD_ECO_SETUP_MARGIN HOLD_ECO_DEPTH
-              HOLD_ECO_CELL HOLD_ECO_OUTPUT HOLD_ECO_REPORT HOLD_ECO_PINS} {
+              HOLD_ECO_CELL HOLD_ECO_OUTPUT HOLD_ECO_REPORT HOLD_ECO_PINS HOLD_ECO_DRC} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 1040 "The hold ECO needs $name"
   }
@@ -59,14 +63,30 @@ proc slack_line {when} {
 }
 slack_line before
 
-# Endpoints below the margin, as names, most negative first
+# Endpoints that miss hold, as names. Only a miss starts the ECO, since
+# its detailed routing goes over the whole block (ten minutes a pass on
+# the lane, whose 29 trial buffers left 174 markers after two passes, most
+# of them on untouched clock nets); each endpoint is then taken to the
+# margin.
 set endpoints {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 \
-                    -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+                    -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
   lappend endpoints [get_full_name [$path_end pin]]
 }
 set endpoints [lsort -unique $endpoints]
-utl::info FLW 1043 "[llength $endpoints] hold endpoints below $margin ps"
+utl::info FLW 1043 "[llength $endpoints] hold endpoints below 0 ps"
+
+# The global router follows the edits from here on, so that its
+# incremental run routes the nets that they change
+if {[llength $endpoints] > 0} {
+  if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+    source $::env(FASTROUTE_TCL)
+  } else {
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.5
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  }
+  global_route -start_incremental
+}
 
 set added {}
 set changed_nets {}
@@ -82,24 +102,30 @@ foreach name $endpoints {
   set start $before
   set buffers {}
   for {set i 0} {$i < $depth && $before < $margin} {incr i} {
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ {}} $name]]
-    }
-    if {$iterm eq "NULL"} {
+    # The timer's names drop the database's escapes (write_data_q[42]
+    # against write_data_q\[42\]), so the pin is mapped, not looked up
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {$iterm eq "" || $iterm eq "NULL"} {
       utl::error FLW 1044 "Endpoint $name is not in the database"
     }
     set driver_net [$iterm getNet]
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set buffer_name hold_eco_$count
+    # insert_buffer appends a number to the names given, so the new
+    # buffer is found as the endpoint's new driver
     insert_buffer -buffer_cell $cell -load_pins [list $pin] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name $buffer_name -net_name hold_eco_net_$count
+      -buffer_name hold_eco_$count -net_name hold_eco_net_$count
     incr count
-    if {[$block findInst $buffer_name] eq "NULL"} {
-      utl::error FLW 1052 "insert_buffer made no $buffer_name"
+    set buffer_name ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set buffer_name [[$other getInst] getName]
+      }
+    }
+    if {![string match hold_eco_* $buffer_name] || [$block findInst $buffer_name] eq "NULL"} {
+      utl::error FLW 1052 "insert_buffer made no buffer in front of $name"
     }
     set after [get_property [get_pins $name] slack_min]
     set setup_after [get_property [get_pins $name] slack_max]
@@ -133,20 +159,24 @@ foreach pin [split [string trim [read $stream]] \n] {
   if {$pin eq ""} {
     continue
   }
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL"} {
-    set iterm [$block findITerm [string map {\\ {}} $pin]]
+  set slash [string last / $pin]
+  set inst_name [string range $pin 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
   }
-  if {$iterm eq "NULL"} {
+  if {$inst eq "NULL"} {
     utl::error FLW 1046 "Pin $pin of an earlier attempt is not in the database"
   }
-  lappend pin_nets [[$iterm getNet] getName]
+  lappend pin_nets [[[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet] getName]
 }
 close $stream
 
+set passed 0
 if {[llength $added] == 0} {
   utl::info FLW 1047 "No hold buffer kept: the routed database passes through"
   lappend report "no buffer kept; database unchanged"
+  set passed 1
 } else {
   # Only the new buffers move: every other cell is locked while the
   # detailed placer legalises them
@@ -165,13 +195,6 @@ if {[llength $added] == 0} {
 
   # The changed nets lose their wires and are routed again: globally by
   # FastRoute over the stored routes, then by the detailed router
-  if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
-    source $::env(FASTROUTE_TCL)
-  } else {
-    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.5
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  }
-  global_route -start_incremental
   set names {}
   foreach buffer $added {
     foreach iterm [[$block findInst $buffer] getITerms] {
@@ -191,19 +214,36 @@ if {[llength $added] == 0} {
   global_route -end_incremental -allow_congestion -verbose
   utl::info FLW 1048 "[llength $names] nets routed again"
   detailed_route -output_drc $::env(REPORTS_DIR)/5_2_hold_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter 8 -verbose 1 -drc_report_iter_step 2
-  if {![design_is_routed]} {
-    utl::error FLW 1049 "The hold ECO left nets unrouted"
+  set stream [open $::env(REPORTS_DIR)/5_2_hold_drc.rpt r]
+  set after [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  set before 0
+  if {[file exists $::env(HOLD_ECO_DRC)]} {
+    set stream [open $::env(HOLD_ECO_DRC) r]
+    set before [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
   }
-  estimate_parasitics -placement
-  read_spef $::env(HOLD_ECO_SPEF)
-  slack_line routed
-  lappend report "routes not extracted again here: sign-off extracts the final database"
+  utl::info FLW 1053 "Detailed routing violations: $before on the input, $after after the ECO"
+  lappend report "detailed routing violations: $before on the input, $after after the ECO"
+  if {$after > $before || ![design_is_routed]} {
+    utl::warn FLW 1049 "The ECO's routing is worse than the input's: the input passes through"
+    lappend report "routing worse than the input's: the input passes through, hold as before"
+    set passed 1
+  } else {
+    estimate_parasitics -placement
+    read_spef $::env(HOLD_ECO_SPEF)
+    slack_line routed
+    lappend report "routes not extracted again here: sign-off extracts the final database"
+  }
 }
 
 set stream [open $::env(HOLD_ECO_REPORT) w]
 puts $stream "Hold ECO by $cell buffers on $::env(HOLD_ECO_INPUT), hold margin $margin ps, setup margin $setup_margin ps"
 puts $stream [join $report \n]
 close $stream
-write_db $::env(HOLD_ECO_OUTPUT)
+if {$passed} {
+  file copy -force $::env(RESULTS_DIR)/$::env(HOLD_ECO_INPUT) $::env(HOLD_ECO_OUTPUT)
+} else {
+  write_db $::env(HOLD_ECO_OUTPUT)
+}
