@@ -111,6 +111,12 @@ top-picture: $(ROOT)/runs/enc_top/layout.png
 top-place-picture: $(ROOT)/runs/enc_top_place.png
 
 # Content stamps: each is rewritten only when its inputs change
+# The stamps that read the lane's views and GDS wait for them: under make
+# -j, a stamp read before the lane's views were written again kept their
+# old content, and the top's global route ran while the views were being
+# rewritten and found no Liberty.
+$(TOP_STAMPS)/synth $(TOP_STAMPS)/cts: | $(LANE_VIEWS)/enc_lane_clock.tcl
+$(TOP_STAMPS)/gds: | $(LANE_GDS)
 $(TOP_STAMPS)/synth: top-force
 	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS)' \
 		$(TOP_RTL) $(LANE_LIB_SLOW) $(LANE_LEF) $(TOP_FLOW)/config.mk $(TOP_FLOW)/synth.mk \
