@@ -213,8 +213,10 @@ if {[llength $added] == 0} {
   }
   global_route -end_incremental -allow_congestion -verbose
   utl::info FLW 1048 "[llength $names] nets routed again"
+  # Each pass goes over the whole block, and on the lane's trial the count
+  # stopped falling after the first, so three passes decide it
   detailed_route -output_drc $::env(REPORTS_DIR)/5_2_hold_drc.rpt \
-    -droute_end_iter 8 -verbose 1 -drc_report_iter_step 2
+    -droute_end_iter 3 -verbose 1 -drc_report_iter_step 1
   set stream [open $::env(REPORTS_DIR)/5_2_hold_drc.rpt r]
   set after [regexp -all -line {^\s*violation type:} [read $stream]]
   close $stream
