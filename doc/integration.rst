@@ -40,7 +40,11 @@ build, which make then takes as it stands.
      - Content
    * - ``enc_lane.lef``
      - ``enc_lane``
-     - LEF abstract, pins at the inner and channel edges, covers on M1 to M6
+     - LEF abstract, pins at the inner and channel edges; M1 to M6 covered
+       over the whole outline, each signal pin cut out two tracks to either
+       side from the edge to its inner end (``flow/common/covers.py``), so
+       that the parent reaches a pin on its own layer and routes over the
+       lane on M7 and above
    * - ``enc_lane_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - ``enc_lane``
      - Liberty timing model at SS, TT and FF. It serves both modes, because

@@ -3,17 +3,22 @@
 # klayout -zz -r flow/common/covers.py -rd gds=6_final.gds -rd lef_in=raw.lef
 #   -rd lef_out=block.lef [-rd layers="M1 M2 M3 M4 M5 M6"]
 #
-# Each layer that holds the block's metal is covered over the block's whole
-# outline. Each pin is cut out of its layer's cover two tracks to either
-# side, from the block's edge to the pin's inner end, so that the parent
-# can reach it on its track. Metal of other nets inside a cut stays covered,
-# as drawn.
+# The cover of each layer that holds the block's metal is the extent of
+# that metal, grown by a spacing, and runs out to the block's edge on each
+# edge that holds signal pins. Each pin is cut out of its layer's cover two
+# tracks to either side, from the block's edge to the pin's inner end, so
+# that the parent can reach it on its track. Metal of other nets inside a
+# cut stays covered, as drawn.
 #
-# A cover of the metal's extent alone left a strip inside the block's edge
-# where the block has no metal on that layer (0.37 um on M6 at the lane's
-# inner edge). The parent's router ran wires into that strip beside the
-# pins and shorted them to the block's supply pins and to the cover there
-# (run top-17): the parent routes over the block on higher layers alone.
+# The extent alone left a strip inside the block's pin edges where the
+# block has no metal on that layer (0.37 um on M6 at the lane's inner
+# edge). The parent's router ran wires into that strip beside the pins and
+# shorted them to the block's supply pins and to the cover there (run
+# top-17). Along the edges without pins, the lane's outer edges on the
+# die's edges, the strips stay: the parent's bus nets jog on M6 there under
+# their M7 pins, and with every layer covered over the whole outline they
+# were pushed over the lanes on M6 (371 markers in top-18's detailed
+# routing, against one in top-17's).
 #
 # With the layer above a pin covered, the parent reaches the pin on its own
 # layer alone. At one track to either side, the cover's edge stood 0.048 um
@@ -105,15 +110,39 @@ for pin_name, pin_layer, (x0, y0, x1, y1) in pins:
     pin_shapes.setdefault(pin_layer, pya.Region()).insert(
         pya.Box(round(x0 / dbu), round(y0 / dbu), round(x1 / dbu), round(y1 / dbu)))
 
+# The edges that hold signal pins
+pin_edges = set()
+for pin_name, pin_layer, (x0, y0, x1, y1) in pins:
+    if abs(x0) < 1e-6:
+        pin_edges.add("left")
+    if abs(x1 - width) < 1e-6:
+        pin_edges.add("right")
+    if abs(y0) < 1e-6:
+        pin_edges.add("bottom")
+    if abs(y1 - height) < 1e-6:
+        pin_edges.add("top")
+print(f"covers: pins on the {', '.join(sorted(pin_edges))} edges")
+
 lines = []
 for layer in layers:
     drawn = layout.find_layer(GDS_LAYERS[layer], 0)
     if drawn is None:
         fail(f"{gds} has no {layer}")
-    if cell.bbox_per_layer(drawn).empty():
+    extent = cell.bbox_per_layer(drawn)
+    if extent.empty():
         continue
     grow = round(GROWTH / dbu)
-    cover = pya.Region(die)
+    extent = extent.enlarged(grow, grow) & die
+    # Out to the block's edge on each edge that holds signal pins
+    if "left" in pin_edges:
+        extent.left = die.left
+    if "right" in pin_edges:
+        extent.right = die.right
+    if "bottom" in pin_edges:
+        extent.bottom = die.bottom
+    if "top" in pin_edges:
+        extent.top = die.top
+    cover = pya.Region(extent)
 
     # Cuts at this layer's pins, less the other nets' metal that they touch
     for pin_name, pin_layer, (x0, y0, x1, y1) in pins:
