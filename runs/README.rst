@@ -152,6 +152,16 @@ and excludes taps and fill.
      - 0
      - 5,747.6
      - clean_signoff.rst
+   * - lane-13
+     - ``enc_lane``
+     - GDS, SIGNOFF PASS (new build; covers over the whole outline)
+     - +5.2
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 5,747.6
+     - closure_top18.rst
    * - top-1
      - ``enc_top``
      - synthesis
@@ -342,6 +352,46 @@ and excludes taps and fill.
      - 4
      - 6,209.2
      - clean_signoff.rst
+   * - lane-14
+     - ``enc_lane``
+     - GDS, SIGNOFF PASS (covers out to the pin edges)
+     - +5.2
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 5,747.6
+     - closure_top18.rst
+   * - top-18a
+     - ``enc_top``
+     - global route (stopped, DRT-0073 on the lanes' afe_data[0])
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure_top18.rst
+   * - top-18
+     - ``enc_top``
+     - detailed route (stopped in the 65th pass)
+     - +13.0
+     - 0
+     - -5.5
+     - 318
+     - 273
+     -
+     - closure_top18.rst
+   * - top-19
+     - ``enc_top``
+     - detailed route and ECOs, 0 violations (final stage not reached in the record)
+     - +7.1
+     - 0
+     - +1.1
+     - 143
+     - 0
+     -
+     - closure_top18.rst
 
 Pictures colour each cell by the unit that holds it, with macros in grey.
 ``enc_lane_place.png`` shows the placed lane (lane-11) and

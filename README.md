@@ -38,6 +38,22 @@ items, each in `signoff/pending` with its figure:
   hold repair put a buffer first at the end of the pin's crossing of the
   lane.
 
+Since release 1.0 the flow has fixes at the cause of all three classes
+(`runs/closure_top18.rst`): the lane's abstract now covers its pin edges
+out to the edge, so that the top no longer routes in a strip beside the
+lanes' pins; the top's hold repairs keep each port net to its port buffer;
+the Vt ECO now finds bus registers, which it passed over before (its
+record had said that the register-file path had no cell to swap); and a
+hold ECO with delay buffers follows it for a miss that no swap mends. The
+lane signs off again with the new abstract (lane-14, SIGNOFF PASS). The
+top built on it (top-19, commit 078956b) routed with no detailed-routing
+violation, and on its extracted routes met setup by 7.1 ps and hold by
+1.1 ps with no pin over the slew limit, before its final stage; it has
+not been through sign-off. A first try that covered the lanes' whole
+outline (top-18) pushed the top's bus nets onto M6 over the lanes and was
+stopped in detailed routing at 273 markers. None of these top runs has
+reached sign-off, so the figures below for the top remain top-17's.
+
 The RTL is frozen at commit a4cd63c. No run has called for an RTL change
 since; a change needs a reason from a report, a review or a failing test,
 named in its commit message.
@@ -89,7 +105,8 @@ integration notes.
 
 Open, each in `signoff/pending`: the top's net4768 at two lanes' east
 edges (routing, LVS, DRC), hold at FF on one register-file input, and slew
-on four AFE input nets, as listed under Status.
+on four AFE input nets, as listed under Status, until a top built with
+the fixes (top-19 or later) passes sign-off.
 
 Known weaknesses:
 
