@@ -384,13 +384,13 @@ and excludes taps and fill.
      - closure_top18.rst
    * - top-19
      - ``enc_top``
-     - detailed route and ECOs, 0 violations (final stage not reached in the record)
+     - GDS, 0 detailed-route violations (sign-off not run)
      - +7.1
      - 0
      - +1.1
      - 143
      - 0
-     -
+     - 6,238.6
      - closure_top18.rst
 
 Pictures colour each cell by the unit that holds it, with macros in grey.
@@ -398,7 +398,9 @@ Pictures colour each cell by the unit that holds it, with macros in grey.
 ``enc_lane/layout.png`` the routed lane of lane-11 (lane-12 is the same
 layout), both from ``make lane-picture``. ``enc_top_place.png`` shows the
 placed top (top-15, ``make top-place-picture``) and ``enc_top/layout.png``
-the routed top of top-17 (``make top-picture``).
+the routed top of top-17 (``make top-picture``); ``enc_top/layout_top19.png``
+is the same picture of top-19, whose channels again hold only the rx port
+registers and the buses' buffers.
 ``enc_lane/ir_map.png`` and ``enc_top/ir_map.png`` draw the node drops of
 each level's sign-off run (``scripts/ir_map.py``). Each level's folder
 also holds short excerpts of the reports of its latest run. Top runs up to

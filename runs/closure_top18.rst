@@ -222,8 +222,11 @@ swap that gains there without breaking a margin, and the hold ECO, which
 starts only on a miss, passed its input through. The hold ECO's delay
 buffers and routing have therefore not run on the top.
 
-The final stage, the GDS and the top's sign-off were still to run when this
-record was written; the README says how far top-19 got.
+The final stage and the GDS followed (19:05): 46,651 of the top's own
+cells, 6,238.6 um2, SLVT 0.5 % (top-17: 46,275, 6,209.2 um2, 0.6 %). The
+picture is ``enc_top/layout_top19.png``. The top's sign-off run, the
+flat timing and the rest of ``make checks`` had not run on top-19 when the
+work stopped, so none of its figures is a sign-off figure.
 
 For the stopped runs, runs/README.rst gives the slack of their last global
 route's estimates, and for top-19 that of its extracted routes.

@@ -48,8 +48,8 @@ hold ECO with delay buffers follows it for a miss that no swap mends. The
 lane signs off again with the new abstract (lane-14, SIGNOFF PASS). The
 top built on it (top-19, commit 078956b) routed with no detailed-routing
 violation, and on its extracted routes met setup by 7.1 ps and hold by
-1.1 ps with no pin over the slew limit, before its final stage; it has
-not been through sign-off. A first try that covered the lanes' whole
+1.1 ps with no pin over the slew limit, and reached its GDS
+(`runs/enc_top/layout_top19.png`); it has not been through sign-off. A first try that covered the lanes' whole
 outline (top-18) pushed the top's bus nets onto M6 over the lanes and was
 stopped in detailed routing at 273 markers. None of these top runs has
 reached sign-off, so the figures below for the top remain top-17's.
