@@ -115,7 +115,11 @@ top-place-picture: $(ROOT)/runs/enc_top_place.png
 # -j, a stamp read before the lane's views were written again kept their
 # old content, and the top's global route ran while the views were being
 # rewritten and found no Liberty.
-$(TOP_STAMPS)/synth $(TOP_STAMPS)/cts: | $(LANE_VIEWS)/enc_lane_clock.tcl
+# A run that gives the top another lane abstract (CI's, from the lane's
+# floorplan) builds it first and does not wait for the routed views.
+TOP_SYNTH_WAITS = $(if $(filter $(LANE_VIEWS)/enc_lane.lef,$(LANE_LEF)),$(LANE_VIEWS)/enc_lane_clock.tcl)
+$(TOP_STAMPS)/synth: | $(TOP_SYNTH_WAITS)
+$(TOP_STAMPS)/cts: | $(LANE_VIEWS)/enc_lane_clock.tcl
 $(TOP_STAMPS)/gds: | $(LANE_GDS)
 $(TOP_STAMPS)/synth: top-force
 	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS)' \
