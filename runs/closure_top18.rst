@@ -166,7 +166,9 @@ The first ``make -j 2 signoff`` after the covers changed read the top's
 stamps before the lane's views were written again. The stamps kept the old
 content, and the top's global route ran while the views were being
 rewritten and found no Liberty. The top's stamps that read the lane's views
-and GDS now wait for them (commit e576591).
+and GDS now wait for them (commit e576591); the synthesis stamp waits only
+when the top reads the routed views, since CI gives it the lane's
+floorplan abstract (commit c837282).
 
 Top-19
 ------
