@@ -226,9 +226,31 @@ buffers and routing have therefore not run on the top.
 
 The final stage and the GDS followed (19:05): 46,651 of the top's own
 cells, 6,238.6 um2, SLVT 0.5 % (top-17: 46,275, 6,209.2 um2, 0.6 %). The
-picture is ``enc_top/layout_top19.png``. The top's sign-off run, the
-flat timing and the rest of ``make checks`` had not run on top-19 when the
-work stopped, so none of its figures is a sign-off figure.
+picture is ``enc_top/layout_top19.png``.
+
+The top's sign-off run (``signoff run signoff/enc_top.toml -j 8`` in the
+same ``make -j 2 signoff``, with the pending rows of top-17) had reached
+these lines when the work stopped:
+
+::
+
+   FAIL  electrical   13 of 14 items passed, 121 s
+           fail pending/*: nothing fails under the pending row enc_top:electrical: remove the row
+   FAIL  slack        36 of 37 items passed, 122 s
+           fail pending/*: nothing fails under the pending row enc_top:slack: remove the row
+   FAIL  routing      6 of 7 items passed, 474 s
+           fail pending/*: nothing fails under the pending row enc_top:routing: remove the row
+   FAIL  lvs          7 of 8 items passed, 553 s
+           fail pending/*: nothing fails under the pending row enc_top:lvs: remove the row
+   PASS  ir           2 of 2 items passed, 587 s
+
+Every other check that had ended passed (placement, size, grid,
+structure, design, parasitics, corners, equiv, bench, crossings, power,
+coverage, macros, gatesim, rtl, exceptions, constrained, clocks, sdc). The
+four rows are removed from ``signoff/pending``. The DRC check, the
+mutants, the flat timing and the rest of ``make checks`` had not ended,
+so top-19 has no sign-off verdict, and none of its figures above is a
+sign-off figure.
 
 For the stopped runs, runs/README.rst gives the slack of their last global
 route's estimates, and for top-19 that of its extracted routes.

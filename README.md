@@ -49,10 +49,14 @@ lane signs off again with the new abstract (lane-14, SIGNOFF PASS). The
 top built on it (top-19, commit 078956b) routed with no detailed-routing
 violation, and on its extracted routes met setup by 7.1 ps and hold by
 1.1 ps with no pin over the slew limit, and reached its GDS
-(`runs/enc_top/layout_top19.png`); it has not been through sign-off. A first try that covered the lanes' whole
+(`runs/enc_top/layout_top19.png`). Its sign-off run found nothing under
+top-17's routing, LVS, slack and electrical rows, which are therefore
+removed from `signoff/pending`; its DRC check and `make checks` had not
+ended when the work stopped, so top-19 has no sign-off verdict yet and is
+not signed off. A first try that covered the lanes' whole
 outline (top-18) pushed the top's bus nets onto M6 over the lanes and was
-stopped in detailed routing at 273 markers. None of these top runs has
-reached sign-off, so the figures below for the top remain top-17's.
+stopped in detailed routing at 273 markers. None of these top runs has a
+sign-off verdict, so the figures below for the top remain top-17's.
 
 The RTL is frozen at commit a4cd63c. No run has called for an RTL change
 since; a change needs a reason from a report, a review or a failing test,
@@ -103,10 +107,10 @@ for their port registers, and shift hold met on every port; the hand-off
 views and folder (`make views`, `make handoff`), the hold report and the
 integration notes.
 
-Open, each in `signoff/pending`: the top's net4768 at two lanes' east
-edges (routing, LVS, DRC), hold at FF on one register-file input, and slew
-on four AFE input nets, as listed under Status, until a top built with
-the fixes (top-19 or later) passes sign-off.
+Open, each in `signoff/pending`: top-17's DRC markers, until top-19's DRC
+check is seen, and flat timing, until `make checks` runs on top-19; the top
+is not signed off until a whole sign-off run of a top built with the
+fixes gives SIGNOFF PASS.
 
 Known weaknesses:
 
