@@ -220,12 +220,14 @@ if {[llength $added] == 0} {
   set stream [open $::env(REPORTS_DIR)/5_2_hold_drc.rpt r]
   set after [regexp -all -line {^\s*violation type:} [read $stream]]
   close $stream
-  set before 0
-  if {[file exists $::env(HOLD_ECO_DRC)]} {
-    set stream [open $::env(HOLD_ECO_DRC) r]
-    set before [regexp -all -line {^\s*violation type:} [read $stream]]
-    close $stream
+  # The detailed router's own report is the baseline; without it the
+  # comparison cannot be made, and a missing file is not a count of zero
+  if {![file exists $::env(HOLD_ECO_DRC)]} {
+    utl::error FLW 1054 "The detailed router's report $::env(HOLD_ECO_DRC) is missing"
   }
+  set stream [open $::env(HOLD_ECO_DRC) r]
+  set before [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
   utl::info FLW 1053 "Detailed routing violations: $before on the input, $after after the ECO"
   lappend report "detailed routing violations: $before on the input, $after after the ECO"
   if {$after > $before || ![design_is_routed]} {
