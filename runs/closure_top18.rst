@@ -252,5 +252,22 @@ mutants, the flat timing and the rest of ``make checks`` had not ended,
 so top-19 has no sign-off verdict, and none of its figures above is a
 sign-off figure.
 
+A second sign-off run of top-19 followed in the next session
+(``signoff run signoff/enc_top.toml -j 6`` on the same build, with the
+pending rows left after the first: ``enc_top:drc`` and the own flat-timing
+row). Every check passed but one line:
+
+::
+
+   FAIL  drc          3 of 4 items passed, 2227 s
+           fail pending/*: nothing fails under the pending row enc_top:drc: remove the row
+           note: the deck ran on 120 of the die's 600 windows; --seed draws others
+   SIGNOFF FAIL enc_top (not signed off): 29 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults
+
+Top-19's DRC is therefore clean in the windows that the deck drew, and the
+row ``enc_top:drc`` is removed from ``signoff/pending``. With it removed,
+nothing in that run fails; a verdict of SIGNOFF PASS still needs a run
+with the row gone, which the clean ``make -j 2 signoff`` gives.
+
 For the stopped runs, runs/README.rst gives the slack of their last global
 route's estimates, and for top-19 that of its extracted routes.
