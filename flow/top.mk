@@ -12,9 +12,12 @@ TOP_TIMEOUT ?= 3h
 # lane is routed by then
 TOP_ROUTE_THREADS ?= 8
 
-# Margins of the ECO on the routed top (ps): hold as the clock tree's,
-# setup a little above zero for the difference between extractors
-TOP_ECO_SETUP_MARGIN ?= 2
+# Margins of the ECO on the routed top (ps): hold as the clock tree's.
+# Setup covers the difference between the lanes' timing views and flat
+# timing: in top-19 the lanes' scan outputs met functional setup at SS by
+# 7.8 ps on the views and missed it by 0.3 ps flat (scan_out[14]), a
+# difference of 8.1 ps on a path that ends in the top's shift hold buffers.
+TOP_ECO_SETUP_MARGIN ?= 12
 TOP_ECO_HOLD_MARGIN ?= 6
 
 # Hold ECO after the Vt swaps (hold_eco.tcl): buffers of this cell, at most
