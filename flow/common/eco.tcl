@@ -103,6 +103,22 @@ proc db_inst {name} {
   return $inst
 }
 
+# The timer's object of a path's endpoint from its name: a cell's pin, or a
+# port where the path ends at an output. get_pins alone found no object for
+# a port (STA-2200 in a trial on top-19 with a 12 ps setup margin, whose
+# worst setup paths end at the lanes' scan outputs).
+proc endpoint_object {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    return $pin
+  }
+  set port [get_ports -quiet $name]
+  if {$port ne ""} {
+    return $port
+  }
+  utl::error FLW 1055 "ECO: endpoint $name is neither a pin nor a port"
+}
+
 # Worst slack of one kind (slack_max or slack_min) at any pin of a cell, in
 # the timer's units (ps), as the margins
 proc cell_slack {cell property} {
@@ -162,7 +178,7 @@ proc swap_pass {kind margin other_margin} {
     set pass_swaps 0
     foreach path $paths {
       lassign $path endpoint_name cell_names
-      set endpoint [get_pins $endpoint_name]
+      set endpoint [endpoint_object $endpoint_name]
       set before [get_property $endpoint $property]
       if {$before >= $margin} {
         continue
@@ -190,7 +206,7 @@ proc swap_pass {kind margin other_margin} {
         set same_before [cell_slack $cell $property]
         set other_before [cell_slack $cell $other]
         $inst swapMaster [[ord::get_db] findMaster $next]
-        set after [get_property [get_pins $endpoint_name] $property]
+        set after [get_property [endpoint_object $endpoint_name] $property]
         set same_after [cell_slack [get_cells $name] $property]
         set other_after [cell_slack [get_cells $name] $other]
         # No other path through the cell may fall below its margin either
