@@ -392,15 +392,34 @@ and excludes taps and fill.
      - 0
      - 6,238.6
      - closure_top18.rst
+   * - lane-15
+     - ``enc_lane``
+     - GDS, SIGNOFF PASS (``make -j 2 signoff`` from an empty build; lane-12's figures)
+     - +5.2
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 5,747.6
+     - signoff_top20.rst
+   * - top-20
+     - ``enc_top``
+     - GDS, SIGNOFF PASS (top-19 with the ECO's setup margin at 12 ps: three Vt swaps); flat timing met
+     - +13.3
+     - 0
+     - +1.9
+     - 143
+     - 0
+     - 6,238.6
+     - signoff_top20.rst
 
 Pictures colour each cell by the unit that holds it, with macros in grey.
 ``enc_lane_place.png`` shows the placed lane (lane-11) and
 ``enc_lane/layout.png`` the routed lane of lane-11 (lane-12 is the same
 layout), both from ``make lane-picture``. ``enc_top_place.png`` shows the
 placed top (top-15, ``make top-place-picture``) and ``enc_top/layout.png``
-the routed top of top-17 (``make top-picture``); ``enc_top/layout_top19.png``
-is the same picture of top-19, whose channels again hold only the rx port
-registers and the buses' buffers.
+the routed top of top-20 (``make top-picture``); ``enc_top/layout_top19.png``
+is the same picture of top-19, whose cells top-20 keeps in place.
 ``enc_lane/ir_map.png`` and ``enc_top/ir_map.png`` draw the node drops of
 each level's sign-off run (``scripts/ir_map.py``). Each level's folder
 also holds short excerpts of the reports of its latest run. Top runs up to
