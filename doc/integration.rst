@@ -11,14 +11,20 @@ in the Conilurus-ENC plan. These notes collect what the chip team needs to
 place the block, time it, feed it and test it.
 
 Every figure below names the run it comes from. The release build is
-lane-12 and top-17. Lane-12 is the signed-off lane and is the same build as
-lane-11 (same abstract, Liberty and clock view), so a lane figure read from
-lane-11 holds for lane-12 as well. Top-17 is built on those views and routed to GDS, and
-its sign-off run failed (section Known weaknesses). The outline, the
-placements, the pins, the top's power, IR drop, hold report, sign-off and
-its clock arrivals at SS and FF are those of top-17. The TT clock figures
-and the flat timing are still those of top-14, because they need sessions
-that have not been run on top-17.
+lane-15 and top-20 (release 1.1, ``runs/signoff_top20.rst``), both signed
+off. Lane-15 rebuilds lane-11's layout from an empty build (lane-12 to
+lane-15 are the same build: same abstract, Liberty and clock view), so a
+lane figure read from lane-11 holds for lane-15 as well. The hold report,
+the sign-off figures, the clock arrivals at SS and FF and the flat timing
+are top-20's. The outline, the lane placements, the pins, the feed points
+and the power and IR tables are top-17's (release 1.0): top-20 comes from
+the same floorplan, pin, grid and outline scripts and the same RTL and
+constraints, and its sign-off run reads the same die area, power
+(164.5 mW) and IR drop (1.44 % and 1.33 %), but those tables were not read
+again from top-20's database; the pins that ``pin_clear.tcl`` moves after
+global placement may lie elsewhere in top-20. The TT clock figures are
+still those of top-14, because they need a session that the flow does not
+run.
 
 Hand-off views
 --------------
@@ -109,7 +115,7 @@ lane whose every buffer carries a hold name, on a missing SPEF, and on a
 lane shift SDC that keeps its budget reference under another name or drops
 ``pin_budget`` after use.
 
-.. list-table:: Hold report on lane-12 and top-17 (``scripts/hold_report.py`` on each run's final database and SPEF)
+.. list-table:: Hold report on lane-15 and top-20 (``scripts/hold_report.py`` on each run's final database and SPEF; ``runs/hold_report.txt``)
    :header-rows: 1
 
    * - Level
@@ -117,16 +123,16 @@ lane shift SDC that keeps its budget reference under another name or drops
      - Share of cell area (limit 8 %)
      - Hold at TT, func (ps)
      - Hold at TT, shift (ps)
-   * - ``enc_lane``, lane-12
+   * - ``enc_lane``, lane-15
      - 460, 33.5 um2
      - 0.58 %
      - +9.75
      - +9.75
-   * - ``enc_top``, top-17
-     - 4,686, 341.6 um2
-     - 5.50 %
-     - +15.48
-     - +8.22, ``u_port_regs/u_rx0/cancel_data[14]`` into ``scan_out[16]``
+   * - ``enc_top``, top-20
+     - 5,042, 367.6 um2
+     - 5.89 %
+     - +17.02, ``afe3_data[24]`` into its port register
+     - +10.33, ``mgmt_out_ready`` into the management queue's read pointer
 
 OpenSTA disables the clock gates' unconditional clock arc once
 ``scan_en`` is held at 1 on its port, and the arc left carries only the
@@ -146,23 +152,23 @@ It stops if the SDC leaves ``shift_launch``, ``inputs``, ``outputs`` or any
 variable of those commands undefined at global level. The written shift
 SDC has the new reference and keeps ``scan_en`` held on its port.
 
-.. list-table:: Shift budget reference at TT, hold report and sign-off of lane-11 and top-17
+.. list-table:: Shift budget reference at TT, hold report and sign-off of lane-15 and top-20
    :header-rows: 1
 
    * - Level
      - Picked with the gates shut
      - Picked with every flop clocked, and by sign-off
      - Hold at TT, shift (ps)
-   * - ``enc_lane``, lane-11
+   * - ``enc_lane``, lane-15
      - ``u_tx_fifo.u_fifo.read_data[22]``
      - ``u_short_fir.final_rows[126]``
      - +9.75, sign-off +9.8, on a path between registers of the TX
        FIFO's word store, which the reference does not move
-   * - ``enc_top``, top-17
-     - ``u_tail_engine/u_column2/step_q[29]``
-     - ``u_tail_engine/u_history/g_column[1].update_choice[5]``
-     - +8.22, sign-off +8.2, on the same path from
-       ``u_port_regs/u_rx0/cancel_data[14]`` into ``scan_out[16]``
+   * - ``enc_top``, top-20
+     - ``u_tail_engine/u_column5/step_high_q[6]``
+     - ``u_tail_engine/u_column5/product_carry_q[8]``
+     - +10.33, sign-off +10.3, on the same path from the input
+       ``mgmt_out_ready``
 
 With the reference of sign-off, the top meets hold at TT in shift, as its
 sign-off run does.
@@ -491,8 +497,9 @@ return capture registers, and the rx port registers) within 30 ps of the
 lanes' mean register arrival. That mean is the arrival at the lane's clock
 pin plus the lane's own mean insertion, which the lane's flow writes for
 every corner (``enc_lane_clock.tcl`` beside the lane's views). A rebuilt
-lane therefore needs the top's tree rebuilt against its new figures, and
-top-17's tree was built against lane-11's (lane-12 is the same build).
+lane therefore needs the top's tree rebuilt against its new figures.
+Top-20's tree was built against lane-15's, which equal lane-11's (lane-12
+to lane-15 rebuild lane-11's layout).
 
 .. list-table:: The lane's own insertion from its clock pin, lane-11 (ps: earliest, mean, latest)
    :header-rows: 1
@@ -510,84 +517,84 @@ top-17's tree was built against lane-11's (lane-12 is the same build).
      - 136.0, 143.8, 152.4
      - 117.3, 124.7, 133.9
 
-.. list-table:: Clock arrival at the lanes' pins, top-17 with lane-11 at SS and FF, top-14 with lane-10 at TT (ps from the block's clock port)
+.. list-table:: Clock arrival at the lanes' pins, top-20 with lane-15 at SS and FF, top-14 with lane-10 at TT (ps from the block's clock port)
    :header-rows: 1
 
    * - Clock
-     - SS, top-17
+     - SS, top-20
      - TT, top-14
-     - FF, top-17
+     - FF, top-20
    * - ``tx_clk``, mean of the four lanes
-     - 260.0
+     - 252.5
      - 164.1
-     - 159.6
+     - 147.2
    * - ``rx_clk0`` at ``u_lane0``
-     - 75.0
+     - 75.2
      - 61.7
-     - 37.2
+     - 37.3
    * - ``rx_clk1`` at ``u_lane1``
-     - 70.8
+     - 93.3
      - 43.6
-     - 35.3
+     - 45.0
    * - ``rx_clk2`` at ``u_lane2``
-     - 101.1
+     - 101.2
      - 49.6
-     - 48.8
+     - 48.7
    * - ``rx_clk3`` at ``u_lane3``
-     - 96.4
+     - 114.6
      - 47.0
-     - 46.4
+     - 53.8
 
-.. list-table:: Balance of the trees, top-17 at SS and FF, top-14 at TT (ps)
+.. list-table:: Balance of the trees, top-20 at SS and FF, top-14 at TT (ps)
    :header-rows: 1
 
    * - Figure
-     - SS, top-17
+     - SS, top-20
      - TT, top-14
-     - FF, top-17
+     - FF, top-20
    * - ``tx_clk``, mean of the top's registers
-     - 386.5
+     - 387.7
      - 284.4
-     - 229.2
+     - 227.6
    * - ``tx_clk``, lanes' mean register arrival
-     - 427.1
+     - 419.6
      - 289.6
-     - 263.8
+     - 251.4
    * - ``tx_clk``, latest lane register (target 595)
-     - 453.3
+     - 441.5
      - 308.9
-     - 285.8
+     - 269.0
    * - ``tx_clk``, spread over top and lanes (target 100)
-     - 71.7
+     - 55.0
      - 37.3
-     - 67.3
+     - 53.1
    * - ``tx_clk``, worst boundary register from the lanes' mean (target 30)
-     - **-51.7**
+     - **-38.3**
      - -14.6
-     - **-39.9**
+     - -24.8
    * - ``rx_clkN``, mean of the top's rx port registers
-     - 251.5 to 280.4
+     - 254.0 to 296.0
      - 176.5 to 194.5
-     - 138.9 to 151.4
+     - 139.9 to 157.6
    * - ``rx_clkN``, latest lane register (target 350)
-     - 265.3 to 297.3
+     - 270.0 to 311.6
      - 197.3 to 216.4
-     - 171.5 to 185.7
+     - 173.7 to 191.1
    * - ``rx_clkN``, worst boundary register from the lanes' mean (target 30)
-     - -1.9 to -3.3
+     - -1.3 to -4.2
      - -12.0 to -12.8
-     - -22.0 to -23.0
+     - -21.7 to -23.2
 
-The SS and FF columns are the flow's final clock reports of top-17
-(``clock_6_final_slow.rpt`` and ``_fast.rpt``). The TT column is still
-top-14's. It was read with the same procedure (``clock_report`` of
-``flow/enc_top/cts_measure.tcl``) in a session of its own at TT on top-14's
-database and SPEF, which the flow does not run, and that session has not
-been run on top-17. In top-17 the tx boundary registers miss the 30 ps
-target against the lanes' mean at SS and FF, because the lanes' tx pins
-are reached about 36 ps later than in top-14 while the top's registers
-stayed where they were. The top's sign-off gives the mean tx arrival at its
-port registers at TT as 285.8 ps in top-17.
+The SS and FF columns are the flow's final clock reports of top-20
+(``clock_6_final_slow.rpt`` and ``_fast.rpt``; excerpt in
+``runs/enc_top/clock_6_final.txt``). The TT column is still top-14's. It
+was read with the same procedure (``clock_report`` of
+``flow/enc_top/cts_measure.tcl``) in a session of its own at TT on
+top-14's database and SPEF, which the flow does not run, and that session
+has not been run on top-17 or top-20. In top-20 the tx boundary registers
+miss the 30 ps target against the lanes' mean at SS by 8.3 ps and meet it
+at FF (top-17: -51.7 and -39.9 ps). The top's sign-off gives the mean tx
+arrival at its port registers at TT as 285.0 ps in top-20.
 
 Ports and budgets
 -----------------
@@ -624,10 +631,12 @@ arriving together with the edge at our port registers may spend 470 ps on
 its clock-to-output and wire. A chip flop that captures ``cancel0_data``
 gets the data 420 ps before the next edge at our port registers. The chip's
 clock tree must therefore deliver its launch and capture clocks at the
-mean arrival of our port registers. In top-17 that is 386.5 ps after the
-``tx_clk`` port at SS (285.8 ps at TT, 229.2 ps at FF), and for the rx
-clocks 251.5 to 280.4 ps at SS (180.0 to 198.3 ps at TT, 138.9 to 151.4 ps
-at FF). The tx port registers lie up to 24.0 ps from that mean at SS.
+mean arrival of our port registers. In top-20's sign-off run that is
+387.8 ps after the ``tx_clk`` port at SS (285.0 ps at TT, 227.6 ps at FF),
+and for the rx clocks 254.0 to 296.0 ps at SS (181.4 to 207.4 ps at TT,
+139.9 to 157.6 ps at FF). Sign-off's port-skew check finds the tx port
+registers within 12.5 ps of that mean at SS, the rx port registers within
+1.4 ps at every corner (limit 46.9 ps).
 
 ``tx_ref_data`` has no valid. The top takes a word in every cycle that the
 tx domain is out of reset. ``afeN_valid`` qualifies its word, and a word
@@ -665,7 +674,7 @@ lane-10, 4,764 flops had no rising edge before the gates were opened (1,276
 in the top and 872 in each lane) and none after, and every shift reference
 was the one that the top's sign-off picked at the same corner.
 
-.. list-table:: ``make check-flat`` on the final databases and SPEF of top-14 and lane-10 (ps)
+.. list-table:: ``make check-flat`` on the final databases and SPEF of top-20 and lane-15 (ps; ``runs/enc_top/flat_timing.txt``)
    :header-rows: 1
 
    * - Mode
@@ -675,44 +684,47 @@ was the one that the top's sign-off picked at the same corner.
      - Worst hold path
    * - ``func``
      - SS
-     - +5.6
-     - +14.6
-     - ``u_port_regs/tx_word[32]`` into the tail engine's history
+     - +5.2
+     - +20.2
+     - inside the tail engine's history
    * - ``func``
      - TT
-     - +138.7
-     - +10.0
-     - inside the top's management queue
+     - +139.8
+     - +9.8
+     - inside ``u_lane3``'s TX FIFO word store
    * - ``func``
      - FF
-     - +202.0
-     - **-3.5**
-     - inside the tail engine's history
+     - +210.8
+     - +2.2
+     - inside ``u_lane0``'s TX FIFO word store
    * - ``shift``
      - SS
-     - +588.2
-     - **-6.1**
-     - ``scan_in[19]`` into ``u_return_capture``
+     - +537.5
+     - +20.2
+     - inside the tail engine's history
    * - ``shift``
      - TT
-     - +705.6
-     - **-3.9**
-     - ``scan_in[19]`` into ``u_return_capture``
+     - +674.7
+     - +9.8
+     - inside ``u_lane2``'s TX FIFO word store
    * - ``shift``
      - FF
-     - +768.5
-     - **-11.3**
-     - ``u_lane3``'s return FIFO into ``scan_out[15]``
+     - +749.9
+     - +1.9
+     - ``mgmt_out_ready`` into the management queue's read pointer
 
-The worst setup path at SS is inside ``u_lane0``'s short FIR. Every
-negative figure is on a path within the top or on a port path, and the
-worst hold of any path that ends inside a lane is +5.2 ps (FF). The shift
-misses at SS and TT and the functional one at FF equal those of top-14's
-sign-off run, on the same paths. At FF in shift the flat worst is the scan
-output of lane 3, whose last chain flop drives ``scan_out[15]`` through
-three buffers. Top-14's sign-off read -7.7 ps at FF, on input ports, as it
-sees that path through the lane's Liberty view. ``make check-flat`` has not
-been run on top-17 with lane-12.
+Every mode and corner meets. The worst setup path at SS is inside
+``u_lane0``'s short FIR, the lane's own worst path (+5.2 ps in its
+sign-off as well). The worst hold inside a lane, +2.2 ps at FF on the TX
+FIFO's word store, equals the lane's own sign-off figure, and the worst in
+shift at FF, +1.9 ps on the input ``mgmt_out_ready``, equals the top's.
+In shift 4,764 flops have no rising edge before the gates are opened, as
+in top-14, and none after. On top-19, whose only difference from top-20
+is three Vt swaps, flat timing missed setup at SS by 0.3 ps on
+``scan_out[14]``, which the top's sign-off read through the lane's
+Liberty view as +7.8 ps; the ECO's setup margin was raised to 12 ps for
+that difference (``runs/signoff_top20.rst``). Earlier runs' figures
+(top-14 with lane-10: hold misses of up to 11.3 ps) are in their records.
 
 Resets and power-on
 -------------------
@@ -921,28 +933,28 @@ estimate:
   hold repair sized against it
 * the balance of the register files' clock pins, which hang on the tx
   register tree
-* the top's power, with 3 mW per register file (18 mW of the 164.6 mW in
-  top-17), and the top's IR drop
+* the top's power, with 3 mW per register file (18 mW of the 164.5 mW in
+  top-20), and the top's IR drop
 * the top's hold at TT in the hold report, which reads the same view
 
 Known weaknesses
 ----------------
 
-* Top-17 is not signed off. Its sign-off run failed on four routing
-  markers and two shorts on M6 and V6, where net ``net4768`` meets VDD and
-  VSS at x 152.8 um (y 60.75 and 81.10 um) beside ``u_lane0``'s and
-  ``u_lane1``'s inner edges, on the LVS short that they make between VDD and
-  VSS, on two DRC markers there (an M6 wire that bends), on hold at FF in
-  both modes (-4.1 ps from ``u_tail_engine/u_column1/write_data_q[42]`` into
-  the register file's ``wdata_in[42]``), and on slew at SS and TT (six pins
-  over 320 ps at SS, the worst ``hold10371/A`` at 429.4 ps). It meets setup
-  (+15.3 ps at SS) and IR drop. Top-14's failures on IR drop, on the
-  hold of the scan and management ports in shift and on the ``scan_mode``
-  slew are not seen in top-17.
-* In top-17 the tx boundary registers sit 51.7 ps (SS) and 39.9 ps (FF)
+* Top-20 and lane-15 are signed off, and flat timing meets every mode
+  and corner, but the hold margins are thin: +0.1 ps in the lane (shift,
+  FF, ``afe_data[6]``), +1.9 ps at the top (shift, FF, the input
+  ``mgmt_out_ready``) and +2.2 ps flat inside the lanes' TX FIFOs at FF,
+  with the 8 ps hold uncertainty already counted.
+* The lanes' Liberty views read 8.1 ps better than flat timing on a lane
+  scan output at SS in top-19 (``scan_out[14]``, +7.8 ps on the views,
+  -0.3 ps flat). The top's ECO now keeps 12 ps of setup for that, and in
+  top-20 the lanes' scan outputs are the top's worst outputs at SS
+  (+14.8 ps on the views). A chip-level timing run should time the lanes
+  flat, not on their views, wherever its slack is under about 10 ps.
+* In top-20 the tx boundary registers sit 38.3 ps (SS) and 24.8 ps (FF)
   ahead of the lanes' mean register arrival, against a 30 ps target
-  (section Clock arrivals). Sign-off measures the port registers only
-  against their own mean, and that check passes.
+  (section Clock arrivals; top-17: 51.7 and 39.9 ps). Sign-off measures the
+  port registers only against their own mean, and that check passes.
 * Eight echo taps cover less than the rx phase range asks for. The phase
   can move the echo by up to three taps, and with this PHY's modelled
   hybrid echo the residual is 2.9 dB worse than with 12 taps at the nominal
@@ -966,13 +978,13 @@ Known weaknesses
        - 5,747.6 um2 (lane-11)
      * - top's own cells after synthesis
        - 18,000
-       - 38,000 (top-17)
+       - 38,000 (top-20)
      * - top's own cell area
        - 2,700 um2
-       - 6,209.2 um2 (top-17)
+       - 6,238.6 um2 (top-20)
      * - die
        - 316 x 117 um
-       - 390.744 x 141.48 um (top-17)
+       - 390.744 x 141.48 um (top-20)
      * - flops per scan chain
        - 600 to 700
        - 882 in a lane, 1,440 in the top
@@ -982,8 +994,10 @@ Known weaknesses
   lane's utilization, 62.1% against 58% in lane-10, is 57.6% in lane-11.
 * The kit's single extraction rule set gives the same parasitics at every
   corner, so no RC spread is in any figure.
-* The written SDC, the TT clock figures and the flat timing were read from
-  lane-10 and top-14, and none has been read from top-17 yet. Top-17 reads
-  lane-11's Liberty views and insertion figures (lane-12 is the same build),
-  but no figure in these notes checks the Liberty views against lane-11's
-  netlist.
+* The written SDC and the TT clock figures were read from lane-10 and
+  top-14 and have not been read again since. Flat timing on top-20 and
+  lane-15 (section Flat timing) times the lanes' netlists against the
+  top's constraints and reports the worst path of each mode and corner;
+  it does not compare the Liberty views with the netlists path by path,
+  so the views' accuracy is known only where a flat worst path shows it,
+  as on top-19's ``scan_out[14]`` above.

@@ -1,5 +1,46 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is the build of one ``make -j 2 signoff`` from an empty
+``build/`` (runs lane-15 and top-20, ``signoff_top20.rst``): the lane at
+commit 12434cc, the top at commit f48a322 with the ECO fix of commit
+417af85, which a later ``make top-final`` at 417af85 reproduced byte for
+byte. Both levels gave SIGNOFF PASS in that run, and ``make checks``
+passed all 16 steps. ``signoff run signoff/NAME.toml --release`` then ran
+on that build at both levels, each with its own ``--out`` and without
+``--record``, at 22:06 on commit 417af85 with the sign-off runs' record
+(``runs/signoff.csv``, written by ``--record``) and the run's other
+records not yet committed; commit a222449 holds them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release run
+     - Released as
+   * - ``enc_lane``
+     - SIGNOFF PASS: 28 checks passed, the record check among them (its
+       figures against runs/signoff.csv); not applicable: frozen, macros,
+       antenna, rebuilt, levels, faults
+     - signed off
+   * - ``enc_top``
+     - SIGNOFF PASS: 30 checks passed, the record check among them; not
+       applicable: frozen, antenna, rebuilt, faults
+     - signed off
+
+``make views handoff`` ran on the same build at commit a222449 and wrote
+the hand-off folder with its manifest, which names that commit and one
+changed path (``doc/integration.rst``, being brought up to top-20's
+figures). Its hold report passes at both levels (``hold_report.txt``):
+hold buffers 0.58 % of the lane's cell area and 5.89 % of the top's, worst
+hold at TT +9.75 ps in both modes in the lane, +17.02 ps in func and
++10.33 ps in shift at the top.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the build of one ``make -j 2 signoff`` from an empty
 ``build/`` (runs lane-12 and top-17, ``clean_signoff.rst``), which ended at
