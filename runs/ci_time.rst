@@ -163,6 +163,10 @@ A shorter CI needs both to shrink. The lane's synthesis alone took 3 min
      - as ci-2, the placed abstract as a step of its own
      - 877
      - 6.3, 21.1 on average
+   * - ci-4
+     - as ci-3, local ``make ci`` at commit 37cc2ba on an otherwise idle machine, all 12 steps passed
+     - 593
+     - 0.0, 3.1 to 7.2
 
 What fails and what is unchecked
 --------------------------------
@@ -200,5 +204,8 @@ load.
 
 ci-3 showed the summary failing CI on a failed step. A short run with the
 lane flow's time-out set to 1 s showed that the steps after a failed flow
-step are reported as failed without running. Not measured: CI on an idle
+step are reported as failed without running. Not measured at ci-3: CI on an idle
 machine, and the testbench changes that had not landed when ci-3 ran.
+Ci-4 ran locally with the machine otherwise idle (load 0.0 at its start)
+and took 593 s; the top's function run (``check-function-top``) was the
+last step to end.

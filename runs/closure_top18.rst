@@ -271,3 +271,6 @@ with the row gone, which the clean ``make -j 2 signoff`` gives.
 
 For the stopped runs, runs/README.rst gives the slack of their last global
 route's estimates, and for top-19 that of its extracted routes.
+
+Top-19 was then timed flat, and the fix that followed gave top-20, which
+signs off with lane-15 (``signoff_top20.rst``).

@@ -48,7 +48,8 @@ named in its commit message.
 
 The figures below come from runs lane-15 and top-20 and their sign-off and
 `make checks` runs (commits 12434cc to 417af85, as above), from `signoff`
-runs of the RTL of commit a4cd63c, and from run ci-3 (commit 43ab999).
+runs of the RTL of commit a4cd63c, and from runs ci-3 (commit 43ab999)
+and ci-4 (commit 37cc2ba).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -72,7 +73,7 @@ runs of the RTL of commit a4cd63c, and from run ci-3 (commit 43ab999).
 | Routing, DRC and LVS | clean | clean at both levels (DRC on the deck's windows) | lane-15 and top-20 sign-off |
 | Mutants caught | 85% of 30, 70% of 20 control | lane 90% and 100%, top 90% and 100% | `signoff` mutants |
 | Coverage, lines and branches | 90% | lane 99.5% and 96.8%, top 99.5% and 98.5% | `signoff` coverage |
-| CI time | 20 minutes | 14.6 minutes | ci-3 |
+| CI time | 20 minutes | 9.9 minutes on an idle machine (14.6 minutes under load in ci-3) | ci-4 (commit 37cc2ba), ci-3 |
 
 Closed: the specification, interface and review table with the review of
 the late architecture changes (DR-24 to DR-27); the bit-exact model and
@@ -130,7 +131,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the lane flow through global placement, the top's synthesis,
 `signoff run --early` at both levels, the floorplan check and the proof of
 the lane's shift-mode exceptions, side by side on at most eight threads
-under `build/ci`. It took 14.6 minutes in run ci-3 (`runs/ci_time.rst`).
+under `build/ci`. It took 9.9 minutes in run ci-4 on an otherwise idle
+machine and 14.6 minutes in run ci-3 (`runs/ci_time.rst`).
 
 `make -j 2 signoff` builds both levels from a clean checkout to GDS, the
 lane's sign-off running beside the top's flow, then the top's sign-off and
