@@ -15,16 +15,14 @@ lane-15 and top-20 (release 1.1, ``runs/signoff_top20.rst``), both signed
 off. Lane-15 rebuilds lane-11's layout from an empty build (lane-12 to
 lane-15 are the same build: same abstract, Liberty and clock view), so a
 lane figure read from lane-11 holds for lane-15 as well. The hold report,
-the sign-off figures, the clock arrivals at SS and FF and the flat timing
-are top-20's. The outline, the lane placements, the pins, the feed points
+the sign-off figures, the clock arrivals at SS, TT and FF and the flat
+timing are top-20's. The outline, the lane placements, the pins, the feed points
 and the power and IR tables are top-17's (release 1.0): top-20 comes from
 the same floorplan, pin, grid and outline scripts and the same RTL and
 constraints, and its sign-off run reads the same die area, power
 (164.5 mW) and IR drop (1.44 % and 1.33 %), but those tables were not read
 again from top-20's database; the pins that ``pin_clear.tcl`` moves after
-global placement may lie elsewhere in top-20. The TT clock figures are
-still those of top-14, because they need a session that the flow does not
-run.
+global placement may lie elsewhere in top-20.
 
 Hand-off views
 --------------
@@ -517,83 +515,81 @@ to lane-15 rebuild lane-11's layout).
      - 136.0, 143.8, 152.4
      - 117.3, 124.7, 133.9
 
-.. list-table:: Clock arrival at the lanes' pins, top-20 with lane-15 at SS and FF, top-14 with lane-10 at TT (ps from the block's clock port)
+.. list-table:: Clock arrival at the lanes' pins, top-20 with lane-15 (ps from the block's clock port)
    :header-rows: 1
 
    * - Clock
-     - SS, top-20
-     - TT, top-14
-     - FF, top-20
+     - SS
+     - TT
+     - FF
    * - ``tx_clk``, mean of the four lanes
      - 252.5
-     - 164.1
+     - 185.4
      - 147.2
    * - ``rx_clk0`` at ``u_lane0``
      - 75.2
-     - 61.7
+     - 50.7
      - 37.3
    * - ``rx_clk1`` at ``u_lane1``
      - 93.3
-     - 43.6
+     - 62.3
      - 45.0
    * - ``rx_clk2`` at ``u_lane2``
      - 101.2
-     - 49.6
+     - 67.4
      - 48.7
    * - ``rx_clk3`` at ``u_lane3``
      - 114.6
-     - 47.0
+     - 75.0
      - 53.8
 
-.. list-table:: Balance of the trees, top-20 at SS and FF, top-14 at TT (ps)
+.. list-table:: Balance of the trees, top-20 (ps)
    :header-rows: 1
 
    * - Figure
-     - SS, top-20
-     - TT, top-14
-     - FF, top-20
+     - SS
+     - TT
+     - FF
    * - ``tx_clk``, mean of the top's registers
      - 387.7
-     - 284.4
+     - 285.0
      - 227.6
    * - ``tx_clk``, lanes' mean register arrival
      - 419.6
-     - 289.6
+     - 311.0
      - 251.4
    * - ``tx_clk``, latest lane register (target 595)
      - 441.5
-     - 308.9
+     - 328.0
      - 269.0
    * - ``tx_clk``, spread over top and lanes (target 100)
      - 55.0
-     - 37.3
+     - 52.8
      - 53.1
    * - ``tx_clk``, worst boundary register from the lanes' mean (target 30)
      - **-38.3**
-     - -14.6
+     - -28.7
      - -24.8
    * - ``rx_clkN``, mean of the top's rx port registers
      - 254.0 to 296.0
-     - 176.5 to 194.5
+     - 181.4 to 207.4
      - 139.9 to 157.6
    * - ``rx_clkN``, latest lane register (target 350)
      - 270.0 to 311.6
-     - 197.3 to 216.4
+     - 206.4 to 231.9
      - 173.7 to 191.1
    * - ``rx_clkN``, worst boundary register from the lanes' mean (target 30)
      - -1.3 to -4.2
-     - -12.0 to -12.8
+     - -12.1 to -14.2
      - -21.7 to -23.2
 
 The SS and FF columns are the flow's final clock reports of top-20
-(``clock_6_final_slow.rpt`` and ``_fast.rpt``; excerpt in
-``runs/enc_top/clock_6_final.txt``). The TT column is still top-14's. It
-was read with the same procedure (``clock_report`` of
-``flow/enc_top/cts_measure.tcl``) in a session of its own at TT on
-top-14's database and SPEF, which the flow does not run, and that session
-has not been run on top-17 or top-20. In top-20 the tx boundary registers
-miss the 30 ps target against the lanes' mean at SS by 8.3 ps and meet it
-at FF (top-17: -51.7 and -39.9 ps). The top's sign-off gives the mean tx
+(``clock_6_final_slow.rpt`` and ``_fast.rpt``), the TT column the same
+report in a session of its own at TT (``make top-clock-typical``, with the
+kit's TT cells, the register files' typical view and the lane's TT view);
+excerpts in ``runs/enc_top/clock_6_final.txt``. In top-20 the tx boundary
+registers miss the 30 ps target against the lanes' mean at SS by 8.3 ps
+and meet it at TT and FF (top-17: -51.7 ps at SS and -39.9 ps at FF). The top's sign-off gives the mean tx
 arrival at its port registers at TT as 285.0 ps in top-20.
 
 Ports and budgets
@@ -994,8 +990,7 @@ Known weaknesses
   lane's utilization, 62.1% against 58% in lane-10, is 57.6% in lane-11.
 * The kit's single extraction rule set gives the same parasitics at every
   corner, so no RC spread is in any figure.
-* The written SDC and the TT clock figures were read from lane-10 and
-  top-14 and have not been read again since. Flat timing on top-20 and
+* Flat timing on top-20 and
   lane-15 (section Flat timing) times the lanes' netlists against the
   top's constraints and reports the worst path of each mode and corner;
   it does not compare the Liberty views with the netlists path by path,

@@ -92,7 +92,7 @@ TOP_BACKEND = $(TOP_ORFS) CORNERS='slow fast' SKIP_REPORT_METRICS=1 \
 	LANE_GDS=$(LANE_GDS) TOP_FLOW_SDC=$(TOP_SDC)
 TOP_STAMP    = $(PYTHON) $(ROOT)/flow/common/stamp.py
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-picture \
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-picture top-clock-typical \
 	top-place-picture top-clean top-force
 
 top-synth: $(TOP_REPORTS)/cells_1_synth.rpt
@@ -108,6 +108,9 @@ top-route: $(TOP_REPORTS)/clock_5_1_grt_slow.rpt $(TOP_REPORTS)/clock_5_1_grt_fa
 
 top-final: $(TOP_RESULTS)/6_final.gds $(TOP_REPORTS)/cells_6_final.rpt \
 	$(TOP_REPORTS)/clock_6_final_slow.rpt $(TOP_REPORTS)/clock_6_final_fast.rpt
+
+# The final clock figures at TT, for the integration notes (not a stage)
+top-clock-typical: $(TOP_REPORTS)/clock_6_final_typical.rpt
 
 top-picture: $(ROOT)/runs/enc_top/layout.png
 
@@ -309,6 +312,16 @@ $(TOP_REPORTS)/clock_%_fast.rpt: $(TOP_RESULTS)/%.odb $(TOP_FLOW)/cts_report.tcl
 	rm -f $@
 	$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_FLOW)/cts_report.tcl RUN_LOG_NAME_STEM=clock_$*_fast \
 		TOP_STAGE=$* CORNERS=fast
+	test -s $@
+
+# TT reads the kit's TT cells, the register files' typical view and the
+# lane's TT view; the kit's list is known only inside the flow's own make,
+# so it is passed there unexpanded
+$(TOP_REPORTS)/clock_%_typical.rpt: $(TOP_RESULTS)/%.odb $(TOP_FLOW)/cts_report.tcl $(TOP_FLOW)/cts_measure.tcl
+	rm -f $@
+	$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_FLOW)/cts_report.tcl RUN_LOG_NAME_STEM=clock_$*_typical \
+		TOP_STAGE=$* CORNERS=typical \
+		TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(LANE_VIEWS)/enc_lane_typical.lib'
 	test -s $@
 
 # The top's own cells by Vt, and setup timing at the slow corner

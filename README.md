@@ -143,7 +143,7 @@ and top-20, the lane's flow took 64 minutes and its views one more, the
 top 58 minutes from synthesis to GDS (detailed routing 31 of them at 8
 threads) and its sign-off 20, and the checks 34. Other targets: `make model`, `make lane-final
 lane-views`, `make top-cts top-route top-final`, with databases saved after
-each stage under `build/`; `make views` and `make handoff` (the hand-off
+each stage under `build/`; `make top-clock-typical` (the top's clock report at TT); `make views` and `make handoff` (the hand-off
 folder with its manifest, `doc/integration.rst`); `make review-tests`.
 
 Tools that the project needs, all on the machine: the `signoff` command
