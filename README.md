@@ -28,7 +28,8 @@ timing in both modes among them (`runs/signoff_top20.rst`). The run built
 the lane at commit 12434cc and, started again on the same build once the
 top's ECO margin changed, the top at commit f48a322 with the ECO fix of
 commit 417af85, which its ECO stage read; no lane input changed between
-those commits. `signoff run --release` passes at both levels on that
+those commits, and a later `make top-final` at commit 417af85 rebuilt the
+top's routed and final databases byte for byte. `signoff run --release` passes at both levels on that
 build, and release 1.1 rests on it (`runs/release.rst`). `signoff/pending`
 holds no open item.
 
