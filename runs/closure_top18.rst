@@ -252,7 +252,7 @@ mutants, the flat timing and the rest of ``make checks`` had not ended,
 so top-19 has no sign-off verdict, and none of its figures above is a
 sign-off figure.
 
-A second sign-off run of top-19 followed in the next session
+A second sign-off run of top-19 followed
 (``signoff run signoff/enc_top.toml -j 6`` on the same build, with the
 pending rows left after the first: ``enc_top:drc`` and the own flat-timing
 row). Every check passed but one line:
