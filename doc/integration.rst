@@ -16,13 +16,13 @@ off. Lane-15 rebuilds lane-11's layout from an empty build (lane-12 to
 lane-15 are the same build: same abstract, Liberty and clock view), so a
 lane figure read from lane-11 holds for lane-15 as well. The hold report,
 the sign-off figures, the clock arrivals at SS, TT and FF and the flat
-timing are top-20's. The outline, the lane placements, the pins, the feed points
-and the power and IR tables are top-17's (release 1.0): top-20 comes from
-the same floorplan, pin, grid and outline scripts and the same RTL and
-constraints, and its sign-off run reads the same die area, power
-(164.5 mW) and IR drop (1.44 % and 1.33 %), but those tables were not read
-again from top-20's database; the pins that ``pin_clear.tcl`` moves after
-global placement may lie elsewhere in top-20.
+timing are top-20's. The outline, the lane and register-file placements and the ports'
+layers, edges and x ranges were read again from top-20's final database
+and equal top-17's (release 1.0). The feed points and the power and IR
+tables are top-17's: top-20 comes from the same floorplan, pin, grid and
+outline scripts and the same RTL and constraints, and its sign-off run
+reads the same die area, power (164.5 mW) and IR drop (1.44 % and
+1.33 %), but those tables were not read again from top-20.
 
 Hand-off views
 --------------
@@ -179,7 +179,7 @@ full-height centre column holds the top's own logic and the register files,
 and two lanes are stacked on each side of it with a horizontal channel
 between them.
 
-.. list-table:: Outline of top-17 and lane-11 (um, origin at the die's south-west corner)
+.. list-table:: Outline of top-20 (as top-17) and lane-11 (um, origin at the die's south-west corner)
    :header-rows: 1
 
    * - Item
@@ -199,7 +199,7 @@ between them.
    * - register files, east stack (R0)
      - x 209.292 to 215.372, y 45.12 to 96.576
 
-.. list-table:: Lane placements in top-17
+.. list-table:: Lane placements in top-20 (as top-17)
    :header-rows: 1
 
    * - Instance
@@ -230,7 +230,7 @@ beside it.
 
 A soft placement blockage covers each channel, so the global placer keeps
 the top's logic in the column. The detailed placer may still put cells
-there. In top-17 the channels hold the rx port registers, the rx clock
+there. In top-17 and top-20 (``runs/enc_top/layout.png``) the channels hold the rx port registers, the rx clock
 muxes and their trees, and the port, hold and slew buffers that repair
 adds.
 
@@ -243,7 +243,7 @@ Pins
 
 Every signal port of the block is on M7, on the north or south edge.
 
-.. list-table:: Ports of ``enc_top`` in top-17 (x in um)
+.. list-table:: Ports of ``enc_top`` in top-20 (as top-17; x in um)
    :header-rows: 1
 
    * - Ports
@@ -367,7 +367,7 @@ The orientations turn every inner edge towards the column and every channel
 edge towards the channel, so the four lanes meet the top at the same
 distance.
 
-.. list-table:: Lane pin groups on the die, top-17 with lane-11 (lane-12 is the same build) (um)
+.. list-table:: Lane pin groups on the die, top-17 and top-20 with lane-11 (lane-12 to lane-15 are the same build) (um)
    :header-rows: 1
 
    * - Instance
