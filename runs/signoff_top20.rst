@@ -51,15 +51,15 @@ The run
 
 ``make -j 2 signoff`` started at 19:33 from an empty ``build/`` at commit
 12434cc and built the lane (lane-15) through its routed database and
-views. The record above came to light while it ran, before the top's
+views. The flat-timing result above came while it ran, before the top's
 synthesis. The run was stopped at 20:42, commit f48a322 was made, and
 ``make -j 2 signoff`` was started again on the same build: make reuses a
 stage by the content of its inputs, so it wrote the lane's views again
 and built the top from synthesis on. The ECO fix (commit 417af85) landed
-at 21:08, while the top was in its clock-tree stage, and the top's ECO
-stage read it at 21:37. Make's stamp for that stage still holds the older
-content of ``eco.tcl``, so the next ``make`` runs the top's ECO stage
-again. The lane's flow does not read ``eco.tcl``.
+at 21:08, while the top was in detailed routing, and the top's ECO
+stage read it at 21:37. Make's stamp for that stage held the older
+content of ``eco.tcl``, so the next ``make`` ran the top's ECO stage
+again (below). The lane's flow does not read ``eco.tcl``.
 
 Lane-15 repeats lane-12: every figure of its sign-off run equals lane-12's
 in ``runs/signoff.csv``, which ``--record`` left unchanged for the lane.
