@@ -321,7 +321,7 @@ $(TOP_REPORTS)/clock_%_typical.rpt: $(TOP_RESULTS)/%.odb $(TOP_FLOW)/cts_report.
 	rm -f $@
 	$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_FLOW)/cts_report.tcl RUN_LOG_NAME_STEM=clock_$*_typical \
 		TOP_STAGE=$* CORNERS=typical \
-		TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(LANE_VIEWS)/enc_lane_typical.lib'
+		TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/$$(RAM_NAME).lib $(LANE_VIEWS)/enc_lane_typical.lib'
 	test -s $@
 
 # The top's own cells by Vt, and setup timing at the slow corner

@@ -418,8 +418,8 @@ Pictures colour each cell by the unit that holds it, with macros in grey.
 ``enc_lane/layout.png`` the routed lane of lane-11 (lane-12 is the same
 layout), both from ``make lane-picture``. ``enc_top_place.png`` shows the
 placed top (top-15, ``make top-place-picture``) and ``enc_top/layout.png``
-the routed top of top-20 (``make top-picture``); ``enc_top/layout_top19.png``
-is the same picture of top-19, whose cells top-20 keeps in place.
+the routed top of top-20 (``make top-picture``), byte for byte the same
+picture as top-19's, whose cells top-20 keeps in place.
 ``enc_lane/ir_map.png`` and ``enc_top/ir_map.png`` draw the node drops of
 each level's sign-off run (``scripts/ir_map.py``). Each level's folder
 also holds short excerpts of the reports of its latest run. Top runs up to

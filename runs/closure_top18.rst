@@ -226,7 +226,8 @@ buffers and routing have therefore not run on the top.
 
 The final stage and the GDS followed (19:05): 46,651 of the top's own
 cells, 6,238.6 um2, SLVT 0.5 % (top-17: 46,275, 6,209.2 um2, 0.6 %). The
-picture is ``enc_top/layout_top19.png``.
+picture is byte for byte that of top-20, ``enc_top/layout.png``
+(``signoff_top20.rst``), whose three Vt swaps do not show in it.
 
 The top's sign-off run (``signoff run signoff/enc_top.toml -j 8`` in the
 same ``make -j 2 signoff``, with the pending rows of top-17) had reached
