@@ -684,3 +684,49 @@ own updates or a reset, and the table gives the outcome of each such case.
        word after the reset is a status word.
    * - Lane request while ``rx_clkN`` is stopped
      - Status 2 after 256 cycles (Lane requests), then ``por_n`` is needed.
+
+Release 1.2
+-----------
+
+Release 1.2 adds ``window_shift`` to ``lane_ctrl`` (doc/plan.rst, Release
+1.2: window shift). Everything above holds for it except what this section
+changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x20
+     - ``lane_ctrl``
+     - RW
+     - 0x0005
+     - ``[0]`` adapt enable, ``[3:1]`` ``mu``, ``[5:4]`` ``next_offset``,
+       ``[8:6]`` ``window_shift``, two's complement, -3 to 3 symbols;
+       the code -4 acts as -3 and reads back as written
+
+A shift ``s`` moves the echo window to lags ``s`` to ``s + 7`` and the NEXT
+window to lags ``s + o`` to ``s + o + 3``. The TX word captured at tx edge
+t reaches the FIR's symbol lines at rx edge t + 6 for ``s`` from -3 to -1,
+t + 7 for ``s`` from 0 to 2 and t + 8 for ``s`` 3, so the TX latency is six
+to eight cycles and the phase. The AFE word captured at rx edge t + 4 is
+cancelled against it as before, and its cancelled word is captured by the
+top's output register at rx edge t + 11, one edge later than in release
+1.1. Block residuals reach the top one rx cycle later as well. Near a phase
+of 0 the power-on alignment may still choose one cycle more, which adds one
+to each of these edges.
+
+A write of ``window_shift`` takes effect like the other ``lane_ctrl``
+fields (Lane requests): the three newest symbols of each line used by the
+samples of the TX word after the one that the write rides with, and of
+every later word, are taken with the new shift. Symbols that the lines
+already hold keep their places, so for the next few cycles older taps see
+the symbols as the old shift placed them. A change by ``D`` symbols repeats
+(``D`` above 0) or skips (``D`` below 0) ``|D|`` symbols once. No coefficient
+changes, and the update of each coefficient uses the symbol that multiplied
+it. An rx reset clears the two TX words that the window holds, so after it
+the lines fill with code 0 first, as they do in release 1.1, and
+``window_shift`` returns to 0 with the rest of ``lane_ctrl``.

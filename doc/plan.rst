@@ -350,6 +350,92 @@ for the top. Those are ceilings for the size check, which allows 1.5 times
 them, set at twice the estimate because synthesis settings alone move the
 count by half. They are not the planned size, which stays as above.
 
+Release 1.2: window shift
+-------------------------
+
+Release 1.1 holds the echo and the NEXT only near the rx phase at which
+the lane was powered on. The plan lets timing recovery move the phase by
+up to one period after that, and one period moves both by three symbols,
+which eight echo taps cannot follow (DR-24). Release 1.2 adds a window
+shift, applied as a functional ECO to release 1.1's routed lane
+(eco/rtl.patch on the RTL, flow/enc_lane/eco_window.tcl on the database),
+so that timing recovery can move both windows with the phase.
+
+``window_shift`` is ``lane_ctrl[8:6]``, a two's complement count of
+symbols from -3 to 3, reset 0. The unused code -4 acts as -3. With a held
+shift ``s`` the residual becomes::
+
+    s(3n+i) = 64 a(3n+i) - T(3n+i)
+              - sum over t < ECHO_TAPS of  c0(t) L0(3n+i-t-s)
+              - sum over q = 1..3, t < 4 of cq(t) Lq(3n+i-t-o-s)
+
+so the echo taps cover lags ``s`` to ``s + 7`` and the NEXT taps lags
+``s + o`` to ``s + o + 3``. At ``s`` 0 the lane computes exactly what
+release 1.1 computes. At ``s`` below 0 the FIR uses symbols up to three
+symbols newer than the sample's lag 0, which is where an early drift puts
+the start of the echo. The tail is not moved: its lags stay 49 to 1,247.
+
+Two changes make this possible. The AFE-minus-tail row, its valid and the
+block start and tag wait one more rx cycle before the FIR, and the symbols
+of all four pairs enter the delay lines through a window over the TX word
+just read and the two before it. Each cycle the window gives each line its
+three new entries at a delay of ``3 + s`` symbols, with a one-hot select
+that is registered together with ``lane_ctrl``. The two older TX words are
+cleared during an rx reset, like the lines, so they read as code 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Edge, release 1.2
+   * - FIFO read register, three words behind
+     - rx t + 5
+   * - FIR symbol lines, ``s`` -3 to -1
+     - rx t + 6
+   * - FIR symbol lines, ``s`` 0 to 2
+     - rx t + 7
+   * - FIR symbol lines, ``s`` 3
+     - rx t + 8
+   * - AFE-minus-tail row (unchanged)
+     - rx t + 6
+   * - late row
+     - rx t + 7
+   * - tree stage 1, residual, lane output register
+     - rx t + 8, t + 9, t + 10
+   * - top's output port register
+     - rx t + 11
+
+The TX latency is therefore six to eight cycles and the phase, seven at
+the reset value, within the limit of eight at every shift. A given shift
+gives the same latency after every reset, because the FIFO keeps its
+alignment and the window depends on the shift alone. The cancelled samples
+and the block residuals leave the lane one cycle later than in release
+1.1. A residual of block k still reaches the top during block k+3.
+
+A write of ``window_shift`` changes no coefficient. The select takes the
+new value at the edge at which ``lane_ctrl`` does, and the next edge
+loads the first line entries with it, so the sample of the TX word after
+the one that the write rides with is the first whose newest symbols use
+it. Entries already in the lines keep their places. A change by ``D``
+therefore repeats (``D`` above 0) or skips (``D`` below 0) ``|D|`` symbols
+once in every line, and for about four cycles, until the echo line has
+passed them, some products use a neighbouring symbol. The update of each
+coefficient still uses the symbol that multiplied it, as before.
+
+Timing recovery sets ``next_offset`` once after power-on, for the phase at
+power-on, as in release 1.1. When the rx phase has moved by ``p`` periods
+since then (later positive), it sets ``window_shift`` to ``-round(3p)``.
+A later phase samples the echo and the NEXT earlier, so both move to lower
+lags by ``3p`` symbols, and the one field moves both windows by the same
+amount. A move of more than one period from the phase at power-on needs a
+new ``por_n``.
+
+The ECO adds 174 flip-flops per lane (two TX words of symbols, 96; the
+late row, its valid and the block start and tag, 68; the shift and its
+one-hot select, 10) and about 370 gates (the window's AND-OR select, 144;
+the history's reset gates, 96; the row's inverters, 63; the control and
+read-back logic), about 560 cells against the lane's 40,300.
+
 Verification
 ------------
 
@@ -366,4 +452,5 @@ The RTL is frozen at commit a4cd63c, which both levels were built from.
 The lane passes its whole sign-off on that RTL (run lane-10), and the top's
 clock tree and global routing (run top-11) called for no RTL change. From
 here on an RTL change needs a reason from a report, a review or a failing
-test, named in its commit message.
+test, named in its commit message. Release 1.2 leaves rtl/ as frozen and
+carries its change as a patch (Release 1.2: window shift).
