@@ -5,7 +5,9 @@ The plan was reviewed before any design work by engineers who had no part in
 writing it and who worked from the requirements and the plan alone. They
 worked concrete cases through it, recomputed its budgets and reported only
 faults that they could show with a failing case. A second review of the
-plan, made the same way, later added DR-18 to DR-23.
+plan, made the same way, later added DR-18 to DR-23. The window shift of
+release 1.2 was reviewed the same way, by a reviewer who had only the
+requirements and the changed plan, which added DR-28 to DR-35.
 
 Every fix below is part of the plan (doc/plan.rst) or the interface
 specification (doc/interface.rst). The last column gives the result of each
@@ -283,15 +285,17 @@ stays in the list below as a miss until its fix is made.
        The NEXT window, with the best ``next_offset`` for each phase, also
        holds only 0.12 period.
      - serious
-     - Proposed: the plan (Spans and analog latency) and the interface limit
-       the drift to 0.1 period (94 ps) from the phase at power-on, and a
-       larger move needs a new ``por_n`` once timing recovery has settled.
-       Holding a full period needs RTL, namely one more cycle of TX latency,
-       so that an early drift stays after lag 0, and an echo window offset
-       like ``next_offset`` or about 13 echo taps. Open.
-     - ``review-phase`` (``model/review_phase.py``) fails: both windows
-       hold 0.12 period, and the residual is 13.1 and 25.5 dB worse at a
-       drift of half a period
+     - Release 1.2 (plan, Release 1.2: window shift): the row waits one
+       more rx cycle, so that an early drift stays after lag 0, and
+       ``window_shift`` (``lane_ctrl[8:6]``, -3 to 3 symbols) moves the echo
+       and NEXT windows together, as ``next_offset`` moves the NEXT window.
+       Made as a functional ECO on release 1.1 (eco/rtl.patch).
+     - ``review-phase`` passes on the release 1.2 model: both windows hold
+       1.00 period either way with the shift chosen as the plan says, and
+       the bit-exact residual stays within +0.2 dB of the nominal phase at
+       drifts of half and one period. ``review-phase-1.1`` runs the same
+       review without the shift and still fails as before (0.12 period,
+       +25.5 dB at half a period)
    * - DR-25
      - A lane read made one to five tx cycles after the lane's rx domain
        has left reset gets status 2, because the return words written
@@ -341,6 +345,93 @@ stays in the list below as a miss until its fix is made.
      - ``review-replay`` passes with that reading: 17 register writes made
        while the four lanes adapt are reproduced bit for bit, each landing
        6 or 7 cycles after its header, and five altered rules are rejected
+   * - DR-28
+     - A ``window_shift`` write leaves every coefficient in its tap, so
+       after a step by ``D`` tap t covers lag ``t + s + D`` with the
+       coefficient of lag ``t + s``. On a converged lane (``mu`` 2) a step
+       from 0 to -1 raised the residual from 8.8 to 38.5 dB against 41.6 dB
+       of echo, and it took about 3,000 cycles to come back within 3 dB.
+     - serious
+     - Plan (Release 1.2): timing recovery steps the shift one symbol at a
+       time and moves the coefficients with each step over the management
+       interface, writing tap t with the value read from tap ``t + D``. An
+       RTL move of the accumulators would act at once but puts a three-way
+       select on all 480 accumulator bits of the LMS loop, which the ECO
+       does not carry.
+     - ``review-shift`` (bit-exact model) measures the step with and
+       without the procedure
+   * - DR-29
+     - Counted to the line registers, the plan's first release 1.2 table
+       put the symbols of a word at rx edge t + 8 for a shift of 3, and at
+       t + 9 with the extra power-on count, beyond the limit of eight, and
+       the latency changed with the shift and so with an rx reset.
+     - serious
+     - Plan and interface (Release 1.2): the window's history is the first
+       stage of the lines and loads every symbol at rx edge t + 6 at every
+       shift, so the TX latency is six cycles and the phase (seven near a
+       phase of 0). The shift delays the taps within the lines, as
+       ``next_offset`` does for the NEXT taps. No RTL change.
+     - Bench runs of the release 1.2 copy: the phase runs and the window
+       runs at each shift
+   * - DR-30
+     - Setting ``window_shift`` to ``-round(3p)`` leaves up to half a symbol
+       of drift, while eight taps leave 0.36 symbol of room at the ends of
+       the power-on range: an echo filling lags 4 to 7 at power-on leaves
+       21.6 dB outside the window after a drift of -0.16 period.
+     - serious
+     - Plan: timing recovery chooses the shift from where the echo sits
+       (the pair of shift and offset that leaves the least outside), not
+       from the drift alone.
+     - ``review-phase``: 1.00 period either way with that choice, 0.12
+       period (echo) and 0.04 period (NEXT) with the rounding rule
+   * - DR-31
+     - ``next_offset`` rounded once at power-on and the shift rounded again
+       from the drift put the NEXT window one symbol off: NEXT at lag 1.45
+       with offset 1, after a drift of -0.15 period, sits at lags 2 to 5
+       while the window stays at 1 to 4, and 11.5 dB of it is outside.
+     - serious
+     - Plan: timing recovery writes ``next_offset`` and ``window_shift``
+       together, in one ``lane_ctrl`` write, chosen for the NEXT and the
+       echo.
+     - ``review-phase`` chooses both together and passes
+   * - DR-32
+     - The row waits one cycle and the request decode does not, so a write
+       of ``next_offset``, ``mu``, adapt enable or a coefficient reaches the
+       samples of the word it rides with, one word earlier than the
+       interface's release 1.1 text, and a read returns the value of the
+       word before.
+     - minor
+     - Interface (Release 1.2): the new words are stated. No RTL change.
+     - Bench runs of the release 1.2 copy that time lane writes, and
+       ``review-replay`` on the release 1.2 model
+   * - DR-33
+     - An rx reset returns ``lane_ctrl`` to 0x0005, so a lane running with
+       a shift and an offset comes back with both at 0 while the phase and
+       the FIFO count stay, and its coefficients re-adapt into the wrong
+       windows.
+     - minor
+     - Plan and interface: timing recovery writes ``next_offset`` and
+       ``window_shift`` again after every rx reset. No RTL change.
+     - Bench run of the release 1.2 copy: a shift written, an rx reset,
+       the read-back of 0x0005
+   * - DR-34
+     - At a shift below 0 the samples of the last valid TX word before a
+       tx reset use symbols of the next word, which is invalid, and the
+       cycle still adapts.
+     - minor
+     - Interface (Release 1.2): an invalid word carries code 0 in every
+       symbol, so the outcome is defined and the bench can predict it. No
+       RTL change.
+     - Bench runs of the release 1.2 copy with a tx reset at a shift of -3
+   * - DR-35
+     - The interface numbers rx edges by the tx edge that they follow, which
+       changes meaning once the phase drifts past a tx edge: after power-on
+       at 0.9 and a drift of +0.3 period the cancelled word would appear at
+       "t + 12".
+     - minor
+     - Interface (Release 1.2): rx edges keep the numbering that the
+       power-on alignment gave them.
+     - Text only
 
 The other candidates were run and do not hold:
 
@@ -393,6 +484,21 @@ The other candidates were run and do not hold:
        states and DR-19 covers. Zero-delay simulation gives t+10 at every
        phase tried, from 1 to 99%.
      - ``review-latency``
+   * - Release 1.2: block residual against its deadline with the extra cycle
+     - E(k) leaves the lane at about rx edge 16k + 41 and reaches the top
+       between slot 15 of block k+2 and slot 3 of block k+3, at least 12
+       cycles before block k+4 consumes it.
+     - Worked through the plan's edges; the bench's tail runs on the
+       release 1.2 copy
+   * - Release 1.2: shift writes back to back
+     - Requests are carried out one at a time with a lane round trip, so
+       two writes land at least 15 words apart and their repeated or
+       skipped symbols never overlap in a line.
+     - Worked through the interface
+   * - Release 1.2: TX FIFO at a drift of one period
+     - Reading three words behind in eight leaves at least two cycles on
+       each side of the pointer at a drift of one period either way.
+     - Worked through the plan
 
 Two candidates were not run. The cycles between the end of an rx reset and
 the next block start have no sample index, so the plan's interpolation

@@ -710,23 +710,41 @@ changes.
 
 A shift ``s`` moves the echo window to lags ``s`` to ``s + 7`` and the NEXT
 window to lags ``s + o`` to ``s + o + 3``. The TX word captured at tx edge
-t reaches the FIR's symbol lines at rx edge t + 6 for ``s`` from -3 to -1,
-t + 7 for ``s`` from 0 to 2 and t + 8 for ``s`` 3, so the TX latency is six
-to eight cycles and the phase. The AFE word captured at rx edge t + 4 is
-cancelled against it as before, and its cancelled word is captured by the
-top's output register at rx edge t + 11, one edge later than in release
-1.1. Block residuals reach the top one rx cycle later as well. Near a phase
-of 0 the power-on alignment may still choose one cycle more, which adds one
-to each of these edges.
+t enters the FIR's symbol lines, whose first stage is now the window's
+history, at rx edge t + 6 at every shift, so the TX latency stays six
+cycles and the phase. The AFE word captured at rx edge t + 4 is cancelled
+against it as before, and its cancelled word is captured by the top's
+output register at rx edge t + 11, one edge later than in release 1.1.
+Block residuals reach the top one rx cycle later as well. Near a phase of 0
+the power-on alignment may still choose one cycle more, which adds one to
+each of these edges. Rx edges keep the numbering that the power-on
+alignment gave them while the phase drifts, even where the drift takes an
+rx edge past a tx edge.
 
-A write of ``window_shift`` takes effect like the other ``lane_ctrl``
-fields (Lane requests): the three newest symbols of each line used by the
-samples of the TX word after the one that the write rides with, and of
-every later word, are taken with the new shift. Symbols that the lines
-already hold keep their places, so for the next few cycles older taps see
-the symbols as the old shift placed them. A change by ``D`` symbols repeats
-(``D`` above 0) or skips (``D`` below 0) ``|D|`` symbols once. No coefficient
-changes, and the update of each coefficient uses the symbol that multiplied
-it. An rx reset clears the two TX words that the window holds, so after it
-the lines fill with code 0 first, as they do in release 1.1, and
-``window_shift`` returns to 0 with the rest of ``lane_ctrl``.
+Lane requests keep their timing at the ports, but the samples that a write
+reaches move. A write of a coefficient or of the other ``lane_ctrl`` fields
+takes effect from the TX word that it rides with (release 1.1: the word
+after), and a read returns the value that the word before it used. A write
+of ``window_shift`` takes effect from the word after the one it rides with:
+the three newest symbols of each line for the samples of that word, and of
+every later word, are taken with the new shift. For example, a write whose
+data word moves at tx edge 16k + 13 rides with word 16k + 17, the first
+word that uses its ``mu`` and ``next_offset``, and word 16k + 18 is the
+first whose newest symbols follow its ``window_shift``.
+
+Symbols that the lines already hold keep their places when the shift
+changes, so a change by ``D`` symbols repeats (``D`` above 0) or skips
+(``D`` below 0) ``|D|`` symbols once in each line. No coefficient changes,
+and the update of each coefficient uses the symbol that multiplied it.
+Timing recovery moves the coefficients itself with each one-symbol step,
+as the plan describes.
+
+At a shift below 0 the samples of a TX word also use up to three symbols
+of the next word. A word marked invalid carries code 0 in every symbol, so
+the samples of the last valid word before a tx reset use code 0 there, and
+their cycle stays valid.
+
+An rx reset returns ``lane_ctrl``, ``window_shift`` included, to 0x0005 and
+clears the window's history, so after it the lines fill with code 0 first,
+as in release 1.1. Timing recovery writes ``next_offset`` and
+``window_shift`` again after every rx reset.

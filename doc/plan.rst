@@ -376,12 +376,12 @@ symbols newer than the sample's lag 0, which is where an early drift puts
 the start of the echo. The tail is not moved: its lags stay 49 to 1,247.
 
 Two changes make this possible. The AFE-minus-tail row, its valid and the
-block start and tag wait one more rx cycle before the FIR, and the symbols
-of all four pairs enter the delay lines through a window over the TX word
-just read and the two before it. Each cycle the window gives each line its
-three new entries at a delay of ``3 + s`` symbols, with a one-hot select
-that is registered together with ``lane_ctrl``. The two older TX words are
-cleared during an rx reset, like the lines, so they read as code 0.
+block start and tag wait one more rx cycle before the FIR, and each symbol
+line now begins with a history of the two TX words before the one just
+read. Each cycle the window gives each line its three new entries at a
+delay of ``3 + s`` symbols from the nine newest symbols, with a one-hot
+select that is registered together with ``lane_ctrl``. The history is
+cleared during an rx reset, like the lines, so it reads as code 0.
 
 .. list-table::
    :header-rows: 1
@@ -390,12 +390,8 @@ cleared during an rx reset, like the lines, so they read as code 0.
      - Edge, release 1.2
    * - FIFO read register, three words behind
      - rx t + 5
-   * - FIR symbol lines, ``s`` -3 to -1
+   * - symbol history (first word), or the line entries for ``s`` -3 to -1
      - rx t + 6
-   * - FIR symbol lines, ``s`` 0 to 2
-     - rx t + 7
-   * - FIR symbol lines, ``s`` 3
-     - rx t + 8
    * - AFE-minus-tail row (unchanged)
      - rx t + 6
    * - late row
@@ -405,30 +401,48 @@ cleared during an rx reset, like the lines, so they read as code 0.
    * - top's output port register
      - rx t + 11
 
-The TX latency is therefore six to eight cycles and the phase, seven at
-the reset value, within the limit of eight at every shift. A given shift
-gives the same latency after every reset, because the FIFO keeps its
-alignment and the window depends on the shift alone. The cancelled samples
-and the block residuals leave the lane one cycle later than in release
-1.1. A residual of block k still reaches the top during block k+3.
+The history is the first stage of the FIR's delay lines, so every symbol
+enters them at rx edge t + 6, as in release 1.1, and the TX latency stays
+six cycles and the phase at every shift (seven near a phase of 0). The
+shift then delays the taps by 0 to 6 symbols within the lines, as
+``next_offset`` does for the NEXT taps, and depends on ``lane_ctrl`` alone,
+so a given shift aligns the same way after every reset. The cancelled
+samples and the block residuals leave the lane one cycle later than in
+release 1.1, and a residual of block k still reaches the top during block
+k+3.
 
-A write of ``window_shift`` changes no coefficient. The select takes the
-new value at the edge at which ``lane_ctrl`` does, and the next edge
-loads the first line entries with it, so the sample of the TX word after
-the one that the write rides with is the first whose newest symbols use
-it. Entries already in the lines keep their places. A change by ``D``
-therefore repeats (``D`` above 0) or skips (``D`` below 0) ``|D|`` symbols
-once in every line, and for about four cycles, until the echo line has
-passed them, some products use a neighbouring symbol. The update of each
-coefficient still uses the symbol that multiplied it, as before.
+Because the row waits one cycle and the request decode does not, every
+lane register write acts on the samples one TX word earlier than in
+release 1.1, and ``window_shift`` one word after the other fields. The
+interface (Release 1.2) gives the exact words.
 
-Timing recovery sets ``next_offset`` once after power-on, for the phase at
-power-on, as in release 1.1. When the rx phase has moved by ``p`` periods
-since then (later positive), it sets ``window_shift`` to ``-round(3p)``.
-A later phase samples the echo and the NEXT earlier, so both move to lower
-lags by ``3p`` symbols, and the one field moves both windows by the same
-amount. A move of more than one period from the phase at power-on needs a
-new ``por_n``.
+A write of ``window_shift`` changes no coefficient. Entries already in the
+lines keep their places, so a change by ``D`` repeats (``D`` above 0) or
+skips (``D`` below 0) ``|D|`` symbols once in every line. The update of each
+coefficient still uses the symbol that multiplied it. After the write, tap
+t covers lag ``t + s + D`` but still holds the coefficient of lag ``t + s``,
+so the whole estimate is off by ``|D|`` taps until the LMS has moved it,
+which takes thousands of cycles at the reset ``mu`` (DR-28). Timing
+recovery therefore moves the coefficients with each step: it steps the
+shift by one symbol at a time, reads the short-FIR coefficients just before
+the step and writes coefficient t with the value of tap ``t + D`` (0 where
+that tap lies outside the window), for the echo taps and for each
+aggressor's NEXT taps.
+
+Timing recovery sets ``next_offset`` after power-on for the phase at
+power-on, as in release 1.1. As the rx phase moves, it keeps both windows
+on the echo and the NEXT by choosing ``window_shift`` and ``next_offset``
+together, in one ``lane_ctrl`` write, as the pair that leaves the least
+echo and NEXT outside the windows, judged for instance from the end taps'
+coefficients. Rounding the drift alone is not enough, because eight taps
+leave less than half a symbol of room at the ends of the power-on range
+(DR-30, DR-31). A later phase samples the echo and the NEXT earlier, so
+both move to lower lags, by ``3p`` symbols for a move of ``p`` periods,
+and a move of one period either way stays within the range of the shift.
+A move of more than one period from the phase at power-on needs a new
+``por_n``. An rx reset returns ``lane_ctrl`` to its reset value while the
+phase stays where it is, so timing recovery writes ``next_offset`` and
+``window_shift`` again after every rx reset (DR-33).
 
 The ECO adds 174 flip-flops per lane (two TX words of symbols, 96; the
 late row, its valid and the block start and tag, 68; the shift and its

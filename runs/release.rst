@@ -31,6 +31,15 @@ records not yet committed; commit a222449 holds them.
        applicable: frozen, antenna, rebuilt, faults
      - signed off
 
+Release 1.1's databases have since been rebuilt at one commit. A
+``make -j 2 signoff`` from a clean checkout of commit 361f32e on an empty
+``build/`` gave SIGNOFF PASS at both levels with the figures of the README
+(lane setup +5.2 ps, hold +0.1 ps, 22.08 mW; top setup +13.3 ps, hold
++1.9 ps, 164.54 mW, 55,282 um2), left ``runs/signoff.csv`` unchanged, and
+``make checks`` passed all 16 steps, in 3 h 28 min. That run replaces the
+note above that the build spans commits 12434cc to 417af85, and release
+1.2 starts from databases built this way.
+
 ``make views handoff`` ran on the same build at commit a222449 and wrote
 the hand-off folder with its manifest, which names that commit and one
 changed path (``doc/integration.rst``, being brought up to top-20's
