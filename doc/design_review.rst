@@ -348,9 +348,10 @@ stays in the list below as a miss until its fix is made.
    * - DR-28
      - A ``window_shift`` write leaves every coefficient in its tap, so
        after a step by ``D`` tap t covers lag ``t + s + D`` with the
-       coefficient of lag ``t + s``. On a converged lane (``mu`` 2) a step
-       from 0 to -1 raised the residual from 8.8 to 38.5 dB against 41.6 dB
-       of echo, and it took about 3,000 cycles to come back within 3 dB.
+       coefficient of lag ``t + s``. On the bit-exact model (``mu`` 2, the
+       plan's worst-case echo) a step of -1 on a converged lane raises the
+       residual from 3.6 to 34.9 dB, and it takes 1,152 cycles to come back
+       within 3 dB (1,088 for a step of +1).
      - serious
      - Plan (Release 1.2): timing recovery steps the shift one symbol at a
        time and moves the coefficients with each step over the management
@@ -358,8 +359,12 @@ stays in the list below as a miss until its fix is made.
        RTL move of the accumulators would act at once but puts a three-way
        select on all 480 accumulator bits of the LMS loop, which the ECO
        does not carry.
-     - ``review-shift`` (bit-exact model) measures the step with and
-       without the procedure
+     - ``review-shift`` passes: with the procedure (16 reads, the shift,
+       20 writes, one access every 16 cycles) the residual is back within
+       3 dB 256 cycles after the step, against a bound of 400 from the
+       procedure's length. The first 64 cycles after the step are still
+       about 30 dB up. A copy without the procedure fails (1,152 and 1,088
+       cycles)
    * - DR-29
      - Counted to the line registers, the plan's first release 1.2 table
        put the symbols of a word at rx edge t + 8 for a shift of 3, and at

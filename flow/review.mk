@@ -11,7 +11,7 @@ REVIEW_RTL := rtl/common/enc_pkg.sv $(filter-out rtl/common/enc_pkg.sv,$(wildcar
 REVIEW_BENCH := tb/review/enc_review_tb.sv
 REVIEW_FIFO_RTL := rtl/common/enc_sync.sv rtl/common/enc_clock_gate.sv
 
-REVIEW_STEPS := review-loop review-loop-bad review-phase review-fifo-start review-fifo-start-bad \
+REVIEW_STEPS := review-loop review-loop-bad review-phase review-phase-1.1 review-shift review-fifo-start review-fifo-start-bad \
 	review-latency review-latency-bad review-quiet review-quiet-bad review-rx-window review-write-cut \
 	review-replay
 
@@ -40,6 +40,21 @@ review-loop-bad:
 
 review-phase:
 	$(PYTHON) model/review_phase.py
+
+# Must fail: the lanes of release 1.1 have no window shift, so both windows
+# hold only a small part of the drift (DR-24)
+review-phase-1.1:
+	mkdir -p $(REVIEW_OUT)
+	! $(PYTHON) model/review_phase.py --release 1.1 > $(REVIEW_OUT)/phase_1.1.log 2>&1
+	grep -q '^MISS echo window holds a drift within one period' $(REVIEW_OUT)/phase_1.1.log
+	grep -q '^REVIEW FAIL phase' $(REVIEW_OUT)/phase_1.1.log
+	grep '^MISS' $(REVIEW_OUT)/phase_1.1.log
+	@echo "release 1.1 fails the phase review, as it must"
+
+# A window_shift step while the lane adapts, with the coefficients left as
+# they are and moved by timing recovery
+review-shift:
+	$(PYTHON) model/review_shift.py
 
 # Start-up of the mesochronous FIFO in four-state simulation, and a copy that
 # aligns three words further back, which must fail on the words that no
@@ -128,8 +143,9 @@ review-write-cut: $(REVIEW_OUT)/rtl/Venc_review_tb
 	grep -q '^REVIEW PASS write_cut' $(REVIEW_OUT)/write_cut.log
 
 # Register changes while the lanes adapt, replayed by the model; the replay
-# also rejects five altered rules
+# also rejects five altered rules. The bench and RTL here are release 1.1's,
+# whose lane_ctrl has no window_shift.
 review-replay: $(REVIEW_OUT)/rtl/Venc_review_tb
 	$(call review_run,rtl,changes,changes,+dump=$(REVIEW_OUT)/changes.txt)
 	grep -q '^REVIEW PASS changes' $(REVIEW_OUT)/changes.log
-	$(PYTHON) model/review_replay.py $(REVIEW_OUT)/changes.txt
+	$(PYTHON) model/review_replay.py --release 1.1 $(REVIEW_OUT)/changes.txt

@@ -5,7 +5,8 @@ Each batch entry is one lane together with its own pair's share of the tail
 engine. The lanes never interact, so the four lanes of the workload and the
 channel instances of the convergence study each run as one batch. Time is
 counted in tx cycles from the first tx edge out of reset, and FIR cycle n
-pairs TX word n with the AFE word captured at rx edge n+4.
+pairs TX word n with the AFE word captured at rx edge n+4. The window shift
+moves the symbols that meet that AFE word, not the pairing itself.
 """
 
 import argparse
@@ -21,6 +22,8 @@ TAIL_TAPS = 24
 TAIL_LATENCY = 2
 NEXT_TAPS = 4
 NEXT_OFFSET_MAX = 3
+WINDOW_SHIFT_MIN = -3
+WINDOW_SHIFT_MAX = 3
 AGGRESSORS = 3
 RESET_LEVEL = -15
 
@@ -78,7 +81,25 @@ def plain_weights():
 
 
 def decode_lane_ctrl(value):
-    return {"adapt": value & 1, "mu": (value >> 1) & 7, "next_offset": (value >> 4) & 3}
+    """Fields of lane_ctrl. The unused window_shift code 3'b100 acts as -3."""
+    code = (value >> 6) & 7
+    shift = code - 8 if code & 4 else code
+    return {"adapt": value & 1, "mu": (value >> 1) & 7, "next_offset": (value >> 4) & 3,
+            "window_shift": max(shift, WINDOW_SHIFT_MIN)}
+
+
+def shift_schedule(cycles, writes, initial=0):
+    """Window shift of the line entries loaded for each FIR cycle.
+
+    writes holds (cycle, lane_ctrl) pairs in time order, cycle being the first
+    FIR cycle that runs with the write's adapt enable, mu and next_offset. The
+    window takes the new shift from the entries of the next FIR cycle on,
+    because it reads the register one edge after the Booth controls do.
+    """
+    schedule = np.full(cycles, initial, dtype=np.int64)
+    for cycle, value in writes:
+        schedule[max(cycle + 1, 0):] = decode_lane_ctrl(int(value))["window_shift"]
+    return schedule
 
 
 def decode_tail_ctrl(value):
@@ -92,48 +113,110 @@ class Result:
 
 
 def simulate(own, others, afe, afe_valid, lane_ctrl, tail_ctrl, echo_taps=12,
-             block_sum="triangle", trace_every=None):
+             block_sum="triangle", trace_every=None, window_shift=None,
+             coefficient_writes=None, coefficient_reads=None):
     """Run lanes and tail engines over whole blocks.
 
-    own        (B, S) symbol levels of the own pair, S = 3 * cycles
-    others     (B, 3, S) levels of the three aggressors in tx_sym order
-    afe        (B, S) AFE samples as signed integers
-    afe_valid  (B, cycles) afe_valid of each FIR cycle
-    lane_ctrl  (B,) lane_ctrl register values, held for the whole run
-    tail_ctrl  (B,) tail_ctrl register values
-    block_sum  "triangle" as specified, or "plain" (study variant), for the
-               whole batch or per entry
+    own          (B, S) or (B, S + 3) symbol levels of the own pair,
+                 S = 3 * cycles
+    others       (B, 3, S) or (B, 3, S + 3) levels of the three aggressors
+                 in tx_sym order
+    afe          (B, S) AFE samples as signed integers
+    afe_valid    (B, cycles) afe_valid of each FIR cycle
+    lane_ctrl    (B,) lane_ctrl register values, held for the whole run
+    tail_ctrl    (B,) tail_ctrl register values
+    block_sum    "triangle" as specified, or "plain" (study variant), for
+                 the whole batch or per entry
+    window_shift (B, cycles) shift of the line entries loaded for each FIR
+                 cycle (see shift_schedule), in place of the lane_ctrl field
+    coefficient_writes
+                 per entry, management writes (FIR cycle n, address, data)
+                 of short-FIR coefficients. The accumulator is loaded with
+                 {data, 8'b0} in place of cycle n's update, so cycle n + 1
+                 is the first to use the value.
+    coefficient_reads
+                 per entry, reads (FIR cycle n, address), which return the
+                 coefficient that cycle n used, in result.coefficient_reads
+
+    With shift s the line entries loaded for FIR cycle n are the symbols
+    3n - s to 3n - s + 2, and every entry keeps its place as the lines move
+    on. Entries loaded before cycle 0 take the shift of cycle 0, and every
+    symbol before the run is the reset level. A negative shift reads up to
+    three symbols past the run in the last cycle. They come from the extra
+    TX word of own and others if the caller passes one, and are the reset
+    level otherwise. The extra word never enters the decimated TX.
     """
     own = np.asarray(own, dtype=np.int64)
     others = np.asarray(others, dtype=np.int64)
     afe = np.asarray(afe, dtype=np.int64)
     afe_valid = np.asarray(afe_valid, dtype=bool)
-    batch, samples = own.shape
+    batch, samples = afe.shape
     cycles = samples // SYMBOLS_PER_CYCLE
     blocks = cycles // CYCLES_PER_BLOCK
     if blocks * CYCLES_PER_BLOCK != cycles:
         raise ValueError("the run must hold whole blocks")
+    given = own.shape[1]
+    if given not in (samples, samples + SYMBOLS_PER_CYCLE) or others.shape[2] != given:
+        raise ValueError("own and others must hold the run's symbols, or one TX word more")
 
     lane = [decode_lane_ctrl(int(v)) for v in np.broadcast_to(lane_ctrl, (batch,))]
     tail = [decode_tail_ctrl(int(v)) for v in np.broadcast_to(tail_ctrl, (batch,))]
     lane_adapt = np.array([r["adapt"] for r in lane], dtype=bool)
     mu = np.array([r["mu"] for r in lane], dtype=np.int64)
     offset = np.array([r["next_offset"] for r in lane], dtype=np.int64)
+    if window_shift is None:
+        held = np.array([r["window_shift"] for r in lane], dtype=np.int64)
+        schedule = np.repeat(held[:, None], cycles, axis=1)
+    else:
+        schedule = np.asarray(window_shift, dtype=np.int64)
+        if schedule.shape != (batch, cycles):
+            raise ValueError(f"window_shift must have shape {(batch, cycles)}")
+        if np.any((schedule < WINDOW_SHIFT_MIN) | (schedule > WINDOW_SHIFT_MAX)):
+            raise ValueError("window_shift must lie in -3 to 3")
     tail_adapt = np.array([r["adapt"] for r in tail], dtype=bool)
     tail_mu = np.array([r["tail_mu"] for r in tail], dtype=np.int64)
     tail_apply = np.array([r["apply"] for r in tail], dtype=bool)
+
+    # Management accesses to the short-FIR coefficients, by cycle
+    writes_at = {}
+    for b, entries in enumerate(coefficient_writes or ()):
+        for cycle, address, data in entries:
+            tap = coefficient_tap(address, echo_taps)
+            writes_at.setdefault(cycle, []).append((b, tap, int(sat_wrap(data, 16)) << 8))
+    reads_at = {}
+    read_values = [[None] * len(entries) for entries in coefficient_reads or ()]
+    for b, entries in enumerate(coefficient_reads or ()):
+        for index, (cycle, address) in enumerate(entries):
+            reads_at.setdefault(cycle, []).append((b, coefficient_tap(address, echo_taps), index))
+    accessed = list(writes_at) + list(reads_at)
+    if accessed and not 0 <= min(accessed) <= max(accessed) < cycles:
+        raise ValueError("coefficient accesses must fall within the run")
 
     choice = {"triangle": triangle_weights(), "plain": plain_weights()}
     kinds = [block_sum] * batch if isinstance(block_sum, str) else list(block_sum)
     weights = np.stack([choice[kind] for kind in kinds]).astype(np.float64)
 
-    # Symbol histories, padded with the reset level. Each aggressor is
-    # delayed by its lane's NEXT offset, which is held for the whole run.
+    # Line contents by position, from the reset level before the run to the
+    # newest entry. Each aggressor is then delayed by its lane's NEXT offset,
+    # which is held for the whole run.
     pad = echo_taps + NEXT_TAPS + NEXT_OFFSET_MAX
-    own_pad = np.concatenate([np.full((batch, pad), RESET_LEVEL), own], axis=1)
-    others_pad = np.full((batch, AGGRESSORS, pad + samples), RESET_LEVEL, dtype=np.int64)
+
+    def line_symbols(symbols, before):
+        low = before + WINDOW_SHIFT_MAX
+        extended = np.full(symbols.shape[:-1] + (low + samples - WINDOW_SHIFT_MIN,), RESET_LEVEL, dtype=np.int64)
+        extended[..., low:low + given] = symbols
+        position = np.arange(-before, samples)
+        index = position - schedule[:, np.maximum(position // SYMBOLS_PER_CYCLE, 0)] + low
+        index = index.reshape((batch,) + (1,) * (symbols.ndim - 2) + index.shape[1:])
+        index = np.broadcast_to(index, symbols.shape[:-1] + index.shape[-1:])
+        return np.take_along_axis(extended, index, axis=-1)
+
+    own_pad = line_symbols(own, pad)
+    others_line = line_symbols(others, pad + NEXT_OFFSET_MAX)
+    others_pad = np.empty((batch, AGGRESSORS, pad + samples), dtype=np.int64)
     for b in range(batch):
-        others_pad[b, :, pad + offset[b]:] = others[b, :, :samples - offset[b]]
+        first = NEXT_OFFSET_MAX - offset[b]
+        others_pad[b] = others_line[b, :, first:first + pad + samples]
     echo_window = sliding_window_view(own_pad, echo_taps, axis=1)[:, :, ::-1]
     next_window = sliding_window_view(others_pad, NEXT_TAPS, axis=2)[:, :, :, ::-1]
     taps = echo_taps + AGGRESSORS * NEXT_TAPS
@@ -147,7 +230,7 @@ def simulate(own, others, afe, afe_valid, lane_ctrl, tail_ctrl, echo_taps=12,
         return np.concatenate([echo, nxt], axis=2).astype(np.float64)
 
     # Decimated TX of the own pair
-    decimated = own.reshape(batch, blocks, BLOCK).sum(axis=2)
+    decimated = own[:, :samples].reshape(batch, blocks, BLOCK).sum(axis=2)
 
     def d_at(m):
         if m < 0:
@@ -206,6 +289,8 @@ def simulate(own, others, afe, afe_valid, lane_ctrl, tail_ctrl, echo_taps=12,
             n = m * CYCLES_PER_BLOCK + slot
             x = inputs[:, 3 * slot:3 * slot + 3]
             coef = asr(acc, 8).astype(np.float64)
+            for b, tap, index in reads_at.get(n, ()):
+                read_values[b][index] = int(acc[b, tap] >> 8)
             fir = np.matmul(x, coef[:, :, None])[:, :, 0].astype(np.int64)
             e = asr(base[:, 3 * slot:3 * slot + 3] - fir, 4)
             out[:, 3 * n:3 * n + 3] = np.minimum(np.maximum(e, -2048), 2047)
@@ -220,6 +305,8 @@ def simulate(own, others, afe, afe_valid, lane_ctrl, tail_ctrl, echo_taps=12,
             if n >= 3:
                 updated = np.minimum(np.maximum(acc + grad[old] * mu_scale, acc_low), acc_high)
                 acc = np.where(grad_adapt[old][:, None], updated, acc)
+            for b, tap, value in writes_at.get(n, ()):
+                acc[b, tap] = value
 
         # Block residual E(m-1), after block m ends
         if m >= 1:
@@ -243,11 +330,21 @@ def simulate(own, others, afe, afe_valid, lane_ctrl, tail_ctrl, echo_taps=12,
     result.next_coef = asr(acc[:, echo_taps:], 8).reshape(batch, AGGRESSORS, NEXT_TAPS)
     result.tail_coef = asr(tail_acc, 30)
     result.decimated = decimated
+    result.coefficient_reads = read_values
     if trace_every:
         result.trace_blocks = np.array(trace_blocks)
         result.trace_echo = np.stack(trace_echo, axis=1)
         result.trace_tail = np.stack(trace_tail, axis=1)
     return result
+
+
+def coefficient_tap(address, echo_taps):
+    """Accumulator index of a coefficient address: echo taps, then NEXT taps by aggressor."""
+    if 0 <= address < echo_taps:
+        return address
+    if 0x10 <= address < 0x10 + AGGRESSORS * NEXT_TAPS:
+        return echo_taps + address - 0x10
+    raise ValueError(f"no short-FIR coefficient at address {address:#04x}")
 
 
 def lane_inputs(levels, lane):
@@ -258,17 +355,24 @@ def lane_inputs(levels, lane):
 
 # Scalar reference for the self-test
 
-def simulate_scalar(own, others, afe, afe_valid, lane_ctrl, tail_ctrl, echo_taps=12):
+def simulate_scalar(own, others, afe, afe_valid, lane_ctrl, tail_ctrl, echo_taps=12, window_shift=None,
+                    coefficient_writes=()):
     """Sample-by-sample model of one pair in plain integers, written straight
     from the formulas, to cross-check the batch model's indexing."""
     lane = decode_lane_ctrl(lane_ctrl)
     tail = decode_tail_ctrl(tail_ctrl)
-    samples = len(own)
+    samples = len(afe)
     cycles = samples // 3
     blocks = cycles // 16
+    if window_shift is None:
+        shifts = [lane["window_shift"]] * cycles
+    else:
+        shifts = [int(v) for v in window_shift]
 
-    def level(seq, k):
-        return RESET_LEVEL if k < 0 else int(seq[k])
+    def level(seq, p):
+        """Line entry at position p, which keeps the shift of the cycle that loaded it."""
+        k = p - shifts[max(p // 3, 0)]
+        return RESET_LEVEL if k < 0 or k >= len(seq) else int(seq[k])
 
     def clamp(v, bits):
         return max(-(1 << (bits - 1)), min((1 << (bits - 1)) - 1, v))
@@ -280,6 +384,9 @@ def simulate_scalar(own, others, afe, afe_valid, lane_ctrl, tail_ctrl, echo_taps
 
     echo = [0] * echo_taps
     nxt = [[0] * 4 for _ in range(3)]
+    writes = {}
+    for cycle, address, data in coefficient_writes:
+        writes.setdefault(cycle, []).append((address, int(sat_wrap(data, 16)) << 8))
     grads = {}
     tail_w = [0] * 24
     rep = {}
@@ -331,6 +438,11 @@ def simulate_scalar(own, others, afe, afe_valid, lane_ctrl, tail_ctrl, echo_taps
                     for q in range(3):
                         for t in range(4):
                             nxt[q][t] = clamp(nxt[q][t] + (g_next_old[q][t] << lane["mu"]), 24)
+            for address, value in writes.get(n, ()):
+                if address < 0x10:
+                    echo[address] = value
+                else:
+                    nxt[(address - 0x10) // 4][(address - 0x10) % 4] = value
         if m >= 1:
             k = m - 1
             if all(valid[16 * k:16 * k + 32]):
@@ -369,7 +481,15 @@ def arithmetic_cases():
         ("triangle k", lambda i: int(triangle_weights()[i]), (47,), 47),
         ("triangle k+1", lambda i: int(triangle_weights()[i]), (48,), 48),
         ("triangle end", lambda i: int(triangle_weights()[i]), (95,), 1),
-        ("lane_ctrl reset", lambda v: tuple(decode_lane_ctrl(v).values()), (LANE_CTRL_RESET,), (1, 2, 0)),
+        ("lane_ctrl reset", lambda v: tuple(decode_lane_ctrl(v).values()), (LANE_CTRL_RESET,), (1, 2, 0, 0)),
+        ("window_shift 3", lambda v: decode_lane_ctrl(v)["window_shift"], (0x00c5,), 3),
+        ("window_shift -1", lambda v: decode_lane_ctrl(v)["window_shift"], (0x01fb,), -1),
+        ("window_shift -3", lambda v: decode_lane_ctrl(v)["window_shift"], (0x0140,), -3),
+        ("window_shift code -4", lambda v: decode_lane_ctrl(v)["window_shift"], (0x0100,), -3),
+        ("window_shift above the field", lambda v: decode_lane_ctrl(v)["window_shift"], (0xfeff,), 3),
+        ("schedule step", lambda c, w: tuple(shift_schedule(6, w)), (6, [(2, 0x0080)]), (0, 0, 0, 2, 2, 2)),
+        ("schedule steps", lambda c, w: tuple(shift_schedule(5, w, 1)), (5, [(0, 0x0100), (2, 0x0000)]),
+         (1, -3, -3, 0, 0)),
         ("tail_ctrl reset", lambda v: tuple(decode_tail_ctrl(v).values()), (TAIL_CTRL_RESET,), (1, 26, 1)),
         ("wrap 12", lambda v: int(sat_wrap(v, 12)), (2048,), -2048),
     ]
@@ -396,6 +516,8 @@ def broken_cases():
         "interp floor": lambda a, b: int(((48 - 1) * a + b) / 64),
         "triangle end": lambda i: int(np.concatenate([np.arange(48), 47 - np.arange(48)])[i]),
         "sgn zero": lambda v: 1 if v >= 0 else -1,
+        "window_shift code -4": lambda v: (v >> 6 & 7) - 8 if v >> 8 & 1 else v >> 6 & 7,
+        "schedule step": lambda c, w: tuple(np.where(np.arange(c) >= w[0][0], 2, 0)),
     }
     cases = []
     for name, function, arguments, expected in arithmetic_cases():
@@ -448,6 +570,117 @@ def scalar_cross_check(blocks=24, seed=5):
     return failures
 
 
+def shift_cross_check(blocks=24, seed=7):
+    """The window shift: batch against scalar model, and a held shift
+    against a shift of 0 on a TX stream delayed by that many symbols."""
+    rng = np.random.default_rng(seed)
+    samples = blocks * BLOCK
+    cycles = blocks * CYCLES_PER_BLOCK
+    levels = code_to_level(rng.integers(0, 16, size=(4, samples + 3)))
+    own, others = lane_inputs(levels, 2)
+    echo = np.array([0, 3, 9, -4, 2, 1, 0, 0, 0, 0, 0, 0], dtype=float)
+    afe = np.convolve(np.concatenate([np.full(12, RESET_LEVEL), own]), echo)[14:14 + samples]
+    afe = np.clip(np.round(afe + rng.normal(0, 2, samples)), -512, 511).astype(np.int64)
+    valid = np.ones(cycles, dtype=bool)
+    failures = []
+
+    # A schedule with every step size, the largest jumps back to back
+    changes = [(0, 0x0100), (40, 0x00c0), (41, 0x0140), (95, 0x0040), (160, 0x01c0), (161, 0x0080), (300, 0x0000)]
+    schedule = shift_schedule(cycles, changes, initial=-3)
+    runs = [("shift 3 held", 0x00fb, None, samples), ("shift -3 held", 0x0165, None, samples + 3),
+            ("shift -2 held, no extra word", 0x01a5, None, samples), ("code -4 held", 0x0135, None, samples + 3),
+            ("schedule", 0x0025, schedule, samples + 3)]
+    for name, lane_ctrl, steps, given in runs:
+        batch = simulate(own[None, :given], others[None, :, :given], afe[None], valid[None],
+                         np.array([lane_ctrl]), np.array([0x0065]), echo_taps=10,
+                         window_shift=None if steps is None else steps[None])
+        y_ref, e_ref = simulate_scalar(own[:given], others[:, :given], afe, valid, lane_ctrl, 0x0065,
+                                       echo_taps=10, window_shift=steps)
+        if list(batch.out[0]) != y_ref:
+            first = int(np.nonzero(batch.out[0] != np.array(y_ref))[0][0])
+            failures.append(f"{name}: outputs differ from sample {first}")
+        got = {k: int(batch.residual_sum[0, k]) for k in range(blocks) if batch.residual_ok[0, k]}
+        if got != e_ref:
+            failures.append(f"{name}: block residuals differ")
+
+    # With the tail off the lanes see only the line contents, so a held shift
+    # s equals shift 0 on the TX delayed by s symbols, reset level first. A
+    # negative shift loads symbols of word 0 before cycle 0, so that word is
+    # set to the reset level here.
+    levels[:, :3] = RESET_LEVEL
+    own, others = lane_inputs(levels, 2)
+    for shift in range(WINDOW_SHIFT_MIN, WINDOW_SHIFT_MAX + 1):
+        lane_ctrl = 0x0025 | (shift & 7) << 6
+        moved = np.full((4, samples), RESET_LEVEL)
+        if shift >= 0:
+            moved[:, shift:] = levels[:, :samples - shift]
+        else:
+            moved[:] = levels[:, -shift:samples - shift]
+        plain_own, plain_others = lane_inputs(moved, 2)
+        shifted = simulate(own[None], others[None], afe[None], valid[None], np.array([lane_ctrl]),
+                           np.array([0]), echo_taps=10)
+        plain = simulate(plain_own[None], plain_others[None], afe[None], valid[None], np.array([0x0025]),
+                         np.array([0]), echo_taps=10)
+        if not np.array_equal(shifted.out, plain.out):
+            failures.append(f"held shift {shift}: differs from the delayed TX stream")
+    return failures
+
+
+def write_cross_check(blocks=24, seed=9):
+    """Coefficient writes and reads: batch against scalar model, and the
+    values that reads return around a write."""
+    rng = np.random.default_rng(seed)
+    samples = blocks * BLOCK
+    cycles = blocks * CYCLES_PER_BLOCK
+    levels = code_to_level(rng.integers(0, 16, size=(4, samples + 3)))
+    own, others = lane_inputs(levels, 3)
+    echo = np.array([0, 3, 9, -4, 2, 1, 0, 0, 0, 0], dtype=float)
+    afe = np.convolve(np.concatenate([np.full(10, RESET_LEVEL), own]), echo)[11:11 + samples]
+    afe = np.clip(np.round(afe + rng.normal(0, 2, samples)), -512, 511).astype(np.int64)
+    valid = np.ones(cycles, dtype=bool)
+    valid[60:62] = False
+    schedule = shift_schedule(cycles, [(120, 0x01c0)])
+    failures = []
+
+    # Writes before the loop fills, two taps in one cycle, one tap in back
+    # to back cycles, both ends of the range, in an invalid cycle and in the
+    # last cycle
+    writes = [(1, 0x00, 0x0123), (50, 0x03, -200), (50, 0x12, 0x7fff), (51, 0x03, 0x0040),
+              (61, 0x05, 0x0200), (121, 0x19, 0x8000), (200, 0x1b, -7), (cycles - 1, 0x09, 5)]
+    for lane_ctrl in (0x0007, 0x0006):
+        batch = simulate(own[None], others[None], afe[None], valid[None], np.array([lane_ctrl]),
+                         np.array([0x0065]), echo_taps=10, window_shift=schedule[None],
+                         coefficient_writes=[writes])
+        y_ref, e_ref = simulate_scalar(own, others, afe, valid, lane_ctrl, 0x0065, echo_taps=10,
+                                       window_shift=schedule, coefficient_writes=writes)
+        if list(batch.out[0]) != y_ref:
+            first = int(np.nonzero(batch.out[0] != np.array(y_ref))[0][0])
+            failures.append(f"writes, lane_ctrl {lane_ctrl:#06x}: outputs differ from sample {first}")
+        got = {k: int(batch.residual_sum[0, k]) for k in range(blocks) if batch.residual_ok[0, k]}
+        if got != e_ref:
+            failures.append(f"writes, lane_ctrl {lane_ctrl:#06x}: block residuals differ")
+
+    # A written value is used from the next cycle on. With adaptation off it
+    # stays, and with adaptation on the update of that cycle moves it.
+    reads = [(1, 0x00), (2, 0x00), (50, 0x03), (51, 0x03), (52, 0x03), (53, 0x03), (51, 0x12), (122, 0x19),
+             (201, 0x1b)]
+    held = simulate(own[None], others[None], afe[None], valid[None], np.array([0x0006]), np.array([0]),
+                    echo_taps=10, coefficient_writes=[writes], coefficient_reads=[reads]).coefficient_reads[0]
+    if held != [0, 0x0123, 0, -200, 0x0040, 0x0040, 0x7fff, -0x8000, -7]:
+        failures.append(f"reads with adaptation off: {held}")
+    pair = simulate(np.stack([own, own]), np.stack([others, others]), np.stack([afe, afe]),
+                    np.stack([valid, valid]), np.array([0x0007, 0x0007]), np.array([0, 0]), echo_taps=10,
+                    coefficient_writes=[writes, []], coefficient_reads=[reads, reads])
+    alone = simulate(own[None], others[None], afe[None], valid[None], np.array([0x0007]), np.array([0]),
+                     echo_taps=10, coefficient_reads=[reads])
+    moved = pair.coefficient_reads[0]
+    if moved[3:5] != [-200, 0x0040] or moved[5] == 0x0040 or abs(moved[5] - 0x0040) > 2:
+        failures.append(f"reads with adaptation on: {moved}")
+    if pair.coefficient_reads[1] != alone.coefficient_reads[0] or not np.array_equal(pair.out[1], alone.out[0]):
+        failures.append("a write reached another batch entry")
+    return failures
+
+
 def selftest():
     status = 0
     failures = run_cases(arithmetic_cases())
@@ -469,6 +702,18 @@ def selftest():
         print("FAIL", line)
     print("batch against scalar model:", "pass" if not cross else "fail")
     status |= bool(cross)
+
+    shifted = shift_cross_check()
+    for line in shifted:
+        print("FAIL", line)
+    print("window shift against scalar model and delayed TX:", "pass" if not shifted else "fail")
+    status |= bool(shifted)
+
+    written = write_cross_check()
+    for line in written:
+        print("FAIL", line)
+    print("coefficient writes and reads against scalar model:", "pass" if not written else "fail")
+    status |= bool(written)
     print("SELFTEST", "FAIL" if status else "PASS")
     return status
 

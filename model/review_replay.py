@@ -22,6 +22,16 @@ RULES = {
     "three-register loop": {"delay": 3},
 }
 
+# Variants of the symbol window, for a dump with window_shift writes. The
+# specified window loads the first entries with a new shift one FIR cycle
+# after the other lane_ctrl fields change, and the entries already in the
+# lines keep their places.
+WINDOW_RULES = {
+    "window shift with the other fields": {"shift_lag": 0},
+    "window shift two cycles after the other fields": {"shift_lag": 2},
+    "line entries move with the window shift": {"shift_moves_lines": True},
+}
+
 
 def signed(value, bits):
     value &= (1 << bits) - 1
@@ -40,6 +50,11 @@ def pair_of(lane, q):
     if q == 0:
         return lane
     return q - 1 if q - 1 < lane else q
+
+
+def window_shift(value):
+    """Bits [8:6] of lane_ctrl, where the unused code -4 acts as -3."""
+    return max(signed(value >> 6, 3), -3)
 
 
 class Dump:
@@ -83,15 +98,18 @@ class Dump:
 class Lane:
     """Short FIR and its LMS, one FIR cycle per step, with register writes."""
 
-    def __init__(self, dump, lane, rule):
+    def __init__(self, dump, lane, rule, shifts=True):
         self.dump = dump
         self.lane = lane
         self.rule = rule
+        self.shifts = shifts
         self.taps = dump.echo_taps + 3 * NEXT_TAPS
         self.acc = [0] * self.taps
         self.ctrl = {"adapt": 0, "mu": 0, "offset": 0}
         self.pending = []
         self.history = {}
+        # (first FIR cycle, shift) of the line entries, oldest first
+        self.window = [(None, 0)]
 
     def copy(self):
         other = Lane.__new__(Lane)
@@ -100,6 +118,7 @@ class Lane:
         other.ctrl = dict(self.ctrl)
         other.pending = list(self.pending)
         other.history = dict(self.history)
+        other.window = list(self.window)
         return other
 
     def symbol(self, pair, u):
@@ -108,12 +127,25 @@ class Lane:
             return -15
         return level((self.dump.tx[n] >> (12 * pair + 4 * (u % 3))) & 15)
 
+    def shift_at(self, n):
+        shift = 0
+        for first, value in self.window:
+            if first is None or first <= n:
+                shift = value
+        return shift
+
+    def line(self, pair, p, n):
+        """Line entry at position p in FIR cycle n. An entry keeps the shift
+        of the cycle that loaded it, three positions per cycle."""
+        loaded = n if self.rule.get("shift_moves_lines") else p // 3
+        return self.symbol(pair, p - self.shift_at(loaded))
+
     def inputs(self, n, i, offset):
         u = 3 * n + i
-        row = [self.symbol(self.lane, u - t) for t in range(self.dump.echo_taps)]
+        row = [self.line(self.lane, u - t, n) for t in range(self.dump.echo_taps)]
         for q in range(1, 4):
             pair = pair_of(self.lane, q)
-            row += [self.symbol(pair, u - t - offset) for t in range(NEXT_TAPS)]
+            row += [self.line(pair, u - t - offset, n) for t in range(NEXT_TAPS)]
         return row
 
     def gradient(self, m, offset):
@@ -176,12 +208,14 @@ class Lane:
         for _, address, value in writes:
             if address == LANE_CTRL:
                 self.ctrl = {"adapt": value & 1, "mu": (value >> 1) & 7, "offset": (value >> 4) & 3}
+                if self.shifts:
+                    self.window.append((n + 1 + self.rule.get("shift_lag", 1), window_shift(value)))
         return valid, word
 
 
-def replay_lane(dump, lane, rule):
+def replay_lane(dump, lane, rule, shifts):
     """Returns (problems, landing delays) for one lane under one rule."""
-    state = Lane(dump, lane, rule)
+    state = Lane(dump, lane, rule, shifts)
     problems = []
     landed = []
     cycle = dump.start
@@ -218,6 +252,8 @@ def replay_lane(dump, lane, rule):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("dump", type=Path, help="file written by tb/review/enc_review_tb.sv +test=changes")
+    parser.add_argument("--release", choices=("1.1", "1.2"), default="1.2",
+                        help="1.1: lane_ctrl has no window_shift, so bits [8:6] are ignored")
     args = parser.parse_args()
     try:
         dump = Dump(args.dump)
@@ -226,11 +262,20 @@ def main():
         return 1
 
     status = 0
-    for name, rule in RULES.items():
+    shifts = args.release != "1.1"
+    rules = dict(RULES)
+    if shifts:
+        rules.update(WINDOW_RULES)
+        moves = sum(1 for events in dump.events for _, address, value in events
+                    if address == LANE_CTRL and window_shift(value) != 0)
+        ok = moves > 0
+        print(f"{'PASS' if ok else 'MISS'} the dump sets a window_shift other than 0 in {moves} lane_ctrl writes")
+        status |= not ok
+    for name, rule in rules.items():
         problems = []
         landed = []
         for lane in range(4):
-            lane_problems, lane_landed = replay_lane(dump, lane, rule)
+            lane_problems, lane_landed = replay_lane(dump, lane, rule, shifts)
             problems += lane_problems
             landed += lane_landed
         events = sum(len(e) for e in dump.events)
