@@ -519,6 +519,11 @@ lappend report "nets routed again: $routed_nets (the detailed router's log gives
 lappend report "detailed routing violations: $violations"
 lappend report "logic cells added: $cells_added"
 
+# The start cells were untouchable for this session only
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+
 set stream [open $::env(ECO_REPORT) w]
 puts $stream "Window ECO on $::env(ECO_INPUT)"
 puts $stream [join $report \n]
