@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Write the workload vectors in tests/cases/workload/ from the reference model."""
+"""Write the workload vectors in tests/cases/workload/ from the reference model,
+or with --eco the window cases of release 1.2."""
 
 import argparse
 import sys
@@ -21,6 +22,44 @@ LANE_SHIFTS = (0.0, 0.4, 0.8, 0.25)
 # crosses the boundary of blocks 312 and 313, and the lane 3 gap covers
 # slot 8 of block 400.
 AFE_GAPS = {2: ((3001, 3), (5006, 4)), 3: ((6407, 4),)}
+
+
+# Window cases of release 1.2. Each write is (lane, FIR cycle, lane_ctrl), the
+# cycle being the TX word that the request rides with, and the lane_ctrl
+# fields other than window_shift stay as they were. The first write of each
+# case moves with the first request after the reset that starts the replay,
+# so it rides with word 71.
+ECO_CASES = ("window_held", "window_moves")
+FIRST_REQUEST_WORD = 71
+WRITE_SPACING = 33
+
+# Held: lane_ctrl written before the tx reset that starts the replay, with
+# shift -3, +3, code -4 and -1, and lane 3 moved to +2 by the first request
+HELD_CYCLES = 1024
+HELD_CTRL = (0x0145, 0x00f7, 0x0113, 0x01e9)
+HELD_WRITES = ((3, FIRST_REQUEST_WORD, 0x00a9),)
+
+# Moves: from power-on with lane_ctrl at its reset value, writes round robin
+# over the lanes, up and down by one to six symbols. 3'b100 is code -4.
+MOVES_CYCLES = 1408
+MOVES_SHIFTS = ((1, 3, -3, 0, -2, 2, -1, 0b100, 3),
+                (-1, -3, 2, 0b100, 1, -2, 0, 3, -3),
+                (3, 0, -3, 1, -1, 0b100, 2, -2, 0),
+                (-2, 2, 0, -1, 3, -3, 0b100, 1, -1))
+
+
+def moves_writes():
+    """Round robin writes from word 71, never riding with a slot-0 or slot-8 word."""
+    writes = []
+    cycle = FIRST_REQUEST_WORD
+    for step in range(len(MOVES_SHIFTS[0])):
+        for lane in range(4):
+            while cycle % enc_model.CYCLES_PER_BLOCK in (0, 8):
+                cycle += 1
+            code = MOVES_SHIFTS[lane][step] & 7
+            writes.append((lane, cycle, enc_model.LANE_CTRL_RESET | code << 6))
+            cycle += WRITE_SPACING
+    return writes
 
 
 def hex_lines(values, digits):
@@ -85,6 +124,63 @@ def write(outdir, codes, afe, valid, result, echo_taps):
         (outdir / f"cancel{lane}.hex").write_text(hex_lines(data, 10))
 
 
+def build_window(cycles, echo_taps, seed, lane_ctrl, writes, gaps):
+    """One window case. The echo and NEXT of each lane follow its window
+    shift, as timing recovery would have it, so the FIR keeps its target."""
+    rng = np.random.default_rng(seed)
+    samples = 3 * cycles
+    codes = rng.integers(0, 16, size=(4, samples))
+    levels = enc_model.code_to_level(codes)
+    schedule = np.stack([
+        enc_model.shift_schedule(cycles, [(cycle, value) for owner, cycle, value in writes if owner == lane],
+                                 initial=enc_model.decode_lane_ctrl(lane_ctrl[lane])["window_shift"])
+        for lane in range(4)])
+
+    afe = np.zeros((4, samples), dtype=np.int64)
+    valid = np.ones((4, cycles), dtype=bool)
+    owns = []
+    aggressors = []
+    for lane in range(4):
+        own, others = enc_model.lane_inputs(levels, lane)
+        owns.append(own)
+        aggressors.append(others)
+        per_sample = np.repeat(schedule[lane], 3)
+        for shift in np.unique(schedule[lane]):
+            pair = channel.PairChannel(lane, shift=LANE_SHIFTS[lane] + shift, seed=lane)
+            signal = pair.afe(own, others, np.random.default_rng(seed + lane))
+            afe[lane] = np.where(per_sample == shift, signal, afe[lane])
+        for first, count in gaps.get(lane, ()):
+            valid[lane, first:first + count] = False
+            afe[lane, 3 * first:3 * (first + count)] = rng.integers(-512, 512, 3 * count)
+
+    result = enc_model.simulate(
+        np.stack(owns), np.stack(aggressors), afe, valid,
+        np.array(lane_ctrl), np.full(4, enc_model.TAIL_CTRL_RESET),
+        echo_taps=echo_taps, window_shift=schedule)
+    return codes, afe, valid, result
+
+
+def write_eco(outdir, echo_taps):
+    """Release 1.2's window cases, beside the workload in outdir."""
+    lines = []
+    moves = moves_writes()
+    # The AFE gap of lane 2 covers the cycle that a write rides with and the
+    # first cycle of its new shift
+    moved = [cycle for lane, cycle, _ in moves if lane == 2][2]
+    cases = (("window_held", HELD_CYCLES, HELD_CTRL, HELD_WRITES, {}),
+             ("window_moves", MOVES_CYCLES, (enc_model.LANE_CTRL_RESET,) * 4, moves, {2: ((moved - 1, 4),)}))
+    assert tuple(case[0] for case in cases) == ECO_CASES
+    for number, (name, cycles, lane_ctrl, writes, gaps) in enumerate(cases):
+        codes, afe, valid, result = build_window(cycles, echo_taps, SEED + 1 + number, lane_ctrl, writes, gaps)
+        write(outdir / name, codes, afe, valid, result, echo_taps)
+        (outdir / name / "lane_ctrl.hex").write_text(hex_lines(lane_ctrl, 4))
+        (outdir / name / "writes.hex").write_text(
+            "".join(f"{lane:02x}{cycle:06x}{value:04x}\n" for lane, cycle, value in writes))
+        for line in summary(afe, valid, result):
+            lines.append(f"{name} {line}")
+    return lines
+
+
 def signed(values, bits):
     return enc_model.sat_wrap(values, bits)
 
@@ -105,16 +201,22 @@ def check(outdir, lane, cycles):
     afe = signed((afe_word[:, None] >> (10 * np.arange(3))) & 1023, 10).reshape(-1)
     valid = (afe_word >> 30) & 1
     expected = read(f"cancel{lane}.hex")[:cycles]
-    y, _ = enc_model.simulate_scalar(own, others, afe, valid, enc_model.LANE_CTRL_RESET,
-                                     enc_model.TAIL_CTRL_RESET, echo_taps)
+    lane_ctrl = enc_model.LANE_CTRL_RESET
+    schedule = None
+    if (outdir / "writes.hex").exists():
+        lane_ctrl = int(read("lane_ctrl.hex")[lane])
+        writes = [(int(w >> 16) & 0xffffff, int(w) & 0xffff) for w in read("writes.hex") if w >> 40 == lane]
+        schedule = enc_model.shift_schedule(cycles, writes, enc_model.decode_lane_ctrl(lane_ctrl)["window_shift"])
+    y, _ = enc_model.simulate_scalar(own, others, afe, valid, lane_ctrl,
+                                     enc_model.TAIL_CTRL_RESET, echo_taps, window_shift=schedule)
     y = np.array(y).reshape(cycles, 3)
     packed = pack(y, 12)
     packed = np.where(valid == 1, packed, 0) | (valid << 36)
     wrong = np.nonzero(packed != expected)[0]
     if len(wrong):
-        print(f"CHECK FAIL lane {lane}: {len(wrong)} of {cycles} cycles differ, first at {wrong[0]}")
+        print(f"CHECK FAIL {outdir.name} lane {lane}: {len(wrong)} of {cycles} cycles differ, first at {wrong[0]}")
         return 1
-    print(f"check: lane {lane}, {cycles} cycles decoded from the files match the scalar model")
+    print(f"check: {outdir.name} lane {lane}, {cycles} cycles decoded from the files match the scalar model")
     return 0
 
 
@@ -148,16 +250,25 @@ def main():
     parser.add_argument("--out", type=Path,
                         default=Path(__file__).resolve().parent.parent / "tests" / "cases" / "workload")
     parser.add_argument("--check", action="store_true",
-                        help="only decode the files in --out and replay every lane through the scalar model")
+                        help="only decode the files in --out (or the window cases in --eco) and replay every lane "
+                             "through the scalar model")
+    parser.add_argument("--eco", type=Path, metavar="DIR",
+                        help="write release 1.2's window cases into DIR, in place of the workload")
     args = parser.parse_args()
     if args.check:
-        return max(check(args.out, lane, args.cycles) for lane in range(4))
+        folders = [args.eco / name for name in ECO_CASES] if args.eco else [args.out]
+        return max(check(folder, lane, args.cycles) for folder in folders for lane in range(4))
     if not 8 <= args.echo_taps <= 16:
         parser.error("ECHO_TAPS must be 8 to 16")
     if args.cycles % enc_model.CYCLES_PER_BLOCK:
         parser.error("the cycle count must be a whole number of blocks")
 
     start = time.time()
+    if args.eco:
+        for line in write_eco(args.eco, args.echo_taps):
+            print(line)
+        print(f"wrote the window cases in {args.eco} (ECHO_TAPS {args.echo_taps}) in {time.time() - start:.1f} s")
+        return 0
     codes, afe, valid, result = build(args.cycles, args.echo_taps, SEED, args.lane_ctrl, args.tail_ctrl)
     write(args.out, codes, afe, valid, result, args.echo_taps)
     for line in summary(afe, valid, result):
