@@ -730,7 +730,9 @@ the three newest symbols of each line for the samples of that word, and of
 every later word, are taken with the new shift. For example, a write whose
 data word moves at tx edge 16k + 13 rides with word 16k + 17, the first
 word that uses its ``mu`` and ``next_offset``, and word 16k + 18 is the
-first whose newest symbols follow its ``window_shift``.
+first whose newest symbols follow its ``window_shift``. A write that
+changes ``next_offset`` and ``window_shift`` together therefore gives word
+16k + 17 the new offset with the old shift.
 
 Symbols that the lines already hold keep their places when the shift
 changes, so a change by ``D`` symbols repeats (``D`` above 0) or skips
