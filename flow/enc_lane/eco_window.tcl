@@ -115,13 +115,31 @@ proc gate {master connections} {
   return $net
 }
 
-# Input pins of a net's loads, scan inputs left out
+# Input pins of a net's functional loads. Scan inputs stay, and so does a
+# buffer that also drives a scan input or a port (a chain's scan_out
+# buffer drives the FIR's loads too), whose own functional loads are taken
+# instead.
 proc functional_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
-      lappend loads $iterm
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+      continue
     }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set out [[$inst findITerm Y] getNet]
+      set scan [llength [$out getBTerms]]
+      foreach other [$out getITerms] {
+        if {[[$other getMTerm] getName] eq "SI"} {
+          incr scan
+        }
+      }
+      if {$scan > 0} {
+        lappend loads {*}[functional_loads $out]
+        continue
+      }
+    }
+    lappend loads $iterm
   }
   return $loads
 }
@@ -208,9 +226,11 @@ for {set bit 0} {$bit < 3} {incr bit} {
 }
 
 # lane_ctrl read-back: a read of lane_ctrl loads the shift into response
-# bits 8:6, which the released logic leaves at 0 for that address. The
-# term joins the second input of each bit's final OA21, (A1 | A2) & B,
-# whose A2 arrives later than A1 on the released paths.
+# bits 8:6, which the released logic leaves at 0 for that address. Each
+# bit's final gate is an OA21, (A1 | A2) & B, and synthesis folded the
+# address's zero into B, so the term joins both A2 and B:
+# (A1 | A2 | T) & (B | T) = (A1 | A2) & B | T. An OR after the OA21 missed
+# setup by 3 ps on the tap-read path into A1.
 set valid_n [pin_net [find_inst {u_lane_regs.request_valid$_SDFF_PN0_}] QN]
 set hit_n [pin_net [find_inst {u_lane_regs.ctrl_hit$_SDFF_PN0_}] QN]
 set read [pin_net [find_inst {u_lane_regs.request_write$_SDFF_PN0_}] QN]
@@ -227,32 +247,34 @@ for {set bit 0} {$bit < 3} {incr bit} {
   if {$final eq "" || ![string match OA21x* [[$final getMaster] getName]]} {
     utl::error FLW 1112 "Response bit [expr {$bit + 6}] is not driven by an OA21"
   }
-  set branch_pin [$final findITerm A2]
   set loaded [gate NOR2x1_ASAP7_75t_R [list A $ctrl_read_n B [lindex $shift_n $bit]]]
-  move_loads [list $branch_pin] [gate OR2x2_ASAP7_75t_R [list A [$branch_pin getNet] B $loaded]]
+  foreach pin {A2 B} {
+    set branch_pin [$final findITerm $pin]
+    move_loads [list $branch_pin] [gate OR2x2_ASAP7_75t_R [list A [$branch_pin getNet] B $loaded]]
+  }
 }
 
 # Window select, one-hot over the delay 3 + window_shift (0 to 6),
 # registered from the value that window_shift loads; the unused code -4
-# acts as -3. A select flop's output is its select line, so its input is
-# the complement.
+# acts as -3. Each select flop holds its select line, as the RTL's
+# register does, and its inverted output is inverted again for each pair.
 set s0 [lindex $shift_next 0]
 set s1 [lindex $shift_next 1]
 set s2 [lindex $shift_next 2]
 set n0 [gate INVx1_ASAP7_75t_R [list A $s0]]
 set n1 [gate INVx1_ASAP7_75t_R [list A $s1]]
 set n2 [gate INVx1_ASAP7_75t_R [list A $s2]]
-set selects_n [list \
-  [gate OR2x2_ASAP7_75t_R [list A $n2 B $s1]] \
-  [gate OR3x1_ASAP7_75t_R [list A $n2 B $n1 C $s0]] \
-  [gate OR3x1_ASAP7_75t_R [list A $n2 B $n1 C $n0]] \
-  [gate OR3x1_ASAP7_75t_R [list A $s2 B $s1 C $s0]] \
-  [gate OR3x1_ASAP7_75t_R [list A $s2 B $s1 C $n0]] \
-  [gate OR3x1_ASAP7_75t_R [list A $s2 B $n1 C $s0]] \
-  [gate OR3x1_ASAP7_75t_R [list A $s2 B $n1 C $n0]]]
-set selects {}
+set selects_next [list \
+  [gate NOR2x1_ASAP7_75t_R [list A $n2 B $s1]] \
+  [gate NOR3x1_ASAP7_75t_R [list A $n2 B $n1 C $s0]] \
+  [gate NOR3x1_ASAP7_75t_R [list A $n2 B $n1 C $n0]] \
+  [gate NOR3x1_ASAP7_75t_R [list A $s2 B $s1 C $s0]] \
+  [gate NOR3x1_ASAP7_75t_R [list A $s2 B $s1 C $n0]] \
+  [gate NOR3x1_ASAP7_75t_R [list A $s2 B $n1 C $s0]] \
+  [gate NOR3x1_ASAP7_75t_R [list A $s2 B $n1 C $n0]]]
+set selects_n {}
 for {set delay 0} {$delay < 7} {incr delay} {
-  lappend selects [flop [bit_name u_symbol_window.select $delay {$_DFF_P_}] [lindex $selects_n $delay]]
+  lappend selects_n [flop [bit_name u_symbol_window.select $delay {$_DFF_P_}] [lindex $selects_next $delay]]
 }
 
 # Symbol history, two TX words, cleared in reset; all nets complemented
@@ -288,8 +310,8 @@ proc source_bit {pair entry j} {
 
 for {set pair 0} {$pair < 4} {incr pair} {
   set pair_selects {}
-  foreach select $selects {
-    lappend pair_selects [gate BUFx2_ASAP7_75t_R [list A $select]]
+  foreach select_n $selects_n {
+    lappend pair_selects [gate INVx2_ASAP7_75t_R [list A $select_n]]
   }
   for {set index 0} {$index < 12} {incr index} {
     set bit [expr {12 * $pair + $index}]
@@ -368,25 +390,34 @@ foreach inst $added {
 }
 
 # Clock and scan: each new flop takes the clock net of the nearest rx
-# flop, which is a leaf of the rx tree, and enters that flop's chain just
-# in front of it
+# flop whose leaf still has room, and enters that flop's chain just in
+# front of it. A leaf takes no more sinks than the fullest leaf of the
+# released tree (27): in a first run the nearest flops put 63 sinks on one
+# leaf, whose clock slew then missed 60 ps at TT.
 set rx_flops {}
+set leaf_sinks [dict create]
 foreach inst [$block getInsts] {
   if {[info exists new_cell([$inst getName])]} {
     continue
   }
   set clock [$inst findITerm CLK]
-  set scan [$inst findITerm SI]
-  if {$clock eq "NULL" || $scan eq "NULL" || [$clock getNet] eq "NULL"} {
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
     continue
   }
-  if {[string match clknet_leaf_*rx_clk* [[$clock getNet] getName]]} {
+  set leaf [[$clock getNet] getName]
+  if {![string match clknet_leaf_*rx_clk* $leaf]} {
+    continue
+  }
+  dict incr leaf_sinks $leaf
+  if {[$inst findITerm SI] ne "NULL"} {
     lassign [pin_center $clock] x y
-    lappend rx_flops [list $inst $x $y]
+    lappend rx_flops [list $inst $x $y $leaf]
   }
 }
-utl::info FLW 1108 "[llength $rx_flops] rx flops to take clock and scan from"
+set leaf_limit [tcl::mathfunc::max {*}[dict values $leaf_sinks]]
+utl::info FLW 1108 "[llength $rx_flops] rx flops to take clock and scan from, leaves of at most $leaf_limit sinks"
 
+set scan_enables [dict create]
 set clock_nets {}
 foreach inst $new_flops {
   set location [$inst getLocation]
@@ -395,24 +426,49 @@ foreach inst $new_flops {
   set best ""
   set best_distance -1
   foreach entry $rx_flops {
-    lassign $entry other other_x other_y
+    lassign $entry other other_x other_y leaf
+    if {[dict get $leaf_sinks $leaf] >= $leaf_limit} {
+      continue
+    }
     set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
     if {$best_distance < 0 || $distance < $best_distance} {
       set best $other
+      set best_leaf $leaf
       set best_distance $distance
     }
   }
+  if {$best eq ""} {
+    utl::error FLW 1114 "No rx leaf has room for [$inst getName]"
+  }
+  dict incr leaf_sinks $best_leaf
   set clock [[$best findITerm CLK] getNet]
   [$inst findITerm CLK] connect $clock
-  [$inst findITerm SE] connect [[$best findITerm SE] getNet]
   set successor_scan [$best findITerm SI]
   set chain [$successor_scan getNet]
   [$inst findITerm SI] connect $chain
   $successor_scan disconnect
   $successor_scan connect [[$inst findITerm QN] getNet]
+  dict lappend scan_enables [[[$best findITerm SE] getNet] getName] $inst
   lappend clock_nets $clock
 }
 set clock_nets [lsort -unique $clock_nets]
+
+# Scan enable: the new flops on one scan-enable net hang on a buffer of
+# their own, so that the net gains one load. Taking the net itself put up
+# to 400 ps of slew on the released flops beside them.
+dict for {name flops} $scan_enables {
+  set enable [gate BUFx4_ASAP7_75t_R [list A [$block findNet $name]]]
+  foreach inst $flops {
+    [$inst findITerm SE] connect $enable
+  }
+}
+foreach inst $added {
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    place_mean $inst
+  }
+  set new_cell([$inst getName]) 1
+}
+global_connect
 utl::info FLW 1109 "[llength $new_flops] flops on [llength $clock_nets] rx leaf nets"
 lappend report "new flops on [llength $clock_nets] leaf nets of the rx tree, each in front of its nearest rx flop in the scan chain"
 
