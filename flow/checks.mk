@@ -12,7 +12,9 @@ TOP_NETLIST ?= $(TOP_RESULTS)/1_2_yosys.v
 # and top. The lane stops after global placement, where its chains are
 # stitched. CI has no routed lane, so the top is synthesized against the
 # views of the lane's floorplan, which have its ports, and its early run
-# reads the views of the placed lane.
+# reads the views of the placed lane. The ECO's sources alone stay in
+# build/eco/src, which its design files name, and are rewritten there only
+# when their content changes.
 CI_BUILD ?= $(abspath $(BUILD))/ci
 CI_STEPS_OUT := $(CI_BUILD)/steps
 CI_PLACED := $(CI_BUILD)/lane/results/asap7/enc_lane/base/3_3_place_gp.odb
@@ -20,8 +22,9 @@ CI_PLACE_VIEWS := $(CI_BUILD)/lane/views_place
 CI_FLOORPLAN_VIEWS := $(CI_BUILD)/lane/views_floorplan
 
 # Eight threads at most: 3 + 2 for the function runs, 2 for the lane's flow
-# and 1 for the top's synthesis, then 1 for the placed lane's abstract and 2
-# for each early run
+# and 1 for the ECO's function runs, which fit beside the lane's floorplan,
+# then 1 for the top's synthesis, 1 for the placed lane's abstract and 2 for
+# each early run
 CI_JOBS := 4
 CI_SETTINGS := CI_BUILD=$(CI_BUILD) BUILD=$(CI_BUILD) LANE_THREADS=2 FLOW_THREADS=1 EARLY_THREADS=2 \
 	LANE_PLACED=$(CI_PLACED) LANE_STITCHED=$(CI_PLACED) \
@@ -29,12 +32,14 @@ CI_SETTINGS := CI_BUILD=$(CI_BUILD) BUILD=$(CI_BUILD) LANE_THREADS=2 FLOW_THREAD
 	LANE_LEF=$(CI_FLOORPLAN_VIEWS)/enc_lane.lef LANE_LIB_SLOW=$(CI_FLOORPLAN_VIEWS)/enc_lane_slow.lib
 
 # Steps in the order they start, the longest first
-CI_STEPS := check-function-top check-function-lane ci-lane-floorplan ci-lane-place ci-top-synth lane-abstract \
+CI_STEPS := check-function-top check-function-lane ci-lane-floorplan eco-src eco-bench-lane eco-bench-top \
+	ci-lane-place ci-top-synth lane-abstract \
 	check-early-top check-early-lane check-floorplan check-floorplan-bad check-shift-paths check-shift-paths-bad
 
 ci-step-check-function-top: private CI_ARGS = SIGNOFF_THREADS=3
 ci-step-check-function-lane: private CI_ARGS = SIGNOFF_THREADS=2
 ci-step-ci-top-synth ci-step-lane-abstract: private CI_ARGS = LANE_THREADS=1
+ci-step-eco-bench-lane ci-step-eco-bench-top: private CI_ARGS = SIGNOFF_THREADS=1
 
 # Inputs of each step. Both abstracts share a stamp, so they run one after
 # the other.
@@ -43,6 +48,7 @@ ci-step-lane-abstract: ci-step-ci-lane-place ci-step-ci-top-synth
 ci-step-check-early-top: ci-step-lane-abstract
 ci-step-check-early-lane ci-step-check-floorplan ci-step-check-floorplan-bad: ci-step-ci-lane-place
 ci-step-check-shift-paths ci-step-check-shift-paths-bad: ci-step-ci-lane-place
+ci-step-eco-bench-lane ci-step-eco-bench-top: ci-step-eco-src
 
 .PHONY: ci ci-steps ci-lane-floorplan ci-lane-place ci-top-synth check-function check-function-lane \
 	check-function-top check-early-lane check-early-top check-floorplan check-floorplan-bad
@@ -150,7 +156,8 @@ $(CHECKS)/moved_pin.odb: $(LANE_PLACED)
 	openroad -no_init -exit $(CHECKS)/moved_pin.tcl > $(CHECKS)/moved_pin_write.log 2>&1
 
 # Own scripts: four-state run, scan shift, targets and flat timing. Inputs
-# default to the flow's results and can be given on the command line.
+# default to the flow's results and outputs to CHECK_OUT, and both can be
+# given on the command line.
 OWN_CHECKS := check-fourstate check-fourstate-bad check-scan check-scan-bad \
 	check-flat check-flat-bad check-targets check-targets-bad \
 	check-shift-paths check-shift-paths-bad check-shift-paths-top check-shift-paths-top-bad \
@@ -163,6 +170,8 @@ LANE_STITCHED      ?= $(LANE_RESULTS)/3_place.odb
 LANE_CHAINS        ?= $(LANE_REPORTS)/scan_chains.txt
 TOP_STITCHED       ?= $(TOP_RESULTS)/3_place.odb
 TOP_CHAINS         ?= $(TOP_REPORTS)/scan_chains.txt
+SCAN_OUT           ?= $(CHECK_OUT)/scan
+FOURSTATE_OUT      ?= $(CHECK_OUT)/fourstate
 
 .PHONY: checks $(OWN_CHECKS)
 
@@ -179,8 +188,9 @@ checks:
 # Four-state run on both synthesized netlists, then on the top's RTL with the
 # lane's netlist, because Icarus 13 cannot elaborate the lane's RTL
 check-fourstate:
-	$(PYTHON) scripts/fourstate.py --name synth --top $(TOP_SYNTH_NETLIST) --lane $(LANE_SYNTH_NETLIST)
-	$(PYTHON) scripts/fourstate.py --name rtl --top rtl --lane $(LANE_SYNTH_NETLIST)
+	$(PYTHON) scripts/fourstate.py --name synth --top $(TOP_SYNTH_NETLIST) --lane $(LANE_SYNTH_NETLIST) \
+		--out $(FOURSTATE_OUT)
+	$(PYTHON) scripts/fourstate.py --name rtl --top rtl --lane $(LANE_SYNTH_NETLIST) --out $(FOURSTATE_OUT)
 
 # Must fail twice: a tail column that trusts the register files in the first
 # block, and a response queue whose count has no reset
@@ -190,41 +200,48 @@ check-fourstate-bad:
 	mkdir -p $(FOURSTATE_BAD)
 	sed -e "s/if (read_first) begin/if (1'b0) begin/" rtl/top/enc_tail_column.sv > $(FOURSTATE_BAD)/enc_tail_column.sv
 	! cmp -s rtl/top/enc_tail_column.sv $(FOURSTATE_BAD)/enc_tail_column.sv
-	! $(PYTHON) scripts/fourstate.py --name no_first_block --top rtl --lane $(LANE_SYNTH_NETLIST) \
+	! $(PYTHON) scripts/fourstate.py --name no_first_block --top rtl --lane $(LANE_SYNTH_NETLIST) --out $(FOURSTATE_OUT) \
 		--replace enc_tail_column.sv=$(FOURSTATE_BAD)/enc_tail_column.sv > $(FOURSTATE_BAD)/no_first_block.log 2>&1
 	grep -q '^  unknown: cancel[0-3]_data' $(FOURSTATE_BAD)/no_first_block.log
 	sed -e "/^      count <= '0;$$/d" rtl/top/enc_response_queue.sv > $(FOURSTATE_BAD)/enc_response_queue.sv
 	! cmp -s rtl/top/enc_response_queue.sv $(FOURSTATE_BAD)/enc_response_queue.sv
-	! $(PYTHON) scripts/fourstate.py --name no_count_reset --top rtl --lane $(LANE_SYNTH_NETLIST) \
+	! $(PYTHON) scripts/fourstate.py --name no_count_reset --top rtl --lane $(LANE_SYNTH_NETLIST) --out $(FOURSTATE_OUT) \
 		--replace enc_response_queue.sv=$(FOURSTATE_BAD)/enc_response_queue.sv > $(FOURSTATE_BAD)/no_count_reset.log 2>&1
 	grep -q '^  unknown: mgmt_in_ready' $(FOURSTATE_BAD)/no_count_reset.log
 	@echo "the four-state run failed on both bad inputs, as it must"
 
 # Scan shift through the lane's four chains, then all twenty of the die
 check-scan:
-	$(PYTHON) scripts/scan_shift.py --name lane --level lane --lane-odb $(LANE_STITCHED) --lane-chains $(LANE_CHAINS)
+	$(PYTHON) scripts/scan_shift.py --name lane --level lane --lane-odb $(LANE_STITCHED) --lane-chains $(LANE_CHAINS) \
+		--out $(SCAN_OUT)
 	$(PYTHON) scripts/scan_shift.py --name top --level top --lane-odb $(LANE_STITCHED) --lane-chains $(LANE_CHAINS) \
-		--top-odb $(TOP_STITCHED) --top-chains $(TOP_CHAINS)
+		--top-odb $(TOP_STITCHED) --top-chains $(TOP_CHAINS) --out $(SCAN_OUT)
 
 # Must fail on lane chain 2 with its 100th flop bypassed, and with its SI open
 check-scan-bad:
 	mkdir -p $(CHECK_OUT)
-	! $(PYTHON) scripts/scan_shift.py --name lane_bypass --level lane --damage bypass \
+	! $(PYTHON) scripts/scan_shift.py --name lane_bypass --level lane --damage bypass --out $(SCAN_OUT) \
 		--lane-odb $(LANE_STITCHED) --lane-chains $(LANE_CHAINS) > $(CHECK_OUT)/scan_bypass.log 2>&1
 	grep -q '^scan_shift: chain 2: .*came out after' $(CHECK_OUT)/scan_bypass.log
-	! $(PYTHON) scripts/scan_shift.py --name lane_open --level lane --damage open \
+	! $(PYTHON) scripts/scan_shift.py --name lane_open --level lane --damage open --out $(SCAN_OUT) \
 		--lane-odb $(LANE_STITCHED) --lane-chains $(LANE_CHAINS) > $(CHECK_OUT)/scan_open.log 2>&1
 	grep -q '^scan_shift: chain 2: .*no shifted pattern' $(CHECK_OUT)/scan_open.log
 	@echo "the scan shift failed on both broken chains, as it must"
 
 # Targets of both levels, after check-flat for the top's clock figures. Rows
 # that are not met go to targets_pending.txt in the form of signoff/pending.
+TARGETS_LANE_RESULTS ?= $(LANE_RESULTS)
+TARGETS_TOP_RESULTS  ?= $(TOP_RESULTS)
+TARGETS_LANE_VIEWS   ?= $(LANE_VIEWS)
+TARGETS_OUT          ?= $(CHECK_OUT)/targets
+
 check-targets:
 	mkdir -p $(CHECK_OUT)
 	status=0; \
-	$(PYTHON) scripts/targets.py --level enc_lane --pending $(CHECK_OUT)/targets_lane.txt || status=1; \
-	$(PYTHON) scripts/targets.py --level enc_top --flat $(CHECK_OUT)/flat/figures.txt \
-		--pending $(CHECK_OUT)/targets_top.txt || status=1; \
+	$(PYTHON) scripts/targets.py --level enc_lane --results $(TARGETS_LANE_RESULTS) --out $(TARGETS_OUT) \
+		--pending $(CHECK_OUT)/targets_lane.txt || status=1; \
+	$(PYTHON) scripts/targets.py --level enc_top --results $(TARGETS_TOP_RESULTS) --lane-views $(TARGETS_LANE_VIEWS) \
+		--flat $(FLAT_OUT)/figures.txt --out $(TARGETS_OUT) --pending $(CHECK_OUT)/targets_top.txt || status=1; \
 	cat $(CHECK_OUT)/targets_lane.txt $(CHECK_OUT)/targets_top.txt > $(CHECK_OUT)/targets_pending.txt; \
 	exit $$status
 

@@ -1,7 +1,7 @@
 # Placement picture: cells coloured by the unit that holds them
 #
 # klayout -zz -r flow/common/picture.py -rd def_file=3_place.def -rd lefs="a.lef b.lef"
-#   -rd out=place.png [-rd width=1600]
+#   -rd out=place.png [-rd width=1600] [-rd since=start.def]
 
 import re
 
@@ -12,6 +12,9 @@ COLOURS = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b,
 OTHER = 0xc8c8c8
 # Macros in greys, so that a hardened block never takes a unit's colour
 MACRO_COLOURS = [0x9a9a9a, 0x5a5a5a, 0xb8b8b8]
+# Cells that the layout given as since lacks, such as an ECO's, in black
+ADDED = "added cells"
+ADDED_COLOUR = 0x000000
 
 
 def macro_sizes(paths):
@@ -102,6 +105,7 @@ def main():
     sizes = macro_sizes(lefs.split())
     units, die, cells, pins, nets = read_def(def_path)
     cell_units = units_by_connection(cells, nets)
+    known = {name for name, *_ in read_def(since_path)[2]} if since_path else None
 
     layout = pya.Layout()
     layout.dbu = 1.0 / units
@@ -111,6 +115,8 @@ def main():
     macros = set()
     for name, master, x, y, orient in cells:
         group = group_of(name, master, cell_units)
+        if group is not None and known is not None and name not in known:
+            group = ADDED
         if "_ASAP7_75t_" not in master:
             macros.add(group)
         width, height = sizes[master]
@@ -148,13 +154,15 @@ def main():
 
     view.show_layout(layout, False)
     view.clear_layers()
-    units_only = [group for group in names if group not in macros]
+    units_only = [group for group in names if group not in macros and group != ADDED]
     macro_names = [group for group in names if group in macros]
     for index, group in enumerate([None] + names):
         node = pya.LayerPropertiesNode()
         node.source = f"{index + 1}/0"
         if group is None:
             colour = OTHER
+        elif group == ADDED:
+            colour = ADDED_COLOUR
         elif group in macros:
             colour = MACRO_COLOURS[macro_names.index(group) % len(MACRO_COLOURS)]
         else:
@@ -186,4 +194,5 @@ def main():
 
 def_path = def_file
 width_px = globals().get("width", "1600")
+since_path = globals().get("since")
 main()
