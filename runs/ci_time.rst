@@ -209,3 +209,13 @@ machine, and the testbench changes that had not landed when ci-3 ran.
 Ci-4 ran locally with the machine otherwise idle (load 0.0 at its start)
 and took 593 s; the top's function run (``check-function-top``) was the
 last step to end.
+
+Ci-5 added the release 1.2 steps: ``eco-src`` and the ECO configurations'
+function runs (``signoff run --only lock,design,bench`` on
+``signoff/enc_lane_eco.toml`` and ``signoff/enc_top_eco.toml``, one thread
+each), which start beside the lane's floorplan. It ran locally on the
+working tree that became commit 7504e5c, with other runs on the machine
+(load 7.6 at its start, about 13 during it), and passed all 15 steps in
+794 s. The ECO's function runs took 178 s (lane) and 168 s (top), and the
+top's own function run was again the last step to end. ``.ci/run`` was not
+run on a fresh clone.
