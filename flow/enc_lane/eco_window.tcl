@@ -233,8 +233,11 @@ for {set bit 0} {$bit < 3} {incr bit} {
 # setup by 3 ps on the tap-read path into A1.
 set valid_n [pin_net [find_inst {u_lane_regs.request_valid$_SDFF_PN0_}] QN]
 set hit_n [pin_net [find_inst {u_lane_regs.ctrl_hit$_SDFF_PN0_}] QN]
+set status_n [pin_net [find_inst {u_lane_regs.status_hit$_SDFF_PN0_}] QN]
 set read [pin_net [find_inst {u_lane_regs.request_write$_SDFF_PN0_}] QN]
-set ctrl_read_n [gate NAND2x1_ASAP7_75t_R [list A $read B \
+# The RTL gives lane_status the last word when both hit flags are set, so
+# the term is off then too, and the response matches in every state
+set ctrl_read_n [gate NAND3x1_ASAP7_75t_R [list A $read B $status_n C \
                    [gate NOR3x1_ASAP7_75t_R [list A $valid_n B $hit_n C $run_control]]]]
 for {set bit 0} {$bit < 3} {incr bit} {
   set response [find_inst [bit_name u_lane_regs.response_data [expr {$bit + 6}] {$_SDFFE_PN0P_}]]
@@ -257,7 +260,7 @@ for {set bit 0} {$bit < 3} {incr bit} {
 # Window select, one-hot over the delay 3 + window_shift (0 to 6),
 # registered from the value that window_shift loads; the unused code -4
 # acts as -3. Each select flop holds its select line, as the RTL's
-# register does, and its inverted output is inverted again for each pair.
+# register does, and its inverted output is buffered for each pair.
 set s0 [lindex $shift_next 0]
 set s1 [lindex $shift_next 1]
 set s2 [lindex $shift_next 2]
@@ -300,7 +303,11 @@ for {set pair 0} {$pair < 4} {incr pair} {
 }
 
 # Window: entry d of a pair (0 newest) is entry d + delay of its nine
-# newest symbols, bit b = 12 pair + 4 (2 - d) + j
+# newest symbols, bit b = 12 pair + 4 (2 - d) + j. The RTL's AND-OR over
+# the selects is formed in the complement, as the AND over every delay of
+# (not selected or not set), so that it matches in every state of the
+# selects, not only one-hot ones: an AND-OR of the complements, which a
+# first version used, differs when no select is set.
 proc source_bit {pair entry j} {
   global symbols_n previous_n earlier_n
   set word [expr {$entry / 3}]
@@ -311,7 +318,7 @@ proc source_bit {pair entry j} {
 for {set pair 0} {$pair < 4} {incr pair} {
   set pair_selects {}
   foreach select_n $selects_n {
-    lappend pair_selects [gate INVx2_ASAP7_75t_R [list A $select_n]]
+    lappend pair_selects [gate BUFx2_ASAP7_75t_R [list A $select_n]]
   }
   for {set index 0} {$index < 12} {incr index} {
     set bit [expr {12 * $pair + $index}]
@@ -321,11 +328,11 @@ for {set pair 0} {$pair < 4} {incr pair} {
     for {set delay 0} {$delay < 7} {incr delay} {
       lappend inputs [lindex $pair_selects $delay] [source_bit $pair [expr {$entry + $delay}] $j]
     }
-    set low [gate AO222x2_ASAP7_75t_R [list A1 [lindex $inputs 0] A2 [lindex $inputs 1] \
+    set low [gate OA222x2_ASAP7_75t_R [list A1 [lindex $inputs 0] A2 [lindex $inputs 1] \
                B1 [lindex $inputs 2] B2 [lindex $inputs 3] C1 [lindex $inputs 4] C2 [lindex $inputs 5]]]
-    set high [gate AO222x2_ASAP7_75t_R [list A1 [lindex $inputs 6] A2 [lindex $inputs 7] \
+    set high [gate OA222x2_ASAP7_75t_R [list A1 [lindex $inputs 6] A2 [lindex $inputs 7] \
                 B1 [lindex $inputs 8] B2 [lindex $inputs 9] C1 [lindex $inputs 10] C2 [lindex $inputs 11]]]
-    set window [gate AO211x2_ASAP7_75t_R [list A1 [lindex $inputs 12] A2 [lindex $inputs 13] B $low C $high]]
+    set window [gate OA211x2_ASAP7_75t_R [list A1 [lindex $inputs 12] A2 [lindex $inputs 13] B $low C $high]]
     # The read register keeps its scan successor and its own history
     # flop; the FIR's loads move to the window
     set source [lindex $symbols_n $bit]
