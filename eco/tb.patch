@@ -45,7 +45,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  The rule that a residual ``E(k)`` is stored only if it arrives by block k+3
  is checked only for its effect at the ports (no residual used twice). Normal
-@@ -256,6 +268,84 @@
+@@ -256,6 +268,95 @@
  only with the coefficient at rest, so the cycle whose value it returns is
  not checked while the lane adapts.
  
@@ -97,11 +97,12 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +   * - Part
 +     - What it checks
 +   * - moves
-+     - ``window_moves`` from power-on, bit for bit. The first write waits at
-+       the port through ``por_n`` and rides with word 71, and 35 more follow
-+       round robin, each sent so that it rides with the word that the
-+       vectors name. Every lane moves up and down by one to six symbols and
-+       takes code -4. Lane 2 has an invalid AFE stretch over one move.
++     - ``window_moves`` from power-on, bit for bit. The first write is
++       offered once the reset has acted, waits at the port through
++       ``por_n`` and rides with word 71, and 35 more follow round robin,
++       each sent so that it rides with the word that the vectors name.
++       Every lane moves up and down by one to six symbols and takes code
++       -4. Lane 2 has an invalid AFE stretch over one move.
 +   * - held
 +     - An rx reset of every lane, with a ``lane_ctrl`` write whose header
 +       moves in the first cycle after it (status 2, not made). Then -3, +3,
@@ -117,8 +118,18 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +     - Lanes 1 and 3 reset while they hold +3 and -3. The write in the first
 +       cycle after the reset gets status 2, ``lane_ctrl`` reads 0x0005, and
 +       the short LMS is followed tap by tap from the first valid word, with
-+       code 0 for every line entry loaded before it. Eight timed reads of a
++       code 0 for every line entry loaded before it. Timed reads of a
 +       coefficient while it adapts, and a move while it adapts.
++
++A coefficient read returns the value that the TX word before the one it
++rides with used. A read shows this timing only where that value differs
++from the value of the next word, which a read one word late would return,
++or of the word before, which a read one word early would return. With
++``mu`` 2 the coefficient changes at about one word in five, and which words
++these are depends on the random symbols and samples, so a fixed set of
++reads can miss every change. We keep reading, 128 reads at most, until
++three reads have fallen on each kind of change, and the run fails if it
++gets fewer. A lane usually needs 10 to 30 reads.
 +
 +The window's own clear of its two history words cannot be seen at the
 +ports. The TX FIFO's read register reads 0 while the rx domain is in reset,
@@ -641,7 +652,7 @@ diff -ruN a/tb/enc_tb.sv b/tb/enc_tb.sv
      tx_source = TX_RANDOM;
      power_up();
      top_write(TAIL_CTRL, 16'h0000);
-@@ -2688,6 +2921,264 @@
+@@ -2688,6 +2921,288 @@
      expect_call(1'b0, TARGET_TOP, IDENT, 16'b0, 0, 1'b1, IDENT_VALUE, "response cut by a tx reset");
    endtask
  
@@ -765,8 +776,15 @@ diff -ruN a/tb/enc_tb.sv b/tb/enc_tb.sv
 +        detail("vector files well formed", $sformatf("window_moves starts lane %0d at lane_ctrl %h", l, window_start[l]));
 +    end
 +    start_vectors();
-+    queue_first_window_write(tag);
-+    power_up();
++    fork
++      power_up();
++      begin
++        // Hold the write back until the reset has acted, because a port that starts at random
++        // can show mgmt_in_ready high at the first edges
++        wait (checking_on);
++        queue_first_window_write(tag);
++      end
++    join
 +    first_window_write_done(tag);
 +    replay_window_writes();
 +  endtask
@@ -864,7 +882,9 @@ diff -ruN a/tb/enc_tb.sv b/tb/enc_tb.sv
 +
 +    foreach (lanes[k]) begin
 +      int lane = lanes[k];
-+      int distinct = 0;
++      int reads = 0;
++      int changes_at_carrier = 0;
++      int changes_before_carrier = 0;
 +      lane_write(lane, LANE_CTRL, 16'((first_shift[k] & 7) << 6));
 +      tx_wait(20);
 +      rx_rst_n[lane] = 1'b0;
@@ -874,23 +894,38 @@ diff -ruN a/tb/enc_tb.sv b/tb/enc_tb.sv
 +      rx_rst_n[lane] = 1'b1;
 +      window_write_after_rx_reset(lane, LANE_CTRL_RESET | 16'((-first_shift[k] & 7) << 6));
 +
-+      // A coefficient read returns the value that the TX word before its carrier used
-+      for (int r = 0; r < 8; r++) begin
++      // A coefficient read returns the value that the TX word before its carrier used. A read
++      // judges that timing only where this value differs from the carrier's or from the one of
++      // the word before, and where the coefficient changes depends on the random symbols and
++      // samples. Reads therefore go on, 128 at most, until three have fallen on each kind of
++      // change.
++      while (reads < 128 && check_mode[lane] == CHECK_LMS && (changes_at_carrier < 3 || changes_before_carrier < 3)) begin
 +        int tag = take_tag();
 +        longint moved;
 +        longint carrier;
-+        send_timed(header(1'b0, lane, lms_watch[lane], tag), 1'b0, 16'b0, (3 * r + 2) % 16, moved);
++        logic [15:0] expected;
++        logic [15:0] at_carrier;
++        logic [15:0] two_before;
++        send_timed(header(1'b0, lane, lms_watch[lane], tag), 1'b0, 16'b0, (3 * reads + 2) % 16, moved);
 +        carrier = carrier_of(moved);
 +        take_response(1'b0, lane, lms_watch[lane], tag, "coefficient read while adapting", status, value);
 +        wait (rx_edge[lane] >= carrier + latency_ref[lane] + 2);
-+        if (!check("coefficient read while adapting", status == 0 && value == 16'(lms_used[lane][ring(carrier - 1)] >>> 8)))
-+          detail("coefficient read while adapting", $sformatf("lane %0d tap %0d riding with TX word %0d: read %h, the word before used %h and the word itself %h",
-+                 lane, lms_watch[lane], carrier, value, 16'(lms_used[lane][ring(carrier - 1)] >>> 8), 16'(lms_used[lane][ring(carrier)] >>> 8)));
-+        if (16'(lms_used[lane][ring(carrier - 1)] >>> 8) != 16'(lms_used[lane][ring(carrier)] >>> 8)) distinct += 1;
++        expected = 16'(lms_used[lane][ring(carrier - 1)] >>> 8);
++        at_carrier = 16'(lms_used[lane][ring(carrier)] >>> 8);
++        two_before = 16'(lms_used[lane][ring(carrier - 2)] >>> 8);
++        if (!check("coefficient read while adapting", status == 0 && value == expected))
++          detail("coefficient read while adapting", $sformatf("lane %0d tap %0d riding with TX word %0d: read %h, the word before used %h, the word itself %h and the one two before %h",
++                 lane, lms_watch[lane], carrier, value, expected, at_carrier, two_before));
++        if (expected != at_carrier) changes_at_carrier += 1;
++        if (expected != two_before) changes_before_carrier += 1;
++        reads += 1;
 +        tx_wait(4);
 +      end
-+      if (!check("coefficient read while adapting", distinct > 0))
-+        detail("coefficient read while adapting", $sformatf("lane %0d: no read fell where the coefficient changed", lane));
++      $display("note: lane %0d: %0d coefficient reads, %0d where the value changes at the carrier and %0d where it changed at the word before",
++               lane, reads, changes_at_carrier, changes_before_carrier);
++      if (!check("coefficient read while adapting", changes_at_carrier >= 3 && changes_before_carrier >= 3))
++        detail("coefficient read while adapting", $sformatf("lane %0d: of %0d reads, %0d fell where the coefficient changes at the carrier and %0d where it changed at the word before, 3 of each needed",
++               lane, reads, changes_at_carrier, changes_before_carrier));
 +
 +      // A move while the lane adapts
 +      lane_write_timed(lane, LANE_CTRL, LANE_CTRL_RESET | 16'((moved_to[k] & 7) << 6), 6 + 5 * k);
@@ -906,7 +941,7 @@ diff -ruN a/tb/enc_tb.sv b/tb/enc_tb.sv
    // Run control
  
    task automatic finish_run();
-@@ -2737,13 +3228,14 @@
+@@ -2737,13 +3252,14 @@
        lane_resume[l] = 0;
        latency[l] = -1;
        latency_ref[l] = -1;
@@ -923,7 +958,7 @@ diff -ruN a/tb/enc_tb.sv b/tb/enc_tb.sv
        for (int k = 0; k < RING; k++) begin
          seen_valid[l][k] = 1'b0;
          seen_at[l][k] = -1;
-@@ -2787,7 +3279,8 @@
+@@ -2787,7 +3303,8 @@
        drive_fs = period_fs / 5;
        drive_ns = fs_ns(drive_fs);
      end
@@ -933,7 +968,7 @@ diff -ruN a/tb/enc_tb.sv b/tb/enc_tb.sv
      for (int l = 0; l < LANES; l++) phase_fs[l] = period_fs * (15 + 23 * l) / 100;
      begin
        int percent;
-@@ -2810,6 +3303,7 @@
+@@ -2810,6 +3327,7 @@
        "adapt": run_adapt();
        "collide": run_collide();
        "resets": run_resets();
