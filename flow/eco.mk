@@ -94,12 +94,18 @@ LANE_ECO_THREADS          ?= 8
 
 # The ECO starts from release 1.1's final lane
 $(ECO_STAMPS)/lane: eco-force | $(call missing,$(LANE_RESULTS)/6_final.odb)
-	@$(ECO_STAMP) $@ --text '$(LANE_SETTINGS) $(LANE_SETUP_ITERATIONS) $(LANE_ECO_SETUP_MARGIN) $(LANE_ECO_HOLD_MARGIN) $(LANE_ECO_ROUTE_ITERATIONS) $(LANE_ECO_THREADS) $(LANE_ECO_VT_SETUP_MARGIN) $(LANE_ECO_VT_HOLD_MARGIN)' \
+	@$(ECO_STAMP) $@ --text '$(LANE_SETTINGS) $(LANE_SETUP_ITERATIONS) $(LANE_ECO_SETUP_MARGIN) $(LANE_ECO_HOLD_MARGIN) $(LANE_ECO_ROUTE_ITERATIONS) $(LANE_ECO_THREADS)' \
 		$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.sdc $(LANE_RESULTS)/6_final.spef $(LANE_SDC) \
-		$(LANE_FLOW)/eco_window.tcl $(ROOT)/flow/common/extract.tcl $(ROOT)/flow/common/eco.tcl \
-		$(ROOT)/constraints/enc_lane.shift.sdc \
+		$(LANE_FLOW)/eco_window.tcl \
 		$(LANE_FLOW)/config.mk $(LANE_FLOW)/backend.mk $(LANE_FLOW)/cts.mk \
 		$(LANE_FLOW)/route.mk
+
+# The extraction and the Vt swaps follow their own inputs, so that a change
+# of their margins does not route the ECO again
+$(ECO_STAMPS)/vt: eco-force
+	@$(ECO_STAMP) $@ --text '$(LANE_SETTINGS) $(LANE_ECO_VT_SETUP_MARGIN) $(LANE_ECO_VT_HOLD_MARGIN)' \
+		$(ROOT)/flow/common/extract.tcl $(ROOT)/flow/common/eco.tcl $(LANE_SDC) \
+		$(ROOT)/constraints/enc_lane.shift.sdc
 
 $(ECO_STAMPS)/views: eco-force
 	@$(ECO_STAMP) $@ --text '$(LANE_SETTINGS)' \
@@ -108,7 +114,8 @@ $(ECO_STAMPS)/views: eco-force
 
 # Every stage of the ECO'd lane runs the lane's own flow commands in the
 # ECO's work folder
-ECO_LANE_TARGETS = $(addprefix $(ECO_LANE_RESULTS)/,5_4_eco.odb 5_4_eco.spef 5_5_vt.odb 5_route.odb 6_final.odb 6_final.gds) \
+ECO_LANE_TARGETS = $(addprefix $(ECO_LANE_RESULTS)/,5_4_eco.odb 5_4_eco.spef 5_5_vt.odb 5_5_vt_again.odb 5_route.odb \
+	6_final.odb 6_final.gds) \
 	$(ECO_LANE_REPORTS)/summary_6_final.txt $(ECO_LANE_VIEWS)/enc_lane_clock.tcl
 $(ECO_LANE_TARGETS): private LANE_WORK := $(ECO_LANE_WORK)
 $(ECO_LANE_TARGETS): private LANE_THREADS := $(ECO_THREADS)
@@ -119,7 +126,7 @@ $(ECO_LANE_TARGETS): private LANE_THREADS := $(ECO_THREADS)
 # history flop through the window's select into the flip count
 # (lane-eco-1), which swaps fix without touching a route.
 LANE_ECO_VT_SETUP_MARGIN ?= 5
-LANE_ECO_VT_HOLD_MARGIN  ?= 2
+LANE_ECO_VT_HOLD_MARGIN  ?= 0
 
 $(ECO_LANE_RESULTS)/5_4_eco.odb: $(ECO_STAMPS)/lane
 	mkdir -p $(ECO_LANE_WORK)
@@ -133,11 +140,11 @@ $(ECO_LANE_RESULTS)/5_4_eco.odb: $(ECO_STAMPS)/lane
 	test -s $@
 	cp $(LANE_RESULTS)/6_final.sdc $(ECO_LANE_RESULTS)/5_4_eco.sdc
 
-$(ECO_LANE_RESULTS)/5_4_eco.spef: $(ECO_LANE_RESULTS)/5_4_eco.odb
+$(ECO_LANE_RESULTS)/5_4_eco.spef: $(ECO_LANE_RESULTS)/5_4_eco.odb $(ECO_STAMPS)/vt
 	$(LANE_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
 		EXTRACT_INPUT=5_4_eco.odb EXTRACT_INPUT_SDC=5_4_eco.sdc EXTRACT_SPEF=$@
 
-$(ECO_LANE_RESULTS)/5_5_vt.odb: $(ECO_LANE_RESULTS)/5_4_eco.odb $(ECO_LANE_RESULTS)/5_4_eco.spef
+$(ECO_LANE_RESULTS)/5_5_vt.odb: $(ECO_LANE_RESULTS)/5_4_eco.odb $(ECO_LANE_RESULTS)/5_4_eco.spef $(ECO_STAMPS)/vt
 	rm -f $@
 	$(LANE_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_vt \
 		ECO_INPUT=5_4_eco.odb ECO_INPUT_SDC=5_4_eco.sdc ECO_SPEF=$(ECO_LANE_RESULTS)/5_4_eco.spef \
@@ -146,14 +153,27 @@ $(ECO_LANE_RESULTS)/5_5_vt.odb: $(ECO_LANE_RESULTS)/5_4_eco.odb $(ECO_LANE_RESUL
 	test -s $@
 	cp $(ECO_LANE_RESULTS)/5_4_eco.sdc $(ECO_LANE_RESULTS)/5_5_vt.sdc
 
+# A second functional pass: a pass tries each cell once, for the first
+# failing path that it lies on, and lane-eco-3's first pass left -0.4 ps on
+# a path whose AO32 it had tried for another; the second pass ends at
+# +5.1 ps
+$(ECO_LANE_RESULTS)/5_5_vt_again.odb: $(ECO_LANE_RESULTS)/5_5_vt.odb $(ECO_LANE_RESULTS)/5_4_eco.spef
+	rm -f $@
+	$(LANE_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_vt_again \
+		ECO_INPUT=5_5_vt.odb ECO_INPUT_SDC=5_5_vt.sdc ECO_SPEF=$(ECO_LANE_RESULTS)/5_4_eco.spef \
+		ECO_SDC=$(LANE_SDC) ECO_SETUP_MARGIN=$(LANE_ECO_VT_SETUP_MARGIN) \
+		ECO_HOLD_MARGIN=$(LANE_ECO_VT_HOLD_MARGIN) ECO_REPORT=$(ECO_LANE_REPORTS)/eco_vt_again.rpt ECO_OUTPUT=$@
+	test -s $@
+	cp $(ECO_LANE_RESULTS)/5_4_eco.sdc $(ECO_LANE_RESULTS)/5_5_vt_again.sdc
+
 # The same swaps against the shift SDC, whose input delays differ: after the
 # functional pass alone the second ECO'd lane missed hold in shift at FF by
 # 0.9 ps on afe_data[17] (lane-eco-2). No net changes, so the extraction
 # still holds.
-$(ECO_LANE_RESULTS)/5_route.odb: $(ECO_LANE_RESULTS)/5_5_vt.odb $(ECO_LANE_RESULTS)/5_4_eco.spef
+$(ECO_LANE_RESULTS)/5_route.odb: $(ECO_LANE_RESULTS)/5_5_vt_again.odb $(ECO_LANE_RESULTS)/5_4_eco.spef
 	rm -f $@
 	$(LANE_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_vt_shift \
-		ECO_INPUT=5_5_vt.odb ECO_INPUT_SDC=5_5_vt.sdc ECO_SPEF=$(ECO_LANE_RESULTS)/5_4_eco.spef \
+		ECO_INPUT=5_5_vt_again.odb ECO_INPUT_SDC=5_5_vt_again.sdc ECO_SPEF=$(ECO_LANE_RESULTS)/5_4_eco.spef \
 		ECO_SDC=$(ROOT)/constraints/enc_lane.shift.sdc ECO_SETUP_MARGIN=$(LANE_ECO_VT_SETUP_MARGIN) \
 		ECO_HOLD_MARGIN=$(LANE_ECO_VT_HOLD_MARGIN) ECO_REPORT=$(ECO_LANE_REPORTS)/eco_vt_shift.rpt ECO_OUTPUT=$@
 	test -s $@

@@ -21,36 +21,34 @@ review in `doc/design_review.rst`, integration notes in
 
 ## Status
 
-Both levels are **signed off**. One `make -j 2 signoff` from an empty
-build gave SIGNOFF PASS at `enc_lane` (run lane-15) and at `enc_top` (run
-top-20), and its own checks (`make checks`) passed all 16 steps, flat
-timing in both modes among them (`runs/signoff_top20.rst`). The run built
-the lane at commit 12434cc and, started again on the same build once the
-top's ECO margin changed, the top at commit f48a322 with the ECO fix of
-commit 417af85, which its ECO stage read; no lane input changed between
-those commits, and a later `make top-final` at commit 417af85 rebuilt the
-top's routed and final databases byte for byte. `signoff run --release` passes at both levels on that
-build, and release 1.1 rests on it (`runs/release.rst`). `signoff/pending`
-holds no open item.
+Release 1.2 adds the window shift that DR-24 called for: `lane_ctrl[8:6]`
+moves the echo and NEXT windows by -3 to 3 symbols, so that both hold a
+drift of the rx phase of one period either way (`review-phase` passes;
+`review-phase-1.1` shows that release 1.1 does not). It is a functional
+ECO on release 1.1: `rtl/` and the flow stay as they are, the RTL and
+bench changes are `eco/rtl.patch` and `eco/tb.patch`, and
+`flow/enc_lane/eco_window.tcl` adds 570 cells to the routed lane without
+moving any of its cells (`runs/eco_window.rst`). `make eco` builds it from
+a clean checkout, release 1.1's databases first. ECO_STATUS_PLACEHOLDER
+
+Release 1.1 stays what `make -j 2 signoff` builds: both levels signed off
+(runs lane-15 and top-20), and its own checks passed all 16 steps
+(`runs/signoff_top20.rst`). A `make -j 2 signoff` from a clean checkout of
+commit 361f32e on an empty build reproduced it at one commit
+(`runs/release.rst`). `signoff/pending` holds no open item.
 
 Release 1.0 (commit bc30cd2, runs lane-12 and top-17) shipped the lane
-signed off and the top not signed off, with routing, DRC, LVS, hold at FF
-and slew at SS open. Each of those classes was fixed at its cause
-(`runs/closure_top18.rst`): the lane's abstract covers its pin edges out
-to the edge, the top's hold repairs keep each port net to its port buffer,
-the Vt ECO finds bus registers and output ports, and a hold ECO with delay
-buffers follows it. Flat timing then found the lanes' scan outputs 0.3 ps
-short of setup at SS on top-19, which their timing views met by 7.8 ps;
-the ECO's setup margin is now 12 ps, above that difference.
+signed off and the top not signed off; `runs/closure_top18.rst` gives the
+fixes that closed the top.
 
-The RTL is frozen at commit a4cd63c. No run has called for an RTL change
-since; a change needs a reason from a report, a review or a failing test,
-named in its commit message.
+The RTL is frozen at commit a4cd63c; release 1.2's change is the review
+finding DR-24 and stands as a patch beside it.
 
-The figures below come from runs lane-15 and top-20 and their sign-off and
-`make checks` runs (commits 12434cc to 417af85, as above), from `signoff`
-runs of the RTL of commit a4cd63c, and from runs ci-3 (commit 43ab999)
-and ci-4 (commit 37cc2ba).
+The figures below are release 1.1's, from runs lane-15 and top-20 and
+their sign-off and `make checks` runs (commits 12434cc to 417af85, as
+above), from `signoff` runs of the RTL of commit a4cd63c, and from runs
+ci-3 (commit 43ab999) and ci-4 (commit 37cc2ba). Release 1.2's are in the
+second table.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -75,6 +73,21 @@ and ci-4 (commit 37cc2ba).
 | Mutants caught | 85% of 30, 70% of 20 control | lane 90% and 100%, top 90% and 100% | `signoff` mutants |
 | Coverage, lines and branches | 90% | lane 99.5% and 96.8%, top 99.5% and 98.5% | `signoff` coverage |
 | CI time | 20 minutes | 9.9 minutes on an idle machine (14.6 minutes under load in ci-3) | ci-4 (commit 37cc2ba), ci-3 |
+
+Release 1.2 against release 1.1, from runs lane-eco-3 and top-eco-3 and
+their sign-off and `make eco-checks` runs (commit ECO_COMMIT), and the
+model and bench runs named:
+
+| Target | Limit | Release 1.2 | Release 1.1 | Run |
+|---|---|---|---|---|
+| Drift of the rx phase held, both windows | one period either way | 1.00 period either way; residual within +0.2 dB of the nominal phase | 0.12 period; +25.5 dB at half a period | `review-phase`, `review-phase-1.1` |
+| TX latency, port to FIR | at most 8 cycles, equal after every reset | 6 cycles and the rx phase at every shift | 6 cycles and the rx phase | bench `+test=phase`, `+test=window` |
+| Cancelled word of TX word t | (interface) | rx edge t+11 | rx edge t+10 | bench, all runs |
+| Cells added per lane, start cells moved | plan's estimate about 560; 0 moved | LANE_ADDED added, 0 moved | | lane-eco-3 sign-off (frozen) |
+| Setup and hold, every mode and corner | met | ECO_TIMING | lane +5.2 ps, +0.1 ps; top +13.3 ps, +1.9 ps | lane-eco-3, top-eco-3 sign-off, flat |
+| Mutants caught, coverage | 85% of 30, 70% of 20; 90% | lane 90% and 100%, 99.6% and 97.3%; top 90% and 100%, 99.5% and 98.6% | as above | `signoff` on the ECO configurations |
+| CI time | 20 minutes | 13.2 minutes under load | 9.9 minutes | ci-5 |
+
 
 Closed: the specification, interface and review table with the review of
 the late architecture changes (DR-24 to DR-27); the bit-exact model and
