@@ -446,9 +446,35 @@ phase stays where it is, so timing recovery writes ``next_offset`` and
 
 The ECO adds 174 flip-flops per lane (two TX words of symbols, 96; the
 late row, its valid and the block start and tag, 68; the shift and its
-one-hot select, 10) and about 370 gates (the window's AND-OR select, 144;
-the history's reset gates, 96; the row's inverters, 63; the control and
-read-back logic), about 560 cells against the lane's 40,300.
+one-hot select, 10) and about 370 gates (the window's select, 144; the
+history's reset gates, 96; the row's inverters, 63; the control and
+read-back logic), about 560 cells against the lane's 41,675 routed.
+
+The ECO has its own targets, besides every limit of release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bound
+     - Result
+     - Run
+   * - Cells added per lane
+     - about 560
+     - 569 (174 flops, 372 gates, 15 scan-enable and 8 repair buffers)
+     - lane-eco-3 (``runs/eco_window.rst``)
+   * - Start cells moved or removed
+     - 0
+     - 0 moved, 0 removed, 29 resized (Vt swaps)
+     - lane-eco-3 sign-off, frozen
+   * - Setup and hold at SS, TT and FF, both modes
+     - met
+     - lane setup +5.1 ps (func, SS), hold +1.1 ps (shift, FF), +10.2 ps at TT; top as in the README
+     - lane-eco-3 and top-eco-3 sign-off
+   * - Drift held by both windows
+     - one period either way
+     - 1.00 period either way
+     - ``review-phase``
 
 Verification
 ------------

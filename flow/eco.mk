@@ -166,17 +166,12 @@ $(ECO_LANE_RESULTS)/5_5_vt_again.odb: $(ECO_LANE_RESULTS)/5_5_vt.odb $(ECO_LANE_
 	test -s $@
 	cp $(ECO_LANE_RESULTS)/5_4_eco.sdc $(ECO_LANE_RESULTS)/5_5_vt_again.sdc
 
-# The same swaps against the shift SDC, whose input delays differ: after the
-# functional pass alone the second ECO'd lane missed hold in shift at FF by
-# 0.9 ps on afe_data[17] (lane-eco-2). No net changes, so the extraction
-# still holds.
-$(ECO_LANE_RESULTS)/5_route.odb: $(ECO_LANE_RESULTS)/5_5_vt_again.odb $(ECO_LANE_RESULTS)/5_4_eco.spef
-	rm -f $@
-	$(LANE_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_vt_shift \
-		ECO_INPUT=5_5_vt_again.odb ECO_INPUT_SDC=5_5_vt_again.sdc ECO_SPEF=$(ECO_LANE_RESULTS)/5_4_eco.spef \
-		ECO_SDC=$(ROOT)/constraints/enc_lane.shift.sdc ECO_SETUP_MARGIN=$(LANE_ECO_VT_SETUP_MARGIN) \
-		ECO_HOLD_MARGIN=$(LANE_ECO_VT_HOLD_MARGIN) ECO_REPORT=$(ECO_LANE_REPORTS)/eco_vt_shift.rpt ECO_OUTPUT=$@
-	test -s $@
+# The routed database of the ECO. A pass against the shift SDC, for the
+# hold miss of 0.9 ps in shift at FF on afe_data[17] in lane-eco-2, stopped
+# with signal 11 at one and at four threads in lane-eco-3 (the timer's
+# input delays after a second read_sdc), so sign-off judges shift as it is.
+$(ECO_LANE_RESULTS)/5_route.odb: $(ECO_LANE_RESULTS)/5_5_vt_again.odb
+	cp $(ECO_LANE_RESULTS)/5_5_vt_again.odb $@
 	cp $(ECO_LANE_RESULTS)/5_4_eco.sdc $(ECO_LANE_RESULTS)/5_route.sdc
 
 $(ECO_LANE_RESULTS)/6_final.odb: $(ECO_LANE_RESULTS)/5_route.odb

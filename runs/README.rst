@@ -412,6 +412,56 @@ and excludes taps and fill.
      - 0
      - 6,238.6
      - signoff_top20.rst
+   * - lane-eco-1
+     - ``enc_lane``
+     - window ECO on lane-15, routed again with 0 violations, Vt swaps; sign-off failed equiv, rtl, electrical (scan-enable slew), clocks (leaf slew at TT), gatesim (a bench check)
+     - +3.4
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - 5,856.5
+     - eco_window.rst
+   * - top-eco-1
+     - ``enc_top``
+     - top-20 with lane-eco-1's views and GDS; failed slack (``scan_out[1]``, -138 ps), macros (covers), gatesim, levels
+     - -138.0
+     -
+     -
+     - 0
+     - 0
+     - 6,238.6
+     - eco_window.rst
+   * - lane-eco-2
+     - ``enc_lane``
+     - second ECO; sign-off failed equiv (window and read-back outside one-hot states) and hold in shift at FF
+     - +6.0
+     - 0
+     - -0.9
+     - 0
+     - 0
+     - 5,858.5
+     - eco_window.rst
+   * - lane-eco-3
+     - ``enc_lane``
+     - GDS, SIGNOFF PASS (``enc_lane-eco``): 569 cells added, 0 moved
+     - +5.1
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 5,853.2
+     - eco_window.rst
+   * - top-eco-3
+     - ``enc_top``
+     - top-20 unchanged with lane-eco-3's timing views and GDS; the run wrote its figures to ``signoff.csv``, and every check read before the machine was replaced had passed, but its verdict line was lost with the machine
+     - +12.2
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 6,238.6
+     - eco_window.rst
 
 Pictures colour each cell by the unit that holds it, with macros in grey.
 ``enc_lane_place.png`` shows the placed lane (lane-11) and
@@ -424,4 +474,5 @@ picture as top-19's, whose cells top-20 keeps in place.
 each level's sign-off run (``scripts/ir_map.py``). Each level's folder
 also holds short excerpts of the reports of its latest run. Top runs up to
 top-7 read the placed lane's abstract; top-11 and later read the routed lane's
-views.
+views. ``enc_lane/layout_eco.png`` shows the routed lane of lane-eco-3 with
+the cells that lane-15 lacks in black (``make eco-picture``).

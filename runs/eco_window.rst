@@ -12,8 +12,9 @@ top's database is not laid out again: the lane keeps its pins and outline.
 What the script adds
 --------------------
 
-The script finds every object by name in the routed lane and adds 174 scan
-flops and 375 gates. Two TX words of symbol history (96 flops, each behind
+The script finds every object by name in the routed lane. In lane-eco-3
+it added 569 cells: 174 scan flops, 372 gates, 15 scan-enable buffers and
+8 buffers from repair. Two TX words of symbol history (96 flops, each behind
 a NOR2 that clears it in reset) and a one-hot select (7 flops) feed an
 AND-OR window of two AO222 and one AO211 per symbol bit, whose outputs take
 over the FIR's loads of the FIFO's read register. The AFE-minus-tail row
@@ -123,3 +124,14 @@ checks:
   buffers and the input buffer), whose wires the new routing changed. The
   Vt swaps ran against the functional SDC only; a second pass against the
   shift SDC now follows it.
+
+Third ECO (lane-eco-3). With the window in the RTL's form, equiv and rtl
+passed on the placed ECO before it was routed (``signoff run --only
+equiv`` and ``--only rtl,structure`` on a copy of the placed database).
+The routed ECO needed its Vt swaps in three passes: the first functional
+pass took setup from -10.3 to -0.4 ps (26 swaps) and left a path from
+``ctrl_write`` into the gradient on an AO32 that it had tried for another
+path; a second pass in a new session took it to +5.1 ps (4 swaps). The
+pass against the shift SDC stopped with signal 11, at four threads and at
+one, in the timer's input delays after the second ``read_sdc``, so it was
+dropped; sign-off then met hold in shift without it.
