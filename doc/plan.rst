@@ -462,15 +462,47 @@ The ECO has its own targets, besides every limit of release 1.1:
    * - Cells added per lane
      - about 560
      - 569 (174 flops, 372 gates, 15 scan-enable and 8 repair buffers)
-     - lane-eco-3 (``runs/eco_window.rst``)
+     - lane-eco-3, repeated in lane-eco-4 (``runs/eco_window.rst``)
    * - Start cells moved or removed
      - 0
      - 0 moved, 0 removed, 29 resized (Vt swaps)
-     - lane-eco-3 sign-off, frozen
-   * - Setup and hold at SS, TT and FF, both modes
+     - lane-eco-4 sign-off, frozen
+   * - Lane setup, func at SS, TT, FF
      - met
-     - lane setup +5.1 ps (func, SS), hold +1.1 ps (shift, FF), +10.2 ps at TT; top as in the README
-     - lane-eco-3 and top-eco-3 sign-off
+     - +5.1, +251.7, +381.0 ps
+     - lane-eco-4 sign-off
+   * - Lane setup, shift at SS, TT, FF
+     - met
+     - +552.8, +681.5, +752.3 ps
+     - lane-eco-4 sign-off
+   * - Lane hold, func at SS, TT, FF
+     - met
+     - +21.8, +10.2, +3.3 ps
+     - lane-eco-4 sign-off
+   * - Lane hold, shift at SS, TT, FF
+     - met
+     - +21.8, +10.2, +1.1 ps
+     - lane-eco-4 sign-off
+   * - Top setup, func at SS, TT, FF
+     - met
+     - +12.2, +139.3, +207.7 ps
+     - top-eco-4 sign-off
+   * - Top setup, shift at SS, TT, FF
+     - met
+     - +624.4, +713.8, +758.5 ps
+     - top-eco-4 sign-off
+   * - Top hold, func at SS, TT, FF
+     - met
+     - +20.2, +17.0, +3.1 ps
+     - top-eco-4 sign-off
+   * - Top hold, shift at SS, TT, FF
+     - met
+     - +20.2, +10.3, +1.9 ps
+     - top-eco-4 sign-off
+   * - Flat, both modes
+     - met
+     - setup +4.7 ps (func, SS); hold +3.1 ps (func, FF), +1.9 ps (shift, FF)
+     - ``make eco-checks`` on lane-eco-4 and top-eco-4
    * - Drift held by both windows
      - one period either way
      - 1.00 period either way

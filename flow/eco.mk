@@ -322,12 +322,15 @@ $(ECO_LANE_REPORTS)/scan_chains.txt: $(ECO_LANE_RESULTS)/6_final.odb
 	test $$(grep -c . $@.tmp) -eq 5
 	mv $@.tmp $@
 
-# Own checks on the ECO'd lane, with release 1.1's top around it
-ECO_CHECKS := check-scan check-fourstate check-flat check-targets hold-report
+# Own checks on the ECO'd lane, with release 1.1's top around it. The
+# shift-mode hold exceptions are proved again on the routed ECO, whose new
+# flops sit in the lane's chains.
+ECO_CHECKS := check-scan check-fourstate check-flat check-targets hold-report check-shift-paths
 ECO_CHECK_OUT := $(ECO_BUILD)/checks
 ECO_CHECK_SETTINGS = CHECK_OUT=$(ECO_CHECK_OUT) \
 	LANE_SYNTH_NETLIST=$(ECO_SYNTH_RESULTS)/1_2_yosys.v \
 	LANE_STITCHED=$(ECO_LANE_RESULTS)/6_final.odb LANE_CHAINS=$(ECO_LANE_REPORTS)/scan_chains.txt \
+	SHIFT_LANE_ODB=$(ECO_LANE_RESULTS)/6_final.odb \
 	FLAT_LANE_DIR=$(ECO_LANE_RESULTS) \
 	TARGETS_LANE_RESULTS=$(ECO_LANE_RESULTS) TARGETS_LANE_VIEWS=$(ECO_LANE_VIEWS) \
 	HOLD_REPORT_ARGS='--out $(ECO_CHECK_OUT)/hold_report --lane-odb $(ECO_LANE_RESULTS)/6_final.odb \

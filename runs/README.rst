@@ -462,6 +462,26 @@ and excludes taps and fill.
      - 0
      - 6,238.6
      - eco_window.rst
+   * - lane-eco-4
+     - ``enc_lane``
+     - ``make -j 2 eco`` from a clean checkout of 0e208ab on an empty build: lane-eco-3 repeated, SIGNOFF PASS (``enc_lane-eco``), ``make eco-checks`` 5 of 5
+     - +5.1
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 5,853.2
+     - eco_window.rst
+   * - top-eco-4
+     - ``enc_top``
+     - the same build: top-20 rebuilt with lane-eco-4's views and GDS, SIGNOFF PASS (``enc_top-eco``)
+     - +12.2
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 6,238.6
+     - eco_window.rst
 
 Pictures colour each cell by the unit that holds it, with macros in grey.
 ``enc_lane_place.png`` shows the placed lane (lane-11) and
@@ -474,5 +494,6 @@ picture as top-19's, whose cells top-20 keeps in place.
 each level's sign-off run (``scripts/ir_map.py``). Each level's folder
 also holds short excerpts of the reports of its latest run. Top runs up to
 top-7 read the placed lane's abstract; top-11 and later read the routed lane's
-views. ``enc_lane/layout_eco.png`` shows the routed lane of lane-eco-3 with
-the cells that lane-15 lacks in black (``make eco-picture``).
+views. ``enc_lane/layout_eco.png`` shows the routed lane of lane-eco-4 (the same
+picture as lane-eco-3's) with the cells that lane-15 lacks in black
+(``make eco-picture``).

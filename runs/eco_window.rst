@@ -135,3 +135,208 @@ path; a second pass in a new session took it to +5.1 ps (4 swaps). The
 pass against the shift SDC stopped with signal 11, at four threads and at
 one, in the timer's input delays after the second ``read_sdc``, so it was
 dropped; sign-off then met hold in shift without it.
+
+The build from a clean checkout (lane-eco-4, top-eco-4)
+-------------------------------------------------------
+
+``make -j 2 eco`` ran from a clean checkout of commit 0e208ab on an empty
+``build/`` on a new machine (15 cores), from 09:17 to 11:47, 2 h 30 min.
+It built release 1.1's lane and top from their RTL, the patched copy, the
+synthesis of the patched RTL, the window ECO and its stages, the ECO'd
+lane's views, the top's GDS and views, both sign-offs and ``make
+eco-checks``. ``make signoff-lane`` ran beside it on the same build's
+release 1.1 lane. Every figure that the four sign-off runs write to
+``runs/signoff.csv`` came out as committed: release 1.1's lane as
+lane-15, the ECO'd lane as lane-eco-3 and the ECO'd top as top-eco-3, so
+lane-eco-4 and top-eco-4 are those runs repeated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Result
+   * - ``signoff run signoff/enc_lane_eco.toml -j 4 --record``
+     - SIGNOFF PASS enc_lane-eco: 28 passed (``enc_lane/signoff_eco.txt``)
+   * - ``signoff run signoff/enc_top_eco.toml -j 8 --record``
+     - SIGNOFF PASS enc_top-eco: 30 passed (``enc_top/signoff_eco.txt``)
+   * - ``make eco-checks``
+     - 5 of 5: scan shift through 4 chains of the lane and 20 of the top;
+       four-state run on the patched synthesis and RTL; flat timing in both
+       modes at SS, TT and FF; targets (lane 7 met, top 17 met); hold report
+       (6 met)
+   * - ``make signoff-lane`` (release 1.1)
+     - SIGNOFF PASS enc_lane: 27 passed, the figures of lane-15
+
+The proof of the lane's shift-mode hold exceptions
+(``check-shift-paths``) was not among the ECO's checks in that run. It
+then ran on the routed ECO at commit 0e208ab and passed 7 of 7: four
+chains of 933, 962, 925 and 882 flops traced to their ports as the ECO's
+chain report lists, and every synchronizer stage and storage word of the
+three exceptions plain, off the chains and into scan flops only. It is
+one of ``make eco-checks`` from the next commit on.
+
+The tool's lines
+----------------
+
+The window ECO's report (``eco_window.rpt``) in lane-eco-4, as the
+script wrote it, after a stage of 30 minutes at 8 threads:
+
+::
+
+   start     setup WNS     5.2 ps TNS       0.0 ps, hold WNS     3.7 ps
+   cells added: 546, flops 174
+   new flops on 35 leaf nets of the rx tree, each in front of its nearest rx flop in the scan chain
+   placed    setup WNS    -1.6 ps TNS      -1.6 ps, hold WNS     3.7 ps
+   repaired  setup WNS     5.2 ps TNS       0.0 ps, hold WNS     3.7 ps
+   fill cells: 47830 removed, 47409 placed back
+   nets routed again: 41596 (the detailed router's log gives the wire length)
+   detailed routing violations: 0
+   logic cells added: 569
+
+These slacks are the session's estimate (placement parasitics on the new
+nets, the released SPEF on the others). Global routing ended with no
+overflow on any layer (25.5 % of the resources used, 257,952 um of
+guides). The detailed router's violations after each pass were 10,413,
+1,489, 927, 43, 3, 2, 2 and 0, and its wire length 194,864 um against
+lane-15's 186,532 um: every net was routed again, so that is the rerouted
+wire length. Sign-off's frozen check counts 22,233 nets whose routing
+differs from lane-15's, 569 cells added, 0 removed, 0 moved and 29
+resized. On the extracted routes the Vt swaps (``eco_vt.rpt``,
+``eco_vt_again.rpt``) then read:
+
+::
+
+   ECO by Vt swaps on 5_4_eco.odb, setup margin 5 ps, hold margin 0 ps
+   before  setup WNS   -10.3 ps TNS     -29.5 ps, hold WNS     3.1 ps TNS       0.0 ps
+   setup swaps: 26
+   after   setup WNS    -0.4 ps TNS      -0.4 ps, hold WNS     3.1 ps TNS       0.0 ps
+   ECO by Vt swaps on 5_5_vt.odb, setup margin 5 ps, hold margin 0 ps
+   before  setup WNS    -0.4 ps TNS      -0.4 ps, hold WNS     3.1 ps TNS       0.0 ps
+   setup swaps: 4
+   after   setup WNS     5.1 ps TNS       0.0 ps, hold WNS     3.1 ps TNS       0.0 ps
+
+Before and after
+----------------
+
+Release 1.1's figures come from lane-15 (repeated in this build) and
+top-20 (``signoff_top20.rst``, the README), the ECO's from lane-eco-4 and
+top-eco-4; slacks are sign-off's unless marked flat (``make eco-checks``
+for the ECO, ``make checks`` of top-20 for release 1.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-15
+     - lane-eco-4
+     - top-20
+     - top-eco-4
+   * - Placed cells (the top: its own)
+     - 41,675
+     - 42,244
+     - 46,651
+     - 46,651
+   * - Synthesized cells, registers
+     - 38,043, 3,542
+     - 39,269, 3,716
+     - 38,000, 5,787
+     - 38,000, 5,787
+   * - Cell area, utilization
+     - 5,747.6 um2, 57.6 %
+     - 5,853.2 um2, 58.6 %
+     - 6,238.6 um2, 53.3 %
+     - 6,238.6 um2, 53.3 %
+   * - Wire length, vias
+     - 186,532 um, 411,377
+     - 194,864 um, 426,483
+     - 256,157 um
+     - 256,157 um, 423,795
+   * - Setup, func SS
+     - +5.2 ps
+     - +5.1 ps
+     - +13.3 ps
+     - +12.2 ps
+   * - Setup, func TT and FF
+     - +267.5, +386.9 ps
+     - +251.7, +381.0 ps
+     -
+     - +139.3, +207.7 ps
+   * - Setup, shift SS, TT, FF
+     - +554.3, +682.9, +753.3 ps
+     - +552.8, +681.5, +752.3 ps
+     -
+     - +624.4, +713.8, +758.5 ps
+   * - Hold, func SS, TT, FF
+     - +20.7, +9.8, +2.2 ps
+     - +21.8, +10.2, +3.3 ps
+     - TT +17.0, FF +3.1 ps
+     - +20.2, +17.0, +3.1 ps
+   * - Hold, shift SS, TT, FF
+     - +20.7, +9.8, +0.1 ps
+     - +21.8, +10.2, +1.1 ps
+     - TT +10.3, FF +1.9 ps
+     - +20.2, +10.3, +1.9 ps
+   * - Flat, func: setup SS, hold FF
+     -
+     -
+     - +5.2, +2.2 ps
+     - +4.7, +3.1 ps
+   * - Flat, shift: hold FF
+     -
+     -
+     - +1.9 ps
+     - +1.9 ps
+   * - Clock skew, clock slew (sign-off, SS)
+     - 31.0 ps, 21.7 ps
+     - 36.1 ps, 38.7 ps
+     -
+     - 242.5 ps, 37.0 ps
+   * - Power, leakage
+     - 22.08 mW, 0.085 mW
+     - 22.78 mW, 0.086 mW
+     - 164.54 mW
+     - 167.34 mW, 0.81 mW
+   * - Static IR drop
+     - 0.44 %
+     - 0.44 %
+     - 1.44 %
+     - 1.49 %
+   * - Timed endpoints
+     - 14,320
+     - 15,016
+     - 24,916
+     - 24,916
+   * - Routing violations, DRC
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+
+The top's own figures do not change, since its database is top-20's; its
+power rises by four times the lane's 0.70 mW, and its slacks move where a
+path runs through a lane's timing view. Flat setup at SS fell from +5.2
+to +4.7 ps on the same kind of path (lane 3's FIFO read register to
+``scan_out[13]``); the lanes' own worst setup in flat timing is +5.1 ps,
+from ``ctrl_write`` into the gradient.
+
+What failed or went unchecked
+-----------------------------
+
+- Incremental routing, which the ECO was to use, did not converge in any
+  of the three trials above; the ECO routes every net again, 41,596 of
+  them, 22,233 of which end on other tracks than in lane-15. The ECO is
+  thus a placement ECO with a full reroute, not a metal-preserving one.
+- The Vt pass against the shift SDC stopped with signal 11 at one and at
+  four threads (lane-eco-3) and is not in ``make eco``; sign-off met hold
+  in shift at every corner without it (+1.1 ps at FF).
+- The history registers' clear while the lane is not running cannot be
+  seen at the lane's outputs, since the window reads them only once they
+  have been written again. Equiv shows that the netlist clears them as the
+  patched RTL does; no bench run observes the clear.
+- The top keeps release 1.1's abstract LEF, with which it was laid out,
+  and takes the ECO'd lane's timing views and GDS. The ECO'd lane's own
+  covers are not compared with it; DRC and LVS judge the merged GDS, and
+  both passed.
+- ``make eco`` ran end to end once, in this build; the stages of
+  lane-eco-1 to lane-eco-3 ran one at a time on release 1.1's cached
+  build.

@@ -27,9 +27,20 @@ drift of the rx phase of one period either way (`review-phase` passes;
 `review-phase-1.1` shows that release 1.1 does not). It is a functional
 ECO on release 1.1: `rtl/` and the flow stay as they are, the RTL and
 bench changes are `eco/rtl.patch` and `eco/tb.patch`, and
-`flow/enc_lane/eco_window.tcl` adds 570 cells to the routed lane without
-moving any of its cells (`runs/eco_window.rst`). `make eco` builds it from
-a clean checkout, release 1.1's databases first. ECO_STATUS_PLACEHOLDER
+`flow/enc_lane/eco_window.tcl` adds 569 cells to the routed lane without
+moving or removing any of its cells, and routes the lane again
+(`runs/eco_window.rst`). `make eco` builds it from a clean checkout,
+release 1.1's databases first: one `make -j 2 eco` from a clean checkout
+of commit 0e208ab on an empty build (runs lane-eco-4 and top-eco-4, 2 h
+30 min) gave SIGNOFF PASS at `enc_lane-eco` and `enc_top-eco`, and `make
+eco-checks` passed 5 of 5 (scan shift through every chain, four-state
+run, flat timing in both modes, targets, hold report). The proof of the
+lane's shift-mode exceptions, which that run left out, then passed on the
+routed ECO, and `make eco-checks` now runs it as a sixth step.
+`signoff run --release` passes at both ECO configurations
+(`runs/release.rst`). DR-24 is closed in release 1.2; release 1.1 keeps it.
+
+![The ECO'd lane (run lane-eco-4): the 569 cells that release 1.1's lane lacks in black, beside the FIR and LMS they feed](runs/enc_lane/layout_eco.png)
 
 Release 1.1 stays what `make -j 2 signoff` builds: both levels signed off
 (runs lane-15 and top-20), and its own checks passed all 16 steps
@@ -74,17 +85,20 @@ second table.
 | Coverage, lines and branches | 90% | lane 99.5% and 96.8%, top 99.5% and 98.5% | `signoff` coverage |
 | CI time | 20 minutes | 9.9 minutes on an idle machine (14.6 minutes under load in ci-3) | ci-4 (commit 37cc2ba), ci-3 |
 
-Release 1.2 against release 1.1, from runs lane-eco-3 and top-eco-3 and
-their sign-off and `make eco-checks` runs (commit ECO_COMMIT), and the
-model and bench runs named:
+Release 1.2 against release 1.1, from runs lane-eco-4 and top-eco-4 and
+their sign-off and `make eco-checks` runs (`make -j 2 eco` at commit
+0e208ab), and the model and bench runs named:
 
 | Target | Limit | Release 1.2 | Release 1.1 | Run |
 |---|---|---|---|---|
 | Drift of the rx phase held, both windows | one period either way | 1.00 period either way; residual within +0.2 dB of the nominal phase | 0.12 period; +25.5 dB at half a period | `review-phase`, `review-phase-1.1` |
 | TX latency, port to FIR | at most 8 cycles, equal after every reset | 6 cycles and the rx phase at every shift | 6 cycles and the rx phase | bench `+test=phase`, `+test=window` |
 | Cancelled word of TX word t | (interface) | rx edge t+11 | rx edge t+10 | bench, all runs |
-| Cells added per lane, start cells moved | plan's estimate about 560; 0 moved | LANE_ADDED added, 0 moved | | lane-eco-3 sign-off (frozen) |
-| Setup and hold, every mode and corner | met | ECO_TIMING | lane +5.2 ps, +0.1 ps; top +13.3 ps, +1.9 ps | lane-eco-3, top-eco-3 sign-off, flat |
+| Cells added per lane, start cells moved | plan's estimate about 560; 0 moved | 569 added (174 flops), 0 moved, 0 removed, 29 resized | | lane-eco-4 sign-off (frozen) |
+| Setup and hold, every mode and corner | met | lane setup +5.1 ps (func, SS), hold +1.1 ps (shift, FF), +10.2 ps at TT; top setup +12.2 ps, hold +1.9 ps (shift, FF), +3.1 ps (func, FF); flat: setup +4.7 ps, hold +3.1 ps (func) and +1.9 ps (shift) at FF | lane +5.2 ps, +0.1 ps; top +13.3 ps, +1.9 ps; flat +5.2 ps, +2.2 ps, +1.9 ps | lane-eco-4, top-eco-4 sign-off, flat (`make eco-checks`) |
+| Lane cell area, utilization | lanes 58% | 5,853.2 um2, 58.6% | 5,747.6 um2, 57.6% | lane-eco-4 sign-off, targets |
+| Power, static IR drop | 0.7% lane, 1.8% top | lane 22.78 mW, 0.44%; top 167.34 mW, 1.49% | lane 22.08 mW, 0.44%; top 164.54 mW, 1.44% | lane-eco-4, top-eco-4 sign-off |
+| Scan shift, every chain | (own check) | 4 lane chains of 933, 962, 925, 882 flops, 20 at the top, shifted through | 4 and 20 | `make eco-checks` (scan) |
 | Mutants caught, coverage | 85% of 30, 70% of 20; 90% | lane 90% and 100%, 99.6% and 97.3%; top 90% and 100%, 99.5% and 98.6% | as above | `signoff` on the ECO configurations |
 | CI time | 20 minutes | 13.2 minutes under load | 9.9 minutes | ci-5 |
 
@@ -99,22 +113,35 @@ by `make -j 2 signoff` from an empty build, with the routed lane's
 abstract, a power grid within its IR share, the rx channels kept for
 their port registers, and hold and setup met in both modes at every
 corner, flat as well; the hand-off views and folder (`make views`,
-`make handoff`), the hold report and the integration notes.
+`make handoff`), the hold report and the integration notes. Release 1.2:
+the window shift of DR-24 specified and reviewed again (DR-28 to DR-35),
+the model, vectors, RTL patch and bench patch, the ECO script on the
+routed lane, both ECO configurations signed off from one clean `make -j 2
+eco`, its own checks, and the release bars at both.
 
-Open: nothing in `signoff/pending`.
+Open: nothing in `signoff/pending`. The ECO was to route incrementally;
+that did not converge in three trials, so it routes every net of the lane
+again from the ECO's placement (`runs/eco_window.rst`).
 
 Known weaknesses:
 
 - Both levels are larger than planned: at `ECHO_TAPS` 8, the accepted value
   nearest the plan, a lane has 1.5 times and the top twice the planned
   cells (`doc/plan.rst`, Size).
-- Eight echo taps hold only 0.12 of a period of rx phase drift after
-  power-on (DR-24, open, serious); with this model channel's hybrid echo
-  a move of three taps costs 14.3 dB of residual
-  (`runs/model_convergence.rst`).
+- Release 1.1: eight echo taps hold only 0.12 of a period of rx phase
+  drift after power-on (DR-24, serious); with this model channel's hybrid
+  echo a move of three taps costs 14.3 dB of residual
+  (`runs/model_convergence.rst`). Release 1.2 closes it.
+- Release 1.2: a `window_shift` write leaves every coefficient in its tap,
+  so timing recovery must move them over the management interface with
+  each one-symbol step (DR-28); with that procedure the residual is about
+  30 dB up for the first 64 cycles and back within 3 dB after 256
+  (`review-shift`). A shift and an offset must be chosen together, and
+  both written again after every rx reset (DR-31, DR-33).
 - Hold margins are thin: +0.1 ps in the lane (shift, FF, `afe_data[6]`),
   +1.9 ps at the top (shift, FF, `mgmt_out_ready`), +2.2 ps flat in the
-  lanes' FIFOs at FF. Each meets its limit with the clock uncertainty
+  lanes' FIFOs at FF; in release 1.2 +1.1 ps in the lane (shift, FF,
+  `afe_data[17]`), whose input wires the ECO's routing changed. Each meets its limit with the clock uncertainty
   already counted; none is a margin for a later change.
 - The lanes' scan outputs are the top's worst outputs at SS (+14.8 ps on
   the views), and the lanes' timing views read 8.1 ps better than flat
@@ -124,6 +151,10 @@ Known weaknesses:
 - The tx boundary registers (distribution and return capture) sit 38.3 ps
   before the lanes' mean register arrival at SS in top-20, against the
   plan's 30 ps (top-17: 51.7 ps); sign-off's port-skew check passes.
+- Release 1.2 routes the whole lane again (22,233 nets on new tracks), so
+  no metal of release 1.1's lane is kept; its top keeps release 1.1's
+  abstract LEF, against which it was laid out, and the ECO'd lane's covers
+  are judged only by DRC and LVS of the merged GDS.
 - The register files have a typical-only Liberty, so every figure through
   them is an estimate.
 - Three mutants at each level survive; `tb/README.rst` gives each reason.
@@ -146,7 +177,11 @@ levels, the lane flow through global placement, the top's synthesis,
 `signoff run --early` at both levels, the floorplan check and the proof of
 the lane's shift-mode exceptions, side by side on at most eight threads
 under `build/ci`. It took 9.9 minutes in run ci-4 on an otherwise idle
-machine and 14.6 minutes in run ci-3 (`runs/ci_time.rst`).
+machine and 14.6 minutes in run ci-3 (`runs/ci_time.rst`). Since release
+1.2 it also runs `signoff run --only lock,design,bench` on both ECO
+configurations (`make eco-bench-lane eco-bench-top`, on the patched copy
+that `make eco-src` writes under `build/eco/src`): 13.2 minutes under load
+in run ci-5.
 
 `make -j 2 signoff` builds both levels from a clean checkout to GDS, the
 lane's sign-off running beside the top's flow, then the top's sign-off and
@@ -155,7 +190,15 @@ every chain, targets, flat timing in both modes, the shift-mode proofs,
 the feed points and the hold report). On this machine, in runs lane-15
 and top-20, the lane's flow took 64 minutes and its views one more, the
 top 58 minutes from synthesis to GDS (detailed routing 31 of them at 8
-threads) and its sign-off 20, and the checks 34. Other targets: `make model`, `make lane-final
+threads) and its sign-off 20, and the checks 34. `make -j 2 eco` builds release 1.2 from a clean checkout: release 1.1's
+lane and top where their databases are missing, the patched copy and its
+synthesis, the window ECO with its extraction and Vt swaps, the ECO'd
+lane's GDS and views, the top's GDS and views with them, both ECO
+sign-offs (`signoff/enc_lane_eco.toml`, `signoff/enc_top_eco.toml`) and
+`make eco-checks` (scan shift, four-state run, flat timing, targets, hold
+report and the shift-mode proof on the ECO'd lane). It took 2 h 30 min in
+runs lane-eco-4 and top-eco-4. `make eco-picture` draws the ECO'd lane
+with its new cells marked. Other targets: `make model`, `make lane-final
 lane-views`, `make top-cts top-route top-final`, with databases saved after
 each stage under `build/`; `make top-clock-typical` (the top's clock report at TT); `make views` and `make handoff` (the hand-off
 folder with its manifest, `doc/integration.rst`); `make review-tests`.
