@@ -356,3 +356,58 @@ eco: $(call missing,$(LANE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds) eco-
 		test "$$(cat $(SIGNOFF_OUT)/$$level.status)" = 0 || status=1; \
 	done; \
 	exit $$status
+
+# Incremental-routing trial of the window ECO, not part of make eco: the
+# ECO's edits as eco_window.tcl makes them, then global_route
+# -start_incremental/-end_incremental with only the changed nets routed
+# again (eco_route_trial.py writes that script from eco_window.tcl), three
+# detailed passes, and a second round from the same guided database with
+# the wires also taken off every net in the third pass's markers
+# (eco_route_trial_again.tcl). route_compare.py counts the nets on new
+# tracks against release 1.1's lane, for the trial and for the ECO's full
+# reroute. Four threads, pinned, as in the first trial run.
+ECO_TRIAL_WORK    := $(ECO_BUILD)/route_trial
+ECO_TRIAL_RESULTS := $(ECO_TRIAL_WORK)/results/asap7/enc_lane/base
+ECO_TRIAL_REPORTS := $(ECO_TRIAL_WORK)/reports/asap7/enc_lane/base
+ECO_TRIAL_THREADS ?= 4
+ECO_TRIAL_FIRST_PASSES ?= 3
+
+.PHONY: eco-route-trial
+eco-route-trial: $(ECO_TRIAL_REPORTS)/route_trial.txt
+
+$(ECO_STAMPS)/route_trial: eco-force | $(call missing,$(LANE_RESULTS)/6_final.odb)
+	@$(ECO_STAMP) $@ --text '$(LANE_SETTINGS) $(LANE_SETUP_ITERATIONS) $(LANE_ECO_SETUP_MARGIN) $(LANE_ECO_HOLD_MARGIN) $(ECO_TRIAL_THREADS) $(ECO_TRIAL_FIRST_PASSES)' \
+		$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.sdc $(LANE_RESULTS)/6_final.spef $(LANE_SDC) \
+		$(LANE_FLOW)/eco_window.tcl $(LANE_FLOW)/eco_route_trial.py $(LANE_FLOW)/eco_route_trial_again.tcl \
+		$(LANE_FLOW)/config.mk $(LANE_FLOW)/backend.mk $(LANE_FLOW)/cts.mk $(LANE_FLOW)/route.mk
+
+$(ECO_TRIAL_RESULTS)/route_trial_routed.odb: private LANE_WORK := $(ECO_TRIAL_WORK)
+$(ECO_TRIAL_RESULTS)/route_trial_routed.odb: $(ECO_STAMPS)/route_trial
+	rm -rf $(ECO_TRIAL_WORK) && mkdir -p $(ECO_TRIAL_WORK)
+	$(PYTHON) $(LANE_FLOW)/eco_route_trial.py $(LANE_FLOW)/eco_window.tcl $(ECO_TRIAL_WORK)/eco_route_trial.tcl
+	$(LANE_BACKEND) NUM_CORES=$(ECO_TRIAL_THREADS) run RUN_SCRIPT=$(ECO_TRIAL_WORK)/eco_route_trial.tcl \
+		RUN_LOG_NAME_STEM=route_trial_first \
+		ECO_INPUT=$(LANE_RESULTS)/6_final.odb ECO_INPUT_SDC=$(LANE_RESULTS)/6_final.sdc \
+		ECO_SDC=$(LANE_SDC) ECO_SPEF=$(LANE_RESULTS)/6_final.spef \
+		ECO_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) \
+		ECO_ROUTE_ITERATIONS=$(ECO_TRIAL_FIRST_PASSES) \
+		ROUTE_TRIAL_GUIDED=$(ECO_TRIAL_RESULTS)/route_trial_guided.odb \
+		ECO_OUTPUT=$(ECO_TRIAL_RESULTS)/route_trial_first.odb ECO_REPORT=$(ECO_TRIAL_REPORTS)/route_trial_first.rpt
+	test -s $(ECO_TRIAL_REPORTS)/5_4_eco_drc.rpt-$$(($(ECO_TRIAL_FIRST_PASSES) - 1)).rpt
+	$(LANE_BACKEND) NUM_CORES=$(ECO_TRIAL_THREADS) run RUN_SCRIPT=$(LANE_FLOW)/eco_route_trial_again.tcl \
+		RUN_LOG_NAME_STEM=route_trial_again \
+		ROUTE_TRIAL_GUIDED=$(ECO_TRIAL_RESULTS)/route_trial_guided.odb ROUTE_TRIAL_SDC=$(LANE_RESULTS)/6_final.sdc \
+		ROUTE_TRIAL_MARKERS=$(ECO_TRIAL_REPORTS)/5_4_eco_drc.rpt-$$(($(ECO_TRIAL_FIRST_PASSES) - 1)).rpt \
+		ECO_ROUTE_ITERATIONS=$(LANE_ECO_ROUTE_ITERATIONS) ROUTE_TRIAL_OUTPUT=$@
+	test -s $@
+
+$(ECO_TRIAL_REPORTS)/route_trial.txt: $(ECO_TRIAL_RESULTS)/route_trial_routed.odb $(ECO_LANE_RESULTS)/5_4_eco.odb \
+		$(ROOT)/flow/common/route_compare.py
+	openroad -python -no_init $(ROOT)/flow/common/route_compare.py $(LANE_RESULTS)/6_final.odb \
+		$(ECO_TRIAL_RESULTS)/route_trial_routed.odb $(ECO_TRIAL_REPORTS)/route_trial_compare.txt
+	openroad -python -no_init $(ROOT)/flow/common/route_compare.py $(LANE_RESULTS)/6_final.odb \
+		$(ECO_LANE_RESULTS)/5_4_eco.odb $(ECO_TRIAL_REPORTS)/route_release_compare.txt
+	grep -h "Number of violations" $(ECO_TRIAL_WORK)/logs/asap7/enc_lane/base/route_trial_again.log | tail -1 \
+		| grep -q "= 0\.$$"
+	{ echo "incremental trial:"; cat $(ECO_TRIAL_REPORTS)/route_trial_compare.txt; \
+	  echo "release 1.2 (every net routed again):"; cat $(ECO_TRIAL_REPORTS)/route_release_compare.txt; } > $@

@@ -482,6 +482,36 @@ and excludes taps and fill.
      - 0
      - 6,238.6
      - eco_window.rst
+   * - lane-eco-5
+     - ``enc_lane``
+     - ``make -j 2 eco`` from a clean checkout of 0f8f2a8 on an empty build: lane-eco-4 repeated, SIGNOFF PASS (``enc_lane-eco``) with ``signoff.csv`` unchanged, ``make eco-checks`` 6 of 6; release run SIGNOFF PASS
+     - +5.1
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 5,853.2
+     - release.rst
+   * - top-eco-5
+     - ``enc_top``
+     - the same build: top-eco-4 repeated, SIGNOFF PASS (``enc_top-eco``) with ``signoff.csv`` unchanged; release run SIGNOFF PASS
+     - +12.2
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 6,238.6
+     - release.rst
+   * - route-trial-1
+     - ``enc_lane``
+     - incremental routing of the window ECO in two rounds, after release 1.2 and outside ``make eco``: detailed routing ends with 0 violations and 1,453 nets on new tracks; nothing after detailed routing run
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - eco_window.rst
 
 Pictures colour each cell by the unit that holds it, with macros in grey.
 ``enc_lane_place.png`` shows the placed lane (lane-11) and

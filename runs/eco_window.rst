@@ -59,6 +59,10 @@ block again from its placement with the flow's settings instead:
    * - every net routed again (lane-eco-1)
      - 10,261, 1,220, 886, 13, 1, 1, 0 violations, 27 minutes at 8 threads,
        no antenna violation
+   * - changed nets, then also the nets in the third pass's markers, with
+       their guides kept (route-trial-1, after release 1.2; see below)
+     - converged: 5,235, 428, 282, 12, 1, 1, 0 violations in the second
+       round, with 1,372 nets routed again; not signed off
 
 First ECO sign-off (lane-eco-1). Setup missed by 4.5 ps at SS after routing
 on a path from a new history flop through the window into the flip count;
@@ -319,13 +323,76 @@ to +4.7 ps on the same kind of path (lane 3's FIFO read register to
 ``scan_out[13]``); the lanes' own worst setup in flat timing is +5.1 ps,
 from ``ctrl_write`` into the gradient.
 
+Incremental routing after the release
+-------------------------------------
+
+A fourth trial, run after release 1.2 was built and outside ``make eco``,
+routed the ECO incrementally to the end. ``flow/enc_lane/eco_route_trial.py``
+writes its first round from ``eco_window.tcl``: the same edits, with
+``global_route -start_incremental`` ahead of the first one; at routing,
+only the nets whose pins changed lose their wires, ``-end_incremental``
+gives them new guides, and every other net keeps its wire and its guides.
+The second round (``flow/enc_lane/eco_route_trial_again.tcl``) starts from
+the first round's database before detailed routing, takes the wires off
+every net named in the first round's markers as well, keeping their
+guides, and routes again. ``make eco-route-trial`` runs both rounds and
+counts the nets on new tracks (``flow/common/route_compare.py``, which
+takes a net as unchanged when its wire has the same encoded length, shape
+count and length).
+
+The figures are those of run route-trial-1, made with the same steps from
+scratch copies of these scripts on the build of commit 0f8f2a8 at four
+threads, while other runs shared the machine. Its first round ran with
+the ECO's limit of 20 passes and was stopped in its fourth pass; the
+second round took the nets from the third pass's markers, which is what
+``make eco-route-trial`` does with its limit of three passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - route-trial-1
+   * - Nets whose pins changed, routed again by the global router
+     - 806 (569 new, 237 of the start); the other 41,359 kept their guides
+   * - First round, detailed passes 0 to 2
+     - 4,258, 1,691, 1,572 violations: 790 shorts (the new cells' pins
+       against other nets' M2 wires), 452 end-of-line keep-out, 219
+       spacing and 111 others in the third pass's markers
+   * - Nets in those markers
+     - 915, of which 566 kept a wire until the second round took it off
+   * - Second round, detailed passes 0 to 6
+     - 5,235, 428, 282, 12, 1, 1, 0 violations, 57 minutes at four threads;
+       1,372 nets routed
+   * - Nets on new tracks against lane-15 (``route_compare.py``)
+     - 884 changed and 569 new; release 1.2's full reroute: 20,276 changed
+       and 569 new by the same count (sign-off's frozen check counted
+       22,233 rerouted nets there)
+   * - Wire length (``route_compare.py``)
+     - 195,062.7 um, against 195,270.2 um for release 1.2 and 186,909.5 um
+       for lane-15
+
+The trial answers the routing question: with the markers' nets freed, the
+ECO routes with 1,453 nets on new tracks instead of about 21,000. Nothing
+after detailed routing was run on it: no antenna check or repair, no
+extraction, timing, Vt pass, GDS or sign-off, so its timing is not known,
+and release 1.2 keeps the full reroute. ``make eco-route-trial`` ran again
+on the build of lane-eco-5 (route-trial-2): its first round gave the same
+4,258, 1,691 and 1,572 violations, and its second round took the same 915
+nets (566 wires taken off, 1,372 nets to route) and the same 5,235
+violations after pass 0; it was still routing when this record was
+written. ``route_compare.py`` stops with an error when given an empty file
+as a database (seen once).
+
 What failed or went unchecked
 -----------------------------
 
-- Incremental routing, which the ECO was to use, did not converge in any
-  of the three trials above; the ECO routes every net again, 41,596 of
-  them, 22,233 of which end on other tracks than in lane-15. The ECO is
-  thus a placement ECO with a full reroute, not a metal-preserving one.
+- Incremental routing, which the ECO was to use, did not converge in the
+  three trials made before the release; release 1.2 routes every net
+  again, 41,596 of them, 22,233 of which end on other tracks than in
+  lane-15. It is thus a placement ECO with a full reroute, not a
+  metal-preserving one. The fourth trial, after the release, converged
+  with 1,453 nets on new tracks but was not carried to sign-off (section
+  above).
 - The Vt pass against the shift SDC stopped with signal 11 at one and at
   four threads (lane-eco-3) and is not in ``make eco``; sign-off met hold
   in shift at every corner without it (+1.1 ps at FF).

@@ -1,6 +1,35 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is the build of one ``make -j 2 eco`` from a clean checkout of
+commit 0f8f2a8 on an empty ``build/`` (runs lane-eco-5 and top-eco-5, which
+repeat lane-eco-4 and top-eco-4: both sign-offs passed and left
+``runs/signoff.csv`` unchanged). ``signoff run signoff/NAME.toml --release``
+then ran on that build at both ECO configurations, each with its own
+``--out`` and without ``--record``, on commit 0f8f2a8 with this record and
+the incremental-routing trial's files (``runs/eco_window.rst``) not yet
+committed. The lane's release run took 40 minutes at four threads and
+the top's 45 at eight, while other runs shared the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release run
+     - Released as
+   * - ``enc_lane-eco``
+     - SIGNOFF PASS: 29 checks passed, frozen (against release 1.1's lane)
+       and the record check among them; not applicable: macros, antenna,
+       rebuilt, levels, faults
+     - signed off
+   * - ``enc_top-eco``
+     - SIGNOFF PASS: 31 checks passed, frozen (against top-20) and the
+       record check among them; not applicable: antenna, rebuilt, faults
+     - signed off
+
 Release 1.1
 -----------
 

@@ -36,8 +36,12 @@ of commit 0e208ab on an empty build (runs lane-eco-4 and top-eco-4, 2 h
 eco-checks` passed 5 of 5 (scan shift through every chain, four-state
 run, flat timing in both modes, targets, hold report). The proof of the
 lane's shift-mode exceptions, which that run left out, then passed on the
-routed ECO, and `make eco-checks` now runs it as a sixth step.
-`signoff run --release` passes at both ECO configurations
+routed ECO, and `make eco-checks` now runs it as a sixth step. A second
+`make -j 2 eco` from a clean checkout of commit 0f8f2a8 on an empty build
+(runs lane-eco-5 and top-eco-5) passed both sign-offs again with the same
+figures (`runs/signoff.csv` unchanged) and `make eco-checks` 6 of 6, in 5 h 38 min while other runs shared the
+machine;
+`signoff run --release` on that build passes at both ECO configurations
 (`runs/release.rst`). DR-24 is closed in release 1.2; release 1.1 keeps it.
 
 ![The ECO'd lane (run lane-eco-4): the 569 cells that release 1.1's lane lacks in black, beside the FIR and LMS they feed](runs/enc_lane/layout_eco.png)
@@ -120,8 +124,12 @@ routed lane, both ECO configurations signed off from one clean `make -j 2
 eco`, its own checks, and the release bars at both.
 
 Open: nothing in `signoff/pending`. The ECO was to route incrementally;
-that did not converge in three trials, so it routes every net of the lane
-again from the ECO's placement (`runs/eco_window.rst`).
+that did not converge in three trials, so release 1.2 routes every net of
+the lane again from the ECO's placement (`runs/eco_window.rst`). A fourth
+trial after the release (`make eco-route-trial`, run route-trial-1)
+converged with 1,453 nets on new tracks instead of about 21,000, by also
+freeing the nets in the first round's routing markers; it stops at
+detailed routing, and its timing and sign-off have not been run.
 
 Known weaknesses:
 
@@ -198,7 +206,10 @@ sign-offs (`signoff/enc_lane_eco.toml`, `signoff/enc_top_eco.toml`) and
 `make eco-checks` (scan shift, four-state run, flat timing, targets, hold
 report and the shift-mode proof on the ECO'd lane). It took 2 h 30 min in
 runs lane-eco-4 and top-eco-4. `make eco-picture` draws the ECO'd lane
-with its new cells marked. Other targets: `make model`, `make lane-final
+with its new cells marked. `make eco-route-trial` (not part of `make eco`)
+routes the ECO incrementally in two rounds from release 1.1's lane and
+counts the nets on new tracks against the full reroute of release 1.2; it
+stops after detailed routing (`runs/eco_window.rst`). Other targets: `make model`, `make lane-final
 lane-views`, `make top-cts top-route top-final`, with databases saved after
 each stage under `build/`; `make top-clock-typical` (the top's clock report at TT); `make views` and `make handoff` (the hand-off
 folder with its manifest, `doc/integration.rst`); `make review-tests`.
