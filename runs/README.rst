@@ -512,6 +512,16 @@ and excludes taps and fill.
      - 0
      -
      - eco_window.rst
+   * - route-trial-2
+     - ``enc_lane``
+     - ``make eco-route-trial`` on the build of lane-eco-5: route-trial-1 repeated, the same violations in every pass and the same nets on new tracks
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - eco_window.rst
 
 Pictures colour each cell by the unit that holds it, with macros in grey.
 ``enc_lane_place.png`` shows the placed lane (lane-11) and

@@ -379,8 +379,10 @@ and release 1.2 keeps the full reroute. ``make eco-route-trial`` ran again
 on the build of lane-eco-5 (route-trial-2): its first round gave the same
 4,258, 1,691 and 1,572 violations, and its second round took the same 915
 nets (566 wires taken off, 1,372 nets to route) and the same 5,235
-violations after pass 0; it was still routing when this record was
-written. ``route_compare.py`` stops with an error when given an empty file
+violations after pass 0, then ended as route-trial-1 did: 428, 282, 12,
+1, 1, 0 violations (54 minutes at four threads), with the same counts of
+nets on new tracks and the same wire length in ``route_compare.py``
+(``build/eco/route_trial/.../route_trial.txt``). ``route_compare.py`` stops with an error when given an empty file
 as a database (seen once).
 
 What failed or went unchecked

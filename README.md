@@ -126,7 +126,8 @@ eco`, its own checks, and the release bars at both.
 Open: nothing in `signoff/pending`. The ECO was to route incrementally;
 that did not converge in three trials, so release 1.2 routes every net of
 the lane again from the ECO's placement (`runs/eco_window.rst`). A fourth
-trial after the release (`make eco-route-trial`, run route-trial-1)
+trial after the release (`make eco-route-trial`, runs route-trial-1 and route-trial-2, the
+second repeating the first)
 converged with 1,453 nets on new tracks instead of about 21,000, by also
 freeing the nets in the first round's routing markers; it stops at
 detailed routing, and its timing and sign-off have not been run.
