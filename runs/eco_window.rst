@@ -383,7 +383,13 @@ violations after pass 0, then ended as route-trial-1 did: 428, 282, 12,
 1, 1, 0 violations (54 minutes at four threads), with the same counts of
 nets on new tracks and the same wire length in ``route_compare.py``
 (``build/eco/route_trial/.../route_trial.txt``). ``route_compare.py`` stops with an error when given an empty file
-as a database (seen once).
+as a database (seen once). After route-trial-2, the test that the second round
+converged moved from a match on the router's log in ``flow/eco.mk`` into
+``eco_route_trial_again.tcl``, which counts the markers of its own report
+as ``eco_window.tcl`` does and stops without writing the database if any
+is left. The routing steps are the same, and the trial was not run again
+with it; the count passes on route-trial-2's final report and fails on its
+first round's third-pass report (1,572 markers) and on a missing report.
 
 What failed or went unchecked
 -----------------------------

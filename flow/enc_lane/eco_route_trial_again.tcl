@@ -8,7 +8,8 @@
 # and routes again.
 #
 # Reads ROUTE_TRIAL_GUIDED (with ROUTE_TRIAL_SDC), ROUTE_TRIAL_MARKERS (the
-# first round's DRC report); writes ROUTE_TRIAL_OUTPUT.
+# first round's DRC report); writes ROUTE_TRIAL_OUTPUT, and stops with an
+# error instead when detailed routing leaves any violation.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 foreach name {ROUTE_TRIAL_GUIDED ROUTE_TRIAL_SDC ROUTE_TRIAL_MARKERS ROUTE_TRIAL_OUTPUT ECO_ROUTE_ITERATIONS} {
@@ -58,4 +59,12 @@ foreach net [$block getNets] {
 utl::info FLW 1183 "trial: [llength $names] nets in markers, $destroyed more wires taken off, $unrouted nets to route"
 detailed_route -output_drc $::env(REPORTS_DIR)/route_trial_again_drc.rpt \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1 -drc_report_iter_step 1
+# The trial counts as converged only with no marker left, counted as the
+# window ECO counts them
+set stream [open $::env(REPORTS_DIR)/route_trial_again_drc.rpt r]
+set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+close $stream
+if {$violations > 0} {
+  utl::error FLW 1184 "The routing trial ends with $violations violations"
+}
 write_db $::env(ROUTE_TRIAL_OUTPUT)
