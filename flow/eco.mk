@@ -34,7 +34,7 @@ eco-src: $(ECO_SRC)/ready
 
 eco-synth: $(ECO_SYNTH_RESULTS)/1_2_yosys.v
 
-eco-lane: $(ECO_LANE_RESULTS)/6_final.gds $(ECO_LANE_REPORTS)/summary_6_final.txt
+eco-lane: $(ECO_LANE_RESULTS)/6_final.gds $(ECO_LANE_REPORTS)/summary_6_final.txt $(ECO_LANE_REPORTS)/route_compare.txt
 
 eco-views: $(ECO_LANE_VIEWS)/enc_lane_clock.tcl
 
@@ -92,11 +92,28 @@ LANE_ECO_HOLD_MARGIN      ?= 0
 LANE_ECO_ROUTE_ITERATIONS ?= 20
 LANE_ECO_THREADS          ?= 8
 
+# Routing of the ECO. full (release 1.2): every net routed again from the
+# ECO's placement. incremental: the nets whose pins changed get new guides
+# and routes, every other net keeps its wire and guides, and a second round
+# also frees the nets in the first round's markers (eco_window_incremental.py,
+# eco_route_again.tcl); both rounds run at four threads, pinned, as the
+# trials that converged (route-trial-1 and -2). Its build, lane-eco-6, routes
+# clean with 1,453 nets on new tracks but misses hold in shift at FF by
+# 2.6 ps in sign-off on afe_data[17], where every cell on the path is
+# already the slowest flavour (runs/eco_window.rst), so full stays the
+# default.
+ECO_ROUTE ?= full
+ECO_ROUTE_THREADS ?= 4
+ECO_ROUTE_FIRST_PASSES ?= 3
+ifeq ($(filter $(ECO_ROUTE),incremental full),)
+$(error ECO_ROUTE is incremental or full, not '$(ECO_ROUTE)')
+endif
+
 # The ECO starts from release 1.1's final lane
 $(ECO_STAMPS)/lane: eco-force | $(call missing,$(LANE_RESULTS)/6_final.odb)
-	@$(ECO_STAMP) $@ --text '$(LANE_SETTINGS) $(LANE_SETUP_ITERATIONS) $(LANE_ECO_SETUP_MARGIN) $(LANE_ECO_HOLD_MARGIN) $(LANE_ECO_ROUTE_ITERATIONS) $(LANE_ECO_THREADS)' \
+	@$(ECO_STAMP) $@ --text '$(LANE_SETTINGS) $(LANE_SETUP_ITERATIONS) $(LANE_ECO_SETUP_MARGIN) $(LANE_ECO_HOLD_MARGIN) $(LANE_ECO_ROUTE_ITERATIONS) $(LANE_ECO_THREADS) $(ECO_ROUTE) $(ECO_ROUTE_THREADS) $(ECO_ROUTE_FIRST_PASSES)' \
 		$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.sdc $(LANE_RESULTS)/6_final.spef $(LANE_SDC) \
-		$(LANE_FLOW)/eco_window.tcl \
+		$(LANE_FLOW)/eco_window.tcl $(LANE_FLOW)/eco_window_incremental.py $(LANE_FLOW)/eco_route_again.tcl \
 		$(LANE_FLOW)/config.mk $(LANE_FLOW)/backend.mk $(LANE_FLOW)/cts.mk \
 		$(LANE_FLOW)/route.mk
 
@@ -128,17 +145,48 @@ $(ECO_LANE_TARGETS): private LANE_THREADS := $(ECO_THREADS)
 LANE_ECO_VT_SETUP_MARGIN ?= 5
 LANE_ECO_VT_HOLD_MARGIN  ?= 0
 
+ECO_WINDOW_SETTINGS = ECO_INPUT=$(LANE_RESULTS)/6_final.odb ECO_INPUT_SDC=$(LANE_RESULTS)/6_final.sdc \
+	ECO_SDC=$(LANE_SDC) ECO_SPEF=$(LANE_RESULTS)/6_final.spef \
+	ECO_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) \
+	ECO_REPORT=$(ECO_LANE_REPORTS)/eco_window.rpt
+# The first round's detailed router runs passes 0 to ECO_ROUTE_FIRST_PASSES
+# (its -droute_end_iter) and numbers their reports from 0. The second round
+# reads the markers of the pass before the last, pass 2, as the trials did;
+# the last pass of the first round is not used (lane-eco-6: 1,572 markers
+# in pass 2, 331 in pass 3).
+ECO_ROUTE_MARKERS = $(ECO_LANE_REPORTS)/5_4_eco_drc.rpt-$(shell expr $(ECO_ROUTE_FIRST_PASSES) - 1).rpt
+
+ifeq ($(ECO_ROUTE),incremental)
+$(ECO_LANE_RESULTS)/5_4_eco.odb: $(ECO_STAMPS)/lane
+	rm -rf $(ECO_LANE_WORK) && mkdir -p $(ECO_LANE_WORK)
+	$(PYTHON) $(LANE_FLOW)/eco_window_incremental.py $(LANE_FLOW)/eco_window.tcl $(ECO_LANE_WORK)/eco_window_incremental.tcl
+	$(LANE_BACKEND) NUM_CORES=$(ECO_ROUTE_THREADS) run RUN_SCRIPT=$(ECO_LANE_WORK)/eco_window_incremental.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco_first $(ECO_WINDOW_SETTINGS) \
+		ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_FIRST_PASSES) ROUTE_GUIDED=$(ECO_LANE_RESULTS)/5_4_eco_guided_in.odb \
+		ECO_OUTPUT=$(ECO_LANE_RESULTS)/5_4_eco_first.odb
+	test -s $(ECO_ROUTE_MARKERS)
+	$(LANE_BACKEND) NUM_CORES=$(ECO_ROUTE_THREADS) run RUN_SCRIPT=$(LANE_FLOW)/eco_route_again.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco_again \
+		ROUTE_GUIDED=$(ECO_LANE_RESULTS)/5_4_eco_guided_in.odb ROUTE_SDC=$(LANE_RESULTS)/6_final.sdc \
+		ROUTE_MARKERS=$(ECO_ROUTE_MARKERS) ECO_ROUTE_ITERATIONS=$(LANE_ECO_ROUTE_ITERATIONS) \
+		ECO_REPORT=$(ECO_LANE_REPORTS)/eco_window.rpt ECO_OUTPUT=$@
+	test -s $@
+	cp $(LANE_RESULTS)/6_final.sdc $(ECO_LANE_RESULTS)/5_4_eco.sdc
+else
 $(ECO_LANE_RESULTS)/5_4_eco.odb: $(ECO_STAMPS)/lane
 	mkdir -p $(ECO_LANE_WORK)
 	rm -f $@
 	$(LANE_BACKEND) NUM_CORES=$(LANE_ECO_THREADS) run RUN_SCRIPT=$(LANE_FLOW)/eco_window.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_INPUT=$(LANE_RESULTS)/6_final.odb ECO_INPUT_SDC=$(LANE_RESULTS)/6_final.sdc \
-		ECO_SDC=$(LANE_SDC) ECO_SPEF=$(LANE_RESULTS)/6_final.spef \
-		ECO_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) \
-		ECO_ROUTE_ITERATIONS=$(LANE_ECO_ROUTE_ITERATIONS) \
-		ECO_OUTPUT=$@ ECO_REPORT=$(ECO_LANE_REPORTS)/eco_window.rpt
+		$(ECO_WINDOW_SETTINGS) ECO_ROUTE_ITERATIONS=$(LANE_ECO_ROUTE_ITERATIONS) ECO_OUTPUT=$@
 	test -s $@
 	cp $(LANE_RESULTS)/6_final.sdc $(ECO_LANE_RESULTS)/5_4_eco.sdc
+endif
+
+# Nets on new tracks and wire length against release 1.1's lane
+$(ECO_LANE_REPORTS)/route_compare.txt: $(ECO_LANE_RESULTS)/5_4_eco.odb $(ROOT)/flow/common/route_compare.py
+	openroad -python -no_init $(ROOT)/flow/common/route_compare.py $(LANE_RESULTS)/6_final.odb \
+		$(ECO_LANE_RESULTS)/5_4_eco.odb $@.tmp
+	mv $@.tmp $@
 
 $(ECO_LANE_RESULTS)/5_4_eco.spef: $(ECO_LANE_RESULTS)/5_4_eco.odb $(ECO_STAMPS)/vt
 	$(LANE_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
@@ -356,58 +404,3 @@ eco: $(call missing,$(LANE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds) eco-
 		test "$$(cat $(SIGNOFF_OUT)/$$level.status)" = 0 || status=1; \
 	done; \
 	exit $$status
-
-# Incremental-routing trial of the window ECO, not part of make eco: the
-# ECO's edits as eco_window.tcl makes them, then global_route
-# -start_incremental/-end_incremental with only the changed nets routed
-# again (eco_route_trial.py writes that script from eco_window.tcl), three
-# detailed passes, and a second round from the same guided database with
-# the wires also taken off every net in the third pass's markers
-# (eco_route_trial_again.tcl). route_compare.py counts the nets on new
-# tracks against release 1.1's lane, for the trial and for the ECO's full
-# reroute. Four threads, pinned, as in the first trial run.
-ECO_TRIAL_WORK    := $(ECO_BUILD)/route_trial
-ECO_TRIAL_RESULTS := $(ECO_TRIAL_WORK)/results/asap7/enc_lane/base
-ECO_TRIAL_REPORTS := $(ECO_TRIAL_WORK)/reports/asap7/enc_lane/base
-ECO_TRIAL_THREADS ?= 4
-ECO_TRIAL_FIRST_PASSES ?= 3
-# The router numbers its pass reports from 0: the last pass's markers
-ECO_TRIAL_MARKERS = $(ECO_TRIAL_REPORTS)/5_4_eco_drc.rpt-$(shell expr $(ECO_TRIAL_FIRST_PASSES) - 1).rpt
-
-.PHONY: eco-route-trial
-eco-route-trial: $(ECO_TRIAL_REPORTS)/route_trial.txt
-
-$(ECO_STAMPS)/route_trial: eco-force | $(call missing,$(LANE_RESULTS)/6_final.odb)
-	@$(ECO_STAMP) $@ --text '$(LANE_SETTINGS) $(LANE_SETUP_ITERATIONS) $(LANE_ECO_SETUP_MARGIN) $(LANE_ECO_HOLD_MARGIN) $(ECO_TRIAL_THREADS) $(ECO_TRIAL_FIRST_PASSES)' \
-		$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.sdc $(LANE_RESULTS)/6_final.spef $(LANE_SDC) \
-		$(LANE_FLOW)/eco_window.tcl $(LANE_FLOW)/eco_route_trial.py $(LANE_FLOW)/eco_route_trial_again.tcl \
-		$(LANE_FLOW)/config.mk $(LANE_FLOW)/backend.mk $(LANE_FLOW)/cts.mk $(LANE_FLOW)/route.mk
-
-$(ECO_TRIAL_RESULTS)/route_trial_routed.odb: private LANE_WORK := $(ECO_TRIAL_WORK)
-$(ECO_TRIAL_RESULTS)/route_trial_routed.odb: $(ECO_STAMPS)/route_trial
-	rm -rf $(ECO_TRIAL_WORK) && mkdir -p $(ECO_TRIAL_WORK)
-	$(PYTHON) $(LANE_FLOW)/eco_route_trial.py $(LANE_FLOW)/eco_window.tcl $(ECO_TRIAL_WORK)/eco_route_trial.tcl
-	$(LANE_BACKEND) NUM_CORES=$(ECO_TRIAL_THREADS) run RUN_SCRIPT=$(ECO_TRIAL_WORK)/eco_route_trial.tcl \
-		RUN_LOG_NAME_STEM=route_trial_first \
-		ECO_INPUT=$(LANE_RESULTS)/6_final.odb ECO_INPUT_SDC=$(LANE_RESULTS)/6_final.sdc \
-		ECO_SDC=$(LANE_SDC) ECO_SPEF=$(LANE_RESULTS)/6_final.spef \
-		ECO_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) \
-		ECO_ROUTE_ITERATIONS=$(ECO_TRIAL_FIRST_PASSES) \
-		ROUTE_TRIAL_GUIDED=$(ECO_TRIAL_RESULTS)/route_trial_guided.odb \
-		ECO_OUTPUT=$(ECO_TRIAL_RESULTS)/route_trial_first.odb ECO_REPORT=$(ECO_TRIAL_REPORTS)/route_trial_first.rpt
-	test -s $(ECO_TRIAL_MARKERS)
-	$(LANE_BACKEND) NUM_CORES=$(ECO_TRIAL_THREADS) run RUN_SCRIPT=$(LANE_FLOW)/eco_route_trial_again.tcl \
-		RUN_LOG_NAME_STEM=route_trial_again \
-		ROUTE_TRIAL_GUIDED=$(ECO_TRIAL_RESULTS)/route_trial_guided.odb ROUTE_TRIAL_SDC=$(LANE_RESULTS)/6_final.sdc \
-		ROUTE_TRIAL_MARKERS=$(ECO_TRIAL_MARKERS) \
-		ECO_ROUTE_ITERATIONS=$(LANE_ECO_ROUTE_ITERATIONS) ROUTE_TRIAL_OUTPUT=$@
-	test -s $@
-
-$(ECO_TRIAL_REPORTS)/route_trial.txt: $(ECO_TRIAL_RESULTS)/route_trial_routed.odb $(ECO_LANE_RESULTS)/5_4_eco.odb \
-		$(ROOT)/flow/common/route_compare.py
-	openroad -python -no_init $(ROOT)/flow/common/route_compare.py $(LANE_RESULTS)/6_final.odb \
-		$(ECO_TRIAL_RESULTS)/route_trial_routed.odb $(ECO_TRIAL_REPORTS)/route_trial_compare.txt
-	openroad -python -no_init $(ROOT)/flow/common/route_compare.py $(LANE_RESULTS)/6_final.odb \
-		$(ECO_LANE_RESULTS)/5_4_eco.odb $(ECO_TRIAL_REPORTS)/route_release_compare.txt
-	{ echo "incremental trial:"; cat $(ECO_TRIAL_REPORTS)/route_trial_compare.txt; \
-	  echo "release 1.2 (every net routed again):"; cat $(ECO_TRIAL_REPORTS)/route_release_compare.txt; } > $@

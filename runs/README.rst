@@ -522,6 +522,16 @@ and excludes taps and fill.
      - 0
      -
      - eco_window.rst
+   * - lane-eco-6
+     - ``enc_lane``
+     - ``make eco-signoff-lane`` with ``ECO_ROUTE=incremental`` on release 1.1 rebuilt from 28b5dfc: route-trial-2's rounds repeated, 1,461 nets rerouted (frozen), GDS; SIGNOFF FAIL (``enc_lane-eco``) on hold in shift at FF only, -2.6 ps at ``afe_data[17]``
+     - +3.3
+     - 0
+     - -2.6
+     - 0
+     - 0
+     - 5,853.2
+     - eco_window.rst
 
 Pictures colour each cell by the unit that holds it, with macros in grey.
 ``enc_lane_place.png`` shows the placed lane (lane-11) and

@@ -326,6 +326,9 @@ from ``ctrl_write`` into the gradient.
 Incremental routing after the release
 -------------------------------------
 
+This section describes the trial as it ran up to commit 28b5dfc; its
+scripts are renamed since (next section).
+
 A fourth trial, run after release 1.2 was built and outside ``make eco``,
 routed the ECO incrementally to the end. ``flow/enc_lane/eco_route_trial.py``
 writes its first round from ``eco_window.tcl``: the same edits, with
@@ -391,6 +394,134 @@ is left. The routing steps are the same, and the trial was not run again
 with it; the count passes on route-trial-2's final report and fails on its
 first round's third-pass report (1,572 markers) and on a missing report.
 
+Incremental routing in make eco (lane-eco-6)
+--------------------------------------------
+
+The trial's two rounds are now a routing mode of ``make eco``:
+``ECO_ROUTE=incremental`` runs ``flow/enc_lane/eco_window_incremental.py``
+(the trial's generator, renamed; its first round also writes the ECO's
+report) and ``flow/enc_lane/eco_route_again.tcl`` (the trial's second
+round, which now also repairs antennas as ``eco_window.tcl`` does, stops
+on any marker or unrouted net, and clears the start cells' untouchable
+mark before it writes the database); extraction, the Vt passes, finish,
+GDS and views follow as in the full mode. ``ECO_ROUTE=full``, the
+default, is release 1.2's flow. ``make eco-route-trial`` is retired with
+it.
+
+Run lane-eco-6 is ``make eco-signoff-lane ECO_ROUTE=incremental``, on
+this commit's files with the incremental mode then as default, in a second
+checkout of commit 28b5dfc with these changes, on release 1.1's lane and
+top rebuilt on this machine by ``make -j 2 lane-final lane-views
+top-final`` from a clean checkout of commit 28b5dfc on an empty build.
+The rounds repeated route-trial-2 exactly:
+
+::
+
+   first round: 806 nets whose pins changed routed again, guides restored on 0 other nets
+   detailed passes 0 to 3: 4,258, 1,691, 1,572, 331 violations (the markers of pass 2 are read)
+   second round: 915 nets in the first round's markers, 566 of them kept a wire until now; 1372 nets routed
+   detailed passes 0 to 6: 5,235, 428, 282, 12, 1, 1, 0 violations
+   antenna repair passes: 0
+   detailed routing violations: 0
+
+``eco_route_again.tcl`` stopped with FLW-1185 and wrote no database when
+given a missing first-round report; its marker count is the trial's
+(seen to fail, above).
+
+The first round's limit of three passes lets the router run passes 0 to
+3, and the fourth pass (15 minutes at four threads) is not used; the
+rounds took 68 and 56 minutes at four threads while release 1.1's top
+was routed beside them. ``route_compare.py`` (``route_compare.txt``):
+40,712 nets unchanged, 884 changed and 569 new, wire length 195,062.7 um.
+The Vt passes on the extracted routes read:
+
+::
+
+   ECO by Vt swaps on 5_4_eco.odb, setup margin 5 ps, hold margin 0 ps
+   before  setup WNS    -6.9 ps TNS     -19.9 ps, hold WNS    -0.0 ps TNS      -0.0 ps
+   setup swaps: 16
+   hold swaps: 1
+   after   setup WNS     3.3 ps TNS       0.0 ps, hold WNS     2.3 ps TNS       0.0 ps
+   ECO by Vt swaps on 5_5_vt.odb, setup margin 5 ps, hold margin 0 ps
+   before  setup WNS     3.3 ps TNS       0.0 ps, hold WNS     2.3 ps TNS       0.0 ps
+   setup swaps: 0
+   after   setup WNS     3.3 ps TNS       0.0 ps, hold WNS     2.3 ps TNS       0.0 ps
+
+(The first pass's report also prints -308.2 ps of setup between its setup
+and hold steps; the cause of that line was not traced, and the pass's
+final line comes from a new timing update.)
+
+The lane's sign-off (``signoff run signoff/enc_lane_eco.toml -j 4
+--record``, 35 minutes) failed one check:
+
+::
+
+   FAIL  slack        29 of 30 items passed, 283 s
+           fail hold/shift/FF: -0.002621 ns (at least 0), afe_data[17] to afe_word[17]$_DFF_P_/D; 1 of 7428 endpoints miss, by 0.002621 ns in all
+   SIGNOFF FAIL enc_lane-eco (not signed off): 27 passed; failed: slack; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+Every other check passed, DRC, LVS, routing, equiv, rtl, gatesim,
+mutants and frozen among them. The figures that ``--record`` wrote to
+``runs/signoff.csv`` were taken back out, since the file holds release
+1.2's. Against lane-eco-4 (full reroute):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - lane-eco-4
+     - lane-eco-6
+   * - Nets rerouted against lane-15 (frozen)
+     - 22,233
+     - 1,461
+   * - Cells added, moved, removed, resized
+     - 569, 0, 0, 29
+     - 569, 0, 0, 17
+   * - Wire length, vias
+     - 194,864 um, 426,483
+     - 194,661 um, 423,734
+   * - Setup, func SS, TT, FF
+     - +5.1, +251.7, +381.0 ps
+     - +3.3, +248.5, +379.3 ps
+   * - Hold, func SS, TT, FF
+     - +21.8, +10.2, +3.3 ps
+     - +20.5, +9.7, +0.9 ps
+   * - Hold, shift SS, TT, FF
+     - +21.8, +10.2, +1.1 ps
+     - +20.5, +9.7, -2.6 ps
+   * - Clock skew, clock slew (SS)
+     - 36.1 ps, 38.7 ps
+     - 34.2 ps, 39.0 ps
+   * - Power, static IR drop
+     - 22.78 mW, 0.44 %
+     - 22.77 mW, 0.44 %
+
+``make eco-checks`` on lane-eco-6 passed 6 of 6: scan shift through the
+four lane chains and the top's 20, the four-state run, flat timing in
+both modes at SS, TT and FF (setup +3.3 ps at SS on ``ctrl_write`` into
+the gradient; hold at FF +2.3 ps in func and +1.9 ps in shift, the lanes'
+own +2.3 ps), targets (lane 7 met, top 17 met), the hold report (6 met)
+and the shift-mode proof. Flat timing drives ``afe_data`` from the top's
+port registers, not from the lane's shift input budget, so it does not
+see the lane's miss.
+
+The miss is the AFE input that lane-eco-2 missed too: ``afe_data[17]``
+through two hold buffers and the input buffer into ``afe_word[17]``, whose
+capture leaf (``clkbuf_leaf_41_rx_clk_regs``, 27 sinks) arrives 33.6 ps
+after the input's reference flop. All three buffers on the path are
+already BUFx2 RVT, the slowest flavour, so no Vt swap can mend it. A Vt
+pass against the shift SDC alone, on lane-eco-6's routed database in a
+scratch folder (the shift SDC given to ``load_design`` as well), ended
+without the signal 11 of lane-eco-3 but read the path at +3.3 ps and swapped
+nothing: the flow's session, with the flow's extraction for every corner,
+reads this path 5.9 ps better than sign-off does. A fix therefore needs a
+delay buffer on the path, routed incrementally as the top's
+``hold_eco.tcl`` does, with a margin above that difference; it was not
+made in this session. Since the incremental mode is not signed off,
+``full`` stays the default and release 1.2 is unchanged. The top's
+sign-off was run on lane-eco-6's views and GDS for information only
+(top-eco-6, below).
+
 What failed or went unchecked
 -----------------------------
 
@@ -399,8 +530,9 @@ What failed or went unchecked
   again, 41,596 of them, 22,233 of which end on other tracks than in
   lane-15. It is thus a placement ECO with a full reroute, not a
   metal-preserving one. The fourth trial, after the release, converged
-  with 1,453 nets on new tracks but was not carried to sign-off (section
-  above).
+  with 1,453 nets on new tracks, and as ``make eco ECO_ROUTE=incremental``
+  (lane-eco-6) it passes every sign-off check but one hold miss of 2.6 ps
+  in shift at FF (section above), so it is not signed off.
 - The Vt pass against the shift SDC stopped with signal 11 at one and at
   four threads (lane-eco-3) and is not in ``make eco``; sign-off met hold
   in shift at every corner without it (+1.1 ps at FF).

@@ -126,11 +126,16 @@ eco`, its own checks, and the release bars at both.
 Open: nothing in `signoff/pending`. The ECO was to route incrementally;
 that did not converge in three trials, so release 1.2 routes every net of
 the lane again from the ECO's placement (`runs/eco_window.rst`). A fourth
-trial after the release (`make eco-route-trial`, runs route-trial-1 and route-trial-2, the
-second repeating the first)
-converged with 1,453 nets on new tracks instead of about 21,000, by also
-freeing the nets in the first round's routing markers; it stops at
-detailed routing, and its timing and sign-off have not been run.
+trial after the release converged by also freeing the nets in the first
+round's routing markers, and is now `make eco ECO_ROUTE=incremental`
+(`flow/enc_lane/eco_window_incremental.py`, `flow/enc_lane/eco_route_again.tcl`).
+Its build, run lane-eco-6 (on release 1.1's databases rebuilt from commit
+28b5dfc on a new machine), routes clean with 1,461 nets rerouted against
+lane-15 in sign-off's count, against 22,233 for release 1.2, and passes
+every sign-off check but one: hold in shift at FF misses by 2.6 ps on
+`afe_data[17]`, an input path whose three buffers are already the slowest
+flavour, so no Vt swap mends it and a delay buffer is needed. It is not
+signed off, and `full` stays the default of `make eco`.
 
 Known weaknesses:
 
@@ -161,7 +166,8 @@ Known weaknesses:
   before the lanes' mean register arrival at SS in top-20, against the
   plan's 30 ps (top-17: 51.7 ps); sign-off's port-skew check passes.
 - Release 1.2 routes the whole lane again (22,233 nets on new tracks), so
-  no metal of release 1.1's lane is kept; its top keeps release 1.1's
+  no metal of release 1.1's lane is kept (the incremental mode keeps all
+  but 1,461 nets, but misses hold by 2.6 ps, above); its top keeps release 1.1's
   abstract LEF, against which it was laid out, and the ECO'd lane's covers
   are judged only by DRC and LVS of the merged GDS.
 - The register files have a typical-only Liberty, so every figure through
@@ -207,10 +213,10 @@ sign-offs (`signoff/enc_lane_eco.toml`, `signoff/enc_top_eco.toml`) and
 `make eco-checks` (scan shift, four-state run, flat timing, targets, hold
 report and the shift-mode proof on the ECO'd lane). It took 2 h 30 min in
 runs lane-eco-4 and top-eco-4. `make eco-picture` draws the ECO'd lane
-with its new cells marked. `make eco-route-trial` (not part of `make eco`)
-routes the ECO incrementally in two rounds from release 1.1's lane and
-counts the nets on new tracks against the full reroute of release 1.2; it
-stops after detailed routing (`runs/eco_window.rst`). Other targets: `make model`, `make lane-final
+with its new cells marked. `make eco ECO_ROUTE=incremental` routes the ECO incrementally in two
+rounds instead, and writes the nets on new tracks against release 1.1's
+lane to `route_compare.txt` in either mode (`runs/eco_window.rst`; not
+signed off). Other targets: `make model`, `make lane-final
 lane-views`, `make top-cts top-route top-final`, with databases saved after
 each stage under `build/`; `make top-clock-typical` (the top's clock report at TT); `make views` and `make handoff` (the hand-off
 folder with its manifest, `doc/integration.rst`); `make review-tests`.
