@@ -532,6 +532,16 @@ and excludes taps and fill.
      - 0
      - 5,853.2
      - eco_window.rst
+   * - top-eco-6
+     - ``enc_top``
+     - top-20 with lane-eco-6's views and GDS: SIGNOFF FAIL (``enc_top-eco``) on ``levels`` only, which reads the lane's verdict; 30 passed
+     - +11.8
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 6,238.6
+     - eco_window.rst
 
 Pictures colour each cell by the unit that holds it, with macros in grey.
 ``enc_lane_place.png`` shows the placed lane (lane-11) and

@@ -518,9 +518,15 @@ reads this path 5.9 ps better than sign-off does. A fix therefore needs a
 delay buffer on the path, routed incrementally as the top's
 ``hold_eco.tcl`` does, with a margin above that difference; it was not
 made in this session. Since the incremental mode is not signed off,
-``full`` stays the default and release 1.2 is unchanged. The top's
-sign-off was run on lane-eco-6's views and GDS for information only
-(top-eco-6, below).
+``full`` stays the default and release 1.2 is unchanged.
+
+The top's sign-off on lane-eco-6's views and GDS (top-eco-6,
+``signoff run signoff/enc_top_eco.toml -j 8`` without ``--record``, 41
+minutes; ``enc_top/signoff_eco_incremental.txt``) passed 30 checks,
+the record check against release 1.2's figures among them, and failed
+only ``levels``, which reads the lane's failed verdict: setup +11.8 ps,
+hold +1.9 ps (shift, FF) and +3.1 ps (func, FF), 167.31 mW, IR drop
+1.49 %.
 
 What failed or went unchecked
 -----------------------------

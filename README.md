@@ -134,7 +134,9 @@ Its build, run lane-eco-6 (on release 1.1's databases rebuilt from commit
 lane-15 in sign-off's count, against 22,233 for release 1.2, and passes
 every sign-off check but one: hold in shift at FF misses by 2.6 ps on
 `afe_data[17]`, an input path whose three buffers are already the slowest
-flavour, so no Vt swap mends it and a delay buffer is needed. It is not
+flavour, so no Vt swap mends it and a delay buffer is needed. `make
+eco-checks` passed 6 of 6 on it, and the top's sign-off on its views
+(top-eco-6) failed only the check that reads the lane's verdict. It is not
 signed off, and `full` stays the default of `make eco`.
 
 Known weaknesses:
