@@ -108,12 +108,18 @@ ECO_ROUTE_FIRST_PASSES ?= 3
 ifeq ($(filter $(ECO_ROUTE),incremental full),)
 $(error ECO_ROUTE is incremental or full, not '$(ECO_ROUTE)')
 endif
+# Only the incremental mode's stamp reads its settings and scripts, so that
+# a change to them leaves a full build, release 1.2's, as it is
+ifeq ($(ECO_ROUTE),incremental)
+ECO_ROUTE_STAMP_TEXT  = incremental $(ECO_ROUTE_THREADS) $(ECO_ROUTE_FIRST_PASSES)
+ECO_ROUTE_STAMP_FILES = $(LANE_FLOW)/eco_window_incremental.py $(LANE_FLOW)/eco_route_again.tcl
+endif
 
 # The ECO starts from release 1.1's final lane
 $(ECO_STAMPS)/lane: eco-force | $(call missing,$(LANE_RESULTS)/6_final.odb)
-	@$(ECO_STAMP) $@ --text '$(LANE_SETTINGS) $(LANE_SETUP_ITERATIONS) $(LANE_ECO_SETUP_MARGIN) $(LANE_ECO_HOLD_MARGIN) $(LANE_ECO_ROUTE_ITERATIONS) $(LANE_ECO_THREADS) $(ECO_ROUTE) $(ECO_ROUTE_THREADS) $(ECO_ROUTE_FIRST_PASSES)' \
+	@$(ECO_STAMP) $@ --text '$(LANE_SETTINGS) $(LANE_SETUP_ITERATIONS) $(LANE_ECO_SETUP_MARGIN) $(LANE_ECO_HOLD_MARGIN) $(LANE_ECO_ROUTE_ITERATIONS) $(LANE_ECO_THREADS)$(if $(ECO_ROUTE_STAMP_TEXT), $(ECO_ROUTE_STAMP_TEXT))' \
 		$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.sdc $(LANE_RESULTS)/6_final.spef $(LANE_SDC) \
-		$(LANE_FLOW)/eco_window.tcl $(LANE_FLOW)/eco_window_incremental.py $(LANE_FLOW)/eco_route_again.tcl \
+		$(LANE_FLOW)/eco_window.tcl $(ECO_ROUTE_STAMP_FILES) \
 		$(LANE_FLOW)/config.mk $(LANE_FLOW)/backend.mk $(LANE_FLOW)/cts.mk \
 		$(LANE_FLOW)/route.mk
 
