@@ -17,10 +17,12 @@ all: signoff
 # Reference model and vectors
 model:
 	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_cases.py --window tests/cases
 	$(PYTHON) model/convergence.py
 
 cases:
 	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_cases.py --window tests/cases
 
 # Function checks on RTL at both levels
 bench:

@@ -16,12 +16,13 @@
     "top": "enc_tb",
     "files": ["rtl/top/*.sv", "tb/enc_tb.sv"],
     "inc": [],
-    "data": ["tests/cases/workload"],
+    "data": ["tests/cases/workload", "tests/cases/window_moves",
+             "tests/cases/window_held"],
     "instance": "dut.u_lane0",
     "timescale": "1ns/1fs",
     "plusargs": ["+test=workload", "+test=tx_reset", "+test=rx_reset", "+test=phase", "+test=mgmt",
                  "+test=outstanding", "+test=backpressure", "+test=datapath", "+test=adapt",
-                 "+test=collide", "+test=resets"]
+                 "+test=collide", "+test=resets", "+test=window"]
   },
   "spec": ["doc/plan.rst", "doc/interface.rst"],
   "model": "model/enc_model.py",

@@ -22,11 +22,12 @@
     "top": "enc_tb",
     "files": ["tb/enc_tb.sv"],
     "inc": [],
-    "data": ["tests/cases/workload"],
+    "data": ["tests/cases/workload", "tests/cases/window_moves",
+             "tests/cases/window_held"],
     "timescale": "1ns/1fs",
     "plusargs": ["+test=workload", "+test=tx_reset", "+test=rx_reset", "+test=phase", "+test=mgmt",
                  "+test=outstanding", "+test=backpressure", "+test=datapath", "+test=adapt",
-                 "+test=collide", "+test=resets"]
+                 "+test=collide", "+test=resets", "+test=window"]
   },
   "spec": ["doc/plan.rst", "doc/interface.rst"],
   "model": "model/enc_model.py",

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Write the workload vectors in tests/cases/workload/ from the reference model,
-or with --eco the window cases of release 1.2."""
+or with --window the window cases, which release 1.2 added."""
 
 import argparse
 import sys
@@ -29,7 +29,7 @@ AFE_GAPS = {2: ((3001, 3), (5006, 4)), 3: ((6407, 4),)}
 # fields other than window_shift stay as they were. The first write of each
 # case moves with the first request after the reset that starts the replay,
 # so it rides with word 71.
-ECO_CASES = ("window_held", "window_moves")
+WINDOW_CASES = ("window_held", "window_moves")
 FIRST_REQUEST_WORD = 71
 WRITE_SPACING = 33
 
@@ -160,8 +160,8 @@ def build_window(cycles, echo_taps, seed, lane_ctrl, writes, gaps):
     return codes, afe, valid, result
 
 
-def write_eco(outdir, echo_taps):
-    """Release 1.2's window cases, beside the workload in outdir."""
+def write_window(outdir, echo_taps):
+    """The window cases, beside the workload in outdir."""
     lines = []
     moves = moves_writes()
     # The AFE gap of lane 2 covers the cycle that a write rides with and the
@@ -169,7 +169,7 @@ def write_eco(outdir, echo_taps):
     moved = [cycle for lane, cycle, _ in moves if lane == 2][2]
     cases = (("window_held", HELD_CYCLES, HELD_CTRL, HELD_WRITES, {}),
              ("window_moves", MOVES_CYCLES, (enc_model.LANE_CTRL_RESET,) * 4, moves, {2: ((moved - 1, 4),)}))
-    assert tuple(case[0] for case in cases) == ECO_CASES
+    assert tuple(case[0] for case in cases) == WINDOW_CASES
     for number, (name, cycles, lane_ctrl, writes, gaps) in enumerate(cases):
         codes, afe, valid, result = build_window(cycles, echo_taps, SEED + 1 + number, lane_ctrl, writes, gaps)
         write(outdir / name, codes, afe, valid, result, echo_taps)
@@ -250,13 +250,13 @@ def main():
     parser.add_argument("--out", type=Path,
                         default=Path(__file__).resolve().parent.parent / "tests" / "cases" / "workload")
     parser.add_argument("--check", action="store_true",
-                        help="only decode the files in --out (or the window cases in --eco) and replay every lane "
+                        help="only decode the files in --out (or the window cases in --window) and replay every lane "
                              "through the scalar model")
-    parser.add_argument("--eco", type=Path, metavar="DIR",
-                        help="write release 1.2's window cases into DIR, in place of the workload")
+    parser.add_argument("--window", type=Path, metavar="DIR",
+                        help="write the window cases into DIR, in place of the workload")
     args = parser.parse_args()
     if args.check:
-        folders = [args.eco / name for name in ECO_CASES] if args.eco else [args.out]
+        folders = [args.window / name for name in WINDOW_CASES] if args.window else [args.out]
         return max(check(folder, lane, args.cycles) for folder in folders for lane in range(4))
     if not 8 <= args.echo_taps <= 16:
         parser.error("ECHO_TAPS must be 8 to 16")
@@ -264,10 +264,10 @@ def main():
         parser.error("the cycle count must be a whole number of blocks")
 
     start = time.time()
-    if args.eco:
-        for line in write_eco(args.eco, args.echo_taps):
+    if args.window:
+        for line in write_window(args.window, args.echo_taps):
             print(line)
-        print(f"wrote the window cases in {args.eco} (ECHO_TAPS {args.echo_taps}) in {time.time() - start:.1f} s")
+        print(f"wrote the window cases in {args.window} (ECHO_TAPS {args.echo_taps}) in {time.time() - start:.1f} s")
         return 0
     codes, afe, valid, result = build(args.cycles, args.echo_taps, SEED, args.lane_ctrl, args.tail_ctrl)
     write(args.out, codes, afe, valid, result, args.echo_taps)

@@ -122,6 +122,42 @@ module enc_lane
     .block_tag     (block_tag)
   );
 
+  // The row waits one cycle, so that the symbol window can reach three
+  // symbols past the row's own TX word and hold a drift of the rx phase to
+  // earlier lags
+  logic [2:0][20:0] row_late;
+  logic row_valid_late;
+  logic block_start_late;
+  logic [2:0] block_tag_late;
+
+  always_ff @(posedge rx_clk) begin
+    row_late <= afe_minus_tail;
+  end
+
+  always_ff @(posedge rx_clk) begin
+    if (!rx_run) begin
+      row_valid_late <= 1'b0;
+      block_start_late <= 1'b0;
+      block_tag_late <= '0;
+    end else begin
+      row_valid_late <= cycle_valid;
+      block_start_late <= block_start;
+      block_tag_late <= block_tag;
+    end
+  end
+
+  // Symbol window
+  logic [2:0] window_shift_next;
+  logic [SYM_WIDTH-1:0] window_sym;
+
+  enc_symbol_window u_symbol_window (
+    .clk         (rx_clk),
+    .run         (rx_run),
+    .window_shift_next(window_shift_next),
+    .symbols     (read_sym),
+    .window      (window_sym)
+  );
+
   // Short FIR and its LMS
   logic [TAPS-1:0][15:0] coefficients;
   logic [ECHO_TAPS+7:0][3:0] echo_line;
@@ -142,9 +178,9 @@ module enc_lane
   ) u_short_fir (
     .clk            (rx_clk),
     .run            (rx_run),
-    .symbols        (read_sym),
-    .afe_minus_tail (afe_minus_tail),
-    .cycle_valid    (cycle_valid),
+    .symbols        (window_sym),
+    .afe_minus_tail (row_late),
+    .cycle_valid    (row_valid_late),
     .next_offset    (next_offset),
     .next_offset_next(next_offset_next),
     .coefficients   (coefficients),
@@ -184,8 +220,8 @@ module enc_lane
   enc_decimate u_decimate (
     .clk           (rx_clk),
     .run           (rx_run),
-    .block_start   (block_start),
-    .block_tag     (block_tag),
+    .block_start   (block_start_late),
+    .block_tag     (block_tag_late),
     .cancel_data   (cancel_data),
     .cancel_valid  (cancel_valid),
     .residual_ready(residual_ready),
@@ -223,6 +259,7 @@ module enc_lane
     .mu_next       (mu_next),
     .next_offset   (next_offset),
     .next_offset_next(next_offset_next),
+    .window_shift_next(window_shift_next),
     .return_word   (return_word)
   );
 

@@ -27,6 +27,7 @@ module enc_lane_regs
   output logic [2:0]                  mu_next,
   output logic [1:0]                  next_offset,
   output logic [1:0]                  next_offset_next,
+  output logic [2:0]                  window_shift_next,
   output logic [RTN_WIDTH-1:0]        return_word
 );
 
@@ -118,6 +119,24 @@ module enc_lane_regs
     next_offset <= next_offset_next;
   end
 
+  // window_shift, whose select the symbol window registers from the value
+  // that the next edge loads, like the Booth controls of next_offset
+  logic [2:0] window_shift;
+
+  always_comb begin
+    if (!run) begin
+      window_shift_next = '0;
+    end else if (ctrl_write) begin
+      window_shift_next = request_data[8:6];
+    end else begin
+      window_shift_next = window_shift;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window_shift <= window_shift_next;
+  end
+
   // Read data
   logic [15:0] read_data;
 
@@ -129,7 +148,7 @@ module enc_lane_regs
       end
     end
     if (ctrl_hit) begin
-      read_data = {10'b0, next_offset, mu, adapt_enable};
+      read_data = {7'b0, window_shift, next_offset, mu, adapt_enable};
     end
     if (status_hit) begin
       read_data = {8'b0, 4'(ECHO_TAPS - 8), 2'b0, return_aligned, tx_aligned};
