@@ -64,8 +64,5 @@ include flow/power.mk
 -include flow/review.mk
 -include flow/handoff.mk
 
-# Release 1.2: the window ECO on release 1.1's databases (make eco)
-include flow/eco.mk
-
 clean:
 	rm -rf $(BUILD)/lane $(BUILD)/top $(BUILD)/signoff

@@ -12,19 +12,16 @@ TOP_NETLIST ?= $(TOP_RESULTS)/1_2_yosys.v
 # and top. The lane stops after global placement, where its chains are
 # stitched. CI has no routed lane, so the top is synthesized against the
 # views of the lane's floorplan, which have its ports, and its early run
-# reads the views of the placed lane. The ECO's sources alone stay in
-# build/eco/src, which its design files name, and are rewritten there only
-# when their content changes.
+# reads the views of the placed lane.
 CI_BUILD ?= $(abspath $(BUILD))/ci
 CI_STEPS_OUT := $(CI_BUILD)/steps
 CI_PLACED := $(CI_BUILD)/lane/results/asap7/enc_lane/base/3_3_place_gp.odb
 CI_PLACE_VIEWS := $(CI_BUILD)/lane/views_place
 CI_FLOORPLAN_VIEWS := $(CI_BUILD)/lane/views_floorplan
 
-# Eight threads at most: 3 + 2 for the function runs, 2 for the lane's flow
-# and 1 for the ECO's function runs, which fit beside the lane's floorplan,
-# then 1 for the top's synthesis, 1 for the placed lane's abstract and 2 for
-# each early run
+# Eight threads at most: 3 + 2 for the function runs and 2 for the lane's
+# flow, then 1 for the top's synthesis, 1 for the placed lane's abstract and
+# 2 for each early run
 CI_JOBS := 4
 CI_SETTINGS := CI_BUILD=$(CI_BUILD) BUILD=$(CI_BUILD) LANE_THREADS=2 FLOW_THREADS=1 EARLY_THREADS=2 \
 	LANE_PLACED=$(CI_PLACED) LANE_STITCHED=$(CI_PLACED) \
@@ -32,14 +29,13 @@ CI_SETTINGS := CI_BUILD=$(CI_BUILD) BUILD=$(CI_BUILD) LANE_THREADS=2 FLOW_THREAD
 	LANE_LEF=$(CI_FLOORPLAN_VIEWS)/enc_lane.lef LANE_LIB_SLOW=$(CI_FLOORPLAN_VIEWS)/enc_lane_slow.lib
 
 # Steps in the order they start, the longest first
-CI_STEPS := check-function-top check-function-lane ci-lane-floorplan eco-src eco-bench-lane eco-bench-top \
+CI_STEPS := check-function-top check-function-lane ci-lane-floorplan \
 	ci-lane-place ci-top-synth lane-abstract \
 	check-early-top check-early-lane check-floorplan check-floorplan-bad check-shift-paths check-shift-paths-bad
 
 ci-step-check-function-top: private CI_ARGS = SIGNOFF_THREADS=3
 ci-step-check-function-lane: private CI_ARGS = SIGNOFF_THREADS=2
 ci-step-ci-top-synth ci-step-lane-abstract: private CI_ARGS = LANE_THREADS=1
-ci-step-eco-bench-lane ci-step-eco-bench-top: private CI_ARGS = SIGNOFF_THREADS=1
 
 # Inputs of each step. Both abstracts share a stamp, so they run one after
 # the other.
@@ -48,7 +44,6 @@ ci-step-lane-abstract: ci-step-ci-lane-place ci-step-ci-top-synth
 ci-step-check-early-top: ci-step-lane-abstract
 ci-step-check-early-lane ci-step-check-floorplan ci-step-check-floorplan-bad: ci-step-ci-lane-place
 ci-step-check-shift-paths ci-step-check-shift-paths-bad: ci-step-ci-lane-place
-ci-step-eco-bench-lane ci-step-eco-bench-top: ci-step-eco-src
 
 .PHONY: ci ci-steps ci-lane-floorplan ci-lane-place ci-top-synth check-function check-function-lane \
 	check-function-top check-early-lane check-early-top check-floorplan check-floorplan-bad

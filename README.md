@@ -21,28 +21,36 @@ review in `doc/design_review.rst`, integration notes in
 
 ## Status
 
+Work in progress: release 1.3, the same function and clock as release 1.2
+at lower power. The mainline now holds release 1.2's function: `rtl/`
+carries the window shift that release 1.2 added by ECO, the bench is
+release 1.2's, and both designs run `+test=window` with the window
+vectors. The ECO machinery (`eco/`, `make eco` and its configurations)
+has left the mainline. A reference run of this RTL through the flow as
+it stands, then a power breakdown and plan, come before any change for
+power; none of them has landed yet.
+
+Release 1.2 is built by `make -j 2 eco` at commit 0f8f2a8 and release 1.1
+by `make -j 2 signoff` at commit 361f32e. The bench that sign-off's
+`lock` check compares is now release 1.2's bench in the mainline, so a
+sign-off at either commit also fails `lock` on the bench's files, which
+says nothing of those releases.
+
 Release 1.2 adds the window shift that DR-24 called for: `lane_ctrl[8:6]`
 moves the echo and NEXT windows by -3 to 3 symbols, so that both hold a
 drift of the rx phase of one period either way (`review-phase` passes;
-`review-phase-1.1` shows that release 1.1 does not). It is a functional
-ECO on release 1.1: `rtl/` and the flow stay as they are, the RTL and
-bench changes are `eco/rtl.patch` and `eco/tb.patch`, and
-`flow/enc_lane/eco_window.tcl` adds 569 cells to the routed lane without
-moving or removing any of its cells, and routes the lane again
-(`runs/eco_window.rst`). `make eco` builds it from a clean checkout,
-release 1.1's databases first: one `make -j 2 eco` from a clean checkout
-of commit 0e208ab on an empty build (runs lane-eco-4 and top-eco-4, 2 h
-30 min) gave SIGNOFF PASS at `enc_lane-eco` and `enc_top-eco`, and `make
-eco-checks` passed 5 of 5 (scan shift through every chain, four-state
-run, flat timing in both modes, targets, hold report). The proof of the
-lane's shift-mode exceptions, which that run left out, then passed on the
-routed ECO, and `make eco-checks` now runs it as a sixth step. A second
-`make -j 2 eco` from a clean checkout of commit 0f8f2a8 on an empty build
+`review-phase-1.1` shows that release 1.1 does not). It was a functional
+ECO on release 1.1's routed lane, which added 569 cells without moving or
+removing any and routed the lane again (`runs/eco_window.rst`). One `make
+-j 2 eco` from a clean checkout of commit 0e208ab on an empty build (runs
+lane-eco-4 and top-eco-4, 2 h 30 min) gave SIGNOFF PASS at `enc_lane-eco`
+and `enc_top-eco`, and `make eco-checks` passed 5 of 5 (scan shift through
+every chain, four-state run, flat timing in both modes, targets, hold
+report); the shift-mode proof then passed on the routed ECO as a sixth
+step. A second `make -j 2 eco` from a clean checkout of commit 0f8f2a8
 (runs lane-eco-5 and top-eco-5) passed both sign-offs again with the same
-figures (`runs/signoff.csv` unchanged) and `make eco-checks` 6 of 6, in 5 h 38 min while other runs shared the
-machine;
-`signoff run --release` on that build passes at both ECO configurations
-(`runs/release.rst`). DR-24 is closed in release 1.2; release 1.1 keeps it.
+figures and `make eco-checks` 6 of 6; `signoff run --release` on that
+build passes at both ECO configurations (`runs/release.rst`).
 
 ![The ECO'd lane (run lane-eco-4): the 569 cells that release 1.1's lane lacks in black, beside the FIR and LMS they feed](runs/enc_lane/layout_eco.png)
 
@@ -56,8 +64,9 @@ Release 1.0 (commit bc30cd2, runs lane-12 and top-17) shipped the lane
 signed off and the top not signed off; `runs/closure_top18.rst` gives the
 fixes that closed the top.
 
-The RTL is frozen at commit a4cd63c; release 1.2's change is the review
-finding DR-24 and stands as a patch beside it.
+Release 1.1's RTL was frozen at commit a4cd63c, and release 1.2's change
+(the review finding DR-24) stood as a patch beside it until release 1.2's
+function became the mainline.
 
 The figures below are release 1.1's, from runs lane-15 and top-20 and
 their sign-off and `make checks` runs (commits 12434cc to 417af85, as
@@ -123,21 +132,13 @@ the model, vectors, RTL patch and bench patch, the ECO script on the
 routed lane, both ECO configurations signed off from one clean `make -j 2
 eco`, its own checks, and the release bars at both.
 
-Open: nothing in `signoff/pending`. The ECO was to route incrementally;
-that did not converge in three trials, so release 1.2 routes every net of
-the lane again from the ECO's placement (`runs/eco_window.rst`). A fourth
-trial after the release converged by also freeing the nets in the first
-round's routing markers, and is now `make eco ECO_ROUTE=incremental`
-(`flow/enc_lane/eco_window_incremental.py`, `flow/enc_lane/eco_route_again.tcl`).
-Its build, run lane-eco-6 (on release 1.1's databases rebuilt from commit
-28b5dfc on a new machine), routes clean with 1,461 nets rerouted against
-lane-15 in sign-off's count, against 22,233 for release 1.2, and passes
-every sign-off check but one: hold in shift at FF misses by 2.6 ps on
-`afe_data[17]`, an input path whose three buffers are already the slowest
-flavour, so no Vt swap mends it and a delay buffer is needed. `make
-eco-checks` passed 6 of 6 on it, and the top's sign-off on its views
-(top-eco-6) failed only the check that reads the lane's verdict. It is not
-signed off, and `full` stays the default of `make eco`.
+Open: release 1.3 (power) is in progress, as above; `signoff/pending`
+holds no row. Release 1.2's ECO routed every net of the lane again from
+the ECO's placement (22,233 nets on new tracks, `runs/eco_window.rst`).
+An incremental routing mode of that ECO, built after the release as run
+lane-eco-6 at commit 4c12771, routed clean with 1,461 nets rerouted but
+missed hold in shift at FF by 2.6 ps on `afe_data[17]` and was not
+signed off; it left the mainline with the rest of the ECO machinery.
 
 Known weaknesses:
 
@@ -194,11 +195,9 @@ levels, the lane flow through global placement, the top's synthesis,
 `signoff run --early` at both levels, the floorplan check and the proof of
 the lane's shift-mode exceptions, side by side on at most eight threads
 under `build/ci`. It took 9.9 minutes in run ci-4 on an otherwise idle
-machine and 14.6 minutes in run ci-3 (`runs/ci_time.rst`). Since release
-1.2 it also runs `signoff run --only lock,design,bench` on both ECO
-configurations (`make eco-bench-lane eco-bench-top`, on the patched copy
-that `make eco-src` writes under `build/eco/src`): 13.2 minutes under load
-in run ci-5.
+machine and 14.6 minutes in run ci-3 (`runs/ci_time.rst`). Release
+1.2's CI also ran the bench on both ECO configurations (13.2 minutes under
+load in run ci-5); those steps left with the ECO machinery.
 
 `make -j 2 signoff` builds both levels from a clean checkout to GDS, the
 lane's sign-off running beside the top's flow, then the top's sign-off and
@@ -207,18 +206,7 @@ every chain, targets, flat timing in both modes, the shift-mode proofs,
 the feed points and the hold report). On this machine, in runs lane-15
 and top-20, the lane's flow took 64 minutes and its views one more, the
 top 58 minutes from synthesis to GDS (detailed routing 31 of them at 8
-threads) and its sign-off 20, and the checks 34. `make -j 2 eco` builds release 1.2 from a clean checkout: release 1.1's
-lane and top where their databases are missing, the patched copy and its
-synthesis, the window ECO with its extraction and Vt swaps, the ECO'd
-lane's GDS and views, the top's GDS and views with them, both ECO
-sign-offs (`signoff/enc_lane_eco.toml`, `signoff/enc_top_eco.toml`) and
-`make eco-checks` (scan shift, four-state run, flat timing, targets, hold
-report and the shift-mode proof on the ECO'd lane). It took 2 h 30 min in
-runs lane-eco-4 and top-eco-4. `make eco-picture` draws the ECO'd lane
-with its new cells marked. `make eco ECO_ROUTE=incremental` routes the ECO incrementally in two
-rounds instead, and writes the nets on new tracks against release 1.1's
-lane to `route_compare.txt` in either mode (`runs/eco_window.rst`; not
-signed off). Other targets: `make model`, `make lane-final
+threads) and its sign-off 20, and the checks 34. Other targets: `make model`, `make lane-final
 lane-views`, `make top-cts top-route top-final`, with databases saved after
 each stage under `build/`; `make top-clock-typical` (the top's clock report at TT); `make views` and `make handoff` (the hand-off
 folder with its manifest, `doc/integration.rst`); `make review-tests`.
