@@ -49,3 +49,33 @@ check-power-sources-bad:
 		> $(POWER_OUT)/other_copy.log 2>&1
 	grep -q '^FAIL  power_sources/enc_lane/current  .* differs from the points derived now' $(POWER_OUT)/other_copy.log
 	@echo "the feed-point checks failed on both moved points and on the other copy's stubs, as they must"
+
+# Workload power of one database by group and unit, at any stage:
+# make power-breakdown LEVEL=enc_lane ODB=.../5_1_grt.odb [SPEF=...] OUT=...
+# The top's lanes are hardened blocks, so their own figures come from a lane
+# run given as LANE_FIGURES.
+LEVEL ?= enc_lane
+ODB ?= $(if $(filter enc_top,$(LEVEL)),$(TOP_RESULTS),$(LANE_RESULTS))/3_place.odb
+SPEF ?=
+OUT ?= $(POWER_OUT)/breakdown_$(LEVEL)_$(basename $(notdir $(ODB)))
+LANE_FIGURES ?=
+POWER_BREAKDOWN = $(PYTHON) scripts/power_breakdown.py --level $(LEVEL) --odb $(ODB) $(if $(SPEF),--spef $(SPEF)) \
+	$(if $(LANE_FIGURES),--lane-figures $(LANE_FIGURES))
+
+.PHONY: power-breakdown power-breakdown-bad
+
+power-breakdown:
+	$(POWER_BREAKDOWN) --out $(OUT)
+
+$(OUT)/sim/workload.saif:
+	$(POWER_BREAKDOWN) --out $(OUT)
+
+# Must fail on the run's SAIF cut in half, and on the SAIF with every fourth
+# cell left out
+power-breakdown-bad: $(OUT)/sim/workload.saif
+	mkdir -p $(OUT)_bad
+	! $(POWER_BREAKDOWN) --saif $< --damage truncated --out $(OUT)_bad/truncated > $(OUT)_bad/truncated.log 2>&1
+	grep -q '^power_breakdown: FAIL read_saif could not read ' $(OUT)_bad/truncated.log
+	! $(POWER_BREAKDOWN) --saif $< --damage sparse --out $(OUT)_bad/sparse > $(OUT)_bad/sparse.log 2>&1
+	grep -q '^power_breakdown: FAIL the SAIF annotates [0-9]* of [0-9]* pins (.*%), fewer than 95%' $(OUT)_bad/sparse.log
+	@echo "the power breakdown failed on both broken SAIF files, as it must"

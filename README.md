@@ -209,7 +209,12 @@ top 58 minutes from synthesis to GDS (detailed routing 31 of them at 8
 threads) and its sign-off 20, and the checks 34. Other targets: `make model`, `make lane-final
 lane-views`, `make top-cts top-route top-final`, with databases saved after
 each stage under `build/`; `make top-clock-typical` (the top's clock report at TT); `make views` and `make handoff` (the hand-off
-folder with its manifest, `doc/integration.rst`); `make review-tests`.
+folder with its manifest, `doc/integration.rst`); `make review-tests`;
+`make power-breakdown LEVEL=enc_lane ODB=... [SPEF=...] OUT=...` (the
+workload power of any stage's database of either level by group and by
+unit, from a gate-level run of the workload bench on that database's
+netlist, and `make power-breakdown-bad`, which must fail on broken SAIF
+files).
 
 Tools that the project needs, all on the machine: the `signoff` command
 (the project's sign-off; only SIGNOFF PASS is signed off),
