@@ -508,6 +508,131 @@ The ECO has its own targets, besides every limit of release 1.1:
      - 1.00 period either way
      - ``review-phase``
 
+Release 1.3: power
+------------------
+
+Release 1.3 keeps release 1.2's function cycle for cycle and its clock,
+and must draw at least 15% less on the sustained workload. The workload
+run and its activity are the same as in release 1.2's sign-off, and every
+target of this plan stays met (clock and uncertainty, setup at SS, hold at
+SS, TT and FF in both modes, skew, insertion delay, utilization, channels,
+SLVT share, IR drop, hold-buffer share, TX latency and throughput).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bound
+     - Release 1.2
+     - Reference (release 1.2's RTL, release 1.1's flow)
+   * - Lane power
+     - at most 19.4 mW
+     - 22.78 mW (lane-eco-4)
+     - 22.80 mW (lane-16 sign-off)
+   * - Top's own power (``power_mw`` less four lanes and 18 mW)
+     - at most 49.5 mW
+     - 58.2 mW (top-eco-4)
+     - pending (top-21)
+   * - Die power
+     - at most 145 mW
+     - 167.34 mW (top-eco-4)
+     - pending (top-21)
+
+Where the power goes
+^^^^^^^^^^^^^^^^^^^^
+
+``scripts/power_breakdown.py`` splits the workload power of a database by
+group and unit (``runs/power_breakdown.rst``). On the reference lane
+(lane-16, 22.81 mW against sign-off's 22.80) the clock network takes a
+third: 3.96 mW in the tree's buffers, 3.69 mW in the flops' clock pins.
+The short FIR's and the LMS's logic take 8.6 mW, and the buffers that
+timing-driven placement keeps take 3.1 mW. The rx tree has 467 BUFx8 leaf
+buffers of eight sinks each and 96 dummy loads, and every tree buffer is
+SLVT (BUFx12 and BUFx16f).
+
+The top's own 58.2 mW of release 1.2 holds 35.16 mW that the register
+files' Liberty gives their two clock pins (1.345 pJ an edge on each), on
+top of the 3 mW per file that the limits add. Each column reads and writes
+its file in every cycle, so that part is fixed as long as the tail engine
+keeps its schedule. The top's logic and clock draw about 23 mW (top-21 at
+global route: 5.98 mW of tree buffers, 5.88 mW of clock pins, 6.72 mW of
+logic, 3.2 mW of repair buffers, 0.98 mW of hold buffers). The tx tree has
+558 BUFx12 of about twelve sinks each and about 400 inverters as dummy
+loads. Of its 4,911 hold buffers, 2,476 sit on scan paths (flop to
+``SI``), 1,460 on register-file inputs (50 ps of hold in their view) and
+the rest at the ports.
+
+The top's own target therefore asks 8.7 mW of the 23 mW that its logic
+and clock draw, 38%. The die's target asks 22.3 mW in all, which the
+measures below reach only with both levels at their best.
+
+Measures
+^^^^^^^^
+
+Savings are predicted from the breakdown of the reference databases, at
+the workload's activity, and are judged again at placement or global
+route before a full run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Acts on
+     - Predicted saving
+     - Cost
+   * - Clock trees with leaf clusters of up to 30 sinks within 40 um, LVT
+       buffers of x4 to x12 and no dummy loads
+     - lane rx and tx trees, top tx tree
+     - lane 1.0 mW, top 2.0 mW (half the leaf buffers' internal power,
+       the dummy loads' 0.3 and 0.2 mW)
+     - 20 to 30 ps more insertion at SS (lane rx 189 ps against 250);
+       skew and the tx boundary balance checked again
+   * - Clock gates on registers whose value changes in a few cycles in
+       16 (workload's any-bit rate in brackets): the recombination's
+       start candidates and replicas (0.06 to 0.12), the lane registers'
+       request decode and lane_ctrl (0 to 0.06), the decimator's block
+       registers (0.06); the tail engine's pair sums, tap-0 coefficients,
+       products and replicas (0.22 to 0.24 per pair register, one gate per
+       pair), the management unit and its response queue (0.000), the
+       distribution's pending request
+     - lane 0.5 mW, top 1.2 mW of clock pins, plus the leaf buffers
+       behind each gate
+     - about 10 gates per lane and 35 at the top; each gate is
+       ``enc_clock_gate`` with ``scan_en`` as test enable, so shift
+       clocks every flop
+   * - Register files clocked ahead of the flops that drive them
+     - the top's 1,460 hold buffers on register-file inputs
+     - 0.3 mW, 100 um2
+     - setup on the files' inputs (50 ps of setup in a 937.5 ps cycle
+       from a flop with no logic) and on their read data
+   * - Scan chains stitched in the order of the clock tree's leaves
+     - the top's 2,476 hold buffers on scan paths, which toggle with the
+       data in functional mode
+     - 0.3 mW, 180 um2
+     - chain lengths unchanged; wire length of the chains
+   * - Power recovery by sizing and Vt on paths with slack
+       (``repair_timing -recover_power``) after the last timing repair
+     - combinational logic and repair buffers of both levels
+     - 5% of their internal power: lane 0.35 mW, top 0.2 mW
+     - slack near the margin; SLVT share falls
+   * - Operand isolation, synthesis settings
+     - the FIR's and LMS's trees, whose inputs are valid in every cycle of
+       the workload
+     - none at the workload's activity
+     - not taken
+
+The LMS is not gated when adaptation is off, because the workload adapts
+in every cycle and the measure saves nothing on it. Placement without the
+buffers that timing-driven placement keeps was tried and left out: it
+lost 120 ps of setup after global routing (``runs/power_trials.rst``).
+
+With every measure at its prediction the lane draws about 21.0 mW and the
+top's own logic about 19 mW, so the die draws about 156 mW. That misses
+all three targets, the top's own by the most, since its register files'
+Liberty power is out of reach. The measures are taken in that order and
+measured again at each step, and a target that three well-founded attempts
+miss stays listed with its best figure.
+
 Verification
 ------------
 
