@@ -10,7 +10,7 @@ import shutil
 import subprocess
 import sys
 import tomllib
-from collections import defaultdict
+from collections import Counter, defaultdict
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -299,7 +299,31 @@ def rtl_sources(level, source):
     return package + [path for path in rtl if path.name != "enc_pkg.sv"]
 
 
-def simulate(level, netlist, rtl, source, out_dir, cells, masters, jobs, timeout):
+def register_monitor(path, changes, scope, registers):
+    """A module that counts, for each register, the time steps in which any of its bits changes.
+
+    The cell models have no delays, so all bits that a clock edge loads change
+    in one time step, whatever their clock gate or tree leaf. Time is counted
+    in fs, since the bench's 1 ns unit would merge neighbouring cycles.
+    """
+    lines = ["module power_registers;", "  timeunit 1fs;", "  timeprecision 1fs;"]
+    for index, (register, bits) in enumerate(sorted(registers.items())):
+        outputs = ", ".join(f"{scope}.\\{instance} .{pin}" for instance, pin in bits)
+        lines += [f"  wire [{len(bits) - 1}:0] value_{index} = {{{outputs}}};",
+                  f"  time changed_{index} = 0;",
+                  f"  longint changes_{index} = 0;",
+                  f"  always @(value_{index}) if ($time != changed_{index}) begin",
+                  f"    changes_{index} = changes_{index} + 1;",
+                  f"    changed_{index} = $time;",
+                  "  end"]
+    lines += ["  integer stream;", "  final begin", f"    stream = $fopen(\"{changes}\", \"w\");"]
+    for index, register in enumerate(sorted(registers)):
+        lines.append(f"    $fwrite(stream, \"{register}\\t%0d\\n\", changes_{index});")
+    lines += ["    $fclose(stream);", "  end", "endmodule"]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def simulate(level, netlist, rtl, source, out_dir, cells, masters, registers, jobs, timeout):
     if shutil.which("verilator") is None:
         fail("verilator is not on PATH")
     sim_dir = out_dir / "sim"
@@ -332,6 +356,10 @@ def simulate(level, netlist, rtl, source, out_dir, cells, masters, jobs, timeout
     dump.write_text("module power_dump;\n"
                     f"  initial begin\n    $dumpfile(\"{saif}\");\n    $dumpvars(0, {trace_scope});\n  end\n"
                     "endmodule\n")
+    monitor = sim_dir / "register_monitor.sv"
+    changes = sim_dir / "register_changes.tsv"
+    changes.unlink(missing_ok=True)
+    register_monitor(monitor, changes, trace_scope, registers)
 
     # power_dump has no instance, so Verilator takes it as a second top. The
     # C++ is built at -O1 and its slow parts at -O0: the default -Os took
@@ -341,7 +369,7 @@ def simulate(level, netlist, rtl, source, out_dir, cells, masters, jobs, timeout
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTITOP",
                "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1",
                "-Mdir", sim_dir / "obj", "-o", "power_sim",
-               config, *rtl, bench, netlist, models, macro, dump]
+               config, *rtl, bench, netlist, models, macro, dump, monitor]
     if run(command, sim_dir / "build.log", timeout) != 0:
         fail(f"verilator could not build the bench (see {sim_dir / 'build.log'})")
     binary = sim_dir / "obj" / "power_sim"
@@ -360,6 +388,8 @@ def simulate(level, netlist, rtl, source, out_dir, cells, masters, jobs, timeout
              f"see {log})")
     if not saif.is_file() or saif.stat().st_size == 0:
         fail(f"the simulation wrote no SAIF at {saif}")
+    if not changes.is_file():
+        fail(f"the simulation wrote no register changes at {changes}")
     cycles = re.search(r"^FIGURE cycles (\d+)", text, re.M)
     return saif, f"bench passed after {cycles.group(1) if cycles else 'an unreported number of'} tx cycles"
 
@@ -445,6 +475,11 @@ def read_saif(path, scope):
 
 # Attribution
 
+def register_name(instance):
+    """The instance name without the synthesized cell's suffix and the bit indices."""
+    return re.sub(r"(\[\d+\])+$", "", re.sub(r"\$_\w+$", "", instance))
+
+
 def unit_by_name(level, name):
     for pattern, unit in UNIT_RULES[level]:
         match = re.match(pattern, name)
@@ -506,6 +541,21 @@ def attribute_units(level, instances, loads, sequential):
     return units
 
 
+def cone_kinds(name, step, memo, path):
+    """The kinds of the pins that end a cell's cone, through every cell that does not end it."""
+    if name in memo:
+        return memo[name]
+    if name in path:
+        return frozenset()
+    path.add(name)
+    found = set()
+    for kind, other in step(name):
+        found |= {kind} if kind else cone_kinds(other, step, memo, path)
+    path.discard(name)
+    memo[name] = frozenset(found)
+    return memo[name]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=sorted(LEVELS), required=True)
@@ -550,14 +600,53 @@ def main():
     cells = read_cells(lib_files, masters)
     sequential = {name: cell for name, cell in cells.items() if "ff" in cell or "latch" in cell}
 
+    instances = {}
+    loads = defaultdict(list)
+    load_pins = defaultdict(list)
+    output_ports = defaultdict(list)
+    input_ports = {}
+    # The database escapes brackets in names, the timer and the SAIF do not
+    for line in connectivity.read_text().replace("\\", "").splitlines():
+        fields = line.split("\t")
+        if len(fields) == 4 and fields[0] == "port" and fields[2] in ("INPUT", "OUTPUT", "INOUT"):
+            _, port, direction, net = fields
+            if direction != "INPUT":
+                output_ports[net].append(port)
+            if direction != "OUTPUT":
+                input_ports[net] = port
+            continue
+        if len(fields) != 8 or fields[0] != "inst" or len(fields[5].split()) != len(fields[6].split()):
+            fail(f"{connectivity}: unparsed line '{line[:80]}'")
+        _, name, master, macro, outputs, inputs, input_names, area = fields
+        instances[name] = {"master": master, "macro": macro == "1", "outputs": outputs.split(),
+                           "inputs": inputs.split(), "area": float(area)}
+        for net, pin in zip(inputs.split(), input_names.split()):
+            loads[net].append(name)
+            load_pins[net].append((name, pin))
+    if not instances or not input_ports or not output_ports:
+        fail(f"{connectivity} lists no instances, no input ports or no output ports")
+
+    # Flops and latches by register
+    registers = defaultdict(list)
+    for name, record in instances.items():
+        cell = sequential.get(record["master"])
+        if cell:
+            output = next((pin["name"] for pin in cell["pins"] if pin["direction"] == "output"), None)
+            if output is None:
+                fail(f"{record['master']} has no output pin")
+            registers[register_name(name)].append((name, output))
+
     # Activity
     bench = None
     if args.saif:
         saif = need_file(args.saif, "SAIF")
+        changes = Path(args.saif).resolve().parent / "register_changes.tsv"
         if args.damage:
             saif = damage_saif(saif, settings["scope"], args.damage, out_dir)
     else:
-        saif, bench = simulate(level, netlist, rtl, source, out_dir, cells, masters, args.jobs, args.timeout)
+        saif, bench = simulate(level, netlist, rtl, source, out_dir, cells, masters, registers, args.jobs,
+                               args.timeout)
+        changes = out_dir / "sim" / "register_changes.tsv"
 
     # Power, twice: as simulated, then with every register's data pins still
     clock_pins = out_dir / "clock_pins.txt"
@@ -574,18 +663,6 @@ def main():
             fail(f"read_spef warned {len(mismatches)} times, first: {mismatches[0]}")
 
     # Instances, their power and their units
-    instances = {}
-    loads = defaultdict(list)
-    # The database escapes brackets in names, the timer and the SAIF do not
-    for line in connectivity.read_text().replace("\\", "").splitlines():
-        fields = line.split("\t")
-        if len(fields) != 6 or fields[0] != "inst":
-            fail(f"{connectivity}: unparsed line '{line[:80]}'")
-        _, name, master, macro, outputs, inputs = fields
-        instances[name] = {"master": master, "macro": macro == "1", "outputs": outputs.split(),
-                           "inputs": inputs.split()}
-        for net in inputs.split():
-            loads[net].append(name)
     power = read_table(out_dir / "instances.tsv", ["internal", "switching", "leakage", "clock_out", "clock"])
     still = read_table(out_dir / "still.tsv", ["internal", "switching", "leakage"])
     totals = json.loads((out_dir / "totals.json").read_text())
@@ -744,8 +821,205 @@ def main():
         "inverters go to the tree of the clock they carry.",
         "Unit columns are dynamic power in mW, leakage apart. Flop clock pins are the internal power of every "
         "flop and latch in a second pass in which all its pins but the clock keep their duty and get no "
-        "toggles. Q toggle is the mean over a unit's flops of the output's changes per cycle of its clock.",
+        "toggles. Q toggle is the mean over a unit's flops of the output's changes per cycle of its clock.", "",
     ]
+
+    # Registers by name
+    if not changes.is_file():
+        fail(f"{changes} is missing, which the simulation writes beside its SAIF")
+    change_counts = {}
+    for line in changes.read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) != 2 or not fields[1].isdigit():
+            fail(f"{changes}: unparsed line '{line[:80]}'")
+        change_counts[fields[0]] = int(fields[1])
+    if set(change_counts) != set(registers):
+        missing = sorted(set(registers) - set(change_counts))
+        unknown = sorted(set(change_counts) - set(registers))
+        fail(f"{changes} is not of this netlist: {len(missing)} of its registers missing "
+             f"({', '.join(missing[:2])}), {len(unknown)} unknown ({', '.join(unknown[:2])})")
+    register_rows = []
+    for register, bits in registers.items():
+        clocks = sorted({power.get(name, {}).get("clock", "-") for name, _ in bits})
+        counts = [toggles.get(name, {}).get(pin) for name, pin in bits]
+        if len(clocks) != 1 or clocks[0] not in cycles or None in counts:
+            findings.append(f"register {register} is on clocks {', '.join(clocks)} or lacks toggles in the SAIF")
+            continue
+        clock_cycles = cycles[clocks[0]]
+        changed = change_counts[register]
+        # The monitor leaves out time 0, which the SAIF may count as a toggle
+        if not max(counts) - 1 <= changed <= min(sum(counts), clock_cycles + 1):
+            findings.append(f"register {register} changes in {changed} of {clock_cycles:.0f} cycles, but its "
+                            f"bits toggle {max(counts)} times at most and {sum(counts)} in all")
+        unit = Counter(units[name] for name, _ in bits).most_common(1)[0][0]
+        clock_pin_mw = sum(float(still[name]["internal"]) for name, _ in bits) * milliwatt
+        data_mw = sum(float(power[name]["internal"]) + float(power[name]["switching"])
+                      for name, _ in bits) * milliwatt - clock_pin_mw
+        register_rows.append((clock_pin_mw, register, unit, clocks[0], len(bits),
+                              sum(counts) / len(counts) / clock_cycles, max(counts) / clock_cycles,
+                              changed / clock_cycles, data_mw))
+    register_rows.sort(key=lambda row: (-row[0], row[1]))
+    pin_sum = sum(row[0] for row in register_rows)
+    data_sum = sum(row[8] for row in register_rows)
+    if abs(pin_sum - groups["clock_pins"]["internal"]) > 0.001 * total or \
+            abs(data_sum - groups["registers"]["internal"] - groups["registers"]["switching"]) > 0.001 * total:
+        findings.append(f"the registers add up to {pin_sum:.4f} mW of clock pins and {data_sum:.4f} mW of data, "
+                        f"the groups to {groups['clock_pins']['internal']:.4f} and "
+                        f"{groups['registers']['internal'] + groups['registers']['switching']:.4f} mW")
+    rows = [[register, unit, clock, str(bits), f"{mean:.3f}", f"{highest:.3f}", f"{any_bit:.3f}",
+             f"{clock_pin_mw:.4f}", f"{data_mw:.4f}"]
+            for clock_pin_mw, register, unit, clock, bits, mean, highest, any_bit, data_mw in register_rows]
+    header = ["register", "unit", "clock", "bits", "Q toggle", "max bit", "any bit", "clock pins mW", "data mW"]
+    write_tsv(out_dir / "registers.tsv", header, rows)
+    shown = rows[:40]
+    shown.append([f"all {len(rows)} registers", "", "", str(sum(row[4] for row in register_rows)), "", "", "",
+                  f"{pin_sum:.4f}", f"{data_sum:.4f}"])
+    text += [f"Registers by clock-pin power, the first 40 of {len(rows)} (all in registers.tsv):", ""]
+    text += table(header, shown, names=3) + [""]
+    text += [
+        "A register is the flops and latches of one name once the synthesized cell's suffix and the bit indices "
+        "are dropped; '/' in the database's names reads '.'. Q toggle is the mean over its bits of the "
+        "output's changes per cycle of its clock and max bit that of its busiest bit, both from the SAIF. "
+        "Any bit is the share of its clock's cycles in which at least one bit changes, which the SAIF cannot "
+        "give: the simulation counts the time steps in which any output of the register changes "
+        f"({changes.name}). Clock pins and data are dynamic power; data is the register's own power less its "
+        "clock pins.", ""]
+
+    # Hold buffers by unit and by the ends of their cones
+    drivers = defaultdict(list)
+    for name, record in instances.items():
+        for net in record["outputs"]:
+            drivers[net].append(name)
+
+    def end_kind(name, pin):
+        record = instances[name]
+        if record["macro"]:
+            return "lane input" if record["master"] == "enc_lane" else "register-file input"
+        if record["master"] in sequential:
+            return f"{'flop' if 'ff' in sequential[record['master']] else 'latch'} {pin}"
+        if cells.get(record["master"], {}).get("icg"):
+            return f"clock-gate {pin}"
+        return None
+
+    def start_kind(name):
+        record = instances[name]
+        if record["macro"]:
+            return "lane output" if record["master"] == "enc_lane" else "register-file output"
+        if record["master"] in sequential:
+            return "flop" if "ff" in sequential[record["master"]] else "latch"
+        if cells.get(record["master"], {}).get("icg"):
+            return "clock gate"
+        return None
+
+    def forward(name):
+        for net in instances[name]["outputs"]:
+            if not load_pins.get(net) and not output_ports.get(net):
+                yield "no load", None
+            if output_ports.get(net):
+                yield "output port", None
+            for load, pin in load_pins.get(net, []):
+                kind = end_kind(load, pin)
+                yield kind, None if kind else load
+
+    def backward(name):
+        if not instances[name]["inputs"]:
+            yield "tie cell", None
+        for net in instances[name]["inputs"]:
+            if net in input_ports:
+                yield "input port", None
+            for driver in drivers.get(net, []):
+                kind = start_kind(driver)
+                yield kind, None if kind else driver
+
+    ends_memo = {}
+    starts_memo = {}
+    hold_paths = defaultdict(lambda: [0, 0.0, 0.0])
+    hold_units = defaultdict(lambda: [0, 0.0, 0.0])
+    for name, group in group_of.items():
+        if group != "hold_buffers":
+            continue
+        ends = ", ".join(sorted(cone_kinds(name, forward, ends_memo, set()))) or "nothing"
+        starts = ", ".join(sorted(cone_kinds(name, backward, starts_memo, set()))) or "nothing"
+        milliwatts = sum(float(power[name][key]) for key in ("internal", "switching", "leakage")) * milliwatt
+        for row in (hold_paths[(starts, ends)], hold_units[(units[name], ends)]):
+            row[0] += 1
+            row[1] += instances[name]["area"]
+            row[2] += milliwatts
+    hold_count = sum(row[0] for row in hold_units.values())
+    hold_area = sum(row[1] for row in hold_units.values())
+    hold_mw = sum(row[2] for row in hold_units.values())
+    if abs(hold_mw - sum(groups["hold_buffers"].values())) > 0.001 * total:
+        findings.append(f"the hold buffers add up to {hold_mw:.4f} mW by their ends, the group to "
+                        f"{sum(groups['hold_buffers'].values()):.4f} mW")
+    for label, path, rows_by_key in (("from", "hold_paths.tsv", hold_paths), ("unit", "hold_units.tsv", hold_units)):
+        rows = [[first, ends, str(count), f"{area:.2f}", f"{milliwatts:.4f}"]
+                for (first, ends), (count, area, milliwatts) in
+                sorted(rows_by_key.items(), key=lambda item: (-item[1][0], item[0]))]
+        header = [label, "cone ends on", "cells", "area um2", "mW"]
+        write_tsv(out_dir / path, header, rows)
+        rows.append(["all hold buffers", "", str(hold_count), f"{hold_area:.2f}", f"{hold_mw:.4f}"])
+        text += [f"Hold buffers by {'what drives them' if label == 'from' else 'unit'} and the pins that their "
+                 f"cone ends on ({path}):", ""]
+        text += table(header, rows, names=2) + [""]
+    text += [
+        "Each hold buffer is followed forward through every cell that is not a flop, latch, clock gate or macro "
+        "to the pins that end its cone, and backward the same way to what drives it; a buffer whose cone ends "
+        "on more than one kind of pin lists them all. mW is its total power, leakage included.", ""]
+
+    # Clock cells by clock and master
+    clock_nets = read_table(out_dir / "clock_nets.tsv", ["clock", "wire", "pin"])
+    if not clock_nets:
+        fail(f"{out_dir / 'clock_nets.tsv'} lists no clock net")
+    net_rows = defaultdict(lambda: [0, 0.0, 0.0])
+    for net, record in clock_nets.items():
+        row = net_rows[record["clock"]]
+        row[0] += 1
+        row[1] += float(record["wire"]) * 1e15
+        row[2] += float(record["pin"]) * 1e15
+    cell_rows = defaultdict(lambda: [0, 0.0, 0.0, 0])
+    clock_rows = defaultdict(lambda: [0, 0.0, 0.0, 0])
+    for name, group in group_of.items():
+        if group not in ("clock_buffers", "clock_gates"):
+            continue
+        clock = power[name]["clock"]
+        fanout = sum(len(load_pins.get(net, [])) + len(output_ports.get(net, []))
+                     for net in instances[name]["outputs"])
+        for row in (cell_rows[(clock, instances[name]["master"])], clock_rows[clock]):
+            row[0] += 1
+            row[1] += float(power[name]["internal"]) * milliwatt
+            row[2] += float(power[name]["switching"]) * milliwatt
+            row[3] += fanout
+    clock_mw = sum(row[1] + row[2] for row in clock_rows.values())
+    group_mw = sum(groups[key][field] for key in ("clock_buffers", "clock_gates") for field in ("internal", "switching"))
+    if abs(clock_mw - group_mw) > 0.001 * total:
+        findings.append(f"the clock cells add up to {clock_mw:.4f} mW, their groups to {group_mw:.4f} mW")
+    rows = []
+    for clock in sorted(set(clock_rows) | set(net_rows)):
+        count, internal, switching, fanout = clock_rows[clock]
+        nets, wire, pin = net_rows[clock]
+        rows.append([clock, str(count), f"{internal:.4f}", f"{switching:.4f}",
+                     f"{fanout / count:.1f}" if count else "-", str(nets), f"{wire:.1f}", f"{pin:.1f}"])
+    rows.append(["all clocks", str(sum(row[0] for row in clock_rows.values())),
+                 f"{sum(row[1] for row in clock_rows.values()):.4f}",
+                 f"{sum(row[2] for row in clock_rows.values()):.4f}", "",
+                 str(len(clock_nets)), f"{sum(row[1] for row in net_rows.values()):.1f}",
+                 f"{sum(row[2] for row in net_rows.values()):.1f}"])
+    header = ["clock", "cells", "internal mW", "switching mW", "fan-out", "clock nets", "wire fF", "pin fF"]
+    write_tsv(out_dir / "clocks.tsv", header, rows)
+    text += ["Clock cells and nets by clock (clocks.tsv):", ""] + table(header, rows) + [""]
+    rows = [[clock, master, str(count), f"{internal:.4f}", f"{switching:.4f}", f"{fanout / count:.1f}"]
+            for (clock, master), (count, internal, switching, fanout) in
+            sorted(cell_rows.items(), key=lambda item: (item[0][0], -item[1][1] - item[1][2], item[0][1]))]
+    header = ["clock", "master", "cells", "internal mW", "switching mW", "fan-out"]
+    write_tsv(out_dir / "clock_cells.tsv", header, rows)
+    text += ["Clock cells by clock and master (clock_cells.tsv):", ""] + table(header, rows, names=2) + [""]
+    text += [
+        "Clock cells are the clock buffers, inverters and gates, under the first clock on their output. Fan-out "
+        "is the mean count of load pins and ports on their output nets. Wire and pin capacitance are the "
+        "timer's maximum on every net of the clock network, the nets from the clock ports included, from the "
+        f"{'SPEF' if spef else 'estimated parasitics'}.",
+    ]
+
     for finding in findings:
         text.append(f"FAIL {finding}")
     (out_dir / "report.rst").write_text("\n".join(text) + "\n")
@@ -759,6 +1033,9 @@ def main():
         "units": {unit: {**row, "toggle_rate": (sum(toggle_rates[unit]) / len(toggle_rates[unit])
                                                 if toggle_rates.get(unit) else None)}
                   for unit, row in unit_rows.items()},
+        "hold_buffers": {"cells": hold_count, "area_um2": hold_area, "mw": hold_mw},
+        "clock_nets": {clock: {"nets": nets, "wire_ff": wire, "pin_ff": pin}
+                       for clock, (nets, wire, pin) in net_rows.items()},
         "findings": findings,
     }
     (out_dir / "figures.json").write_text(json.dumps(figures, indent=1) + "\n")
@@ -786,12 +1063,12 @@ def write_tsv(path, header, rows):
     path.write_text("".join("\t".join(row) + "\n" for row in [header, *rows]))
 
 
-def table(header, rows):
+def table(header, rows, names=1):
     widths = [max(len(header[i]), *(len(row[i]) for row in rows)) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     lines = [rule, "  ".join(header[i].ljust(widths[i]) for i in range(len(header))), rule]
     for row in rows:
-        lines.append("  ".join(row[i].ljust(widths[i]) if i == 0 else row[i].rjust(widths[i])
+        lines.append("  ".join(row[i].ljust(widths[i]) if i < names else row[i].rjust(widths[i])
                                for i in range(len(row))))
     lines.append(rule)
     return lines

@@ -71,6 +71,7 @@ if {$step eq "netlist"} {
   write_verilog -remove_cells $physical [power_setting NETLIST]
 
   set stream [open [power_setting CONNECTIVITY] w]
+  set microns [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getName] in $physical} {
@@ -78,6 +79,7 @@ if {$step eq "netlist"} {
     }
     set outputs {}
     set inputs {}
+    set input_pins {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
@@ -87,10 +89,19 @@ if {$step eq "netlist"} {
         lappend outputs [$net getName]
       } elseif {[$iterm isInputSignal]} {
         lappend inputs [$net getName]
+        lappend input_pins [[$iterm getMTerm] getName]
       }
     }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $microns / $microns}]
     puts $stream [join [list inst [$inst getName] [$master getName] [expr {[$master isBlock] ? 1 : 0}] \
-      [join $outputs] [join $inputs]] "\t"]
+      [join $outputs] [join $inputs] [join $input_pins] [format %.6f $area]] "\t"]
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    puts $stream [join [list port [$bterm getName] [$bterm getIoType] [$net getName]] "\t"]
   }
   close $stream
   puts "POWER DONE netlist"
@@ -244,6 +255,27 @@ set stream [open $out/still.tsv w]
 foreach inst $registers {
   lassign [sta::instance_power $inst $scene] inst_internal inst_switching inst_leakage
   puts $stream [join [list [get_full_name $inst] $inst_internal $inst_switching $inst_leakage] "\t"]
+}
+close $stream
+
+# Clock nets
+set stream [open $out/clock_nets.tsv w]
+# find_all_clk_nets gives database nets, which the timer looks up by name
+foreach db_net [sta::find_all_clk_nets] {
+  set net [sta::find_net [$db_net getName]]
+  if {$net eq "NULL" || $net eq ""} {
+    power_fail "the timer has no clock net [$db_net getName]"
+  }
+  set clock -
+  foreach pin [sta::net_driver_pins $net] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] > 0} {
+      set clock [get_name [lindex $clocks 0]]
+      break
+    }
+  }
+  puts $stream [join [list [get_full_name $net] $clock \
+    [$net wire_capacitance $scene max] [$net pin_capacitance $scene max]] "\t"]
 }
 close $stream
 

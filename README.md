@@ -212,9 +212,11 @@ each stage under `build/`; `make top-clock-typical` (the top's clock report at T
 folder with its manifest, `doc/integration.rst`); `make review-tests`;
 `make power-breakdown LEVEL=enc_lane ODB=... [SPEF=...] OUT=...` (the
 workload power of any stage's database of either level by group and by
-unit, from a gate-level run of the workload bench on that database's
-netlist, and `make power-breakdown-bad`, which must fail on broken SAIF
-files).
+unit, then by register with each register's share of cycles in which any
+bit changes, hold buffers by the pins their cones end on, and clock cells
+by clock and master, from a gate-level run of the workload bench on that
+database's netlist, and `make power-breakdown-bad`, which must fail on
+broken SAIF files).
 
 Tools that the project needs, all on the machine: the `signoff` command
 (the project's sign-off; only SIGNOFF PASS is signed off),
