@@ -7,7 +7,10 @@ worked concrete cases through it, recomputed its budgets and reported only
 faults that they could show with a failing case. A second review of the
 plan, made the same way, later added DR-18 to DR-23. The window shift of
 release 1.2 was reviewed the same way, by a reviewer who had only the
-requirements and the changed plan, which added DR-28 to DR-35.
+requirements and the changed plan, which added DR-28 to DR-35. The power
+measures of release 1.3 were reviewed in the same way, from the
+requirements, the changed plan and the clock gates' RTL, which added
+DR-36 to DR-41.
 
 Every fix below is part of the plan (doc/plan.rst) or the interface
 specification (doc/interface.rst). The last column gives the result of each
@@ -438,6 +441,74 @@ stays in the list below as a miss until its fix is made.
        power-on alignment gave them.
      - Text only
 
+   * - DR-36
+     - The plan asks release 1.3 to draw at least 15% less, but the die
+       bound of 145 mW is 13.4% below release 1.2's 167.34 mW, and the lane
+       bound of 19.4 mW is 14.8% below 22.78 mW. A die at 144 mW would meet
+       the table and miss the stated goal.
+     - minor
+     - Plan (Release 1.3: power): each bound is the lower of the stated
+       figure and 15% below release 1.2, so lane 19.36 mW, top's own
+       49.47 mW, die 142.2 mW. With the register files' 18 mW fixed, the
+       two levels must save 25.1 mW.
+     - Arithmetic from the plan's table
+   * - DR-37
+     - The plan described the reference lane's rx tree from a global-route
+       trial (467 BUFx8 leaves of eight sinks). The routed lane-16 has 208
+       SLVT BUFx16f on rx_clk with 16.4 loads on average, 141 of them
+       driving 2,794 flop clock pins, and 206 dummy inverters that draw
+       0.12 mW, not 0.3 mW. Larger clusters then remove about a third of
+       the leaves, and the lane saves 0.5 to 0.8 mW, not 1.0 mW.
+     - minor
+     - Plan (Where the power goes, Measures): the tree as built, and the
+       saving predicted from it. The first tree trial measures it again.
+     - Read of the reference lane's breakdown (clock cells by master)
+   * - DR-38
+     - The plan said that the measures reach the die's target only with
+       both levels at their best, and then that they miss all three
+       targets. At their predictions they save about 11.4 mW, half of what
+       the die needs. The top's groups that it listed also left out
+       2.22 mW of register power.
+     - minor
+     - Plan (Where the power goes): the measures as planned save about
+       half of what the die target asks, and the top's logic and clock
+       are given as 23.0 mW from the sign-off figure.
+     - Arithmetic from the plan and the top-21 breakdown
+   * - DR-39
+     - The plan costed the register files' early clock as setup on their
+       inputs and on their read data. The read data gains the advance: it
+       leaves the file 218 ps after the file's edge at every corner (its
+       Liberty has one table), so with the file A ps early it reaches the
+       column's word register 218 - A ps after that register's edge. The
+       read side limits A by hold there, to about 200 ps, and the inputs
+       come from flops with no logic, so input setup keeps more than
+       700 ps.
+     - minor
+     - Plan (Measures): the cost is hold on the read data into the word
+       register, and A lies between the inputs' hold (50 ps of the file's
+       hold plus 8 ps of uncertainty, less the flops' clock-to-output at
+       FF) and that limit. No RTL change.
+     - Worked through ``enc_tail_column`` and the file's Liberty
+   * - DR-40
+     - Both levels stitch their scan chains after global placement, before
+       the clock tree exists, so the chains cannot follow the tree's leaves
+       there. Moving the stitch after the tree changes ``SI`` nets on a
+       placed and clocked database, which the plan did not cost.
+     - minor
+     - Plan (Measures): the chains are ordered again after the tree,
+       keeping each chain's flops, its length and its one tx-to-rx lockup
+       latch, and only the ``SI`` nets change. The scan shift check and
+       the shift hold report at FF run on that database.
+     - Not run yet
+   * - DR-41
+     - The plan cited lane-16, top-21 and the records of the breakdown and
+       the trials before any of them had landed or had a row in the runs
+       table.
+     - minor
+     - The records and the runs' rows land with the plan's figures.
+     - ``runs/README.rst``, ``runs/reference.rst``,
+       ``runs/power_breakdown.rst``, ``runs/power_trials.rst``
+
 The other candidates were run and do not hold:
 
 .. list-table::
@@ -447,6 +518,37 @@ The other candidates were run and do not hold:
    * - Candidate
      - Result
      - Test or run
+   * - Release 1.3: clock-gated RTL against release 1.2, cycle by cycle
+     - Every port of the top is equal at every tx and rx edge, through
+       random ``por_n``, ``tx_rst_n`` and ``rx_rst_nN`` pulses that overlap
+       in any order, random management packets of every kind (tail,
+       ``tail_ctrl``, coefficients, ``lane_ctrl`` with random ``mu``, adapt
+       enable and ``window_shift``, bad addresses, stray and cut packets)
+       and random ``mgmt_out_ready``. A copy whose ``lane_ctrl`` gate lacks
+       ``!run`` fails at tx cycle 219.
+     - A lockstep bench of release 1.2's top against the gated top, ten
+       seeds, 1.7 million compares, 3,118 reset pulses and 27,633
+       responses, all pass
+   * - Release 1.3: gates in the first cycle after each reset
+     - Every lane gate opens on ``!run``, and every top gate on a register
+       with a reset value opens on ``!rst_n``. The gated registers with no
+       reset had none in release 1.2 either.
+     - The lockstep runs above
+   * - Release 1.3: gate enables from another domain or a port
+     - None. Only the test enable takes ``scan_en``, so shift clocks every
+       flop, and capture enables come from scan flops.
+     - Read of every enable and of ``shift_gates.tcl``
+   * - Release 1.3: registers that now hold where release 1.2 reloaded them
+     - Each is read only in cycles where it was loaded: the request decode
+       under ``request_valid`` or a write strobe, the tail engine's merge
+       and full sums under ``full_valid_q``, and the return word skips only
+       a reload of the same idle word.
+     - Worked through, and the lockstep runs
+   * - Release 1.3: control outputs after reset with the top's gates
+     - No control output of the top is unknown after reset.
+     - ``scripts/fourstate.py`` on the gated top with the reference lane's
+       netlist passes after 444 tx cycles. The gated lane's RTL does not
+       compile in Icarus, so the lane's gates are not in this run.
    * - Four-register loop against the five-cycle limit and at SS with OCV
      - The loop takes four cycles. The lane-10 sign-off (func, SS, 5% OCV)
        gives +5.6 ps on tree stage 1, the lane's worst path, +21.0 ps into

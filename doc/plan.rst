@@ -512,7 +512,9 @@ Release 1.3: power
 ------------------
 
 Release 1.3 keeps release 1.2's function cycle for cycle and its clock,
-and must draw at least 15% less on the sustained workload. The workload
+and must draw at least 15% less on the sustained workload. Each bound
+below is the lower of its stated figure and 15% below release 1.2
+(DR-36). The workload
 run and its activity are the same as in release 1.2's sign-off, and every
 target of this plan stays met (clock and uncertainty, setup at SS, hold at
 SS, TT and FF in both modes, skew, insertion delay, utilization, channels,
@@ -526,15 +528,15 @@ SLVT share, IR drop, hold-buffer share, TX latency and throughput).
      - Release 1.2
      - Reference (release 1.2's RTL, release 1.1's flow)
    * - Lane power
-     - at most 19.4 mW
+     - at most 19.36 mW
      - 22.78 mW (lane-eco-4)
      - 22.80 mW (lane-16 sign-off)
    * - Top's own power (``power_mw`` less four lanes and 18 mW)
-     - at most 49.5 mW
+     - at most 49.47 mW
      - 58.2 mW (top-eco-4)
      - pending (top-21)
    * - Die power
-     - at most 145 mW
+     - at most 142.2 mW
      - 167.34 mW (top-eco-4)
      - pending (top-21)
 
@@ -546,25 +548,27 @@ group and unit (``runs/power_breakdown.rst``). On the reference lane
 (lane-16, 22.81 mW against sign-off's 22.80) the clock network takes a
 third: 3.96 mW in the tree's buffers, 3.69 mW in the flops' clock pins.
 The short FIR's and the LMS's logic take 8.6 mW, and the buffers that
-timing-driven placement keeps take 3.1 mW. The rx tree has 467 BUFx8 leaf
-buffers of eight sinks each and 96 dummy loads, and every tree buffer is
-SLVT (BUFx12 and BUFx16f).
+timing-driven placement keeps take 3.1 mW. The rx tree has 208 SLVT
+BUFx16f with 16.4 loads on average, 141 of them driving the 2,794 flop
+clock pins, and 206 inverters hang on the two trees as dummy loads
+(0.12 mW).
 
 The top's own 58.2 mW of release 1.2 holds 35.16 mW that the register
 files' Liberty gives their two clock pins (1.345 pJ an edge on each), on
 top of the 3 mW per file that the limits add. Each column reads and writes
 its file in every cycle, so that part is fixed as long as the tail engine
-keeps its schedule. The top's logic and clock draw about 23 mW (top-21 at
-global route: 5.98 mW of tree buffers, 5.88 mW of clock pins, 6.72 mW of
-logic, 3.2 mW of repair buffers, 0.98 mW of hold buffers). The tx tree has
+keeps its schedule. The top's logic and clock draw about 23.0 mW (58.2 less 35.16 mW; top-21
+at global route: 5.98 mW of tree buffers, 5.88 mW of clock pins, 2.22 mW
+of registers, 6.72 mW of logic, 3.2 mW of repair buffers, 0.98 mW of hold
+buffers). The tx tree has
 558 BUFx12 of about twelve sinks each and about 400 inverters as dummy
 loads. Of its 4,911 hold buffers, 2,476 sit on scan paths (flop to
 ``SI``), 1,460 on register-file inputs (50 ps of hold in their view) and
 the rest at the ports.
 
 The top's own target therefore asks 8.7 mW of the 23 mW that its logic
-and clock draw, 38%. The die's target asks 22.3 mW in all, which the
-measures below reach only with both levels at their best.
+and clock draw, 38%. The die's target asks 25.1 mW of the two levels in
+all.
 
 Measures
 ^^^^^^^^
@@ -583,10 +587,12 @@ route before a full run.
    * - Clock trees with leaf clusters of up to 30 sinks within 40 um, LVT
        buffers of x4 to x12 and no dummy loads
      - lane rx and tx trees, top tx tree
-     - lane 1.0 mW, top 2.0 mW (half the leaf buffers' internal power,
-       the dummy loads' 0.3 and 0.2 mW)
-     - 20 to 30 ps more insertion at SS (lane rx 189 ps against 250);
-       skew and the tx boundary balance checked again
+     - lane 0.5 to 0.8 mW (a third of the leaves, the dummy loads'
+       0.12 mW), top 2.0 mW (half the leaf buffers' internal power, the
+       dummy loads' 0.17 mW)
+     - 20 to 30 ps more insertion at SS (lane rx 189 ps against 250), and
+       42 to 61 ps through each new gate at SS; skew and the tx boundary
+       balance checked again
    * - Clock gates on registers whose value changes in a few cycles in
        16 (workload's any-bit rate in brackets): the recombination's
        start candidates and replicas (0.06 to 0.12), the lane registers'
@@ -603,15 +609,21 @@ route before a full run.
    * - Register files clocked ahead of the flops that drive them
      - the top's 1,460 hold buffers on register-file inputs
      - 0.3 mW, 100 um2
-     - setup on the files' inputs (50 ps of setup in a 937.5 ps cycle
-       from a flop with no logic) and on their read data
+     - hold on the read data into the column's word register, which the
+       advance A eats (218 ps of clock-to-output at every corner, so A up
+       to about 200 ps); the inputs need A above their 50 ps of hold less
+       the flops' clock-to-output at FF (DR-39)
    * - Scan chains stitched in the order of the clock tree's leaves
      - the top's 2,476 hold buffers on scan paths, which toggle with the
        data in functional mode
      - 0.3 mW, 180 um2
-     - chain lengths unchanged; wire length of the chains
-   * - Power recovery by sizing and Vt on paths with slack
-       (``repair_timing -recover_power``) after the last timing repair
+     - chains ordered again after the tree, on the placed and clocked
+       database, each keeping its flops, length and lockup latch; only
+       the ``SI`` nets change, and the scan shift check and the shift
+       hold report run on it (DR-40)
+   * - Power recovery by sizing and Vt on paths with slack (the flow's
+       ``RECOVER_POWER`` in global routing, ``repair_timing
+       -recover_power``) after the last timing repair
      - combinational logic and repair buffers of both levels
      - 5% of their internal power: lane 0.35 mW, top 0.2 mW
      - slack near the margin; SLVT share falls
@@ -621,15 +633,30 @@ route before a full run.
      - none at the workload's activity
      - not taken
 
+The reference lane misses two limits that release 1.2 met, and release
+1.3 mends them with the measures. Its die is 10,600 um2 against 10,300,
+because the outline follows the synthesized area at 58% and the window
+shift added cells, so a smaller cell area comes first and the lane may
+use the one point of utilization that the plan allows. Its global-route
+repair has no slew margin, and 19 pins end over 320 ps at SS (worst
+341 ps), so it gets the 20% that the top's repair has.
+
 The LMS is not gated when adaptation is off, because the workload adapts
 in every cycle and the measure saves nothing on it. Placement without the
 buffers that timing-driven placement keeps was tried and left out: it
 lost 120 ps of setup after global routing (``runs/power_trials.rst``).
+The first tree trial (pt-3: clusters of 30 within 40 um, LVT x4 to x12,
+no dummy loads) saved 2.1 mW of the lane at global route, more than
+predicted, because its 148 BUFx8 LVT leaves draw a quarter of the internal
+power of lane-16's BUFx16f SLVT. It took the rx insertion to 277 ps at SS,
+over the lane's 250 ps share, and the rx skew to 79 ps, so the tree's
+settings are chosen between that and lane-16's by the next trials.
 
-With every measure at its prediction the lane draws about 21.0 mW and the
-top's own logic about 19 mW, so the die draws about 156 mW. That misses
-all three targets, the top's own by the most, since its register files'
-Liberty power is out of reach. The measures are taken in that order and
+With every measure at its prediction the lane draws about 21.2 mW and the
+top's own logic about 19 mW, so the die draws about 156 mW. The measures
+as planned save about 11.4 mW, half of what the die's target asks (DR-38),
+so all three targets are missed, the top's own by the most, since its
+register files' Liberty power is out of reach. The measures are taken in that order and
 measured again at each step, and a target that three well-founded attempts
 miss stays listed with its best figure.
 

@@ -542,6 +542,46 @@ and excludes taps and fill.
      - 0
      - 6,238.6
      - eco_window.rst
+   * - lane-16
+     - ``enc_lane``
+     - ``make -j 2 signoff`` at 7dd003d on an empty build: release 1.2's RTL through release 1.1's flow, the reference of release 1.3; SIGNOFF FAIL on slew (19 pins, 341 ps at SS) and the die-area goal (10,600 um2); 22.80 mW
+     - +6.7
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 5,930.6
+     - reference.rst
+   * - pt-1
+     - ``enc_lane``
+     - lane-16 from its floorplan to global route with ``GPL_KEEP_OVERFLOW=0``: stopped in global route's repair at -119.0 ps
+     - -119.0
+     -
+     -
+     -
+     -
+     -
+     - power_trials.rst
+   * - pt-2
+     - ``enc_lane``
+     - lane-16 from its placement to global route with LVT clock buffers x4 to x12: 23.37 mW against 23.52 at the same stage
+     - -2.5
+     - 0
+     - +6.0
+     -
+     -
+     - 5,968.8
+     - power_trials.rst
+   * - pt-3
+     - ``enc_lane``
+     - lane-16 from its placement to global route with leaf clusters of 30 within 40 um, LVT x4 to x12, no dummy loads: 21.41 mW; rx insertion 277 ps at SS, over the lane's 250 ps
+     - +6.1
+     - 0
+     - +6.0
+     -
+     -
+     - 5,891.5
+     - power_trials.rst
 
 Pictures colour each cell by the unit that holds it, with macros in grey.
 ``enc_lane_place.png`` shows the placed lane (lane-11) and

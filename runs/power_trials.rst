@@ -1,0 +1,128 @@
+Power trials on the reference lane
+==================================
+
+Each trial changes one flow setting of lane-16, the reference lane of
+release 1.3, and runs from that run's floorplan or placement to global
+routing in a build folder of its own, with the rest of lane-16's settings
+and four threads. They judge a measure of the plan (Release 1.3: power)
+before any full run. Power is the workload breakdown of
+``scripts/power_breakdown.py`` on the trial's ``5_1_grt.odb``, with
+parasitics estimated from the global routes. lane-16 gave 23.523 mW on its
+own ``5_1_grt.odb`` in the same way, and 22.81 mW once routed and
+extracted (sign-off: 22.80 mW).
+
+pt-1: placement without the timing-driven placer's buffers
+----------------------------------------------------------
+
+lane-16 keeps the buffers that the timing-driven global placer inserts
+(``keep resizer changes at: 1`` in its log). They are 4,900 cells named
+``place*``, which draw 3.1 mW, 13.6% of the lane. The trial set
+``GPL_KEEP_OVERFLOW=0``, so that the placer's repair only steers the
+placement and the placement stage's own repair does the buffering on the
+legal placement. It ran from lane-16's floorplan.
+
+The placement stage then inserted 1,957 buffers in 483 nets, but timing
+was far off. After the tree's setup repair::
+
+    1780* | ... | -147.016 | -38427.9 | -67958.2 | 1259 | u_short_lms.gradient[246]
+
+and global routing's repair stood at -119.0 ps after 100 of its
+iterations, against +6.2 ps for lane-16 at the end of that stage. The run
+was stopped there. The kept buffers carry the placement's timing, so this
+measure was dropped from the plan.
+
+pt-2: LVT clock buffers
+-----------------------
+
+lane-16 builds both trees of BUFx12 and BUFx16f SLVT. The trial gave the
+tree builder ``CTS_BUF_LIST`` = BUFx4, BUFx6f, BUFx8 and BUFx12 LVT and
+ran from lane-16's placement. The builder took BUFx8 for root and sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route
+     - lane-16
+     - pt-2
+   * - Setup WNS
+     - +6.2 ps
+     - -2.5 ps
+   * - Hold WNS
+     - +5.4 ps
+     - +6.0 ps
+   * - Cell area
+     - 5,967.5 um2
+     - 5,968.8 um2
+   * - Clock buffers and inverters
+     - 4.160 mW
+     - 3.999 mW
+   * - rx tree, tx tree
+     - 3.786 mW, 0.374 mW
+     - 3.785 mW, 0.214 mW
+   * - Total
+     - 23.523 mW
+     - 23.374 mW
+
+The rx tree hardly changed. The builder sizes its sink clusters by the
+buffer's maximum load, so with BUFx8 it made 467 leaf buffers of 7.9 loads
+on average, against lane-16's routed 208 BUFx16f of 16.4, and added 96
+BUFx4 and 104 inverters that drive nothing (its dummy loads). What a
+smaller buffer saves went into more leaves, so the next trial sets the
+leaf clusters.
+
+pt-3: leaf clusters, LVT buffers, no dummy loads
+------------------------------------------------
+
+The trial gave the tree builder its arguments in full (``CTS_ARGS``):
+clusters of up to 30 sinks within 40 um, BUFx4 to BUFx12 LVT and
+``-dont_use_dummy_load``. It ran from lane-16's placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route
+     - lane-16
+     - pt-3
+   * - Setup WNS, hold WNS
+     - +6.2 ps, +5.4 ps
+     - +6.1 ps, +6.0 ps
+   * - Cell area
+     - 5,967.5 um2
+     - 5,891.5 um2
+   * - Clock buffers and inverters
+     - 4.160 mW
+     - 1.964 mW
+   * - rx tree, tx tree
+     - 3.786 mW, 0.374 mW
+     - 1.778 mW, 0.186 mW
+   * - Total
+     - 23.523 mW
+     - 21.406 mW
+   * - rx insertion at SS, min to max, and skew
+     - 163.2 to 211.9 ps, 48.7 ps
+     - 197.8 to 276.8 ps, 79.0 ps
+   * - tx insertion at SS, min to max, and skew
+     - 140.6 to 181.5 ps, 40.9 ps
+     - 169.0 to 212.2 ps, 43.1 ps
+
+The rx tree now has 148 BUFx8 of 21.6 loads, which draw 0.46 mW of
+internal power where lane-16's BUFx16f SLVT drew 1.92 mW, and no dummy
+load. The lane saves 2.1 mW, 9% of its power at this stage, with the same
+slack and 76 um2 less area. The cost is in the tree's delay. The rx
+insertion reaches 277 ps at SS, above the lane's 250 ps share of the
+350 ps budget, and the rx skew of 79 ps leaves 1 ps of the 80 ps limit.
+Insertion and skew are from ``report_clock_latency`` at SS on the
+global-route estimates. So pt-3 is not taken as it stands, and pt-5 keeps
+smaller clusters with stronger LVT buffers.
+
+pt-4: the clock gates with pt-3's tree
+--------------------------------------
+
+The clock-gated RTL of release 1.3 (nine gates in the lane), synthesized
+and placed in a build of its own, with pt-3's tree arguments. Running.
+
+pt-5: smaller clusters, stronger LVT buffers
+--------------------------------------------
+
+From lane-16's placement, clusters of up to 20 sinks within 25 um,
+BUFx8, BUFx12 and BUFx16f LVT, no dummy loads. Running.

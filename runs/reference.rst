@@ -1,0 +1,74 @@
+Reference run of release 1.3: lane-16 and top-21
+=================================================
+
+Release 1.3 starts from release 1.2's function in ``rtl/`` (commit 7dd003d)
+built by release 1.1's flow, floorplan, scripts and settings as they stand,
+with no change for power. ``make -j 2 signoff`` ran at commit 7dd003d on
+an empty build folder, as lane-16 and top-21. It is the like-for-like
+baseline of the power work and not a release. Release 1.2 put the same
+function onto release 1.1's routed lane by ECO (lane-eco-4), so its outline
+and placement are release 1.1's, while the reference synthesizes, sizes
+and places everything anew.
+
+Lane (lane-16)
+--------------
+
+The lane's outline follows the synthesized area at 58%, which grew with
+the window shift, so the die grew from 10,269 um2 to 10,600 um2 (153.36 x
+69.12 um), above the specification's 10,300 um2. The routed cell area is
+5,930.6 um2 against lane-15's 5,747.6 um2 and lane-eco-4's 5,853.2 um2. Sign-off
+passed 25 checks and failed two::
+
+    FAIL  electrical   7 of 13 items passed, 303 s
+            fail slew/func/SS: 19 pins over; worst _38767_/A 0.3408 ns (at most 0.32), _38749_/B 0.3407 ns (at most 0.32)
+            fail slew/func/FF: 23 pins over; worst _38767_/A 0.3612 ns (at most 0.32), _38749_/B 0.361 ns (at most 0.32)
+    FAIL  goals        1 of 2 items passed, 0 s
+            fail die_area_um2: 10600 (at most 10300)
+    SIGNOFF FAIL enc_lane (not signed off): 25 passed; failed: electrical, goals
+
+The slew misses sit on nets of the short FIR that a BUFx8 SLVT placement
+buffer drives to 50 loads (``net12089``). The lane's global-route repair
+has no slew margin, where the top's has 20%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (lane-eco-4)
+     - Reference (lane-16)
+   * - Power on the workload
+     - 22.78 mW
+     - 22.80 mW
+   * - Internal, switching, leakage
+     -
+     - 14.08, 8.64, 0.083 mW
+   * - Setup, func at SS
+     - +5.1 ps
+     - +6.7 ps
+   * - Hold, worst (shift at FF)
+     - +1.1 ps
+     - +1.5 ps
+   * - Hold at TT
+     - +10.2 ps
+     - +9.7 ps
+   * - Cell area, utilization
+     - 5,853.2 um2, 58.6%
+     - 5,930.6 um2, 57.5%
+   * - Die
+     - 10,269 um2
+     - 10,600 um2
+   * - Hold buffers
+     - 
+     - 524 cells, 38.2 um2 (0.6%)
+   * - Static IR drop
+     - 0.44%
+     - 0.45%
+   * - Mutants, coverage
+     - 90% and 100%, 99.6% and 97.3%
+     - 90% and 100%, 99.6% and 97.2%
+
+Top (top-21)
+------------
+
+Pending: the top's flow, sign-off and ``make checks`` were still running
+when this record was written.
