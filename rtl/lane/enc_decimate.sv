@@ -10,6 +10,7 @@ module enc_decimate
 (
   input  logic                    clk,
   input  logic                    run,
+  input  logic                    test_enable,
   input  logic                    block_start,
   input  logic [2:0]              block_tag,
   input  logic [CANCEL_WIDTH-1:0] cancel_data,
@@ -223,31 +224,50 @@ module enc_decimate
       current_plain <= '0;
       current_length <= '0;
       current_good <= 1'b0;
-      current_tag <= '0;
-      previous_rise <= '0;
-      previous_good <= 1'b0;
-      previous_tag <= '0;
       residual_ready <= 1'b0;
-      residual_tag <= '0;
-      block_residual <= '0;
     end else if (step2_start) begin
-      residual_ready <= current_complete && previous_good;
-      residual_tag <= previous_tag;
-      block_residual <= residual_sum;
-      previous_rise <= current_rise;
-      previous_good <= current_complete;
-      previous_tag <= current_tag;
       current_rise <= 24'(signed'(rise_term));
       current_plain <= 18'(signed'(plain_term));
       current_length <= 5'd1;
       current_good <= step2_valid;
-      current_tag <= step2_tag;
+      residual_ready <= current_complete && previous_good;
     end else begin
-      residual_ready <= 1'b0;
       current_rise <= rise_next;
       current_plain <= plain_next;
       current_length <= current_length == 5'd31 ? current_length : current_length + 5'd1;
       current_good <= current_good && step2_valid;
+      residual_ready <= 1'b0;
+    end
+  end
+
+  // Registers loaded once per block
+  logic block_enable;
+  logic block_clk;
+
+  assign block_enable = !run || step2_start;
+
+  enc_clock_gate u_block_gate (
+    .clk        (clk),
+    .enable     (block_enable),
+    .test_enable(test_enable),
+    .gated_clk  (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    if (!run) begin
+      current_tag <= '0;
+      previous_rise <= '0;
+      previous_good <= 1'b0;
+      previous_tag <= '0;
+      residual_tag <= '0;
+      block_residual <= '0;
+    end else begin
+      current_tag <= step2_tag;
+      previous_rise <= current_rise;
+      previous_good <= current_complete;
+      previous_tag <= current_tag;
+      residual_tag <= previous_tag;
+      block_residual <= residual_sum;
     end
   end
 

@@ -111,6 +111,7 @@ module enc_lane
   enc_recombine u_recombine (
     .clk           (rx_clk),
     .run           (rx_run),
+    .test_enable   (scan_en),
     .word_valid    (read_valid),
     .side_kind     (read_side[27:26]),
     .side_payload  (read_side[19:0]),
@@ -220,6 +221,7 @@ module enc_lane
   enc_decimate u_decimate (
     .clk           (rx_clk),
     .run           (rx_run),
+    .test_enable   (scan_en),
     .block_start   (block_start_late),
     .block_tag     (block_tag_late),
     .cancel_data   (cancel_data),
@@ -245,6 +247,7 @@ module enc_lane
   ) u_lane_regs (
     .clk           (rx_clk),
     .run           (rx_run),
+    .test_enable   (scan_en),
     .word_valid    (read_valid),
     .side          (read_side),
     .coefficients  (coefficients),

@@ -13,6 +13,7 @@ module enc_lane_regs
 ) (
   input  logic                        clk,
   input  logic                        run,
+  input  logic                        test_enable,
   input  logic                        word_valid,
   input  logic [SIDE_WIDTH-1:0]       side,
   input  logic [ECHO_TAPS+11:0][15:0] coefficients,
@@ -63,7 +64,24 @@ module enc_lane_regs
   logic status_hit;
   logic ctrl_write;
 
-  always_ff @(posedge clk) begin
+  // The request register loads a request and the edge after it, which
+  // clears request_valid, write_select and ctrl_write. In other cycles it
+  // holds the last request's decode where the ungated register would take
+  // that of an idle word, and nothing reads the decode while request_valid
+  // and every write strobe are 0.
+  logic request_enable;
+  logic request_clk;
+
+  assign request_enable = !run || side_request || request_valid;
+
+  enc_clock_gate u_request_gate (
+    .clk        (clk),
+    .enable     (request_enable),
+    .test_enable(test_enable),
+    .gated_clk  (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (!run) begin
       request_valid <= 1'b0;
       request_write <= 1'b0;
@@ -113,7 +131,20 @@ module enc_lane_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  // lane_ctrl clock, open whenever a *_next value can differ from the register
+  logic ctrl_enable;
+  logic ctrl_clk;
+
+  assign ctrl_enable = !run || ctrl_write;
+
+  enc_clock_gate u_ctrl_gate (
+    .clk        (clk),
+    .enable     (ctrl_enable),
+    .test_enable(test_enable),
+    .gated_clk  (ctrl_clk)
+  );
+
+  always_ff @(posedge ctrl_clk) begin
     adapt_enable <= adapt_enable_next;
     mu <= mu_next;
     next_offset <= next_offset_next;
@@ -133,7 +164,7 @@ module enc_lane_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ctrl_clk) begin
     window_shift <= window_shift_next;
   end
 
@@ -164,7 +195,19 @@ module enc_lane_regs
 
   assign known_address = |tap_hit || ctrl_hit || status_hit;
 
-  always_ff @(posedge clk) begin
+  logic response_enable;
+  logic response_clk;
+
+  assign response_enable = !run || request_valid || response_pending;
+
+  enc_clock_gate u_response_gate (
+    .clk        (clk),
+    .enable     (response_enable),
+    .test_enable(test_enable),
+    .gated_clk  (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     if (!run) begin
       response_pending <= 1'b0;
       response_sequence <= 1'b0;
@@ -180,8 +223,21 @@ module enc_lane_regs
     end
   end
 
-  // Return word, bit 30 is rx_up
-  always_ff @(posedge clk) begin
+  // Return word, bit 30 is rx_up. An idle word that is already in the
+  // register is the only load that the gate skips.
+  logic return_enable;
+  logic return_clk;
+
+  assign return_enable = !run || residual_ready || response_pending || !return_word[30] || return_word[29:28] != RTN_IDLE;
+
+  enc_clock_gate u_return_gate (
+    .clk        (clk),
+    .enable     (return_enable),
+    .test_enable(test_enable),
+    .gated_clk  (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
     if (!run) begin
       return_word <= '0;
     end else if (residual_ready) begin

@@ -11,6 +11,7 @@ module enc_recombine
 (
   input  logic                  clk,
   input  logic                  run,
+  input  logic                  test_enable,
   input  logic                  word_valid,
   input  logic [1:0]            side_kind,
   input  logic [19:0]           side_payload,
@@ -158,26 +159,102 @@ module enc_recombine
     .sum     (step_start_next)
   );
 
+  // Clock gates of the interpolation state. The start candidates follow
+  // the replica registers one edge later and the second-cycle numerators two
+  // edges later, so each group loads only in the edge after its source did.
+  logic replica_enable;
+  logic replica_loaded;
+  logic start_loaded;
+  logic start_enable;
+  logic second_enable;
+  logic step_enable;
+  logic replica_clk;
+  logic start_clk;
+  logic second_clk;
+  logic step_clk;
+
+  assign replica_enable = !run || is_block_start || tail_taken;
+  assign start_enable = !run || replica_loaded;
+  assign second_enable = !run || start_loaded;
+  assign step_enable = !run || is_block_start;
+
+  always_ff @(posedge clk) begin
+    replica_loaded <= replica_enable;
+    start_loaded <= replica_loaded;
+  end
+
+  enc_clock_gate u_replica_gate (
+    .clk        (clk),
+    .enable     (replica_enable),
+    .test_enable(test_enable),
+    .gated_clk  (replica_clk)
+  );
+
+  enc_clock_gate u_start_gate (
+    .clk        (clk),
+    .enable     (start_enable),
+    .test_enable(test_enable),
+    .gated_clk  (start_clk)
+  );
+
+  enc_clock_gate u_second_gate (
+    .clk        (clk),
+    .enable     (second_enable),
+    .test_enable(test_enable),
+    .gated_clk  (second_clk)
+  );
+
+  enc_clock_gate u_step_gate (
+    .clk        (clk),
+    .enable     (step_enable),
+    .test_enable(test_enable),
+    .gated_clk  (step_clk)
+  );
+
   // Interpolation state
   always_ff @(posedge clk) begin
     if (!run) begin
+      slot_next <= SLOT_UNKNOWN;
+      numerator_continue <= '0;
+    end else begin
+      slot_next <= slot == SLOT_UNKNOWN ? SLOT_UNKNOWN : slot + 5'd1;
+      numerator_continue <= numerator_continue_next;
+    end
+  end
+
+  always_ff @(posedge replica_clk) begin
+    if (!run) begin
       replica_current <= '0;
       replica_pending <= '0;
-      slot_next <= SLOT_UNKNOWN;
-      step_continue <= '0;
-      step_start <= '0;
-      numerator_continue <= '0;
-      numerator_start <= '0;
-      numerator_second <= '0;
     end else begin
       replica_current <= replica_current_next;
       replica_pending <= replica_pending_next;
-      slot_next <= slot == SLOT_UNKNOWN ? SLOT_UNKNOWN : slot + 5'd1;
-      step_continue <= is_block_start ? step_start : step_continue;
+    end
+  end
+
+  always_ff @(posedge start_clk) begin
+    if (!run) begin
+      step_start <= '0;
+      numerator_start <= '0;
+    end else begin
       step_start <= step_start_next;
-      numerator_continue <= numerator_continue_next;
       numerator_start <= numerator_start_next;
+    end
+  end
+
+  always_ff @(posedge second_clk) begin
+    if (!run) begin
+      numerator_second <= '0;
+    end else begin
       numerator_second <= numerator_second_next;
+    end
+  end
+
+  always_ff @(posedge step_clk) begin
+    if (!run) begin
+      step_continue <= '0;
+    end else begin
+      step_continue <= step_start;
     end
   end
 
