@@ -8,6 +8,7 @@ module enc_mgmt
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // Request words from the port register
   input  logic              request_valid,
@@ -63,10 +64,22 @@ module enc_mgmt
 
   assign quiet_done = quiet_count[6];
 
-  always_ff @(posedge clk) begin
+  logic quiet_enable;
+  logic quiet_clk;
+
+  assign quiet_enable = !rst_n || !quiet_done;
+
+  enc_clock_gate u_quiet_gate (
+    .clk        (clk),
+    .enable     (quiet_enable),
+    .test_enable(scan_en),
+    .gated_clk  (quiet_clk)
+  );
+
+  always_ff @(posedge quiet_clk) begin
     if (!rst_n) begin
       quiet_count <= '0;
-    end else if (!quiet_done) begin
+    end else begin
       quiet_count <= quiet_count + 7'd1;
     end
   end
@@ -82,15 +95,40 @@ module enc_mgmt
 
   assign is_header = request_word[31];
 
-  always_ff @(posedge clk) begin
-    if (request_valid && is_header) begin
-      header_op <= request_word[30];
-      header_reserved <= request_word[29];
-      header_target <= request_word[28:26];
-      header_address <= request_word[25:16];
-      header_tag <= request_word[15:8];
+  logic header_enable;
+  logic data_enable;
+  logic header_clk;
+  logic data_clk;
+
+  assign header_enable = request_valid && is_header;
+  assign data_enable = request_valid && (is_header || (state == WAIT_DATA));
+
+  enc_clock_gate u_header_gate (
+    .clk        (clk),
+    .enable     (header_enable),
+    .test_enable(scan_en),
+    .gated_clk  (header_clk)
+  );
+
+  enc_clock_gate u_data_gate (
+    .clk        (clk),
+    .enable     (data_enable),
+    .test_enable(scan_en),
+    .gated_clk  (data_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header_op <= request_word[30];
+    header_reserved <= request_word[29];
+    header_target <= request_word[28:26];
+    header_address <= request_word[25:16];
+    header_tag <= request_word[15:8];
+  end
+
+  always_ff @(posedge data_clk) begin
+    if (is_header) begin
       write_data <= '0;
-    end else if (request_valid && (state == WAIT_DATA)) begin
+    end else begin
       write_data <= request_word[15:0];
     end
   end
@@ -241,10 +279,22 @@ module enc_mgmt
   end
 
   // Top registers
-  always_ff @(posedge clk) begin
+  logic ctrl_enable;
+  logic ctrl_clk;
+
+  assign ctrl_enable = !rst_n || write_ctrl;
+
+  enc_clock_gate u_ctrl_gate (
+    .clk        (clk),
+    .enable     (ctrl_enable),
+    .test_enable(scan_en),
+    .gated_clk  (ctrl_clk)
+  );
+
+  always_ff @(posedge ctrl_clk) begin
     if (!rst_n) begin
       tail_ctrl <= 7'(TAIL_CTRL_RESET);
-    end else if (write_ctrl) begin
+    end else begin
       tail_ctrl <= write_data[6:0];
     end
   end
@@ -258,13 +308,20 @@ module enc_mgmt
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_tail) begin
-      access_write <= header_op;
-      access_column <= tail_tap[4:2];
-      access_slot <= {tail_pair, tail_tap[1:0]};
-      access_data <= write_data;
-    end
+  logic access_clk;
+
+  enc_clock_gate u_access_gate (
+    .clk        (clk),
+    .enable     (start_tail),
+    .test_enable(scan_en),
+    .gated_clk  (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_write <= header_op;
+    access_column <= tail_tap[4:2];
+    access_slot <= {tail_pair, tail_tap[1:0]};
+    access_data <= write_data;
   end
 
   // Lane forwarding
@@ -280,18 +337,36 @@ module enc_mgmt
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_lane) begin
-      expected_sequence <= sequence_bit[lane];
-      forward_lane <= lane;
-      forward_request <= {sequence_bit[lane], header_op, header_address[7:0], write_data};
-    end
+  logic forward_clk;
+  logic wait_enable;
+  logic wait_clk;
+
+  assign wait_enable = start_lane || (state == WAIT_LANE);
+
+  enc_clock_gate u_forward_gate (
+    .clk        (clk),
+    .enable     (start_lane),
+    .test_enable(scan_en),
+    .gated_clk  (forward_clk)
+  );
+
+  enc_clock_gate u_wait_gate (
+    .clk        (clk),
+    .enable     (wait_enable),
+    .test_enable(scan_en),
+    .gated_clk  (wait_clk)
+  );
+
+  always_ff @(posedge forward_clk) begin
+    expected_sequence <= sequence_bit[lane];
+    forward_lane <= lane;
+    forward_request <= {sequence_bit[lane], header_op, header_address[7:0], write_data};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge wait_clk) begin
     if (start_lane) begin
       wait_count <= '0;
-    end else if (state == WAIT_LANE) begin
+    end else begin
       wait_count <= wait_count + 8'd1;
     end
   end
@@ -302,6 +377,7 @@ module enc_mgmt
   enc_response_queue u_queue (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .push        (push),
     .push_status (push_status),
     .push_target (header_target),

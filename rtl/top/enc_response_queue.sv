@@ -2,6 +2,7 @@
 module enc_response_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        push,
   input  logic [1:0]  push_status,
   input  logic [2:0]  push_target,
@@ -33,16 +34,41 @@ module enc_response_queue (
   logic [1:0]       read_pointer;
   hold_t            hold;
 
-  // Storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_status[write_pointer] <= push_status;
-      entry_target[write_pointer] <= push_target;
-      entry_address[write_pointer] <= push_address;
-      entry_tag[write_pointer] <= push_tag;
-      entry_op[write_pointer] <= push_op;
-      entry_data[write_pointer] <= push_data;
+  // Storage, one clock gate per entry
+  for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+    logic        entry_enable;
+    logic        entry_clk;
+    logic [1:0]  status;
+    logic [2:0]  target;
+    logic [9:0]  address;
+    logic [7:0]  tag;
+    logic        op;
+    logic [15:0] data;
+
+    assign entry_enable = push && (write_pointer == 2'(entry));
+
+    enc_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (entry_enable),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      status <= push_status;
+      target <= push_target;
+      address <= push_address;
+      tag <= push_tag;
+      op <= push_op;
+      data <= push_data;
     end
+
+    assign entry_status[entry] = status;
+    assign entry_target[entry] = target;
+    assign entry_address[entry] = address;
+    assign entry_tag[entry] = tag;
+    assign entry_op[entry] = op;
+    assign entry_data[entry] = data;
   end
 
   // Word for the port register

@@ -68,13 +68,20 @@ module enc_tail_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access_valid) begin
-      access_write_q <= access_write;
-      access_column_q <= access_column;
-      access_slot_q <= access_slot;
-      access_data_q <= access_data;
-    end
+  logic access_clk;
+
+  enc_clock_gate u_access_gate (
+    .clk        (clk),
+    .enable     (access_valid),
+    .test_enable(scan_en),
+    .gated_clk  (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_write_q <= access_write;
+    access_column_q <= access_column;
+    access_slot_q <= access_slot;
+    access_data_q <= access_data;
   end
 
   // Slot pipeline
@@ -112,12 +119,25 @@ module enc_tail_engine (
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_residual
     logic [2:0] age;
+    logic       residual_enable;
+    logic       residual_clk;
 
     assign age = block - residual_tag[lane];
+    assign residual_enable = residual_valid[lane] && (age <= 3'd3);
+
+    enc_clock_gate u_residual_gate (
+      .clk        (clk),
+      .enable     (residual_enable),
+      .test_enable(scan_en),
+      .gated_clk  (residual_clk)
+    );
 
     for (genvar parity = 0; parity < 2; parity++) begin : g_parity
-      logic take;
-      logic used;
+      logic       take;
+      logic       used;
+      logic [2:0] tag;
+      logic       negative;
+      logic       zero;
 
       assign take = residual_valid[lane] && (residual_tag[lane][0] == 1'(parity)) && (age <= 3'd3);
       assign used = (slot == 4'd0) && (block[0] == 1'(parity));
@@ -132,13 +152,17 @@ module enc_tail_engine (
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge residual_clk) begin
         if (take) begin
-          stored_tag[lane][parity] <= residual_tag[lane];
-          stored_negative[lane][parity] <= residual_negative[lane];
-          stored_zero[lane][parity] <= residual_zero[lane];
+          tag <= residual_tag[lane];
+          negative <= residual_negative[lane];
+          zero <= residual_zero[lane];
         end
       end
+
+      assign stored_tag[lane][parity] = tag;
+      assign stored_negative[lane][parity] = negative;
+      assign stored_zero[lane][parity] = zero;
     end
   end
 
@@ -150,6 +174,18 @@ module enc_tail_engine (
 
   assign wanted_tag = block + 3'd4;
 
+  logic snapshot_enable;
+  logic snapshot_clk;
+
+  assign snapshot_enable = !rst_n || (slot == 4'd0);
+
+  enc_clock_gate u_snapshot_gate (
+    .clk        (clk),
+    .enable     (snapshot_enable),
+    .test_enable(scan_en),
+    .gated_clk  (snapshot_clk)
+  );
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_snapshot
     logic       parity;
     logic       match;
@@ -159,11 +195,11 @@ module enc_tail_engine (
                 && (stored_tag[lane][parity] == wanted_tag)
                 && !stored_zero[lane][parity];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge snapshot_clk) begin
       if (!rst_n) begin
         step_enable[lane] <= 1'b0;
         step_negative[lane] <= 1'b0;
-      end else if (slot == 4'd0) begin
+      end else begin
         step_enable[lane] <= match;
         step_negative[lane] <= stored_negative[lane][parity];
       end
@@ -332,10 +368,20 @@ module enc_tail_engine (
   );
 
   // Management read and completion
-  always_ff @(posedge clk) begin
-    if (stage_hit[2] && !access_write_q) begin
-      access_read_data <= coefficient[access_column_q];
-    end
+  logic read_enable;
+  logic read_clk;
+
+  assign read_enable = stage_hit[2] && !access_write_q;
+
+  enc_clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (read_enable),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    access_read_data <= coefficient[access_column_q];
   end
 
   always_ff @(posedge clk) begin
@@ -349,10 +395,25 @@ module enc_tail_engine (
   // Tap 0 coefficients, kept until D(m) is complete
   logic [3:0][15:0] tap0_coefficient;
 
-  always_ff @(posedge clk) begin
-    if (stage_slot[2][1:0] == 2'd0) begin
-      tap0_coefficient[stage_slot[2][3:2]] <= coefficient[0];
+  for (genvar pair = 0; pair < 4; pair++) begin : g_tap0
+    logic        tap0_enable;
+    logic        tap0_clk;
+    logic [15:0] tap0;
+
+    assign tap0_enable = (stage_slot[2] == 4'(4 * pair));
+
+    enc_clock_gate u_tap0_gate (
+      .clk        (clk),
+      .enable     (tap0_enable),
+      .test_enable(scan_en),
+      .gated_clk  (tap0_clk)
+    );
+
+    always_ff @(posedge tap0_clk) begin
+      tap0 <= coefficient[0];
     end
+
+    assign tap0_coefficient[pair] = tap0;
   end
 
   // Sum of taps 1 to 23, after the pair's last slot
@@ -376,11 +437,28 @@ module enc_tail_engine (
     .carry_row(taps_carry)
   );
 
-  always_ff @(posedge clk) begin
-    if (stage_slot[4][1:0] == 2'd3) begin
-      pair_taps_sum[stage_slot[4][3:2]] <= taps_sum;
-      pair_taps_carry[stage_slot[4][3:2]] <= taps_carry;
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair_taps
+    logic        pair_taps_enable;
+    logic        pair_taps_clk;
+    logic [31:0] sum;
+    logic [31:0] carry;
+
+    assign pair_taps_enable = (stage_slot[4] == 4'(4 * pair + 3));
+
+    enc_clock_gate u_pair_taps_gate (
+      .clk        (clk),
+      .enable     (pair_taps_enable),
+      .test_enable(scan_en),
+      .gated_clk  (pair_taps_clk)
+    );
+
+    always_ff @(posedge pair_taps_clk) begin
+      sum <= taps_sum;
+      carry <= taps_carry;
     end
+
+    assign pair_taps_sum[pair] = sum;
+    assign pair_taps_carry[pair] = carry;
   end
 
   // Tap 0 products, one pair per cycle once D(m) is in the history
@@ -401,11 +479,18 @@ module enc_tail_engine (
     .carry_row  (product_carry)
   );
 
-  always_ff @(posedge clk) begin
-    if (product_active) begin
-      tap0_sum <= product_sum;
-      tap0_carry <= product_carry;
-    end
+  logic product_clk;
+
+  enc_clock_gate u_product_gate (
+    .clk        (clk),
+    .enable     (product_active),
+    .test_enable(scan_en),
+    .gated_clk  (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    tap0_sum <= product_sum;
+    tap0_carry <= product_carry;
   end
 
   // Replica of each pair in turn: merge, add, scale and saturate
@@ -434,10 +519,33 @@ module enc_tail_engine (
     .carry_row(merge_carry)
   );
 
-  always_ff @(posedge clk) begin
+  // The merge and full registers load only in the four slots of a pair's
+  // replica, which is all that replica_q reads of them. They hold in the
+  // other slots where the ungated registers took sums of no pair.
+  logic merge_clk;
+  logic full_clk;
+
+  enc_clock_gate u_merge_gate (
+    .clk        (clk),
+    .enable     (merge_active),
+    .test_enable(scan_en),
+    .gated_clk  (merge_clk)
+  );
+
+  enc_clock_gate u_full_gate (
+    .clk        (clk),
+    .enable     (merge_valid_q),
+    .test_enable(scan_en),
+    .gated_clk  (full_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
     merge_sum_q <= merge_sum;
     merge_carry_q <= merge_carry;
     merge_pair_q <= merge_pair;
+  end
+
+  always_ff @(posedge full_clk) begin
     full_q <= merge_sum_q + merge_carry_q;
     full_pair_q <= merge_pair_q;
   end
@@ -465,18 +573,29 @@ module enc_tail_engine (
   end
 
   // Replicas computed before the first block read any tap are zero.
-  logic [3:0][19:0] replica_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      replica_q <= '0;
-    end else if (full_valid_q) begin
-      replica_q[full_pair_q] <= first_block ? 20'd0 : scaled;
-    end
-  end
-
   for (genvar pair = 0; pair < 4; pair++) begin : g_replica
-    assign replica[pair] = apply ? replica_q[pair] : 20'd0;
+    logic        replica_enable;
+    logic        replica_clk;
+    logic [19:0] value;
+
+    assign replica_enable = !rst_n || (full_valid_q && (full_pair_q == 2'(pair)));
+
+    enc_clock_gate u_replica_gate (
+      .clk        (clk),
+      .enable     (replica_enable),
+      .test_enable(scan_en),
+      .gated_clk  (replica_clk)
+    );
+
+    always_ff @(posedge replica_clk) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= first_block ? 20'd0 : scaled;
+      end
+    end
+
+    assign replica[pair] = apply ? value : 20'd0;
   end
 
 endmodule

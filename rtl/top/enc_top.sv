@@ -219,6 +219,7 @@ module enc_top
   enc_mgmt u_mgmt (
     .clk             (tx_clk_tree),
     .rst_n           (tx_domain_rst_n),
+    .scan_en         (scan_en),
     .request_valid   (request_valid),
     .request_word    (request_word),
     .request_ready   (request_ready),
@@ -279,6 +280,7 @@ module enc_top
   enc_tx_dist u_tx_dist (
     .clk            (tx_clk_tree),
     .rst_n          (tx_domain_rst_n),
+    .scan_en        (scan_en),
     .tx_word        (tx_word),
     .slot           (slot),
     .block          (block),

@@ -4,6 +4,7 @@ module enc_tx_dist
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic [47:0]                   tx_word,
   input  logic [3:0]                    slot,
   input  logic [2:0]                    block,
@@ -33,11 +34,18 @@ module enc_tx_dist
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (forward_valid) begin
-      pending_lane <= forward_lane;
-      pending_request <= forward_request;
-    end
+  logic request_clk;
+
+  enc_clock_gate u_request_gate (
+    .clk        (clk),
+    .enable     (forward_valid),
+    .test_enable(scan_en),
+    .gated_clk  (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    pending_lane <= forward_lane;
+    pending_request <= forward_request;
   end
 
   // Symbol order: own pair first, then the other three in rising pair order
