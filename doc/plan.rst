@@ -645,6 +645,9 @@ The LMS is not gated when adaptation is off, because the workload adapts
 in every cycle and the measure saves nothing on it. Placement without the
 buffers that timing-driven placement keeps was tried and left out: it
 lost 120 ps of setup after global routing (``runs/power_trials.rst``).
+The clock gates are in ``rtl/`` (43 gates, commits 57aaab1 and 699f105).
+With pt-3's tree the gated lane drew 20.96 mW at global route (pt-4),
+against 23.52 mW for lane-16, and its rx insertion reached 310 ps at SS.
 The first tree trial (pt-3: clusters of 30 within 40 um, LVT x4 to x12,
 no dummy loads) saved 2.1 mW of the lane at global route, more than
 predicted, because its 148 BUFx8 LVT leaves draw a quarter of the internal

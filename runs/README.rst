@@ -582,6 +582,16 @@ and excludes taps and fill.
      -
      - 5,891.5
      - power_trials.rst
+   * - pt-4
+     - ``enc_lane``
+     - the clock-gated lane (57aaab1) from synthesis to global route with pt-3's tree: 20.96 mW against 23.52; rx insertion 310 ps at SS
+     - +5.3
+     - 0
+     - +6.0
+     -
+     -
+     - 5,874.4
+     - power_trials.rst
 
 Pictures colour each cell by the unit that holds it, with macros in grey.
 ``enc_lane_place.png`` shows the placed lane (lane-11) and

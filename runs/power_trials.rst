@@ -118,8 +118,46 @@ smaller clusters with stronger LVT buffers.
 pt-4: the clock gates with pt-3's tree
 --------------------------------------
 
-The clock-gated RTL of release 1.3 (nine gates in the lane), synthesized
-and placed in a build of its own, with pt-3's tree arguments. Running.
+The clock-gated RTL of release 1.3 (commits 57aaab1 and 699f105, nine
+gates in the lane), synthesized and placed in a build of its own, then
+pt-3's tree arguments. The gated lane synthesizes smaller (38,669 cells
+and 5,171 um2 against 39,269 and 5,241 um2), so its outline is 155.95 x
+66.96 um. At placement, with ideal clocks, the gates alone took the lane
+from 18.600 to 18.190 mW, 0.465 mW of it in flop clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route
+     - lane-16
+     - pt-4
+   * - Setup WNS, hold WNS
+     - +6.2 ps, +5.4 ps
+     - +5.3 ps, +6.0 ps
+   * - Cell area
+     - 5,967.5 um2
+     - 5,874.4 um2
+   * - Clock buffers and inverters, clock gates
+     - 4.160 mW, 0.014 mW
+     - 1.884 mW, 0.017 mW
+   * - Flop clock pins
+     - 3.690 mW
+     - 3.274 mW
+   * - Total
+     - 23.523 mW
+     - 20.955 mW
+   * - rx insertion at SS, min to max
+     - 163.2 to 211.9 ps
+     - 233.8 to 309.6 ps
+   * - tx insertion at SS, min to max
+     - 140.6 to 181.5 ps
+     - 168.7 to 211.2 ps
+
+The lane saves 2.57 mW at global route, 10.9%. lane-16 fell by 0.71 mW
+from global route to its routed, extracted database, so about 20.2 mW is
+to be expected once routed, still above the 19.36 mW bound. The gates
+add their own delay to the rx tree, whose latest flop (``row_late[59]``)
+is now 310 ps from the port at SS, 60 ps over the lane's share.
 
 pt-5: smaller clusters, stronger LVT buffers
 --------------------------------------------

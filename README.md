@@ -22,13 +22,35 @@ review in `doc/design_review.rst`, integration notes in
 ## Status
 
 Work in progress: release 1.3, the same function and clock as release 1.2
-at lower power. The mainline now holds release 1.2's function: `rtl/`
-carries the window shift that release 1.2 added by ECO, the bench is
-release 1.2's, and both designs run `+test=window` with the window
-vectors. The ECO machinery (`eco/`, `make eco` and its configurations)
-has left the mainline. A reference run of this RTL through the flow as
-it stands, then a power breakdown and plan, come before any change for
-power; none of them has landed yet.
+at lower power, bounded at 19.36 mW per lane, 49.47 mW of the top's own
+power and 142.2 mW for the die (`doc/plan.rst`, Release 1.3: power). The
+mainline now holds release 1.2's function: `rtl/` carries the window
+shift that release 1.2 added by ECO, the bench is release 1.2's, and both
+designs run `+test=window` with the window vectors. The ECO machinery
+(`eco/`, `make eco` and its configurations) has left the mainline.
+
+The reference run of this RTL through the flow as it stands (lane-16 and
+top-21, `make -j 2 signoff` at commit 7dd003d, `runs/reference.rst`) gave
+a lane of 22.80 mW that fails sign-off on slew (19 pins up to 341 ps at
+SS) and on its die area (10,600 um2 against 10,300); the top's sign-off
+was still running at commit 308e3c5. `scripts/power_breakdown.py` splits
+the workload power of any stage's database by group, unit and register
+(`runs/power_breakdown.rst`): a third of the lane is its clock network,
+and 35.2 mW of the top's own 58.2 mW is the register files' Liberty
+clock-pin energy, which no measure here reaches. The plan's measures were
+reviewed (DR-36 to DR-41) and predict about 156 mW for the die, so all
+three bounds are expected to be missed. Trials at global route
+(`runs/power_trials.rst`) found 2.1 mW of the lane in its clock tree's
+leaf clusters, at an rx insertion over the lane's share. The first
+measure has landed in `rtl/`: 43 clock gates (9 in each lane, 34 at the
+top, commits 57aaab1 and 699f105) on registers that change in a few
+cycles in 16, each an `enc_clock_gate` with `scan_en` as test enable. The
+locked bench passes on that RTL at both levels, and on the branch that
+made them coverage and mutants met their bars (lane 27 of 30 and 18 of
+20, top 27 of 30 and 17 of 20). With pt-3's tree the gated lane drew
+20.96 mW at global route against the reference's 23.52 mW (pt-4). No
+level has been built through the flow with the gates yet, and nothing of
+the power work is in a release.
 
 Release 1.2 is built by `make -j 2 eco` at commit 0f8f2a8 and release 1.1
 by `make -j 2 signoff` at commit 361f32e. The bench that sign-off's
@@ -141,6 +163,14 @@ missed hold in shift at FF by 2.6 ps on `afe_data[17]` and was not
 signed off; it left the mainline with the rest of the ECO machinery.
 
 Known weaknesses:
+
+- Release 1.3 work: four mutants in the new gates' enables survive. Three
+  hold a gate open (an enable stuck at 1), which changes no port. The
+  fourth removes the rx reset from the enable of the recombination's
+  replica registers, so an rx reset would leave R(k) and R(k+1) as they
+  were, and the bench does not see it; a bench of the project's own
+  beside the locked one must catch it. `doc/integration.rst` still gives
+  release 1.1's counts of gated flops.
 
 - Both levels are larger than planned: at `ECHO_TAPS` 8, the accepted value
   nearest the plan, a lane has 1.5 times and the top twice the planned
