@@ -592,6 +592,16 @@ and excludes taps and fill.
      -
      - 5,874.4
      - power_trials.rst
+   * - pt-5
+     - ``enc_lane``
+     - lane-16 from its placement to global route with leaf clusters of 20 within 25 um, LVT x8 to x16f, no dummy loads: 22.60 mW; rx insertion 238 ps at SS
+     - -11.5
+     -
+     - +6.0
+     -
+     -
+     - 5,968.4
+     - power_trials.rst
 
 Pictures colour each cell by the unit that holds it, with macros in grey.
 ``enc_lane_place.png`` shows the placed lane (lane-11) and

@@ -163,4 +163,41 @@ pt-5: smaller clusters, stronger LVT buffers
 --------------------------------------------
 
 From lane-16's placement, clusters of up to 20 sinks within 25 um,
-BUFx8, BUFx12 and BUFx16f LVT, no dummy loads. Running.
+BUFx8, BUFx12 and BUFx16f LVT, no dummy loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route
+     - lane-16
+     - pt-3
+     - pt-5
+   * - Setup WNS, hold WNS
+     - +6.2 ps, +5.4 ps
+     - +6.1 ps, +6.0 ps
+     - -11.5 ps, +6.0 ps
+   * - Cell area
+     - 5,967.5 um2
+     - 5,891.5 um2
+     - 5,968.4 um2
+   * - Clock buffers and inverters
+     - 4.160 mW
+     - 1.964 mW
+     - 3.210 mW
+   * - Total
+     - 23.523 mW
+     - 21.406 mW
+     - 22.598 mW
+   * - rx insertion at SS, max, and skew
+     - 211.9 ps, 48.7 ps
+     - 276.8 ps, 79.0 ps
+     - 238.0 ps, 56.4 ps
+   * - tx insertion at SS, max, and skew
+     - 181.5 ps, 40.9 ps
+     - 212.2 ps, 43.1 ps
+     - 201.2 ps, 46.1 ps
+
+pt-5 keeps the rx insertion within the lane's 250 ps and saves 0.92 mW,
+but global route's repair ended 11.5 ps short of setup. Neither setting
+is taken yet: the tree that serves the plan lies between the two, and the
+clock gates (pt-4) add their own delay on top of either.
