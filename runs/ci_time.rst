@@ -219,3 +219,11 @@ working tree that became commit 7504e5c, with other runs on the machine
 794 s. The ECO's function runs took 178 s (lane) and 168 s (top), and the
 top's own function run was again the last step to end. ``.ci/run`` was not
 run on a fresh clone.
+
+Ci-6 ran locally on commit 699f105, the first with the clock gates, after
+the ECO steps had left. All 12 steps passed in 1,279 s, over the
+20-minute aim, with the top's detailed routing, two lane trials and two
+power breakdowns on the machine (load 8.7 at its start, 12 to 15 during
+it). The top's function run, with its mutants (1,275 s), was again the
+last step to end, and took 1.6 times its ci-4 time of an idle machine.
+``.ci/run`` was not run on a fresh clone.

@@ -227,7 +227,10 @@ the lane's shift-mode exceptions, side by side on at most eight threads
 under `build/ci`. It took 9.9 minutes in run ci-4 on an otherwise idle
 machine and 14.6 minutes in run ci-3 (`runs/ci_time.rst`). Release
 1.2's CI also ran the bench on both ECO configurations (13.2 minutes under
-load in run ci-5); those steps left with the ECO machinery.
+load in run ci-5); those steps left with the ECO machinery. Run ci-6 on
+commit 699f105, with the clock gates, passed 12 of 12 steps in 21.3
+minutes on a loaded machine (load 12 to 15), over the 20-minute aim; an
+idle machine was not measured.
 
 `make -j 2 signoff` builds both levels from a clean checkout to GDS, the
 lane's sign-off running beside the top's flow, then the top's sign-off and
