@@ -67,7 +67,7 @@ and excludes taps and fill.
      - placement
      - -41.2
      - -15,524
-     - 
+     -
      -
      -
      - 8,011.6
@@ -246,11 +246,11 @@ and excludes taps and fill.
      - ``enc_top``
      - clock tree and global route, trials
      - see record
-     - 
-     - 
+     -
+     -
      - 474 (top-10)
      - -
-     - 
+     -
      - top_backend.rst
    * - top-11
      - ``enc_top``
@@ -551,6 +551,16 @@ and excludes taps and fill.
      - 0
      - 0
      - 5,930.6
+     - reference.rst
+   * - top-21
+     - ``enc_top``
+     - the same build as lane-16: detailed routing not converged after 18 passes (497 violations, mostly M6 shorts between port nets and the lanes' covers); no sign-off yet
+     -
+     -
+     -
+     - 0
+     - 497
+     -
      - reference.rst
    * - pt-1
      - ``enc_lane``

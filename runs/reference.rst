@@ -70,5 +70,24 @@ has no slew margin, where the top's has 20%.
 Top (top-21)
 ------------
 
-Pending: the top's flow, sign-off and ``make checks`` were still running
-when this record was written.
+The top's outline follows the lanes, at 388.15 x 145.80 um (top-20:
+390.74 x 141.48 um). Its flow reached detailed routing at 07:00, and the
+router had not converged by 09:40: after 18 passes it still held 497
+violations (26,984 after the first pass, then 5,714, 3,791, 967 and a
+slow fall to about 300 before rising again), where top-20 routed in 31
+minutes. The report after pass 15 lists 313 violations, 271 of them
+shorts, most on M6 between the top's port nets of the lanes' sides
+(``cancel3_data[*]``, ``afe1_data[*]``, ``afe2_data[*]``) and the covers
+of ``u_lane2`` and ``u_lane0``, or the supply straps there::
+
+    violation type: Short
+            srcs: inst:u_lane2 net:cancel3_data[5]
+            bbox = (306.8690, 139.2000) - (308.6510, 139.2320) on Layer M6
+
+The lane is 2.16 um taller than lane-15 (153.36 x 69.12 um against 153.36
+x 66.96 um), so the
+channels and pin positions that the top derives from it moved; which of
+them brings the port nets over the lanes' covers was not traced. The top's
+sign-off and ``make checks`` had not run when this record was written.
+At global route the top drew 60.14 mW of its own by the breakdown
+(``runs/power_breakdown.rst``).
