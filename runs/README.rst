@@ -554,11 +554,11 @@ and excludes taps and fill.
      - reference.rst
    * - top-21
      - ``enc_top``
-     - the same build as lane-16: detailed routing not converged after 18 passes (497 violations, mostly M6 shorts between port nets and the lanes' covers); no sign-off yet
+     - the same build as lane-16: global route left 7,136 overflows on the lanes' rx port nets routed over the lanes; detailed routing stopped after 18 passes at 497 violations; no sign-off
      -
      -
      -
-     - 0
+     - 7,136
      - 497
      -
      - reference.rst

@@ -84,10 +84,26 @@ of ``u_lane2`` and ``u_lane0``, or the supply straps there::
             srcs: inst:u_lane2 net:cancel3_data[5]
             bbox = (306.8690, 139.2000) - (308.6510, 139.2320) on Layer M6
 
-The lane is 2.16 um taller than lane-15 (153.36 x 69.12 um against 153.36
-x 66.96 um), so the
-channels and pin positions that the top derives from it moved; which of
-them brings the port nets over the lanes' covers was not traced. The top's
-sign-off and ``make checks`` had not run when this record was written.
+The cause lies before detailed routing. Global routing ended with 7,136
+overflows and 462,794 um of wire, where top-20 ended with none and
+326,840 um, and the flow went on to detailed routing regardless. Of the
+7,113 congested gcells in ``congestion_again.rpt``, 6,903 have no capacity
+at all, and every net in them is a port net of the lanes' rx interfaces
+(``afeN_data``, ``afeN_valid``, ``cancelN_data``), mostly over the east
+lanes (x from 270 um) and along the south and north edges::
+
+    violation type: Horizontal congestion
+            srcs: net:cancel1_data[34]
+            comment: capacity:0 usage:1 overflow:1
+            bbox = (88.9200, 125.9700) - (89.4900, 126.5400) on Layer -
+
+So these nets are routed over the lanes, whose covers leave no track. The
+lane is 2.16 um taller than lane-15 (153.36 x 69.12 um against 153.36 x
+66.96 um), and the top's die is 388.15 x 145.80 um (56,592.6 um2, above
+the specification's 55,500 um2), so the pin positions and channels that
+the top derives from the lane moved. Which of them sends the port nets
+over the lanes was not traced. The run was stopped at 09:42 in detailed
+routing, as it could not converge, so the top has no routed database, no
+sign-off and no ``make checks``.
 At global route the top drew 60.14 mW of its own by the breakdown
 (``runs/power_breakdown.rst``).
