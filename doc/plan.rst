@@ -534,11 +534,11 @@ SLVT share, IR drop, hold-buffer share, TX latency and throughput).
    * - Top's own power (``power_mw`` less four lanes and 18 mW)
      - at most 49.47 mW
      - 58.2 mW (top-eco-4)
-     - pending (top-21)
+     - 60.14 mW at global route (top-21, not routed)
    * - Die power
      - at most 142.2 mW
      - 167.34 mW (top-eco-4)
-     - pending (top-21)
+     - not measured (top-21 stopped in detailed routing)
 
 Where the power goes
 ^^^^^^^^^^^^^^^^^^^^

@@ -32,8 +32,10 @@ designs run `+test=window` with the window vectors. The ECO machinery
 The reference run of this RTL through the flow as it stands (lane-16 and
 top-21, `make -j 2 signoff` at commit 7dd003d, `runs/reference.rst`) gave
 a lane of 22.80 mW that fails sign-off on slew (19 pins up to 341 ps at
-SS) and on its die area (10,600 um2 against 10,300); the top's sign-off
-was still running at commit 308e3c5. `scripts/power_breakdown.py` splits
+SS) and on its die area (10,600 um2 against 10,300). The top (top-21)
+did not route: its global route left 7,136 overflows where the lanes' rx
+port nets cross the lanes, its die is 56,592.6 um2 against 55,500, and
+the run was stopped in detailed routing, so it has no sign-off. `scripts/power_breakdown.py` splits
 the workload power of any stage's database by group, unit and register
 (`runs/power_breakdown.rst`): a third of the lane is its clock network,
 and 35.2 mW of the top's own 58.2 mW is the register files' Liberty
