@@ -101,8 +101,13 @@ So these nets are routed over the lanes, whose covers leave no track. The
 lane is 2.16 um taller than lane-15 (153.36 x 69.12 um against 153.36 x
 66.96 um), and the top's die is 388.15 x 145.80 um (56,592.6 um2, above
 the specification's 55,500 um2), so the pin positions and channels that
-the top derives from the lane moved. Which of them sends the port nets
-over the lanes was not traced. The run was stopped at 09:42 in detailed
+the top derives from the lane moved. The port pins sit where top-20's do,
+relative to the lanes, and the top's M7 straps cover 15.4% of a lane in
+both runs, so the tracks over the lanes are the same. top-20's first global
+route had overflowed too, by 146 (20,361 here), and its second route
+cleared that, so the lanes' rx port nets over the lanes on M7 were already
+near the capacity there, and this run's larger demand tipped it. Where the
+extra demand comes from was not traced. The run was stopped at 09:42 in detailed
 routing, as it could not converge, so the top has no routed database, no
 sign-off and no ``make checks``.
 At global route the top drew 60.14 mW of its own by the breakdown
