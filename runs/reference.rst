@@ -106,8 +106,17 @@ relative to the lanes, and the top's M7 straps cover 15.4% of a lane in
 both runs, so the tracks over the lanes are the same. top-20's first global
 route had overflowed too, by 146 (20,361 here), and its second route
 cleared that, so the lanes' rx port nets over the lanes on M7 were already
-near the capacity there, and this run's larger demand tipped it. Where the
-extra demand comes from was not traced. The run was stopped at 09:42 in detailed
+near the capacity there, and this run's larger demand tipped it.
+
+The extra demand comes from global placement. After detailed placement
+the top's wire estimate is 290,358.8 um, against 195,085.0 um in top-20,
+for the same cells (5,775.78 um2 before repair in both). top-20's global
+placer detected a divergence and went back to its snapshot of least wire
+length (``GPL-0998``, ``Revert to iter: 787 overflow: 0.167``), while
+top-21's ran to the end of its routability mode at iteration 1,064 with a
+final weighted congestion of 1.2692. So top-20's placement rests on that
+revert, and the top's placement settings need a trial of their own,
+judged at placement by wire length and at global route by overflow. The run was stopped at 09:42 in detailed
 routing, as it could not converge, so the top has no routed database, no
 sign-off and no ``make checks``.
 At global route the top drew 60.14 mW of its own by the breakdown
