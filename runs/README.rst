@@ -612,6 +612,26 @@ and excludes taps and fill.
      -
      - 5,968.4
      - power_trials.rst
+   * - pt-6
+     - ``enc_top``
+     - top-21 from its floorplan to placement with ``GPL_ROUTABILITY_DRIVEN=0``: 308,264.6 um of wire estimated after detailed placement (top-21: 290,358.8)
+     -
+     -
+     -
+     -
+     -
+     -
+     - reference.rst
+   * - pt-7
+     - ``enc_top``
+     - top-21 from its floorplan to placement with global placement stopped at overflow 0.17: 203,493.4 um (top-20: 195,085.0)
+     -
+     -
+     -
+     -
+     -
+     -
+     - reference.rst
 
 Pictures colour each cell by the unit that holds it, with macros in grey.
 ``enc_lane_place.png`` shows the placed lane (lane-11) and

@@ -115,8 +115,39 @@ placer detected a divergence and went back to its snapshot of least wire
 length (``GPL-0998``, ``Revert to iter: 787 overflow: 0.167``), while
 top-21's ran to the end of its routability mode at iteration 1,064 with a
 final weighted congestion of 1.2692. So top-20's placement rests on that
-revert, and the top's placement settings need a trial of their own,
-judged at placement by wire length and at global route by overflow. The run was stopped at 09:42 in detailed
+revert.
+
+Two placement trials ran from top-21's floorplan, with its settings and
+one change each (in a build folder of their own, from a worktree of the
+reference's RTL). pt-6 turned the routability mode off
+(``GPL_ROUTABILITY_DRIVEN=0``): the placer stopped at iteration 442 and
+the wire estimate after detailed placement was 308,264.6 um, worse still,
+so the routability mode is not the cause. pt-7 stopped global placement at
+an overflow of 0.17 (``GLOBAL_PLACEMENT_ARGS=-overflow 0.17``), where
+top-20's revert had left it, so that detailed placement spreads the rest:
+it ended at iteration 779 with 203,493.4 um after detailed placement, 30%
+below top-21 and 4% above top-20. Its clock tree and global route were
+started from that placement and had not ended when this record was
+written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Global placement
+     - Wire estimate after detailed placement
+   * - top-20
+     - reverted to iteration 787 (overflow 0.167)
+     - 195,085.0 um
+   * - top-21
+     - to iteration 1,064 (overflow 0.10)
+     - 290,358.8 um
+   * - pt-6, no routability mode
+     - to iteration 442
+     - 308,264.6 um
+   * - pt-7, stop at overflow 0.17
+     - to iteration 779
+     - 203,493.4 um The run was stopped at 09:42 in detailed
 routing, as it could not converge, so the top has no routed database, no
 sign-off and no ``make checks``.
 At global route the top drew 60.14 mW of its own by the breakdown
