@@ -624,11 +624,11 @@ and excludes taps and fill.
      - reference.rst
    * - pt-7
      - ``enc_top``
-     - top-21 from its floorplan to placement with global placement stopped at overflow 0.17: 203,493.4 um (top-20: 195,085.0)
+     - top-21 from its floorplan to global route with global placement stopped at overflow 0.17: 203,493.4 um after placement (top-20: 195,085.0), 144 overflows after the second route (top-21: 7,136)
+     - -6.2
      -
-     -
-     -
-     -
+     - +5.8
+     - 144
      -
      -
      - reference.rst

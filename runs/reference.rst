@@ -126,9 +126,39 @@ so the routability mode is not the cause. pt-7 stopped global placement at
 an overflow of 0.17 (``GLOBAL_PLACEMENT_ARGS=-overflow 0.17``), where
 top-20's revert had left it, so that detailed placement spreads the rest:
 it ended at iteration 779 with 203,493.4 um after detailed placement, 30%
-below top-21 and 4% above top-20. Its clock tree and global route were
-started from that placement and had not ended when this record was
-written.
+below top-21 and 4% above top-20. Its clock tree and the top's global
+route stages (repair, shift-mode hold, second route) then ran on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After global routing
+     - top-20
+     - top-21
+     - pt-7
+   * - Overflow, first route
+     - 146
+     - 20,361
+     - 178
+   * - Overflow, second route
+     - 0
+     - 7,136
+     - 144 (M3 119, M4 24, M5 1)
+   * - M7 demand, second route
+     - 2
+     - 2,004
+     - 55
+   * - Wire length
+     - 326,840 um
+     - 462,794 um
+     - 333,620 um
+   * - Setup, hold worst after repair (flow's estimate)
+     -
+     -
+     - -6.2 ps, +5.8 ps
+
+The rx port nets no longer crowd M7 over the lanes, and 144 overflows
+remain on M3 and M4. pt-7 was not taken to detailed routing.
 
 .. list-table::
    :header-rows: 1
