@@ -62,6 +62,7 @@ include flow/top.mk
 include flow/power.mk
 -include flow/checks.mk
 -include flow/review.mk
+-include flow/own.mk
 -include flow/handoff.mk
 
 clean:

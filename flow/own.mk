@@ -1,0 +1,43 @@
+# The project's own benches beside the locked one (tests/own/README.rst)
+
+OWN_OUT ?= $(abspath $(BUILD))/own
+OWN_THREADS ?= 3
+FLOW_HOME ?= /opt/orfs/flow
+OWN_CELLS := $(foreach name,SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020 AO_RVT_TT_201020 INVBUF_RVT_TT_201020,\
+	-v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(name).v)
+OWN_RTL := rtl/common/enc_pkg.sv $(filter-out rtl/common/enc_pkg.sv,$(wildcard rtl/common/*.sv)) \
+	$(wildcard rtl/lane/*.sv) $(wildcard rtl/top/*.sv)
+OWN_BENCH := tests/own/replica_reset_tb.sv
+OWN_VERILATOR := verilator --binary --timing --timescale 1ns/1fs -j $(OWN_THREADS) --top-module replica_reset_tb \
+	--x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style
+
+.PHONY: own-tests own-replica-reset own-replica-reset-bad
+
+own-tests: own-replica-reset own-replica-reset-bad
+
+$(OWN_OUT)/rtl/Vreplica_reset_tb: $(OWN_RTL) $(OWN_BENCH) tb/models/fakeregfile_32x46.sv
+	mkdir -p $(OWN_OUT)/rtl
+	$(OWN_VERILATOR) -Mdir $(OWN_OUT)/rtl $(OWN_RTL) tb/models/fakeregfile_32x46.sv $(OWN_BENCH) $(OWN_CELLS) \
+		> $(OWN_OUT)/rtl_build.log 2>&1
+
+# The replica registers' clock gate without the rx reset in its enable
+$(OWN_OUT)/replica_gate/Vreplica_reset_tb: $(OWN_RTL) $(OWN_BENCH) tb/models/fakeregfile_32x46.sv
+	mkdir -p $(OWN_OUT)/replica_gate
+	sed -e 's/assign replica_enable = !run || /assign replica_enable = /' rtl/lane/enc_recombine.sv \
+		> $(OWN_OUT)/replica_gate/enc_recombine.sv
+	! cmp -s rtl/lane/enc_recombine.sv $(OWN_OUT)/replica_gate/enc_recombine.sv
+	$(OWN_VERILATOR) -Mdir $(OWN_OUT)/replica_gate \
+		$(filter-out rtl/lane/enc_recombine.sv,$(OWN_RTL)) $(OWN_OUT)/replica_gate/enc_recombine.sv \
+		tb/models/fakeregfile_32x46.sv $(OWN_BENCH) $(OWN_CELLS) > $(OWN_OUT)/replica_gate_build.log 2>&1
+
+own-replica-reset: $(OWN_OUT)/rtl/Vreplica_reset_tb
+	$< +reset_slot=14 > $(OWN_OUT)/replica_reset.log 2>&1 || true
+	tail -8 $(OWN_OUT)/replica_reset.log
+	test "$$(grep '^BENCH ' $(OWN_OUT)/replica_reset.log)" = "BENCH PASS"
+
+# Must fail, in the first block after each lane's reset that has a replica
+own-replica-reset-bad: $(OWN_OUT)/replica_gate/Vreplica_reset_tb
+	$< +reset_slot=14 > $(OWN_OUT)/replica_reset_bad.log 2>&1 || true
+	grep -v '^note' $(OWN_OUT)/replica_reset_bad.log | tail -12
+	grep -q '^BENCH FAIL' $(OWN_OUT)/replica_reset_bad.log
+	grep -q '^ERROR lane 0 .*after the rx reset' $(OWN_OUT)/replica_reset_bad.log
