@@ -131,7 +131,7 @@ module replica_reset_tb;
   longint end_edge [LANES];
   int stale_block_words [LANES];
 
-  // Helpers
+  // Functions
 
   function automatic int ring(longint n);
     return int'(n & longint'(RING - 1));
