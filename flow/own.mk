@@ -2,11 +2,13 @@
 
 OWN_OUT ?= $(abspath $(BUILD))/own
 OWN_THREADS ?= 3
-FLOW_HOME ?= /opt/orfs/flow
-OWN_CELLS := $(foreach name,SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020 AO_RVT_TT_201020 INVBUF_RVT_TT_201020,\
-	-v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(name).v)
-OWN_RTL := rtl/common/enc_pkg.sv $(filter-out rtl/common/enc_pkg.sv,$(wildcard rtl/common/*.sv)) \
-	$(wildcard rtl/lane/*.sv) $(wildcard rtl/top/*.sv)
+
+# The cell models and RTL order of the review benches (flow/review.mk)
+ifeq ($(REVIEW_CELLS),)
+$(error flow/own.mk needs REVIEW_CELLS and REVIEW_RTL from flow/review.mk)
+endif
+OWN_CELLS := $(REVIEW_CELLS)
+OWN_RTL := $(REVIEW_RTL)
 OWN_BENCH := tests/own/replica_reset_tb.sv
 OWN_VERILATOR := verilator --binary --timing --timescale 1ns/1fs -j $(OWN_THREADS) --top-module replica_reset_tb \
 	--x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style

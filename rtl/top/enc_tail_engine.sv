@@ -139,7 +139,7 @@ module enc_tail_engine (
       logic       negative;
       logic       zero;
 
-      assign take = residual_valid[lane] && (residual_tag[lane][0] == 1'(parity)) && (age <= 3'd3);
+      assign take = residual_enable && (residual_tag[lane][0] == 1'(parity));
       assign used = (slot == 4'd0) && (block[0] == 1'(parity));
 
       always_ff @(posedge clk) begin
