@@ -128,8 +128,11 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_STAMPS)/cts
 	$(LANE_BACKEND) do-cts
 
 # Global route with repair. The setup margin is given to this stage alone,
-# so that the tree stage's repair stays as it was.
-LANE_ROUTE_SETTINGS := SETUP_SLACK_MARGIN=8
+# so that the tree stage's repair stays as it was. The slew margin (%) is
+# the top's: with none, lane-16 ended with 19 to 23 pins over the 320 ps
+# limit at SS on the extracted routes (worst 341 ps, a placement buffer
+# with 50 loads), which the routes' estimates had left under it.
+LANE_ROUTE_SETTINGS := SETUP_SLACK_MARGIN=8 SLEW_MARGIN=20
 
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(LANE_STAMPS)/route
 	$(LANE_BACKEND) $(LANE_ROUTE_SETTINGS) do-5_1_grt
