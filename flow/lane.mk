@@ -86,6 +86,7 @@ $(LANE_STAMPS)/place: lane-force
 $(LANE_STAMPS)/cts: lane-force
 	@$(LANE_STAMP) $@ --text '$(LANE_SETTINGS) $(LANE_SETUP_ITERATIONS)' \
 		$(LANE_SDC) $(LANE_FLOW)/backend.mk $(LANE_FLOW)/cts.mk $(LANE_FLOW)/cts_repair.tcl $(LANE_FLOW)/clock_inputs.tcl \
+		$(LANE_FLOW)/clock_gate_vt.tcl \
 		$(ROOT)/flow/common/clock_rc.tcl
 
 $(LANE_STAMPS)/route: lane-force
