@@ -138,9 +138,60 @@ LANE_ROUTE_SETTINGS := SETUP_SLACK_MARGIN=8 SLEW_MARGIN=20
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(LANE_STAMPS)/route
 	$(LANE_BACKEND) $(LANE_ROUTE_SETTINGS) do-5_1_grt
 
-# Detailed route and fill cells
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
-	$(LANE_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Detailed route
+$(LANE_RESULTS)/5_2_drt.odb: $(LANE_RESULTS)/5_1_grt.odb
+	rm -f $(LANE_RESULTS)/5_2_route.odb
+	$(LANE_BACKEND) do-5_2_route
+	mv $(LANE_RESULTS)/5_2_route.odb $@
+
+# ECO on the routed lane: setup and hold repair by Vt swaps on the
+# extracted routes, which change no pin and no route (flow/common/eco.tcl),
+# in shift mode and then in functional mode, so that the functional pass
+# sees and guards what the shift pass changed. The lane's flow repairs hold
+# on the routes' estimates alone; run lane-17 then ended 1.6 ps short of
+# hold at FF in shift mode on the extracted routes (rx_por_n into
+# rx_por_run), which sign-off failed.
+#
+# The shift pass loads the fast corner alone and the shift SDC alone: with
+# the functional SDC loaded first, the timer crashed on the shift SDC's
+# input delays (signal 11 in enqueueRefPinInputDelays), and with both
+# corners the pin budgets' reference arrival mixes them. Even so its view
+# of that path differs from sign-off's (hold WNS +3.4 ps against -1.6 ps),
+# so it repairs shift hold to 12 ps; at 12 ps it made the path's input
+# buffer RVT (input39 in lane-17), at 6 ps it did not.
+LANE_SHIFT_SDC ?= $(ROOT)/constraints/enc_lane.shift.sdc
+LANE_ECO_SETUP_MARGIN ?= 8
+LANE_ECO_HOLD_MARGIN ?= 6
+LANE_ECO_SHIFT_HOLD_MARGIN ?= 12
+
+$(LANE_STAMPS)/eco: lane-force
+	@$(LANE_STAMP) $@ --text '$(LANE_SETTINGS) $(LANE_ECO_SETUP_MARGIN) $(LANE_ECO_HOLD_MARGIN) $(LANE_ECO_SHIFT_HOLD_MARGIN)' \
+		$(ROOT)/flow/common/eco.tcl $(ROOT)/flow/common/extract.tcl $(LANE_SDC) $(LANE_SHIFT_SDC)
+
+$(LANE_RESULTS)/5_2_drt.spef: $(LANE_RESULTS)/5_2_drt.odb $(LANE_STAMPS)/eco
+	$(LANE_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/common/extract.tcl RUN_LOG_NAME_STEM=5_2_extract \
+		EXTRACT_INPUT=5_2_drt.odb EXTRACT_INPUT_SDC=5_1_grt.sdc EXTRACT_SPEF=$@
+	test -s $@
+
+LANE_ECO = $(LANE_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl \
+	ECO_SPEF=$(LANE_RESULTS)/5_2_drt.spef ECO_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN)
+
+$(LANE_RESULTS)/5_2_vt.odb: $(LANE_RESULTS)/5_2_drt.odb $(LANE_RESULTS)/5_2_drt.spef $(LANE_STAMPS)/eco
+	rm -f $@ $(LANE_RESULTS)/5_2_vt_shift.odb
+	cp $(LANE_SHIFT_SDC) $(LANE_RESULTS)/5_2_shift.sdc
+	$(LANE_ECO) CORNERS=fast RUN_LOG_NAME_STEM=5_2_eco_shift ECO_INPUT=5_2_drt.odb \
+		ECO_INPUT_SDC=5_2_shift.sdc ECO_SDC=$(LANE_SHIFT_SDC) ECO_HOLD_MARGIN=$(LANE_ECO_SHIFT_HOLD_MARGIN) \
+		ECO_REPORT=$(LANE_REPORTS)/eco_shift.rpt ECO_OUTPUT=$(LANE_RESULTS)/5_2_vt_shift.odb
+	test -s $(LANE_RESULTS)/5_2_vt_shift.odb
+	$(LANE_ECO) RUN_LOG_NAME_STEM=5_2_eco_func ECO_INPUT=5_2_vt_shift.odb \
+		ECO_INPUT_SDC=5_1_grt.sdc ECO_SDC=$(LANE_SDC) ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) \
+		ECO_REPORT=$(LANE_REPORTS)/eco_func.rpt ECO_OUTPUT=$@
+	test -s $@
+
+# Fill cells on the repaired database, which the flow reads as 5_2_route.odb
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_2_vt.odb
+	cp $(LANE_RESULTS)/5_2_vt.odb $(LANE_RESULTS)/5_2_route.odb
+	$(LANE_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Metal fill, extraction, final report and GDS
 $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
