@@ -201,3 +201,106 @@ pt-5 keeps the rx insertion within the lane's 250 ps and saves 0.92 mW,
 but global route's repair ended 11.5 ps short of setup. Neither setting
 is taken yet: the tree that serves the plan lies between the two, and the
 clock gates (pt-4) add their own delay on top of either.
+
+pt-8 and pt-9: the gated lane with lane-16's tree, and its gates in SLVT
+-----------------------------------------------------------------------
+
+Both ran from the gated lane's placement (the build of pt-4, 58%
+utilization) to global routing with lane-16's tree settings (BUFx12 and
+BUFx16f SLVT, clusters chosen by the builder) and the route stage's new
+20% slew margin, on four threads. pt-9 also gave the 25 clock gates of the
+lane the master ICGx2_ASAP7_75t_SL in place of the RTL's ICGx1_ASAP7_75t_R
+before the tree was built (a hook on the tree stage). Insertion is from
+``report_clock_latency`` at SS on the tree stage's database with placement
+parasitics; slack is global routing's repair at its end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-16 (no new gates)
+     - pt-8
+     - pt-9
+   * - rx insertion at SS, min to max
+     - 163.2 to 211.9 ps (global route)
+     - 181.2 to 233.8 ps
+     - 165.4 to 217.6 ps
+   * - tx insertion at SS, min to max
+     - 140.6 to 181.5 ps (global route)
+     - 139.5 to 174.9 ps
+     - 123.6 to 153.4 ps
+   * - Setup WNS, hold WNS at global route
+     - +6.2 ps, +5.4 ps
+     - +7.9 ps, +6.0 ps
+     - +7.9 ps, +6.0 ps
+
+The tree builder hangs every gate on the domain's macro tree and then
+balances the flops that no gate drives against the gated ones, so each
+gate's delay is added to the whole domain: with the RVT x1 gates the rx
+insertion rose by 22 ps over lane-16, with SLVT x2 gates by 6 ps. The
+release 1.3 flow swaps the gates before the tree
+(``flow/enc_lane/clock_gate_vt.tcl``). Power was not measured on these two
+trials; lane-17 gives the routed figure below.
+
+The top's own rx portion from the port to the lane's flops was 83 to
+128 ps in release 1.1's flat timing (top-20 against lane-15), so a lane
+rx insertion above about 222 ps would take the flat rx insertion over its
+350 ps limit at rx_clk3. That, and not the lane's 250 ps share, is what
+bounds the lane's tree.
+
+pt-10: the top's tree with leaf clusters and no dummy loads
+----------------------------------------------------------
+
+From pt-7's placement of top-21 (release 1.2's RTL), the top's tree stage
+with the tree builder's arguments in full: clusters of up to 30 sinks
+within 40 um, BUFx6f, BUFx8 and BUFx12 LVT, no dummy loads; the top's own
+hooks (register-file clock pins on leaves of their own, boundary
+balance) and the shift-mode hold repair after it ran as in the flow. Power
+is the breakdown on each tree stage's database (``4_cts.odb``), with
+placement parasitics; the clock figures are the flow's own report at SS
+(``flow/enc_top/cts_report.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at the tree stage
+     - pt-7 (stock tree: BUFx12 LVT)
+     - pt-10
+   * - Clock buffers and inverters
+     - 5.902 mW
+     - 3.153 mW
+   * - Hold buffers
+     - 0.963 mW (3,364 cells)
+     - 0.812 mW (2,680 cells)
+   * - The top's own total (register files' Liberty power included)
+     - 57.829 mW
+     - 54.989 mW
+   * - Clock tree cells
+     - 920
+     - 247
+   * - tx_clk: mean and latest arrival at the top's registers
+     - 413.1 ps, 474.6 ps
+     - 382.4 ps, 445.8 ps
+   * - Lanes against their boundary registers (tx, rx0 to rx3)
+     - +7.5, +4.2, +4.2, +4.5, +4.5 ps
+     - +2.5, +1.2, +1.3, +1.7, +1.7 ps
+   * - Setup WNS, hold WNS (placement parasitics)
+     - -42.2 ps, +5.8 ps
+     - -5.6 ps, +6.4 ps
+
+The stock list gave the builder one buffer, BUFx12, and it hung about 400
+inverters on the tx tree as dummy loads; with smaller leaves and no dummy
+loads the tree has a quarter of the cells, draws 2.75 mW less, arrives
+29 ps earlier and leaves less for setup and hold repair to do. The setting
+is in ``flow/enc_top/cts.mk`` from commit 186083e; no routed top has used
+it yet.
+
+pt-7 in detailed routing
+------------------------
+
+pt-7's top (global placement stopped at overflow 0.17, on top-21's
+floorplan and release 1.2's RTL) went on to detailed routing on four
+threads. Its violations fell to one in the stubborn-tiles iterations, and
+the run was stopped at the 60th of them with that one violation left, as
+its answer (the placement routes) was in. top-21 had stopped with 497
+violations after 18 passes.

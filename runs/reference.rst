@@ -177,8 +177,11 @@ remain on M3 and M4. pt-7 was not taken to detailed routing.
      - 308,264.6 um
    * - pt-7, stop at overflow 0.17
      - to iteration 779
-     - 203,493.4 um The run was stopped at 09:42 in detailed
-routing, as it could not converge, so the top has no routed database, no
-sign-off and no ``make checks``.
+     - 203,493.4 um
+
+top-21 itself was stopped at 09:42 in detailed routing, as it could not
+converge, so the top has no routed database, no sign-off and no
+``make checks``. pt-7 was later routed in detailed routing down to one
+violation (``runs/power_trials.rst``).
 At global route the top drew 60.14 mW of its own by the breakdown
 (``runs/power_breakdown.rst``).
