@@ -663,6 +663,61 @@ register files' Liberty power is out of reach. The measures are taken in that or
 measured again at each step, and a target that three well-founded attempts
 miss stays listed with its best figure.
 
+Measured so far
+^^^^^^^^^^^^^^^
+
+The first build of the measures (lane-17 and top-22, ``runs/power_trials.rst``)
+routed the gated lane at 59% utilization with a 20% slew margin in its
+route repair. It draws 22.26 mW at sign-off, 0.54 mW below the reference
+lane-16 and 0.52 mW below release 1.2, on a die of 10,269 um2 (goal
+10,300) with no slew pin over the limit; the gates take the flops' clock
+pins from 3.69 to 3.23 mW. It missed shift-mode hold at FF by 1.6 ps, which
+the lane's new ECO stage on the routed database answers (lane-18).
+
+The tree is what the lane's bound would need, and the rx insertion is
+what holds it: the top's own rx portion was 83 to 128 ps in release 1.1,
+so the lane's rx tree has about 222 ps at SS, where lane-16 used 211.9 ps.
+pt-3 (-2.1 mW at global route) and pt-4 (with the gates, -2.57 mW) took
+it to 277 and 310 ps; pt-5 (-0.92 mW) to 238 ps with setup 11.5 ps short.
+The gates themselves add their delay to the whole domain, since the tree
+builder balances the free flops against the gated ones; as ICGx2 SLVT
+they add 6 ps (pt-9) where the RTL's ICGx1 RVT added 22 ps (pt-8), and the
+flow swaps them before the tree.
+
+At the top, leaf clusters with LVT buffers and no dummy loads (pt-10) took
+2.84 mW off the top's own power at the tree stage (57.83 to 54.99 mW,
+register files included), with the tx tree 29 ps earlier and setup
+better by 37 ps. It is in the flow from commit 186083e, with the lane's
+ECO, for the next build (lane-18 and top-23).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bound
+     - Best measured so far
+     - Attempts
+   * - Lane power
+     - 19.36 mW
+     - 22.26 mW (lane-17 sign-off)
+     - clock gates (lane-17, -0.54 mW); tree clusters with LVT buffers (pt-3,
+       pt-5); both (pt-4, 20.96 mW at global route, rx insertion 310 ps);
+       sizing by ``RECOVER_POWER`` not tried
+   * - Top's own power
+     - 49.47 mW
+     - 54.99 mW at the tree stage, register files included (pt-10, release
+       1.2's RTL); no routed top yet
+     - placement stopped at overflow 0.17 (pt-7, 30% less wire than
+       top-21); clock gates (34, in top-22, not routed); tree clusters
+       without dummy loads (pt-10)
+   * - Die power
+     - 142.2 mW
+     - not measured (no routed top)
+     - as above
+
+The lane's and the top's own bounds are missed by three attempts each and
+stand in ``signoff/pending``; the die's follows from them.
+
 Verification
 ------------
 

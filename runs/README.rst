@@ -632,6 +632,56 @@ and excludes taps and fill.
      -
      -
      - reference.rst
+   * - pt-8
+     - ``enc_lane``
+     - the clock-gated lane from its placement (pt-4's build) to global route with lane-16's tree: rx insertion 233.8 ps at SS after the tree (lane-16: 211.9)
+     - +7.9
+     - 0
+     - +6.0
+     -
+     -
+     -
+     - power_trials.rst
+   * - pt-9
+     - ``enc_lane``
+     - as pt-8 with the lane's 25 clock gates made ICGx2 SLVT before the tree: rx insertion 217.6 ps at SS
+     - +7.9
+     - 0
+     - +6.0
+     -
+     -
+     -
+     - power_trials.rst
+   * - pt-10
+     - ``enc_top``
+     - pt-7's placement through the top's tree stage with leaf clusters of 30 within 40 um, LVT x6f to x12, no dummy loads: the top's own 54.99 mW against pt-7's 57.83 mW at that stage; 247 tree cells against 920
+     - -5.6
+     -
+     - +6.4
+     -
+     -
+     -
+     - power_trials.rst
+   * - lane-17
+     - ``enc_lane``
+     - ``make -j 2 signoff`` at e31fbb2 (d7158de's settings and the gates made SLVT): the gated RTL at 59% utilization with a 20% slew margin; SIGNOFF FAIL on slack alone, hold in shift mode at FF -1.6 ps (rx_por_n into rx_por_run); 22.26 mW, die 10,269 um2, IR drop 0.45%
+     - +8.8
+     - 0
+     - -1.6
+     - 0
+     - 0
+     - 5,906.3
+     - power_trials.rst
+   * - top-22
+     - ``enc_top``
+     - the same build with lane-17's views and pt-7's placement setting: die 388.152 x 141.480 um (54,915.7 um2); after the second global route 209 overflows, setup -66.4 ps and hold -4.4 ps by the flow's estimate; stopped in detailed routing's second pass, since lane-17 was to change
+     - -66.4
+     -
+     - -4.4
+     - 209
+     -
+     -
+     - power_trials.rst
 
 Pictures colour each cell by the unit that holds it, with macros in grey.
 ``enc_lane_place.png`` shows the placed lane (lane-11) and

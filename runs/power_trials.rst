@@ -304,3 +304,67 @@ threads. Its violations fell to one in the stubborn-tiles iterations, and
 the run was stopped at the 60th of them with that one violation left, as
 its answer (the placement routes) was in. top-21 had stopped with 497
 violations after 18 passes.
+
+lane-17 and top-22: the first build of release 1.3's measures
+--------------------------------------------------------------
+
+``make -j 2 signoff`` on an empty build, started at commit d7158de
+(utilization 59%, a 20% slew margin in the lane's route repair, the top's
+global placement stopped at overflow 0.17) and stopped while the lane was
+placed, so that the lane's tree took the SLVT clock gates of commit
+e31fbb2; the placement finished under the first make and the second
+resumed from the tree stage on the same build (the content stamps of
+synthesis, floorplan and placement were unchanged).
+
+lane-17 gave SIGNOFF FAIL on ``slack`` alone: 29 of its 30 items passed,
+and hold in shift mode at FF missed by 1.6 ps on one endpoint (rx_por_n
+through its input buffer into ``rx_por_run``). Every other check passed,
+slew included, and the die-area goal is met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at sign-off
+     - lane-16 (reference)
+     - lane-17
+   * - Workload power
+     - 22.80 mW
+     - 22.26 mW (breakdown: 22.278 mW)
+   * - Die, utilization
+     - 153.36 x 69.12 um (10,600 um2), 57.5%
+     - 153.36 x 66.96 um (10,269 um2), 59.1%
+   * - Cell area, placed cells
+     - 5,930.6 um2, 42,946
+     - 5,906.3 um2, 42,725
+   * - Setup WNS (func, SS), hold WNS (func, FF)
+     - +6.7 ps, +1.5 ps
+     - +8.8 ps, +3.4 ps
+   * - Hold WNS (shift, FF)
+     - met
+     - -1.6 ps
+   * - IR drop
+     - 0.45%
+     - 0.45%
+
+By the breakdown, the gates took the flops' clock pins from 3.691 to
+3.234 mW; the recombination fell from 0.904 to 0.690 mW and the lane
+registers from 0.191 to 0.045 mW. The clock tree's buffers (3.834 mW),
+the FIR's and LMS's logic and the placer's buffers are as in lane-16.
+
+The shift-mode miss is on a path that the flow repairs on the routes'
+estimates with both corners loaded. The lane flow now has an ECO stage on
+the routed database (``flow/lane.mk``, commit 4df308e): extraction, then
+Vt swaps in shift mode at FF to 12 ps of hold and in functional mode at
+both corners. On lane-17's routed database the shift pass swapped 15
+cells, among them the path's input buffer ``input39`` from LVT to RVT,
+and the functional pass found nothing to do (setup +8.8 ps, hold
++2.7 ps). Its own timer reads the path's hold at +3.4 ps where sign-off
+reads -1.6 ps, so only a sign-off run tells whether it is enough.
+
+top-22 ran on lane-17's views with the stock tree. After its second
+global route it had 209 overflows, setup -66.4 ps and hold -4.4 ps by the
+flow's estimate; the worst setup paths run from ``mgmt_out_ready`` into
+the management read data (-38 ps) and from the rx port registers to
+``cancel2_data`` through eight hold buffers (-33 ps). It was stopped in
+the second pass of detailed routing, because lane-17's views were to
+change with the ECO and the top's tree with pt-10.
