@@ -682,11 +682,21 @@ and excludes taps and fill.
      -
      -
      - power_trials.rst
+   * - lane-18
+     - ``enc_lane``
+     - lane-17's routed database through the new ECO stage (4df308e; 15 Vt swaps in shift mode), fill, final stage, GDS and views: SIGNOFF PASS (``enc_lane``), 22.26 mW
+     - +8.8
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 5,906.3
+     - power_trials.rst
 
 Pictures colour each cell by the unit that holds it, with macros in grey.
-``enc_lane_place.png`` shows the placed lane (lane-11) and
-``enc_lane/layout.png`` the routed lane of lane-11 (lane-12 is the same
-layout), both from ``make lane-picture``. ``enc_top_place.png`` shows the
+``enc_lane_place.png`` shows the placed lane of lane-17 and
+``enc_lane/layout.png`` the routed lane of lane-18, both from ``make
+lane-picture``. ``enc_top_place.png`` shows the
 placed top (top-15, ``make top-place-picture``) and ``enc_top/layout.png``
 the routed top of top-20 (``make top-picture``), byte for byte the same
 picture as top-19's, whose cells top-20 keeps in place.

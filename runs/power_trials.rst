@@ -368,3 +368,53 @@ the management read data (-38 ps) and from the rx port registers to
 ``cancel2_data`` through eight hold buffers (-33 ps). It was stopped in
 the second pass of detailed routing, because lane-17's views were to
 change with the ECO and the top's tree with pt-10.
+
+lane-18: the lane with the ECO stage
+------------------------------------
+
+The same build resumed at commit 4df308e: the router's database of lane-17
+was kept (its inputs unchanged, and the router's output moved to
+``5_2_drt.odb`` by hand, as the new rule names it), and the ECO stage,
+fill cells, final stage, GDS and views ran again. The shift pass swapped
+15 cells and the functional pass none. ``signoff run`` gave SIGNOFF PASS at
+``enc_lane``: 27 checks passed, and frozen, macros, antenna, rebuilt,
+levels, faults and record had nothing to judge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at sign-off
+     - release 1.2 (lane-eco-4)
+     - lane-16 (reference)
+     - lane-18
+   * - Workload power
+     - 22.78 mW
+     - 22.80 mW
+     - 22.26 mW
+   * - Setup WNS
+     - +5.1 ps
+     - +6.7 ps
+     - +8.8 ps (func, SS)
+   * - Hold WNS
+     - +1.1 ps
+     - +1.5 ps
+     - +1.6 ps (shift, FF); func at FF +3.4 ps
+   * - Die, utilization
+     - 10,269 um2
+     - 10,600 um2, 57.5%
+     - 10,269 um2, 59.1%
+   * - Cell area
+     - 5,853.2 um2
+     - 5,930.6 um2
+     - 5,906.3 um2
+   * - IR drop, skew
+     -
+     - 0.45%
+     - 0.45%, 66.5 ps
+   * - Mutants (all, control), coverage (lines, branches)
+     -
+     -
+     - 90%, 90%; 99.6%, 97.4%
+
+lane-18 misses the lane's power bound (19.36 mW) by 2.9 mW; it is the
+best routed lane of release 1.3 so far.
