@@ -23,36 +23,47 @@ review in `doc/design_review.rst`, integration notes in
 
 Work in progress: release 1.3, the same function and clock as release 1.2
 at lower power, bounded at 19.36 mW per lane, 49.47 mW of the top's own
-power and 142.2 mW for the die (`doc/plan.rst`, Release 1.3: power). The
-mainline now holds release 1.2's function: `rtl/` carries the window
-shift that release 1.2 added by ECO, the bench is release 1.2's, and both
-designs run `+test=window` with the window vectors. The ECO machinery
-(`eco/`, `make eco` and its configurations) has left the mainline.
+power and 142.2 mW for the die (`doc/plan.rst`, Release 1.3: power). It is
+not released: the lane is signed off, the top of release 1.3 has not yet
+finished its flow, and the three power bounds are missed and listed in
+`signoff/pending`. The mainline holds release 1.2's function: `rtl/`
+carries the window shift that release 1.2 added by ECO, the bench is
+release 1.2's, and both designs run `+test=window` with the window
+vectors. The ECO machinery (`eco/`, `make eco` and its configurations) has
+left the mainline.
 
-The reference run of this RTL through the flow as it stands (lane-16 and
-top-21, `make -j 2 signoff` at commit 7dd003d, `runs/reference.rst`) gave
-a lane of 22.80 mW that fails sign-off on slew (19 pins up to 341 ps at
-SS) and on its die area (10,600 um2 against 10,300). The top (top-21)
-did not route: its global route left 7,136 overflows where the lanes' rx
-port nets cross the lanes, its die is 56,592.6 um2 against 55,500, and
-the run was stopped in detailed routing, so it has no sign-off. `scripts/power_breakdown.py` splits
-the workload power of any stage's database by group, unit and register
-(`runs/power_breakdown.rst`): a third of the lane is its clock network,
+The lane of release 1.3 (run lane-18, `runs/power_trials.rst`) gives
+SIGNOFF PASS at `enc_lane`: 22.26 mW on the workload against release
+1.2's 22.78 mW (-2.3%), setup +8.8 ps, hold +1.6 ps (shift, FF), die
+10,269 um2 at 59.1% utilization, IR drop 0.45%, mutants 90% and 90% in
+control, coverage 99.6% of lines and 97.4% of branches. It carries 25
+clock gates (9 new, commits 57aaab1 and 699f105, made ICGx2 SLVT before
+the tree so that the rx insertion stays within the flat limit), a 20% slew
+margin in its route repair, and an ECO stage on the routed database (Vt
+swaps, shift mode at FF then functional mode). The build was resumed twice
+on unchanged stages (`make -j 2 signoff` started at d7158de, resumed at
+e31fbb2 and at 4df308e), so it is not yet the one clean run that a
+release asks for. The top of the same build (top-23: release 1.3's RTL,
+global placement stopped at overflow 0.17, the tree of trial pt-10) is in
+its flow; top-22, on the lane before the ECO and with the stock tree, was
+stopped in detailed routing.
+
+The power work so far: `scripts/power_breakdown.py` splits the workload
+power of any stage's database by group, unit and register
+(`runs/power_breakdown.rst`). A third of the lane is its clock network,
 and 35.2 mW of the top's own 58.2 mW is the register files' Liberty
-clock-pin energy, which no measure here reaches. The plan's measures were
-reviewed (DR-36 to DR-41) and predict about 156 mW for the die, so all
-three bounds are expected to be missed. Trials at global route
-(`runs/power_trials.rst`) found 2.1 mW of the lane in its clock tree's
-leaf clusters, at an rx insertion over the lane's share. The first
-measure has landed in `rtl/`: 43 clock gates (9 in each lane, 34 at the
-top, commits 57aaab1 and 699f105) on registers that change in a few
-cycles in 16, each an `enc_clock_gate` with `scan_en` as test enable. The
-locked bench passes on that RTL at both levels, and on the branch that
-made them coverage and mutants met their bars (lane 27 of 30 and 18 of
-20, top 27 of 30 and 17 of 20). With pt-3's tree the gated lane drew
-20.96 mW at global route against the reference's 23.52 mW (pt-4). No
-level has been built through the flow with the gates yet, and nothing of
-the power work is in a release.
+clock-pin energy, which no measure here reaches. The gates take 0.54 mW
+off the lane; the lane's tree (2.1 to 2.6 mW at global route in trials
+pt-3 and pt-4) is held by the rx insertion, since the top's own rx portion
+leaves the lane about 222 ps of the 350 ps limit. At the top, the tree
+with leaf clusters and no dummy loads took 2.84 mW off its own power at
+the tree stage (pt-10). Each bound is missed after three attempts
+(`doc/plan.rst`, Measured so far): the lane's best is 22.26 mW (lane-18)
+against 19.36 mW, and the top's own 54.99 mW at the tree stage (pt-10)
+against 49.47 mW; the die's is not measured. The reference run of this
+RTL through release 1.1's flow (lane-16 and top-21, `make -j 2 signoff` at
+commit 7dd003d, `runs/reference.rst`) gave a lane of 22.80 mW that failed
+on slew and die area, and a top that did not route.
 
 Release 1.2 is built by `make -j 2 eco` at commit 0f8f2a8 and release 1.1
 by `make -j 2 signoff` at commit 361f32e. The bench that sign-off's
@@ -82,7 +93,7 @@ Release 1.1 stays what `make -j 2 signoff` builds: both levels signed off
 (runs lane-15 and top-20), and its own checks passed all 16 steps
 (`runs/signoff_top20.rst`). A `make -j 2 signoff` from a clean checkout of
 commit 361f32e on an empty build reproduced it at one commit
-(`runs/release.rst`). `signoff/pending` holds no open item.
+(`runs/release.rst`). `signoff/pending` holds only release 1.3's three power bounds.
 
 Release 1.0 (commit bc30cd2, runs lane-12 and top-17) shipped the lane
 signed off and the top not signed off; `runs/closure_top18.rst` gives the
