@@ -692,6 +692,16 @@ and excludes taps and fill.
      - 0
      - 5,906.3
      - power_trials.rst
+   * - top-23
+     - ``enc_top``
+     - the same build with lane-18's views and pt-10's tree: after the second global route 184 overflows, setup -52.5 ps (the lanes' scan outputs to ``scan_out`` through the shift repair's hold buffers) and hold -5.2 ps by the flow's estimate; in detailed routing when recorded
+     - -52.5
+     -
+     - -5.2
+     - 184
+     -
+     -
+     - power_trials.rst
 
 Pictures colour each cell by the unit that holds it, with macros in grey.
 ``enc_lane_place.png`` shows the placed lane of lane-17 and

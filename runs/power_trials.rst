@@ -418,3 +418,19 @@ levels, faults and record had nothing to judge.
 
 lane-18 misses the lane's power bound (19.36 mW) by 2.9 mW; it is the
 best routed lane of release 1.3 so far.
+
+top-23: the top on lane-18 with pt-10's tree
+--------------------------------------------
+
+The same build went on to the top with lane-18's views: release 1.3's RTL
+(34 clock gates), global placement stopped at overflow 0.17 and the tree
+of pt-10. Its die is 388.152 x 141.480 um (54,915.7 um2). After its second
+global route it had 184 overflows, setup -52.5 ps and hold -5.2 ps by the
+flow's estimate. The worst setup paths, read with the routes' parasitics
+at SS, are the lanes' scan outputs to the top's ``scan_out`` ports in
+functional mode (-45.1 ps at ``scan_out[10]``, five ports under -6 ps),
+each through about ten hold buffers that the shift-mode hold repair of the
+scan ports put there, and ``mgmt_out_ready`` into the management read data
+(-12.1 ps). top-22 had the same two classes at -33 to -38 ps. The top's Vt
+and hold ECOs after detailed routing act on them; this record was written
+while its detailed routing ran (9,277 violations after the first pass).
