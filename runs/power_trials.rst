@@ -433,4 +433,4 @@ each through about ten hold buffers that the shift-mode hold repair of the
 scan ports put there, and ``mgmt_out_ready`` into the management read data
 (-12.1 ps). top-22 had the same two classes at -33 to -38 ps. The top's Vt
 and hold ECOs after detailed routing act on them; this record was written
-while its detailed routing ran (9,277 violations after the first pass).
+while its detailed routing ran (9,277, 1,323 and 1,042 violations after its first three passes).
