@@ -694,12 +694,12 @@ and excludes taps and fill.
      - power_trials.rst
    * - top-23
      - ``enc_top``
-     - the same build with lane-18's views and pt-10's tree: after the second global route 184 overflows, setup -52.5 ps (the lanes' scan outputs to ``scan_out`` through the shift repair's hold buffers) and hold -5.2 ps by the flow's estimate; in detailed routing when recorded
-     - -52.5
+     - the same build with lane-18's views and pt-10's tree: after the second global route 184 overflows, setup -52.5 ps (the lanes' scan outputs to ``scan_out`` through the shift repair's hold buffers) and hold -5.2 ps by the flow's estimate; detailed routing clean; the Vt ECO took setup to +13.8 ps and left hold at -9.7 ps; the hold ECO stopped on FLW-1052 (no buffer in front of a register-file input); no sign-off
+     - +13.8
      -
-     - -5.2
+     - -9.7
      - 184
-     -
+     - 0
      -
      - power_trials.rst
 

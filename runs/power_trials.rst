@@ -432,5 +432,15 @@ functional mode (-45.1 ps at ``scan_out[10]``, five ports under -6 ps),
 each through about ten hold buffers that the shift-mode hold repair of the
 scan ports put there, and ``mgmt_out_ready`` into the management read data
 (-12.1 ps). top-22 had the same two classes at -33 to -38 ps. The top's Vt
-and hold ECOs after detailed routing act on them; this record was written
-while its detailed routing ran (9,277, 1,323 and 1,042 violations after its first three passes).
+and hold ECOs after detailed routing act on them.
+
+Detailed routing ended with no violation. The Vt ECO on the extracted
+routes (``eco.rpt``) took setup from -51.8 ps to +13.8 ps with 37 swaps,
+left hold at -9.7 ps (TNS -28.8 ps, 7 endpoints below 0, register-file
+inputs among them) after 2 hold swaps, and left 14 pins over the slew
+limit after one slew swap. The hold ECO (``flow/enc_top/hold_eco.tcl``)
+then stopped on its own check, FLW-1052: ``insert_buffer`` put no buffer
+in front of ``u_tail_engine/u_column0/u_ram/u_macro/wdata_in[39]``, a
+register-file input. The make ended there, so top-23 has no final
+database, no sign-off and no ``make checks``. The cause of FLW-1052 was
+not traced.

@@ -25,7 +25,7 @@ Work in progress: release 1.3, the same function and clock as release 1.2
 at lower power, bounded at 19.36 mW per lane, 49.47 mW of the top's own
 power and 142.2 mW for the die (`doc/plan.rst`, Release 1.3: power). It is
 not released: the lane is signed off, the top of release 1.3 has not yet
-finished its flow, and the three power bounds are missed and listed in
+finished its flow (its hold ECO stopped), and the three power bounds are missed and listed in
 `signoff/pending`. The mainline holds release 1.2's function: `rtl/`
 carries the window shift that release 1.2 added by ECO, the bench is
 release 1.2's, and both designs run `+test=window` with the window
@@ -44,9 +44,12 @@ swaps, shift mode at FF then functional mode). The build was resumed twice
 on unchanged stages (`make -j 2 signoff` started at d7158de, resumed at
 e31fbb2 and at 4df308e), so it is not yet the one clean run that a
 release asks for. The top of the same build (top-23: release 1.3's RTL,
-global placement stopped at overflow 0.17, the tree of trial pt-10) is in
-its flow; top-22, on the lane before the ECO and with the stock tree, was
-stopped in detailed routing.
+global placement stopped at overflow 0.17, the tree of trial pt-10)
+routed with no violation, and its Vt ECO took setup to +13.8 ps, but it
+left hold at -9.7 ps on 7 endpoints and the hold ECO stopped on its own
+check (FLW-1052, no buffer in front of a register-file input), so the top
+of release 1.3 has no sign-off yet; top-22, on the lane before the ECO
+and with the stock tree, was stopped in detailed routing.
 
 The power work so far: `scripts/power_breakdown.py` splits the workload
 power of any stage's database by group, unit and register
