@@ -688,7 +688,10 @@ At the top, leaf clusters with LVT buffers and no dummy loads (pt-10) took
 2.84 mW off the top's own power at the tree stage (57.83 to 54.99 mW,
 register files included), with the tx tree 29 ps earlier and setup
 better by 37 ps. It is in the flow from commit 186083e, with the lane's
-ECO, for the next build (lane-18 and top-23).
+ECO, in the build's second part: lane-18 gives SIGNOFF PASS at 22.26 mW,
+and top-23 routed with no violation but stopped in its hold ECO, with
+hold at -9.7 ps after its Vt ECO (``runs/power_trials.rst``), so it has
+no power figure yet.
 
 .. list-table::
    :header-rows: 1
@@ -699,20 +702,20 @@ ECO, for the next build (lane-18 and top-23).
      - Attempts
    * - Lane power
      - 19.36 mW
-     - 22.26 mW (lane-17 sign-off)
+     - 22.26 mW (lane-18 sign-off)
      - clock gates (lane-17, -0.54 mW); tree clusters with LVT buffers (pt-3,
        pt-5); both (pt-4, 20.96 mW at global route, rx insertion 310 ps);
        sizing by ``RECOVER_POWER`` not tried
    * - Top's own power
      - 49.47 mW
      - 54.99 mW at the tree stage, register files included (pt-10, release
-       1.2's RTL); no routed top yet
+       1.2's RTL); top-23 has no sign-off
      - placement stopped at overflow 0.17 (pt-7, 30% less wire than
-       top-21); clock gates (34, in top-22, not routed); tree clusters
+       top-21); clock gates (34, in top-23); tree clusters
        without dummy loads (pt-10)
    * - Die power
      - 142.2 mW
-     - not measured (no routed top)
+     - not measured (no top signed off)
      - as above
 
 The lane's and the top's own bounds are missed by three attempts each and

@@ -292,8 +292,8 @@ The stock list gave the builder one buffer, BUFx12, and it hung about 400
 inverters on the tx tree as dummy loads; with smaller leaves and no dummy
 loads the tree has a quarter of the cells, draws 2.75 mW less, arrives
 29 ps earlier and leaves less for setup and hold repair to do. The setting
-is in ``flow/enc_top/cts.mk`` from commit 186083e; no routed top has used
-it yet.
+is in ``flow/enc_top/cts.mk`` from commit 186083e, and top-23 below is the
+first top routed with it.
 
 pt-7 in detailed routing
 ------------------------
