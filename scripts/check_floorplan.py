@@ -20,6 +20,7 @@ ROOT = Path(__file__).resolve().parent.parent
 # Targets of the plan
 UTILIZATION = {"enc_lane": 58.0, "enc_top": 52.0}
 UTILIZATION_TOLERANCE = 3.0  # percentage points, either way
+SETTING_TOLERANCE = 1.0  # the one point of utilization that the plan allows a setting
 TOP_LAYER = {"enc_lane": "M6", "enc_top": "M7"}
 TOP_SUPPLY_LAYER = {"enc_lane": "M6", "enc_top": "M9"}
 CHANNEL_MAX_UM = 10.0
@@ -140,8 +141,8 @@ def check_settings(found, level, settings):
     found.item("settings/top_layer", top == TOP_LAYER[level], f"MAX_ROUTING_LAYER is {top or 'unset'} (plan {TOP_LAYER[level]})")
     if level == "enc_lane":
         given = settings.get("LANE_UTILIZATION") or settings.get("CORE_UTILIZATION") or ""
-        ok = given != "" and abs(float(given) - UTILIZATION[level]) < 1e-6
-        found.item("settings/utilization", ok, f"the floorplan is sized at {given or 'no utilization'}% (plan {UTILIZATION[level]:g}%)")
+        ok = given != "" and abs(float(given) - UTILIZATION[level]) <= SETTING_TOLERANCE + 1e-6
+        found.item("settings/utilization", ok, f"the floorplan is sized at {given or 'no utilization'}% (plan {UTILIZATION[level]:g} +/- {SETTING_TOLERANCE:g}%)")
 
 
 # Layers

@@ -50,8 +50,12 @@ proc eco_constraints {} {
 # own (ECO_SPEF, flow/common/extract.tcl), since extract_parasitics drops
 # the detailed router's patches from the database it runs on, and this
 # session writes its database.
+# Each corner gets the file by -corner: one read with several corners loaded
+# left fast-corner hold 6 ps off sign-off's in a stock final report.
 eco_constraints
-read_spef $::env(ECO_SPEF)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 
 set report_lines {}
 proc eco_slack {when} {

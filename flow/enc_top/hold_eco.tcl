@@ -50,8 +50,14 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 # Extracted parasitics over placement estimates: the nets that the ECO adds
 # or changes are estimated from placement, the others keep their routes'
+# Each corner reads the file by -corner, as in flow/common/eco.tcl
+proc read_eco_spef {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(HOLD_ECO_SPEF)
+  }
+}
 estimate_parasitics -placement
-read_spef $::env(HOLD_ECO_SPEF)
+read_eco_spef
 
 set report {}
 proc slack_line {when} {
@@ -118,14 +124,18 @@ foreach name $endpoints {
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name hold_eco_$count -net_name hold_eco_net_$count
     incr count
+    # The top is read with its hierarchy, and insert_buffer puts the buffer
+    # in the load's module, so its name carries that module's path
+    # (u_tail_engine/u_column0/u_ram/hold_eco_...): the leaf name is matched
     set buffer_name ""
     foreach other [[$iterm getNet] getITerms] {
       if {[$other isOutputSignal]} {
         set buffer_name [[$other getInst] getName]
       }
     }
-    if {![string match hold_eco_* $buffer_name] || [$block findInst $buffer_name] eq "NULL"} {
-      utl::error FLW 1052 "insert_buffer made no buffer in front of $name"
+    set leaf [lindex [split $buffer_name /] end]
+    if {![string match hold_eco_* $leaf] || [$block findInst $buffer_name] eq "NULL"} {
+      utl::error FLW 1052 "insert_buffer made no buffer in front of $name (its driver is now '$buffer_name')"
     }
     set after [get_property [get_pins $name] slack_min]
     set setup_after [get_property [get_pins $name] slack_max]
@@ -236,7 +246,7 @@ if {[llength $added] == 0} {
     set passed 1
   } else {
     estimate_parasitics -placement
-    read_spef $::env(HOLD_ECO_SPEF)
+    read_eco_spef
     slack_line routed
     lappend report "routes not extracted again here: sign-off extracts the final database"
   }
