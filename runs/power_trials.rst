@@ -444,3 +444,30 @@ in front of ``u_tail_engine/u_column0/u_ram/u_macro/wdata_in[39]``, a
 register-file input. The make ended there, so top-23 has no final
 database, no sign-off and no ``make checks``. The cause of FLW-1052 was
 not traced.
+
+The cause, traced afterwards (trial ib, on the top's synthesized netlist
+of CI's build at commit 8625607): the top is read with its hierarchy, and
+``insert_buffer`` creates the buffer in the load's module. In front of
+that pin it made ``u_tail_engine/u_column0/u_ram/hold_eco_01`` on net
+``u_tail_engine/u_column0/u_ram/hold_eco_net_01``, so the script's match
+of the driver's name against ``hold_eco_*`` failed although the buffer was
+there; ``get_cells`` and ``remove_buffers`` take the hierarchical name and
+removed it again. The script now matches the leaf name (commit 8625607).
+
+Two more changes came with it, before the next build reached those
+stages. The ECOs (``flow/common/eco.tcl`` and the hold ECO) read the
+extracted SPEF once for each corner by ``-corner``, since one read with
+several corners loaded left a stock final report's fast-corner hold 6 ps
+off sign-off's. The hold ECO repairs slew first: where pins are still over
+the limit after the Vt ECO, as top-23's 14 were, ``repair_design`` sizes up
+or buffers their drivers, and those cells are legalised and their nets
+routed again with the hold buffers'.
+
+Trial he tried the hold ECO with that slew step on the routed lane of the
+release build (``5_2_drt.odb`` and its SPEF, 4 threads), with a test SDC
+that lowers the slew limit to 255 ps and adds 4 ps of hold uncertainty so
+that both repairs have work: 47 pins over the limit went to none with 3
+buffers on 2 nets, 4 hold endpoints (worst -1.1 ps) went to 0.0 ps with 4
+buffers, 13 nets were routed again, and detailed routing ended with 0
+violations, as on its input (30 minutes). The test SDC is not the lane's:
+the trial checks the stage's mechanics, not the lane's timing.

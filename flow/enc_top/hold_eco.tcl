@@ -10,8 +10,10 @@
 # and keeps a buffer only where the endpoint gains and setup at it keeps
 # HOLD_ECO_SETUP_MARGIN. Only the new buffers are legalised, the nets whose
 # pins changed lose their wires, and the global and detailed routers route
-# them again incrementally. With no miss, the routed database passes
-# through unchanged.
+# them again incrementally. Ahead of the buffers, where pins are still over
+# the slew limit, the design repair sizes up or buffers their drivers, and
+# those cells are legalised and their nets routed again in the same way.
+# With no miss, the routed database passes through unchanged.
 #
 # The routed result must not be worse than the input: where the detailed
 # router ends with more violations than its own run left (HOLD_ECO_DRC),
@@ -82,9 +84,27 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 \
 set endpoints [lsort -unique $endpoints]
 utl::info FLW 1043 "[llength $endpoints] hold endpoints below 0 ps"
 
+# Pins over the slew limit on the extracted routes: the Vt ECO's slew
+# pass swaps a driver's flavour only, and left 14 such pins in top-23
+proc slew_pins {} {
+  set file [file join $::env(RESULTS_DIR) hold_eco_slew.rpt]
+  report_check_types -max_slew -violators > $file
+  set stream [open $file r]
+  set pins {}
+  foreach line [split [read $stream] \n] {
+    if {[string match *VIOLATED* $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  close $stream
+  return [lsort -unique $pins]
+}
+set slew_before [slew_pins]
+utl::info FLW 1055 "[llength $slew_before] pins over the slew limit"
+
 # The global router follows the edits from here on, so that its
 # incremental run routes the nets that they change
-if {[llength $endpoints] > 0} {
+if {[llength $endpoints] > 0 || [llength $slew_before] > 0} {
   if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
     source $::env(FASTROUTE_TCL)
   } else {
@@ -96,7 +116,32 @@ if {[llength $endpoints] > 0} {
 
 set added {}
 set changed_nets {}
+set resized {}
+# Slew first, so that the hold buffers see the drivers as they end: the
+# design repair sizes up or buffers the drivers of the nets over the limit.
+# The cells that it adds join the new buffers, and the cells that it
+# resizes are legalised with them; the nets of both are routed again.
+if {[llength $slew_before] > 0} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_design -slew_margin 0 -cap_margin 0
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {![dict exists $masters $inst_name]} {
+      lappend added $inst_name
+    } elseif {[dict get $masters $inst_name] ne [[$inst getMaster] getName]} {
+      lappend resized $inst_name
+    }
+  }
+  set slew_after [slew_pins]
+  set line "slew: [llength $slew_before] pins over the limit, [llength $added] cells added and [llength $resized] resized by the design repair, [llength $slew_after] pins over after"
+  utl::info FLW 1056 $line
+  lappend report $line
+}
 set count 0
+set hold_buffers {}
 foreach name $endpoints {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
@@ -157,9 +202,10 @@ foreach name $endpoints {
     }
   }
   lappend added {*}$buffers
+  lappend hold_buffers {*}$buffers
   lappend report [format "%s: %.1f ps to %.1f ps with %d buffers" $name $start $before [llength $buffers]]
 }
-utl::info FLW 1045 "[llength $added] hold buffers added"
+utl::info FLW 1045 "[llength $hold_buffers] hold buffers added"
 slack_line buffers
 
 # A rerun after DRT-1231 routes these nets again as well
@@ -183,16 +229,21 @@ foreach pin [split [string trim [read $stream]] \n] {
 close $stream
 
 set passed 0
-if {[llength $added] == 0} {
+if {[llength $added] == 0 && [llength $resized] == 0} {
   utl::info FLW 1047 "No hold buffer kept: the routed database passes through"
   lappend report "no buffer kept; database unchanged"
   set passed 1
 } else {
   # Only the new buffers move: every other cell is locked while the
   # detailed placer legalises them
+  set moved [concat $added $resized]
+  set free [dict create]
+  foreach name $moved {
+    dict set free $name 1
+  }
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getName] ni $added && [$inst getPlacementStatus] eq "PLACED"} {
+    if {![dict exists $free [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -206,7 +257,7 @@ if {[llength $added] == 0} {
   # The changed nets lose their wires and are routed again: globally by
   # FastRoute over the stored routes, then by the detailed router
   set names {}
-  foreach buffer $added {
+  foreach buffer $moved {
     foreach iterm [[$block findInst $buffer] getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
