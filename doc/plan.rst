@@ -689,9 +689,14 @@ At the top, leaf clusters with LVT buffers and no dummy loads (pt-10) took
 register files included), with the tx tree 29 ps earlier and setup
 better by 37 ps. It is in the flow from commit 186083e, with the lane's
 ECO, in the build's second part: lane-18 gives SIGNOFF PASS at 22.26 mW,
-and top-23 routed with no violation but stopped in its hold ECO, with
-hold at -9.7 ps after its Vt ECO (``runs/power_trials.rst``), so it has
-no power figure yet.
+and top-23 routed with no violation but stopped in its hold ECO.
+
+The release build (lane-19 and top-24, ``runs/power_trials.rst``) repeats
+lane-18 at 22.26 mW, signed off, and takes the top through its hold ECO:
+the die draws 161.37 mW by sign-off's power check (release 1.2: 167.34 mW,
+-3.6%) and the top's own logic 54.32 mW (58.2 mW), but the top is not
+signed off (slack and electrical), so these are the best figures measured
+and not a release's.
 
 .. list-table::
    :header-rows: 1
@@ -702,20 +707,20 @@ no power figure yet.
      - Attempts
    * - Lane power
      - 19.36 mW
-     - 22.26 mW (lane-18 sign-off)
+     - 22.26 mW (lane-18 and lane-19 sign-off)
      - clock gates (lane-17, -0.54 mW); tree clusters with LVT buffers (pt-3,
        pt-5); both (pt-4, 20.96 mW at global route, rx insertion 310 ps);
        sizing by ``RECOVER_POWER`` not tried
    * - Top's own power
      - 49.47 mW
-     - 54.99 mW at the tree stage, register files included (pt-10, release
-       1.2's RTL); top-23 has no sign-off
+     - 54.32 mW by sign-off's power check on top-24, which fails slack and
+       electrical (54.99 mW at the tree stage in pt-10)
      - placement stopped at overflow 0.17 (pt-7, 30% less wire than
        top-21); clock gates (34, in top-23); tree clusters
        without dummy loads (pt-10)
    * - Die power
      - 142.2 mW
-     - not measured (no top signed off)
+     - 161.37 mW (top-24, not signed off)
      - as above
 
 The lane's and the top's own bounds are missed by three attempts each and

@@ -702,6 +702,66 @@ and excludes taps and fill.
      - 0
      -
      - power_trials.rst
+   * - ib
+     - ``enc_top``
+     - the top's synthesized netlist of CI's build at commit 8625607: ``insert_buffer`` in front of a register-file input names its buffer in the load's module (``u_tail_engine/u_column0/u_ram/hold_eco_01``), the cause of top-23's FLW-1052
+     -
+     -
+     -
+     -
+     -
+     -
+     - power_trials.rst
+   * - he
+     - ``enc_lane``
+     - the hold ECO with its slew step on lane-19's routed database and a test SDC (slew limit 255 ps, 4 ps more hold uncertainty): 47 slew pins to 0, 4 hold endpoints to 0.0 ps, routed with 0 violations
+     - +8.8
+     -
+     - 0.0
+     -
+     - 0
+     -
+     - power_trials.rst
+   * - lane-19
+     - ``enc_lane``
+     - ``make -j 2 signoff`` started at 8625607 on an empty build: SIGNOFF PASS, 22.26 mW, the same figures as lane-18
+     - +8.8
+     -
+     - +1.6
+     -
+     - 0
+     - 5,906.3
+     - power_trials.rst
+   * - top-24
+     - ``enc_top``
+     - the same build (its hold ECO ran 7ccac44's script): 183 overflows after the second global route, routed clean, Vt ECO to +13.8 ps, hold ECO 7 buffers; SIGNOFF FAIL on slack (setup -4.6 ps at SS on ``mgmt_in_valid``, shift output hold -36.8 ps at FF on the rx cancel outputs, shift hold -7.6 ps on ``mgmt_out_ready``) and electrical (14 slew pins on AFE input nets that detour round a lane); 161.37 mW
+     - -4.6
+     -
+     - -36.8
+     - 183
+     - 0
+     - 6,148.6
+     - power_trials.rst
+   * - sl, ref
+     - ``enc_top``
+     - probes of top-24's databases: 16 of 124 AFE input nets leave M7 over the lanes; the flow's ECOs picked the port budgets' reference before reading the SPEF (setup +14.1 ps, against -3.4 ps with the SPEF first)
+     -
+     -
+     -
+     -
+     -
+     -
+     - power_trials.rst
+   * - eco
+     - ``enc_top``
+     - top-24's routed database through the Vt and hold ECOs with the SPEF read before the SDC: setup -52.4 ps to +12.2 ps (70 swaps), hold +1.4 ps with 7 buffers by the flow's estimate
+     - +12.2
+     -
+     - +1.4
+     -
+     -
+     -
+     - power_trials.rst
 
 Pictures colour each cell by the unit that holds it, with macros in grey.
 ``enc_lane_place.png`` shows the placed lane of lane-17 and

@@ -245,3 +245,53 @@ Clock cells and nets by clock, and the largest masters::
     rx_clk0  INVx4_ASAP7_75t_SL             1       0.0009        0.0000      0.0
     rx_clk0  INVx1_ASAP7_75t_SL             2       0.0005        0.0000      0.0
     =======  =========================  =====  ===========  ============  =======
+
+Lane of release 1.3 (lane-19, routed)
+-------------------------------------
+
+The routed lane of the release build (lane-19, ``make -j 2 signoff`` at
+commit 8625607 on an empty build), with the flow's extracted parasitics,
+at commit 7ccac44 of the script. Sign-off's power check read 22.263 mW on
+the same database. The tool's lines::
+
+    Database /var/cache/conilurus-build14/lane/results/asap7/enc_lane/base/6_final.odb, parasitics 6_final.spef, TT Liberty of every Vt flavour used, constraints/enc_lane.func.sdc, clocks propagated.
+    Activity from /var/cache/power-breakdown/rel13_lane_final/sim/workload.saif: 7,889.9 ns of +test=workload on the database's netlist, 145978 of 145978 pins annotated (100.0%), bench passed after 8405 tx cycles.
+
+    ===========================  ===========  ============  ==========  ========  =======
+    group                        internal mW  switching mW  leakage mW  total mW  share %
+    ===========================  ===========  ============  ==========  ========  =======
+    clock buffers and inverters        2.254         1.554       0.026     3.834     17.2
+    clock gates                        0.023         0.004       0.001     0.028      0.1
+    flop clock pins                    3.234         0.000       0.000     3.234     14.5
+    registers                          1.409         0.875       0.010     2.294     10.3
+    combinational logic                5.607         4.084       0.039     9.731     43.7
+    hold buffers                       0.035         0.029       0.000     0.064      0.3
+    other repair buffers               1.100         1.975       0.019     3.093     13.9
+    sum of the groups                 13.661         8.522       0.095    22.278    100.0
+    report_power total                13.661         8.522       0.095    22.278    100.0
+    ===========================  ===========  ============  ==========  ========  =======
+
+
+By unit::
+
+    ===================  =====  ========  =========  ==========  ===========  =====  =======  ======  =======  ========
+    unit                 flops  Q toggle  registers  clock pins  clock cells  logic  buffers  macros  leakage  total mW
+    ===================  =====  ========  =========  ==========  ===========  =====  =======  ======  =======  ========
+    short FIR              975     0.349      0.873       1.215        0.000  6.128    1.741   0.000    0.021     9.979
+    LMS                    813     0.266      0.605       1.024        0.000  2.514    0.834   0.000    0.031     5.008
+    rx_clk tree              0         -      0.000       0.000        3.472  0.000    0.000   0.000    0.018     3.491
+    decimator              206     0.235      0.138       0.188        0.001  0.430    0.191   0.000    0.003     0.950
+    TX FIFO                708     0.079      0.237       0.212        0.009  0.263    0.177   0.000    0.003     0.900
+    recombination          386     0.153      0.137       0.227        0.005  0.244    0.073   0.000    0.005     0.690
+    tx_clk tree              0         -      0.000       0.000        0.336  0.000    0.000   0.000    0.007     0.344
+    lane, own registers    104     0.447      0.143       0.128        0.000  0.009    0.052   0.000    0.000     0.333
+    return FIFO            305     0.032      0.034       0.105        0.009  0.068    0.061   0.000    0.001     0.278
+    symbol window          103     0.455      0.111       0.126        0.000  0.022    0.002   0.000    0.000     0.261
+    lane registers         121     0.015      0.005       0.009        0.003  0.015    0.008   0.000    0.004     0.045
+    ===================  =====  ========  =========  ==========  ===========  =====  =======  ======  =======  ========
+    
+
+Against lane-16, the flops' clock pins fell from 3.691 to 3.234 mW with the
+new gates, and the recombination from 0.904 to 0.690 mW; the rx tree
+(3.472 mW against 3.581 mW) stays the largest single unit after the short
+FIR and the LMS, since the rx insertion bounds its leaf fan-out.

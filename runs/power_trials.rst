@@ -471,3 +471,85 @@ buffers on 2 nets, 4 hold endpoints (worst -1.1 ps) went to 0.0 ps with 4
 buffers, 13 nets were routed again, and detailed routing ended with 0
 violations, as on its input (30 minutes). The test SDC is not the lane's:
 the trial checks the stage's mechanics, not the lane's timing.
+
+lane-19 and top-24: the release build
+-------------------------------------
+
+``make -j 2 signoff`` started at 19:28 at commit 8625607 from a clean
+checkout on an empty build folder (a new machine). Commit 7ccac44 (the
+hold ECO's slew step) landed before the make reached the top's hold ECO,
+so that stage ran 7ccac44's script; every other stage ran on 8625607's
+files. The stamps were taken at the start, so the top's hold stamp holds
+8625607's script and a later ``make`` redoes the top from its hold ECO.
+It is therefore not the one clean run that a release needs.
+
+lane-19 repeats lane-18 to the figure (the same RTL, settings and
+threads): **SIGNOFF PASS at enc_lane**, 27 checks, 22.263 mW, setup
++8.75 ps (func, SS), hold +1.6 ps (shift, FF), +3.4 ps (func, FF), die
+10,269 um2 at 59.1%, IR drop 0.45%, mutants 90% and 90% in control,
+coverage 99.6% of lines and 97.4% of branches
+(``runs/enc_lane/signoff.txt``). The power breakdown of its routed
+database is in ``runs/power_breakdown.rst``.
+
+top-24 repeats top-23 up to its Vt ECO: after the second global route 183
+overflows, setup -52.5 ps, hold -5.2 ps; detailed routing to 0
+violations; the Vt ECO took setup to +13.8 ps with 37 swaps and left hold
+at -8.6 ps on 5 endpoints (-9.7 ps on 7 in top-23, whose ECO read the
+SPEF once for both corners) and 14 pins over the slew limit. The hold ECO
+then ran through: the design repair found the 14 pins but changed no cell,
+7 hold buffers took the flow's hold to +1.4 ps, 12 nets were routed again
+and detailed routing ended with 0 violations after three passes (301,
+284, 0). The final database, GDS and views were written.
+
+Sign-off: **SIGNOFF FAIL at enc_top** on slack and electrical alone, 27
+checks passed (``runs/enc_top/signoff_top24.txt``)::
+
+    FAIL  electrical   7 of 13 items passed, 99 s
+            fail slew/func/SS: 14 pins over; worst input3247/A 0.4728 ns (at most 0.32), wire11200/A 0.4428 ns (at most 0.32)
+    FAIL  slack        31 of 36 items passed, 100 s
+            fail setup/func/SS: -0.004643 ns (at least 0), mgmt_in_valid to u_port_regs/request_word[27]$_DFFE_PP_/D; 4 of 12267 endpoints miss, by 0.009834 ns in all
+            fail output_hold/shift/FF: -0.036762 ns (at least 0), u_port_regs/u_rx3/cancel_data[28]$_DFF_P_/QN to cancel3_data[28]; 72 of 202 endpoints miss, by 1.921 ns in all
+            fail hold/shift/FF: -0.007558 ns (at least 0), mgmt_out_ready to u_mgmt/u_queue/hold[1]$_DFF_P_/D; 7 of 12257 endpoints miss, by 0.01576 ns in all
+
+The die draws 161.37 mW on the workload by sign-off's power check
+(release 1.2: 167.34 mW, -3.6%), so the top's own power is 161.37 - 4 x
+22.26 - 18 = 54.32 mW (release 1.2: 58.2 mW); die 388.152 x 141.480 um,
+IR drop 1.50%, mutants 90% and 90%, coverage 99.5% and 98.5%.
+
+What the misses come from, as read on top-24's databases (trials sl and
+ref, probes of their own, not sign-off):
+
+- Slew: the 14 pins lie on 10 AFE input nets, from their pins on the
+  south edge under a lane to their port buffers in the channel north of
+  it. 16 of the 124 AFE input nets have no M7 guide over the lane: the
+  global router took them down at the pin and around the lane's edge on
+  M2 to M6 (33 to 44 fF of wire against about 10 fF for a net that goes
+  straight up on M7), and a port has no cell that an ECO could size. The
+  detours are not explained by the M7 power straps (a detoured pin lies
+  0.07 to 2.9 um from the nearest strap). Routing those nets again with
+  FastRoute's incremental mode did not reroute them: it follows netlist
+  edits, and neither a destroyed wire, ``grt::add_net_to_route`` nor
+  reconnecting the load marked them. The fix belongs before global
+  routing: the crossings drawn on M7 as fixed wires, or capacity kept for
+  them.
+- Setup at SS: the flow's ECOs read the SDC before the extracted SPEF, so
+  the SDC's port budgets picked their reference register from arrivals
+  without the routes' parasitics. On top-24's final database the tx
+  reference was ``u_tail_engine/merge_carry_q[17]`` read before the SPEF
+  (setup +14.1 ps) and ``u_tail_engine/u_column5/accumulator_q[38]``
+  read after it (-3.4 ps; sign-off -4.6 ps with one corner loaded).
+- Hold in shift: sign-off's shift reference is a flop behind one of the
+  tail engine's new clock gates (``g_pair_taps[1].sum[19]``, clocked at
+  376.6 ps at FF), and the rx port registers are clocked at 205 ps, so
+  the cancel outputs that they drive need hold delay that only the tree
+  stage's shift repair gives them on placement estimates; no shift-mode
+  repair runs after the second global route but on the scan ports, and
+  the routed ECOs time the functional mode alone. ``mgmt_out_ready`` is
+  left out of the shift repairs on purpose (its functional setup path is
+  the top's tightest) and now misses by 7.6 ps.
+
+Trial eco then ran the Vt and hold ECOs on top-24's routed database with
+the SPEF read before the SDC and again after it (the SDC's ``set_load`` is
+timed wrongly until the SPEF is read once more): the Vt ECO saw setup at
+-52.4 ps (TNS -393.6 ps against -178.6 ps) and took it to +12.2 ps with 70
+swaps; the hold ECO added 7 buffers for +1.4 ps.

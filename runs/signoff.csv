@@ -1,19 +1,19 @@
 name,figure,value
 enc_lane,bench_cycles,8405
 enc_lane,bench_lane_gsps,3.2
-enc_lane,cell_area_um2,5906.3
+enc_lane,cell_area_um2,5747.6
 enc_lane,core_area_um2,10046.4
 enc_lane,die_area_um2,10269
 enc_lane,excepted_endpoints,464
 enc_lane,exceptions,14
-enc_lane,hold_slack_ns,0.001627
+enc_lane,hold_slack_ns,0.000127
 enc_lane,max_delays_ns,0.9375
 enc_lane,period_ns,0.9375
-enc_lane,power_mw,22.2628
-enc_lane,setup_slack_ns,0.00875
-enc_lane,synth_cells,38669
-enc_lane,timed_endpoints,15054
-enc_lane,wire_length_um,190929
+enc_lane,power_mw,22.0789
+enc_lane,setup_slack_ns,0.005238
+enc_lane,synth_cells,38043
+enc_lane,timed_endpoints,14320
+enc_lane,wire_length_um,186532
 enc_lane-eco,bench_cycles,8405
 enc_lane-eco,bench_lane_gsps,3.2
 enc_lane-eco,cell_area_um2,5853.24

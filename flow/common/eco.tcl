@@ -51,11 +51,22 @@ proc eco_constraints {} {
 # the detailed router's patches from the database it runs on, and this
 # session writes its database.
 # Each corner gets the file by -corner: one read with several corners loaded
-# left fast-corner hold 6 ps off sign-off's in a stock final report.
-eco_constraints
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF)
+# left fast-corner hold 6 ps off sign-off's in a stock final report. The
+# parasitics come before the SDC, as in sign-off, since the SDC's port
+# budgets pick their reference register (at_mean_arrival) from the arrivals
+# as they stand when it is read: on top-24's final database, read before
+# the SPEF it picked u_tail_engine/merge_carry_q[17] for tx_clk and gave
+# setup +14.1 ps at SS, and read after it
+# u_tail_engine/u_column5/accumulator_q[38] and -3.4 ps (sign-off: -4.6 ps).
+# The SDC's set_load is timed wrongly until the SPEF is read once more.
+proc read_eco_spef {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
 }
+read_eco_spef
+eco_constraints
+read_eco_spef
 
 set report_lines {}
 proc eco_slack {when} {

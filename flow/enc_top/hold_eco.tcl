@@ -46,19 +46,23 @@ if {[[ord::get_db] findMaster $cell] eq "NULL"} {
   utl::error FLW 1041 "The hold ECO's cell $cell is not in the libraries"
 }
 
-set ::clock_tree_built 1
-read_sdc $::env(HOLD_ECO_SDC)
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
 # Extracted parasitics over placement estimates: the nets that the ECO adds
 # or changes are estimated from placement, the others keep their routes'
-# Each corner reads the file by -corner, as in flow/common/eco.tcl
+# Each corner reads the file by -corner, as in flow/common/eco.tcl, and
+# before the SDC, whose port budgets pick their reference from the
+# arrivals as they stand when it is read
 proc read_eco_spef {} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(HOLD_ECO_SPEF)
   }
 }
 estimate_parasitics -placement
+read_eco_spef
+set ::clock_tree_built 1
+read_sdc $::env(HOLD_ECO_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+# The SDC's set_load is timed wrongly until the SPEF is read once more
 read_eco_spef
 
 set report {}

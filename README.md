@@ -24,49 +24,82 @@ review in `doc/design_review.rst`, integration notes in
 Work in progress: release 1.3, the same function and clock as release 1.2
 at lower power, bounded at 19.36 mW per lane, 49.47 mW of the top's own
 power and 142.2 mW for the die (`doc/plan.rst`, Release 1.3: power). It is
-not released: the lane is signed off, the top of release 1.3 has not yet
-finished its flow (its hold ECO stopped), and the three power bounds are missed and listed in
-`signoff/pending`. The mainline holds release 1.2's function: `rtl/`
-carries the window shift that release 1.2 added by ECO, the bench is
-release 1.2's, and both designs run `+test=window` with the window
-vectors. The ECO machinery (`eco/`, `make eco` and its configurations) has
-left the mainline.
+not released: the lane is signed off, the top is not, and the three power
+bounds are missed and listed in `signoff/pending`. The mainline holds
+release 1.2's function: `rtl/` carries the window shift that release 1.2
+added by ECO, the bench is release 1.2's, and both designs run
+`+test=window` with the window vectors. The ECO machinery (`eco/`, `make
+eco` and its configurations) has left the mainline.
 
-The lane of release 1.3 (run lane-18, `runs/power_trials.rst`) gives
-SIGNOFF PASS at `enc_lane`: 22.26 mW on the workload against release
-1.2's 22.78 mW (-2.3%), setup +8.8 ps, hold +1.6 ps (shift, FF), die
-10,269 um2 at 59.1% utilization, IR drop 0.45%, mutants 90% and 90% in
-control, coverage 99.6% of lines and 97.4% of branches. It carries 25
-clock gates (9 new, commits 57aaab1 and 699f105, made ICGx2 SLVT before
-the tree so that the rx insertion stays within the flat limit), a 20% slew
-margin in its route repair, and an ECO stage on the routed database (Vt
-swaps, shift mode at FF then functional mode). The build was resumed twice
-on unchanged stages (`make -j 2 signoff` started at d7158de, resumed at
-e31fbb2 and at 4df308e), so it is not yet the one clean run that a
-release asks for. The top of the same build (top-23: release 1.3's RTL,
-global placement stopped at overflow 0.17, the tree of trial pt-10)
-routed with no violation, and its Vt ECO took setup to +13.8 ps, but it
-left hold at -9.7 ps on 7 endpoints and the hold ECO stopped on its own
-check (FLW-1052, no buffer in front of a register-file input), so the top
-of release 1.3 has no sign-off yet; top-22, on the lane before the ECO
-and with the stock tree, was stopped in detailed routing.
+The release build, `make -j 2 signoff` started at commit 8625607 from a
+clean checkout on an empty build (runs lane-19 and top-24,
+`runs/power_trials.rst`), is not the one clean run that a release asks
+for: commit 7ccac44 changed the top's hold ECO before the make reached
+it, and that stage ran the newer script. Its figures:
+
+- lane-19: SIGNOFF PASS at `enc_lane`, the same figures as lane-18: 22.26
+  mW on the workload against release 1.2's 22.78 mW (-2.3%), setup +8.8
+  ps, hold +1.6 ps (shift, FF), die 10,269 um2 at 59.1% utilization, IR
+  drop 0.45%, mutants 90% and 90% in control, coverage 99.6% of lines and
+  97.4% of branches (`runs/enc_lane/signoff.txt`). It carries 25 clock
+  gates (9 new, commits 57aaab1 and 699f105, made ICGx2 SLVT before the
+  tree so that the rx insertion stays within the flat limit), a 20% slew
+  margin in its route repair, and an ECO stage on the routed database (Vt
+  swaps, shift mode at FF then functional mode).
+- top-24: routed with no violation, through its Vt and hold ECOs, but
+  SIGNOFF FAIL at `enc_top` on two checks of 29 (`runs/enc_top/signoff_top24.txt`):
+  - slack: setup -4.6 ps at SS on `mgmt_in_valid` into the request
+    register (the flow's ECOs read +13.8 ps, since they picked the port
+    budgets' reference before reading the SPEF; fixed in the working
+    ECO scripts, trial eco: +12.2 ps by the flow's estimate, not yet signed
+    off); output hold in shift at FF -36.8 ps on 72 of the rx port
+    registers' cancel outputs, which no shift-mode repair after global
+    routing covers; hold in shift at FF -7.6 ps on `mgmt_out_ready`,
+    which the shift repairs leave out for its functional setup;
+  - electrical: 14 pins over the 320 ps slew limit at SS on 10 AFE input
+    nets, which the global router took round a lane's edge on M2 to M6
+    instead of straight over it on M7 (16 of 124 AFE nets).
+  - The die draws 161.37 mW by sign-off's power check (release 1.2:
+    167.34 mW, -3.6%), the top's own logic 54.32 mW (58.2 mW); die
+    54,915.7 um2, IR drop 1.50%.
 
 The power work so far: `scripts/power_breakdown.py` splits the workload
 power of any stage's database by group, unit and register
-(`runs/power_breakdown.rst`). A third of the lane is its clock network,
-and 35.2 mW of the top's own 58.2 mW is the register files' Liberty
-clock-pin energy, which no measure here reaches. The gates take 0.54 mW
-off the lane; the lane's tree (2.1 to 2.6 mW at global route in trials
-pt-3 and pt-4) is held by the rx insertion, since the top's own rx portion
-leaves the lane about 222 ps of the 350 ps limit. At the top, the tree
-with leaf clusters and no dummy loads took 2.84 mW off its own power at
-the tree stage (pt-10). Each bound is missed after three attempts
-(`doc/plan.rst`, Measured so far): the lane's best is 22.26 mW (lane-18)
-against 19.36 mW, and the top's own 54.99 mW at the tree stage (pt-10)
-against 49.47 mW; the die's is not measured. The reference run of this
-RTL through release 1.1's flow (lane-16 and top-21, `make -j 2 signoff` at
-commit 7dd003d, `runs/reference.rst`) gave a lane of 22.80 mW that failed
-on slew and die area, and a top that did not route.
+(`runs/power_breakdown.rst`, with lane-19's routed lane). A third of the
+lane is its clock network, and 35.2 mW of the top's own 54 mW is the
+register files' Liberty clock-pin energy, which no measure here reaches.
+The gates take 0.46 mW off the flops' clock pins of the lane; the lane's
+tree (2.1 to 2.6 mW at global route in trials pt-3 and pt-4) is held by
+the rx insertion, since the top's own rx portion leaves the lane about
+222 ps of the 350 ps limit. At the top, the tree with leaf clusters and
+no dummy loads took 2.84 mW off its own power at the tree stage (pt-10).
+Each bound is missed after three attempts (`doc/plan.rst`, Measured so
+far). The reference run of this RTL through release 1.1's flow (lane-16
+and top-21, `make -j 2 signoff` at commit 7dd003d, `runs/reference.rst`)
+gave a lane of 22.80 mW that failed on slew and die area, and a top that
+did not route.
+
+| Release 1.3 figure | Release 1.3 (lane-19, top-24) | Release 1.2 (lane-eco-4, top-eco-4) | Reference (lane-16, top-21) |
+|---|---|---|---|
+| Lane power, sign-off | 22.26 mW | 22.78 mW | 22.80 mW |
+| Lane by group (breakdown) | clock buffers 3.83, gates 0.03, flop clock pins 3.23, registers 2.29, logic 9.73, hold buffers 0.06, other buffers 3.09 mW | not broken down | 3.96, 0.01, 3.69, 2.28, 9.71, 0.06, 3.10 mW |
+| Die power, sign-off | 161.37 mW, not signed off | 167.34 mW | no sign-off |
+| Top's own power | 54.32 mW (sign-off's total less lanes and 18 mW) | 58.2 mW | no sign-off |
+| Lane cell area, die, utilization | 5,906.3 um2, 10,269 um2, 59.1% | 5,853.2 um2, 10,269 um2, 58.6% | 5,930.6 um2, 10,600 um2, 57.5% |
+| Top die | 388.152 x 141.480 um (54,915.7 um2) | 390.74 x 141.48 um | 388.15 x 145.80 um |
+| Worst setup, hold (lane) | +8.8 ps, +1.6 ps | +5.1 ps, +1.1 ps | +6.7 ps, +1.5 ps |
+| Worst setup, hold (top) | -4.6 ps, -36.8 ps | +12.2 ps, +1.9 ps | not routed |
+| Static IR drop | lane 0.45%, top 1.50% | 0.44%, 1.49% | lane 0.45% |
+
+Figures from the sign-off runs named (`runs/enc_lane/signoff.txt`,
+`runs/enc_top/signoff_top24.txt`, `runs/reference.rst`) and from the
+power breakdown of lane-19's routed lane (`runs/power_breakdown.rst`, the
+reference's from lane-16). Hold-buffer counts and the SLVT share of
+release 1.3 are not yet tabled.
+
+![The routed lane of release 1.3 (run lane-18, whose figures lane-19 repeats)](runs/enc_lane/layout.png)
+
+![The routed top of release 1.3's build (run top-24, not signed off): the four lanes, the centre column with the six register files and the keep-out at the south edge](runs/enc_top/layout_top24.png)
 
 Release 1.2 is built by `make -j 2 eco` at commit 0f8f2a8 and release 1.1
 by `make -j 2 signoff` at commit 361f32e. The bench that sign-off's
@@ -171,7 +204,7 @@ routed lane, both ECO configurations signed off from one clean `make -j 2
 eco`, its own checks, and the release bars at both.
 
 Open: release 1.3 (power) is in progress, as above; `signoff/pending`
-holds no row. Release 1.2's ECO routed every net of the lane again from
+holds its three power bounds. Release 1.2's ECO routed every net of the lane again from
 the ECO's placement (22,233 nets on new tracks, `runs/eco_window.rst`).
 An incremental routing mode of that ECO, built after the release as run
 lane-eco-6 at commit 4c12771, routed clean with 1,461 nets rerouted but
