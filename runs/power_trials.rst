@@ -553,3 +553,20 @@ the SPEF read before the SDC and again after it (the SDC's ``set_load`` is
 timed wrongly until the SPEF is read once more): the Vt ECO saw setup at
 -52.4 ps (TNS -393.6 ps against -178.6 ps) and took it to +12.2 ps with 70
 swaps; the hold ECO added 7 buffers for +1.4 ps.
+
+The build's ``make checks`` (after both sign-offs, in the same ``make -j 2
+signoff``) passed 13 of 16 steps and failed three, all on the top:
+
+- flat timing: setup -4.6 ps (func, SS), hold -14.5 ps (shift, TT) and
+  -37.8 ps (shift, FF) on ``cancel3_data[28]``, as sign-off found;
+- targets and the hold report: the top's hold buffers are 7,092 cells,
+  517.0 of 6,148.6 um2 (8.41%, against the limit of 8%; release 1.2:
+  5,042 cells, 5.89%), and hold at TT in shift misses by 12.9 ps (hold
+  report) and 15.7 ps (targets). The lane meets every target (485 hold
+  buffers, 0.60%; hold at TT +10.8 ps in both modes).
+
+The top's extra hold buffers come with pt-10's tree: the tx tree ends
+earlier and the trees of the rx port registers stay where they were, so
+the paths between them and the port budgets that count from the tx
+flops need more delay. The hold-buffer share is a target that release 1.2
+met and top-24 misses.

@@ -62,6 +62,10 @@ it, and that stage ran the newer script. Its figures:
   - The die draws 161.37 mW by sign-off's power check (release 1.2:
     167.34 mW, -3.6%), the top's own logic 54.32 mW (58.2 mW); die
     54,915.7 um2, IR drop 1.50%.
+- `make checks` in the same build: 13 of 16 steps pass; flat timing,
+  targets and the hold report fail on the top (the shift-mode hold above,
+  and 7,092 hold buffers, 8.41% of the top's cell area against the 8%
+  limit, where release 1.2 had 5,042 and 5.89%).
 
 The power work so far: `scripts/power_breakdown.py` splits the workload
 power of any stage's database by group, unit and register
@@ -90,12 +94,15 @@ did not route.
 | Worst setup, hold (lane) | +8.8 ps, +1.6 ps | +5.1 ps, +1.1 ps | +6.7 ps, +1.5 ps |
 | Worst setup, hold (top) | -4.6 ps, -36.8 ps | +12.2 ps, +1.9 ps | not routed |
 | Static IR drop | lane 0.45%, top 1.50% | 0.44%, 1.49% | lane 0.45% |
+| Hold buffers (share of cell area) | lane 485 (0.60%), top 7,092 (8.41%, over the 8% limit) | lane 0.6%, top 5,042 (5.89%) | lane 524 (0.6%) |
+| Own checks (`make checks`) | 13 of 16; flat timing, targets and hold report fail on the top | all | not run |
 
 Figures from the sign-off runs named (`runs/enc_lane/signoff.txt`,
-`runs/enc_top/signoff_top24.txt`, `runs/reference.rst`) and from the
+`runs/enc_top/signoff_top24.txt`, `runs/reference.rst`), from the
 power breakdown of lane-19's routed lane (`runs/power_breakdown.rst`, the
-reference's from lane-16). Hold-buffer counts and the SLVT share of
-release 1.3 are not yet tabled.
+reference's from lane-16) and from the build's `make checks` (hold
+report and targets, `runs/power_trials.rst`). The SLVT share of release
+1.3 is not yet tabled.
 
 ![The routed lane of release 1.3 (run lane-18, whose figures lane-19 repeats)](runs/enc_lane/layout.png)
 
