@@ -552,7 +552,11 @@ Trial eco then ran the Vt and hold ECOs on top-24's routed database with
 the SPEF read before the SDC and again after it (the SDC's ``set_load`` is
 timed wrongly until the SPEF is read once more): the Vt ECO saw setup at
 -52.4 ps (TNS -393.6 ps against -178.6 ps) and took it to +12.2 ps with 70
-swaps; the hold ECO added 7 buffers for +1.4 ps.
+swaps; the hold ECO added 7 buffers for +1.4 ps. A probe of its routed
+database (extracted in the session, the SPEF read before and after the
+functional SDC, the slow corner alone, as sign-off loads it) read setup
++10.2 ps and hold +15.1 ps at SS. It is a probe, not sign-off, and the
+shift-mode misses and the slew pins stay as in top-24.
 
 The build's ``make checks`` (after both sign-offs, in the same ``make -j 2
 signoff``) passed 13 of 16 steps and failed three, all on the top:
