@@ -166,7 +166,7 @@ LANE_ECO_SHIFT_HOLD_MARGIN ?= 12
 
 $(LANE_STAMPS)/eco: lane-force
 	@$(LANE_STAMP) $@ --text '$(LANE_SETTINGS) $(LANE_ECO_SETUP_MARGIN) $(LANE_ECO_HOLD_MARGIN) $(LANE_ECO_SHIFT_HOLD_MARGIN)' \
-		$(ROOT)/flow/common/eco.tcl $(ROOT)/flow/common/extract.tcl $(LANE_SDC) $(LANE_SHIFT_SDC)
+		$(ROOT)/flow/common/eco.tcl $(ROOT)/flow/common/slew_pins.tcl $(ROOT)/flow/common/extract.tcl $(LANE_SDC) $(LANE_SHIFT_SDC)
 
 $(LANE_RESULTS)/5_2_drt.spef: $(LANE_RESULTS)/5_2_drt.odb $(LANE_STAMPS)/eco
 	$(LANE_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/common/extract.tcl RUN_LOG_NAME_STEM=5_2_extract \

@@ -165,11 +165,11 @@ $(TOP_STAMPS)/pins: top-force
 
 $(TOP_STAMPS)/eco: top-force
 	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN)' \
-		$(ROOT)/flow/common/eco.tcl $(ROOT)/flow/common/extract.tcl $(TOP_SDC)
+		$(ROOT)/flow/common/eco.tcl $(ROOT)/flow/common/slew_pins.tcl $(ROOT)/flow/common/extract.tcl $(TOP_SDC)
 
 $(TOP_STAMPS)/hold: top-force
 	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS) $(TOP_ROUTE_THREADS) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_HOLD_ECO_CELL) $(TOP_HOLD_ECO_DEPTH)' \
-		$(TOP_FLOW)/hold_eco.tcl
+		$(TOP_FLOW)/hold_eco.tcl $(ROOT)/flow/common/slew_pins.tcl
 
 $(TOP_STAMPS)/final: top-force
 	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS)' $(TOP_FLOW)/final_layer_rc.tcl

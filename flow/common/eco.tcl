@@ -253,18 +253,9 @@ proc swap_pass {kind margin other_margin} {
 # driver one flavour faster, which drives harder with the same pins. The
 # design repair after global routing met top-15's 64 such pins on its
 # estimates; the extracted routes took them to 362 ps at SS.
+source [file join [file dirname [info script]] slew_pins.tcl]
 proc slew_violators {} {
-  set file [file join $::env(RESULTS_DIR) eco_slew.rpt]
-  report_check_types -max_slew -violators > $file
-  set stream [open $file r]
-  set pins {}
-  foreach line [split [read $stream] \n] {
-    if {[string match *VIOLATED* $line]} {
-      lappend pins [lindex $line 0]
-    }
-  }
-  close $stream
-  return [lsort -unique $pins]
+  return [slew_pins [file join $::env(RESULTS_DIR) eco_slew.rpt]]
 }
 proc net_driver {pin} {
   foreach other [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]]] {

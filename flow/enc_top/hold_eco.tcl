@@ -27,6 +27,7 @@
 # router; make then adds its net to HOLD_ECO_PINS and runs the stage again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] .. common slew_pins.tcl]
 load_design $::env(HOLD_ECO_INPUT) $::env(HOLD_ECO_INPUT_SDC)
 set_thread_count $::env(NUM_CORES)
 
@@ -90,20 +91,8 @@ utl::info FLW 1043 "[llength $endpoints] hold endpoints below 0 ps"
 
 # Pins over the slew limit on the extracted routes: the Vt ECO's slew
 # pass swaps a driver's flavour only, and left 14 such pins in top-23
-proc slew_pins {} {
-  set file [file join $::env(RESULTS_DIR) hold_eco_slew.rpt]
-  report_check_types -max_slew -violators > $file
-  set stream [open $file r]
-  set pins {}
-  foreach line [split [read $stream] \n] {
-    if {[string match *VIOLATED* $line]} {
-      lappend pins [lindex $line 0]
-    }
-  }
-  close $stream
-  return [lsort -unique $pins]
-}
-set slew_before [slew_pins]
+set slew_report [file join $::env(RESULTS_DIR) hold_eco_slew.rpt]
+set slew_before [slew_pins $slew_report]
 utl::info FLW 1055 "[llength $slew_before] pins over the slew limit"
 
 # The global router follows the edits from here on, so that its
@@ -139,7 +128,7 @@ if {[llength $slew_before] > 0} {
       lappend resized $inst_name
     }
   }
-  set slew_after [slew_pins]
+  set slew_after [slew_pins $slew_report]
   set line "slew: [llength $slew_before] pins over the limit, [llength $added] cells added and [llength $resized] resized by the design repair, [llength $slew_after] pins over after"
   utl::info FLW 1056 $line
   lappend report $line
