@@ -31,7 +31,8 @@ CI_SETTINGS := CI_BUILD=$(CI_BUILD) BUILD=$(CI_BUILD) LANE_THREADS=2 FLOW_THREAD
 # Steps in the order they start, the longest first
 CI_STEPS := check-function-top check-function-lane ci-lane-floorplan \
 	ci-lane-place ci-top-synth lane-abstract \
-	check-early-top check-early-lane check-floorplan check-floorplan-bad check-shift-paths check-shift-paths-bad
+	check-early-top check-early-lane check-floorplan check-floorplan-bad check-floorplan-top-settings \
+	check-floorplan-top-settings-bad check-shift-paths check-shift-paths-bad
 
 ci-step-check-function-top: private CI_ARGS = SIGNOFF_THREADS=3
 ci-step-check-function-lane: private CI_ARGS = SIGNOFF_THREADS=2
@@ -46,7 +47,9 @@ ci-step-check-early-lane ci-step-check-floorplan ci-step-check-floorplan-bad: ci
 ci-step-check-shift-paths ci-step-check-shift-paths-bad: ci-step-ci-lane-place
 
 .PHONY: ci ci-steps ci-lane-floorplan ci-lane-place ci-top-synth check-function check-function-lane \
-	check-function-top check-early-lane check-early-top check-floorplan check-floorplan-bad
+	check-function-top check-early-lane check-early-top check-floorplan check-floorplan-bad \
+	check-floorplan-top-settings check-floorplan-top-settings-bad check-floorplan-final \
+	check-floorplan-top check-floorplan-top-bad
 
 # Every step runs, and the summary shows all that fails
 ci:
@@ -123,20 +126,74 @@ check-early-top: $(TOP_RESULTS)/1_synth.odb
 	$(SIGNOFF) run signoff/enc_top.toml --early $(TOP_NETLIST) -D build=$(BUILD) -D lane_views=$(EARLY_LANE_VIEWS) \
 		-j $(EARLY_THREADS) --out $(CHECKS)/top_early
 
-# Floorplan and scan plan on the placed lane
+# Floorplan and scan plan on the placed lane. Utilization is judged on the
+# routed lane (check-floorplan-final), since repair and the tree still add
+# cells after global placement.
 check-floorplan: $(LANE_PLACED)
-	$(PYTHON) scripts/check_floorplan.py --level enc_lane --odb $(LANE_PLACED) --config flow/enc_lane/config.mk
+	$(PYTHON) scripts/check_floorplan.py --level enc_lane --stage placed --odb $(LANE_PLACED) \
+		--config flow/enc_lane/config.mk
 
-# The floorplan check must fail on a wrong routing layer and on a pin moved
-# off its edge; each run below passes only if the check fails for that cause.
+# The floorplan check must fail on a wrong routing layer, a utilization
+# setting off the plan and a pin moved off its edge; each run below passes
+# only if the check fails for that cause.
 check-floorplan-bad: $(CHECKS)/moved_pin.odb
-	! $(PYTHON) scripts/check_floorplan.py --level enc_lane --odb $(LANE_PLACED) --config flow/enc_lane/config.mk \
-		--set MAX_ROUTING_LAYER=M7 > $(CHECKS)/bad_layer.log 2>&1
+	! $(PYTHON) scripts/check_floorplan.py --level enc_lane --stage placed --odb $(LANE_PLACED) \
+		--config flow/enc_lane/config.mk --set MAX_ROUTING_LAYER=M7 > $(CHECKS)/bad_layer.log 2>&1
 	grep -q '^FAIL  check_floorplan/enc_lane/settings/top_layer' $(CHECKS)/bad_layer.log
-	! $(PYTHON) scripts/check_floorplan.py --level enc_lane --odb $(CHECKS)/moved_pin.odb --config flow/enc_lane/config.mk \
-		> $(CHECKS)/moved_pin.log 2>&1
+	! $(PYTHON) scripts/check_floorplan.py --level enc_lane --stage placed --odb $(LANE_PLACED) \
+		--config flow/enc_lane/config.mk --set LANE_UTILIZATION=59 > $(CHECKS)/bad_utilization.log 2>&1
+	grep -q '^FAIL  check_floorplan/enc_lane/settings/utilization' $(CHECKS)/bad_utilization.log
+	! $(PYTHON) scripts/check_floorplan.py --level enc_lane --stage placed --odb $(CHECKS)/moved_pin.odb \
+		--config flow/enc_lane/config.mk > $(CHECKS)/moved_pin.log 2>&1
 	grep -q '^FAIL  check_floorplan/enc_lane/pins/edges .*rx_clk' $(CHECKS)/moved_pin.log
-	@echo "the floorplan check failed on both bad inputs, as it must"
+	@echo "the floorplan check failed on all three bad inputs, as it must"
+
+# The top's flow settings. CI builds no top floorplan, so its database is
+# checked in make checks (check-floorplan-top).
+check-floorplan-top-settings:
+	$(PYTHON) scripts/check_floorplan.py --level enc_top --config flow/enc_top/config.mk
+
+check-floorplan-top-settings-bad:
+	mkdir -p $(CHECKS)
+	! $(PYTHON) scripts/check_floorplan.py --level enc_top --config flow/enc_top/config.mk \
+		--set TOP_UTILIZATION=53 > $(CHECKS)/top_bad_utilization.log 2>&1
+	grep -q '^FAIL  check_floorplan/enc_top/settings/utilization' $(CHECKS)/top_bad_utilization.log
+	@echo "the top's settings check failed on a utilization off the plan, as it must"
+
+# Both routed levels, utilization included
+LANE_FINAL_ODB ?= $(LANE_RESULTS)/6_final.odb
+TOP_FINAL_ODB ?= $(TOP_RESULTS)/6_final.odb
+
+check-floorplan-final:
+	$(PYTHON) scripts/check_floorplan.py --level enc_lane --stage final --odb $(LANE_FINAL_ODB) \
+		--config flow/enc_lane/config.mk
+
+check-floorplan-top:
+	$(PYTHON) scripts/check_floorplan.py --level enc_top --stage final --odb $(TOP_FINAL_ODB) \
+		--config flow/enc_top/config.mk
+
+# Must fail on a copy of the routed top with one register file turned away
+# from the column
+check-floorplan-top-bad: $(CHECKS)/turned_ram.odb
+	! $(PYTHON) scripts/check_floorplan.py --level enc_top --stage final --odb $(CHECKS)/turned_ram.odb \
+		--config flow/enc_top/config.mk > $(CHECKS)/turned_ram.log 2>&1
+	grep -q '^FAIL  check_floorplan/enc_top/macros/orientation' $(CHECKS)/turned_ram.log
+	@echo "the top's floorplan check failed on a turned register file, as it must"
+
+$(CHECKS)/turned_ram.odb: $(TOP_FINAL_ODB)
+	mkdir -p $(CHECKS)
+	printf '%s\n' \
+		'read_db $(TOP_FINAL_ODB)' \
+		'foreach inst [[ord::get_db_block] getInsts] {' \
+		'  if {[[$$inst getMaster] getName] eq "fakeregfile_32x46"} {' \
+		'    set turned [dict get {R0 MY MY R0 MX R180 R180 MX} [$$inst getOrient]]' \
+		'    $$inst setOrient $$turned' \
+		'    puts "[$$inst getName] turned to $$turned"' \
+		'    break' \
+		'  }' \
+		'}' \
+		'write_db $@' > $(CHECKS)/turned_ram.tcl
+	openroad -no_init -exit $(CHECKS)/turned_ram.tcl > $(CHECKS)/turned_ram_write.log 2>&1
 
 # A copy of the placed lane with rx_clk moved from the channel edge to the inner edge
 $(CHECKS)/moved_pin.odb: $(LANE_PLACED)
@@ -153,7 +210,8 @@ $(CHECKS)/moved_pin.odb: $(LANE_PLACED)
 # Own scripts: four-state run, scan shift, targets and flat timing. Inputs
 # default to the flow's results and outputs to CHECK_OUT, and both can be
 # given on the command line.
-OWN_CHECKS := check-fourstate check-fourstate-bad check-scan check-scan-bad \
+OWN_CHECKS := check-floorplan-final check-floorplan-top check-floorplan-top-bad \
+	check-fourstate check-fourstate-bad check-scan check-scan-bad \
 	check-flat check-flat-bad check-targets check-targets-bad \
 	check-shift-paths check-shift-paths-bad check-shift-paths-top check-shift-paths-top-bad \
 	check-power-sources check-power-sources-bad hold-report hold-report-bad

@@ -19,8 +19,7 @@ ROOT = Path(__file__).resolve().parent.parent
 
 # Targets of the plan
 UTILIZATION = {"enc_lane": 58.0, "enc_top": 52.0}
-UTILIZATION_TOLERANCE = 3.0  # percentage points, either way
-SETTING_TOLERANCE = 1.0  # the one point of utilization that the plan allows a setting
+UTILIZATION_TOLERANCE = 0.5  # a whole-percent figure, rounded
 TOP_LAYER = {"enc_lane": "M6", "enc_top": "M7"}
 TOP_SUPPLY_LAYER = {"enc_lane": "M6", "enc_top": "M9"}
 CHANNEL_MAX_UM = 10.0
@@ -64,6 +63,11 @@ class Findings:
         self.rows.append((state, key, text))
         print(f"{state:4}  {key}  {text}", flush=True)
 
+    def note(self, name, text):
+        key = f"check_floorplan/{self.level}/{name}"
+        self.rows.append(("SKIP", key, text))
+        print(f"SKIP  {key}  {text}", flush=True)
+
     def close(self):
         listed = {key for key in self.pending if key.startswith(f"check_floorplan/{self.level}/")}
         stale = sorted(listed - {key for state, key, _ in self.rows if state == "OPEN"})
@@ -72,7 +76,8 @@ class Findings:
             print(f"FAIL  {key}  listed in signoff/pending, but nothing fails under it")
         counts = collections.Counter(state for state, _, _ in self.rows)
         print(f"check_floorplan {self.level}: {counts['PASS']} passed, {counts['FAIL']} failed"
-              + (f", {counts['OPEN']} open" if counts["OPEN"] else ""))
+              + (f", {counts['OPEN']} open" if counts["OPEN"] else "")
+              + (f", {counts['SKIP']} not judged at this stage" if counts["SKIP"] else ""))
         return 1 if counts["FAIL"] else 0
 
 
@@ -139,10 +144,13 @@ def pin_boxes(block, bterm):
 def check_settings(found, level, settings):
     top = settings.get("MAX_ROUTING_LAYER", "")
     found.item("settings/top_layer", top == TOP_LAYER[level], f"MAX_ROUTING_LAYER is {top or 'unset'} (plan {TOP_LAYER[level]})")
-    if level == "enc_lane":
-        given = settings.get("LANE_UTILIZATION") or settings.get("CORE_UTILIZATION") or ""
-        ok = given != "" and abs(float(given) - UTILIZATION[level]) <= SETTING_TOLERANCE + 1e-6
-        found.item("settings/utilization", ok, f"the floorplan is sized at {given or 'no utilization'}% (plan {UTILIZATION[level]:g} +/- {SETTING_TOLERANCE:g}%)")
+    name = "LANE_UTILIZATION" if level == "enc_lane" else "TOP_UTILIZATION"
+    given = settings.get(name, "")
+    try:
+        ok = float(given) == UTILIZATION[level]
+    except ValueError:
+        ok = False
+    found.item("settings/utilization", ok, f"{name} is {given or 'unset'} (plan {UTILIZATION[level]:g}%)")
 
 
 # Layers
@@ -200,7 +208,7 @@ def cell_area(block, instances):
     return sum(microns(block, inst.getMaster().getWidth()) * microns(block, inst.getMaster().getHeight()) for inst in instances)
 
 
-def check_utilization(found, block, level, keep_out=None, lanes=()):
+def check_utilization(found, block, level, stage, keep_out=None, lanes=()):
     core = rect_um(block, block.getCoreArea())
     free = (core[2] - core[0]) * (core[3] - core[1])
     cells = [inst for inst in block.getInsts() if inst.getMaster().isCore() and not inst.getMaster().isFiller()]
@@ -211,8 +219,12 @@ def check_utilization(found, block, level, keep_out=None, lanes=()):
     share = 100.0 * used / free if free > 0 else 0.0
     target = UTILIZATION[level]
     what = "cells, taps and register files over the core less the lanes and the keep-out" if level == "enc_top" else "cells and taps over the core"
-    found.item("utilization", abs(share - target) <= UTILIZATION_TOLERANCE,
-               f"{share:.1f}% of {free:.0f} um2 ({what}; plan {target:g} +/- {UTILIZATION_TOLERANCE:g})")
+    text = f"{share:.2f}% of {free:.0f} um2 ({what}; plan {target:g} +/- {UTILIZATION_TOLERANCE:g})"
+    if stage != "final":
+        # Repair, the trees and hold buffers are still to come
+        found.note("utilization", f"not judged at the {stage} stage: {text}")
+        return
+    found.item("utilization", abs(share - target) <= UTILIZATION_TOLERANCE, text)
 
 
 # Pins
@@ -499,7 +511,9 @@ def check_chains(found, block, level):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=["enc_lane", "enc_top"])
-    parser.add_argument("--odb", required=True, type=Path)
+    parser.add_argument("--odb", type=Path, help="the level's database; without it only the settings are checked")
+    parser.add_argument("--stage", choices=["floorplan", "placed", "final"], default="placed",
+                        help="utilization is judged on the final database only, the chains from global placement on")
     parser.add_argument("--config", required=True, type=Path, help="the level's ORFS config.mk")
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE", help="a flow variable as given on make's command line")
     parser.add_argument("--pending", type=Path, default=ROOT / "signoff" / "pending")
@@ -507,6 +521,9 @@ def main():
 
     found = Findings(arguments.level, read_pending(arguments.pending))
     check_settings(found, arguments.level, flow_settings(arguments.config, arguments.set))
+    if arguments.odb is None:
+        found.note("database", "no database given: the settings alone are checked")
+        return found.close()
     if not arguments.odb.is_file():
         found.item("database", False, f"there is no database {arguments.odb}")
         return found.close()
@@ -517,16 +534,19 @@ def main():
     found.item("placed", not unplaced, f"{len(unplaced)} unplaced instances in {arguments.odb.name}")
     check_layers(found, block, arguments.level)
     if arguments.level == "enc_lane":
-        check_utilization(found, block, arguments.level)
+        check_utilization(found, block, arguments.level, arguments.stage)
         check_lane_pins(found, block)
     else:
         lanes = check_lanes(found, block)
         keep_out = keep_out_box(block)
         check_keep_out(found, block, keep_out)
-        check_utilization(found, block, arguments.level, keep_out, [block.findInst(name) for name in lanes])
+        check_utilization(found, block, arguments.level, arguments.stage, keep_out, [block.findInst(name) for name in lanes])
         check_top_pins(found, block, lanes, keep_out)
         check_macros(found, block, lanes)
-    check_chains(found, block, arguments.level)
+    if arguments.stage == "floorplan":
+        found.note("chains", "not judged at the floorplan stage: the chains are stitched at global placement")
+    else:
+        check_chains(found, block, arguments.level)
     return found.close()
 
 

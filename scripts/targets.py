@@ -15,7 +15,7 @@ LIB_DIR = FLOW_HOME / "platforms" / "asap7" / "lib" / "NLDM"
 
 # Targets
 UTILIZATION = {"enc_lane": 58.0, "enc_top": 52.0}
-UTILIZATION_TOLERANCE = 3.0  # percentage points either way, as the floorplan check
+UTILIZATION_TOLERANCE = 0.5  # a whole-percent figure, rounded, as the floorplan check
 CHANNEL_MAX_UM = 10.0
 KEEP_OUT_UM = (40.0, 30.0)
 SLVT_MAX_PCT = 32.0

@@ -1,12 +1,10 @@
 # enc_lane: floorplan, pins and power grid
 
 # Width over height of the plan's 125 x 55 um lane, which with the center
-# column gives the die its 2.7 to 1. Utilization is the plan's 58% plus the
-# one point that it allows: at 58% the clock-gated lane's outline came to
-# 155.952 x 66.960 um (10,442 um2) and the reference lane-16's to 10,600
-# um2, both over the 10,300 um2 goal; at 59% the gated lane's is 153.360 x
-# 66.960 um (10,269 um2), with 58.3% expected when routed.
-export LANE_UTILIZATION = 59
+# column gives the die its 2.7 to 1. At 58% the clock-gated lane's outline
+# is 155.952 x 66.960 um (10,442 um2), over the 10,300 um2 goal that was
+# set from the ungated lane's cell area.
+export LANE_UTILIZATION = 58
 export LANE_ASPECT      = 2.27
 
 # Growth of the cell area from the scan netlist to the routed lane: run

@@ -1,6 +1,7 @@
 # enc_top: outline, macros, rows, pre-placed cells and power grid
 
 # outline.tcl writes the die from the synthesized areas
+export TOP_UTILIZATION = 52
 -include $(WORK_HOME)/outline.mk
 
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl

@@ -10,7 +10,7 @@ proc microns {value} {
 }
 
 # Targets and margins
-set utilization 0.52
+set utilization [expr {$::env(TOP_UTILIZATION) / 100.0}]
 set keepout_width 40.0
 set keepout_depth 30.0
 set channel_min 7.0
@@ -18,10 +18,11 @@ set channel_max 10.0
 set strip_min 13.0
 
 # The netlist already has its scan flops. Port buffers, the clock trees,
-# timing and hold repair took the top's own cells from 5,508.3 um2 at
-# synthesis to 6,119.9 um2 when routed (run top-14), so the column is sized
-# for the routed area.
-set growth 1.111
+# timing and hold repair grow the top's own cells after synthesis. At a
+# growth of 1.111 the routed top came to 53.3% (top-15), and top-24, with
+# 7,092 hold buffers, to about 54% by its routed cell area (6,148.6 um2)
+# over its outline, so the column is sized for 4% more.
+set growth 1.160
 
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
