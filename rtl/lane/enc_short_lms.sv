@@ -3,10 +3,12 @@
 // Every coefficient has a 24-bit accumulator whose upper 16 bits feed the
 // FIR. The gradient register takes the sign of each residual times the
 // symbols that formed it, which by then sit nine places down the delay
-// lines, shifted by mu and summed over the three samples, or zero when the
-// cycle does not adapt. The accumulator adds it at the next edge, so the
-// loop is residual, gradient, accumulator, FIR stage 1, residual. A
-// management write replaces that edge's update.
+// lines, shifted by mu and summed over the three samples, or zero when
+// the cycle does not adapt or the lane is in reset, so that no update
+// from before a reset reaches the cleared accumulators. The accumulator
+// adds it at the next edge, so the loop is residual, gradient,
+// accumulator, FIR stage 1, residual. A management write replaces that
+// edge's update.
 module enc_short_lms #(
   parameter int ECHO_TAPS = 8
 ) (
@@ -67,8 +69,8 @@ module enc_short_lms #(
         rising_term[f][i] = 14'(signed'(level(code))) << mu_next;
         falling_term[f][i] = 14'(signed'(level(~code))) << mu_next;
       end
-      take_rising[i] = adapt_enable_next && residual_valid && residual_positive[i];
-      take_falling[i] = adapt_enable_next && residual_valid && residual_negative[i];
+      take_rising[i] = run && adapt_enable_next && residual_valid && residual_positive[i];
+      take_falling[i] = run && adapt_enable_next && residual_valid && residual_negative[i];
     end
   end
 

@@ -34,13 +34,21 @@ module enc_rx_port (
 
   // AFE input and cancelled sample output registers
   // Only the valids are reset: data under a low valid is never used.
+  // The lane enters reset one edge after these registers, so its word from
+  // our reset edge is dropped at the next one, also after a single-edge reset.
+  logic lane_run;
+
+  always_ff @(posedge rx_clk) begin
+    lane_run <= lane_rx_rst_n;
+  end
+
   always_ff @(posedge rx_clk) begin
     if (!lane_rx_rst_n) begin
       lane_afe_valid <= 1'b0;
       cancel_valid <= 1'b0;
     end else begin
       lane_afe_valid <= afe_valid;
-      cancel_valid <= lane_cancel_valid;
+      cancel_valid <= lane_run && lane_cancel_valid;
     end
   end
 
