@@ -754,6 +754,9 @@ reset and ``por_n`` is sampled high.
      - 16
      - 160 ns
 
+``tx_rst_n`` and each ``rx_rst_nN`` must be low for at least two cycles of
+their clock, or the pulse may be missed.
+
 A normal bring-up goes as follows:
 
 #. Start ``tx_clk`` and all four rx clocks with ``por_n`` held low.

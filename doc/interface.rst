@@ -26,7 +26,7 @@ and word t sits in slot t mod 16 of block t div 16. Rx edge t of lane N is
 the rx edge that follows tx edge t by the lane's phase. A word of a
 valid/ready stream moves at the edge at which its valid and ready are both
 high, and a request's last word is its header for a read and its data word
-for a write.
+for a write. Tx edge d is the edge at which a request's last word moves.
 
 Top ports
 ---------
@@ -140,10 +140,10 @@ with ``afeN_valid`` low gives a cancelled word with ``cancelN_valid`` low
 and no adaptation. In functional mode ``scan_mode`` and ``scan_en`` are 0.
 
 ``mgmt_out_data`` is 0 whenever ``mgmt_out_valid`` is 0. ``cancelN_data``
-is 0 whenever ``cancelN_valid`` is 0, except after the first two rx edges at
-which lane N is in reset. The top's output register clears only its valid
-there, so its data can still hold the lane's last two words, and a receiver
-must qualify the data with ``cancelN_valid``.
+is 0 whenever ``cancelN_valid`` is 0, except after the rx edge at which
+lane N enters reset and the edge after it. The top's output register clears
+only its valid there, so its data can still hold the lane's last two words,
+and a receiver must qualify the data with ``cancelN_valid``.
 
 Lane pins
 ---------
@@ -173,7 +173,10 @@ lane, so the four copies are identical. At the lane's own pins
      - 1, 1
      - tx_clk
      - inner
-     - synchronized tx reset and power-on reset, active low
+     - synchronized tx reset and power-on reset, active low. The lane acts
+       on each from the edge after the one that samples it, and writes the
+       word on ``tx_sym`` valid only when ``tx_rst_n`` was sampled high at
+       both edges before the write.
    * - ``tx_sym``
      - in
      - 48
@@ -209,7 +212,8 @@ lane, so the four copies are identical. At the lane's own pins
      - 1, 1
      - rx_clk
      - channel
-     - synchronized rx reset and power-on reset, active low
+     - synchronized rx reset and power-on reset, active low. The lane acts
+       on each from the edge after the one that samples it.
    * - ``afe_data``, ``afe_valid``
      - in
      - 30, 1
@@ -296,15 +300,19 @@ Every reset input is asynchronous, active low, and synchronized in the top
 by two flip-flops and a third register that drives the domain; the domain is
 reset synchronously. A domain is "in reset" from the third rising edge after
 its input is sampled low until the third rising edge after it is sampled
-high.
+high. The lane's own rx registers enter and leave reset one rx edge after
+the top's rx port registers.
 
 ``por_n`` must be low for at least 16 cycles of every clock, with every
-clock running. It holds the tx domain and every rx domain in reset whatever
-``tx_rst_n`` and the rx resets do, because each domain's synchronizer takes
-the AND of its own reset and ``por_n``. A domain therefore leaves reset when
-the later of the two is sampled high, and the other resets may be released
-before, with or after ``por_n``. A ``por_n`` pulse alone in mid-traffic
-resets everything, as at power-on.
+clock running. ``tx_rst_n`` and each ``rx_rst_nN`` must be low for at least
+two cycles of their clock, or the pulse may be missed. A pulse that only one
+edge samples low still resets the domain as a longer one does. ``por_n``
+holds the tx domain and every rx domain in reset whatever ``tx_rst_n`` and
+the rx resets do, because each domain's synchronizer takes the AND of its
+own reset and ``por_n``. A domain therefore leaves reset when the later of
+the two is sampled high, and the other resets may be released before, with
+or after ``por_n``. A ``por_n`` pulse alone in mid-traffic resets
+everything, as at power-on.
 
 .. list-table::
    :header-rows: 1
@@ -353,15 +361,18 @@ dropped, so a lane's answer to a request made before the reset never meets
 a new request. Because the quiet time covers block 0, no management access
 meets the clear of the tail coefficients.
 
-The top learns that lane N is out of reset from ``rx_up`` in its return
-words. If ``rx_rst_nN`` (or ``por_n``, whichever is later) is first sampled
-high at rx edge s, a lane request whose last word moves at tx edge s + 8 or
-earlier gets status 2, and one whose last word moves at tx edge s + 9 or
-later is carried out. With a phase closer than 0.1 of a period to a tx
-edge, either outcome is allowed at s + 8 and s + 9. A lane request in the
-first cycle after an rx reset ends therefore always gets status 2. Such a
-request is not forwarded, so a write answered in this way is not made. The
-status register shows ``rx_up`` with the same timing.
+The top learns whether lane N is in reset from ``rx_up`` in its return
+words. With ``rx_rst_nN`` first sampled low at rx edge s, a lane request
+whose last word moves at tx edge s + 8 or earlier is forwarded, and one from
+s + 9 on gets status 2 at once. If ``rx_rst_nN`` (or ``por_n``, whichever is
+later) is first sampled high at rx edge s, a lane request whose last word
+moves at tx edge s + 8 or earlier gets status 2, and one whose last word
+moves at tx edge s + 9 or later is carried out. Near a phase of 0 (closer
+than 0.1 of a period to a tx edge) either outcome is allowed at s + 8 and
+s + 9 in both cases. A lane request in the first cycle after an rx reset
+ends therefore always gets status 2. Such a request is not forwarded, so a
+write answered in this way is not made. The status register shows
+``rx_up`` with the same timing.
 
 Each domain starts as if it alone had been reset, whatever the order in
 which ``por_n``, ``tx_rst_n`` and the rx resets are released. The block
@@ -446,23 +457,28 @@ Every request gets exactly one response of two words, in request order:
    * - 0
      - done
    * - 1
-     - refused: target 5 to 7, bit 29 set, or an address that the target does
-       not have; nothing was changed
+     - refused: a read or a complete write with target 5 to 7, bit 29 set,
+       or an address that the target does not have. Nothing was changed.
    * - 2
      - lane down: the lane's return words showed ``rx_up`` 0 when the
        request was made or before the lane answered, or no answer came
        within 256 cycles
    * - 3
-     - aborted: a write header was followed by another header; the write was
-       not made
+     - aborted: a write header, refused or not, was followed by another
+       header. The write was not made.
 
 Requests are carried out one at a time in arrival order, whatever their
 targets. A request is complete when its response is queued, and the first
-word of the next request moves only after that. With nothing else queued
-and ``mgmt_out_ready`` high, the response's status word appears at
-``mgmt_out_data`` after the edge that follows its queuing, and the next
-request's first word can move one edge later. The response queue holds four
-responses. ``mgmt_in_ready`` is 1 only when the tx domain is out of reset
+word of the next request moves only after that. A request that is answered
+without waiting (a top register other than ``tail_coef``, a request that
+the top refuses, status 2 at once) is queued at tx edge d + 2. The status 3
+of an aborted write is queued at the edge after the header that ends it
+moves. With nothing else queued and ``mgmt_out_ready`` high, the
+response's status word appears at ``mgmt_out_data`` after the edge that
+follows its queuing, and the next request's first word can move one edge
+later. The response queue holds four responses. The four places include
+the response at ``mgmt_out_data``, which keeps its place until its data
+word moves. ``mgmt_in_ready`` is 1 only when the tx domain is out of reset
 and past its 64-cycle quiet time, no request is being carried out, and the
 queue has room for two responses. While ``mgmt_out_ready`` is held low the
 queue fills and ``mgmt_in_ready`` falls. Lane residuals are never held up by
@@ -471,11 +487,12 @@ this, because the top reads every return word in its cycle.
 Malformed input is handled as follows. A data word that does not follow a
 write header is accepted and dropped, with no response. A header that
 arrives while a write waits for its data word ends that write with status
-3 and starts a new packet. A packet cut by a tx reset is dropped with no
-response.
+3 and starts a new packet. A refused write is answered after its data word,
+and one that another header ends gets status 3. A packet cut by a tx reset
+is dropped with no response.
 
-A tx reset also drops every response in the queue and at ``mgmt_out``,
-including the data word of a response whose status word has already moved.
+A tx reset also drops every response in the queue, the one at
+``mgmt_out_data`` included, even when its status word has already moved.
 The first word after the reset is therefore always a status word.
 
 Lane requests
@@ -491,22 +508,22 @@ with status 2. The lane answers a request that has an address it does not
 have with its error bit, which gives status 1.
 
 The request rides in the sideband of the TX word captured at tx edge d + 3,
-where d is the edge at which its last word moved, or of the next word when
-that one is in slot 0 or 8. A write takes effect from the TX word after the
-one it rides with, so the cancelled samples of that word and of every later
-word use the new value, and a read returns the value that the word it rides
-with used. For example, a write whose data word moves at tx edge 16k + 13
-rides with word 16k + 17, because word 16k + 16 carries a block start, and
-word 16k + 18 is the first that uses it.
+or of the next word when that one is in slot 0 or 8. A write takes effect
+from the TX word after the one it rides with, so the cancelled samples of
+that word and of every later word use the new value, and a read returns the
+value that the word it rides with used. For example, a write whose data word
+moves at tx edge 16k + 13 rides with word 16k + 17, because word 16k + 16
+carries a block start, and word 16k + 18 is the first that uses it.
 
-A running lane answers within a few cycles. If no answer comes, the request
-is answered with status 2 once 256 cycles have passed in which it waited,
-and with nothing else queued its status word appears at ``mgmt_out_data``
-after tx edge d + 259. This happens only when ``rx_clkN`` has stopped. The
-top then keeps reading the lane's last eight return words, so ``rx_up``
-stays 1 and the request is forwarded. The stopped clock breaks the FIFO
-distance, so lane N needs a ``por_n``, with every clock running, before it
-is used again.
+A running lane answers within a few cycles. If ``rx_clkN`` stops, the top
+keeps reading the lane's last eight return words, so ``rx_up`` stays 1 and
+requests are still forwarded. Such a request gets status 2 once 256 cycles
+have passed, and with nothing else queued its status word appears at
+``mgmt_out_data`` after tx edge d + 259. If one of those eight words is an
+answer with the request's sequence bit, the request gets that answer's
+status and data instead. Either way a write is not made. The stopped clock
+breaks the FIFO distance, so lane N needs a ``por_n``, with every clock
+running, before it is used again.
 
 Register maps
 -------------
@@ -548,15 +565,14 @@ Top registers (target 4):
 
 The tail engine serves tail word (p, t) in slot 4p + t mod 4 of every
 block, and a management access to it is made in that slot of the first TX
-word captured at tx edge d + 4 or later, where d is the edge at which the
-request's last word moved. If that word is in block m, a write replaces the
-engine's update of block m with ``{data, 30'b0}``, so block m + 1 reads the
-written word and R(m + 3) is the first replica that uses it. A read returns
-bits ``[45:30]`` of the word read in block m, which holds the updates of
-blocks up to m - 1. For example, a write of tap 5 of pair 1 (slot 5) whose
-data word moves at tx edge 16k + 1 is made in block k and first used by
-R(k + 3). Had the data word moved at 16k + 2, the write would have waited
-for block k + 1.
+word captured at tx edge d + 4 or later. If that word is in block m, a
+write replaces the engine's update of block m with ``{data, 30'b0}``, so
+block m + 1 reads the written word and R(m + 3) is the first replica that
+uses it. A read returns bits ``[45:30]`` of the word read in block m, which
+holds the updates of blocks up to m - 1. For example, a write of tap 5 of
+pair 1 (slot 5) whose data word moves at tx edge 16k + 1 is made in block k
+and first used by R(k + 3). Had the data word moved at 16k + 2, the write
+would have waited for block k + 1.
 
 A write of ``tail_ctrl`` holds from tx edge d + 2, the edge that queues its
 response. ``apply`` is taken with each slot-8 word, so the replica R(k + 1),
@@ -683,7 +699,8 @@ own updates or a reset, and the table gives the outcome of each such case.
      - The data word is dropped with the rest of the queue, and the first
        word after the reset is a status word.
    * - Lane request while ``rx_clkN`` is stopped
-     - Status 2 after 256 cycles (Lane requests), then ``por_n`` is needed.
+     - Status 2 after 256 cycles, or an old answer of the lane (Lane
+       requests). Then ``por_n`` is needed.
 
 Release 1.2
 -----------
@@ -722,17 +739,19 @@ alignment gave them while the phase drifts, even where the drift takes an
 rx edge past a tx edge.
 
 Lane requests keep their timing at the ports, but the samples that a write
-reaches move. A write of a coefficient or of the other ``lane_ctrl`` fields
-takes effect from the TX word that it rides with (release 1.1: the word
-after), and a read returns the value that the word before it used. A write
-of ``window_shift`` takes effect from the word after the one it rides with:
+reaches move. A write of a coefficient or of ``next_offset`` takes effect
+from the TX word that it rides with (release 1.1: the word after), and a
+read returns the value that the word before it used. The ``mu`` and
+``adapt enable`` of a ``lane_ctrl`` write act first on the update that forms
+the coefficients of the word after the one it rides with. A write of
+``window_shift`` takes effect from the word after the one it rides with:
 the three newest symbols of each line for the samples of that word, and of
 every later word, are taken with the new shift. For example, a write whose
 data word moves at tx edge 16k + 13 rides with word 16k + 17, the first
-word that uses its ``mu`` and ``next_offset``, and word 16k + 18 is the
-first whose newest symbols follow its ``window_shift``. A write that
-changes ``next_offset`` and ``window_shift`` together therefore gives word
-16k + 17 the new offset with the old shift.
+word that uses its ``next_offset``, and word 16k + 18 is the first whose
+coefficients follow its ``mu`` and whose newest symbols follow its
+``window_shift``. A write that changes ``next_offset`` and ``window_shift``
+together therefore gives word 16k + 17 the new offset with the old shift.
 
 Symbols that the lines already hold keep their places when the shift
 changes, so a change by ``D`` symbols repeats (``D`` above 0) or skips

@@ -63,7 +63,9 @@ sample 3m+i (for NEXT taps, ``t' = t + o`` with the ``o`` of cycle m),
 to 7, as it stands when the accumulator is written. A cycle adapts when it
 is valid and ``adapt enable`` is set when its gradient reaches the
 accumulator, like ``mu``, so clearing the enable also drops the gradients
-still in the loop (DR-27). A cycle is valid when its AFE word had
+still in the loop (DR-27). The ``mu`` and ``adapt enable`` of a
+``lane_ctrl`` write act first on the update that forms the coefficients of
+the word after the one it rides with. A cycle is valid when its AFE word had
 ``afe_valid``, its TX word arrived marked valid, and the lane's rx domain is
 out of reset and aligned. A valid cycle gives ``cancel_valid`` 1.
 
@@ -89,7 +91,9 @@ tag ``k mod 8``, and the TX word of slot 8 of block k-1 carries the replica
     T = ((48 - j) R(k-1) + j R(k)) >>> 6
 
 A block whose slot-8 word was missing or invalid in the block before has
-``R = 0``. The slot count restarts at every block start.
+``R = 0``. The slot count restarts at every block start. After an rx reset
+the lane counts slots from the first block start that it sees, so a tail
+word before it counts as missing.
 
 Block residual
 ^^^^^^^^^^^^^^
@@ -413,8 +417,9 @@ k+3.
 
 Because the row waits one cycle and the request decode does not, every
 lane register write acts on the samples one TX word earlier than in
-release 1.1, and ``window_shift`` one word after the other fields. The
-interface (Release 1.2) gives the exact words.
+release 1.1, and ``window_shift``, ``mu`` and ``adapt enable`` one word
+after a coefficient or ``next_offset``. The interface (Release 1.2) gives
+the exact words.
 
 A write of ``window_shift`` changes no coefficient. Entries already in the
 lines keep their places, so a change by ``D`` repeats (``D`` above 0) or
@@ -594,7 +599,8 @@ route before a full run.
        42 to 61 ps through each new gate at SS; skew and the tx boundary
        balance checked again
    * - Clock gates on registers whose value changes in a few cycles in
-       16 (workload's any-bit rate in brackets): the recombination's
+       16
+     - (workload's any-bit rate in brackets) the recombination's
        start candidates and replicas (0.06 to 0.12), the lane registers'
        request decode and lane_ctrl (0 to 0.06), the decimator's block
        registers (0.06); the tail engine's pair sums, tap-0 coefficients,
