@@ -187,6 +187,7 @@ $(CHECKS)/turned_ram.odb: $(TOP_FINAL_ODB)
 		'foreach inst [[ord::get_db_block] getInsts] {' \
 		'  if {[[$$inst getMaster] getName] eq "fakeregfile_32x46"} {' \
 		'    set turned [dict get {R0 MY MY R0 MX R180 R180 MX} [$$inst getOrient]]' \
+		'    $$inst setPlacementStatus PLACED' \
 		'    $$inst setOrient $$turned' \
 		'    puts "[$$inst getName] turned to $$turned"' \
 		'    break' \

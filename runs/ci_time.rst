@@ -227,3 +227,11 @@ power breakdowns on the machine (load 8.7 at its start, 12 to 15 during
 it). The top's function run, with its mutants (1,275 s), was again the
 last step to end, and took 1.6 times its ci-4 time of an idle machine.
 ``.ci/run`` was not run on a fresh clone.
+
+Ci-7 ran ``.ci/run`` in a fresh clone of commit 8dd6a9c with an empty
+HOME, beside the lane's detailed routing of the release build (load 7.2 at
+its start, 12 to 15 during it). It added the floorplan check of the top's
+flow settings and its bad run, and a third bad run of the lane's floorplan
+check (a utilization setting of 59%). All 14 steps passed in 992 s; the
+top's function run with its mutants was again the last to end, and the
+four floorplan steps took 10 s together.
