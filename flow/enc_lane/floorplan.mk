@@ -2,8 +2,8 @@
 
 # Width over height of the plan's 125 x 55 um lane, which with the center
 # column gives the die its 2.7 to 1. At 58% the clock-gated lane's outline
-# is 155.952 x 66.960 um (10,442 um2), over the 10,300 um2 goal that was
-# set from the ungated lane's cell area.
+# is over the 10,300 um2 goal, which was set from the ungated lane's cell
+# area.
 export LANE_UTILIZATION = 58
 export LANE_ASPECT      = 2.27
 

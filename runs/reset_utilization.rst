@@ -1,0 +1,109 @@
+One-cycle rx reset and utilization: lane-20 and top-25
+======================================================
+
+One change went into one layout: the short LMS and the rx port mended for
+a reset that a single edge samples, the lane's floorplan back at 58%, the
+top's column sized for 52% when routed, and the floorplan check run on
+both levels. ``make -j 2 signoff`` ran from a clone of commit 8dd6a9c on
+an empty build, from 07:06 UTC, as runs lane-20 and top-25.
+
+Cause and fix
+-------------
+
+The gradient register of the short LMS loads at every edge. Its take terms
+were qualified by ``residual_valid`` and adapt enable but not by ``run``,
+so at the edge that clears the accumulators it loaded the gradient of the
+last residual before the reset, and at the next edge, with ``run`` high
+again, the accumulators added it. A second reset edge loads a zero
+gradient, so only a reset that one edge samples showed it. Both take terms
+now include ``run``.
+
+A review of every unit with a synchronous reset found one more register of
+that kind. The top's rx port clears ``cancel_valid`` one edge before the
+lane enters reset, so after a one-edge reset it took the lane's last word
+from before the reset as valid. It now takes the lane's valid only when a
+one-edge-late copy of the lane's reset (``lane_run``) is high. The other
+units were traced cycle by cycle and found safe: their stale registers are
+masked by a cleared valid or rewritten before use.
+
+The own bench ``tests/own/lms_reset_tb.sv`` covers both. Its runs
+(``make own-tests``):
+
+============================================  ==========================
+Copy                                          Result
+============================================  ==========================
+RTL                                           0 errors, BENCH PASS
+take terms without ``run``                    32 of 80 reads at 0xFFFF, BENCH FAIL
+rx port without ``lane_run``                  ``cancelN_valid`` 1 four edges after the low sample in each lane, BENCH FAIL
+take terms without ``run``, reset of 2 or 3   0 errors (the fault needs the one-edge reset)
+============================================  ==========================
+
+The lane's floorplan setting went from 59% to 58%, and the settings check
+now wants exactly 58% (lane) and 52% (``TOP_UTILIZATION``, a flow setting
+now). The measured checks allow half a point either way and judge only
+the routed levels. The top's growth factor went from 1.111 to 1.160,
+since top-15 came out at 53.3% and top-24 at about 54% (its routed cell
+area over its outline) with the old factor.
+
+Lane-20
+-------
+
+The floorplan step sized the lane at 152.496 x 69.120 um (10,541 um2) for
+an expected routed cell area of 5,918.9 um2. At 58% the height rounds to
+32 steps of 2.16 um where 59% gave 31, hence the new aspect (2.21). The
+routed lane reads 57.98% in the floorplan check (``6_final.odb``).
+
+The first sign-off in the build stopped on two checks::
+
+    ERROR ir           0 of 2 items passed, 800 s
+            error drop/VDD: power.sources: ['M6', 152.18, 1.437] lies on no wire of VDD
+    FAIL  slack        29 of 30 items passed, 475 s
+            fail hold/shift/FF: -0.001006 ns (at least 0), rx_por_n to rx_por_run$_DFF_P_/D
+
+The feed points were those of the old outline, and the build's checkout
+found no locked limits to compare (``lock`` N/A). Commit c0e2a17 derived
+the feed points of both levels again from the build's placed top
+(``make power-sources``) and listed the misses. The lane's sign-off then
+ran again in the same build, with the locked limits found, and gave
+SIGNOFF OPEN (``runs/enc_lane/signoff.txt``): 25 checks passed, and the
+shift hold at FF and the die area stand in ``signoff/pending``. The shift
+ECO had read +1.3 ps on that endpoint and made 5 swaps in all, none on it.
+
+Top-25
+------
+
+The outline step gave a column of 82.296 um and a die of 387.288 x
+145.800 um (56,466.6 um2, aspect 2.66), with 51.9% expected when routed.
+The placed top passes every item of the floorplan check (38, with
+utilization not judged at 46.6%). Global routing ended with 167
+overflows (top-24: 183). Detailed routing stopped at 33 violations after
+64 iterations, all on one net::
+
+    [INFO DRT-0199]   Number of violations = 33.
+          19    srcs: inst:u_lane2 net:cancel2_data[25]
+
+Its guide runs from the port on the north edge down through the lane on
+M2 to M5, round the die's east edge and back to the channel, where M7 over
+the lane was meant to carry it. It is the fault that top-24 showed on 16
+AFE input nets, now on an output. The edge ECO routed that net again.
+
+Before and after
+----------------
+
+=================================  ==============================  ==============================
+Figure                             lane-19, top-24 (59%)           lane-20, top-25 (58%)
+=================================  ==============================  ==============================
+Lane die, utilization              153.360 x 66.960 um, 59.1%      152.496 x 69.120 um, 57.98%
+Lane cell area                     5,906.3 um2                     5,944.5 um2
+Lane verdict                       SIGNOFF PASS                    SIGNOFF OPEN (shift hold, die area)
+Lane setup, hold                   +8.8 ps, +1.6 ps                +8.4 ps, -1.0 ps
+Lane power, IR drop                22.26 mW, 0.45%                 22.24 mW, 0.53%
+Lane mutants, coverage             90% and 90%, 99.6% and 97.4%    90% and 90%, 99.6% and 97.4%
+Top die                            388.152 x 141.480 um            387.288 x 145.800 um
+=================================  ==============================  ==============================
+
+Not run or not judged
+---------------------
+
+The top's figures after detailed routing are in the section above as far
+as the build reached them when this record was written.

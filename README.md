@@ -24,48 +24,42 @@ review in `doc/design_review.rst`, integration notes in
 Work in progress: release 1.3, the same function and clock as release 1.2
 at lower power, bounded at 19.36 mW per lane, 49.47 mW of the top's own
 power and 142.2 mW for the die (`doc/plan.rst`, Release 1.3: power). It is
-not released: the lane is signed off, the top is not, and the three power
-bounds are missed and listed in `signoff/pending`. The mainline holds
-release 1.2's function: `rtl/` carries the window shift that release 1.2
-added by ECO, the bench is release 1.2's, and both designs run
-`+test=window` with the window vectors. The ECO machinery (`eco/`, `make
-eco` and its configurations) has left the mainline.
+not released and not signed off at either level. The mainline holds
+release 1.2's function, with two mends for a reset that one edge samples
+(the short LMS's gradient and the rx port's cancelled-sample valid), the
+lane's floorplan at the specified 58% and the top's column sized for its
+52%. The ECO machinery of release 1.2 (`eco/`, `make eco` and its
+configurations) has left the mainline.
 
-The release build, `make -j 2 signoff` started at commit 8625607 from a
-clean checkout on an empty build (runs lane-19 and top-24,
-`runs/power_trials.rst`), is not the one clean run that a release asks
-for: commit 7ccac44 changed the top's hold ECO before the make reached
-it, and that stage ran the newer script. Its figures:
+The latest build is `make -j 2 signoff` from a clean checkout of commit
+8dd6a9c on an empty build (runs lane-20 and top-25,
+`runs/reset_utilization.rst`). Its lane's sign-off ran a second time in
+the same build after commit c0e2a17, which gave both levels feed points
+for the new outlines and listed the misses below. Figures:
 
-- lane-19: SIGNOFF PASS at `enc_lane`, the same figures as lane-18: 22.26
-  mW on the workload against release 1.2's 22.78 mW (-2.3%), setup +8.8
-  ps, hold +1.6 ps (shift, FF), die 10,269 um2 at 59.1% utilization, IR
-  drop 0.45%, mutants 90% and 90% in control, coverage 99.6% of lines and
-  97.4% of branches (`runs/enc_lane/signoff.txt`). It carries 25 clock
-  gates (9 new, commits 57aaab1 and 699f105, made ICGx2 SLVT before the
-  tree so that the rx insertion stays within the flat limit), a 20% slew
-  margin in its route repair, and an ECO stage on the routed database (Vt
-  swaps, shift mode at FF then functional mode).
-- top-24: routed with no violation, through its Vt and hold ECOs, but
-  SIGNOFF FAIL at `enc_top` on two checks of 29 (`runs/enc_top/signoff_top24.txt`):
-  - slack: setup -4.6 ps at SS on `mgmt_in_valid` into the request
-    register (the flow's ECOs read +13.8 ps, since they picked the port
-    budgets' reference before reading the SPEF; fixed in the working
-    ECO scripts, trial eco: +12.2 ps by the flow's estimate, not yet signed
-    off); output hold in shift at FF -36.8 ps on 72 of the rx port
-    registers' cancel outputs, which no shift-mode repair after global
-    routing covers; hold in shift at FF -7.6 ps on `mgmt_out_ready`,
-    which the shift repairs leave out for its functional setup;
-  - electrical: 14 pins over the 320 ps slew limit at SS on 10 AFE input
-    nets, which the global router took round a lane's edge on M2 to M6
-    instead of straight over it on M7 (16 of 124 AFE nets).
-  - The die draws 161.37 mW by sign-off's power check (release 1.2:
-    167.34 mW, -3.6%), the top's own logic 54.32 mW (58.2 mW); die
-    54,915.7 um2, IR drop 1.50%.
-- `make checks` in the same build: 13 of 16 steps pass; flat timing,
-  targets and the hold report fail on the top (the shift-mode hold above,
-  and 7,092 hold buffers, 8.41% of the top's cell area against the 8%
-  limit, where release 1.2 had 5,042 and 5.89%).
+- lane-20: SIGNOFF OPEN at `enc_lane`, with 25 checks passed and two
+  misses listed in `signoff/pending`: hold in shift at FF -1.0 ps on
+  `rx_por_n` into `rx_por_run`, and the die area, 10,541 um2 (152.496 x
+  69.120 um) against the 10,300 um2 goal, which was set before the clock
+  gates. Utilization 57.98% (floorplan check on the routed lane), 22.24 mW
+  on the workload, setup +8.4 ps, IR drop 0.53%, mutants 90% and 90% in
+  control, coverage 99.6% of lines and 97.4% of branches
+  (`runs/enc_lane/signoff_lane20.txt`).
+- top-25: die 387.288 x 145.800 um (56,466.6 um2, over the 55,500 um2
+  goal and listed), 51.9% expected when routed. Detailed routing left 33
+  violations on one net, `cancel2_data[25]`, whose global route crosses
+  lane 2 on M2 to M5 instead of M7; the edge ECO routes it again.
+  The build had not reached the top's ECOs and sign-off when this was
+  written, so no top figure after routing stands here.
+
+Release 1.3's earlier build (lane-19 and top-24, `make -j 2 signoff` at
+commit 8625607, with the lane at 59%): lane SIGNOFF PASS at 22.26 mW,
+setup +8.8 ps, hold +1.6 ps (`runs/power_trials.rst`); top SIGNOFF FAIL on
+slack (setup -4.6 ps at SS on `mgmt_in_valid`, output hold in shift at FF
+-36.8 ps on 72 of the rx cancel outputs, shift hold -7.6 ps on
+`mgmt_out_ready`) and on slew (14 pins on AFE input nets routed round a
+lane's edge), die 161.37 mW (release 1.2: 167.34 mW), 7,092 hold buffers
+(8.41%, over the 8% limit) (`runs/enc_top/signoff_top24.txt`).
 
 The power work so far: `scripts/power_breakdown.py` splits the workload
 power of any stage's database by group, unit and register
@@ -83,21 +77,21 @@ and top-21, `make -j 2 signoff` at commit 7dd003d, `runs/reference.rst`)
 gave a lane of 22.80 mW that failed on slew and die area, and a top that
 did not route.
 
-| Release 1.3 figure | Release 1.3 (lane-19, top-24) | Release 1.2 (lane-eco-4, top-eco-4) | Reference (lane-16, top-21) |
-|---|---|---|---|
-| Lane power, sign-off | 22.26 mW | 22.78 mW | 22.80 mW |
-| Lane by group (breakdown) | clock buffers 3.83, gates 0.03, flop clock pins 3.23, registers 2.29, logic 9.73, hold buffers 0.06, other buffers 3.09 mW | not broken down | 3.96, 0.01, 3.69, 2.28, 9.71, 0.06, 3.10 mW |
-| Die power, sign-off | 161.37 mW, not signed off | 167.34 mW | no sign-off |
-| Top's own power | 54.32 mW (sign-off's total less lanes and 18 mW) | 58.2 mW | no sign-off |
-| Lane cell area, die, utilization | 5,906.3 um2, 10,269 um2, 59.1% | 5,853.2 um2, 10,269 um2, 58.6% | 5,930.6 um2, 10,600 um2, 57.5% |
-| Top die | 388.152 x 141.480 um (54,915.7 um2) | 390.74 x 141.48 um | 388.15 x 145.80 um |
-| Worst setup, hold (lane) | +8.8 ps, +1.6 ps | +5.1 ps, +1.1 ps | +6.7 ps, +1.5 ps |
-| Worst setup, hold (top) | -4.6 ps, -36.8 ps | +12.2 ps, +1.9 ps | not routed |
-| Static IR drop | lane 0.45%, top 1.50% | 0.44%, 1.49% | lane 0.45% |
-| Hold buffers (share of cell area) | lane 485 (0.60%), top 7,092 (8.41%, over the 8% limit) | lane 0.6%, top 5,042 (5.89%) | lane 524 (0.6%) |
-| Own checks (`make checks`) | 13 of 16; flat timing, targets and hold report fail on the top | all | not run |
+| Release 1.3 figure | Latest build (lane-20, top-25) | Release 1.3 (lane-19, top-24) | Release 1.2 (lane-eco-4, top-eco-4) | Reference (lane-16, top-21) |
+|---|---|---|---|---|
+| Lane power, sign-off | 22.24 mW | 22.26 mW | 22.78 mW | 22.80 mW |
+| Lane by group (breakdown) | not broken down | clock buffers 3.83, gates 0.03, flop clock pins 3.23, registers 2.29, logic 9.73, hold buffers 0.06, other buffers 3.09 mW | not broken down | 3.96, 0.01, 3.69, 2.28, 9.71, 0.06, 3.10 mW |
+| Die power, sign-off | not reached | 161.37 mW, not signed off | 167.34 mW | no sign-off |
+| Top's own power | not reached | 54.32 mW (sign-off's total less lanes and 18 mW) | 58.2 mW | no sign-off |
+| Lane cell area, die, utilization | 5,944.5 um2, 10,541 um2, 57.98% | 5,906.3 um2, 10,269 um2, 59.1% | 5,853.2 um2, 10,269 um2, 58.6% | 5,930.6 um2, 10,600 um2, 57.5% |
+| Top die | 387.288 x 145.800 um (56,466.6 um2) | 388.152 x 141.480 um (54,915.7 um2) | 390.74 x 141.48 um | 388.15 x 145.80 um |
+| Worst setup, hold (lane) | +8.4 ps, -1.0 ps | +8.8 ps, +1.6 ps | +5.1 ps, +1.1 ps | +6.7 ps, +1.5 ps |
+| Worst setup, hold (top) | not reached | -4.6 ps, -36.8 ps | +12.2 ps, +1.9 ps | not routed |
+| Static IR drop | lane 0.53%, top not reached | lane 0.45%, top 1.50% | 0.44%, 1.49% | lane 0.45% |
+| Hold buffers (share of cell area) | not reached | lane 485 (0.60%), top 7,092 (8.41%, over the 8% limit) | lane 0.6%, top 5,042 (5.89%) | lane 524 (0.6%) |
+| Own checks (`make checks`) | not reached | 13 of 16; flat timing, targets and hold report fail on the top | all | not run |
 
-Figures from the sign-off runs named (`runs/enc_lane/signoff.txt`,
+Figures from the sign-off runs named (`runs/enc_lane/signoff_lane20.txt`, `runs/enc_lane/signoff.txt`,
 `runs/enc_top/signoff_top24.txt`, `runs/reference.rst`), from the
 power breakdown of lane-19's routed lane (`runs/power_breakdown.rst`, the
 reference's from lane-16) and from the build's `make checks` (hold
@@ -136,7 +130,7 @@ Release 1.1 stays what `make -j 2 signoff` builds: both levels signed off
 (runs lane-15 and top-20), and its own checks passed all 16 steps
 (`runs/signoff_top20.rst`). A `make -j 2 signoff` from a clean checkout of
 commit 361f32e on an empty build reproduced it at one commit
-(`runs/release.rst`). `signoff/pending` holds only release 1.3's three power bounds.
+(`runs/release.rst`).
 
 Release 1.0 (commit bc30cd2, runs lane-12 and top-17) shipped the lane
 signed off and the top not signed off; `runs/closure_top18.rst` gives the
@@ -211,7 +205,7 @@ routed lane, both ECO configurations signed off from one clean `make -j 2
 eco`, its own checks, and the release bars at both.
 
 Open: release 1.3 (power) is in progress, as above; `signoff/pending`
-holds its three power bounds. Release 1.2's ECO routed every net of the lane again from
+holds its three power bounds, both die-area goals and the latest build's misses. Release 1.2's ECO routed every net of the lane again from
 the ECO's placement (22,233 nets on new tracks, `runs/eco_window.rst`).
 An incremental routing mode of that ECO, built after the release as run
 lane-eco-6 at commit 4c12771, routed clean with 1,461 nets rerouted but
@@ -280,21 +274,26 @@ The test command, which CI runs, is:
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the lane flow through global placement, the top's synthesis,
-`signoff run --early` at both levels, the floorplan check and the proof of
-the lane's shift-mode exceptions, side by side on at most eight threads
-under `build/ci`. It took 9.9 minutes in run ci-4 on an otherwise idle
-machine and 14.6 minutes in run ci-3 (`runs/ci_time.rst`). Release
-1.2's CI also ran the bench on both ECO configurations (13.2 minutes under
-load in run ci-5); those steps left with the ECO machinery. Run ci-6 on
-commit 699f105, with the clock gates, passed 12 of 12 steps in 21.3
-minutes on a loaded machine (load 12 to 15), over the 20-minute aim; an
-idle machine was not measured.
+`signoff run --early` at both levels, and the proof of the lane's
+shift-mode exceptions, side by side on at most eight threads under
+`build/ci`. The floorplan check (`scripts/check_floorplan.py`) runs in CI
+on the lane's flow settings and its globally placed database
+(`3_3_place_gp.odb`: layers, pins, chains; utilization is printed but
+judged only on the routed lane), and on the top's flow settings alone
+(routing layer and `TOP_UTILIZATION`), since CI builds no top floorplan.
+Each has a bad input that it must fail. It took 9.9 minutes in run ci-4
+on an otherwise idle machine and 14.6 minutes in run ci-3
+(`runs/ci_time.rst`). Run ci-6 on commit 699f105, with the clock gates,
+passed 12 of 12 steps in 21.3 minutes on a loaded machine (load 12 to
+15), over the 20-minute aim; an idle machine was not measured.
 
 `make -j 2 signoff` builds both levels from a clean checkout to GDS, the
 lane's sign-off running beside the top's flow, then the top's sign-off and
-the project's own checks (`make checks`: four-state run, scan shift through
-every chain, targets, flat timing in both modes, the shift-mode proofs,
-the feed points and the hold report). On this machine, in runs lane-15
+the project's own checks (`make checks`: the floorplan check on both
+routed levels, `6_final.odb` of the lane and of the top, with utilization
+judged and a turned register file that it must fail; four-state run, scan
+shift through every chain, targets, flat timing in both modes, the
+shift-mode proofs, the feed points and the hold report). On this machine, in runs lane-15
 and top-20, the lane's flow took 64 minutes and its views one more, the
 top 58 minutes from synthesis to GDS (detailed routing 31 of them at 8
 threads) and its sign-off 20, and the checks 34. Other targets: `make model`, `make lane-final
