@@ -762,6 +762,26 @@ and excludes taps and fill.
      -
      -
      - power_trials.rst
+   * - lane-20
+     - ``enc_lane``
+     - ``make -j 2 signoff`` from a clone of 8dd6a9c on an empty build: the lane at 58% (152.496 x 69.120 um, 57.98% routed); first sign-off stopped on IR (old feed points) and shift hold; after c0e2a17, SIGNOFF OPEN with shift hold -1.0 ps on ``rx_por_n`` and die area 10,541 um2 listed; 22.24 mW
+     - +8.4
+     -
+     - -1.0
+     -
+     - 0
+     - 5,944.5
+     - reset_utilization.rst
+   * - top-25
+     - ``enc_top``
+     - the same build: die 387.288 x 145.800 um; 167 overflows after the second global route; detailed routing left 33 violations on ``cancel2_data[25]``, whose guide crosses lane 2 below M7; the edge ECO routed it again and was still running when the build stopped
+     -
+     -
+     -
+     - 167
+     - 33
+     -
+     - reset_utilization.rst
 
 Pictures colour each cell by the unit that holds it, with macros in grey.
 ``enc_lane_place.png`` shows the placed lane of lane-17 and

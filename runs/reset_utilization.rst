@@ -105,5 +105,9 @@ Top die                            388.152 x 141.480 um            387.288 x 145
 Not run or not judged
 ---------------------
 
-The top's figures after detailed routing are in the section above as far
-as the build reached them when this record was written.
+The edge ECO's detailed routing went from 597 to 54 violations in nine
+iterations over four hours and was still running when the build was
+stopped to land this record, so top-25 reached neither its Vt and hold
+ECOs nor sign-off, and ``make checks`` did not run. The top's floorplan
+check ran on its placed database only (38 items passed). The lane's
+picture and the top's picture of this build were not made.

@@ -49,8 +49,9 @@ for the new outlines and listed the misses below. Figures:
   goal and listed), 51.9% expected when routed. Detailed routing left 33
   violations on one net, `cancel2_data[25]`, whose global route crosses
   lane 2 on M2 to M5 instead of M7; the edge ECO routes it again.
-  The build had not reached the top's ECOs and sign-off when this was
-  written, so no top figure after routing stands here.
+  That ECO's routing went from 597 to 54 violations in four hours and was
+  still running when the build was stopped, so the top reached neither
+  its ECOs nor sign-off, and `make checks` did not run on this build.
 
 Release 1.3's earlier build (lane-19 and top-24, `make -j 2 signoff` at
 commit 8625607, with the lane at 59%): lane SIGNOFF PASS at 22.26 mW,
