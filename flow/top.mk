@@ -151,8 +151,8 @@ $(TOP_STAMPS)/cts: top-force
 		$(LANE_ROUTED_VIEWS)
 
 $(TOP_STAMPS)/route: top-force
-	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS) $(TOP_ROUTE_HOLD_MARGIN) $(TOP_ROUTE_SLEW_MARGIN) $(TOP_ROUTE_SHIFT_HOLD_MARGIN) $(TOP_ROUTE_SHIFT_HOLD_PORTS)' \
-		$(TOP_FLOW)/route.mk $(TOP_FLOW)/route_lanes.tcl \
+	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS) $(TOP_ROUTE_HOLD_MARGIN) $(TOP_ROUTE_SLEW_MARGIN) $(TOP_ROUTE_SHIFT_HOLD_MARGIN) $(TOP_ROUTE_SHIFT_HOLD_PORTS) $(TOP_ROUTE_M7_ADJUSTMENTS)' \
+		$(TOP_FLOW)/route.mk $(TOP_FLOW)/route_lanes.tcl $(TOP_FLOW)/lane_guides.tcl \
 		$(TOP_FLOW)/route_repair.tcl $(TOP_FLOW)/route_again.tcl $(TOP_FLOW)/shift_hold.tcl \
 		$(TOP_FLOW)/port_nets.tcl \
 		$(ROOT)/flow/common/shift_gates.tcl $(TOP_SHIFT_SDC)
@@ -206,7 +206,13 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts
 
 # Global routing, setup and hold repair on its parasitics, shift-mode hold
 # repair on them too, global routing again (route_repair.tcl,
-# shift_hold.tcl, route_again.tcl), then detailed routing
+# shift_hold.tcl, route_again.tcl), then detailed routing. A net that the
+# second global route leaves across a lane below M7 (lane_guides.tcl)
+# stops it, and it runs again with the next M7 adjustment of the list; on
+# top-25's routed database, CUGR gave 218 overflows with none and 199 with
+# an explicit 0, neither with such a net.
+TOP_ROUTE_M7_ADJUSTMENTS ?= 0 0.1 0.2
+AGAIN_LOG = $(TOP_WORK)/logs/asap7/enc_top/base/5_1_grt_again.log
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route
 	rm -f $(TOP_RESULTS)/5_1_grt_again.odb
 	$(TOP_BACKEND) do-5_1_grt
@@ -214,8 +220,13 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route
 		TOP_STAGE=5_1_grt TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) SHIFT_HOLD_MARGIN=$(TOP_ROUTE_SHIFT_HOLD_MARGIN) \
 		SHIFT_HOLD_SPEF=$(TOP_RESULTS)/5_1_grt_repair.spef SHIFT_HOLD_PORTS='$(TOP_ROUTE_SHIFT_HOLD_PORTS)' \
 		|| { rm -f $@; exit 1; }
-	$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_FLOW)/route_again.tcl RUN_LOG_NAME_STEM=5_1_grt_again \
-		HOLD_SLACK_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) SLEW_MARGIN=$(TOP_ROUTE_SLEW_MARGIN)
+	for adjustment in $(TOP_ROUTE_M7_ADJUSTMENTS); do \
+		$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_FLOW)/route_again.tcl RUN_LOG_NAME_STEM=5_1_grt_again \
+			HOLD_SLACK_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) SLEW_MARGIN=$(TOP_ROUTE_SLEW_MARGIN) \
+			ROUTE_M7_ADJUSTMENT=$$adjustment && break; \
+		grep -q 'FLW-1062' $(AGAIN_LOG) || exit 1; \
+		cp $(AGAIN_LOG) $(AGAIN_LOG:.log=_$$adjustment.log); \
+	done
 	test -s $(TOP_RESULTS)/5_1_grt_again.odb
 	mv $(TOP_RESULTS)/5_1_grt_again.odb $@
 
@@ -231,7 +242,9 @@ $(TOP_RESULTS)/5_2_drt.odb: $(TOP_RESULTS)/5_1_grt.odb
 # A pin that the router finds no access point on stops the run
 # (DRT-1231); its net joins the rerouted ones and the stage runs again.
 EDGE_LOG = $(TOP_WORK)/logs/asap7/enc_top/base/5_2_edge.log
-# The pins found belong to that routed database, which clears them.
+# The pins found belong to that routed database, which clears them. A
+# database that passes through is a copy with its input's date, so the
+# result is touched: make ran the stage again at each later call otherwise.
 $(TOP_RESULTS)/5_2_edge.odb: $(TOP_RESULTS)/5_2_drt.odb $(TOP_STAMPS)/edge
 	rm -f $@
 	for attempt in 1 2 3 4 5 6; do \
@@ -245,6 +258,7 @@ $(TOP_RESULTS)/5_2_edge.odb: $(TOP_RESULTS)/5_2_drt.odb $(TOP_STAMPS)/edge
 		cp $(EDGE_LOG) $(EDGE_LOG:.log=_$$attempt.log); \
 	done
 	test -s $@
+	touch $@
 
 # The supply pins of the straps that the edge ECO removed (edge_pins.tcl)
 $(TOP_RESULTS)/5_2_clean.odb: $(TOP_RESULTS)/5_2_edge.odb $(TOP_STAMPS)/pins
@@ -273,7 +287,8 @@ $(TOP_RESULTS)/5_2_vt.odb: $(TOP_RESULTS)/5_2_clean.odb $(TOP_RESULTS)/5_2_drt.s
 # Delay buffers where the Vt swaps left a hold miss, routed incrementally
 # (hold_eco.tcl), kept only where the routing ends no worse than the
 # detailed router's own; a pin without an access point (DRT-1231) adds its
-# net to the rerouted ones and the stage runs again, as the edge ECO does
+# net to the rerouted ones and the stage runs again, as the edge ECO does;
+# the result is touched, as the edge ECO's is
 HOLD_LOG = $(TOP_WORK)/logs/asap7/enc_top/base/5_2_hold.log
 $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_vt.odb $(TOP_RESULTS)/5_2_drt.spef $(TOP_STAMPS)/hold
 	rm -f $@ $(TOP_RESULTS)/5_2_hold_pins.txt
@@ -293,6 +308,7 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_vt.odb $(TOP_RESULTS)/5_2_drt.s
 		cp $(HOLD_LOG) $(HOLD_LOG:.log=_$$attempt.log); \
 	done
 	test -s $@
+	touch $@
 
 # Filler cells, the final database, SPEF and GDS with the lane's layout
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_STAMPS)/final

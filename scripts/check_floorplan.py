@@ -193,12 +193,14 @@ def wire_layers(wire):
 
 def wire_boxes(block, wire):
     """Shapes of a routed signal net, in microns."""
-    shape, boxes = odb.dbShape(), []
-    for index in range(wire.count()):
-        if wire.getShape(index, shape):
-            if shape.isVia():
-                continue
-            boxes.append((rect_um(block, shape.getBox()), shape.getTechLayer().getName()))
+    boxes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path, item = odb.dbWirePath(), odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            if not item.shape.isVia():
+                boxes.append((rect_um(block, item.shape.getBox()), item.shape.getTechLayer().getName()))
     return boxes
 
 
@@ -337,8 +339,10 @@ def check_keep_out(found, block, keep_out):
             for box in swire.getWires():
                 if overlaps(rect_um(block, box), keep_out):
                     straps[net.getName()] += 1
+        # dbWire.getBBox returns an optional that the Python binding cannot
+        # read, so the shapes of every routed net are walked
         wire = net.getWire()
-        if wire and overlaps(rect_um(block, wire.getBBox()), keep_out):
+        if wire:
             for box, _ in wire_boxes(block, wire):
                 if overlaps(box, keep_out):
                     wires[net.getName()] += 1

@@ -18,11 +18,10 @@ set channel_max 10.0
 set strip_min 13.0
 
 # The netlist already has its scan flops. Port buffers, the clock trees,
-# timing and hold repair grow the top's own cells after synthesis. At a
-# growth of 1.111 the routed top came to 53.3% (top-15), and top-24, with
-# 7,092 hold buffers, to about 54% by its routed cell area (6,148.6 um2)
-# over its outline, so the column is sized for 4% more.
-set growth 1.160
+# timing and hold repair grow the top's own cells after synthesis: in run
+# top-25 its routed cells and taps came to 1.175 times the synthesized
+# cell area (52.57% of the top's area, for 51.9% expected at 1.160).
+set growth 1.176
 
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
