@@ -173,12 +173,16 @@ check-floorplan-top:
 		--config flow/enc_top/config.mk
 
 # Must fail on a copy of the routed top with one register file turned away
-# from the column
-check-floorplan-top-bad: $(CHECKS)/turned_ram.odb
+# from the column, and on one with a signal wire in the keep-out
+check-floorplan-top-bad: $(CHECKS)/turned_ram.odb $(CHECKS)/keep_out_wire.odb
 	! $(PYTHON) scripts/check_floorplan.py --level enc_top --stage final --odb $(CHECKS)/turned_ram.odb \
 		--config flow/enc_top/config.mk > $(CHECKS)/turned_ram.log 2>&1
 	grep -q '^FAIL  check_floorplan/enc_top/macros/orientation' $(CHECKS)/turned_ram.log
-	@echo "the top's floorplan check failed on a turned register file, as it must"
+	! $(PYTHON) scripts/check_floorplan.py --level enc_top --stage final --odb $(CHECKS)/keep_out_wire.odb \
+		--config flow/enc_top/config.mk > $(CHECKS)/keep_out_wire.log 2>&1
+	grep -q '^FAIL  check_floorplan/enc_top/keep_out/wires  1 signal wire shapes in the keep-out (keep_out_probe)' \
+		$(CHECKS)/keep_out_wire.log
+	@echo "the top's floorplan check failed on a turned register file and on a wire in the keep-out, as it must"
 
 $(CHECKS)/turned_ram.odb: $(TOP_FINAL_ODB)
 	mkdir -p $(CHECKS)
@@ -195,6 +199,26 @@ $(CHECKS)/turned_ram.odb: $(TOP_FINAL_ODB)
 		'}' \
 		'write_db $@' > $(CHECKS)/turned_ram.tcl
 	openroad -no_init -exit $(CHECKS)/turned_ram.tcl > $(CHECKS)/turned_ram_write.log 2>&1
+
+# A 4 um M2 wire of a new net, 10 um above the middle of the die's south edge
+$(CHECKS)/keep_out_wire.odb: $(TOP_FINAL_ODB)
+	mkdir -p $(CHECKS)
+	printf '%s\n' \
+		'read_db $(TOP_FINAL_ODB)' \
+		'set block [ord::get_db_block]' \
+		'set dbu [$$block getDbUnitsPerMicron]' \
+		'set die [$$block getDieArea]' \
+		'set x [expr {([$$die xMin] + [$$die xMax]) / 2}]' \
+		'set y [expr {[$$die yMin] + 10 * $$dbu}]' \
+		'set wire [odb::dbWire_create [odb::dbNet_create $$block keep_out_probe]]' \
+		'set encoder [odb::dbWireEncoder]' \
+		'$$encoder begin $$wire' \
+		'$$encoder newPath [[ord::get_db_tech] findLayer M2] ROUTED' \
+		'$$encoder addPoint [expr {$$x - 2 * $$dbu}] $$y' \
+		'$$encoder addPoint [expr {$$x + 2 * $$dbu}] $$y' \
+		'$$encoder end' \
+		'write_db $@' > $(CHECKS)/keep_out_wire.tcl
+	openroad -no_init -exit $(CHECKS)/keep_out_wire.tcl > $(CHECKS)/keep_out_wire_write.log 2>&1
 
 # A copy of the placed lane with rx_clk moved from the channel edge to the inner edge
 $(CHECKS)/moved_pin.odb: $(LANE_PLACED)
