@@ -774,10 +774,10 @@ and excludes taps and fill.
      - reset_utilization.rst
    * - top-25
      - ``enc_top``
-     - the same build: die 387.288 x 145.800 um; 167 overflows after the second global route; detailed routing left 33 violations on ``cancel2_data[25]``, whose guide crosses lane 2 below M7; the edge ECO routed it again and was still running when the build stopped
+     - the same build: die 387.288 x 145.800 um; 167 overflows after the second global route; detailed routing left 33 violations on ``cancel2_data[25]``, whose guide crosses lane 2 below M7, and the edge and hold ECOs passed that database through; SIGNOFF FAIL on routing, lvs (that net's short), slack (hold -10.0 ps in shift on ``mgmt_out_ready``) and slew; 161.37 mW
+     - +11.9
      -
-     -
-     -
+     - -10.0
      - 167
      - 33
      -

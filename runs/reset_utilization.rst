@@ -85,7 +85,37 @@ overflows (top-24: 183). Detailed routing stopped at 33 violations after
 Its guide runs from the port on the north edge down through the lane on
 M2 to M5, round the die's east edge and back to the channel, where M7 over
 the lane was meant to carry it. It is the fault that top-24 showed on 16
-AFE input nets, now on an output. The edge ECO routed that net again.
+AFE input nets, now on an output. CUGR's own congestion report of that
+route lists two nets at zero capacity over a lane, ``cancel2_data[25]``
+and ``cancel1_data[4]``; the second routed clean.
+
+The build then ran to its end (the log of ``make -j 2 signoff``):
+
+- The edge ECO stopped once on a pin without access point (DRT-1231) and
+  routed two nets again in its second attempt, 33 violations before and 54
+  after, so the detailed router's database passed through (FLW-1019).
+- The Vt ECO took setup from -36.5 to +12.0 ps (35 swaps); hold stayed at
+  -4.2 ps on one endpoint, and 8 pins over the slew limit.
+- The hold ECO added one buffer (-4.2 to +8.8 ps), but its routing ended
+  at 38 violations against 33, so the input passed through.
+- Sign-off: SIGNOFF FAIL at ``enc_top``, 23 checks passed; failed
+  ``routing`` (spacing and shorts of ``cancel2_data[25]`` to the supply on
+  M6, V6 and M7), ``lvs`` (the short VDD to VSS to ``cancel2_data[25]``),
+  ``slack`` (hold at FF in func -4.2 ps on that one endpoint; in shift
+  -7.1 ps at TT and -10.0 ps at FF on ``mgmt_out_ready``; output hold in
+  shift at FF -1.9 ps on 3 rx cancel outputs) and ``electrical`` (8 pins
+  over 320 ps of slew at SS, worst ``input3189/A`` at 371 ps); open
+  ``levels`` and ``goals``. Setup +11.9 ps, die 161.37 mW.
+- ``make checks``: 14 passed, 5 failed. The top's floorplan check crashed
+  on its keep-out wire item (``dbWire.getBBox`` returns a value that the
+  Python binding cannot read), on the final database and on the turned
+  copy; flat timing failed on the hold misses above; targets missed the
+  top's utilization (52.6%), hold-buffer share (9.0%, 7,627 buffers),
+  ``tx_clk`` skew (123.1 ps flat) and TT shift hold (-6.5 ps); the hold
+  report missed TT shift hold (-7.09 ps on ``mgmt_out_ready``).
+- The edge and hold ECOs ran a second time inside ``make checks``: a
+  database that passes through is a copy that keeps its input's date, so
+  make took it as out of date.
 
 Before and after
 ----------------
@@ -105,9 +135,4 @@ Top die                            388.152 x 141.480 um            387.288 x 145
 Not run or not judged
 ---------------------
 
-The edge ECO's detailed routing went from 597 to 54 violations in nine
-iterations over four hours and was still running when the build was
-stopped to land this record, so top-25 reached neither its Vt and hold
-ECOs nor sign-off, and ``make checks`` did not run. The top's floorplan
-check ran on its placed database only (38 items passed). The lane's
-picture and the top's picture of this build were not made.
+The lane's picture and the top's picture of this build were not made.
