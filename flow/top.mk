@@ -153,7 +153,7 @@ $(TOP_STAMPS)/cts: top-force
 $(TOP_STAMPS)/route: top-force
 	@$(TOP_STAMP) $@ --text '$(TOP_SETTINGS) $(TOP_ROUTE_HOLD_MARGIN) $(TOP_ROUTE_SLEW_MARGIN) $(TOP_ROUTE_SHIFT_HOLD_MARGIN) $(TOP_ROUTE_SHIFT_HOLD_PORTS) $(TOP_ROUTE_M7_ADJUSTMENTS)' \
 		$(TOP_FLOW)/route.mk $(TOP_FLOW)/route_lanes.tcl $(TOP_FLOW)/lane_guides.tcl \
-		$(TOP_FLOW)/route_repair.tcl $(TOP_FLOW)/route_again.tcl $(TOP_FLOW)/shift_hold.tcl \
+		$(TOP_FLOW)/route_repair.tcl $(TOP_FLOW)/route_again.tcl $(TOP_FLOW)/route_final.tcl $(TOP_FLOW)/shift_hold.tcl \
 		$(TOP_FLOW)/port_nets.tcl \
 		$(ROOT)/flow/common/shift_gates.tcl $(TOP_SHIFT_SDC)
 
@@ -205,30 +205,34 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts
 		|| { rm -f $@; exit 1; }
 
 # Global routing, setup and hold repair on its parasitics, shift-mode hold
-# repair on them too, global routing again (route_repair.tcl,
-# shift_hold.tcl, route_again.tcl), then detailed routing. A net that the
-# second global route leaves across a lane below M7 (lane_guides.tcl)
+# repair on them too, global routing again with hold repair on its routes
+# (route_repair.tcl, shift_hold.tcl, route_again.tcl), a last global
+# route of every net (route_final.tcl), then detailed routing. A net that
+# the last global route leaves across a lane below M7 (lane_guides.tcl)
 # stops it, and it runs again with the next M7 adjustment of the list; on
 # top-25's routed database, CUGR gave 218 overflows with none and 199 with
 # an explicit 0, neither with such a net.
 TOP_ROUTE_M7_ADJUSTMENTS ?= 0 0.1 0.2
-AGAIN_LOG = $(TOP_WORK)/logs/asap7/enc_top/base/5_1_grt_again.log
+FINAL_ROUTE_LOG = $(TOP_WORK)/logs/asap7/enc_top/base/5_1_grt_final.log
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route
-	rm -f $(TOP_RESULTS)/5_1_grt_again.odb
+	rm -f $(TOP_RESULTS)/5_1_grt_again.odb $(TOP_RESULTS)/5_1_grt_final.odb
 	$(TOP_BACKEND) do-5_1_grt
 	$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_FLOW)/shift_hold.tcl RUN_LOG_NAME_STEM=5_1_shift_hold \
 		TOP_STAGE=5_1_grt TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) SHIFT_HOLD_MARGIN=$(TOP_ROUTE_SHIFT_HOLD_MARGIN) \
 		SHIFT_HOLD_SPEF=$(TOP_RESULTS)/5_1_grt_repair.spef SHIFT_HOLD_PORTS='$(TOP_ROUTE_SHIFT_HOLD_PORTS)' \
 		|| { rm -f $@; exit 1; }
-	for adjustment in $(TOP_ROUTE_M7_ADJUSTMENTS); do \
-		$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_FLOW)/route_again.tcl RUN_LOG_NAME_STEM=5_1_grt_again \
-			HOLD_SLACK_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) SLEW_MARGIN=$(TOP_ROUTE_SLEW_MARGIN) \
-			ROUTE_M7_ADJUSTMENT=$$adjustment && break; \
-		grep -q 'FLW-1062' $(AGAIN_LOG) || exit 1; \
-		cp $(AGAIN_LOG) $(AGAIN_LOG:.log=_$$adjustment.log); \
-	done
+	$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_FLOW)/route_again.tcl RUN_LOG_NAME_STEM=5_1_grt_again \
+		HOLD_SLACK_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) SLEW_MARGIN=$(TOP_ROUTE_SLEW_MARGIN)
 	test -s $(TOP_RESULTS)/5_1_grt_again.odb
-	mv $(TOP_RESULTS)/5_1_grt_again.odb $@
+	for adjustment in $(TOP_ROUTE_M7_ADJUSTMENTS); do \
+		$(TOP_BACKEND) run RUN_SCRIPT=$(TOP_FLOW)/route_final.tcl RUN_LOG_NAME_STEM=5_1_grt_final \
+			ROUTE_M7_ADJUSTMENT=$$adjustment && break; \
+		grep -q 'FLW-1062' $(FINAL_ROUTE_LOG) || exit 1; \
+		cp $(FINAL_ROUTE_LOG) $(FINAL_ROUTE_LOG:.log=_$$adjustment.log); \
+	done
+	test -s $(TOP_RESULTS)/5_1_grt_final.odb
+	mv $(TOP_RESULTS)/5_1_grt_final.odb $@
+	rm $(TOP_RESULTS)/5_1_grt_again.odb
 
 # Detailed routing, with threads of its own (TOP_ROUTE_THREADS), since it
 # takes most of the top's time; the router repeats itself at a fixed count

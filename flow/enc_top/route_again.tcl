@@ -5,18 +5,9 @@
 # (GRT-0076), so the routes are made again in a session of their own.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
-source $::env(TOP_FLOW)/lane_guides.tcl
 grt::clear_route_guides
 pin_access
-# CUGR left a net or two across a lane below M7 in some runs (run top-25:
-# two cancelled-sample nets, one of which the detailed router could not
-# route), and gives other routes with another M7 adjustment. A crossing
-# stops the stage, and top.mk runs it again with the next adjustment of
-# TOP_ROUTE_M7_ADJUSTMENTS.
-set_global_routing_layer_adjustment M7 $::env(ROUTE_M7_ADJUSTMENT)
-utl::info FLW 1064 "Global routing with an adjustment of $::env(ROUTE_M7_ADJUSTMENT) on M7"
 global_route -use_cugr -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_again.rpt
-check_lane_crossings "after CUGR"
 
 # CUGR's new routes differ from those that route_repair.tcl repaired on,
 # clock nets too, and hold missed again by 30 ps at FF in the clock report
@@ -69,7 +60,6 @@ release_port_nets $held
 detailed_placement
 global_route -end_incremental -allow_congestion -verbose
 check_placement -verbose
-check_lane_crossings "after the repair's incremental routing"
 
 estimate_parasitics -global_routing
 puts "After hold repair on the new routes"
