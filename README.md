@@ -292,7 +292,8 @@ passed 12 of 12 steps in 21.3 minutes on a loaded machine (load 12 to
 lane's sign-off running beside the top's flow, then the top's sign-off and
 the project's own checks (`make checks`: the floorplan check on both
 routed levels, `6_final.odb` of the lane and of the top, with utilization
-judged and a turned register file that it must fail; four-state run, scan
+judged, and a turned register file and a wire in the top's keep-out that it
+must fail; four-state run, scan
 shift through every chain, targets, flat timing in both modes, the
 shift-mode proofs, the feed points and the hold report). On this machine, in runs lane-15
 and top-20, the lane's flow took 64 minutes and its views one more, the
