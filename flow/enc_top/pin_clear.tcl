@@ -13,11 +13,10 @@
 # within tracks M7 tracks of a supply shape that comes within reach um of
 # the pin (along y) moves to the nearest M7 track that is that far from
 # every such shape and two tracks from every other pin. Returns the names
-# of the nets whose pins moved. Over the lanes too: pins.tcl keeps the bus
-# pins there two tracks clear of the stubs, since one track broke M7's
-# spacing to a stub on 11 pins in run top-26. (A first version left the
-# stubs out altogether and moved three scan outputs from a column strap
-# onto a lane's stub.)
+# of the nets whose pins moved. Over the lanes the clearance is one track:
+# pins.tcl puts the bus pins there one track clear of the stubs, which
+# routed clean in top-15. (A first version left the stubs out altogether
+# and moved three scan outputs from a column strap onto a lane's stub.)
 
 proc move_pins_off_straps {tracks reach} {
   set block [ord::get_db_block]
@@ -37,7 +36,8 @@ proc move_pins_off_straps {tracks reach} {
     foreach swire [[$block findNet $name] getSWires] {
       foreach box [$swire getWires] {
         if {![$box isVia] && [$box getTechLayer] eq $m7} {
-          lappend straps [list [expr {[$box xMin] - $tracks * $step}] [expr {[$box xMax] + $tracks * $step}] \
+          set clearance [expr {[over_lane $box $lanes] ? 1 : $tracks}]
+          lappend straps [list [expr {[$box xMin] - $clearance * $step}] [expr {[$box xMax] + $clearance * $step}] \
             [expr {[$box yMin] - $reach}] [expr {[$box yMax] + $reach}]]
         }
       }

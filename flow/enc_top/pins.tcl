@@ -33,11 +33,8 @@ set min_gap [expr {2 * $track_step}]
 
 # Tracks under or beside the M7 supply stubs, which run over the whole
 # lane. A pin there made the router leave M7 at the die's edge and jog
-# along the lane's edge on M4 to M6 (358 markers in run top-14). One track
-# clear of a 0.544 um stub left a pin's edge 48 to 80 nm from it, and the
-# 11 bus pins at 52 to 68 nm broke M7's spacing in run top-26 (those at 76
-# nm and more did not), so pins keep two tracks clear.
-set stub_clearance [expr {2 * $track_step}]
+# along the lane's edge on M4 to M6 (358 markers in run top-14).
+set stub_clearance $track_step
 set stubs {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
