@@ -117,6 +117,80 @@ The build then ran to its end (the log of ``make -j 2 signoff``):
   database that passes through is a copy that keeps its input's date, so
   make took it as out of date.
 
+Lane-21: the lane built again
+-----------------------------
+
+A comment of ``flow/enc_lane/floorplan.mk`` changed after lane-20 (commit
+8af14ee), so the lane's floorplan stamp no longer matched lane-20. The
+lane was built again from that floorplan in a build folder of its own, at
+commit 13fc681, on 8 threads as lane-20 (run lane-21). It equals lane-20
+byte for byte in ``5_2_drt.odb``, ``6_final.odb``, ``6_final.v`` and the
+four views (LEF, slow, fast and typical Liberty, clock insertion); its
+SPEF differs only in the ``*DATE`` line and its GDS only in the library's
+and structures' dates (records compared with those two skipped). The
+release build therefore keeps lane-20's results, with the stamp's date set
+back by hand. The lane's sign-off ran a third time on them, in that
+build, with unchanged inputs: SIGNOFF OPEN with the same two misses (shift
+hold at FF -1.0 ps, die area 10,541 um2), 25 checks passed.
+
+Top-26
+------
+
+The top was built again in the same build folder, stage by stage as the
+fixes below landed; each stage's stamp matches the inputs of the last
+commit named here.
+
+Outline (commit 13fc681): the growth factor went from 1.160 to 1.176,
+for the 1.175 that top-25 reached (its routed cells and taps over its
+synthesized cell area). The column came to 83.592 um and the die to
+388.584 x 145.800 um (56,655.5 um2), 51.9% expected when routed. The top's
+feed points were derived again from this placed top (commit 07c357e); the
+lane's came out unchanged.
+
+Global routing: the stage now checks the guides of every net against the
+lanes (``flow/enc_top/lane_guides.tcl``): a net with a guide on M1 to M6
+more than 1.5 um inside a lane stops it. On top-25's globally routed
+database the check names ``cancel1_data[4]`` and ``cancel2_data[25]``, the
+two nets of CUGR's congestion report, so it fails on that input. Two CUGR
+runs over that database with the session's default adjustment gave the
+same 218 overflows (4 threads), and one with an explicit adjustment of 0
+on M7 gave 199; none of the three left a net across a lane.
+
+- With the check after ``route_again.tcl``'s CUGR run and after its
+  incremental routing (commit 0f01507), CUGR passed (179 overflows), but
+  the incremental FastRoute of the 7,688 nets that the repair changed
+  (1,065 hold buffers) took three cancelled-sample outputs across a lane:
+  ``cancel3_data[3]``, ``cancel1_data[18]`` and ``cancel1_data[2]``.
+- ``route_again.tcl`` is therefore as it was, and a last stage,
+  ``route_final.tcl`` (commit 4f6d6fe), routes every net again with CUGR
+  on the repaired netlist, checks the guides, and goes round a list of M7
+  adjustments (0, 0.1, 0.2) while a net crosses a lane. Its first attempt
+  passed: 179 overflows, no crossing. By the estimates of global routing,
+  setup went from -13.6 to +4.8 ps and hold from -21.8 to -8.3 ps between
+  the repair's routes and these. On top-25's database the same stage (one
+  test run) gave 199 overflows and no crossing.
+
+Detailed routing (8 threads, 42 minutes): 9,628, 929, 522, 46, 19, 18, 18
+and then 0 violations after the seventh iteration. The 18 were 16 M7
+spacing markers between bus pins and the lanes' M7 supply stubs at the
+die's north and south edges, plus two on M3. The bus pins stand one M7
+track clear of a stub over the lanes; here 11 of them were 52 to 68 nm
+from a 0.544 um stub, and those 76 nm or more away gave no marker. A
+change to two tracks (commit aea02ea) was started from placement and
+stopped after three minutes, when the router was seen to have ended
+clean; it was reverted (commit 81e5203), and the place stamp set back to
+the inputs that this routing was made from.
+
+- The edge ECO found nothing to route.
+- The Vt ECO: setup +16.0 ps with no swap needed, 4 slew swaps (no pin
+  over the limit after), 19 hold swaps; hold -9.4 ps, TNS -124.7 to
+  -76.3 ps.
+- The hold ECO: 30 endpoints below 0 (most on ``u_tx_dist/lane_side``),
+  36 buffers, hold 0.0 ps by its estimate, 66 nets routed again. Its
+  detailed routing passes read 346, 312, 310 and 0 violations (the first
+  three mostly M1 and M2 spacing of gated clock nets to the rails), so the
+  buffers were kept.
+
 Before and after
 ----------------
 
