@@ -785,11 +785,11 @@ and excludes taps and fill.
 
 Pictures colour each cell by the unit that holds it, with macros in grey.
 ``enc_lane_place.png`` shows the placed lane of lane-17 and
-``enc_lane/layout.png`` the routed lane of lane-18, both from ``make
-lane-picture``. ``enc_top_place.png`` shows the
+``enc_lane/layout.png`` the routed lane of lane-20, both by the script of
+``make lane-picture``. ``enc_top_place.png`` shows the
 placed top (top-15, ``make top-place-picture``) and ``enc_top/layout.png``
-the routed top of top-20 (``make top-picture``), byte for byte the same
-picture as top-19's, whose cells top-20 keeps in place.
+the routed top of top-26 (by the script of ``make top-picture``, from its
+``6_final.def``). ``enc_top/layout_top24.png`` is top-24's.
 ``enc_lane/ir_map.png`` and ``enc_top/ir_map.png`` draw the node drops of
 each level's sign-off run (``scripts/ir_map.py``). Each level's folder
 also holds short excerpts of the reports of its latest run. Top runs up to
