@@ -782,6 +782,26 @@ and excludes taps and fill.
      - 33
      -
      - reset_utilization.rst
+   * - lane-21
+     - ``enc_lane``
+     - lane-20 built again from its floorplan at 13fc681 in a build of its own: byte for byte the same databases, netlist and views (SPEF and GDS but for their dates)
+     - +8.4
+     -
+     - -1.0
+     -
+     - 0
+     - 5,944.5
+     - reset_utilization.rst
+   * - top-26
+     - ``enc_top``
+     - outline at growth 1.176 (388.584 x 145.800 um); a last CUGR route of every net with no lane crossing (179 overflows); detailed routing to 0, Vt and hold ECOs kept (36 buffers); SIGNOFF OPEN with hold (-6.5 ps in shift on ``mgmt_out_ready``), TT clock slew and die area listed; utilization 51.22%, under the band; 161.36 mW
+     - +16.5
+     -
+     - -6.5
+     - 179
+     - 0
+     - 6,117.5
+     - reset_utilization.rst
 
 Pictures colour each cell by the unit that holds it, with macros in grey.
 ``enc_lane_place.png`` shows the placed lane of lane-17 and

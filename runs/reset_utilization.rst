@@ -1,5 +1,5 @@
-One-cycle rx reset and utilization: lane-20 and top-25
-======================================================
+One-cycle rx reset and utilization: lane-20, top-25 and top-26
+==============================================================
 
 One change went into one layout: the short LMS and the rx port mended for
 a reset that a single edge samples, the lane's floorplan back at 58%, the
@@ -191,11 +191,38 @@ the inputs that this routing was made from.
   three mostly M1 and M2 spacing of gated clock nets to the rails), so the
   buffers were kept.
 
+Sign-off and checks: ``make -j 2 signoff`` at commit a4bacfc finished the
+top and ran both sign-offs and ``make checks``.
+
+- The lane's sign-off (its fourth on lane-20's results): SIGNOFF OPEN, as
+  before.
+- The top's: 25 checks passed, routing and LVS clean, no slew miss, IR
+  drop 1.47%, setup +16.5 ps, 161.36 mW. Failed: ``slack`` (hold at FF in
+  func -1.0 ps on 5 endpoints, ``u_tx_dist/lane_side``; in shift -2.0 ps at
+  TT and -6.5 ps at FF on ``mgmt_out_ready``; output hold in shift at FF
+  -1.5 ps on ``cancel3_valid``), ``clocks`` (slew at TT 73.8 ps against
+  60 ps on 10 clock pins of ``u_tail_engine/u_column3``), and ``levels``,
+  which read a report of lane-20's first, failed sign-off that had been
+  kept under another name in the build's sign-off folder. With that folder
+  moved out, ``levels`` read the lane's report as OPEN (a run of that check
+  alone). Commit 8c21d62 listed the misses, and the top's sign-off ran
+  again: SIGNOFF OPEN (``runs/enc_top/signoff_top26.txt``).
+- ``make checks``: 15 of 19 passed. The top's floorplan check passed 38 of
+  its 39 items and missed utilization, 51.22% of 13,293 um2 (the band is
+  51.5 to 52.5%); its routed cells and taps came to 1.160 times the
+  synthesized cell area, against 1.175 in top-25, with 6,575 hold buffers
+  (7.84% of the cell area) against 7,627. Flat timing failed on the hold
+  misses above, targets on utilization (51.2%) and TT shift hold (-8.8 ps
+  by its own estimate), the hold report on TT shift hold (-2.01 ps). The
+  lane's floorplan check, four-state run, scan shift, shift-path proofs,
+  feed points and every bad input passed, the top's new keep-out wire
+  included.
+
 Before and after
 ----------------
 
 =================================  ==============================  ==============================
-Figure                             lane-19, top-24 (59%)           lane-20, top-25 (58%)
+Figure                             lane-19, top-24 (59%)           lane-20, top-26 (58%)
 =================================  ==============================  ==============================
 Lane die, utilization              153.360 x 66.960 um, 59.1%      152.496 x 69.120 um, 57.98%
 Lane cell area                     5,906.3 um2                     5,944.5 um2
@@ -203,10 +230,19 @@ Lane verdict                       SIGNOFF PASS                    SIGNOFF OPEN 
 Lane setup, hold                   +8.8 ps, +1.6 ps                +8.4 ps, -1.0 ps
 Lane power, IR drop                22.26 mW, 0.45%                 22.24 mW, 0.53%
 Lane mutants, coverage             90% and 90%, 99.6% and 97.4%    90% and 90%, 99.6% and 97.4%
-Top die                            388.152 x 141.480 um            387.288 x 145.800 um
+Top die                            388.152 x 141.480 um            388.584 x 145.800 um
+Top utilization (routed)           about 54%                       51.22%
+Top verdict                        SIGNOFF FAIL                    SIGNOFF OPEN (hold, clock slew, die area)
+Top setup, worst hold              -4.6 ps, -36.8 ps               +16.5 ps, -6.5 ps
+Top hold buffers                   7,092 (8.41%)                   6,575 (7.84%)
+Die power, top IR drop             161.37 mW, 1.50%                161.36 mW, 1.47%
 =================================  ==============================  ==============================
 
 Not run or not judged
 ---------------------
 
-The lane's picture and the top's picture of this build were not made.
+The outline was not sized again for the top's 52%: a second run of the
+top from its floorplan did not fit the session. The hold and clock-slew
+misses were not repaired: their stages (the hold ECO's margin, the tree)
+are outside this change. The pictures of lane-20 and top-26 are in
+``runs/enc_lane/layout.png`` and ``runs/enc_top/layout.png``.

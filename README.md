@@ -12,7 +12,7 @@ the port registers, the TX decimation by 48, the long-tail canceller (six
 time-shared MAC columns on six 32x46 register files, 24 subband taps per
 pair) and the management decoder.
 
-![The routed die (run top-20): four lanes at the corners, the centre column with the register files, keep-out at the south edge](runs/enc_top/layout.png)
+![The routed die of the latest build (run top-26): four lanes at the corners, the centre column with the register files, keep-out at the south edge](runs/enc_top/layout.png)
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the design
 review in `doc/design_review.rst`, integration notes in
@@ -31,11 +31,15 @@ lane's floorplan at the specified 58% and the top's column sized for its
 52%. The ECO machinery of release 1.2 (`eco/`, `make eco` and its
 configurations) has left the mainline.
 
-The latest build is `make -j 2 signoff` from a clean checkout of commit
-8dd6a9c on an empty build (runs lane-20 and top-25,
-`runs/reset_utilization.rst`). Its lane's sign-off ran a second time in
-the same build after commit c0e2a17, which gave both levels feed points
-for the new outlines and listed the misses below. Figures:
+The latest build is runs lane-20 and top-26 (`runs/reset_utilization.rst`),
+made in one build folder from a clone of the mainline, stage by stage as
+commits 13fc681 to 81e5203 landed, and finished by `make -j 2 signoff`
+at commit a4bacfc; the top's sign-off ran again at commit 8c21d62, whose
+`signoff/pending` lists its misses. Every stage's stamp matches the flow
+inputs of commit 8c21d62. Lane-20 was made at commit 8dd6a9c; only a
+comment of the lane's flow changed since, and lane-21, the lane built
+again from its floorplan at commit 13fc681, equals it byte for byte
+(databases, netlist, views; SPEF and GDS but for their dates). Figures:
 
 - lane-20: SIGNOFF OPEN at `enc_lane`, with 25 checks passed and two
   misses listed in `signoff/pending`: hold in shift at FF -1.0 ps on
@@ -45,13 +49,25 @@ for the new outlines and listed the misses below. Figures:
   on the workload, setup +8.4 ps, IR drop 0.53%, mutants 90% and 90% in
   control, coverage 99.6% of lines and 97.4% of branches
   (`runs/enc_lane/signoff_lane20.txt`).
-- top-25: die 387.288 x 145.800 um (56,466.6 um2, over the 55,500 um2
-  goal and listed), 51.9% expected when routed. Detailed routing left 33
-  violations on one net, `cancel2_data[25]`, whose global route crosses
-  lane 2 on M2 to M5 instead of M7; the edge ECO routes it again.
-  That ECO's routing went from 597 to 54 violations in four hours and was
-  still running when the build was stopped, so the top reached neither
-  its ECOs nor sign-off, and `make checks` did not run on this build.
+- top-26: SIGNOFF OPEN at `enc_top`, with 25 checks passed; routing, LVS,
+  slew and IR drop (1.47%) pass. Listed in `signoff/pending`: hold at FF
+  in func -1.0 ps on 5 endpoints (`u_tx_dist/lane_side`), hold in shift
+  -2.0 ps at TT and -6.5 ps at FF on `mgmt_out_ready`, output hold in
+  shift at FF -1.5 ps on `cancel3_valid`, clock slew at TT 73.8 ps against
+  60 ps on 10 clock pins of the tail engine's column 3, and the die area,
+  56,655.5 um2 (388.584 x 145.800 um) against 55,500 um2. Setup +16.5 ps,
+  die 161.36 mW (`runs/enc_top/signoff_top26.txt`). The top's utilization
+  is 51.22% on its routed database, under the specified 52% by more than
+  the half point that the floorplan check allows: a miss, listed in
+  `signoff/pending`. Hold buffers are 7.84% of the top's cell area (6,575),
+  under the 8% limit.
+- `make checks` on this build: 15 of 19 passed. Failed: the top's
+  floorplan check (utilization 51.22%, its 38 other items pass), flat
+  timing (the hold misses above: -1.0 ps at FF in func, -2.0 ps at TT and
+  -6.5 ps at FF in shift), targets (the top's utilization 51.2%, and TT
+  shift hold -8.8 ps by its own estimate) and the hold report (TT shift
+  hold -2.01 ps on `mgmt_out_ready`). Every check's bad input failed as
+  it must.
 
 Release 1.3's earlier build (lane-19 and top-24, `make -j 2 signoff` at
 commit 8625607, with the lane at 59%): lane SIGNOFF PASS at 22.26 mW,
@@ -78,28 +94,28 @@ and top-21, `make -j 2 signoff` at commit 7dd003d, `runs/reference.rst`)
 gave a lane of 22.80 mW that failed on slew and die area, and a top that
 did not route.
 
-| Release 1.3 figure | Latest build (lane-20, top-25) | Release 1.3 (lane-19, top-24) | Release 1.2 (lane-eco-4, top-eco-4) | Reference (lane-16, top-21) |
+| Release 1.3 figure | Latest build (lane-20, top-26) | Release 1.3 (lane-19, top-24) | Release 1.2 (lane-eco-4, top-eco-4) | Reference (lane-16, top-21) |
 |---|---|---|---|---|
 | Lane power, sign-off | 22.24 mW | 22.26 mW | 22.78 mW | 22.80 mW |
 | Lane by group (breakdown) | not broken down | clock buffers 3.83, gates 0.03, flop clock pins 3.23, registers 2.29, logic 9.73, hold buffers 0.06, other buffers 3.09 mW | not broken down | 3.96, 0.01, 3.69, 2.28, 9.71, 0.06, 3.10 mW |
-| Die power, sign-off | not reached | 161.37 mW, not signed off | 167.34 mW | no sign-off |
-| Top's own power | not reached | 54.32 mW (sign-off's total less lanes and 18 mW) | 58.2 mW | no sign-off |
+| Die power, sign-off | 161.36 mW, SIGNOFF OPEN | 161.37 mW, not signed off | 167.34 mW | no sign-off |
+| Top's own power | 54.42 mW (the same reckoning) | 54.32 mW (sign-off's total less lanes and 18 mW) | 58.2 mW | no sign-off |
 | Lane cell area, die, utilization | 5,944.5 um2, 10,541 um2, 57.98% | 5,906.3 um2, 10,269 um2, 59.1% | 5,853.2 um2, 10,269 um2, 58.6% | 5,930.6 um2, 10,600 um2, 57.5% |
-| Top die | 387.288 x 145.800 um (56,466.6 um2) | 388.152 x 141.480 um (54,915.7 um2) | 390.74 x 141.48 um | 388.15 x 145.80 um |
+| Top die | 388.584 x 145.800 um (56,655.5 um2), 51.22% utilization | 388.152 x 141.480 um (54,915.7 um2) | 390.74 x 141.48 um | 388.15 x 145.80 um |
 | Worst setup, hold (lane) | +8.4 ps, -1.0 ps | +8.8 ps, +1.6 ps | +5.1 ps, +1.1 ps | +6.7 ps, +1.5 ps |
-| Worst setup, hold (top) | not reached | -4.6 ps, -36.8 ps | +12.2 ps, +1.9 ps | not routed |
-| Static IR drop | lane 0.53%, top not reached | lane 0.45%, top 1.50% | 0.44%, 1.49% | lane 0.45% |
-| Hold buffers (share of cell area) | not reached | lane 485 (0.60%), top 7,092 (8.41%, over the 8% limit) | lane 0.6%, top 5,042 (5.89%) | lane 524 (0.6%) |
-| Own checks (`make checks`) | not reached | 13 of 16; flat timing, targets and hold report fail on the top | all | not run |
+| Worst setup, hold (top) | +16.5 ps, -6.5 ps | -4.6 ps, -36.8 ps | +12.2 ps, +1.9 ps | not routed |
+| Static IR drop | lane 0.53%, top 1.47% | lane 0.45%, top 1.50% | 0.44%, 1.49% | lane 0.45% |
+| Hold buffers (share of cell area) | lane 454 (0.56%), top 6,575 (7.84%) | lane 485 (0.60%), top 7,092 (8.41%, over the 8% limit) | lane 0.6%, top 5,042 (5.89%) | lane 524 (0.6%) |
+| Own checks (`make checks`) | 15 of 19; the top's floorplan check, flat timing, targets and hold report fail on the top | 13 of 16; flat timing, targets and hold report fail on the top | all | not run |
 
 Figures from the sign-off runs named (`runs/enc_lane/signoff_lane20.txt`, `runs/enc_lane/signoff.txt`,
-`runs/enc_top/signoff_top24.txt`, `runs/reference.rst`), from the
+`runs/enc_top/signoff_top26.txt`, `runs/enc_top/signoff_top24.txt`, `runs/reference.rst`), from the
 power breakdown of lane-19's routed lane (`runs/power_breakdown.rst`, the
 reference's from lane-16) and from the build's `make checks` (hold
 report and targets, `runs/power_trials.rst`). The SLVT share of release
 1.3 is not yet tabled.
 
-![The routed lane of release 1.3 (run lane-18, whose figures lane-19 repeats)](runs/enc_lane/layout.png)
+![The routed lane of the latest build (run lane-20)](runs/enc_lane/layout.png)
 
 ![The routed top of release 1.3's build (run top-24, not signed off): the four lanes, the centre column with the six register files and the keep-out at the south edge](runs/enc_top/layout_top24.png)
 
