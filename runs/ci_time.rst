@@ -237,6 +237,6 @@ top's function run with its mutants was again the last to end, and the
 four floorplan steps took 10 s together.
 
 Ci-8 ran ``.ci/run`` in a fresh clone of commit 0743fa2 with an empty
-HOME, on an otherwise idle machine (load 0.1 at its start, up to 7.4
-during it), after the top's floorplan check learnt to walk routed wires.
+HOME, on an otherwise idle machine (load 0.1 at its start, up to 7.6
+during it, as sampled at the ends of its steps), after the top's floorplan check learnt to walk routed wires.
 All 14 steps passed in 994 s.
