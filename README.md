@@ -302,7 +302,9 @@ Each has a bad input that it must fail. It took 9.9 minutes in run ci-4
 on an otherwise idle machine and 14.6 minutes in run ci-3
 (`runs/ci_time.rst`). Run ci-6 on commit 699f105, with the clock gates,
 passed 12 of 12 steps in 21.3 minutes on a loaded machine (load 12 to
-15), over the 20-minute aim; an idle machine was not measured.
+15), over the 20-minute aim; an idle machine was not measured. Run ci-8,
+`.ci/run` on a fresh clone of commit 0743fa2 with an empty HOME, passed
+14 of 14 steps in 16.6 minutes on an otherwise idle machine.
 
 `make -j 2 signoff` builds both levels from a clean checkout to GDS, the
 lane's sign-off running beside the top's flow, then the top's sign-off and
