@@ -642,8 +642,7 @@ route before a full run.
 The reference lane misses two limits that release 1.2 met, and release
 1.3 mends them with the measures. Its die is 10,600 um2 against 10,300,
 because the outline follows the synthesized area at 58% and the window
-shift added cells, so a smaller cell area comes first and the lane may
-use the one point of utilization that the plan allows. Its global-route
+shift added cells, so a smaller cell area comes first. Its global-route
 repair has no slew margin, and 19 pins end over 320 ps at SS (worst
 341 ps), so it gets the 20% that the top's repair has.
 

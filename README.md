@@ -100,8 +100,8 @@ did not route.
 | Lane by group (breakdown) | not broken down | clock buffers 3.83, gates 0.03, flop clock pins 3.23, registers 2.29, logic 9.73, hold buffers 0.06, other buffers 3.09 mW | not broken down | 3.96, 0.01, 3.69, 2.28, 9.71, 0.06, 3.10 mW |
 | Die power, sign-off | 161.36 mW, SIGNOFF OPEN | 161.37 mW, not signed off | 167.34 mW | no sign-off |
 | Top's own power | 54.42 mW (the same reckoning) | 54.32 mW (sign-off's total less lanes and 18 mW) | 58.2 mW | no sign-off |
-| Lane cell area, die, utilization | 5,944.5 um2, 10,541 um2, 57.98% | 5,906.3 um2, 10,269 um2, 59.1% | 5,853.2 um2, 10,269 um2, 58.6% | 5,930.6 um2, 10,600 um2, 57.5% |
-| Top die | 388.584 x 145.800 um (56,655.5 um2), 51.22% utilization | 388.152 x 141.480 um (54,915.7 um2) | 390.74 x 141.48 um | 388.15 x 145.80 um |
+| Lane cell area, die, utilization | 5,944.5 um2, 10,541 um2, 57.98% | 5,906.3 um2, 10,269 um2, 59.1% (misses 58%) | 5,853.2 um2, 10,269 um2, 58.6% (misses 58%) | 5,930.6 um2, 10,600 um2, 57.5% |
+| Top die | 388.584 x 145.800 um (56,655.5 um2), 51.22% utilization (misses 52%) | 388.152 x 141.480 um (54,915.7 um2) | 390.74 x 141.48 um | 388.15 x 145.80 um |
 | Worst setup, hold (lane) | +8.4 ps, -1.0 ps | +8.8 ps, +1.6 ps | +5.1 ps, +1.1 ps | +6.7 ps, +1.5 ps |
 | Worst setup, hold (top) | +16.5 ps, -6.5 ps | -4.6 ps, -36.8 ps | +12.2 ps, +1.9 ps | not routed |
 | Static IR drop | lane 0.53%, top 1.47% | lane 0.45%, top 1.50% | 0.44%, 1.49% | lane 0.45% |
@@ -172,7 +172,7 @@ second table.
 | Cells of the top's own logic | about 18,000 | 38,000 synthesized, 46,651 routed | top-20 |
 | Die area | at most 10,300 um2 (lane), 55,500 um2 (die) | 10,269 um2, 55,282 um2 | lane-15, top-20 sign-off |
 | Outline | about 2.7 to 1 | 390.74 x 141.48 um (2.76) | top-20 |
-| Utilization | lanes 58%, top 52% | lane 57.6%, top 53.3% routed | lane-15, top-20 targets |
+| Utilization | lanes 58%, top 52% | lane 57.6%, top 53.3% routed (misses the top's 52%) | lane-15, top-20 targets |
 | Channel between lanes | at most 10 um | 7.6 um, both channels | top-20 targets |
 | SLVT share | at most 32% of cells | lane 9.7%, top 0.5% | lane-15, top-20 |
 | Setup and hold, every mode and corner | met | lane setup +5.2 ps, hold +0.1 ps; top setup +13.3 ps, hold +1.9 ps (shift, FF), +3.1 ps (func, FF); flat: setup +5.2 ps, hold +2.2 ps (func) and +1.9 ps (shift) at FF | lane-15 and top-20 sign-off, flat (`runs/enc_top/flat_timing.txt`) |
@@ -198,7 +198,7 @@ their sign-off and `make eco-checks` runs (`make -j 2 eco` at commit
 | Cancelled word of TX word t | (interface) | rx edge t+11 | rx edge t+10 | bench, all runs |
 | Cells added per lane, start cells moved | plan's estimate about 560; 0 moved | 569 added (174 flops), 0 moved, 0 removed, 29 resized | | lane-eco-4 sign-off (frozen) |
 | Setup and hold, every mode and corner | met | lane setup +5.1 ps (func, SS), hold +1.1 ps (shift, FF), +10.2 ps at TT; top setup +12.2 ps, hold +1.9 ps (shift, FF), +3.1 ps (func, FF); flat: setup +4.7 ps, hold +3.1 ps (func) and +1.9 ps (shift) at FF | lane +5.2 ps, +0.1 ps; top +13.3 ps, +1.9 ps; flat +5.2 ps, +2.2 ps, +1.9 ps | lane-eco-4, top-eco-4 sign-off, flat (`make eco-checks`) |
-| Lane cell area, utilization | lanes 58% | 5,853.2 um2, 58.6% | 5,747.6 um2, 57.6% | lane-eco-4 sign-off, targets |
+| Lane cell area, utilization | lanes 58% | 5,853.2 um2, 58.6% (misses 58%) | 5,747.6 um2, 57.6% | lane-eco-4 sign-off, targets |
 | Power, static IR drop | 0.7% lane, 1.8% top | lane 22.78 mW, 0.44%; top 167.34 mW, 1.49% | lane 22.08 mW, 0.44%; top 164.54 mW, 1.44% | lane-eco-4, top-eco-4 sign-off |
 | Scan shift, every chain | (own check) | 4 lane chains of 933, 962, 925, 882 flops, 20 at the top, shifted through | 4 and 20 | `make eco-checks` (scan) |
 | Mutants caught, coverage | 85% of 30, 70% of 20; 90% | lane 90% and 100%, 99.6% and 97.3%; top 90% and 100%, 99.5% and 98.6% | as above | `signoff` on the ECO configurations |
@@ -209,9 +209,9 @@ Closed: the specification, interface and review table with the review of
 the late architecture changes (DR-24 to DR-27); the bit-exact model and
 its convergence study; the full RTL of both levels; the testbench (eleven
 runs at both levels, mutant and coverage bars met); the constraints of
-both modes with the proofs of the shift-mode exceptions; both outlines at
-the specified utilization; both levels from synthesis to a signed-off GDS
-by `make -j 2 signoff` from an empty build, with the routed lane's
+both modes with the proofs of the shift-mode exceptions; both levels
+from synthesis to a signed-off GDS by `make -j 2 signoff` from an empty
+build, with the routed lane's
 abstract, a power grid within its IR share, the rx channels kept for
 their port registers, and hold and setup met in both modes at every
 corner, flat as well; the hand-off views and folder (`make views`,
