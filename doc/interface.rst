@@ -493,7 +493,11 @@ is dropped with no response.
 
 A tx reset also drops every response in the queue, the one at
 ``mgmt_out_data`` included, even when its status word has already moved.
-The first word after the reset is therefore always a status word.
+The first word after the reset is therefore always a status word. A
+request that is not yet answered when the reset takes effect is dropped
+with no response, even one whose last word moved at the last edge before
+that, so every response after a tx reset answers a request whose words
+moved after it.
 
 Lane requests
 ^^^^^^^^^^^^^

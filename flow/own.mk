@@ -11,12 +11,15 @@ OWN_CELLS := $(REVIEW_CELLS)
 OWN_RTL := $(REVIEW_RTL)
 OWN_BENCH := tests/own/replica_reset_tb.sv
 OWN_LMS_BENCH := tests/own/lms_reset_tb.sv
+OWN_REQUEST_BENCH := tests/own/request_reset_tb.sv
 OWN_VERILATOR := verilator --binary --timing --timescale 1ns/1fs -j $(OWN_THREADS) \
 	--x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: own-tests own-replica-reset own-replica-reset-bad own-lms-reset own-lms-reset-bad own-lms-reset-port-bad
+.PHONY: own-tests own-replica-reset own-replica-reset-bad own-lms-reset own-lms-reset-bad own-lms-reset-port-bad \
+	own-request-reset own-request-reset-bad
 
-own-tests: own-replica-reset own-replica-reset-bad own-lms-reset own-lms-reset-bad own-lms-reset-port-bad
+own-tests: own-replica-reset own-replica-reset-bad own-lms-reset own-lms-reset-bad own-lms-reset-port-bad \
+	own-request-reset own-request-reset-bad
 
 $(OWN_OUT)/rtl/Vreplica_reset_tb: $(OWN_RTL) $(OWN_BENCH) tb/models/fakeregfile_32x46.sv
 	mkdir -p $(OWN_OUT)/rtl
@@ -86,3 +89,29 @@ own-lms-reset-port-bad: $(OWN_OUT)/rx_port/Vlms_reset_tb
 	grep -v '^note' $(OWN_OUT)/lms_reset_port_bad.log | tail -12
 	grep -q '^BENCH FAIL' $(OWN_OUT)/lms_reset_port_bad.log
 	grep -q '^ERROR lane [0-3] cancel_valid after the rx reset' $(OWN_OUT)/lms_reset_port_bad.log
+
+$(OWN_OUT)/request_rtl/Vrequest_reset_tb: $(OWN_RTL) $(OWN_REQUEST_BENCH) tb/models/fakeregfile_32x46.sv
+	mkdir -p $(OWN_OUT)/request_rtl
+	$(OWN_VERILATOR) --top-module request_reset_tb -Mdir $(OWN_OUT)/request_rtl $(OWN_RTL) tb/models/fakeregfile_32x46.sv \
+		$(OWN_REQUEST_BENCH) $(OWN_CELLS) > $(OWN_OUT)/request_rtl_build.log 2>&1
+
+# The request port register without its reset of request_valid
+$(OWN_OUT)/request_valid/Vrequest_reset_tb: $(OWN_RTL) $(OWN_REQUEST_BENCH) tb/models/fakeregfile_32x46.sv
+	mkdir -p $(OWN_OUT)/request_valid
+	sed -e 's/^\( *\)request_valid <= 1.b0;$$/\1;/' rtl/top/enc_port_regs.sv > $(OWN_OUT)/request_valid/enc_port_regs.sv
+	! cmp -s rtl/top/enc_port_regs.sv $(OWN_OUT)/request_valid/enc_port_regs.sv
+	$(OWN_VERILATOR) --top-module request_reset_tb -Mdir $(OWN_OUT)/request_valid \
+		$(filter-out rtl/top/enc_port_regs.sv,$(OWN_RTL)) $(OWN_OUT)/request_valid/enc_port_regs.sv \
+		tb/models/fakeregfile_32x46.sv $(OWN_REQUEST_BENCH) $(OWN_CELLS) > $(OWN_OUT)/request_valid_build.log 2>&1
+
+own-request-reset: $(OWN_OUT)/request_rtl/Vrequest_reset_tb
+	$< > $(OWN_OUT)/request_reset.log 2>&1 || true
+	tail -8 $(OWN_OUT)/request_reset.log
+	test "$$(grep '^BENCH ' $(OWN_OUT)/request_reset.log)" = "BENCH PASS"
+
+# Must fail on a response that no request after the reset asked for
+own-request-reset-bad: $(OWN_OUT)/request_valid/Vrequest_reset_tb
+	$< > $(OWN_OUT)/request_reset_bad.log 2>&1 || true
+	grep -v '^note' $(OWN_OUT)/request_reset_bad.log | tail -12
+	grep -q '^BENCH FAIL' $(OWN_OUT)/request_reset_bad.log
+	grep -q '^ERROR response with no request' $(OWN_OUT)/request_reset_bad.log

@@ -240,6 +240,12 @@ Known weaknesses:
   fails on a copy with that fault (`make own-tests`,
   `tests/own/README.rst`). `doc/integration.rst` still gives release
   1.1's counts of gated flops.
+- None of the locked bench's tx resets takes effect one edge after a
+  management word moves, so a lost reset of `request_valid` in the
+  request port register (`rtl/top/enc_port_regs.sv`) shows only in the
+  project's own bench `tests/own/request_reset_tb.sv`, an
+  `[[extra_bench]]` at the top level, which fails on a copy with that
+  fault (`make own-request-reset-bad`, `tests/own/README.rst`).
 
 - Both levels are larger than planned: at `ECHO_TAPS` 8, the accepted value
   nearest the plan, a lane has 1.5 times and the top twice the planned
