@@ -21,67 +21,7 @@ module request_reset_tb;
   // start-up)
   localparam int WAITING_MOVE = 65;
 
-  // Ports
-  logic tx_clk = 1'b0;
-  logic [3:0] rx_clk = 4'b0;
-  logic scan_clk = 1'b0;
-  logic por_n = 1'b0;
-  logic tx_rst_n = 1'b0;
-  logic [3:0] rx_rst_n = 4'b0;
-  logic [47:0] tx_ref_data = 48'b0;
-  logic [31:0] mgmt_in_data = 32'b0;
-  logic mgmt_in_valid = 1'b0;
-  logic mgmt_in_ready;
-  logic [31:0] mgmt_out_data;
-  logic mgmt_out_valid;
-  logic mgmt_out_ready = 1'b1;
-  logic [29:0] afe_data [LANES];
-  logic [3:0] afe_valid = 4'b0;
-  logic [35:0] cancel_data [LANES];
-  logic [3:0] cancel_valid;
-  logic [19:0] scan_out;
-
-  enc_top dut (
-    .tx_clk(tx_clk),
-    .rx_clk0(rx_clk[0]),
-    .rx_clk1(rx_clk[1]),
-    .rx_clk2(rx_clk[2]),
-    .rx_clk3(rx_clk[3]),
-    .scan_clk(scan_clk),
-    .por_n(por_n),
-    .tx_rst_n(tx_rst_n),
-    .rx_rst_n0(rx_rst_n[0]),
-    .rx_rst_n1(rx_rst_n[1]),
-    .rx_rst_n2(rx_rst_n[2]),
-    .rx_rst_n3(rx_rst_n[3]),
-    .tx_ref_data(tx_ref_data),
-    .mgmt_in_data(mgmt_in_data),
-    .mgmt_in_valid(mgmt_in_valid),
-    .mgmt_in_ready(mgmt_in_ready),
-    .mgmt_out_data(mgmt_out_data),
-    .mgmt_out_valid(mgmt_out_valid),
-    .mgmt_out_ready(mgmt_out_ready),
-    .afe0_data(afe_data[0]),
-    .afe0_valid(afe_valid[0]),
-    .afe1_data(afe_data[1]),
-    .afe1_valid(afe_valid[1]),
-    .afe2_data(afe_data[2]),
-    .afe2_valid(afe_valid[2]),
-    .afe3_data(afe_data[3]),
-    .afe3_valid(afe_valid[3]),
-    .cancel0_data(cancel_data[0]),
-    .cancel0_valid(cancel_valid[0]),
-    .cancel1_data(cancel_data[1]),
-    .cancel1_valid(cancel_valid[1]),
-    .cancel2_data(cancel_data[2]),
-    .cancel2_valid(cancel_valid[2]),
-    .cancel3_data(cancel_data[3]),
-    .cancel3_valid(cancel_valid[3]),
-    .scan_mode(1'b0),
-    .scan_en(1'b0),
-    .scan_in(20'b0),
-    .scan_out(scan_out)
-  );
+  `include "enc_top_ports.svh"
 
   // Run settings
   real period_ns = 0.9375;
@@ -96,7 +36,6 @@ module request_reset_tb;
   int stray_errors = 0;
   int cases_checked = 0;
   bit finished = 1'b0;
-  logic [31:0] symbol_state = 32'h510e_527f;
 
   // Tx domain. sampled[n] is the AND of tx_rst_n and por_n at tx edge n;
   // the domain is in reset at edge n when edge n - 3 sampled it low.
@@ -108,7 +47,6 @@ module request_reset_tb;
   logic [31:0] out_data_seen = 32'b0;
   logic [31:0] send_queue [$];
   longint moved_at [$];
-  longint last_move = -1;
   logic [31:0] received [$];
   event tx_tick;
 
@@ -117,13 +55,6 @@ module request_reset_tb;
   bit response_allowed = 1'b0;
 
   // Functions
-
-  function automatic logic [31:0] xorshift(logic [31:0] state);
-    state ^= state << 13;
-    state ^= state >> 17;
-    state ^= state << 5;
-    return state;
-  endfunction
 
   function automatic logic [31:0] header(bit write, int target, int address, int tag);
     return {1'b1, write, 1'b0, 3'(target), 10'(address), 8'(tag), 8'h00};
@@ -191,7 +122,6 @@ module request_reset_tb;
     if (mgmt_in_valid && in_ready_seen && send_queue.size() > 0) begin
       void'(send_queue.pop_front());
       moved_at.push_back(n);
-      last_move = n;
     end
     if (out_valid_seen && mgmt_out_ready) received.push_back(out_data_seen);
 
@@ -210,11 +140,6 @@ module request_reset_tb;
     out_data_seen = mgmt_out_data;
     mgmt_in_valid = send_queue.size() > 0;
     mgmt_in_data = mgmt_in_valid ? send_queue[0] : 32'b0;
-
-    symbol_state = xorshift(symbol_state);
-    tx_ref_data[31:0] = symbol_state;
-    symbol_state = xorshift(symbol_state);
-    tx_ref_data[47:32] = symbol_state[15:0];
   endfunction
 
   task automatic tx_wait(int cycles);
@@ -223,6 +148,13 @@ module request_reset_tb;
 
   task automatic wait_tx_edge(longint target);
     while (tx_edge < target) @(tx_tick);
+  endtask
+
+  // tx_rst_n low from the next edge for RESET_CYCLES edges
+  task automatic tx_reset_pulse();
+    tx_rst_n = 1'b0;
+    tx_wait(RESET_CYCLES);
+    tx_rst_n = 1'b1;
   endtask
 
   // Waits for the tx domain to leave the reset that began after edge after
@@ -281,9 +213,7 @@ module request_reset_tb;
     // reset of its own, with no word waiting
     if (tx_edge >= epoch + 8) begin
       longint mark = tx_edge;
-      tx_rst_n = 1'b0;
-      tx_wait(RESET_CYCLES);
-      tx_rst_n = 1'b1;
+      tx_reset_pulse();
       wait_epoch_after(mark);
     end
     old_epoch = epoch;
@@ -298,9 +228,7 @@ module request_reset_tb;
 
     // The drive point after edge low_edge - 1 sets what edge low_edge samples
     wait_tx_edge(low_edge - 1);
-    tx_rst_n = 1'b0;
-    tx_wait(RESET_CYCLES);
-    tx_rst_n = 1'b1;
+    tx_reset_pulse();
     wait_epoch_after(old_epoch);
 
     // The stimulus must have reached the case that it is written for
